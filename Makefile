@@ -30,11 +30,23 @@ vectors-check:
 include tb/bench.mk
 include flow/flow.mk
 include flow/top.mk
+include tools/checks.mk
+include tests/checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-.PHONY: ci signoff-function help
+.PHONY: ci signoff signoff-function own-checks-list help
+
+# Both levels from RTL to GDS, signoff run on each, then the project's own
+# checks. Every step runs, and the verdicts are printed at the end.
+OWN_CHECKS := check-cells scan-shift xstate check-timing
+
+signoff:
+	tools/signoff.sh
+
+own-checks-list:
+	@echo $(OWN_CHECKS)
 
 signoff-function:
 	signoff run signoff/veranda_dfe.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function

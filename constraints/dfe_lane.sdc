@@ -127,4 +127,11 @@ set_output_delay 0          -min {*}$outside [get_ports {scan_out[*]}]
 if {$sdc_test_pins eq "free"} {
     set_input_delay $test_max  -max {*}$outside $test_inputs
     set_input_delay $input_min -min {*}$outside $test_inputs
+    # scan_en and test_mode change only while the tester runs the clock at
+    # the shift period of 10 ns, which the shift mode times (plan, section
+    # 7.3). At 903 ps their fan-out to every scan flop is no real path, so
+    # setup gets two cycles and hold stays at the launch edge, where the
+    # flow repairs it.
+    set_multicycle_path 2 -setup -from $test_inputs
+    set_multicycle_path 1 -hold  -from $test_inputs
 }

@@ -122,9 +122,20 @@ set_output_delay 0                                 -min {*}$h_outside  $h_scan_o
 
 # Test pins and the reset bypass, timed only while the flow leaves them free
 if {$test_free} {
-    set test_inputs [get_ports {scan_en test_mode rx_rst_n}]
+    # The tester drives the test pins against both shift clocks, so each
+    # domain's registers are timed from their own clock and never across.
+    # rx_rst_n is bounded at the reset pins below, and reaches registers only
+    # through the test-mode bypass, whose hold the shift mode repairs. It
+    # gets a delay without latency for check_setup alone.
+    set_input_delay 0 -clock rx_clk [get_ports rx_rst_n]
+    set_false_path -hold -from [get_ports rx_rst_n]
+    set test_inputs [get_ports {scan_en test_mode}]
     set_input_delay [expr {$scan_share * $rx_period}] -max {*}$rx_outside $test_inputs
     set_input_delay 0                                 -min {*}$rx_outside $test_inputs
+    set_input_delay [expr {$scan_share * $h_period}]  -max {*}$h_outside -add_delay $test_inputs
+    set_input_delay 0                                 -min {*}$h_outside -add_delay $test_inputs
+    set_false_path -from [get_clocks rx_clk] -through $test_inputs -to [get_clocks hclk]
+    set_false_path -from [get_clocks hclk] -through $test_inputs -to [get_clocks rx_clk]
 } elseif {$sdc_mode eq "shift"} {
     # In shift mode the tester drives rx_rst_n through the reset bypass.
     set_input_delay [expr {$scan_share * $rx_period}] -max {*}$rx_outside [get_ports rx_rst_n]
@@ -137,7 +148,7 @@ if {$test_free} {
 if {$sdc_mode eq "func"} {
     set test_ports [get_ports {scan_in[*]}]
     if {$test_free} {
-        lappend test_ports {*}[get_ports {scan_en test_mode rx_rst_n}]
+        lappend test_ports {*}[get_ports {scan_en test_mode}]
     }
     # Scan inputs and free test pins, eleven cycles for setup
     set_multicycle_path 11 -setup -from $test_ports

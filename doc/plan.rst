@@ -465,19 +465,27 @@ fed at bump positions every 50 um.
 7.1 Clock tree
 --------------
 
-The top tree runs from the west ``rx_clk`` pin along an M6 trunk of double
-width and spacing, and reaches the eight tile pins through drops balanced by
-matched wire rather than by delay cells. The far tile pin was planned about 640
-um from the root, and a repeated double-width M6 line costs about 35 ps per
-100 um at SS, so root to tile pin is budgeted at 320 ps. The placed tile is
-wider than planned and puts that pin about 733 um from the root, which the
-design review lists as open (case T1). The tile tree is built
-to 250 to 265 ps from its pin, inside the required 250 to 330 ps, so root to
-any flop stays within the 600 ps limit with about 15 ps to spare. The top's
-own flops and the SRAM clock pins are balanced to the arrival at the tile
-flops, so that skew over the whole ``rx_clk`` domain stays within 100 ps.
-Root to flop and skew are checked at SS and FF, because cells and wire scale
-differently between the corners.
+The top tree runs from the west ``rx_clk`` pin along a trunk of SLVT
+BUFx16f repeaters, about 130 um apart, in the feeder strip to the middle of
+the tile row. From there a binary tree of the same buffers halves the row at
+each level (nodes 191 um, 95.5 um and 47.75 um from their parent), so every
+tile pin is reached over about 334 um of wire and through the same number of
+buffers, with no delay cell. Root to the far tile pin is about 724 um of
+wire, against the 640 um that the plan first assumed. The trunk and the
+drops are routed at double width and spacing. M6 at double width has about
+6 ohm/um and 0.18 fF/um, so a 130 um stage costs about 10 ps of wire and 15
+to 20 ps of buffer at SS, and root to tile pin is budgeted at 320 ps.
+
+The tile tree is built so that its earliest flop is clocked 252 ps after its
+pin at SS, inside the required 250 to 330 ps. The tile's own skew is about 26
+ps, so its latest flop comes about 280 ps after the pin, and root to any flop
+stays within the 600 ps limit while root to tile pin is below 320 ps. Each
+lane's top registers and SRAM clock pins hang on a tap beside that lane's tile
+pin, behind delay buffers that bring their mean arrival to the tile's mean
+insertion, so that skew over the whole ``rx_clk`` domain stays within 100 ps.
+The top's registers west of the row join lane 0. Root to flop and skew are
+checked at SS and FF, because cells and wire scale differently between the
+corners.
 
 7.2 Timing
 ----------
@@ -529,3 +537,13 @@ for setup. This multicycle path is safe for the following reason. With
 that only the tester samples, and only in shift. Scan data therefore moves
 only with ``scan_en`` at 1, when both clocks run at 10 ns, and the ``shift``
 mode times those paths at that period.
+
+The tile's flow constraints leave ``scan_en`` and ``test_mode`` free, so that
+placement and repair see the shift paths and repair their hold. There the two
+inputs get two cycles for setup and keep hold at the launch edge. This is safe
+for the same reason: the tester changes ``scan_en`` only while the clock runs
+at the shift period, and ``test_mode`` only with the clock stopped, so their
+setup is timed at 10 ns by the ``shift`` mode, and the sign-off modes hold
+them by case analysis. Without the exception, repair would buffer the
+enable's fan-out to about 2,400 scan flops for a path that never runs at
+903 ps.

@@ -76,9 +76,10 @@ flow_keys_place     := SDC SDC_FILES SIGNAL_LAYERS CLOCK_LAYERS SLVT_LIMIT \
 flow_keys_built     := SDC SDC_FILES MODE_SDC SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER \
                        SLVT_LIMIT HOLD_LIMIT HOLD_MARGIN
 flow_keys_cts       := $(flow_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER \
-                       CTS_DELAY_CHOICES CTS_INSERTION CTS_SETUP_MARGIN
-flow_keys_route     := $(flow_keys_built) ROUTE_ADJUSTMENT IMAGE_WIDTH
-flow_keys_eco       := $(flow_keys_built)
+                       CTS_DELAY_CHOICES CTS_INSERTION CTS_EXTRACTION_OFFSET CTS_SETUP_MARGIN
+flow_keys_route     := $(flow_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT \
+                       IMAGE_WIDTH
+flow_keys_eco       := $(flow_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT
 flow_keys_finish    := $(flow_keys_built) FILL_CELLS
 flow_keys_views     := $(flow_keys_built) VIEW_CORNERS FILL_CELLS
 

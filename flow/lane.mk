@@ -71,11 +71,11 @@ lane_IMAGE_WIDTH   := 800
 # =============================================================================
 # Clock tree
 # =============================================================================
-# The top budgets 250 to 265 ps from the tile pin to its flops at SS. An RVT
-# tree came out at 279 ps, so the tree is built of LVT buffers, and buffers
-# at the root fill up whatever it leaves below the window. An RVT BUFx4 there
-# added 32 ps, 2 ps too many, so the root stage is LVT as well, and its last
-# buffer is chosen among the listed sizes and flavours.
+# The top budgets 250 to 265 ps from the tile pin to its flops at SS, and the
+# requirement allows 250 to 330. An RVT tree came out at 279 ps, so the tree
+# is built of LVT buffers. The tree's own skew is about as wide as the window,
+# so buffers at the root bring the earliest flop to 252 ps, and the last one
+# is chosen among the listed sizes and flavours for the earliest latest flop.
 lane_MODE_SDC         := constraints/dfe_lane.sdc
 lane_CLOCK_WIRE_LAYER := M5
 lane_CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
@@ -84,6 +84,9 @@ lane_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 lane_CTS_DELAY_CHOICES := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
                           BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 lane_CTS_INSERTION    := 250 265
+# Extraction of the routed tile read its earliest flop 29.7 ps earlier than
+# the placement estimate of the same tree (228.0 against 257.7 ps).
+lane_CTS_EXTRACTION_OFFSET := 30
 
 # =============================================================================
 # Post-tree repair
@@ -102,6 +105,12 @@ lane_HOLD_LIMIT       := 8
 # and M5 stayed below a third full, so more of M2 and M3 is kept free. The
 # filler placer fills each Vt's implant with filler of that Vt.
 lane_ROUTE_ADJUSTMENT := M2 0.5 M3 0.35 M4 0.2 M5 0.2
+# The global-route estimate read setup 50 ps better than extraction on the
+# routed tile, so repair at global route keeps that much in hand.
+lane_ROUTE_SETUP_MARGIN := 50
+# A few router markers may stand after detailed routing, since the eco stage
+# routes again and sign-off's DRC judges the final layout.
+lane_ROUTE_MARKER_LIMIT := 50
 lane_FILL_CELLS       := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
                          FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 lane_VIEW_CORNERS     := SS TT FF

@@ -25,13 +25,27 @@ top_SLVT_LIMIT   := 25
 # =============================================================================
 # Macros
 # =============================================================================
-# Until the tile is routed, its views are written from the placed tile, so
-# every top figure that passes through a tile is an estimate.
+# The tile's views come from its final database (TILE_SOURCE = final) or,
+# for trials ahead of the tile's routing, from its database with the clock
+# tree built (TILE_SOURCE = cts), whose figures are estimates.
+top_TILE_SOURCE ?= final
 top_TILE_MASTER := dfe_lane
-top_TILE_DB     := $(or $(lane_place_output),build/dfe_lane/3_place.odb)
+ifeq ($(top_TILE_SOURCE),final)
+top_VIEW_DIR    := build/dfe_lane/views
+top_TILE_READY  := $(lane_views_output)
+top_TILE_CLOCK_REPORT := build/dfe_lane/reports/7_views_SS.rpt
+top_TILE_CHAINS := build/dfe_lane/reports/scan_chains.rpt
+else ifeq ($(top_TILE_SOURCE),cts)
+top_TILE_DB     := $(lane_cts_output)
 top_TILE_CHAINS := $(dir $(top_TILE_DB))reports/scan_chains.rpt
 top_VIEW_DIR    := $(top_BUILD)/views
+top_TILE_READY  := $(top_VIEW_DIR)/dfe_lane.lef
+top_TILE_CLOCK_REPORT := $(top_BUILD)/reports/0_views_SS.rpt
+else
+$(error top: TILE_SOURCE must be final or cts, not $(top_TILE_SOURCE))
+endif
 top_TILE_LEF    := $(top_VIEW_DIR)/dfe_lane.lef
+top_TILE_GDS    := build/dfe_lane/6_final.gds
 # TT is written too, for sign-off runs that read the typical corner.
 top_VIEW_CORNERS := $(top_CORNERS) TT
 top_TILE_LIBS   := $(foreach corner,$(top_VIEW_CORNERS),$(top_VIEW_DIR)/dfe_lane_$(corner).lib)
@@ -101,6 +115,45 @@ top_SETUP_MARGIN  := 10
 top_IMAGE_WIDTH   := 1600
 
 # =============================================================================
+# Clock tree
+# =============================================================================
+# A trunk of BUFx16f repeaters runs from the west pin to the row's middle,
+# and a binary tree of the same buffers reaches the eight tile pins over
+# equal wire. They are SLVT, because the buffers' own delay is most of the
+# 730 um reach. Each lane's registers and SRAM hang on taps beside its tile
+# pin, behind delay buffers that match the tile's own insertion.
+top_MODE_SDC               := constraints/veranda_dfe.sdc
+top_STAGE_COMMON           := flow/veranda_dfe/top_common.tcl
+top_CLOCK_WIRE_LAYER       := M5
+top_TRUNK_BUFFER           := BUFx16f_ASAP7_75t_SL
+top_TRUNK_REPEATER_PITCH   := 130
+top_LANE_TAP_BUFFER        := BUFx8_ASAP7_75t_L
+top_CTS_ROOT_BUFFER        := BUFx12_ASAP7_75t_L
+top_CTS_BUFFERS            := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+top_CTS_DELAY_BUFFER       := BUFx4_ASAP7_75t_R
+top_CTS_DELAY_CHOICES      := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+                              BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+top_CTS_SETUP_MARGIN       := 10
+
+# =============================================================================
+# Post-tree repair
+# =============================================================================
+top_HOLD_MARGIN := 15
+top_HOLD_LIMIT  := 8
+
+# =============================================================================
+# Routing and finish
+# =============================================================================
+# Signals take M2 to M7, and the tiles block M1 to M5 under their outline.
+top_ROUTE_ADJUSTMENT    := M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1 M7 0.1
+top_ROUTE_MARKER_LIMIT  := 50
+top_ROUTE_SETUP_MARGIN  := 30
+top_FILL_CELLS          := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
+                           FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+top_MACRO_GDS           := $(top_TILE_GDS)
+top_EMPTY_CELLS         := $(top_SRAM_MASTER)
+
+# =============================================================================
 # Scan hooks
 # =============================================================================
 top_floorplan_HOOK := $(wildcard flow/scripts/scan_swap.py)
@@ -113,7 +166,7 @@ endif
 # =============================================================================
 # Stage scripts, settings and input files
 # =============================================================================
-top_STAGES := synth floorplan pins pdn gplace place
+top_STAGES := synth floorplan pins pdn gplace place cts route eco finish
 
 top_synth_SCRIPT     := flow/veranda_dfe/synth.tcl
 top_floorplan_SCRIPT := flow/veranda_dfe/floorplan.py
@@ -121,6 +174,10 @@ top_pins_SCRIPT      := flow/veranda_dfe/pins.py
 top_pdn_SCRIPT       := flow/veranda_dfe/pdn.tcl
 top_gplace_SCRIPT    := flow/veranda_dfe/gplace.tcl
 top_place_SCRIPT     := flow/veranda_dfe/place.tcl
+top_cts_SCRIPT       := flow/veranda_dfe/cts.tcl
+top_route_SCRIPT     := flow/scripts/route.tcl
+top_eco_SCRIPT       := flow/scripts/eco.tcl
+top_finish_SCRIPT    := flow/scripts/finish.tcl
 
 top_keys_all       := DESIGN VT CORNERS DONT_USE TILE_MASTER SRAM_MASTER
 top_keys_synth     := RTL_FILES SYNTH_VT SYNTH_CORNER SYNTH_KEEP_COST SYNTH_AREA_MODULES \
@@ -136,6 +193,15 @@ top_keys_pdn       := STRAP_WIDTH STRAP_SPACING STRAP_PITCH STRAP_OFFSET SRAM_ST
 top_keys_place_all := SDC SDC_FILES SIGNAL_LAYERS CLOCK_LAYERS VIEW_DIR SRAM_LIB TILE_LIBS
 top_keys_gplace    := $(top_keys_place_all) PLACE_DENSITY MACRO_HALO
 top_keys_place     := $(top_keys_place_all) SLVT_LIMIT SETUP_MARGIN IMAGE_WIDTH CHANNEL_LIMIT
+top_keys_built     := $(top_keys_place_all) MODE_SDC STAGE_COMMON CLOCK_WIRE_LAYER SLVT_LIMIT \
+                      HOLD_LIMIT HOLD_MARGIN
+top_keys_cts       := $(top_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER \
+                      CTS_DELAY_CHOICES CTS_SETUP_MARGIN TRUNK_BUFFER TRUNK_REPEATER_PITCH \
+                      LANE_TAP_BUFFER TILE_CLOCK_REPORT
+top_keys_route     := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT \
+                      IMAGE_WIDTH
+top_keys_eco       := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT
+top_keys_finish    := $(top_keys_built) FILL_CELLS MACRO_LEFS MACRO_GDS EMPTY_CELLS
 
 top_files_synth     := flow/scripts/synth.tcl $(flow_files_synth) $(top_MACRO_LIBS)
 top_files_floorplan := $(top_MACRO_LEFS)
@@ -144,11 +210,18 @@ top_files_gplace    := flow/scripts/common.tcl flow/veranda_dfe/top_common.tcl \
                        $(top_TILE_LIBS) $(top_SRAM_LIB) $(if $(top_gplace_HOOK),$(top_TILE_CHAINS))
 top_files_place     := flow/scripts/common.tcl flow/veranda_dfe/top_common.tcl \
                        flow/veranda_dfe/picture.py $(top_TILE_LIBS) $(top_SRAM_LIB)
+top_files_built     := flow/scripts/common.tcl flow/scripts/measure.tcl \
+                       flow/veranda_dfe/top_common.tcl $(top_TILE_LIBS) $(top_SRAM_LIB)
+top_files_cts       := $(top_files_built) flow/scripts/cts_shift.tcl $(top_TILE_CLOCK_REPORT)
+top_files_route     := $(top_files_built) flow/scripts/picture.tcl
+top_files_eco       := $(top_files_built) flow/scripts/extract.tcl
+top_files_finish    := $(top_files_built) flow/scripts/stream.py $(top_MACRO_LEFS) $(top_MACRO_GDS)
 
 # =============================================================================
 # Tile views
 # =============================================================================
-# One OpenROAD session a corner. The abstract comes with the first corner.
+# With TILE_SOURCE = cts, the top writes the clocked tile's views itself,
+# one OpenROAD session a corner. The abstract comes with the first corner.
 top_views_script := flow/veranda_dfe/tile_views.tcl
 top_views_files  := flow/scripts/common.tcl $(lane_SDC_FILES)
 top_views_env     = env BUILD_DIR=$(top_BUILD) PLATFORM_DIR=$(FLOW_PLATFORM) \
@@ -157,7 +230,9 @@ top_views_env     = env BUILD_DIR=$(top_BUILD) PLATFORM_DIR=$(FLOW_PLATFORM) \
   VIEW_DIR=$(top_VIEW_DIR)
 
 .PHONY: top-views
-top-views: $(top_TILE_LEF)
+top-views: $(top_TILE_READY)
+
+ifeq ($(top_TILE_SOURCE),cts)
 
 $(top_TILE_LEF): $(top_BUILD)/stamps/views.sha
 	@mkdir -p $(top_BUILD)/logs $(top_BUILD)/reports $(top_VIEW_DIR)
@@ -176,6 +251,7 @@ $(top_BUILD)/stamps/views.sha: FORCE | $(top_TILE_DB)
 	@$(PYTHON) tools/stamp.py $@ $(top_views_script) $(top_views_files) $(top_TILE_DB) \
 	  --value 'tools=$(flow_versions)' --value 'CORNERS=$(top_CORNERS)' \
 	  --value 'VT=$(top_VT)' --value 'SDC=$(lane_SDC)'
+endif
 
 # =============================================================================
 # Level template
@@ -216,7 +292,7 @@ $$($(1)_$(2)_output): $$($(1)_BUILD)/stamps/$(2).sha
 	@echo "$(1)-$(2): hook $$(or $$($(1)_$(2)_HOOK),none)" >> $$($(1)_BUILD)/reports/$$($(1)_$(2)_name).rpt
 	@test -s $$@ || { echo "$(1)-$(2): no output $$@"; exit 1; }
 
-$$($(1)_BUILD)/stamps/$(2).sha: FORCE $(top_TILE_LEF) $$(if $$($(1)_$(2)_input),| $$($(1)_$(2)_input))
+$$($(1)_BUILD)/stamps/$(2).sha: FORCE $(top_TILE_READY) $$(if $$($(1)_$(2)_input),| $$($(1)_$(2)_input))
 	@$$(PYTHON) tools/stamp.py $$@ $$($(1)_$(2)_script) $$(top_files_$(2)) \
 	  $$(foreach key,$$(flow_filekeys_$(2)),$$($(1)_$$(key))) \
 	  $$($(1)_$(2)_HOOK) $$($(1)_$(2)_input) \
@@ -233,3 +309,22 @@ top-times:
 	@cat $(top_BUILD)/logs/times.log
 
 $(foreach stage,$(top_STAGES),$(eval $(call top_stage,top,$(stage),$(call flow_before,top,$(stage)))))
+
+# =============================================================================
+# Hand-off
+# =============================================================================
+# Netlist, parasitics and constraints of the final top beside its GDS
+top_HANDOFF := $(top_BUILD)/handoff
+
+.PHONY: top-handoff
+top-handoff: $(top_HANDOFF)/veranda_dfe.spef
+
+$(top_HANDOFF)/veranda_dfe.spef: $(top_finish_output) flow/scripts/extract.tcl $(top_MODE_SDC)
+	@mkdir -p $(top_HANDOFF) $(top_BUILD)/logs
+	env EXTRACT_DB=$(top_finish_output) EXTRACT_SPEF=$@.part PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD) -no_splash -no_init -exit flow/scripts/extract.tcl \
+	  > $(top_BUILD)/logs/7_handoff_extract.log 2>&1
+	$(PYTHON) tools/check_log.py $(top_BUILD)/logs/7_handoff_extract.log
+	cp $(basename $(top_finish_output)).v $(basename $(top_finish_output)).gds $(top_HANDOFF)/
+	cp $(top_MODE_SDC) $(top_HANDOFF)/veranda_dfe.sdc
+	mv $@.part $@

@@ -1,4 +1,4 @@
-include = "signoff/veranda_dfe.limits.toml"
+include = ["signoff/veranda_dfe.limits.toml", "signoff/veranda_dfe.power.toml"]
 design = "design.json"
 
 # Views of the hardened tile: the routed tile's by default, or with
@@ -11,6 +11,12 @@ tile_views = "build/dfe_lane/views"
 synth = "build/veranda_dfe/1_synth.v"
 odb   = "build/veranda_dfe/6_final.odb"
 gds   = "build/veranda_dfe/6_final.gds"
+
+# The bump feed points are written by the power-grid stage and committed
+# beside this file, which must equal the ones just built.
+[[rebuilt]]
+committed = "signoff/veranda_dfe.power.toml"
+built     = "build/veranda_dfe/reports/power_sources.toml"
 
 [[mode]]
 name = "func"

@@ -26,11 +26,14 @@ note_clock "tree"
 # =============================================================================
 # Root delay stage
 # =============================================================================
-# The top budgets the tile at a fixed insertion delay, so buffers are added
-# between the rx_clk pin and the tree's root until the mean latency at SS is
-# closest to the middle of the window.
+# The top budgets the tile at a fixed insertion delay. The tree's skew is about
+# as wide as the window, so buffers go between the rx_clk pin and the tree's
+# root until the earliest flop is clocked at the window's lower edge plus a
+# small guard, which keeps the latest flop as early as the requirement allows.
+# The placement estimate reads the tree slower than extraction does, by
+# CTS_EXTRACTION_OFFSET at the earliest flop, so the floor is raised by that.
 lassign $::env(CTS_INSERTION) insertion_low insertion_high
-set insertion_target [expr {($insertion_low + $insertion_high) / 2.0}]
+set insertion_floor [expr {$insertion_low + 2.0 + $::env(CTS_EXTRACTION_OFFSET)}]
 
 set clock_pin [[ord::get_db_block] findBTerm rx_clk]
 set pin_box [[lindex [$clock_pin getBPins] 0] getBBox]
@@ -38,9 +41,6 @@ set microns [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set delay_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / $microns}]
 set delay_y [expr {[[[ord::get_db_block] getCoreArea] yMin] / $microns + 0.5}]
 
-# Each buffer at the pin adds about 20 to 25 ps at SS, more than the window
-# is wide. The last one therefore takes the buffer size and flavour, or none,
-# that brings the mean closest to the middle.
 proc remove_delay_buffer {name} {
     set block [ord::get_db_block]
     set buffer [$block findInst $name]
@@ -56,39 +56,44 @@ proc remove_delay_buffer {name} {
     odb::dbNet_destroy $output
 }
 
-set latency [mean_latency SS]
+proc latency_range {} {
+    lassign [latency_stats [dict get [clock_latencies] SS]] count low mean high
+    return [list $low $high]
+}
+
+lassign [latency_range] latency_min latency_max
 set delay_cells 0
-while {$latency < $insertion_target && $delay_cells < 24} {
+while {$latency_min < $insertion_floor && $delay_cells < 24} {
     set root_net [[$clock_pin getNet] getName]
     insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net $root_net \
         -location [list $delay_x $delay_y] -buffer_name clock_delay_$delay_cells
     set buffer [[lindex [[$clock_pin getNet] getITerms] 0] getInst]
     estimate_parasitics -placement
-    set previous $latency
-    set latency [mean_latency SS]
-    if {$latency <= $previous} {
+    set previous $latency_min
+    lassign [latency_range] latency_min latency_max
+    if {$latency_min <= $previous} {
         error "a root delay buffer added no latency"
     }
     incr delay_cells
 }
 
+# Each buffer adds 17 to 32 ps, more than the guard, so the last one takes the
+# size and flavour that clears the floor with the least latency.
 if {$delay_cells} {
-    set best [list [expr {abs($previous - $insertion_target)}] none]
+    set best {}
     foreach cell $::env(CTS_DELAY_CHOICES) {
         $buffer swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
-        set offset [expr {abs([mean_latency SS] - $insertion_target)}]
-        if {$offset < [lindex $best 0]} {
-            set best [list $offset $cell]
+        lassign [latency_range] low high
+        if {$low >= $insertion_floor && ($best eq {} || $high < [lindex $best 0])} {
+            set best [list $high $cell]
         }
     }
-    if {[lindex $best 1] eq "none"} {
-        remove_delay_buffer [$buffer getName]
-        incr delay_cells -1
-    } else {
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-        note "last root delay buffer  [lindex $best 1]"
+    if {$best eq {}} {
+        error "no root delay buffer brings the earliest flop to $insertion_floor ps"
     }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    note "last root delay buffer  [lindex $best 1]"
 }
 global_connect
 detailed_placement

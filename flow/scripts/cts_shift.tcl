@@ -1,7 +1,9 @@
 # -----------------------------------------------------------------------------
 # cts_shift.tcl : hold repair of the scan shift mode
 # -----------------------------------------------------------------------------
-source flow/scripts/common.tcl
+# A level with macros sets STAGE_COMMON to its own setup, which reads their
+# views.
+source [expr {[info exists ::env(STAGE_COMMON)] ? $::env(STAGE_COMMON) : "flow/scripts/common.tcl"}]
 source flow/scripts/measure.tcl
 
 # Case analysis on scan_en leaves the functional D pins unclocked here, so

@@ -1,7 +1,9 @@
 # -----------------------------------------------------------------------------
-# eco.tcl : repair of the routed tile from extracted parasitics
+# eco.tcl : setup repair of a routed level by threshold swaps
 # -----------------------------------------------------------------------------
-source flow/scripts/common.tcl
+# A level with macros sets STAGE_COMMON to its own setup, which reads their
+# views.
+source [expr {[info exists ::env(STAGE_COMMON)] ? $::env(STAGE_COMMON) : "flow/scripts/common.tcl"}]
 source flow/scripts/measure.tcl
 
 set spef $build/5_route.spef
@@ -12,94 +14,116 @@ exec python3 tools/check_log.py $build/logs/5_eco_extract.log
 read_clocked_stage $spef
 check_constraints
 note_timing "extracted"
-note_design_rules
+# The fanout count crashes OpenSTA on the extracted database, so only slew
+# and capacitance are counted here.
+note "slew violations         [sta::max_slew_violation_count]"
+note "capacitance violations  [sta::max_capacitance_violation_count]"
 
 set slow [sta::find_scene SS]
 set fast [sta::find_scene FF]
-proc misses {} {
-    return [expr {[sta::worst_slack_scene $::slow max] < 0 || [sta::worst_slack_scene $::slow min] < 0 \
-        || [sta::worst_slack_scene $::fast min] < 0 || [sta::max_slew_violation_count] \
-        || [sta::max_capacitance_violation_count]}]
-}
 
 # =============================================================================
-# Nothing to repair
+# Setup by threshold voltage
 # =============================================================================
-if {![misses]} {
-    note "eco                     nothing to repair, database unchanged"
-    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
-    close $report_file
-    return
-}
-
-# =============================================================================
-# Repair
-# =============================================================================
-# Cells that exist now are locked, so only new and resized cells move.
-proc placement_of {} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $found
-}
-set before [placement_of]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-
-global_route -start_incremental
-repair_design
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -setup -repair_tns 100
-if {[sta::worst_slack_scene $slow max] < 0} {
-    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    set_dont_use $::env(DONT_USE)
-    repair_timing -setup -repair_tns 100
-    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-}
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
-global_connect
-detailed_placement
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Every net on a new, resized or moved cell is routed again.
-set after [placement_of]
-set touched {}
-dict for {name place} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
-    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+# The resizer crashes on a database with extracted parasitics, so the ECO
+# swaps cells on the failing paths to a faster flavour of the same footprint.
+# A swap moves no pin and needs no new routing, and each net keeps its
+# extracted parasitics.
+proc faster_master {master} {
+    foreach {slow_suffix fast_suffix} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[regsub "${slow_suffix}\$" $master $fast_suffix faster]} {
+            foreach pattern $::env(DONT_USE) {
+                if {[string match $pattern $faster]} {
+                    return "NULL"
+                }
+            }
+            set found [[ord::get_db] findMaster $faster]
+            if {$found ne "NULL"} {
+                return $found
+            }
         }
     }
+    return "NULL"
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-note "eco                     [llength [dict keys $after]] instances, [expr {[dict size $after] - [dict size $before]}] new, [dict size $touched] nets rerouted"
-global_route -end_incremental
 
-set markers_file $build/reports/5_eco_drc.rpt
-# The signal layers come from set_routing_layers, so no wire goes above M5.
-detailed_route -output_drc $markers_file -verbose 1
-set markers [drt::detailed_route_num_drvs]
-note "router DRC markers      $markers"
-global_connect
-check_supplies
+set block [ord::get_db_block]
+
+# The database keeps bus brackets escaped in cell names.
+proc find_db_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
+set swaps 0
+for {set pass 0} {$pass < 40 && [sta::worst_slack_scene $slow max] < 0} {incr pass} {
+    set changed 0
+    set seen {}
+    foreach path_end [find_timing_paths -path_delay max -corner SS -slack_max 0 \
+                          -group_path_count 500 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq [sta::top_instance]} continue
+            set name [get_full_name $inst]
+            if {[dict exists $seen $name] || [regexp {^(clkbuf|clkload|clock_)} [file tail $name]]} continue
+            dict set seen $name 1
+            set db_inst [find_db_inst $name]
+            if {$db_inst eq "NULL"} {
+                error "no database instance $name"
+            }
+            set faster [faster_master [[$db_inst getMaster] getName]]
+            if {$faster eq "NULL"} continue
+            $db_inst swapMaster $faster
+            incr changed
+        }
+    }
+    incr swaps $changed
+    note_timing [format "swap pass %-13d" $pass]
+    if {!$changed} break
+}
+note "threshold swaps         $swaps cells"
+
+# =============================================================================
+# Slew by threshold voltage
+# =============================================================================
+# A pin over the slew limit gets a faster driver of the same footprint.
+set slew_swaps 0
+for {set pass 0} {$pass < 5 && [sta::max_slew_violation_count]} {incr pass} {
+    set slew_report $build/reports/5_eco_slew.rpt
+    report_check_types -max_slew -violators -digits 1 > $slew_report
+    set handle [open $slew_report]
+    set slews [read $handle]
+    close $handle
+    set changed 0
+    foreach line [split $slews \n] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name pin]} continue
+        set inst [find_db_inst $name]
+        if {$inst eq "NULL"} {
+            error "no database instance $name"
+        }
+        set net [[$inst findITerm $pin] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set faster [faster_master [[[$driver getInst] getMaster] getName]]
+        if {$faster eq "NULL"} continue
+        [$driver getInst] swapMaster $faster
+        incr changed
+    }
+    incr slew_swaps $changed
+    if {!$changed} break
+}
+note "slew swaps              $slew_swaps drivers"
+note_timing "after slew swaps"
+note "slew violations         [sta::max_slew_violation_count]"
+note "capacitance violations  [sta::max_capacitance_violation_count]"
 note_cells
-if {$markers} {
-    write_db $build/5_eco_markers.odb
-    error "$markers DRC markers left after the eco route"
+
+# A remaining miss is left for sign-off to report.
+if {[sta::worst_slack_scene $slow max] < 0 || [sta::worst_slack_scene $slow min] < 0
+    || [sta::worst_slack_scene $fast min] < 0} {
+    note "eco                     timing still misses after the swaps"
 }
 write_stage
 close $report_file

@@ -1,7 +1,9 @@
 # -----------------------------------------------------------------------------
 # finish.tcl : filler, final database, netlist and GDS
 # -----------------------------------------------------------------------------
-source flow/scripts/common.tcl
+# A level with macros sets STAGE_COMMON to its own setup, which reads their
+# views.
+source [expr {[info exists ::env(STAGE_COMMON)] ? $::env(STAGE_COMMON) : "flow/scripts/common.tcl"}]
 source flow/scripts/measure.tcl
 
 read_db $::env(STAGE_INPUT)
@@ -23,6 +25,7 @@ foreach row [$block getRows] {
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set filled 0
 foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} continue
     incr filled [expr {[[$inst getMaster] getWidth] / $site_width}]
 }
 note [format "rows                    %d sites, %d covered by cells, taps and filler" $row_sites $filled]
@@ -51,6 +54,12 @@ foreach vt $::env(VT) {
     lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     lappend gds_files $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
+if {[info exists ::env(MACRO_LEFS)]} {
+    lappend lef_files {*}$::env(MACRO_LEFS)
+    lappend gds_files {*}$::env(MACRO_GDS)
+}
+# A macro with an abstract only, such as the SRAM, may stay an empty cell.
+set empty_cells [expr {[info exists ::env(EMPTY_CELLS)] ? $::env(EMPTY_CELLS) : ""}]
 set handle [open $platform/KLayout/asap7.lyt]
 set technology [read $handle]
 close $handle
@@ -64,7 +73,7 @@ puts -nonewline $handle $technology
 close $handle
 
 exec klayout -zz -rd tech_file=$lyt -rd in_def=$final.def -rd design_name=$design \
-    -rd in_files=[join $gds_files " "] -rd out_file=$final.gds \
+    -rd in_files=[join $gds_files " "] -rd out_file=$final.gds -rd empty_cells=$empty_cells \
     -r flow/scripts/stream.py >& $build/logs/6_final_stream.log
 set handle [open $build/logs/6_final_stream.log]
 foreach line [split [read $handle] \n] {

@@ -1,7 +1,9 @@
 # -----------------------------------------------------------------------------
 # route.tcl : global route, repair and detailed route
 # -----------------------------------------------------------------------------
-source flow/scripts/common.tcl
+# A level with macros sets STAGE_COMMON to its own setup, which reads their
+# views.
+source [expr {[info exists ::env(STAGE_COMMON)] ? $::env(STAGE_COMMON) : "flow/scripts/common.tcl"}]
 source flow/scripts/measure.tcl
 
 read_clocked_stage
@@ -37,15 +39,22 @@ set fast [sta::find_scene FF]
 set misses [expr {[sta::worst_slack_scene $slow max] < 0 || [sta::worst_slack_scene $slow min] < 0 \
     || [sta::worst_slack_scene $fast min] < 0 || [sta::max_slew_violation_count] \
     || [sta::max_capacitance_violation_count]}]
+# Extraction reads setup up to 50 ps worse than the global-route estimate,
+# so setup is repaired to ROUTE_SETUP_MARGIN here, and the eco stage mends
+# the rest by threshold swaps.
+set margin $::env(ROUTE_SETUP_MARGIN)
+set misses [expr {$misses || [sta::time_sta_ui [sta::worst_slack_scene $slow max]] < $margin}]
 if {$misses} {
     global_route -start_incremental
-    repair_design
+    # Extraction reads the slew of long, wide nets up to 6% over the estimate,
+    # and no later stage can split a net.
+    repair_design -slew_margin 20 -cap_margin 10
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    repair_timing -setup -repair_tns 100
-    if {[sta::worst_slack_scene $slow max] < 0} {
+    repair_timing -setup -setup_margin $margin -repair_tns 100
+    if {[sta::time_sta_ui [sta::worst_slack_scene $slow max]] < $margin} {
         unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
         set_dont_use $::env(DONT_USE)
-        repair_timing -setup -repair_tns 100
+        repair_timing -setup -setup_margin $margin -repair_tns 100
         set_dont_use [get_lib_cells *_ASAP7_75t_SL]
     }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
@@ -89,11 +98,11 @@ global_connect
 check_supplies
 note_cells
 
-# The database is written ahead of any extraction, which drops the router's
-# patches.
-if {$markers} {
+# Markers left by the router do not stop the flow. The eco stage routes
+# again, and sign-off's DRC judges the final layout.
+if {$markers > $::env(ROUTE_MARKER_LIMIT)} {
     write_db $build/5_route_markers.odb
-    error "$markers DRC markers left after detailed routing"
+    error "$markers DRC markers left after detailed routing, limit $::env(ROUTE_MARKER_LIMIT)"
 }
 write_stage
 

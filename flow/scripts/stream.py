@@ -2,7 +2,7 @@
 # stream.py : GDS of a DEF and the cells' GDS, in KLayout
 # -----------------------------------------------------------------------------
 # Run as klayout -zz -r stream.py with tech_file, in_def, design_name,
-# in_files and out_file given by -rd.
+# in_files, out_file and empty_cells given by -rd.
 import sys
 
 import pya
@@ -23,8 +23,12 @@ top_index = layout.cell(design_name).cell_index()  # noqa: F821
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+# A cell that comes again, such as a standard cell inside a macro's GDS, is
+# replaced whole rather than merged.
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for name in in_files.split():  # noqa: F821
-    layout.read(name)
+    layout.read(name, gds_options)
 
 final = pya.Layout()
 final.dbu = layout.dbu
@@ -35,8 +39,11 @@ top.copy_tree(layout.cell(design_name))  # noqa: F821
 # Checks
 # =============================================================================
 errors = 0
+allowed_empty = set(empty_cells.split())  # noqa: F821
 for cell in final.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name in allowed_empty:
+        print(f"stream: {cell.name} has an abstract only and stays empty")
+    elif cell.is_empty():
         print(f"stream: error: cell {cell.name} has no layout")
         errors += 1
     elif cell.name != top.name and cell.parent_cells() == 0:

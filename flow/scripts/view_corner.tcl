@@ -16,6 +16,10 @@ set ::sdc_port_drivers 0
 read_clocked_stage $views/dfe_lane_$corner.spef
 unset ::sdc_port_drivers
 
+lassign [latency_stats [dict get [clock_latencies] $corner]] count low mean high
+note [format "%-23s %s insertion min %5.1f mean %5.1f max %5.1f ps, skew %4.1f ps, %d flops" \
+    "clock from the pin" $corner $low $mean $high [expr {$high - $low}] $count]
+
 write_timing_model -library_name dfe_lane_$corner -cell_name $design $views/dfe_lane_$corner.lib
 note "timing view             $views/dfe_lane_$corner.lib"
 note [format "%-23s setup %s ps, hold %s ps" "$corner timing" \

@@ -72,6 +72,27 @@ if {$register eq "NULL"} {
 }
 hold_beside $register {*}[centre_of [$error_valid getBBox]]
 
+# The core reset synchronizer releases the output logic of every lane in one
+# cycle. From the west block its far loads lie 750 um away, so both of its
+# flops are held in the middle of the output strip, which halves the reach.
+set tile_top 0
+dict for {lane tile} [lane_macros $::env(TILE_MASTER) {(?:^|[./])u_lane(\d+)(?:$|[./])}] {
+    set tile_top [expr {max($tile_top, [[$tile getBBox] yMax])}]
+}
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {($tile_top + [$core yMax]) / 2}]
+set synchronizer 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_reset_sync[./]\w+_reg$} [$inst getName]]} {
+        hold_beside $inst $middle_x $middle_y
+        incr synchronizer
+    }
+}
+if {$synchronizer != 2} {
+    error "found $synchronizer reset synchronizer flops, not 2"
+}
+
 # =============================================================================
 # Global placement
 # =============================================================================

@@ -1,0 +1,395 @@
+# -----------------------------------------------------------------------------
+# cts.tcl : top clock trunk, lane trees and post-tree repair
+# -----------------------------------------------------------------------------
+source flow/veranda_dfe/top_common.tcl
+source flow/scripts/measure.tcl
+
+read_stage
+check_constraints
+check_macros
+
+set block [ord::get_db_block]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+
+proc um {value} {
+    return [expr {$value / $::microns}]
+}
+
+proc dbu {value} {
+    return [expr {int(round($value * $::microns))}]
+}
+
+# =============================================================================
+# rx_clk sinks
+# =============================================================================
+# Every load of the rx_clk port is a tile clock pin, an SRAM clock pin or a
+# register of the top. Each register goes to the tap of the nearest tile pin
+# on its side of the tile row: the south group (feeder strip) or the north
+# group (output strip with the lane's SRAM). The placer moves some output
+# registers a long way from their lane's column, so the tap follows the
+# place, not the module.
+set tiles [lane_macros $::env(TILE_MASTER) {(?:^|[./])u_lane(\d+)(?:$|[./])}]
+set srams [lane_macros $::env(SRAM_MASTER) {(?:^|[./])u_out(\d+)(?:$|[./])}]
+set lanes [dict keys $tiles]
+
+set tile_y 0
+set tile_top 0
+dict for {lane inst} $tiles {
+    set pin [$inst findITerm rx_clk]
+    lassign [$pin getAvgXY] found x y
+    dict set pin_x $lane $x
+    set tile_y [expr {max($tile_y, [[$inst getBBox] yMin])}]
+    set tile_top [expr {max($tile_top, [[$inst getBBox] yMax])}]
+}
+set tile_middle [expr {($tile_y + $tile_top) / 2}]
+
+proc nearest_lane {x} {
+    set best ""
+    dict for {lane pin} $::pin_x {
+        set distance [expr {abs($x - $pin)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $lane]
+        }
+    }
+    return [lindex $best 1]
+}
+
+set clock_port [$block findBTerm rx_clk]
+set root_net [$clock_port getNet]
+set lane_sinks {}
+set tile_pins {}
+set sram_pins {}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq $::env(TILE_MASTER)} {
+        regexp {u_lane(\d+)} $name -> lane
+        dict set tile_pins $lane $iterm
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {$master eq $::env(SRAM_MASTER)} {
+        regexp {u_out(\d+)} $name -> lane
+        dict lappend sram_pins ${lane}_north $iterm
+        continue
+    } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set lane [nearest_lane $x]
+    } else {
+        error "rx_clk reaches $name/[[$iterm getMTerm] getName] ($master), which is no register, tile or SRAM"
+    }
+    set side [expr {$y < $tile_middle ? "south" : "north"}]
+    dict lappend lane_sinks ${lane}_$side $iterm
+}
+if {[dict size $tile_pins] != [llength $lanes]} {
+    error "rx_clk reaches [dict size $tile_pins] of [llength $lanes] tile clock pins"
+}
+set groups {}
+foreach lane $lanes {
+    foreach side {south north} {
+        set group ${lane}_$side
+        if {![dict exists $lane_sinks $group]} {
+            error "lane $lane has no $side registers"
+        }
+        lappend groups $group
+        note [format "lane %d %-5s registers   %d" $lane $side [llength [dict get $lane_sinks $group]]]
+    }
+}
+
+foreach iterm [$root_net getITerms] {
+    $iterm disconnect
+}
+
+# =============================================================================
+# Trunk and tile drops
+# =============================================================================
+# The trunk runs east from the rx_clk pin along the feeder strip to the middle
+# of the tile row. From there a binary tree halves the row at each level, so
+# every tile pin is reached over the same length of wire and through the same
+# number of buffers, with no delay cell.
+set trunk_y [expr {([$core yMin] + $tile_y) / 2}]
+set pitch [expr {[dbu $::env(TRUNK_REPEATER_PITCH)]}]
+set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+set tap_master [[ord::get_db] findMaster $::env(LANE_TAP_BUFFER)]
+set clock_nets {}
+
+proc clock_buffer {name master x y input} {
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $::block ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    lappend ::clock_nets $output
+    return $output
+}
+
+$root_net setSigType CLOCK
+set lane_xs [lmap lane $lanes {dict get $pin_x $lane}]
+set centre [expr {([tcl::mathfunc::min {*}$lane_xs] + [tcl::mathfunc::max {*}$lane_xs]) / 2}]
+set root_x [expr {[$core xMin] + [dbu 1.0]}]
+set repeaters [expr {max(1, int(ceil(double($centre - $root_x) / $pitch)))}]
+set net $root_net
+for {set stage 0} {$stage < $repeaters} {incr stage} {
+    set x [expr {$root_x + ($centre - $root_x) * $stage / $repeaters}]
+    set net [clock_buffer clock_trunk_$stage $trunk_master $x $trunk_y $net]
+}
+note [format "trunk                   %d buffers over %.1f um to the row's middle at x %.1f um" \
+    $repeaters [um [expr {$centre - $root_x}]] [um $centre]]
+
+# A node drives the two halves of its group of lanes, and a node of two
+# lanes drives their tile pins and lane taps.
+set lane_taps {}
+proc drive_group {group input level} {
+    set xs [lmap lane $group {dict get $::pin_x $lane}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set name clock_node_${level}_[lindex $group 0]
+    set net [clock_buffer $name $::trunk_master $x $::trunk_y $input]
+    if {[llength $group] > 2} {
+        set half [expr {[llength $group] / 2}]
+        drive_group [lrange $group 0 $half-1] $net [expr {$level + 1}]
+        drive_group [lrange $group $half end] $net [expr {$level + 1}]
+        return
+    }
+    foreach lane $group {
+        [dict get $::tile_pins $lane] connect $net
+        foreach side {south north} {
+            set tap [clock_buffer clock_lane_${lane}_$side $::tap_master [dict get $::pin_x $lane] \
+                $::trunk_y $net]
+            dict set ::lane_taps ${lane}_$side $tap
+        }
+    }
+}
+drive_group $lanes $net 0
+
+# Each group of registers hangs on its own tap, because the tree builder
+# splits a tap whose sinks lie on both sides of the tile row. It would give
+# the SRAM clock pins a macro tree of their own, clocked well ahead of the
+# registers, so they join the register tree once it is built.
+dict for {group tap} $lane_taps {
+    foreach iterm [dict get $lane_sinks $group] {
+        $iterm connect $tap
+    }
+}
+
+# Trunk and tile drops at double width and spacing
+set rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+    $layer_rule setWidth [expr {2 * [$layer getWidth]}]
+    $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+}
+foreach trunk_net [concat $root_net [lrange $clock_nets 0 end]] {
+    if {[string match clock_lane_* [$trunk_net getName]]} continue
+    $trunk_net setNonDefaultRule $rule
+}
+
+global_connect
+detailed_placement
+
+# =============================================================================
+# Lane trees
+# =============================================================================
+# The tree builder builds below each lane tap and for hclk. The trunk is
+# left as it is drawn.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set hclk_net [[$block findBTerm hclk] getNet]
+set tree_nets [concat [lmap {lane tap} $lane_taps {$tap getName}] [$hclk_net getName]]
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $::env(CTS_ROOT_BUFFER) \
+    -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable -dont_use_dummy_load
+global_connect
+detailed_placement
+
+# Each SRAM clock pin joins the leaf net of the lane register nearest to it.
+dict for {group pins} $sram_pins {
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        foreach sink [dict get $lane_sinks $group] {
+            lassign [[$sink getInst] getLocation] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance [$sink getNet]]
+            }
+        }
+        $iterm connect [lindex $best 1]
+        dict lappend lane_sinks $group $iterm
+    }
+}
+note "SRAM clock pins         [llength [concat {*}[dict values $sram_pins]]] on the register trees"
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# =============================================================================
+# Lane tree delay
+# =============================================================================
+# A tile's registers are clocked the tile's own insertion after its pin, so
+# the lane's top registers and SRAM get the same delay behind the lane tap.
+# The tile's mean insertion at SS comes from the report of its SS view.
+set tile_report [open $::env(TILE_CLOCK_REPORT)]
+set tile_insertion ""
+foreach line [split [read $tile_report] \n] {
+    if {[regexp {^clock from the pin\s+SS insertion min\s+([\d.]+) mean\s+([\d.]+) max\s+([\d.]+)} $line -> low mean high]} {
+        set tile_insertion $mean
+        set tile_range [list $low $high]
+    }
+}
+close $tile_report
+if {$tile_insertion eq ""} {
+    error "no SS insertion line in $::env(TILE_CLOCK_REPORT)"
+}
+note [format "tile insertion at SS     min %.1f mean %.1f max %.1f ps (tile view report)" \
+    [lindex $tile_range 0] $tile_insertion [lindex $tile_range 1]]
+
+proc pin_arrival {iterm corner} {
+    sta::worst_slack_cmd max
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        error "no timing pin $name"
+    }
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $found rx_clk $corner]} {
+        error "rx_clk does not reach $name at $corner"
+    }
+    return [expr {[dict get $found rx_clk $corner] * 1e12}]
+}
+
+proc group_arrivals {group corner} {
+    set values [lmap iterm [dict get $::lane_sinks $group] {pin_arrival $iterm $corner}]
+    return [list [tcl::mathfunc::min {*}$values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
+proc note_lanes {label} {
+    foreach corner {SS FF} {
+        foreach group $::groups {
+            set lane [lindex [split $group _] 0]
+            set tile [pin_arrival [dict get $::tile_pins $lane] $corner]
+            lassign [group_arrivals $group $corner] low mean high
+            note [format "%-23s %s lane %-7s tile pin %5.1f, registers min %5.1f mean %5.1f max %5.1f ps" \
+                $label $corner $group $tile $low $mean $high]
+        }
+    }
+}
+note_lanes "lane trees"
+
+set delay_master $::env(CTS_DELAY_BUFFER)
+set delay_cells 0
+foreach group $groups {
+    set lane [lindex [split $group _] 0]
+    set target [expr {[pin_arrival [dict get $tile_pins $lane] SS] + $tile_insertion}]
+    set tap [dict get $lane_taps $group]
+    set mean [lindex [group_arrivals $group SS] 1]
+    set count 0
+    while {$mean < $target && $count < 24} {
+        lassign [[[$tap getFirstOutput] getInst] getLocation] x y
+        insert_buffer -buffer_cell $delay_master -net [$tap getName] \
+            -location [list [um $x] [um $y]] -buffer_name clock_delay_${group}_$count \
+            -net_name clock_delay_${group}_${count}_clk
+        # insert_buffer may number the names it is given, and it moves the
+        # driver to a new net, so the new buffer is found as the driver of
+        # the tap's old net.
+        set last_delay [[$tap getFirstOutput] getInst]
+        if {[[$last_delay getMaster] getName] ne $delay_master} {
+            error "the driver of [$tap getName] is [$last_delay getName], not a new delay buffer"
+        }
+        estimate_parasitics -placement
+        set previous $mean
+        set mean [lindex [group_arrivals $group SS] 1]
+        if {$mean <= $previous} {
+            error "a delay buffer added no latency to $group"
+        }
+        incr count
+    }
+
+    # The last buffer takes the size and flavour that ends nearest the target.
+    if {$count} {
+        set buffer $last_delay
+        set best [list [expr {abs($previous - $target)}] none]
+        foreach cell $::env(CTS_DELAY_CHOICES) {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set offset [expr {abs([lindex [group_arrivals $group SS] 1] - $target)}]
+            if {$offset < [lindex $best 0]} {
+                set best [list $offset $cell]
+            }
+        }
+        if {[lindex $best 1] eq "none"} {
+            # The tap's net stays, and the buffer's input net goes.
+            set input [[$buffer findITerm A] getNet]
+            foreach iterm [$input getITerms] {
+                if {[$iterm getInst] ne $buffer} {
+                    $iterm disconnect
+                    $iterm connect $tap
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $input
+            incr count -1
+        } else {
+            $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        }
+        estimate_parasitics -placement
+    }
+    incr delay_cells $count
+    note [format "lane %-7s delay       %d buffers, target %.1f ps, mean %.1f ps" \
+        $group $count $target [lindex [group_arrivals $group SS] 1]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+note_lanes "balanced"
+
+# =============================================================================
+# Post-tree repair
+# =============================================================================
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+note_timing "after the tree"
+
+repair_design
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+if {[sta::worst_slack_scene [sta::find_scene SS] max] < 0} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $::env(DONT_USE)
+    repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+note_timing "after setup repair"
+
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
+global_connect
+detailed_placement
+estimate_parasitics -placement
+note_timing "after hold repair"
+note_lanes "final"
+
+check_placement -verbose
+check_supplies
+check_macros
+write_db $build/4_cts_func.odb
+
+# =============================================================================
+# Shift mode
+# =============================================================================
+set shift_log $build/logs/4_cts_shift.log
+exec env STAGE_INPUT=$build/4_cts_func.odb STAGE_REPORT=$build/reports/4_cts_shift.rpt \
+    SDC=$::env(MODE_SDC) SIGNOFF_MODE=shift STAGE_COMMON=flow/veranda_dfe/top_common.tcl \
+    openroad -no_splash -no_init -threads $::env(FLOW_THREADS) -exit flow/scripts/cts_shift.tcl \
+    >& $shift_log
+exec python3 tools/check_log.py $shift_log
+set shift [open $build/reports/4_cts_shift.rpt]
+puts -nonewline $report_file [read $shift]
+close $shift
+close $report_file

@@ -1,0 +1,67 @@
+# -----------------------------------------------------------------------------
+# checks.mk : unknown-state run, cell census and final scan shift
+# -----------------------------------------------------------------------------
+PYTHON   ?= python3
+OPENROAD ?= openroad
+
+CHECKS_BUILD      ?= build/checks
+CHECKS_LANE_BUILD ?= $(or $(lane_BUILD),build/dfe_lane)
+CHECKS_TOP_BUILD  ?= $(or $(top_BUILD),build/veranda_dfe)
+
+.PHONY: xstate check-cells check-cells-lane check-cells-top \
+        scan-shift scan-shift-lane scan-shift-top
+
+# ============================================================================
+# Unknown state after reset
+# ============================================================================
+# One clean run of the elaborated RTL, one with SRAM words unknown, and two
+# copies each without one reset, which must be caught.
+XSTATE_TIMEOUT ?= 3600
+XSTATE_DROP    ?= u_ahb.hreadyout u_out3.u_erasure.forward_count
+
+xstate:
+	timeout $(XSTATE_TIMEOUT) $(PYTHON) tests/xstate/xstate.py --work $(CHECKS_BUILD)/xstate \
+	  $(addprefix --drop-reset ,$(XSTATE_DROP))
+
+# ============================================================================
+# Cell census
+# ============================================================================
+# The final database by default. CELLS_STAGE=3_place or 4_cts checks an
+# earlier stage.
+CELLS_STAGE   ?= 6_final
+CELLS_TIMEOUT ?= 600
+
+check-cells: check-cells-lane check-cells-top
+
+check-cells-lane:
+	timeout $(CELLS_TIMEOUT) $(OPENROAD) -python -no_splash -threads 1 -exit \
+	  tools/check_cells.py lane $(CHECKS_LANE_BUILD)/$(CELLS_STAGE).odb
+
+check-cells-top:
+	timeout $(CELLS_TIMEOUT) $(OPENROAD) -python -no_splash -threads 1 -exit \
+	  tools/check_cells.py top $(CHECKS_TOP_BUILD)/$(CELLS_STAGE).odb
+
+# ============================================================================
+# Scan shift of the final netlists
+# ============================================================================
+# The top is simulated with the final tile netlist and the SRAM model in
+# place of its macros.
+SCAN_LANE_NETLIST ?= $(CHECKS_LANE_BUILD)/6_final.v
+SCAN_TOP_NETLIST  ?= $(CHECKS_TOP_BUILD)/6_final.v
+SCAN_SRAM_MODEL   ?= tb/models/fakeregfile_64x64.v
+SCAN_TIMEOUT      ?= 7200
+
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane:
+	timeout $(SCAN_TIMEOUT) $(PYTHON) tests/scan/scan_shift.py \
+	  --netlist $(SCAN_LANE_NETLIST) \
+	  --report $(CHECKS_LANE_BUILD)/reports/scan_chains.rpt \
+	  --work $(CHECKS_BUILD)/scan/dfe_lane
+
+scan-shift-top:
+	timeout $(SCAN_TIMEOUT) $(PYTHON) tests/scan/scan_shift.py \
+	  --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_LANE_NETLIST) \
+	  --model $(SCAN_SRAM_MODEL) \
+	  --report $(CHECKS_TOP_BUILD)/reports/scan_chains.rpt \
+	  --work $(CHECKS_BUILD)/scan/veranda_dfe

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# signoff.sh : both levels to GDS, sign-off runs and own checks
+# -----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-4}
+log=build/signoff/logs
+mkdir -p "$log"
+
+declare -A verdict
+failed=()
+
+# =============================================================================
+# Builds
+# =============================================================================
+# A build that fails stops here, since every later step reads its output.
+if ! make --no-print-directory lane-views top-finish top-handoff; then
+    echo "signoff: the layout build failed"
+    exit 1
+fi
+
+# =============================================================================
+# Sign-off runs
+# =============================================================================
+# The tile runs first, because the top's levels check reads its run.
+for level in dfe_lane veranda_dfe; do
+    signoff run "signoff/$level.toml" -j "$jobs" ${SIGNOFF_ARGS:-} > "$log/$level.log" 2>&1
+    verdict[$level]=$(grep -E '^SIGNOFF ' "$log/$level.log" | tail -n 1)
+    [ -n "${verdict[$level]}" ] || verdict[$level]="SIGNOFF ERROR (no verdict line, see $log/$level.log)"
+done
+
+# =============================================================================
+# Own checks
+# =============================================================================
+checks=(
+    "floorplan_lane openroad -python -no_splash -exit tools/check_floorplan.py lane build/dfe_lane/6_final.odb"
+    "floorplan_top openroad -python -no_splash -exit tools/check_floorplan.py top build/veranda_dfe/6_final.odb"
+)
+for target in $(make --no-print-directory -s own-checks-list); do
+    checks+=("$target make --no-print-directory $target")
+done
+for entry in "${checks[@]}"; do
+    name=${entry%% *}
+    command=${entry#* }
+    if bash -c "$command" > "$log/$name.log" 2>&1; then
+        echo "PASS  $name"
+    else
+        echo "FAIL  $name (see $log/$name.log)"
+        failed+=("$name")
+    fi
+done
+
+# =============================================================================
+# Verdicts
+# =============================================================================
+for level in dfe_lane veranda_dfe; do
+    printf '%-12s %s\n' "$level" "${verdict[$level]}"
+done
+[ ${#failed[@]} -eq 0 ] || echo "own checks failed: ${failed[*]}"
