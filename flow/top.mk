@@ -134,6 +134,10 @@ top_CTS_DELAY_BUFFER       := BUFx4_ASAP7_75t_R
 top_CTS_DELAY_CHOICES      := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
                               BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 top_CTS_SETUP_MARGIN       := 10
+# The SRAM is clocked ahead of its lane's registers, so that the tile's
+# results meet its 50 ps hold without buffers and its 218 ps read still
+# reaches the registers after their hold.
+top_SRAM_CLOCK_LEAD        := 80
 
 # =============================================================================
 # Post-tree repair
@@ -197,7 +201,7 @@ top_keys_built     := $(top_keys_place_all) MODE_SDC STAGE_COMMON CLOCK_WIRE_LAY
                       HOLD_LIMIT HOLD_MARGIN
 top_keys_cts       := $(top_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER \
                       CTS_DELAY_CHOICES CTS_SETUP_MARGIN TRUNK_BUFFER TRUNK_REPEATER_PITCH \
-                      LANE_TAP_BUFFER TILE_CLOCK_REPORT
+                      LANE_TAP_BUFFER TILE_CLOCK_REPORT SRAM_CLOCK_LEAD
 top_keys_route     := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT \
                       IMAGE_WIDTH
 top_keys_eco       := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT

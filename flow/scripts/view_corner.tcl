@@ -20,11 +20,15 @@ lassign [latency_stats [dict get [clock_latencies] $corner]] count low mean high
 note [format "%-23s %s insertion min %5.1f mean %5.1f max %5.1f ps, skew %4.1f ps, %d flops" \
     "clock from the pin" $corner $low $mean $high [expr {$high - $low}] $count]
 
-write_timing_model -library_name dfe_lane_$corner -cell_name $design $views/dfe_lane_$corner.lib
-note "timing view             $views/dfe_lane_$corner.lib"
 note [format "%-23s setup %s ps, hold %s ps" "$corner timing" \
     [slack_ps [sta::worst_slack_scene [sta::find_scene $corner] max]] \
     [slack_ps [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+
+# The model's output tables are indexed by load, and write_timing_model adds
+# the SDC's port load to every index (20 ps at 10 fF), so the loads go first.
+set_load 0 [all_outputs]
+write_timing_model -library_name dfe_lane_$corner -cell_name $design $views/dfe_lane_$corner.lib
+note "timing view             $views/dfe_lane_$corner.lib"
 
 if {$::env(VIEW_MAIN)} {
     write_abstract_lef $views/dfe_lane.lef

@@ -280,6 +280,45 @@ proc note_lanes {label} {
 }
 note_lanes "lane trees"
 
+# =============================================================================
+# SRAM clock lead
+# =============================================================================
+# The SRAM needs 50 ps of hold on data that the tile launches from its own
+# pins, and gives its read data 218 ps after its clock. Each SRAM clock pin
+# therefore moves up its branch of the lane tree to the net clocked nearest
+# to SRAM_CLOCK_LEAD ahead of its group's registers. Read and write clock stay
+# on one net, because the delay line reads the word that the same cycle
+# overwrites.
+proc net_arrival {net} {
+    return [pin_arrival [$net getFirstOutput] SS]
+}
+
+dict for {group pins} $sram_pins {
+    set values {}
+    foreach iterm [dict get $lane_sinks $group] {
+        if {[[[$iterm getInst] getMaster] getName] ne $::env(SRAM_MASTER)} {
+            lappend values [pin_arrival $iterm SS]
+        }
+    }
+    set target [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $::env(SRAM_CLOCK_LEAD)}]
+    set net [[lindex $pins 0] getNet]
+    set tap [dict get $lane_taps $group]
+    while {$net ne $tap} {
+        set driver [[$net getFirstOutput] getInst]
+        set upper [[$driver findITerm A] getNet]
+        if {abs([net_arrival $upper] - $target) >= abs([net_arrival $net] - $target)} break
+        set net $upper
+    }
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    estimate_parasitics -placement
+    note [format "lane %-7s SRAM clock  %.1f ps, %.1f ps ahead of its registers (net %s)" $group \
+        [pin_arrival [lindex $pins 0] SS] [expr {$target + $::env(SRAM_CLOCK_LEAD) - [pin_arrival [lindex $pins 0] SS]}] \
+        [$net getName]]
+}
+
 set delay_master $::env(CTS_DELAY_BUFFER)
 set delay_cells 0
 foreach group $groups {
