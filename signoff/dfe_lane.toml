@@ -6,6 +6,17 @@ synth = "build/dfe_lane/1_synth.v"
 odb   = "build/dfe_lane/6_final.odb"
 gds   = "build/dfe_lane/6_final.gds"
 
+# The tile is tested where it stands, in the top's testbench, which holds
+# the SRAM delay lines.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode has no function inside the tile, which takes scan_en only; the port keeps the tile's test pins the same as the top's"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/dfe_lane.sdc"]

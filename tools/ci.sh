@@ -48,11 +48,17 @@ step lane_place make --no-print-directory lane-place
 step lane_early signoff run signoff/dfe_lane.toml --early build/dfe_lane/3_gplace.odb \
     -j 4 --out build/signoff/ci_lane_early
 step lane_floorplan openroad -python -no_splash -exit tools/check_floorplan.py lane build/dfe_lane/3_place.odb
+step lane_cells make --no-print-directory check-cells-lane CELLS_STAGE=3_place
+
+# =============================================================================
+# Unknown state after reset
+# =============================================================================
+step xstate make --no-print-directory xstate
 
 # =============================================================================
 # Top synthesis and early sign-off
 # =============================================================================
-step top_synth make --no-print-directory top-synth
+step top_synth make --no-print-directory top-synth top_TILE_SOURCE=cts
 step top_early signoff run signoff/veranda_dfe.toml --early build/veranda_dfe/1_synth.v \
     -D tile_views=build/veranda_dfe/views -j 4 --out build/signoff/ci_top_early
 

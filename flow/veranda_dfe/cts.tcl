@@ -407,7 +407,11 @@ detailed_placement
 estimate_parasitics -placement
 note_timing "after setup repair"
 
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
+# A hold miss that repair cannot close within its buffer budget (RSZ-0060)
+# is reported and left to sign-off, so that the layout goes on to GDS.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100} message]} {
+    note "hold repair             stopped: $message"
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
