@@ -142,7 +142,9 @@ top_SRAM_CLOCK_LEAD        := 80
 # =============================================================================
 # Post-tree repair
 # =============================================================================
-top_HOLD_MARGIN := 15
+# The tile keeps its own 15 ps for flat timing. At the top a small margin
+# holds the hold buffers, most of them on the FFE inputs, under their share.
+top_HOLD_MARGIN := 5
 top_HOLD_LIMIT  := 8
 
 # =============================================================================
@@ -150,7 +152,8 @@ top_HOLD_LIMIT  := 8
 # =============================================================================
 # Signals take M2 to M7, and the tiles block M1 to M5 under their outline.
 top_ROUTE_ADJUSTMENT    := M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1 M7 0.1
-top_ROUTE_MARKER_LIMIT  := 50
+top_ROUTE_MARKER_LIMIT  := 5000
+top_ROUTE_END_ITER      := 4
 top_ROUTE_SETUP_MARGIN  := 30
 top_FILL_CELLS          := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
                            FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -179,7 +182,7 @@ top_pdn_SCRIPT       := flow/veranda_dfe/pdn.tcl
 top_gplace_SCRIPT    := flow/veranda_dfe/gplace.tcl
 top_place_SCRIPT     := flow/veranda_dfe/place.tcl
 top_cts_SCRIPT       := flow/veranda_dfe/cts.tcl
-top_route_SCRIPT     := flow/scripts/route.tcl
+top_route_SCRIPT     := flow/veranda_dfe/route.tcl
 top_eco_SCRIPT       := flow/scripts/eco.tcl
 top_finish_SCRIPT    := flow/scripts/finish.tcl
 
@@ -202,7 +205,7 @@ top_keys_built     := $(top_keys_place_all) MODE_SDC STAGE_COMMON CLOCK_WIRE_LAY
 top_keys_cts       := $(top_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER \
                       CTS_DELAY_CHOICES CTS_SETUP_MARGIN TRUNK_BUFFER TRUNK_REPEATER_PITCH \
                       LANE_TAP_BUFFER TILE_CLOCK_REPORT SRAM_CLOCK_LEAD
-top_keys_route     := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT \
+top_keys_route     := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT ROUTE_END_ITER \
                       IMAGE_WIDTH
 top_keys_eco       := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT
 top_keys_finish    := $(top_keys_built) FILL_CELLS MACRO_LEFS MACRO_GDS EMPTY_CELLS
@@ -217,7 +220,7 @@ top_files_place     := flow/scripts/common.tcl flow/veranda_dfe/top_common.tcl \
 top_files_built     := flow/scripts/common.tcl flow/scripts/measure.tcl \
                        flow/veranda_dfe/top_common.tcl $(top_TILE_LIBS) $(top_SRAM_LIB)
 top_files_cts       := $(top_files_built) flow/scripts/cts_shift.tcl $(top_TILE_CLOCK_REPORT)
-top_files_route     := $(top_files_built) flow/scripts/picture.tcl
+top_files_route     := $(top_files_built) flow/scripts/route.tcl flow/scripts/picture.tcl
 top_files_eco       := $(top_files_built) flow/scripts/extract.tcl
 top_files_finish    := $(top_files_built) flow/scripts/stream.py $(top_MACRO_LEFS) $(top_MACRO_GDS)
 

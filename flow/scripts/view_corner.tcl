@@ -24,8 +24,10 @@ note [format "%-23s setup %s ps, hold %s ps" "$corner timing" \
     [slack_ps [sta::worst_slack_scene [sta::find_scene $corner] max]] \
     [slack_ps [sta::worst_slack_scene [sta::find_scene $corner] min]]]
 
-# The model's output tables are indexed by load, and write_timing_model adds
-# the SDC's port load to every index (20 ps at 10 fF), so the loads go first.
+# The top derates the model's arcs as it derates any cell, so the model is
+# written without the tile's own derates, which would count twice. Output
+# tables are indexed by load, so the SDC's port loads go too.
+unset_timing_derate
 set_load 0 [all_outputs]
 write_timing_model -library_name dfe_lane_$corner -cell_name $design $views/dfe_lane_$corner.lib
 note "timing view             $views/dfe_lane_$corner.lib"

@@ -409,9 +409,14 @@ note_timing "after setup repair"
 
 # A hold miss that repair cannot close within its buffer budget (RSZ-0060)
 # is reported and left to sign-off, so that the layout goes on to GDS.
+# The FFE inputs carry a minimum delay of 0 ps, so every feeder flop needs
+# hold delay. The kit's delay cells give it in one cell where buffers take
+# three, so they are released for this step alone.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100} message]} {
     note "hold repair             stopped: $message"
 }
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -72,6 +72,26 @@ if {$register eq "NULL"} {
 }
 hold_beside $register {*}[centre_of [$error_valid getBBox]]
 
+# The configuration chain returns from the last tile's east edge to
+# cfg_master in the west. Its registers are held beside those pins, so that
+# the 750 um run west gets a cycle of its own.
+set tiles [lane_macros $::env(TILE_MASTER) {(?:^|[./])u_lane(\d+)(?:$|[./])}]
+set last_tile [dict get $tiles [lindex [dict keys $tiles] end]]
+set returns 0
+foreach iterm [$last_tile getITerms] {
+    if {![string match cfg_out* [[$iterm getMTerm] getName]]} continue
+    # The response half of the chain word returns. The other half ends here.
+    set register [first_register [$iterm getNet]]
+    if {$register eq "NULL"} continue
+    lassign [centre_of [$iterm getBBox]] x y
+    hold_beside $register [expr {[[$last_tile getBBox] xMax] + $halo}] $y
+    incr returns
+}
+if {!$returns} {
+    error "no chain return register behind [$last_tile getName]"
+}
+note "chain return registers  $returns beside the last tile's east edge"
+
 # The core reset synchronizer releases the output logic of every lane in one
 # cycle. From the west block its far loads lie 750 um away, so both of its
 # flops are held in the middle of the output strip, which halves the reach.
