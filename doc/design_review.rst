@@ -87,11 +87,11 @@ stays open until the top's clock-tree run.
 ====  ========  ==========================================  ===============================================  ============================
 id    severity  failing case                                fix or reason for none                           test or run
 ====  ========  ==========================================  ===============================================  ============================
-T1    high      The tile is 87.6 um wide, not about 75,     None yet. The tile tree is built to the low      top clock-tree run with the
-                so the far tile's clock pin is about 733    end of its window (250 ps), and the top trunk    own root-to-flop script at
-                um from the west pin against the plan's     moves to M7 if M6 cannot hold 340 ps. The        SS and FF
-                640. At 35 ps per 100 um the trunk needs    channels stay at 7.9 um, because a narrower
-                about 33 ps more than the 320 ps budget,    one does not shorten the trunk by more than
-                so root to flop reaches 603 to 618 ps       7 ps.
-                against the limit of 600.
+T1    high      The tile is 87.6 um wide, not about 75,     The trunk's buffers are SLVT, which the          ``top-final-v2`` clock stage
+                so the far tile's clock pin is about 733    placement estimate reads at 300.5 to 303.8 ps    and ``make check-clocks``
+                um from the west pin against the plan's     to the eight pins. The tile tree's earliest      (``tools/clock_report.py``)
+                640. At 35 ps per 100 um the trunk needs    flop is set 252 ps after extraction, and its     at SS and FF
+                about 33 ps more than the 320 ps budget,    latest is then 292.6 ps, so the margin to 600
+                so root to flop reaches 603 to 618 ps       ps is small. Open until the flat clock report
+                against the limit of 600.                   of the routed top meets the limits.
 ====  ========  ==========================================  ===============================================  ============================

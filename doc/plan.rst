@@ -448,13 +448,15 @@ with channels of 7.9 um between them (limit 12 um), and the output strip
 (32.4 um, the SRAM's 28 um and a gap of 4.3 um). The output strip holds each lane's SRAM north of its tile,
 flush with the tile's east edge and the core's north edge, with its pin edge
 (west) facing that lane's delay-line control, erasure marker and gearbox. The west block, about 20 um wide, holds the AHB slave,
-``cfg_cdc``, ``cfg_master``, the reset synchronizer and the clock entry.
+``cfg_cdc``, ``cfg_master`` and the clock entry. The core reset synchronizer
+sits in the middle of the output strip, because its release reaches the
+output logic of every lane in one cycle.
 
 The FFE pins lie on the south edge in each tile's bit columns, with
 ``ffe_valid`` and ``ffe_err_valid`` at the centre of the edge. The FEC pins
 lie on the north edge above their lane, and the AHB, scan, clock and reset
-pins on the west edge. The chain return from tile 7 runs west through the
-output strip and is registered before ``cfg_master``. Top signals use M1 to
+pins on the west edge. The chain return from tile 7 is registered beside
+tile 7's east edge and runs west to ``cfg_master`` in the next cycle. Top signals use M1 to
 M7. The power mesh uses M8 and M9 and drops to the tiles' M5 straps and to
 M5 straps over the SRAMs' M4 supply pins through stacked vias. Each rail is
 fed at bump positions every 50 um.

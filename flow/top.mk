@@ -153,7 +153,7 @@ top_HOLD_LIMIT  := 8
 # Signals take M2 to M7, and the tiles block M1 to M5 under their outline.
 top_ROUTE_ADJUSTMENT    := M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 top_ROUTE_MARKER_LIMIT  := 5000
-top_ROUTE_END_ITER      := 4
+top_ROUTE_END_ITER      := 1
 top_ROUTE_SETUP_MARGIN  := 30
 top_FILL_CELLS          := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
                            FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

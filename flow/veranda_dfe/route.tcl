@@ -1,6 +1,18 @@
 # -----------------------------------------------------------------------------
-# route.tcl : top routing with the router's passes capped
+# route.tcl : top routing with setup left to the eco stage
 # -----------------------------------------------------------------------------
+# Setup repair at global route ran for over a quarter of an hour at the top,
+# with incremental global routing after every move, so setup is left to the
+# eco stage's threshold swaps. Hold and design rules are still repaired here.
+rename repair_timing repair_timing_all
+proc repair_timing {args} {
+    if {"-setup" in $args} {
+        puts "route: setup repair left to the eco stage"
+        return
+    }
+    repair_timing_all {*}$args
+}
+
 # Each detailed-routing pass over the tile abstracts takes about half an hour
 # at four threads, so the router stops after ROUTE_END_ITER passes, and what
 # it leaves is reported for sign-off's DRC to judge.

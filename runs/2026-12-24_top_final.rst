@@ -1,0 +1,64 @@
+=================================================
+Top level: clock tree, routing and sign-off
+=================================================
+
+1 Runs
+======
+
+The top was built from its RTL to GDS on the views of the signed-off tile
+(``lane-final-r2``), at four threads up to the clock tree and ten threads
+for routing. Two trials on the views of the clocked tile
+(``TILE_SOURCE = cts``) came first, and one run on the final views
+(``top-final-v1``) was stopped in detailed routing. The deciding run is
+``top-final-v2``.
+
+2 Clock tree
+============
+
+The first trial let the tree builder take each lane's registers on one tap.
+It split a tap whose sinks lay both north and south of the tile row and left
+a clone with 70 registers and no tree, so one lane's registers reached
+1,188.9 ps. Each lane now has a south and a north tap. The placer also moved
+output registers of lane 7 as far west as x = 49 um, pulled by the core
+reset. Fences for the lane columns made global placement stop (RSZ-2008
+when timing-driven, GPL-0305 otherwise), so each register now goes to the
+nearest tap on its side, and the reset synchronizer is held in the middle of
+the output strip.
+
+With LVT trunk buffers the tile pins were reached in 335.6 to 356.6 ps at
+SS with placement parasitics. The trunk's buffers are most of that delay,
+so they are SLVT now, and the pins are reached in 300.5 to 303.8 ps. The
+figures of ``top-final-v2`` at SS with placement parasitics are given below.
+
+=========================  ================  ==================
+sinks                      SS                note
+=========================  ================  ==================
+tile clock pins            300.5-303.8 ps    eight pins, 3.3 ps apart
+lane registers, south      576.7-587.0 ps    feeder flops
+lane registers, north      513.5-615.7 ps    output strip and SRAM pins
+tile flops (view figures)  564.0-596.4 ps    pin plus 263.5-292.6 ps
+=========================  ================  ==================
+
+The north registers reach 615.7 ps at most, over the 600 ps limit, in this
+estimate. The SRAM clock pins were meant to be clocked 80 ps ahead of their
+lane, but the lane trees have only two or three levels, and the highest net
+of each branch lies 15 ps ahead at best.
+
+3 Hold
+======
+
+In the trial, hold repair used 3,260 buffers, 10.6% of the top's cell area,
+and stopped at the buffer limit (RSZ-0060) with -16.0 ps left at SRAM data
+pins. Two thirds of the buffers sat in chains on the 512 FFE inputs, whose
+minimum delay is 0 ps, with a margin of 15 ps. The margin is 5 ps at the top
+now, and the kit's delay cells (HB1xp67 to HB4xp67) are released for hold
+repair only. The run's hold buffers take 5.2% of the cell area (1,235 in the
+functional session, 512 more in the shift session).
+
+4 Routing
+=========
+
+Global routing uses 3.7% of the top's capacity and has no overflow. The
+first detailed-routing pass over the tile abstracts reached 20% after 5.7
+minutes at four threads, so the router is capped at four passes, and
+markers that it leaves are for sign-off's DRC.
