@@ -62,3 +62,20 @@ Global routing uses 3.7% of the top's capacity and has no overflow. The
 first detailed-routing pass over the tile abstracts reached 20% after 5.7
 minutes at four threads, so the router is capped at four passes, and
 markers that it leaves are for sign-off's DRC.
+
+Global route read setup at -89.9 ps (TNS -2,404 ps) on the FFE error-sign
+registers and hold at +29.9 ps (SS) and +0.5 ps (FF) after repair. Setup
+repair at global route ran for over a quarter of an hour without finishing
+its first pass, so the stage now leaves setup to the eco stage's threshold
+swaps. The first detailed pass took about 20 minutes at 14 threads and left
+3,356 markers. The second was not converging in an earlier attempt (4,240
+markers at 30% of the die).
+
+5 Unchecked
+===========
+
+The top's eco, finish and hand-off stages and its whole sign-off run have
+not run on a routed database. An early sign-off run on the clocked top
+(``signoff run --early``) passes lock, placement, sdc, constrained and
+exceptions. Flat timing, the models against flat timing and the flat clock
+report wait for the top's sign-off run.

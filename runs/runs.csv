@@ -7,3 +7,7 @@ lane-place-ft2,2026-12-23,dfe_lane,place,20.7,0.0,,0,,4131.0,33262,two floating 
 top-place-ft2,2026-12-23,veranda_dfe,place,10.6,0.0,,0,,1893.8,12333,placed-tile views (estimate); die 777 x 130 um
 lane-route-ft4,2026-12-23,dfe_lane,route,-0.9,-0.9,15.0,0,1605,4866.4,39616,global-route slack after repair; detailed route stopped in pass 3 at 1605 markers (10624 after pass 1); superseded netlist
 lane-cts-ft2,2026-12-23,dfe_lane,cts,9.8,0.0,15.0,,,4222.6,33977,build/dfe_lane/ft2; insertion 256.3 to 272.8 ps (mean 265.4) at SS; hold buffers 0.32%; SLVT 0.0%
+lane-route-r0,2026-12-24,dfe_lane,route,-50.4,-1442.7,12.7,0,0,4222.8,33970,extracted slack before the eco stage existed; 41 slew violations on one 117-load net; resizer crashed on the extracted database
+lane-final-r1,2026-12-24,dfe_lane,views,23.9,0.0,11.2,0,0,4245.6,34120,eco by 48 threshold swaps from -31.1 ps; insertion 228.0 to 265.2 ps at SS (below 250)
+lane-final-r2,2026-12-24,dfe_lane,views,11.0,0.0,13.0,0,0,4249.1,34159,SIGNOFF PASS; insertion 263.5 to 292.6 ps at SS; SLVT 0.01%; hold buffers 0.81%
+top-final-v2,2026-12-24,veranda_dfe,route,-89.9,-2404.2,0.5,0,3356,2129.7,14169,global-route slack after hold repair with setup left to eco; markers after the first detailed pass; placement estimate of root to tile pin 300.5 to 303.8 ps

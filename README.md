@@ -10,55 +10,61 @@ in 10-bit symbols. The block is hardened on ASAP7 as eight `dfe_lane` tiles in
 one row inside the top level `veranda_dfe`, with one 64x64 SRAM delay line per
 lane and an AHB-Lite configuration port.
 
+![Routed lane tile](runs/dfe_lane_route.png)
+
 ![Placed top level](runs/veranda_dfe_place.png)
 
-The picture shows the placed top (777 x 130 um): the eight tiles in blue, the
+The first picture shows the routed tile (87.6 x 87.8 um), coloured by
+module. The second shows the placed top (777 x 130 um): the eight tiles in blue, the
 SRAMs in orange at the north-east corner of each tile, the output logic of
 each lane around its SRAM, the feeder strip along the south edge and the west
 block.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized with scan flops
-and clock gates and placed at 903 ps on their floorplans. The clock tree,
-routing, GDS, hand-off views and the full `signoff run` are the next work. The
-RTL passes its testbench against the reference model, with mutants and
-coverage, and CI runs the function sign-off with mutants and coverage, the tile flow through placement
-and the early sign-off of both levels.
+The tile `dfe_lane` is **signed off**: `signoff run signoff/dfe_lane.toml`
+gives SIGNOFF PASS on commit `f0a2c0b` (`runs/signoff/dfe_lane.txt`). The top
+`veranda_dfe` is **not signed off**. It is placed, clocked and globally
+routed on the tile's final views, and its detailed routing, GDS and sign-off
+run are open. Its figures so far and its misses are listed below, in
+`signoff/pending` and under open items.
+
+RTL freeze is declared at commit `8f935ae`, the last one that changed `rtl/`.
+After it, an RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Targets and measured results
 
-Figures come from the runs in `runs/` on the RTL and scripts of commit `6091df4`. Slack is at SS
-(0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, with placement
-parasitics and ideal clocks, so every slack is an estimate until the clock
-tree and extraction. Top figures rest on a view of the placed tile and are
-estimates too.
+Tile figures come from run `lane-final-r2` and the sign-off run of commit
+`f0a2c0b`, at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics. Top
+figures come from the run named in each row.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, tile | 903 ps | worst functional slack +20.7 ps, TNS 0 | lane-place-ft2 |
-| core and fabric clock, top | 903 ps, 2.5 ns | worst slack +10.6 ps, TNS 0 (estimate) | top-place-ft2 |
-| FFE, FEC, AHB port budgets | 587, 400, 1250 ps | in the top's slack above, `at_mean_arrival` | top-place-ft2 |
-| scan-enable fan-out in the flow SDC | timed at 10 ns at sign-off | -33.6 ps at 903 ps (flow only) | lane-place-ft2 |
+| core clock, tile | 903 ps | setup +11.0 ps, hold +27.4 ps (SS) and +13.0 ps (FF), both modes | signoff dfe_lane, `f0a2c0b` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff dfe_lane, `f0a2c0b` |
+| core and fabric clock, top | 903 ps, 2.5 ns | clock stage (placement estimate): setup -9.8 ps, hold +22.6 ps (SS) and -4.9 ps (FF); global route: setup -89.9 ps, hold +29.9 / +0.5 ps; not extracted yet | top-final-v2 |
+| top sign-off | SIGNOFF PASS | not run on a routed top; the early run on the clocked top passes lock, placement, sdc, constrained and exceptions | top-final-v2 |
 | throughput | 64 symbols per cycle | 64 | bench `workload` |
-| bit-exact outputs | every output, every cycle | 9 of 9 bench runs pass | bench |
+| bit-exact outputs | every output, every cycle | 9 of 9 bench runs pass, also on the tile's final netlist | signoff dfe_lane |
 | sample in to FEC symbol out | 80 cycles or fewer | 77 at most (asserted in every vector run) | bench |
 | nearest floating tap | 4 cycles or fewer | 4, bit-exact at position 32 | bench `reflect` |
-| tile utilization | 56% | 56.4% at floorplan, 56.9% placed | lane-place-ft2 |
-| channels between tiles | 12 um or less | 7.9 um | top-place-ft2 |
-| SLVT share | 25% or less | 0.0% (tile), 0.0% (top) | lane-place-ft2, top-place-ft2 |
-| scan chains | 8 per tile, 8 at the top | 8 per tile, 7 `rx_clk` and 1 `hclk` at the top; tile shift simulation passes 8 of 8 | lane-place-ft2 |
-| east and west chain pins | same layer and track | 32 of 32 matched | lane-place-ft2 |
-| layers | tile M1-M5, top M1-M7, M8 and M9 for power | as set, checked by `tools/check_floorplan.py` | CI |
-| mutants | 85% and 70% | 93% and 100% (28 of 30, 20 of 20) | mutants |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | coverage |
-| planned size | about 224,000 cells | 8 x 33,491 + 10,925 = 278,853 synthesized | lane-place-ft2, top-place-ft2 |
-| tile clock insertion | 250 to 330 ps | 256.3 to 272.8 ps at SS, skew 16.6 ps (trial, above the plan's 250 to 265 ps window) | lane-cts-ft2 |
-| root to flop, skew | 600 ps, 100 ps | not yet measured | |
-| static IR drop | 3% per rail | not yet measured | |
-| hold buffers | under 8% of cell area | not yet measured | |
-| tile Liberty against extracted timing | 10 ps per arc | not yet measured | |
-| top on models against flat timing | 15 ps per endpoint | not yet measured | |
+| tile clock insertion | 250 to 330 ps | 263.5 to 292.6 ps at SS, 155.7 to 173.2 ps at FF (plan's window 250 to 265 ps missed by 27.6 ps) | lane-final-r2 |
+| root to tile pin | 320 ps (plan) | 300.5 to 303.8 ps at SS, placement estimate | top-final-v2 clock stage |
+| root to any flop, skew | 600 ps, 100 ps | not measured flat; placement estimate 513.5 to 615.7 ps for the top's registers, 564.0 to 596.4 ps for tile flops | top-final-v2 clock stage |
+| tile utilization | 56% | 56.4% at floorplan, 58.6% final | signoff dfe_lane |
+| channels between tiles | 12 um or less | 7.9 um | top-final-v2 |
+| SLVT share | 25% or less | 0.01% (tile), 0.1% (top) | check-cells |
+| hold buffers | under 8% of cell area | 0.81% (tile), 5.2% (1,235 buffers, functional session) (top) | check-cells |
+| static IR drop | 3% per rail (1.0% tile, 2.0% top) | 0.34% (tile), not measured (top) | signoff |
+| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 on the final tile netlist; top: 72 of 72 chains on the placed netlists of the previous session, not yet on the final one | scan-shift |
+| east and west chain pins | same layer and track | 32 of 32 in the final LEF | lane-final-r2 views |
+| tile Liberty against extracted timing | 10 ps per arc | setup within 5.3 ps, hold within 3.5 ps, clock tree within 5.6 ps; clock-to-output misses by up to 21.7 ps (late) and 41.4 ps (early) at SS | check-view-match |
+| top on models against flat timing | 15 ps per endpoint | not measured: needs the top's sign-off run | check-model-match |
+| four-state reset check | no control output unknown | pass, and fails on two planted missing resets | xstate |
+| mutants | 85% and 70% | 96.7% and 100% | signoff dfe_lane |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff dfe_lane |
+| planned size | about 224,000 cells | 8 x 34,159 + 14,169 (top, at the clock stage) placed | signoff |
 
 ## Tools
 
@@ -71,10 +77,13 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, vector check, RTL sign-off with mutants and coverage, tile flow through placement, early sign-off of both levels, floorplan and scan check |
+| `make ci` | the test command: model self-test, vector check, RTL sign-off with mutants and coverage, tile flow through placement with its cell census, four-state simulation, early sign-off of both levels, floorplan and scan check |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on each, then the own checks, with each level's verdict at the end |
 | `make bench` | the testbench's nine runs on the RTL |
+| `make lane-views`, `make top-finish top-handoff` | the flow of each level to its GDS and hand-off views |
+| `make check-timing` | flat timing, tile views against extraction, top on models against flat timing, clock report (after both sign-off runs) |
+| `make xstate`, `make scan-shift`, `make check-cells` | four-state reset simulation, scan shift through every chain, SLVT and hold-buffer shares |
 | `make model` | regenerates the vectors in `tests/cases/` from the reference model |
-| `make lane-place`, `make top-place` | the flow of each level through placement |
 
 `.ci/run` runs `make ci`. Build results go to `build/`, which may be a link
 to a cache folder.
@@ -91,27 +100,33 @@ to a cache folder.
 
 ## Open items
 
-- The clock tree, routing, GDS, hand-off views and a whole `signoff run` of
-  either level have not been run on the two-tap design. A clock-tree trial
-  on the two-tap tile reached 256.3 to 272.8 ps of insertion at SS with
-  setup +9.8 ps and hold +15.0 ps at FF, and a routing trial on the
-  superseded four-tap tile was stopped in its third detailed-routing pass
-  with 1,605 markers left (`runs/2026-12-23_lane_route.rst`).
-- The wider tile puts the far tile's clock pin about 733 um from the root,
-  so root to flop is estimated at 603 to 618 ps against 600 ps
-  (`doc/design_review.rst`, case T1).
-- The flow SDC times the scan-enable fan-out at the functional period, and
-  the tile's placement stage reports -33.6 ps on scan-enable pins only. The
-  functional paths meet with +20.7 ps.
+- The top is not signed off and has not been taken through a whole
+  `signoff run`. Its routing is capped at two detailed-routing passes, and
+  the first left 3,356 markers; each pass takes 20 to 25 minutes at 14
+  threads over the tile abstracts. The route stage leaves setup to the eco
+  stage, and global route reads -89.9 ps on the FFE error-sign registers.
+- Flat timing, the top on models against flat timing and the flat clock
+  report (`make check-timing`) need the top's sign-off run and have no
+  figure yet.
+- Root to flop at the top is estimated at 615.7 ps for the north registers
+  and 596.4 ps for tile flops, against 600 ps (`doc/design_review.rst`, case
+  T1).
+- The tile's Liberty views miss its extraction on clock-to-output arcs by up
+  to 21.7 ps (late) and 41.4 ps (early) at SS (`signoff/pending`). The early
+  miss comes from one arc serving both the late and the early path, which
+  makes hold at the top on paths from tile outputs optimistic.
+- The tile's latest flop is clocked 292.6 ps after its pin at SS, inside the
+  required 250 to 330 ps but 27.6 ps past the plan's window.
+- The flow's own stage reports count only hold buffers named `hold` at the
+  top of the hierarchy (0.32% in the tile); `make check-cells` counts them at
+  every depth (0.81%).
+- `tests/scan/scan_shift.py` names its converted netlists by file stem, so
+  two databases of the same name overwrite each other; the make targets pass
+  netlists instead.
 - Two mutants survive, both in the configuration crossing:
   `cfg_cdc.sv:137` (fabric reset term of the request window) shows only with
   a fabric reset shorter than the 40 ns minimum, and `sync_2ff.sv:15`
   (acknowledge synchronizer inverted) gives the same toggle edges. The RTL
-  simulation has no synchronizer skew, so the discard window of the
-  crossing is exercised only in the order in which RTL delivers the reset
-  and the toggle.
-- The top places `cfg_master` in lane 0's output strip rather than in the
-  west block, and its worst paths run from the core reset synchronizer to
-  lanes 5 to 7.
+  simulation has no synchronizer skew.
 - No setting of `FLOAT_TAPS` reaches the planned 26,000 cells per tile; two
   taps (33,491 cells) come nearest.
