@@ -68,14 +68,28 @@ registers and hold at +29.9 ps (SS) and +0.5 ps (FF) after repair. Setup
 repair at global route ran for over a quarter of an hour without finishing
 its first pass, so the stage now leaves setup to the eco stage's threshold
 swaps. The first detailed pass took about 20 minutes at 14 threads and left
-3,356 markers. The second was not converging in an earlier attempt (4,240
-markers at 30% of the die).
+3,356 markers, and the second left 722. The stage stops there.
 
-5 Unchecked
-===========
+5 Extraction, ECO and sign-off
+==============================
 
-The top's eco, finish and hand-off stages and its whole sign-off run have
-not run on a routed database. An early sign-off run on the clocked top
-(``signoff run --early``) passes lock, placement, sdc, constrained and
-exceptions. Flat timing, the models against flat timing and the flat clock
-report wait for the top's sign-off run.
+Extraction read setup at -10.2 ps, which ten threshold swaps took to +14.7
+ps, and hold at +9.1 ps (SS) and -17.0 ps (FF), which the eco stage does not
+repair. The GDS streamed with the tile's GDS in place and the SRAM as an
+empty abstract. ``signoff run signoff/veranda_dfe.toml`` then gave SIGNOFF
+FAIL with 22 checks passed. Its failing items are listed below::
+
+    hold/func/FF   -0.020323 ns, scan_in[67] to u_out0.u_erasure/word_decision[8]_reg/SI; 427 of 7036 endpoints miss
+    drop/VDD       11.17 % (at most 2), 78.2 mV at u_out7.u_delay.u_sram.u_mem
+    slew/func/SS   19 pins over; worst _11505_/A 4.295 ns (at most 0.32)
+    routing        501 router markers, 23 shorts
+    drc            841 violations, 675 of them M6.W.2
+    lvs            7 shorts
+    structure      16 constant outputs, 19 unread inputs not listed
+    crossings      726 crossings with no [[crossing]] entry
+
+The check passed for bench, gatesim, equiv, rtl, coverage, mutants, clocks,
+sdc, constrained, exceptions, corners, parasitics, macros, grid, placement,
+power (229.3 mW) and the rebuilt feed points. The shift simulation passes 72
+of 72 chains on the final netlists, and flat timing reads func SS setup -11.0
+ps and func FF hold -6.7 ps.

@@ -11,3 +11,4 @@ lane-route-r0,2026-12-24,dfe_lane,route,-50.4,-1442.7,12.7,0,0,4222.8,33970,extr
 lane-final-r1,2026-12-24,dfe_lane,views,23.9,0.0,11.2,0,0,4245.6,34120,eco by 48 threshold swaps from -31.1 ps; insertion 228.0 to 265.2 ps at SS (below 250)
 lane-final-r2,2026-12-24,dfe_lane,views,11.0,0.0,13.0,0,0,4249.1,34159,SIGNOFF PASS; insertion 263.5 to 292.6 ps at SS; SLVT 0.01%; hold buffers 0.81%
 top-final-v2,2026-12-24,veranda_dfe,route,-89.9,-2404.2,0.5,0,3356,2129.7,14169,global-route slack after hold repair with setup left to eco; markers after the first detailed pass; placement estimate of root to tile pin 300.5 to 303.8 ps
+top-final-v2-signoff,2026-12-24,veranda_dfe,signoff,16.3,,-20.3,,841,2153.6,14395,SIGNOFF FAIL: 22 passed; routing 501 markers; ir 11.17% VDD; slew 19 pins; structure and crossings entries missing

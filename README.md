@@ -12,22 +12,21 @@ lane and an AHB-Lite configuration port.
 
 ![Routed lane tile](runs/dfe_lane_route.png)
 
-![Placed top level](runs/veranda_dfe_place.png)
+![Routed top level](runs/veranda_dfe_route.png)
 
 The first picture shows the routed tile (87.6 x 87.8 um), coloured by
-module. The second shows the placed top (777 x 130 um): the eight tiles in blue, the
-SRAMs in orange at the north-east corner of each tile, the output logic of
-each lane around its SRAM, the feeder strip along the south edge and the west
-block.
+module. The second shows the routed top (777 x 130 um): the eight tiles, the SRAMs
+at the north-east corner of each tile with the output strip around them,
+the feeder strip along the south edge and the west block.
 
 ## Status
 
 The tile `dfe_lane` is **signed off**: `signoff run signoff/dfe_lane.toml`
 gives SIGNOFF PASS on commit `f0a2c0b` (`runs/signoff/dfe_lane.txt`). The top
-`veranda_dfe` is **not signed off**. It is placed, clocked and globally
-routed on the tile's final views, and its detailed routing, GDS and sign-off
-run are open. Its figures so far and its misses are listed below, in
-`signoff/pending` and under open items.
+`veranda_dfe` is **not signed off**: its whole `signoff run` on the tile's
+final views gives SIGNOFF FAIL with 22 checks passed and 9 failed
+(`runs/signoff/veranda_dfe.txt`, run `top-final-v2`). Each miss stands in
+`signoff/pending` with its figure.
 
 RTL freeze is declared at commit `8f935ae`, the last one that changed `rtl/`.
 After it, an RTL change needs a reason from a report, a review or a failing
@@ -43,28 +42,29 @@ figures come from the run named in each row.
 |---|---|---|---|
 | core clock, tile | 903 ps | setup +11.0 ps, hold +27.4 ps (SS) and +13.0 ps (FF), both modes | signoff dfe_lane, `f0a2c0b` |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff dfe_lane, `f0a2c0b` |
-| core and fabric clock, top | 903 ps, 2.5 ns | clock stage (placement estimate): setup -9.8 ps, hold +22.6 ps (SS) and -4.9 ps (FF); global route: setup -89.9 ps, hold +29.9 / +0.5 ps; not extracted yet | top-final-v2 |
-| top sign-off | SIGNOFF PASS | not run on a routed top; the early run on the clocked top passes lock, placement, sdc, constrained and exceptions | top-final-v2 |
+| core and fabric clock, top | 903 ps, 2.5 ns | setup +16.3 ps; hold -20.3 ps at FF and -9.3 ps at TT (scan inputs to output-strip SI pins) | signoff veranda_dfe, top-final-v2 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: structure, crossings, routing (501 markers), drc (841), lvs (7 shorts), ir, slack, electrical, record | signoff veranda_dfe, top-final-v2 |
 | throughput | 64 symbols per cycle | 64 | bench `workload` |
 | bit-exact outputs | every output, every cycle | 9 of 9 bench runs pass, also on the tile's final netlist | signoff dfe_lane |
 | sample in to FEC symbol out | 80 cycles or fewer | 77 at most (asserted in every vector run) | bench |
 | nearest floating tap | 4 cycles or fewer | 4, bit-exact at position 32 | bench `reflect` |
 | tile clock insertion | 250 to 330 ps | 263.5 to 292.6 ps at SS, 155.7 to 173.2 ps at FF (plan's window 250 to 265 ps missed by 27.6 ps) | lane-final-r2 |
 | root to tile pin | 320 ps (plan) | 300.5 to 303.8 ps at SS, placement estimate | top-final-v2 clock stage |
-| root to any flop, skew | 600 ps, 100 ps | not measured flat; placement estimate 513.5 to 615.7 ps for the top's registers, 564.0 to 596.4 ps for tile flops | top-final-v2 clock stage |
+| root to any flop, skew | 600 ps, 100 ps | top registers: latency 628.2 ps, skew 79.1 ps (sign-off's figures, top registers only); flat report over tile flops pending | signoff veranda_dfe |
 | tile utilization | 56% | 56.4% at floorplan, 58.6% final | signoff dfe_lane |
 | channels between tiles | 12 um or less | 7.9 um | top-final-v2 |
-| SLVT share | 25% or less | 0.01% (tile), 0.1% (top) | check-cells |
-| hold buffers | under 8% of cell area | 0.81% (tile), 5.2% (1,235 buffers, functional session) (top) | check-cells |
-| static IR drop | 3% per rail (1.0% tile, 2.0% top) | 0.34% (tile), not measured (top) | signoff |
-| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 on the final tile netlist; top: 72 of 72 chains on the placed netlists of the previous session, not yet on the final one | scan-shift |
+| SLVT share | 25% or less | 0.01% (tile), 0.19% (top) | check-cells |
+| hold buffers | under 8% of cell area | 0.81% (tile), 5.77% (top) | check-cells |
+| static IR drop | 3% per rail (1.0% tile, 2.0% top) | 0.34% (tile); 11.17% VDD and 3.96% VSS at the top's SRAMs | signoff |
+| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 on the final tile netlist and 72 of 72 on the final top netlist | scan-shift |
 | east and west chain pins | same layer and track | 32 of 32 in the final LEF | lane-final-r2 views |
 | tile Liberty against extracted timing | 10 ps per arc | setup within 5.3 ps, hold within 3.5 ps, clock tree within 5.6 ps; clock-to-output misses by up to 21.7 ps (late) and 41.4 ps (early) at SS | check-view-match |
-| top on models against flat timing | 15 ps per endpoint | not measured: needs the top's sign-off run | check-model-match |
+| flat timing | both modes, SS and FF | func SS setup -11.0 ps at the FFE feeder flops, func FF hold -6.7 ps | check-flat-timing |
+| top on models against flat timing | 15 ps per endpoint | run, figure in `build/timing/model_match.rpt` once written | check-model-match |
 | four-state reset check | no control output unknown | pass, and fails on two planted missing resets | xstate |
 | mutants | 85% and 70% | 96.7% and 100% | signoff dfe_lane |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff dfe_lane |
-| planned size | about 224,000 cells | 8 x 34,159 + 14,169 (top, at the clock stage) placed | signoff |
+| planned size | about 224,000 cells | 8 x 34,159 + 14,395 = 287,667 placed | signoff |
 
 ## Tools
 
@@ -100,21 +100,23 @@ to a cache folder.
 
 ## Open items
 
-- The top is not signed off and has not been taken through a whole
-  `signoff run`. Its routing is capped at two detailed-routing passes, and
-  the first left 3,356 markers; each pass takes 20 to 25 minutes at 14
-  threads over the tile abstracts. The route stage leaves setup to the eco
-  stage, and global route reads -89.9 ps on the FFE error-sign registers.
-- Flat timing, the top on models against flat timing and the flat clock
-  report (`make check-timing`) need the top's sign-off run and have no
-  figure yet.
-- Root to flop at the top is estimated at 615.7 ps for the north registers
-  and 596.4 ps for tile flops, against 600 ps (`doc/design_review.rst`, case
-  T1).
-- The tile's Liberty views miss its extraction on clock-to-output arcs by up
-  to 21.7 ps (late) and 41.4 ps (early) at SS (`signoff/pending`). The early
-  miss comes from one arc serving both the late and the early path, which
-  makes hold at the top on paths from tile outputs optimistic.
+- The top is not signed off (`signoff/pending`). Its routing is capped at
+  two detailed-routing passes, which take about 20 minutes each at 14
+  threads over the tile abstracts, and 501 markers, 23 shorts and 841 DRC
+  violations remain. The power mesh drops 11.17% at the SRAMs, so the M5
+  straps over them need more connection to the mesh. Hold misses by 20.3 ps
+  at FF on scan inputs into the output strip, 19 pins have broken slew, and
+  the AHB's unused bits and the clock-domain crossings still need their
+  entries in `signoff/veranda_dfe.toml`.
+- Flat timing misses setup by 11.0 ps at the FFE feeder flops and hold by
+  6.7 ps at FF, where timing on the tile's models passes setup with +16.3
+  ps. The tile's Liberty views miss its extraction on clock-to-output arcs by
+  up to 21.7 ps (late) and 41.4 ps (early) at SS, because one arc serves both
+  the late and the early path.
+- Root to flop over the whole `rx_clk` domain (tile flops included) is
+  estimated at up to 615.7 ps for the north registers and 596.4 ps for tile
+  flops with placement parasitics, against 600 ps (case T1); sign-off reads
+  628.2 ps of latency at the top's registers.
 - The tile's latest flop is clocked 292.6 ps after its pin at SS, inside the
   required 250 to 330 ps but 27.6 ps past the plan's window.
 - The flow's own stage reports count only hold buffers named `hold` at the
