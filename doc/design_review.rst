@@ -92,6 +92,7 @@ T1    high      The tile is 87.6 um wide, not about 75,     The trunk's buffers 
                 um from the west pin against the plan's     to the eight pins. The tile tree's earliest      (``tools/clock_report.py``)
                 640. At 35 ps per 100 um the trunk needs    flop is set 252 ps after extraction, and its     at SS and FF
                 about 33 ps more than the 320 ps budget,    latest is then 292.6 ps, so the margin to 600
-                so root to flop reaches 603 to 618 ps       ps is small. Open until the flat clock report
-                against the limit of 600.                   of the routed top meets the limits.
+                so root to flop reaches 603 to 618 ps       ps is small. Still open: flat and extracted,
+                against the limit of 600.                   the pins are reached in up to 363.1 ps and
+                                                            tile flops in 673.6 ps at SS.
 ====  ========  ==========================================  ===============================================  ============================

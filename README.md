@@ -49,8 +49,8 @@ figures come from the run named in each row.
 | sample in to FEC symbol out | 80 cycles or fewer | 77 at most (asserted in every vector run) | bench |
 | nearest floating tap | 4 cycles or fewer | 4, bit-exact at position 32 | bench `reflect` |
 | tile clock insertion | 250 to 330 ps | 263.5 to 292.6 ps at SS, 155.7 to 173.2 ps at FF (plan's window 250 to 265 ps missed by 27.6 ps) | lane-final-r2 |
-| root to tile pin | 320 ps (plan) | 300.5 to 303.8 ps at SS, placement estimate | top-final-v2 clock stage |
-| root to any flop, skew | 600 ps, 100 ps | top registers: latency 628.2 ps, skew 79.1 ps (sign-off's figures, top registers only); flat report over tile flops pending | signoff veranda_dfe |
+| root to tile pin | 320 ps (plan) | up to 363.1 ps at SS, 293.7 ps at FF (flat, extracted) | check-clocks |
+| root to any flop, skew | 600 ps, 100 ps | SS: 673.6 ps at a tile flop, skew 129.1 ps; FF: 489.2 ps, skew 89.6 ps (flat, extracted) | check-clocks |
 | tile utilization | 56% | 56.4% at floorplan, 58.6% final | signoff dfe_lane |
 | channels between tiles | 12 um or less | 7.9 um | top-final-v2 |
 | SLVT share | 25% or less | 0.01% (tile), 0.19% (top) | check-cells |
@@ -60,7 +60,7 @@ figures come from the run named in each row.
 | east and west chain pins | same layer and track | 32 of 32 in the final LEF | lane-final-r2 views |
 | tile Liberty against extracted timing | 10 ps per arc | setup within 5.3 ps, hold within 3.5 ps, clock tree within 5.6 ps; clock-to-output misses by up to 21.7 ps (late) and 41.4 ps (early) at SS | check-view-match |
 | flat timing | both modes, SS and FF | func SS setup -11.0 ps at the FFE feeder flops, func FF hold -6.7 ps | check-flat-timing |
-| top on models against flat timing | 15 ps per endpoint | run, figure in `build/timing/model_match.rpt` once written | check-model-match |
+| top on models against flat timing | 15 ps per endpoint | 1,125 setup and 2,230 hold endpoints over 15 ps at SS, worst 710.5 ps at the tile scan inputs | check-model-match |
 | four-state reset check | no control output unknown | pass, and fails on two planted missing resets | xstate |
 | mutants | 85% and 70% | 96.7% and 100% | signoff dfe_lane |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff dfe_lane |
@@ -113,10 +113,12 @@ to a cache folder.
   ps. The tile's Liberty views miss its extraction on clock-to-output arcs by
   up to 21.7 ps (late) and 41.4 ps (early) at SS, because one arc serves both
   the late and the early path.
-- Root to flop over the whole `rx_clk` domain (tile flops included) is
-  estimated at up to 615.7 ps for the north registers and 596.4 ps for tile
-  flops with placement parasitics, against 600 ps (case T1); sign-off reads
-  628.2 ps of latency at the top's registers.
+- Root to flop over the whole `rx_clk` domain misses at SS (case T1): flat
+  and extracted, the tile pins are reached in up to 363.1 ps (placement
+  estimate 303.8 ps), tile flops in up to 673.6 ps, and skew is 129.1 ps.
+  FF meets all three. The top on the tile's models differs from flat timing
+  by up to 710 ps at the tile scan inputs, so the models are not yet fit for
+  the top's timing there.
 - The tile's latest flop is clocked 292.6 ps after its pin at SS, inside the
   required 250 to 330 ps but 27.6 ps past the plan's window.
 - The flow's own stage reports count only hold buffers named `hold` at the
