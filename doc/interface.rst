@@ -97,10 +97,11 @@ every pipeline and handshake that a reset must clear.
 2.1 Transfers
 -------------
 
-The slave decodes ``haddr[11:0]`` and accepts word transfers only. A NONSEQ
-or SEQ transfer with ``hsel`` and ``hready`` high starts an access, and the
-slave treats every beat as a single transfer. IDLE and BUSY transfers get a
-zero-wait OKAY response. The responses are listed below.
+The slave accepts word transfers only, and decodes ``haddr[11:2]`` because a
+word address is aligned. ``haddr[1:0]`` are ignored. A NONSEQ or SEQ transfer
+with ``hsel`` and ``hready`` high starts an access, and the slave treats every
+beat as a single transfer, so only ``htrans[1]`` is read. IDLE and BUSY
+transfers get a zero-wait OKAY response. The responses are listed below.
 
 ==========================================  ===================================
 case                                        response

@@ -33,7 +33,7 @@ write_timing_model -library_name dfe_lane_$corner -cell_name $design $views/dfe_
 note "timing view             $views/dfe_lane_$corner.lib"
 
 if {$::env(VIEW_MAIN)} {
-    write_abstract_lef $views/dfe_lane.lef
+    write_abstract_lef -bloat_occupied_layers $views/dfe_lane.lef
     write_verilog -remove_cells [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_R] $views/dfe_lane.v
     write_sdc $views/dfe_lane.sdc
     note "abstract                $views/dfe_lane.lef"
