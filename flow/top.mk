@@ -81,7 +81,7 @@ top_ROW_MIN_WIDTH  := 14
 top_TAP_CELL       := TAPCELL_ASAP7_75t_R
 top_TAP_DISTANCE   := 25
 top_SIGNAL_LAYERS  := M2 M7
-top_CLOCK_LAYERS   := M4 M7
+top_CLOCK_LAYERS   := M6 M7
 top_PIN_LAYER_NS   := M5
 top_PIN_LAYER_EW   := M4
 top_PIN_DEPTH      := 0.192
@@ -90,22 +90,28 @@ top_PIN_SRAM_CLEARANCE := 2
 # =============================================================================
 # Power grid
 # =============================================================================
-# M5 straps as in the tile, an M8 and M9 mesh above everything, and bumps on
-# the M9 straps of each net every BUMP_PITCH.
+# M5 straps as in the tile, M6 and M7 straps at the widest legal width, an
+# M8 and M9 mesh above everything, and bumps every BUMP_PITCH for each rail
+# on the M9 straps. The pitches hold the static drop within the top's 2.0%
+# with every SRAM at its sign-off power (see doc/plan.rst).
 top_STRAP_WIDTH       := 0.12
 top_STRAP_SPACING     := 0.072
 top_STRAP_PITCH       := 5.376
 top_STRAP_OFFSET      := 2.676
-top_SRAM_STRAP_PITCH  := 2.688
-top_SRAM_STRAP_OFFSET := 0.5
+top_UPPER_STRAP_WIDTH := 0.544
+top_UPPER_STRAP_PITCH := 5.4
+top_UPPER_CUT_PITCH   := 0.078
 top_MESH_WIDTH        := 1.6
-top_M8_PITCH          := 10.8
-top_M8_OFFSET         := 2
-top_M9_OFFSET         := 24.2
+top_MESH_PITCH        := 5.4
+top_MESH_OFFSET       := 1
+top_M8_M9_CUT_PITCH   := 0.114
+top_SRAM_STRAP_WIDTH  := 0.312
+top_SRAM_STRAP_PITCH  := 1.344
+top_SRAM_STRAP_OFFSET := 0.3
 top_BUMP_PITCH        := 50
 top_BUMP_SIZE         := 16
-top_M5_M8_CUT_PITCH   := 0.08 0.08
-top_M8_M9_CUT_PITCH   := 0.114
+top_BUMP_OFFSET_X     := 25
+top_BUMP_OFFSET_Y     := 15
 
 # =============================================================================
 # Placement
@@ -121,13 +127,16 @@ top_IMAGE_WIDTH   := 1600
 # and a binary tree of the same buffers reaches the eight tile pins over
 # equal wire. They are SLVT, because the buffers' own delay is most of the
 # 730 um reach. Each lane's registers and SRAM hang on taps beside its tile
-# pin, behind delay buffers that match the tile's own insertion.
+# pin, behind delay buffers that match the tile's own insertion. Clock nets
+# take M6 and M7, whose default-width wire has 40% less resistance than M4
+# or M5 (the trunk read 363 ps on M4 at SS against 290 ps planned).
 top_MODE_SDC               := constraints/veranda_dfe.sdc
 top_STAGE_COMMON           := flow/veranda_dfe/top_common.tcl
-top_CLOCK_WIRE_LAYER       := M5
+top_CLOCK_WIRE_LAYER       := M6
 top_TRUNK_BUFFER           := BUFx16f_ASAP7_75t_SL
 top_TRUNK_REPEATER_PITCH   := 130
 top_LANE_TAP_BUFFER        := BUFx8_ASAP7_75t_L
+top_TAP_DRIVER_OFFSET      := 2
 top_CTS_ROOT_BUFFER        := BUFx12_ASAP7_75t_L
 top_CTS_BUFFERS            := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 top_CTS_DELAY_BUFFER       := BUFx4_ASAP7_75t_R
@@ -135,9 +144,9 @@ top_CTS_DELAY_CHOICES      := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75
                               BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 top_CTS_SETUP_MARGIN       := 10
 # The SRAM is clocked ahead of its lane's registers, so that the tile's
-# results meet its 50 ps hold without buffers and its 218 ps read still
-# reaches the registers after their hold.
-top_SRAM_CLOCK_LEAD        := 80
+# results meet its 50 ps hold with fewer buffers. The lead is held to 40 ps,
+# because the SRAM pins count in the domain's 100 ps skew.
+top_SRAM_CLOCK_LEAD        := 40
 
 # =============================================================================
 # Post-tree repair
@@ -153,8 +162,10 @@ top_HOLD_LIMIT  := 8
 # Signals take M2 to M7, and the tiles block M1 to M5 under their outline.
 top_ROUTE_ADJUSTMENT    := M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 top_ROUTE_MARKER_LIMIT  := 5000
-top_ROUTE_END_ITER      := 1
+top_ROUTE_END_ITER      := 30
 top_ROUTE_SETUP_MARGIN  := 30
+# Extraction read FF hold 17 ps worse than the global-route estimate.
+top_ROUTE_HOLD_MARGIN   := 15
 top_FILL_CELLS          := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
                            FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 top_MACRO_GDS           := $(top_TILE_GDS)
@@ -194,9 +205,10 @@ top_keys_floorplan := MACRO_LEFS CORE_MARGIN WEST_WIDTH CHANNEL_WIDTH CHANNEL_LI
                       TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS
 top_keys_pins      := PIN_LAYER_NS PIN_LAYER_EW PIN_DEPTH PIN_SRAM_CLEARANCE STRAP_WIDTH \
                       STRAP_SPACING STRAP_PITCH STRAP_OFFSET
-top_keys_pdn       := STRAP_WIDTH STRAP_SPACING STRAP_PITCH STRAP_OFFSET SRAM_STRAP_PITCH \
-                      SRAM_STRAP_OFFSET MESH_WIDTH M8_PITCH M8_OFFSET M9_OFFSET BUMP_PITCH \
-                      BUMP_SIZE M5_M8_CUT_PITCH M8_M9_CUT_PITCH MACRO_HALO
+top_keys_pdn       := STRAP_WIDTH STRAP_SPACING STRAP_PITCH STRAP_OFFSET UPPER_STRAP_WIDTH \
+                      UPPER_STRAP_PITCH UPPER_CUT_PITCH MESH_WIDTH MESH_PITCH MESH_OFFSET \
+                      M8_M9_CUT_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH SRAM_STRAP_OFFSET \
+                      BUMP_PITCH BUMP_SIZE BUMP_OFFSET_X BUMP_OFFSET_Y MACRO_HALO
 top_keys_place_all := SDC SDC_FILES SIGNAL_LAYERS CLOCK_LAYERS VIEW_DIR SRAM_LIB TILE_LIBS
 top_keys_gplace    := $(top_keys_place_all) PLACE_DENSITY MACRO_HALO
 top_keys_place     := $(top_keys_place_all) SLVT_LIMIT SETUP_MARGIN IMAGE_WIDTH CHANNEL_LIMIT
@@ -204,9 +216,9 @@ top_keys_built     := $(top_keys_place_all) MODE_SDC STAGE_COMMON CLOCK_WIRE_LAY
                       HOLD_LIMIT HOLD_MARGIN
 top_keys_cts       := $(top_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER \
                       CTS_DELAY_CHOICES CTS_SETUP_MARGIN TRUNK_BUFFER TRUNK_REPEATER_PITCH \
-                      LANE_TAP_BUFFER TILE_CLOCK_REPORT SRAM_CLOCK_LEAD
+                      LANE_TAP_BUFFER TAP_DRIVER_OFFSET TILE_CLOCK_REPORT SRAM_CLOCK_LEAD
 top_keys_route     := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT ROUTE_END_ITER \
-                      IMAGE_WIDTH
+                      ROUTE_HOLD_MARGIN IMAGE_WIDTH
 top_keys_eco       := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT
 top_keys_finish    := $(top_keys_built) FILL_CELLS MACRO_LEFS MACRO_GDS EMPTY_CELLS
 

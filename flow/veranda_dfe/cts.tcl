@@ -153,11 +153,18 @@ proc drive_group {group input level} {
         drive_group [lrange $group $half end] $net [expr {$level + 1}]
         return
     }
+    # The last node drives the two tile pins alone, so that they see a sharp
+    # edge. The lane taps are delayed to the tiles' insertion anyway, and
+    # hang on a buffer of their own beside it.
     foreach lane $group {
         [dict get $::tile_pins $lane] connect $net
+    }
+    set taps [clock_buffer clock_taps_${level}_[lindex $group 0] $::trunk_master \
+        [expr {$x + [dbu $::env(TAP_DRIVER_OFFSET)]}] $::trunk_y $input]
+    foreach lane $group {
         foreach side {south north} {
             set tap [clock_buffer clock_lane_${lane}_$side $::tap_master [dict get $::pin_x $lane] \
-                $::trunk_y $net]
+                $::trunk_y $taps]
             dict set ::lane_taps ${lane}_$side $tap
         }
     }
@@ -174,12 +181,14 @@ dict for {group tap} $lane_taps {
     }
 }
 
-# Trunk and tile drops at double width and spacing
+# Trunk and tile drops at double spacing. They keep the default width,
+# because the deck forbids even multiples of the minimum width on M4 to M7,
+# and the wider legal widths need bar vias that the router does not draw.
 set rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-    $layer_rule setWidth [expr {2 * [$layer getWidth]}]
+    $layer_rule setWidth [$layer getWidth]
     $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
 foreach trunk_net [concat $root_net [lrange $clock_nets 0 end]] {

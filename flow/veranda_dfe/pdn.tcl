@@ -22,37 +22,45 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $::env(STRAP_WIDTH) \
     -spacing $::env(STRAP_SPACING) -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
 
-set mesh_width $::env(MESH_WIDTH)
-set m8_pitch   $::env(M8_PITCH)
-set m9_pitch   $::env(BUMP_PITCH)
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $m8_pitch \
-    -spacing [expr {$m8_pitch / 2.0 - $mesh_width}] -offset $::env(M8_OFFSET)
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $m9_pitch \
-    -spacing [expr {$m9_pitch / 2.0 - $mesh_width}] -offset $::env(M9_OFFSET)
+# Stacked vias from M5 straight to a wide M8 strap leave M6 pads as tall as
+# the strap, over the deck's 640 nm limit, so M6 and M7 carry straps of their
+# own at the widest legal width.
+proc mesh_layer {layer width pitch} {
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
+        -spacing [expr {$pitch / 2.0 - $width}] -offset $::env(MESH_OFFSET)
+}
+mesh_layer M6 $::env(UPPER_STRAP_WIDTH) $::env(UPPER_STRAP_PITCH)
+mesh_layer M7 $::env(UPPER_STRAP_WIDTH) $::env(UPPER_STRAP_PITCH)
+mesh_layer M8 $::env(MESH_WIDTH) $::env(MESH_PITCH)
+mesh_layer M9 $::env(MESH_WIDTH) $::env(MESH_PITCH)
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# pdngen packs V6 cuts 34 nm apart where the deck wants 45, and its M8 to M9
-# arrays fail the GDS wire check, so both get a wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(M5_M8_CUT_PITCH)
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen packs V6 and V7 cuts 34 nm apart where the deck wants 45, and its
+# M8 to M9 arrays fail the GDS wire check, so these get a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(UPPER_CUT_PITCH)
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $::env(UPPER_CUT_PITCH)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(M8_M9_CUT_PITCH)
 
 # =============================================================================
 # Macro grids
 # =============================================================================
-# The tiles' M5 straps are their supply pins, reached from M8 by stacked vias.
+# The tiles' M5 straps are their supply pins, and the M6 straps cross them.
 define_pdn_grid -name tiles -macro -cells $::env(TILE_MASTER) -voltage_domains CORE \
     -halo $::env(MACRO_HALO)
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch $::env(M5_M8_CUT_PITCH)
+add_pdn_connect -grid tiles -layers {M5 M6}
 
-# The SRAMs' supply pins run across them on M4, so M5 straps cross them.
+# The SRAMs' supply pins run across them on M4. Each SRAM draws about a
+# tile's current density six times over, so wide M5 straps cross them at
+# half the core pitch.
 define_pdn_grid -name srams -macro -cells $::env(SRAM_MASTER) -voltage_domains CORE \
     -halo $::env(MACRO_HALO)
-add_pdn_stripe -grid srams -layer M5 -width $::env(STRAP_WIDTH) \
-    -spacing $::env(STRAP_SPACING) -pitch $::env(SRAM_STRAP_PITCH) \
-    -offset $::env(SRAM_STRAP_OFFSET)
+add_pdn_stripe -grid srams -layer M5 -width $::env(SRAM_STRAP_WIDTH) \
+    -spacing [expr {$::env(SRAM_STRAP_PITCH) / 2.0 - $::env(SRAM_STRAP_WIDTH)}] \
+    -pitch $::env(SRAM_STRAP_PITCH) -offset $::env(SRAM_STRAP_OFFSET)
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch $::env(M5_M8_CUT_PITCH)
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 global_connect
@@ -133,27 +141,42 @@ dict for {layer count} $shapes {
     note [format "%-23s %d shapes" $layer $count]
 }
 note [format "%-23s %d" "vias" $vias]
-note "mesh                    M8 $mesh_width um every $m8_pitch um, M9 $mesh_width um every $m9_pitch um, each net"
+note "mesh                    M6 and M7 $::env(UPPER_STRAP_WIDTH) um, M8 and M9 $::env(MESH_WIDTH) um, each net every $::env(MESH_PITCH) um"
 
-# Bumps every BUMP_PITCH along each net's M9 straps, VSS rows half a pitch
-# above VDD rows. Each bump is a pad of BUMP_SIZE, fed at three points on the
-# strap under it.
-set bump_size $::env(BUMP_SIZE)
+# Bumps every BUMP_PITCH for each rail in both directions, the two rails
+# alternating along each row. A bump is a pad of BUMP_SIZE, and it feeds
+# every strap of its net under the pad at three points.
+set bump_pitch $::env(BUMP_PITCH)
+set bump_size  $::env(BUMP_SIZE)
+set half_pad   [expr {$bump_size / 2.0}]
+set width_um   [um [$die xMax]]
+set height_um  [um [$die yMax]]
 array set sources {}
-set first_row(VDD) [expr {[um [$die yMin]] + $m9_pitch / 2.0}]
-set first_row(VSS) [expr {$first_row(VDD) + $m9_pitch / 2.0}]
-set top [expr {[um [$core yMax]] - $bump_size / 2.0}]
-foreach name {VDD VSS} {
-    set count 0
-    foreach x [lsort -integer -unique [dict get $m9 $name]] {
-        for {set y $first_row($name)} {$y <= $top} {set y [expr {$y + $m9_pitch}]} {
-            incr count
-            foreach dy [list [expr {-$bump_size / 2.0 + 2}] 0 [expr {$bump_size / 2.0 - 2}]] {
-                lappend sources($name) [format {["M9", %.3f, %.3f]} [um $x] [expr {$y + $dy}]]
+array set bumps {VDD 0 VSS 0}
+for {set y $::env(BUMP_OFFSET_Y)} {$y + $half_pad <= $height_um} {set y [expr {$y + $bump_pitch}]} {
+    set column 0
+    for {set x $::env(BUMP_OFFSET_X)} {$x + $half_pad <= $width_um} {set x [expr {$x + $bump_pitch / 2.0}]} {
+        set name [lindex {VDD VSS} [expr {$column % 2}]]
+        incr column
+        set fed 0
+        foreach strap [lsort -integer -unique [dict get $m9 $name]] {
+            set strap_x [um $strap]
+            if {abs($strap_x - $x) > $half_pad} continue
+            foreach dy [list [expr {2 - $half_pad}] 0 [expr {$half_pad - 2}]] {
+                set point_y [expr {$y + $dy}]
+                if {$point_y < 1 || $point_y > $height_um - 1} continue
+                lappend sources($name) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+                incr fed
             }
         }
+        if {!$fed} {
+            error "bump at ($x, $y) um has no $name strap under it"
+        }
+        incr bumps($name)
     }
-    note [format "%-23s %d bumps, %d feed points" "bumps $name" $count [llength $sources($name)]]
+}
+foreach name {VDD VSS} {
+    note [format "%-23s %d bumps, %d feed points" "bumps $name" $bumps($name) [llength $sources($name)]]
 }
 set handle [open $build/reports/power_sources.toml w]
 puts $handle "# Bump feed points of veranda_dfe, generated by flow/veranda_dfe/pdn.tcl"

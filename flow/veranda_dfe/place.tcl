@@ -40,6 +40,13 @@ note_timing "after global placement"
 # =============================================================================
 # Electrical repair
 # =============================================================================
+# Synthesis gives all constant outputs (hrdata[31:16]) one tie cell, whose
+# weak output then spans the west edge at a slew of over 4 ns. Each load gets
+# a tie cell of its own beside it.
+foreach tie_port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+    repair_tie_fanout -separation 1 $tie_port
+}
+
 # Every switching port gets a buffer of its own.
 buffer_ports -inputs -outputs
 global_connect

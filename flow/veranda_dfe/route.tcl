@@ -13,11 +13,14 @@ proc repair_timing {args} {
     repair_timing_all {*}$args
 }
 
-# Each detailed-routing pass over the tile abstracts takes about half an hour
-# at four threads, so the router stops after ROUTE_END_ITER passes, and what
-# it leaves is reported for sign-off's DRC to judge.
+# The router stops after ROUTE_END_ITER passes, and what it leaves is
+# reported for sign-off's DRC to judge.
 rename detailed_route detailed_route_uncapped
 proc detailed_route {args} {
     detailed_route_uncapped {*}$args -droute_end_iter $::env(ROUTE_END_ITER)
 }
+
+# Hold is repaired to a wider margin here than after the tree, because the
+# global-route estimate reads it better than extraction does.
+set ::env(HOLD_MARGIN) $::env(ROUTE_HOLD_MARGIN)
 source flow/scripts/route.tcl
