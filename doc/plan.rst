@@ -457,9 +457,36 @@ The FFE pins lie on the south edge in each tile's bit columns, with
 lie on the north edge above their lane, and the AHB, scan, clock and reset
 pins on the west edge. The chain return from tile 7 is registered beside
 tile 7's east edge and runs west to ``cfg_master`` in the next cycle. Top signals use M1 to
-M7. The power mesh uses M8 and M9 and drops to the tiles' M5 straps and to
-M5 straps over the SRAMs' M4 supply pins through stacked vias. Each rail is
-fed at bump positions every 50 um.
+M7. The tiles' abstract blocks M1 to M5 over the whole tile, so top wires
+cross a tile on M6 and M7 only.
+
+The power grid is listed below. Every layer above M5 carries both rails, and
+each crossing of two layers gets a via array. The tiles' M5 straps are their
+supply pins, and the M6 straps cross them. A stack from M5 straight to a
+1.6 um M8 strap would leave M6 pads 1.6 um tall, over the deck's 640 nm
+limit, so M6 and M7 carry straps of their own at the widest legal width.
+
+=====  ==========  ==========================  ==============================
+layer  direction   width, pitch of each rail   purpose
+=====  ==========  ==========================  ==============================
+M1-M2  horizontal  rails                       cell rows
+M5     vertical    0.12 um, 5.376 um           core straps, as in the tile
+M5     vertical    0.312 um, 1.344 um          over each SRAM's M4 pins
+M6     horizontal  0.544 um, 5.4 um            tile pins, stack to M7
+M7     vertical    0.544 um, 5.4 um            stack to M8
+M8     horizontal  1.6 um, 5.4 um              mesh
+M9     vertical    1.6 um, 5.4 um              mesh and supply pins
+=====  ==========  ==========================  ==============================
+
+The supply is fed from bumps on a 50 um grid for each rail, in three rows at
+y = 15, 65 and 115 um, with VDD and VSS alternating every 25 um along each
+row. A bump is a 16 um pad, and it feeds every strap of its net under it.
+The mesh is dense because sign-off reads M6 to M9 at about 0.4 ohm a
+square, and each SRAM is taken at its Liberty power plus 3 mW, about 9 mW,
+over 234 um2. A solve of this grid on the routed layout of the earlier grid
+read 1.28% on VDD and 1.64% on VSS at the tiles, against 2.55% with every
+layer above M5 at twice the pitch (an estimate, since it rests on the
+SRAM's typical view).
 
 7 Budgets
 =========
@@ -473,10 +500,15 @@ the tile row. From there a binary tree of the same buffers halves the row at
 each level (nodes 191 um, 95.5 um and 47.75 um from their parent), so every
 tile pin is reached over about 334 um of wire and through the same number of
 buffers, with no delay cell. Root to the far tile pin is about 724 um of
-wire, against the 640 um that the plan first assumed. The trunk and the
-drops are routed at double width and spacing. M6 at double width has about
-6 ohm/um and 0.18 fF/um, so a 130 um stage costs about 10 ps of wire and 15
-to 20 ps of buffer at SS, and root to tile pin is budgeted at 320 ps.
+wire, against the 640 um that the plan first assumed. Every clock net is
+routed on M6 and M7, and the trunk and the drops at double spacing. They keep
+the default width, because the deck forbids even multiples of the minimum
+width on M4 to M7 and the wider legal widths need bar vias. M6 at that width
+has about 12 ohm/um against about 20 ohm/um on M4 and M5, and a global-route
+trial on M6 read the tile pins at 290 to 296 ps at SS against 322 to 327 ps
+on M4. Root to tile pin is budgeted at 320 ps. The last node of the tree
+drives the two tile pins alone, so that each pin sees a sharp edge, and the
+lane taps hang on a buffer of their own beside it.
 
 The tile tree is built so that its earliest flop is clocked 252 ps after its
 pin at SS, inside the required 250 to 330 ps. The tile's own skew is about 26
