@@ -46,6 +46,7 @@ note_timing "after global placement"
 foreach tie_port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
     repair_tie_fanout -separation 1 $tie_port
 }
+estimate_parasitics -placement
 
 # Every switching port gets a buffer of its own.
 buffer_ports -inputs -outputs
