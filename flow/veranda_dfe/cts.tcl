@@ -140,7 +140,7 @@ note [format "trunk                   %d buffers over %.1f um to the row's middl
     $repeaters [um [expr {$centre - $root_x}]] [um $centre]]
 
 # A node drives the two halves of its group of lanes, and a node of two
-# lanes drives their tile pins and lane taps.
+# lanes drives their tile pins.
 set lane_taps {}
 proc drive_group {group input level} {
     set xs [lmap lane $group {dict get $::pin_x $lane}]
