@@ -134,8 +134,33 @@ foreach {name value} [list SIGNOFF_MODE $job(mode) SIGNOFF_CORNER $job(corner) S
 foreach {name value} $job(vars) {
     set ::$name $value
 }
+# On the tile models, the port budgets' mean register arrival covers the
+# top's own registers, since the tiles are cells there. The flat run reads
+# the SDC with the tiles' registers left out of that mean, so that both
+# runs time the ports against one reference.
+if {$job(kind) eq "flat"} {
+    rename ::sta::all_registers ::sta::all_registers_with_tiles
+    proc ::sta::all_registers {args} {
+        set found [::sta::all_registers_with_tiles {*}$args]
+        if {$args ne "-clock_pins"} {
+            return $found
+        }
+        set kept {}
+        foreach pin $found {
+            set name [sta::get_full_name $pin]
+            if {[lindex [split $name /] 0] ni $::job(tiles)} {
+                lappend kept $pin
+            }
+        }
+        return $kept
+    }
+}
 foreach sdc $job(sdc) {
     source $sdc
+}
+if {$job(kind) eq "flat"} {
+    rename ::sta::all_registers {}
+    rename ::sta::all_registers_with_tiles ::sta::all_registers
 }
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
