@@ -110,7 +110,7 @@ top_SRAM_STRAP_PITCH  := 1.344
 top_SRAM_STRAP_OFFSET := 0.3
 top_BUMP_PITCH        := 50
 top_BUMP_SIZE         := 16
-top_BUMP_OFFSET_X     := 25
+top_BUMP_OFFSET_X     := 13
 top_BUMP_OFFSET_Y     := 15
 
 # =============================================================================

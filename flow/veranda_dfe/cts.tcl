@@ -28,20 +28,26 @@ proc dbu {value} {
 # on its side of the tile row: the south group (feeder strip) or the north
 # group (output strip with the lane's SRAM). The placer moves some output
 # registers a long way from their lane's column, so the tap follows the
-# place, not the module.
+# place, not the module. The west block's registers form a third group on
+# lane 0's branch, because in lane 0's north group they spread its tree from
+# the die's west edge to the SRAM, with leaves 87 ps apart.
 set tiles [lane_macros $::env(TILE_MASTER) {(?:^|[./])u_lane(\d+)(?:$|[./])}]
 set srams [lane_macros $::env(SRAM_MASTER) {(?:^|[./])u_out(\d+)(?:$|[./])}]
 set lanes [dict keys $tiles]
 
 set tile_y 0
 set tile_top 0
+set tile_west ""
 dict for {lane inst} $tiles {
     set pin [$inst findITerm rx_clk]
     lassign [$pin getAvgXY] found x y
     dict set pin_x $lane $x
     set tile_y [expr {max($tile_y, [[$inst getBBox] yMin])}]
     set tile_top [expr {max($tile_top, [[$inst getBBox] yMax])}]
+    set west [[$inst getBBox] xMin]
+    set tile_west [expr {$tile_west eq "" ? $west : min($tile_west, $west)}]
 }
+set west_lane [lindex $lanes 0]
 set tile_middle [expr {($tile_y + $tile_top) / 2}]
 
 proc nearest_lane {x} {
@@ -80,14 +86,21 @@ foreach iterm [$root_net getITerms] {
         error "rx_clk reaches $name/[[$iterm getMTerm] getName] ($master), which is no register, tile or SRAM"
     }
     set side [expr {$y < $tile_middle ? "south" : "north"}]
+    if {$x < $tile_west} {
+        set lane $west_lane
+        set side west
+    }
     dict lappend lane_sinks ${lane}_$side $iterm
 }
 if {[dict size $tile_pins] != [llength $lanes]} {
     error "rx_clk reaches [dict size $tile_pins] of [llength $lanes] tile clock pins"
 }
+proc lane_sides {lane} {
+    return [expr {$lane eq $::west_lane ? {south north west} : {south north}}]
+}
 set groups {}
 foreach lane $lanes {
-    foreach side {south north} {
+    foreach side [lane_sides $lane] {
         set group ${lane}_$side
         if {![dict exists $lane_sinks $group]} {
             error "lane $lane has no $side registers"
@@ -162,9 +175,14 @@ proc drive_group {group input level} {
     set taps [clock_buffer clock_taps_${level}_[lindex $group 0] $::trunk_master \
         [expr {$x + [dbu $::env(TAP_DRIVER_OFFSET)]}] $::trunk_y $input]
     foreach lane $group {
-        foreach side {south north} {
-            set tap [clock_buffer clock_lane_${lane}_$side $::tap_master [dict get $::pin_x $lane] \
-                $::trunk_y $taps]
+        foreach side [lane_sides $lane] {
+            set tap_x [dict get $::pin_x $lane]
+            set tap_y $::trunk_y
+            if {$side eq "west"} {
+                set tap_x [expr {([$::core xMin] + $::tile_west) / 2}]
+                set tap_y $::tile_middle
+            }
+            set tap [clock_buffer clock_lane_${lane}_$side $::tap_master $tap_x $tap_y $taps]
             dict set ::lane_taps ${lane}_$side $tap
         }
     }
