@@ -480,13 +480,14 @@ M9     vertical    1.6 um, 5.4 um              mesh and supply pins
 
 The supply is fed from bumps on a 50 um grid for each rail, in three rows at
 y = 15, 65 and 115 um, with VDD and VSS alternating every 25 um along each
-row. A bump is a 16 um pad, and it feeds every strap of its net under it.
+row from x = 13 um, so that both edges of the die have a VDD column within
+15 um. A bump is a 16 um pad, and it feeds every strap of its net under it.
 The mesh is dense because sign-off reads M6 to M9 at about 0.4 ohm a
 square, and each SRAM is taken at its Liberty power plus 3 mW, about 9 mW,
-over 234 um2. A solve of this grid on the routed layout of the earlier grid
-read 1.28% on VDD and 1.64% on VSS at the tiles, against 2.55% with every
-layer above M5 at twice the pitch (an estimate, since it rests on the
-SRAM's typical view).
+over 234 um2. The pitches were chosen by solving the grid on a routed
+layout with sign-off's set-up (see the run record of the top's clean
+rebuild). With every layer above M5 at twice the pitch, the drop was 2.55%.
+Every drop figure is an estimate, since it rests on the SRAM's typical view.
 
 7 Budgets
 =========
@@ -517,7 +518,9 @@ stays within the 600 ps limit while root to tile pin is below 320 ps. Each
 lane's top registers and SRAM clock pins hang on a tap beside that lane's tile
 pin, behind delay buffers that bring their mean arrival to the tile's mean
 insertion, so that skew over the whole ``rx_clk`` domain stays within 100 ps.
-The top's registers west of the row join lane 0. Root to flop and skew are
+The top's registers west of the row form a third group on lane 0's branch,
+with a tap in the west block, so that lane 0's north tree spans only the
+output strip. Root to flop and skew are
 checked at SS and FF, because cells and wire scale differently between the
 corners.
 
