@@ -12,3 +12,5 @@ lane-final-r1,2026-12-24,dfe_lane,views,23.9,0.0,11.2,0,0,4245.6,34120,eco by 48
 lane-final-r2,2026-12-24,dfe_lane,views,11.0,0.0,13.0,0,0,4249.1,34159,SIGNOFF PASS; insertion 263.5 to 292.6 ps at SS; SLVT 0.01%; hold buffers 0.81%
 top-final-v2,2026-12-24,veranda_dfe,route,-89.9,-2404.2,0.5,0,3356,2129.7,14169,global-route slack after hold repair with setup left to eco; markers after the first detailed pass; placement estimate of root to tile pin 300.5 to 303.8 ps
 top-final-v2-signoff,2026-12-24,veranda_dfe,signoff,16.3,,-20.3,,841,2153.6,14395,SIGNOFF FAIL: 22 passed; routing 501 markers; ir 11.17% VDD; slew 19 pins; structure and crossings entries missing
+top-clean-1,2026-12-24,veranda_dfe,signoff,3.8,,0.5,0,0,2238.0,15782,make signoff in a fresh clone; SIGNOFF FAIL on design only in clocks (port skew 62.0 ps; clock slew 81.8 ps) and ir (VDD 2.34%); hold buffers 8.10%
+top-clean-2,2026-12-24,veranda_dfe,signoff,5.9,,1.1,0,0,2237.3,15770,SIGNOFF PASS (29 checks) with the pending list of e2ce84f; IR 1.25% VDD and 1.68% VSS; hold buffers 7.98%; root to any sink 601.2 ps at SS
