@@ -87,12 +87,13 @@ stays open until the top's clock-tree run.
 ====  ========  ==========================================  ===============================================  ============================
 id    severity  failing case                                fix or reason for none                           test or run
 ====  ========  ==========================================  ===============================================  ============================
-T1    high      The tile is 87.6 um wide, not about 75,     The trunk's buffers are SLVT, which the          ``top-final-v2`` clock stage
+T1    high      The tile is 87.6 um wide, not about 75,     The trunk's buffers are SLVT, which the          ``top-clean-2`` clock stage
                 so the far tile's clock pin is about 733    placement estimate reads at 300.5 to 303.8 ps    and ``make check-clocks``
                 um from the west pin against the plan's     to the eight pins. The tile tree's earliest      (``tools/clock_report.py``)
                 640. At 35 ps per 100 um the trunk needs    flop is set 252 ps after extraction, and its     at SS and FF
                 about 33 ps more than the 320 ps budget,    latest is then 292.6 ps, so the margin to 600
-                so root to flop reaches 603 to 618 ps       ps is small. Still open: flat and extracted,
-                against the limit of 600.                   the pins are reached in up to 363.1 ps and
-                                                            tile flops in 673.6 ps at SS.
+                so root to flop reaches 603 to 618 ps       ps is small. With clock nets on M6 and M7,
+                against the limit of 600.                   flat and extracted, the pins are reached in
+                                                            up to 297.6 ps and the latest flop in 601.2
+                                                            ps at SS (``top-clean-2``), 1.2 ps over.
 ====  ========  ==========================================  ===============================================  ============================
