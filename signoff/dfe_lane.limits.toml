@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.027]
+
+# Outline at RTL freeze, from 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7700.0

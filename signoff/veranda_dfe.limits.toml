@@ -69,3 +69,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 64.0
+
+# Outline at RTL freeze: eight tiles in one row with their channels, strips and west block
+[[goal]]
+figure = "die_area_um2"
+max = 101000.0
