@@ -24,6 +24,83 @@ estimate_parasitics -placement
 note_clock "tree"
 
 # =============================================================================
+# Gated branches
+# =============================================================================
+# The tree builder balances the clock gates' branches against the free tree
+# only coarsely: the gated registers came out 11 to 19 ps after the free ones.
+# Each gate moves up its branch to the net that brings the mean of its
+# registers nearest to the mean of the free registers.
+proc sink_arrival {iterm} {
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [expr {[dict get $found rx_clk SS] * 1e12}]
+}
+
+# Register clock pins below a net: {free {...} gate {...} ...}, where each
+# clock gate collects the registers of its own branch.
+proc branch_sinks {net {owner free}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set below [branch_sinks [[$inst findITerm GCLK] getNet] [$inst getName]]
+        } elseif {[string match BUF* $master]} {
+            set below [branch_sinks [[$inst findITerm Y] getNet] $owner]
+        } else {
+            set below [dict create $owner [list $iterm]]
+        }
+        dict for {key pins} $below {
+            dict lappend found $key {*}$pins
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach iterm $pins {
+        set total [expr {$total + [sink_arrival $iterm]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set clock_port_net [[[ord::get_db_block] findBTerm rx_clk] getNet]
+set branches [branch_sinks $clock_port_net]
+foreach gate [dict keys $branches] {
+    if {$gate eq "free"} continue
+    set clock_in [[[ord::get_db_block] findInst $gate] findITerm CLK]
+    set candidates {}
+    set net [$clock_in getNet]
+    while {$net ne $clock_port_net} {
+        lappend candidates $net
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    set best {}
+    foreach net $candidates {
+        $clock_in disconnect
+        $clock_in connect $net
+        estimate_parasitics -placement
+        set offset [expr {[mean_arrival [dict get $branches $gate]] - [mean_arrival [dict get $branches free]]}]
+        if {$best eq {} || abs($offset) < abs([lindex $best 0])} {
+            set best [list $offset $net]
+        }
+        if {$offset < 0} break
+    }
+    $clock_in disconnect
+    $clock_in connect [lindex $best 1]
+    estimate_parasitics -placement
+    note [format "clock gate %-30s %4d registers, %+5.1f ps from the free mean (net %s)" $gate \
+        [llength [dict get $branches $gate]] [lindex $best 0] [[lindex $best 1] getName]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+note_clock "gates balanced"
+
+# =============================================================================
 # Root delay stage
 # =============================================================================
 # The top budgets the tile at a fixed insertion delay. The tree's skew is about

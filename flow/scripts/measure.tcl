@@ -74,7 +74,7 @@ proc inst_names {} {
     return $names
 }
 
-# Hold buffers are the instances that hold repair named hold*.
+# Hold repair names its buffers holdN, inside a kept module too (u_lms/hold12).
 proc note_cells {} {
     set count 0
     set area 0.0
@@ -84,7 +84,7 @@ proc note_cells {} {
         set cell_area [inst_area $inst]
         incr count
         set area [expr {$area + $cell_area}]
-        if {[string match hold* [$inst getName]]} {
+        if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
             incr hold_count
             set hold_area [expr {$hold_area + $cell_area}]
         }
