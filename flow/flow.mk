@@ -81,7 +81,8 @@ flow_keys_route     := $(flow_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN RO
                        IMAGE_WIDTH
 flow_keys_eco       := $(flow_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT
 flow_keys_finish    := $(flow_keys_built) FILL_CELLS
-flow_keys_views     := $(flow_keys_built) VIEW_CORNERS FILL_CELLS
+flow_keys_views     := $(flow_keys_built) VIEW_CORNERS FILL_CELLS VIEW_INPUT_SLEW VIEW_CLOCK_SLEW \
+                       VIEW_INPUT_SLEW_LIMIT VIEW_CLOCK_SLEW_LIMIT
 
 # Settings that name files, hashed by content
 flow_filekeys_synth  := RTL_FILES
@@ -103,7 +104,7 @@ flow_files_cts      := $(flow_files_built) flow/scripts/cts_shift.tcl
 flow_files_route    := $(flow_files_built) flow/scripts/picture.tcl
 flow_files_eco      := $(flow_files_built) flow/scripts/extract.tcl
 flow_files_finish   := $(flow_files_built) flow/scripts/stream.py
-flow_files_views    := $(flow_files_built) flow/scripts/view_corner.tcl
+flow_files_views    := $(flow_files_built) flow/scripts/view_corner.tcl tools/view_liberty.py
 
 # =============================================================================
 # Tools

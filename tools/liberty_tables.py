@@ -195,6 +195,9 @@ def block_arcs(path, cell_name, clock_pin):
             if kind not in ARC_KINDS:
                 raise CheckFailed(f"{where}: arc type not compared by this check")
             arc, tables = ARC_KINDS[kind]
+            # The early twin of a clock-to-output arc carries sdf_cond "early".
+            if arc == "clock_to_output" and timing.attribute("sdf_cond") == "early":
+                arc = "clock_to_output_min"
             related = timing.attribute("related_pin")
             if arc.startswith("clock_tree"):
                 if pin.name != clock_pin:

@@ -334,9 +334,9 @@ if {$job(kind) eq "tile"} {
     write_table latency.tsv latency $rows
 
     if {$job(arcs)} {
-        # Timing models are written without derates, and their margins leave
-        # out the uncertainty, so both go before the arcs are measured.
-        unset_timing_derate
+        # The views' checks carry the tile's derates, while their delay arcs
+        # leave them to the top, and their margins leave out the uncertainty.
+        # The checks are measured first, with the derates in place.
         set_clock_uncertainty -setup 0 [all_clocks]
         set_clock_uncertainty -hold 0 [all_clocks]
         sta::worst_slack_cmd max
@@ -372,7 +372,8 @@ if {$job(kind) eq "tile"} {
                     }
                     set side [$end min_max]
                     set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
-                    set clock [expr {[$end target_clk_delay] - $root_delay(rise,$side)}]
+                    set capture [expr {$side eq "max" ? "min" : "max"}]
+                    set clock [expr {[$end target_clk_delay] - $root_delay(rise,$capture)}]
                     if {$side eq "max"} {
                         set value [expr {$data - $clock + [$end margin]}]
                     } else {
@@ -390,6 +391,15 @@ if {$job(kind) eq "tile"} {
             }
         }
 
+        unset_timing_derate
+        sta::worst_slack_cmd max
+        foreach edge {rise fall} {
+            set edge_time($edge) [$rx_clock time $edge]
+            foreach side {max min} {
+                set path [sta::vertex_worst_arrival_path_rf $root_vertex $edge $side]
+                set root_delay($edge,$side) [expr {[$path arrival] - $edge_time($edge)}]
+            }
+        }
         foreach port [all_outputs] {
             set name [get_full_name $port]
             set load [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port max]

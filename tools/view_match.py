@@ -7,12 +7,15 @@
 Each corner's view is read beside an sta session on the tile's netlist and
 SPEF at that corner. The session reads the constraints that the views were
 written from, with the driving cells and loads of the tile's own SDC, then
-drops the derates and the uncertainty, which the views leave out as well.
+drops the uncertainty, which the views leave out as well. Setup and hold are
+measured with the tile's derates, as the views carry them, and the delay arcs
+without, since the top derates those.
 Every time counts from the tile's pins, so the drivers' own delay is left
 out too. A table is looked up at the slews that the driving cells give at the
 pins and at the SDC's load, and a scalar stands for every slew and load. A
-view arc serves early and late analysis alike, so each clock-to-output arc is
-held against both the late and the early path.
+clock-to-output arc with an early twin (sdf_cond "early") is held against the
+late path and the twin against the early one. An arc without a twin serves
+both, and is held against both.
 """
 
 import argparse
@@ -86,7 +89,10 @@ def compare(options, verdict, corner, work):
     results = {arc: [] for arc in ARC_TITLES}
     missing = []
     for (pin, arc, edge), table in sorted(arcs.items()):
-        names = [f"{arc}_max", f"{arc}_min"] if arc == "clock_to_output" else [arc]
+        names = [arc]
+        if arc == "clock_to_output":
+            early = (pin, "clock_to_output_min", edge) in arcs
+            names = ["clock_to_output_max"] if early else ["clock_to_output_max", "clock_to_output_min"]
         for name in names:
             row = measured.pop((pin, name, edge), None)
             if row is None:
@@ -134,7 +140,8 @@ def main():
 
     def body():
         verdict.text(f"tile views {options.lib}, netlist {options.netlist}, SPEF {options.spef}")
-        verdict.text(f"constraints {' '.join(options.sdc)} with driving cells, no derates, no uncertainty")
+        verdict.text(f"constraints {' '.join(options.sdc)} with driving cells and no uncertainty; "
+                     "checks with the tile's derates, delay arcs without")
         for corner in options.corners:
             try:
                 compare(options, verdict, corner, work)
