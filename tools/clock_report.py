@@ -12,7 +12,8 @@ flops and every SRAM clock pin. Flat, a tile's clock pin has no timing node,
 so its arrival is taken at the cell input right behind it inside the tile.
 Each latency is the mean of the early and the late arrival, as the sign-off
 helper measures it, and counts from the port or pin, without the driving
-cell's own delay.
+cell's own delay. The earliest and the latest sink of each corner are named
+by instance and pin.
 """
 
 import argparse
@@ -23,7 +24,8 @@ from timing_common import (ROLES, ROOT, SDC_HELPER, SESSION_TCL, TILE_MASTER, Ch
                            Verdict, cell_libraries, check_manifest, corner_path, flat_spef,
                            fresh_folder, need_file, read_table, run_checked, run_session, write_job)
 
-COLUMNS = ["kind", "instance", "pin", "latency"]
+COLUMNS    = ["kind", "instance", "pin", "latency"]
+SINK_KINDS = {"tile_flop": "tile flop", "top_flop": "top flop", "sram_clock": "SRAM clock pin"}
 
 
 def arguments():
@@ -101,16 +103,30 @@ def tile_alone(options, verdict, corner, work):
     return low, mean, high
 
 
+def sink_name(path, full_name):
+    instance, _, pin = full_name.rpartition("/")
+    if not instance or not pin:
+        raise CheckFailed(f"{path}: sink {full_name!r} names no instance and pin")
+    return instance, pin
+
+
+def describe(sink):
+    value, kind, instance, pin = sink
+    return f"{value:.1f} ps at {instance} pin {pin} ({SINK_KINDS.get(kind, kind)})"
+
+
 def whole_block(options, verdict, corner, folder):
     root, rows = latencies(folder / "latency.tsv")
     groups = {}
     tile_pins = {}
+    sinks = []
     for row in rows:
         value = row["latency"] - root
         if row["kind"] == "tile_pin":
             tile_pins.setdefault(row["instance"], []).append(value)
         elif row["kind"] != "root":
             groups.setdefault(row["kind"], {}).setdefault(row["instance"], []).append(value)
+            sinks.append((value, row["kind"], *sink_name(folder / "latency.tsv", row["pin"])))
     tiles = sorted(groups.get("tile_flop", {}))
     if not tiles or sorted(tile_pins) != tiles:
         raise CheckFailed(f"{folder}: tile flops in {tiles}, tile pins in {sorted(tile_pins)}")
@@ -132,19 +148,19 @@ def whole_block(options, verdict, corner, folder):
     verdict.check(pin_worst <= options.root_to_pin, f"{corner} root to tile pin",
                   f"latest {pin_worst:.1f} ps at {worst_tile}, limit {options.root_to_pin:.0f} ps")
 
-    sinks = []
     for kind, title in (("tile_flop", "tile flops"), ("top_flop", "top flops"), ("sram_clock", "SRAM clock pins")):
         values = [value for instance in groups[kind].values() for value in instance]
         low, mean, high = spread(values)
         verdict.text(f"      {title:<16} {len(values):>6}  min {low:6.1f} mean {mean:6.1f} max {high:6.1f} ps")
-        sinks += [(value, kind) for value in values]
     earliest = min(sinks)
     latest = max(sinks)
+    verdict.text(f"      earliest sink  {describe(earliest)}")
+    verdict.text(f"      latest sink    {describe(latest)}")
     verdict.check(latest[0] <= options.root_to_flop, f"{corner} root to any sink",
-                  f"latest {latest[0]:.1f} ps ({latest[1].replace('_', ' ')}), limit {options.root_to_flop:.0f} ps")
+                  f"latest {describe(latest)}, limit {options.root_to_flop:.0f} ps")
     verdict.check(latest[0] - earliest[0] <= options.skew, f"{corner} rx_clk skew",
-                  f"{latest[0] - earliest[0]:.1f} ps from {earliest[0]:.1f} ({earliest[1].replace('_', ' ')}) "
-                  f"to {latest[0]:.1f} ({latest[1].replace('_', ' ')}), limit {options.skew:.0f} ps")
+                  f"{latest[0] - earliest[0]:.1f} ps from {describe(earliest)} to {describe(latest)}, "
+                  f"limit {options.skew:.0f} ps")
 
 
 def main():

@@ -3,6 +3,7 @@
 # scan_shift.py : gate-level scan shift simulation of one level
 # =============================================================================
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -155,8 +156,12 @@ def write_delay_wrappers(cells, target):
 
 
 def write_netlist(database, work):
-    netlist = work / f"{database.stem}.v"
-    script = work / f"write_{database.stem}.tcl"
+    # Every level's final database has the same stem, so the full path is
+    # hashed into the name to keep one level from overwriting another.
+    tag = hashlib.sha1(str(database.resolve()).encode()).hexdigest()[:10]
+    netlist = work / f"{database.stem}_{tag}.v"
+    script = work / f"write_{database.stem}_{tag}.tcl"
+    netlist.unlink(missing_ok=True)
     script.write_text(f"read_db {database}\nwrite_verilog {netlist}\n")
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1",
                              "-exit", str(script)], capture_output=True, text=True)
