@@ -32,6 +32,7 @@ include flow/flow.mk
 include flow/top.mk
 include tools/checks.mk
 include tests/checks.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -59,3 +60,4 @@ ci:
 
 help:
 	@echo "make model | model-test | bench | lane-place | top-place | check | signoff"
+	@echo "make handoff    views of both levels and their MANIFEST in build/handoff"

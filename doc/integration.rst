@@ -1,0 +1,456 @@
+==========================================
+Veranda-DFE integration guide
+==========================================
+
+1 Design
+========
+
+``veranda_dfe`` is a hard block on ASAP7. It holds eight lane tiles
+``dfe_lane`` (``u_lane0`` to ``u_lane7``) in one row, one SRAM macro
+``fakeregfile_64x64`` per lane in the output strip above the row, and the
+top's own logic. The core clock ``rx_clk`` runs at 903 ps and the fabric
+clock ``hclk`` at 2.5 ns. The chip places the block as one macro and
+connects its signal ports, its clocks and resets, its scan chains and its
+M9 supply straps. Function, ports and registers are given in the
+specification and the interface specification.
+
+Every measured figure in this guide names the run that gave it, in a run
+column or in parentheses, so that it can be brought up to date after a new
+run. The runs are listed below. Values given without a run are settings of
+the flow or limits of the specification, which change only with the design.
+
+=======================  =====================================================
+run                      content
+=======================  =====================================================
+``lane-final-r2``        the tile's routed layout and its hand-off views
+``top-clean-2``          the top's layout from commit ``2fd1206``, built by
+                         ``make signoff`` in a fresh clone, with the tile's
+                         sign-off (SIGNOFF PASS, 25 checks) and the project's
+                         own checks (``check-clocks``, ``check-flat-timing``
+                         and the others)
+``top-clean-2-signoff``  sign-off of the same top layout, SIGNOFF PASS with
+                         29 checks
+=======================  =====================================================
+
+The runs are described in the run records *Lane tile: routing, ECO and
+hand-off views* and *Top level: grid, clock layers and a clean rebuild*.
+
+1.1 Hand-off views
+------------------
+
+``make handoff`` gathers the views of both levels in ``build/handoff/`` from
+the outputs of the stages that ``make signoff`` builds, and writes
+``MANIFEST`` with the size, sha256 and source of every file. A view that is
+missing or empty stops the target. The views are listed below.
+
+=========================================  ===================================
+file                                       content
+=========================================  ===================================
+``veranda_dfe.gds``                        top layout, the eight tiles merged,
+                                           each SRAM an empty cell
+``veranda_dfe.v``                          top netlist with its scan chains,
+                                           ``dfe_lane`` and the SRAM as macros
+``veranda_dfe_{SS,TT,FF}.spef``            top parasitics, tiles excluded
+``veranda_dfe_func.sdc``,                  constraints of each mode
+``veranda_dfe_shift.sdc``
+``dfe_lane.gds``                           tile layout
+``dfe_lane.lef``                           tile abstract, M1 to M5 blocked over
+                                           the whole outline
+``dfe_lane_{SS,TT,FF}.lib``                tile timing views
+``dfe_lane.v``                             tile netlist with its scan chains
+``dfe_lane_{SS,TT,FF}.spef``               tile parasitics
+=========================================  ===================================
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction. Each SDC file is the sign-off constraints file of
+the top with ``SIGNOFF_MODE`` set to its mode. It sources the sign-off
+helper ``/opt/signoff/sdc.tcl``, which must be present where the file is
+read, because the port budgets refer to the mean clock arrival that the
+helper measures (section 5).
+
+2 Outline
+=========
+
+The block is a rectangle with its origin at the lower-left corner. Its
+outline and the placement of its macros are listed below, in um.
+
+=====================  ==============================================  =================
+item                   size or position                                run
+=====================  ==============================================  =================
+die                    777.492 x 129.870 (100,973 um2)                 ``top-clean-2``
+core                   (0.864, 1.080) to (776.628, 128.790)            ``top-clean-2``
+tile ``dfe_lane``      87.588 x 87.750                                 ``lane-final-r2``
+tile ``u_lane<l>``     at (20.736 + 95.472 l, 8.640), orientation N    ``top-clean-2``
+channel between tiles  7.884                                           ``top-clean-2``
+SRAM                   8.360 x 28.000                                  ``top-clean-2``
+SRAM of lane ``l``     at (99.954 + 95.472 l, 100.752), orientation N  ``top-clean-2``
+feeder strip           7.560 high, below the tile row                  ``top-clean-2``
+output strip           32.400 high, above the tile row                 ``top-clean-2``
+west block             19.872 wide                                     ``top-clean-2``
+=====================  ==============================================  =================
+
+The top's signals are routed on M2 to M7, and the tiles block M1 to M5 over
+their whole outline. The supply mesh covers the die on M6 to M9 (section 7).
+No layer is therefore left free for chip signals over the block.
+
+3 Pins
+======
+
+3.1 Placement
+-------------
+
+Every signal pin is a rectangle that reaches 0.192 um into the die from its
+edge and is 0.024 um wide. Pins on the south and north edges are on M5, and
+pins on the west edge on M4. Each is centred on a track of its layer, and
+two pins on one edge keep at least one free track between them. The east
+edge has no pins. The pins of each edge are listed below with their centres
+in um (``top-clean-2``).
+
+=====  =====  ========================================  =====  ==============================================
+edge   layer  pins                                      count  position
+=====  =====  ========================================  =====  ==============================================
+south  M5     ``ffe_sample``, ``ffe_err_sign``          576    over the tile of their lane (section 3.2)
+south  M5     ``ffe_err_valid``, ``ffe_valid``          2      x = 388.668 and 388.764, the edge's centre
+north  M5     ``fec_symbol``, ``fec_erase``,            288    over the tile of their lane, west of its SRAM
+              ``fec_valid``
+west   M4     ``scan_en``, ``test_mode``                2      y = 4.860 and 4.956
+west   M4     ``rx_rst_n``, ``rx_clk``                  2      y = 8.460 and 8.652
+west   M4     ``scan_in[c]``, ``scan_out[c]``           144    y = 9.036 + 0.192 c and 9.132 + 0.192 c
+west   M4     ``hclk``, ``hresetn``, ``hsel``,          5      y = 60.732 to 61.116 in that order, 0.096 apart
+              ``hready``, ``hwrite``
+west   M4     ``htrans``, ``hsize``, ``haddr``          17     y = 61.212 to 62.748 in that order, bit 0
+                                                               lowest, 0.096 apart
+west   M4     ``hreadyout``, ``hresp``                  2      y = 62.844 and 62.940
+west   M4     ``hwdata[b]``, ``hrdata[b]``              64     y = 63.036 + 0.192 b and 63.132 + 0.192 b
+=====  =====  ========================================  =====  ==============================================
+
+In all, the south edge holds 578 pins, the north edge 288 and the west edge
+236 (``top-clean-2``).
+
+3.2 Lane columns
+----------------
+
+The FFE pins of lane ``l`` lie under its tile. ``ffe_sample[64l+8s+k]``
+is within 0.192 um of the x of the tile's ``smp_data[8s+k]`` pin
+(``top-clean-2``), and ``ffe_err_sign[8l+s]`` lies in the same column as
+symbol ``s``, so symbol 0 is westmost. The FEC pins of lane ``l`` are spread
+evenly from the tile's west edge to 2 um short of its SRAM, slot by slot,
+each slot's ten symbol bits followed by its erase and valid bits. The x
+ranges of each lane's pins are listed below, in um (``top-clean-2``).
+
+====  =====================  =====================
+lane  south pins             north pins
+====  =====================  =====================
+0     23.676 to 107.244      22.812 to 95.868
+1     119.148 to 202.764     118.284 to 191.340
+2     214.620 to 298.188     213.756 to 286.812
+3     310.284 to 393.660     309.228 to 382.284
+4     405.564 to 489.132     404.700 to 477.756
+5     501.036 to 584.604     500.172 to 573.228
+6     596.508 to 680.076     595.644 to 668.700
+7     691.980 to 775.548     691.116 to 764.172
+====  =====================  =====================
+
+4 Clocks
+========
+
+4.1 Entry
+---------
+
+``rx_clk`` enters on the west edge at the foot of the tile row, and ``hclk``
+beside the AHB pins. From the ``rx_clk`` pin a trunk of SLVT BUFx16f
+repeaters, about 130 um apart, runs along the feeder strip to the middle of
+the row. A binary tree of the same buffers then reaches the eight tile pins
+over equal wire. Each lane's top registers and SRAM clock pins hang on taps
+beside its tile pin, behind delay buffers that bring their mean arrival to
+the tile's mean insertion. The registers of the west block form a group of
+their own on lane 0's branch. Clock nets are routed on M6 and M7. The SDC
+drives every input, the clocks included, from ``BUFx4_ASAP7_75t_R``.
+
+4.2 Latency
+-----------
+
+The delays from the ``rx_clk`` pin are listed below. They come from the
+flat clock report on the extracted layouts of both levels (``check-clocks``,
+``top-clean-2``).
+
+======================  ==================  ==================  ======
+sinks                   SS                  FF                  limit
+======================  ==================  ==================  ======
+tile clock pins         291.8 to 297.6 ps   219.5 to 222.9 ps   320 ps
+tile flops              561.0 to 597.2 ps   378.5 to 400.2 ps
+top flops               540.0 to 601.2 ps   361.7 to 415.6 ps
+SRAM clock pins         534.1 to 572.6 ps   371.4 to 398.6 ps
+latest sink             601.2 ps            415.6 ps            600 ps
+skew over ``rx_clk``    67.1 ps             53.9 ps             100 ps
+======================  ==================  ==================  ======
+
+The latest sink at SS is one of the top's registers, 1.2 ps over the limit
+(section 10). The tile's own insertion, from its clock pin to its flops, is
+listed below from the tile's views (``lane-final-r2``). The requirement is
+250 to 330 ps at SS.
+
+======  ========  ========  ========  =======
+corner  min       mean      max       skew
+======  ========  ========  ========  =======
+SS      263.5 ps  277.2 ps  292.6 ps  29.1 ps
+TT      194.7 ps  205.2 ps  216.0 ps  21.3 ps
+FF      155.7 ps  164.6 ps  173.2 ps  17.5 ps
+======  ========  ========  ========  =======
+
+Sign-off read the skew between the registers on port paths at 35.8 ps at
+SS, against a limit of 45.2 ps (5% of the period), and the worst clock pin
+slew at 48.0 ps at TT, against 60 ps (``top-clean-2-signoff``). No run
+reports the ``hclk`` tree's latency.
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the top's registers, which the SDC measures on the clocked
+layout (``at_mean_arrival``). The port registers are balanced to that
+arrival, because the specification assumes that the chip clocks the FFE and
+the FEC decoder from the same distributed clock (specification, section
+7.2). The budgets of the ``func`` mode are listed below. Every port has a
+minimum delay of 0 ps.
+
+===================================  ===  =======  =====================  =================
+ports                                dir  clock    outside                source
+===================================  ===  =======  =====================  =================
+``ffe_sample``, ``ffe_valid``        in   rx_clk   587 ps                 specification 7.2
+``ffe_err_sign``, ``ffe_err_valid``  out  rx_clk   587 ps                 SDC
+``fec_symbol``, ``fec_erase``,       out  rx_clk   400 ps                 specification 7.2
+``fec_valid``
+AHB inputs, ``hresetn``              in   hclk     1,250 ps               SDC
+``hrdata``, ``hreadyout``,           out  hclk     1,250 ps               SDC
+``hresp``
+``scan_in``, ``scan_out``            in,  rx_clk,  45% of the period,     SDC
+                                     out  hclk     eleven cycles for
+                                                   setup
+===================================  ===  =======  =====================  =================
+
+The FFE input budget leaves 316 ps of the cycle inside, so each feeder flop
+sits within a few microns of its pin, and the FEC budget leaves about
+400 ps for the output register, the wire and the output buffer. Scan chains
+0 to 70 are timed on ``rx_clk`` and chain 71 on ``hclk``. In the ``shift``
+mode both clocks run at 10 ns, the scan ports and ``rx_rst_n`` get 4.5 ns
+outside, and the other ports keep the budgets above.
+
+The SDC also sets 27 ps of setup and 10 ps of hold uncertainty on both
+clocks, derates of 0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the
+SRAM, a drive of ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on every
+output. A chip whose drivers or loads differ must time the ports again.
+
+5.2 Results
+-----------
+
+The timing results of the block at these budgets are listed below. Setup is
+judged at SS (0.63 V, 100 C) and hold at every corner, both with extracted
+parasitics and in both modes.
+
+=========================  ======================================  ===========================
+figure                     value                                   run
+=========================  ======================================  ===========================
+setup, SS                  +5.9 ps                                 ``top-clean-2-signoff``
+hold, FF                   +1.1 ps                                 ``top-clean-2-signoff``
+hold, TT                   +12.0 ps                                ``top-clean-2-signoff``
+flat setup, SS             +5.9 ps, ``ffe_sample[299]`` to its     ``check-flat-timing``,
+                           feeder flop                             ``top-clean-2``
+flat hold, SS              +15.3 ps                                ``check-flat-timing``,
+                                                                   ``top-clean-2``
+flat hold, FF              -6.7 ps at four SRAM data pins          ``check-flat-timing``,
+                           (section 10)                            ``top-clean-2``
+=========================  ======================================  ===========================
+
+Sign-off times the tiles by their Liberty views, and the flat check reads
+every tile from its netlist and SPEF.
+
+6 Resets
+========
+
+The block has two active-low resets, listed below. The minimum lengths are
+derived in the specification (section 5.3) from every pipeline and
+handshake that a reset must clear.
+
+=============  =======  ===========================  ==========================  =================
+reset          domain   assertion                    release                     minimum low time
+=============  =======  ===========================  ==========================  =================
+``rx_rst_n``   rx_clk   asynchronous                 on the second ``rx_clk``    40 ns (44
+                                                     edge, through               ``rx_clk`` cycles)
+                                                     ``reset_sync``
+``hresetn``    hclk     asynchronous                 synchronous to ``hclk``,    40 ns (16 ``hclk``
+                                                     by the system               cycles)
+=============  =======  ===========================  ==========================  =================
+
+The SDC bounds the path from the ``rx_rst_n`` pin to the two flops of
+``reset_sync`` by one ``rx_clk`` period (903 ps), and leaves removal to the
+two-flop release. ``hresetn`` is timed like the AHB inputs. In
+``test_mode`` the synchronizer is bypassed and the core reset follows the
+pin, which the tester drives in the ``shift`` mode. Either reset may be
+applied alone, as the interface specification describes (section 1.3).
+
+7 Power
+=======
+
+7.1 Supply pins and grid
+------------------------
+
+``VDD`` and ``VSS`` are the block's supply pins on M9. Their straps are
+1.6 um wide and run the height of the die, from y = 1.071 to 128.799 um,
+with one strap of each net every 5.4 um. The layout has 143 ``VDD`` straps
+from x = 4.564 to 771.364 um and 144 ``VSS`` straps from x = 1.864 to
+774.064 um (``top-clean-2``). The layers of the grid are listed below.
+
+=====  ==========  ==========================  ================================
+layer  direction   width, pitch of each net    purpose
+=====  ==========  ==========================  ================================
+M1-M2  horizontal  0.018 um rails              cell rows
+M5     vertical    0.12 um, 5.376 um           core straps, as in the tile
+M5     vertical    0.312 um, 1.344 um          over each SRAM's M4 pins
+M6     horizontal  0.544 um, 5.4 um            over the tiles' M5 supply pins
+M7     vertical    0.544 um, 5.4 um            stack to M8
+M8     horizontal  1.6 um, 5.4 um              mesh
+M9     vertical    1.6 um, 5.4 um              mesh and supply pins
+=====  ==========  ==========================  ================================
+
+7.2 Bumps
+---------
+
+The grid is sized for bumps on a 50 um grid for each rail, in three rows at
+y = 15, 65 and 115 um. Along each row ``VDD`` and ``VSS`` alternate every
+25 um, starting with ``VDD`` at x = 13 um. A bump is a 16 um pad, and it
+feeds every M9 strap of its net under it. The power-grid stage placed 48
+``VDD`` bumps with 432 feed points and 45 ``VSS`` bumps with 396 feed points
+(``top-clean-2``), and sign-off solved the drop from those points, which
+are committed in the sign-off's list of power sources. Bumps placed
+elsewhere by the chip need the drop to be solved again.
+
+7.3 IR drop and power
+---------------------
+
+The static drop limit of 3% per rail is shared as 1.0% inside the tile and
+2.0% at the top, because the drops add (specification, section 7.3).
+Sign-off solves the drop with ideal supplies at the feed points, so the
+chip's own drop up to the bumps comes on top of these figures. The figures
+are listed below.
+
+======================  ======  ========  ==================================
+figure                  limit   value     run
+======================  ======  ========  ==================================
+static drop, tile       1.0%    0.34%     tile sign-off in ``top-clean-2``
+static drop, top VDD    2.0%    1.25%     ``top-clean-2-signoff``
+static drop, top VSS    2.0%    1.68%     ``top-clean-2-signoff``
+power of one tile               18.08 mW  tile sign-off in ``top-clean-2``
+power of the block              229.8 mW  ``top-clean-2-signoff``
+======================  ======  ========  ==================================
+
+The block's power counts every tile at 18.08 mW. Each SRAM is taken at its
+Liberty power plus 3 mW (``power.macro_mw`` in the sign-off limits), about
+9 mW over its 234 um2 (specification, section 6.2), because its view is
+typical only. The drop and power figures are therefore estimates. The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+8 Scan
+======
+
+The block has 72 scan chains, and chain ``c`` runs from ``scan_in[c]`` to
+``scan_out[c]``. Their lengths are listed below from the stitching report
+(``top-clean-2``).
+
+=========  ======  ==================  =========================================
+chains     clock   flops per chain     content
+=========  ======  ==================  =========================================
+0 to 63    rx_clk  296 or 297          chain ``8l + k`` is chain ``k`` of tile
+                                       ``l``
+64 to 70   rx_clk  394 or 395          the top's ``rx_clk`` flops
+71         hclk    62                  the top's ``hclk`` flops
+=========  ======  ==================  =========================================
+
+Every flop is on a chain except the two flops of ``reset_sync``, because
+ASAP7 has no scan flop with an asynchronous reset. The scan flop has only an
+inverted output, so a chain inverts once for each flop, and a chain of odd
+length returns its data inverted. The chains were stitched by location after
+placement, and a shift simulation on the final netlist passed all 72 chains
+(``scan-shift``, ``top-clean-2``).
+
+``scan_en`` and ``test_mode`` are held at 0 in functional use. For shift
+both are 1 and both clocks run at 10 ns (100 MHz). The clock gates take
+``scan_en`` as their test enable. The tester must change ``scan_en`` only
+while the clocks run at the shift period, and ``test_mode`` only with the
+clocks stopped, because both sign-off modes hold the two pins by case
+analysis and time scan data at 10 ns only (specification, section 7.3). A
+load of the longest chain takes 395 shift cycles, 3.95 us (``top-clean-2``).
+
+9 Registers
+===========
+
+The AHB-Lite slave on ``hclk`` accepts word transfers and decodes
+``haddr[11:2]``. Its responses are given in the interface specification,
+section 2.1, the address map in section 2.2, the top registers in section
+2.3 and the lane registers in section 3.3. Registers are 16 bits wide in
+bits 15 to 0 of the data bus.
+
+10 Known misses and estimates
+=============================
+
+10.1 Misses
+-----------
+
+Sign-off passes (``top-clean-2-signoff``). The project's own checks and the
+specification's tighter windows leave the misses listed below.
+
+=============================  ======================================  ============  =========================
+check                          figure                                  limit         run
+=============================  ======================================  ============  =========================
+flat hold, FF                  -6.7 ps (TNS -26.1 ps) at four SRAM     0 ps          ``check-flat-timing``,
+                               data pins fed by tile result                          ``top-clean-2``
+                               registers, worst at ``wdata_in[49]``
+                               of lane 4's SRAM
+``rx_clk`` pin to latest       601.2 ps at SS, at a top register       600 ps        ``check-clocks``,
+sink                                                                                 ``top-clean-2``
+tile views against the         clock to output up to 21.7 ps late and  10 ps         ``check-view-match`` on
+tile's extraction              41.4 ps early at SS                                   ``lane-final-r2``
+top on the tile views          1,107 setup and 1,410 hold endpoints    15 ps         ``check-model-match``,
+against flat timing            over, worst 482.3 ps at                               ``top-clean-2``
+                               ``u_lane7/scan_in[2]``
+tile insertion window          latest flop 292.6 ps at SS              250 to        ``lane-final-r2``
+                                                                       265 ps
+=============================  ======================================  ============  =========================
+
+The tile's Liberty views in the hand-off carry the clock-to-output error,
+because they were written with the SDC's port loads still in the reduced
+nets. They also ignore the input slew at the tile pins, the clock slew at
+the tile's clock pin and the tile's own derates. Chip timing that reads each
+tile from ``dfe_lane.v`` and its SPEF avoids these errors. The view fix
+(the SPEF read again before the views are written) has been tried in a
+scratch run only, and it needs the tile views and the top rebuilt. The tile
+insertion meets the required 250 to 330 ps.
+
+10.2 Estimates and limits of the checks
+---------------------------------------
+
+The following figures are estimates, or rest on checks with known limits.
+
+- The SRAM has a typical view only, read at every corner with a derate of
+  0.90 and 1.10. Paths through the SRAM, the drop figures and the power are
+  estimates.
+- The SRAM has an abstract only. It stays an empty cell in
+  ``veranda_dfe.gds``, and sign-off's DRC and LVS take it as a black box of
+  its LEF pins. The chip must supply its layout.
+- The DRC deck ran on 203 of the top's 1,014 windows
+  (``top-clean-2-signoff``) and on 36 of the tile's 81 windows (tile
+  sign-off in ``top-clean-2``), as sign-off draws them. Markers in rules that
+  stock blocks break too are not judged, 333,192 in 19 rules at the top and
+  10,449 in 13 rules in the tile.
+- ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the
+  cells' pins and extracted no device. At the top the tiles were traced to
+  their pins and not checked inside.
+- One set of RC rules serves every corner, so the SPEF of SS, TT and FF are
+  the same extraction.
+- No run reports the ``hclk`` tree's latency.
+- The hand-off holds no abstract of ``veranda_dfe``. The outline and pins of
+  sections 2 and 3 and the GDS stand for it.
