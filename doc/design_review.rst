@@ -59,9 +59,10 @@ id    severity  failing case                                fix                 
 ====  ========  ==========================================  ===============================================  ============================
 S1    high      A reset of one side flips its toggle, and   Each side acts on a toggle change three cycles   ``cdc``, swept over every
                 the far side may see the flip before it     after detecting it and discards it when the      ``hclk`` cycle of a
-                sees the reset. The slave then answers      far reset has been seen in that window.          transfer
-                OKAY for a lost write, or the core
-                replays an old payload.
+                sees the reset. The slave then answers      far reset has been seen in that window.          transfer, and
+                OKAY for a lost write, or the core                                                           ``make bench-settle``, with
+                replays an old payload.                                                                      synchronizers that settle
+                                                                                                             one edge late at random
 S2    high      The slave, released two edges after         ``hresetn`` is released synchronously by the     ``ahb``
                 ``hresetn``, loses an access made in the    system, and the slave uses it directly as a
                 first cycle and answers it OKAY.            synchronous reset.

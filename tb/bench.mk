@@ -65,3 +65,49 @@ bench: $(BENCH_BIN)
 	grep -h '^FIGURE' $(BENCH_DIR)/workload.log; \
 	if [ $$failed -ne 0 ]; then echo "bench: $$failed runs failed"; exit 1; fi; \
 	echo "bench: all runs passed"
+
+# ============================================================================
+# Settling runs
+# ============================================================================
+# The bench on synchronizers whose first stage settles one edge late at
+# random, with a monitor bound into cfg_cdc. The monitor reaches inside the
+# design, so these runs stay out of BENCH_RUNS and the sign-off. The ahb run
+# is left out because its core reset race expects the exact edge found once
+# by calibration, which settling moves by one cycle.
+SETTLE_DIR     := $(BENCH_DIR)/settle
+SETTLE_BIN     := $(SETTLE_DIR)/obj/V$(BENCH_TOP)
+SETTLE_TESTS   := cdc
+SETTLE_SEEDS   := 1 2 3 4
+SETTLE_PERCENT := 50
+SETTLE_SOURCES := \
+  $(filter-out rtl/lib/sync_2ff.sv rtl/lib/reset_sync.sv,$(BENCH_SOURCES)) \
+  tb/models/sync_2ff_settle.sv \
+  tb/models/reset_sync_settle.sv \
+  tb/cdc_race_monitor.sv
+
+.PHONY: bench-settle
+
+$(SETTLE_BIN): $(SETTLE_SOURCES) tb/bench.mk
+	@mkdir -p $(SETTLE_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+	  --top-module $(BENCH_TOP) --Mdir $(SETTLE_DIR)/obj $(SETTLE_SOURCES) \
+	  > $(SETTLE_DIR)/build.log 2>&1 || { tail -n 40 $(SETTLE_DIR)/build.log; exit 1; }
+	@echo "bench-settle build: $$(grep -c '^%Warning' $(SETTLE_DIR)/build.log) warnings"
+
+# Every run must pass, and the toggle must be seen ahead of the far reset on
+# both sides, or the race was not reproduced
+bench-settle: $(SETTLE_BIN)
+	@failed=0; logs=""; \
+	for name in $(SETTLE_TESTS); do \
+	  for seed in $(SETTLE_SEEDS); do \
+	    log=$(SETTLE_DIR)/$$name.$$seed.log; logs="$$logs $$log"; \
+	    tb/run_bench.sh $(SETTLE_BIN) $$log $$name.$$seed +test=$$name +settle_seed=$$seed \
+	      +settle_percent=$(SETTLE_PERCENT) +period_ns=$(BENCH_PERIOD_NS) || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	request=$$(cat $$logs | grep -c '^SETTLE request'); \
+	ack=$$(cat $$logs | grep -c '^SETTLE acknowledge'); \
+	echo "bench-settle: request toggle ahead of the fabric reset $$request times, acknowledge toggle ahead of the core reset $$ack times"; \
+	if [ $$request -eq 0 ] || [ $$ack -eq 0 ]; then echo "bench-settle: race not reproduced"; failed=$$((failed + 1)); fi; \
+	if [ $$failed -ne 0 ]; then echo "bench-settle: $$failed failures"; exit 1; fi; \
+	echo "bench-settle: all runs passed"
