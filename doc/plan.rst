@@ -511,18 +511,38 @@ on M4. Root to tile pin is budgeted at 320 ps. The last node of the tree
 drives the two tile pins alone, so that each pin sees a sharp edge, and the
 lane taps hang on a buffer of their own beside it.
 
-The tile tree is built so that its earliest flop is clocked 252 ps after its
-pin at SS, inside the required 250 to 330 ps. The tile's own skew is about 26
-ps, so its latest flop comes about 280 ps after the pin, and root to any flop
-stays within the 600 ps limit while root to tile pin is below 320 ps. Each
-lane's top registers and SRAM clock pins hang on a tap beside that lane's tile
-pin, behind delay buffers that bring their mean arrival to the tile's mean
-insertion, so that skew over the whole ``rx_clk`` domain stays within 100 ps.
-The top's registers west of the row form a third group on lane 0's branch,
-with a tap in the west block, so that lane 0's north tree spans only the
-output strip. Root to flop and skew are
-checked at SS and FF, because cells and wire scale differently between the
-corners.
+The tile tree is built so that its earliest flop is clocked 252 to 258 ps
+after its pin at SS, inside the required 250 to 330 ps. The coefficient and
+configuration clock gates hang on the tree at the net that brings the mean
+arrival of their registers to that of the free registers, since the tree
+builder balances gated branches only coarsely. The tile's own skew is then
+about 20 ps, so its latest flop comes about 275 ps after the pin, and root to
+any flop stays within 585 ps, 15 ps inside the 600 ps limit, while root to
+tile pin is below 320 ps.
+
+Each lane's top registers hang on taps of their own, one for the feeder
+strip and one for the output strip, each placed at the centre of its
+registers. Delay buffers behind each tap bring the registers' mean arrival to
+the tile's mean insertion, so that skew over the whole ``rx_clk`` domain
+stays within 100 ps. The top's registers west of the row form a third group
+on lane 0's branch. Root to flop and skew are checked at SS and FF, because
+cells and wire scale differently between the corners.
+
+The SRAM needs 50 ps of hold at every corner. Its address and data come from
+registers clocked with its lane, which reach its pins 25 ps or more after
+their clock at FF, so it is clocked 40 ps ahead of them at FF. The buffers
+that make the lead are about 1.5 times slower at SS, where the lead is 60
+ps. Its write side has over 300 ps of setup to spare at SS, and its read data
+gains the lead. Each SRAM takes its clock from a branch of its own off the
+lane tap, ahead of the tap's delay buffers, with delay buffers of its own.
+
+The tile's timing views count from its pin with a 20 ps clock slew and a 20
+ps slew at every input, which the top's tree and repair deliver (the tree gave
+16 to 25 ps at the tile clock pins over all corners). Each input pin of the
+view carries a 50 ps slew limit, so that the top drives no tile input from
+far away. The view's checks carry the tile's 5% derates, and its delay arcs
+are derated at the top, so that OCV counts once on every path through a
+tile. Each clock-to-output arc has an early twin from the same extraction.
 
 7.2 Timing
 ----------

@@ -84,10 +84,12 @@ lane_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 lane_CTS_DELAY_CHOICES := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
                           BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 lane_CTS_INSERTION    := 250 265
-# Extraction of the routed tile reads its earliest flop about 20 ps earlier
-# than the placement estimate of the same tree (263.5 against 283.1 ps in
-# lane-final-r2). The offset keeps 4 ps of that as a guard above 250 ps.
-lane_CTS_EXTRACTION_OFFSET := 24
+# Extraction of the routed tile read its earliest flop 19.6 ps earlier than
+# the placement estimate of the same tree (263.5 against 283.1 ps in
+# lane-final-r2), and the views' 20 ps clock slew adds 4.4 ps. The last root
+# buffer overshoots the floor by up to 6 ps, so the earliest flop lands at
+# 252 to 258 ps in the views.
+lane_CTS_EXTRACTION_OFFSET := 16
 
 # =============================================================================
 # Post-tree repair
@@ -121,12 +123,12 @@ lane_VIEW_CORNERS     := SS TT FF
 # =============================================================================
 # The views' checks and clock tree arcs are scalars, taken at these slews.
 # The view gives each input pin a slew limit that the top must meet, so that
-# no pin sees a slew far from the one the view was made at. The top drives
-# each rx_clk pin from a buffer beside it, which gives about 15 ps.
+# no pin sees a slew far from the one the view was made at. The top's tree
+# gave the rx_clk pins 16 to 25 ps over all corners in top-clean-2.
 lane_VIEW_INPUT_SLEW       := 20
-lane_VIEW_CLOCK_SLEW       := 15
+lane_VIEW_CLOCK_SLEW       := 20
 lane_VIEW_INPUT_SLEW_LIMIT := 50
-lane_VIEW_CLOCK_SLEW_LIMIT := 30
+lane_VIEW_CLOCK_SLEW_LIMIT := 40
 
 # =============================================================================
 # Scan hooks

@@ -126,8 +126,8 @@ top_IMAGE_WIDTH   := 1600
 # A trunk of BUFx16f repeaters runs from the west pin to the row's middle,
 # and a binary tree of the same buffers reaches the eight tile pins over
 # equal wire. They are SLVT, because the buffers' own delay is most of the
-# 730 um reach. Each lane's registers and SRAM hang on taps beside its tile
-# pin, behind delay buffers that match the tile's own insertion. Clock nets
+# 730 um reach. Each group of lane registers hangs on a tap at its own
+# centre, behind delay buffers that match the tile's own insertion. Clock nets
 # take M6 and M7, whose default-width wire has 40% less resistance than M4
 # or M5 (the trunk read 363 ps on M4 at SS against 290 ps planned).
 top_MODE_SDC               := constraints/veranda_dfe.sdc
@@ -143,10 +143,14 @@ top_CTS_DELAY_BUFFER       := BUFx4_ASAP7_75t_R
 top_CTS_DELAY_CHOICES      := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
                               BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 top_CTS_SETUP_MARGIN       := 10
-# The SRAM is clocked ahead of its lane's registers, so that the tile's
-# results meet its 50 ps hold with fewer buffers. The lead is held to 40 ps,
-# because the SRAM pins count in the domain's 100 ps skew.
-top_SRAM_CLOCK_LEAD        := 40
+# The SRAM needs 50 ps of hold at every corner. Its address and data come
+# from registers clocked with the lane and reach its pins 25 ps or more after
+# the clock at FF, so a lead of 40 ps at FF leaves the 15 ps hold margin with
+# no buffer. The delay buffers that make the lead are 1.5 times slower at SS,
+# hence 60 ps there. The write side keeps over 300 ps of setup at SS, and the
+# SRAM pins stay within the domain's 100 ps skew.
+top_SRAM_CLOCK_LEAD        := 60
+top_SRAM_BRANCH_DELAY      := 20
 
 # =============================================================================
 # Post-tree repair
@@ -216,7 +220,8 @@ top_keys_built     := $(top_keys_place_all) MODE_SDC STAGE_COMMON CLOCK_WIRE_LAY
                       HOLD_LIMIT HOLD_MARGIN
 top_keys_cts       := $(top_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER \
                       CTS_DELAY_CHOICES CTS_SETUP_MARGIN TRUNK_BUFFER TRUNK_REPEATER_PITCH \
-                      LANE_TAP_BUFFER TAP_DRIVER_OFFSET TILE_CLOCK_REPORT SRAM_CLOCK_LEAD
+                      LANE_TAP_BUFFER TAP_DRIVER_OFFSET TILE_CLOCK_REPORT SRAM_CLOCK_LEAD \
+                      SRAM_BRANCH_DELAY
 top_keys_route     := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT ROUTE_END_ITER \
                       ROUTE_HOLD_MARGIN IMAGE_WIDTH
 top_keys_eco       := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT

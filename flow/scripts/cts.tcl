@@ -154,23 +154,43 @@ while {$latency_min < $insertion_floor && $delay_cells < 24} {
     incr delay_cells
 }
 
-# Each buffer adds 17 to 32 ps, more than the guard, so the last one takes the
-# size and flavour that clears the floor with the least latency.
+# Each buffer adds 17 to 32 ps, more than the guard, so the last two take the
+# sizes and flavours that clear the floor with the least latency.
 if {$delay_cells} {
-    set best {}
+    set stage [list $buffer]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_delay_* [$inst getName]] && $inst ne $buffer && [llength $stage] < 2} {
+            lappend stage $inst
+        }
+    }
+    set pairs {}
     foreach cell $::env(CTS_DELAY_CHOICES) {
-        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        if {[llength $stage] == 1} {
+            lappend pairs [list $cell]
+            continue
+        }
+        foreach other $::env(CTS_DELAY_CHOICES) {
+            lappend pairs [list $cell $other]
+        }
+    }
+    set best {}
+    foreach cells $pairs {
+        foreach inst $stage cell $cells {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+        }
         estimate_parasitics -placement
         lassign [latency_range] low high
         if {$low >= $insertion_floor && ($best eq {} || $high < [lindex $best 0])} {
-            set best [list $high $cell]
+            set best [list $high $cells]
         }
     }
     if {$best eq {}} {
-        error "no root delay buffer brings the earliest flop to $insertion_floor ps"
+        error "no root delay buffers bring the earliest flop to $insertion_floor ps"
     }
-    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-    note "last root delay buffer  [lindex $best 1]"
+    foreach inst $stage cell [lindex $best 1] {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+    note "last root delay buffers [join [lindex $best 1] {, }]"
 }
 global_connect
 detailed_placement

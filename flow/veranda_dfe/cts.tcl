@@ -153,7 +153,11 @@ note [format "trunk                   %d buffers over %.1f um to the row's middl
     $repeaters [um [expr {$centre - $root_x}]] [um $centre]]
 
 # A node drives the two halves of its group of lanes, and a node of two
-# lanes drives their tile pins.
+# lanes drives their tile pins alone, so that they see a sharp edge (20 to
+# 25 ps at SS in top-clean-2, which the tile's views assume). The lane taps
+# are delayed to the tiles' insertion anyway, and hang on a buffer of their
+# own beside it. Each tap stands at the centre of its registers, so that the
+# tree below it starts among them and not across the tile row.
 set lane_taps {}
 proc drive_group {group input level} {
     set xs [lmap lane $group {dict get $::pin_x $lane}]
@@ -166,9 +170,6 @@ proc drive_group {group input level} {
         drive_group [lrange $group $half end] $net [expr {$level + 1}]
         return
     }
-    # The last node drives the two tile pins alone, so that they see a sharp
-    # edge. The lane taps are delayed to the tiles' insertion anyway, and
-    # hang on a buffer of their own beside it.
     foreach lane $group {
         [dict get $::tile_pins $lane] connect $net
     }
@@ -176,23 +177,29 @@ proc drive_group {group input level} {
         [expr {$x + [dbu $::env(TAP_DRIVER_OFFSET)]}] $::trunk_y $input]
     foreach lane $group {
         foreach side [lane_sides $lane] {
-            set tap_x [dict get $::pin_x $lane]
-            set tap_y $::trunk_y
-            if {$side eq "west"} {
-                set tap_x [expr {([$::core xMin] + $::tile_west) / 2}]
-                set tap_y $::tile_middle
-            }
+            lassign [sink_centre [dict get $::lane_sinks ${lane}_$side]] tap_x tap_y
             set tap [clock_buffer clock_lane_${lane}_$side $::tap_master $tap_x $tap_y $taps]
             dict set ::lane_taps ${lane}_$side $tap
         }
     }
 }
+
+proc sink_centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    return [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+}
 drive_group $lanes $net 0
 
 # Each group of registers hangs on its own tap, because the tree builder
-# splits a tap whose sinks lie on both sides of the tile row. It would give
-# the SRAM clock pins a macro tree of their own, clocked well ahead of the
-# registers, so they join the register tree once it is built.
+# splits a tap whose sinks lie on both sides of the tile row. The SRAM
+# clock pins get a branch of their own once the tree is balanced.
 dict for {group tap} $lane_taps {
     foreach iterm [dict get $lane_sinks $group] {
         $iterm connect $tap
@@ -230,24 +237,6 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $::env(CTS_ROOT_BUFFER) \
 global_connect
 detailed_placement
 
-# Each SRAM clock pin joins the leaf net of the lane register nearest to it.
-dict for {group pins} $sram_pins {
-    foreach iterm $pins {
-        lassign [$iterm getAvgXY] found x y
-        set best ""
-        foreach sink [dict get $lane_sinks $group] {
-            lassign [[$sink getInst] getLocation] sink_x sink_y
-            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance [$sink getNet]]
-            }
-        }
-        $iterm connect [lindex $best 1]
-        dict lappend lane_sinks $group $iterm
-    }
-}
-note "SRAM clock pins         [llength [concat {*}[dict values $sram_pins]]] on the register trees"
-
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -257,7 +246,7 @@ estimate_parasitics -placement
 # Lane tree delay
 # =============================================================================
 # A tile's registers are clocked the tile's own insertion after its pin, so
-# the lane's top registers and SRAM get the same delay behind the lane tap.
+# the lane's top registers get the same delay behind the lane tap.
 # The tile's mean insertion at SS comes from the report of its SS view.
 set tile_report [open $::env(TILE_CLOCK_REPORT)]
 set tile_insertion ""
@@ -306,45 +295,6 @@ proc note_lanes {label} {
     }
 }
 note_lanes "lane trees"
-
-# =============================================================================
-# SRAM clock lead
-# =============================================================================
-# The SRAM needs 50 ps of hold on data that the tile launches from its own
-# pins, and gives its read data 218 ps after its clock. Each SRAM clock pin
-# therefore moves up its branch of the lane tree to the net clocked nearest
-# to SRAM_CLOCK_LEAD ahead of its group's registers. Read and write clock stay
-# on one net, because the delay line reads the word that the same cycle
-# overwrites.
-proc net_arrival {net} {
-    return [pin_arrival [$net getFirstOutput] SS]
-}
-
-dict for {group pins} $sram_pins {
-    set values {}
-    foreach iterm [dict get $lane_sinks $group] {
-        if {[[[$iterm getInst] getMaster] getName] ne $::env(SRAM_MASTER)} {
-            lappend values [pin_arrival $iterm SS]
-        }
-    }
-    set target [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $::env(SRAM_CLOCK_LEAD)}]
-    set net [[lindex $pins 0] getNet]
-    set tap [dict get $lane_taps $group]
-    while {$net ne $tap} {
-        set driver [[$net getFirstOutput] getInst]
-        set upper [[$driver findITerm A] getNet]
-        if {abs([net_arrival $upper] - $target) >= abs([net_arrival $net] - $target)} break
-        set net $upper
-    }
-    foreach iterm $pins {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    estimate_parasitics -placement
-    note [format "lane %-7s SRAM clock  %.1f ps, %.1f ps ahead of its registers (net %s)" $group \
-        [pin_arrival [lindex $pins 0] SS] [expr {$target + $::env(SRAM_CLOCK_LEAD) - [pin_arrival [lindex $pins 0] SS]}] \
-        [$net getName]]
-}
 
 set delay_master $::env(CTS_DELAY_BUFFER)
 set delay_cells 0
@@ -412,6 +362,96 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 note_lanes "balanced"
+
+proc net_arrival {net} {
+    return [pin_arrival [$net getFirstOutput] SS]
+}
+
+# =============================================================================
+# SRAM clock lead
+# =============================================================================
+# The SRAM needs 50 ps of hold at every corner on data from registers that
+# share its clock, and its write side has over 300 ps of setup to spare. Each
+# SRAM therefore takes its clock from a branch of its own, off its lane's
+# chain of delay buffers at the latest net that still leaves room for the
+# branch buffer, and is clocked SRAM_CLOCK_LEAD ahead of the lane's registers
+# at SS. Read and write clock stay on one net, because the delay line reads
+# the word that the same cycle overwrites.
+dict for {group pins} $sram_pins {
+    set lane [lindex [split $group _] 0]
+    set target [expr {[lindex [group_arrivals $group SS] 1] - $::env(SRAM_CLOCK_LEAD)}]
+    set source ""
+    set net [dict get $lane_taps $group]
+    while {1} {
+        set driver [[$net getFirstOutput] getInst]
+        if {$source eq "" && [net_arrival $net] + $::env(SRAM_BRANCH_DELAY) <= $target} {
+            set source $net
+        }
+        if {[$driver getName] eq "clock_lane_$group"} break
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$source eq ""} {
+        set source $net
+    }
+    lassign [sink_centre $pins] x y
+    set branch [clock_buffer clock_sram_$lane $trunk_master $x $y $source]
+    foreach iterm $pins {
+        $iterm connect $branch
+    }
+    estimate_parasitics -placement
+    set arrival [pin_arrival [lindex $pins 0] SS]
+    set count 0
+    while {$arrival < $target && $count < 24} {
+        lassign [[[$branch getFirstOutput] getInst] getLocation] x y
+        insert_buffer -buffer_cell $delay_master -net [$branch getName] \
+            -location [list [um $x] [um $y]] -buffer_name clock_delay_sram_${lane}_$count \
+            -net_name clock_delay_sram_${lane}_${count}_clk
+        set last_delay [[$branch getFirstOutput] getInst]
+        estimate_parasitics -placement
+        set previous $arrival
+        set arrival [pin_arrival [lindex $pins 0] SS]
+        incr count
+    }
+    if {$count} {
+        set best [list [expr {abs($previous - $target)}] none]
+        foreach cell $::env(CTS_DELAY_CHOICES) {
+            $last_delay swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set offset [expr {abs([pin_arrival [lindex $pins 0] SS] - $target)}]
+            if {$offset < [lindex $best 0]} {
+                set best [list $offset $cell]
+            }
+        }
+        if {[lindex $best 1] eq "none"} {
+            set input [[$last_delay findITerm A] getNet]
+            foreach iterm [$input getITerms] {
+                if {[$iterm getInst] ne $last_delay} {
+                    $iterm disconnect
+                    $iterm connect $branch
+                }
+            }
+            odb::dbInst_destroy $last_delay
+            odb::dbNet_destroy $input
+            incr count -1
+        } else {
+            $last_delay swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        }
+        estimate_parasitics -placement
+    }
+    incr delay_cells $count
+    set lead [expr {[lindex [group_arrivals $group SS] 1] - [pin_arrival [lindex $pins 0] SS]}]
+    note [format "lane %-7s SRAM clock  %.1f ps at SS, %.1f ps ahead of its registers, %d delay buffers" \
+        $group [pin_arrival [lindex $pins 0] SS] $lead $count]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach corner {SS FF} {
+    dict for {group pins} $sram_pins {
+        set lead [expr {[lindex [group_arrivals $group $corner] 1] - [pin_arrival [lindex $pins 0] $corner]}]
+        note [format "%-23s %s lane %-7s SRAM %.1f ps ahead of its registers" "SRAM lead" $corner $group $lead]
+    }
+}
 
 # =============================================================================
 # Post-tree repair
