@@ -84,12 +84,11 @@ lane_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 lane_CTS_DELAY_CHOICES := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
                           BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 lane_CTS_INSERTION    := 250 265
-# Extraction of the routed tile read its earliest flop 19.6 ps earlier than
-# the placement estimate of the same tree (263.5 against 283.1 ps in
-# lane-final-r2), and the views' 20 ps clock slew adds 4.4 ps. The last root
-# buffer overshoots the floor by up to 6 ps, so the earliest flop lands at
-# 252 to 258 ps in the views.
-lane_CTS_EXTRACTION_OFFSET := 16
+# The views, at a 20 ps clock slew, read the earliest flop 18.6 ps earlier
+# than the placement estimate of the same tree (249.4 against 268.0 ps in
+# lane-s5), so the offset is 20 ps, and the earliest flop lands at about 253
+# ps. The last two root buffers are chosen to meet the floor closely.
+lane_CTS_EXTRACTION_OFFSET := 20
 
 # =============================================================================
 # Post-tree repair
