@@ -375,7 +375,7 @@ proc net_arrival {net} {
 # SRAM therefore takes its clock from a branch of its own, off its lane's
 # chain of delay buffers at the latest net that still leaves room for the
 # branch buffer, and is clocked SRAM_CLOCK_LEAD ahead of the lane's registers
-# at SS. Read and write clock stay on one net, because the delay line reads
+# at SS, which is about half as much at FF. Read and write clock stay on one net, because the delay line reads
 # the word that the same cycle overwrites.
 dict for {group pins} $sram_pins {
     set lane [lindex [split $group _] 0]
@@ -393,7 +393,10 @@ dict for {group pins} $sram_pins {
     if {$source eq ""} {
         set source $net
     }
-    lassign [sink_centre $pins] x y
+    # The branch buffer stands beside the chain, so that it drives the wire
+    # to the SRAM. Behind a delay buffer's weak output that wire took 45 ps
+    # at SS and 37 at FF, and left 3 to 7 ps of lead at FF.
+    lassign [[[$source getFirstOutput] getInst] getLocation] x y
     set branch [clock_buffer clock_sram_$lane $trunk_master $x $y $source]
     foreach iterm $pins {
         $iterm connect $branch
