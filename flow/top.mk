@@ -143,14 +143,12 @@ top_CTS_DELAY_BUFFER       := BUFx4_ASAP7_75t_R
 top_CTS_DELAY_CHOICES      := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
                               BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 top_CTS_SETUP_MARGIN       := 10
-# The SRAM needs 50 ps of hold at every corner. Its address and data come
-# from registers clocked with the lane and reach its pins 25 ps or more after
-# the clock at FF, so a lead of 40 ps at FF leaves the 15 ps hold margin with
-# no buffer. The delay buffers that make the lead are 1.5 times slower at SS,
-# hence 60 ps there. The write side keeps over 300 ps of setup at SS, and the
-# SRAM pins stay within the domain's 100 ps skew.
+# The SRAM needs 50 ps of hold at every corner, on address and data from
+# registers clocked with its lane. A lead of 60 ps at SS is about half as
+# much at FF (26 to 33 ps in lane-s5's top), which leaves one hold buffer or
+# none on each SRAM input. The write side keeps over 300 ps of setup at SS,
+# and the SRAM pins stay within the domain's 100 ps skew.
 top_SRAM_CLOCK_LEAD        := 60
-top_SRAM_BRANCH_DELAY      := 20
 
 # =============================================================================
 # Post-tree repair
@@ -220,8 +218,7 @@ top_keys_built     := $(top_keys_place_all) MODE_SDC STAGE_COMMON CLOCK_WIRE_LAY
                       HOLD_LIMIT HOLD_MARGIN
 top_keys_cts       := $(top_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER \
                       CTS_DELAY_CHOICES CTS_SETUP_MARGIN TRUNK_BUFFER TRUNK_REPEATER_PITCH \
-                      LANE_TAP_BUFFER TAP_DRIVER_OFFSET TILE_CLOCK_REPORT SRAM_CLOCK_LEAD \
-                      SRAM_BRANCH_DELAY
+                      LANE_TAP_BUFFER TAP_DRIVER_OFFSET TILE_CLOCK_REPORT SRAM_CLOCK_LEAD
 top_keys_route     := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT ROUTE_END_ITER \
                       ROUTE_HOLD_MARGIN IMAGE_WIDTH
 top_keys_eco       := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT

@@ -372,79 +372,59 @@ proc net_arrival {net} {
 # =============================================================================
 # The SRAM needs 50 ps of hold at every corner on data from registers that
 # share its clock, and its write side has over 300 ps of setup to spare. Each
-# SRAM therefore takes its clock from a branch of its own, off its lane's
-# chain of delay buffers at the latest net that still leaves room for the
-# branch buffer, and is clocked SRAM_CLOCK_LEAD ahead of the lane's registers
-# at SS, which is about half as much at FF. Read and write clock stay on one net, because the delay line reads
-# the word that the same cycle overwrites.
+# SRAM therefore takes its clock from a branch of its own off its lane's
+# chain of delay buffers, at the net that brings it nearest SRAM_CLOCK_LEAD
+# ahead of the lane's registers at SS. Its two clock pins take 50 fF, so a
+# strong buffer stands TAP_DRIVER_OFFSET west of them, and a smaller one
+# beside the chain
+# drives the wire between, to keep the chain's load light. Read and write
+# clock stay on one net, because the delay line reads the word that the same
+# cycle overwrites.
 dict for {group pins} $sram_pins {
     set lane [lindex [split $group _] 0]
-    set target [expr {[lindex [group_arrivals $group SS] 1] - $::env(SRAM_CLOCK_LEAD)}]
-    set source ""
+    set chain {}
     set net [dict get $lane_taps $group]
     while {1} {
+        lappend chain $net
         set driver [[$net getFirstOutput] getInst]
-        if {$source eq "" && [net_arrival $net] + $::env(SRAM_BRANCH_DELAY) <= $target} {
-            set source $net
-        }
         if {[$driver getName] eq "clock_lane_$group"} break
         set net [[$driver findITerm A] getNet]
     }
-    if {$source eq ""} {
-        set source $net
+    lassign [[[[lindex $chain 0] getFirstOutput] getInst] getLocation] x y
+    set feed [clock_buffer clock_sram_feed_$lane $tap_master $x $y [lindex $chain 0]]
+    set feed_buffer [[$feed getFirstOutput] getInst]
+    set pin_x 0.0
+    set pin_y 0.0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        set pin_x [expr {$pin_x + $x / [llength $pins]}]
+        set pin_y [expr {$pin_y + $y / [llength $pins]}]
     }
-    # The branch buffer stands beside the chain, so that it drives the wire
-    # to the SRAM. Behind a delay buffer's weak output that wire took 45 ps
-    # at SS and 37 at FF, and left 3 to 7 ps of lead at FF.
-    lassign [[[$source getFirstOutput] getInst] getLocation] x y
-    set branch [clock_buffer clock_sram_$lane $trunk_master $x $y $source]
+    set branch [clock_buffer clock_sram_$lane $trunk_master \
+        [expr {int($pin_x) - [dbu $::env(TAP_DRIVER_OFFSET)]}] [expr {int($pin_y)}] $feed]
     foreach iterm $pins {
         $iterm connect $branch
     }
+    set best {}
+    foreach net $chain {
+        set input [$feed_buffer findITerm A]
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set lead [expr {[lindex [group_arrivals $group SS] 1] - [pin_arrival [lindex $pins 0] SS]}]
+        if {$best eq {} || abs($lead - $::env(SRAM_CLOCK_LEAD)) < abs([lindex $best 0] - $::env(SRAM_CLOCK_LEAD))} {
+            set best [list $lead $net]
+        }
+        if {$lead >= $::env(SRAM_CLOCK_LEAD)} break
+    }
+    set input [$feed_buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $best 1]
+    lassign [[[[lindex $best 1] getFirstOutput] getInst] getLocation] x y
+    $feed_buffer setLocation $x $y
     estimate_parasitics -placement
-    set arrival [pin_arrival [lindex $pins 0] SS]
-    set count 0
-    while {$arrival < $target && $count < 24} {
-        lassign [[[$branch getFirstOutput] getInst] getLocation] x y
-        insert_buffer -buffer_cell $delay_master -net [$branch getName] \
-            -location [list [um $x] [um $y]] -buffer_name clock_delay_sram_${lane}_$count \
-            -net_name clock_delay_sram_${lane}_${count}_clk
-        set last_delay [[$branch getFirstOutput] getInst]
-        estimate_parasitics -placement
-        set previous $arrival
-        set arrival [pin_arrival [lindex $pins 0] SS]
-        incr count
-    }
-    if {$count} {
-        set best [list [expr {abs($previous - $target)}] none]
-        foreach cell $::env(CTS_DELAY_CHOICES) {
-            $last_delay swapMaster [[ord::get_db] findMaster $cell]
-            estimate_parasitics -placement
-            set offset [expr {abs([pin_arrival [lindex $pins 0] SS] - $target)}]
-            if {$offset < [lindex $best 0]} {
-                set best [list $offset $cell]
-            }
-        }
-        if {[lindex $best 1] eq "none"} {
-            set input [[$last_delay findITerm A] getNet]
-            foreach iterm [$input getITerms] {
-                if {[$iterm getInst] ne $last_delay} {
-                    $iterm disconnect
-                    $iterm connect $branch
-                }
-            }
-            odb::dbInst_destroy $last_delay
-            odb::dbNet_destroy $input
-            incr count -1
-        } else {
-            $last_delay swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-        }
-        estimate_parasitics -placement
-    }
-    incr delay_cells $count
-    set lead [expr {[lindex [group_arrivals $group SS] 1] - [pin_arrival [lindex $pins 0] SS]}]
-    note [format "lane %-7s SRAM clock  %.1f ps at SS, %.1f ps ahead of its registers, %d delay buffers" \
-        $group [pin_arrival [lindex $pins 0] SS] $lead $count]
+    note [format "lane %-7s SRAM clock  %.1f ps at SS, %.1f ps ahead of its registers (net %s)" \
+        $group [pin_arrival [lindex $pins 0] SS] [lindex $best 0] [[lindex $best 1] getName]]
 }
 global_connect
 detailed_placement
