@@ -66,6 +66,7 @@ lane_STRAP_OFFSET  := 2.676
 # clocks leave out.
 lane_PLACE_DENSITY := 0.62
 lane_SETUP_MARGIN  := 20
+lane_MAX_FANOUT    := 32
 lane_IMAGE_WIDTH   := 800
 
 # =============================================================================

@@ -34,6 +34,10 @@ note_timing "after global placement"
 # Every switching port gets a buffer of its own.
 buffer_ports -inputs -outputs
 global_connect
+
+# A select net of 93 loads over 26 um left its far pins at 330 ps once
+# routed, over the kit's 320 ps limit at FF, so repair splits wide nets.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
 global_connect
 detailed_placement
