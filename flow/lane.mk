@@ -85,11 +85,11 @@ lane_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 lane_CTS_DELAY_CHOICES := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
                           BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 lane_CTS_INSERTION    := 250 265
-# The views, at a 20 ps clock slew, read the earliest flop 18.6 ps earlier
-# than the placement estimate of the same tree (249.4 against 268.0 ps in
-# lane-s5), so the offset is 20 ps, and the earliest flop lands at about 253
-# ps. The last two root buffers are chosen to meet the floor closely.
-lane_CTS_EXTRACTION_OFFSET := 20
+# The views, at a 20 ps clock slew, read the earliest flop 18.6 and 22.2 ps
+# earlier than the placement estimate of the same tree in two builds (249.4
+# against 268.0 ps, and 250.1 against 272.3 ps), so the offset is 22 ps and
+# the floor 274 ps. The last two root buffers meet the floor closely.
+lane_CTS_EXTRACTION_OFFSET := 22
 
 # =============================================================================
 # Post-tree repair
