@@ -88,7 +88,7 @@ stays open until the top's clock-tree run.
 ====  ========  ==========================================  ===============================================  ============================
 id    severity  failing case                                fix or reason for none                           test or run
 ====  ========  ==========================================  ===============================================  ============================
-T1    high      The tile is 87.6 um wide, not about 75,     The trunk's buffers are SLVT, which the          ``top-clean-2`` clock stage
+T1    high      The tile is 87.6 um wide, not about 75,     The trunk's buffers are SLVT, which the          ``closure-1`` clock stage
                 so the far tile's clock pin is about 733    placement estimate reads at 300.5 to 303.8 ps    and ``make check-clocks``
                 um from the west pin against the plan's     to the eight pins. The tile tree's earliest      (``tools/clock_report.py``)
                 640. At 35 ps per 100 um the trunk needs    flop is set 252 ps after extraction, and its     at SS and FF
@@ -97,4 +97,46 @@ T1    high      The tile is 87.6 um wide, not about 75,     The trunk's buffers 
                 against the limit of 600.                   flat and extracted, the pins are reached in
                                                             up to 297.6 ps and the latest flop in 601.2
                                                             ps at SS (``top-clean-2``), 1.2 ps over.
+                                                            After case C1 the pins are reached in 294.8
+                                                            ps and the latest flop in 572.0 ps
+                                                            (``closure-1``).
+====  ========  ==========================================  ===============================================  ============================
+
+
+4 Review at closure
+===================
+
+The first signed-off layouts left four of the project's own checks open and
+the top's hold buffers at the limit. Each case below changed the design or
+its views, and each names the run that covers it. The figures come from run
+``closure-1``, the rebuild by ``make signoff`` in a fresh clone described in
+the run record *Closure: clocks, SRAM lead and timing views*.
+
+====  ========  ==========================================  ===============================================  ============================
+id    severity  failing case                                fix                                              test or run
+====  ========  ==========================================  ===============================================  ============================
+C1    high      The tile's gated registers were clocked 11  Each clock gate hangs on the tree at the net     ``closure-1`` tile clock
+                to 19 ps after its free ones, so its skew   that brings its registers' mean nearest the      stage and ``make check-
+                was 29.1 ps and its latest flop 292.6 ps    free registers' mean, and the last two root      clocks``
+                after the pin, which took root to any flop  delay buffers land the earliest flop on its
+                1.2 ps over 600 ps.                         floor. Tile skew 15.9 ps, latest flop 266.6 ps,
+                                                            root to any flop 572.0 ps at SS.
+C2    high      The SRAM clock pins sat on leaf nets, 1 to  Each SRAM takes its clock from a feed buffer     ``closure-1`` top clock
+                21 ps after their registers, so the tile's  beside its lane's delay chain and a driver       stage, ``make check-flat-
+                results missed the SRAM's 50 ps hold by     beside its pins, on the chain net nearest 60 ps  timing`` and ``make check-
+                6.7 ps at FF in flat timing, and hold       ahead at SS: 54.4 to 62.8 ps. Flat hold +2.3 ps  cells``
+                buffers took 7.98% of the top's cell area.  at FF, hold buffers 5.54%.
+C3    high      The tile's views took the late path to      The views are written from the extraction read   ``make check-view-match``
+                each output for early analysis too, kept    again with no port load, at a 20 ps slew on
+                the port loads in the reduced nets and no   every input, with checks measured with the
+                derate in their checks, so they missed the  tile's derates and an early twin to each clock-
+                extraction by up to 41.4 ps.                to-output arc. Every arc is within 4.3 ps.
+C4    high      The top on the tile's views differed from   Each view input carries a 50 ps slew limit,      ``make check-model-match``
+                flat timing by up to 482 ps at scan inputs  which the top's repair meets, and OCV counts
+                driven over 700 um of top wire, and by      once on every path through a tile (C3). Hold is
+                over 15 ps at 2,517 endpoints.              within 15 ps everywhere. Setup differs by up to
+                                                            32.2 ps at 99 cfg_in pins, which stays open.
+C5    medium    A 93-load select net in the tile left 23    Placement repair splits nets above 32 loads.     ``closure-1`` tile sign-off
+                pins at up to 330.8 ps once routed, over                                                     (electrical)
+                the 320 ps limit at FF.
 ====  ========  ==========================================  ===============================================  ============================

@@ -19,21 +19,19 @@ column or in parentheses, so that it can be brought up to date after a new
 run. The runs are listed below. Values given without a run are settings of
 the flow or limits of the specification, which change only with the design.
 
-=======================  =====================================================
-run                      content
-=======================  =====================================================
-``lane-final-r2``        the tile's routed layout and its hand-off views
-``top-clean-2``          the top's layout from commit ``2fd1206``, built by
-                         ``make signoff`` in a fresh clone, with the tile's
-                         sign-off (SIGNOFF PASS, 25 checks) and the project's
-                         own checks (``check-clocks``, ``check-flat-timing``
-                         and the others)
-``top-clean-2-signoff``  sign-off of the same top layout, SIGNOFF PASS with
-                         29 checks
-=======================  =====================================================
+=============  ================================================================
+run            content
+=============  ================================================================
+``closure-1``  ``make signoff`` in a fresh clone at commit ``afc4c5f``: the
+               tile's layout and hand-off views, the top's layout, the tile's
+               sign-off (SIGNOFF PASS, 27 checks), the top's sign-off
+               (SIGNOFF PASS, 30 checks) and the project's own checks
+               (``check-clocks``, ``check-flat-timing``, ``check-view-match``,
+               ``check-model-match`` and the others)
+=============  ================================================================
 
-The runs are described in the run records *Lane tile: routing, ECO and
-hand-off views* and *Top level: grid, clock layers and a clean rebuild*.
+The run is described in the run record *Closure: clocks, SRAM lead and
+timing views*.
 
 1.1 Hand-off views
 ------------------
@@ -68,6 +66,12 @@ helper ``/opt/signoff/sdc.tcl``, which must be present where the file is
 read, because the port budgets refer to the mean clock arrival that the
 helper measures (section 5).
 
+The tile's Liberty views carry checks measured with the tile's own derates,
+an early twin of every clock-to-output arc (``sdf_cond`` ``early``) and a
+maximum transition of 50 ps on every input and 40 ps on ``rx_clk``. A chip
+that drives a tile directly must respect these slew limits. Inside
+``veranda_dfe`` the tiles are driven by the block alone.
+
 2 Outline
 =========
 
@@ -77,16 +81,16 @@ outline and the placement of its macros are listed below, in um.
 =====================  ==============================================  =================
 item                   size or position                                run
 =====================  ==============================================  =================
-die                    777.492 x 129.870 (100,973 um2)                 ``top-clean-2``
-core                   (0.864, 1.080) to (776.628, 128.790)            ``top-clean-2``
-tile ``dfe_lane``      87.588 x 87.750                                 ``lane-final-r2``
-tile ``u_lane<l>``     at (20.736 + 95.472 l, 8.640), orientation N    ``top-clean-2``
-channel between tiles  7.884                                           ``top-clean-2``
-SRAM                   8.360 x 28.000                                  ``top-clean-2``
-SRAM of lane ``l``     at (99.954 + 95.472 l, 100.752), orientation N  ``top-clean-2``
-feeder strip           7.560 high, below the tile row                  ``top-clean-2``
-output strip           32.400 high, above the tile row                 ``top-clean-2``
-west block             19.872 wide                                     ``top-clean-2``
+die                    777.492 x 129.870 (100,973 um2)                 ``closure-1``
+core                   (0.864, 1.080) to (776.628, 128.790)            ``closure-1``
+tile ``dfe_lane``      87.588 x 87.750                                 ``closure-1``
+tile ``u_lane<l>``     at (20.736 + 95.472 l, 8.640), orientation N    ``closure-1``
+channel between tiles  7.884                                           ``closure-1``
+SRAM                   8.360 x 28.000                                  ``closure-1``
+SRAM of lane ``l``     at (99.954 + 95.472 l, 100.752), orientation N  ``closure-1``
+feeder strip           7.560 high, below the tile row                  ``closure-1``
+output strip           32.400 high, above the tile row                 ``closure-1``
+west block             19.872 wide                                     ``closure-1``
 =====================  ==============================================  =================
 
 The top's signals are routed on M2 to M7, and the tiles block M1 to M5 over
@@ -104,7 +108,7 @@ edge and is 0.024 um wide. Pins on the south and north edges are on M5, and
 pins on the west edge on M4. Each is centred on a track of its layer, and
 two pins on one edge keep at least one free track between them. The east
 edge has no pins. The pins of each edge are listed below with their centres
-in um (``top-clean-2``).
+in um (``closure-1``).
 
 =====  =====  ========================================  =====  ==============================================
 edge   layer  pins                                      count  position
@@ -125,18 +129,18 @@ west   M4     ``hwdata[b]``, ``hrdata[b]``              64     y = 63.036 + 0.19
 =====  =====  ========================================  =====  ==============================================
 
 In all, the south edge holds 578 pins, the north edge 288 and the west edge
-236 (``top-clean-2``).
+236 (``closure-1``).
 
 3.2 Lane columns
 ----------------
 
 The FFE pins of lane ``l`` lie under its tile. ``ffe_sample[64l+8s+k]``
 is within 0.192 um of the x of the tile's ``smp_data[8s+k]`` pin
-(``top-clean-2``), and ``ffe_err_sign[8l+s]`` lies in the same column as
+(``closure-1``), and ``ffe_err_sign[8l+s]`` lies in the same column as
 symbol ``s``, so symbol 0 is westmost. The FEC pins of lane ``l`` are spread
 evenly from the tile's west edge to 2 um short of its SRAM, slot by slot,
 each slot's ten symbol bits followed by its erase and valid bits. The x
-ranges of each lane's pins are listed below, in um (``top-clean-2``).
+ranges of each lane's pins are listed below, in um (``closure-1``).
 
 ====  =====================  =====================
 lane  south pins             north pins
@@ -161,9 +165,13 @@ lane  south pins             north pins
 beside the AHB pins. From the ``rx_clk`` pin a trunk of SLVT BUFx16f
 repeaters, about 130 um apart, runs along the feeder strip to the middle of
 the row. A binary tree of the same buffers then reaches the eight tile pins
-over equal wire. Each lane's top registers and SRAM clock pins hang on taps
-beside its tile pin, behind delay buffers that bring their mean arrival to
-the tile's mean insertion. The registers of the west block form a group of
+over equal wire. Each lane's top registers hang on taps beside its tile
+pin, behind a chain of delay buffers that brings their mean arrival to the
+tile's mean insertion. Each SRAM takes its clock from a branch of its own off
+its lane's chain, a feed buffer beside the chain and a BUFx16f beside the
+clock pins. The branch brings the SRAM clock 54 to 63 ps ahead of the lane's
+registers at SS (``closure-1``), which gives hold margin at the SRAM's data
+pins. The registers of the west block form a group of
 their own on lane 0's branch. Clock nets are routed on M6 and M7. The SDC
 drives every input, the clocks included, from ``BUFx4_ASAP7_75t_R``.
 
@@ -172,36 +180,38 @@ drives every input, the clocks included, from ``BUFx4_ASAP7_75t_R``.
 
 The delays from the ``rx_clk`` pin are listed below. They come from the
 flat clock report on the extracted layouts of both levels (``check-clocks``,
-``top-clean-2``).
+``closure-1``).
 
 ======================  ==================  ==================  ======
 sinks                   SS                  FF                  limit
 ======================  ==================  ==================  ======
-tile clock pins         291.8 to 297.6 ps   219.5 to 222.9 ps   320 ps
-tile flops              561.0 to 597.2 ps   378.5 to 400.2 ps
-top flops               540.0 to 601.2 ps   361.7 to 415.6 ps
-SRAM clock pins         534.1 to 572.6 ps   371.4 to 398.6 ps
-latest sink             601.2 ps            415.6 ps            600 ps
-skew over ``rx_clk``    67.1 ps             53.9 ps             100 ps
+tile clock pins         287.8 to 294.8 ps   215.1 to 219.8 ps   320 ps
+tile flops              538.8 to 563.4 ps   362.3 to 383.8 ps
+top flops               523.7 to 572.0 ps   345.9 to 391.0 ps
+SRAM clock pins         473.2 to 507.7 ps   331.5 to 357.0 ps
+latest sink             572.0 ps            391.0 ps            600 ps
+skew over ``rx_clk``    98.8 ps             59.5 ps             100 ps
 ======================  ==================  ==================  ======
 
-The latest sink at SS is one of the top's registers, 1.2 ps over the limit
-(section 10). The tile's own insertion, from its clock pin to its flops, is
-listed below from the tile's views (``lane-final-r2``). The requirement is
-250 to 330 ps at SS.
+The latest sink at both corners is ``fec_symbol[224]_reg``. The earliest
+sink is an SRAM clock pin, so the SRAM clock lead sets the skew at SS, 1.2 ps
+under the limit (section 10). The tile's own insertion, from its clock pin to
+its flops, is listed below from the tile's views (``closure-1``). The
+requirement is 250 to 330 ps at SS.
 
 ======  ========  ========  ========  =======
 corner  min       mean      max       skew
 ======  ========  ========  ========  =======
-SS      263.5 ps  277.2 ps  292.6 ps  29.1 ps
-TT      194.7 ps  205.2 ps  216.0 ps  21.3 ps
-FF      155.7 ps  164.6 ps  173.2 ps  17.5 ps
+SS      250.7 ps  258.8 ps  266.6 ps  15.9 ps
+TT      185.1 ps  193.4 ps  201.1 ps  15.9 ps
+FF      147.9 ps  156.0 ps  163.6 ps  15.7 ps
 ======  ========  ========  ========  =======
 
-Sign-off read the skew between the registers on port paths at 35.8 ps at
+Sign-off read the skew between the registers on port paths at 31.2 ps at
 SS, against a limit of 45.2 ps (5% of the period), and the worst clock pin
-slew at 48.0 ps at TT, against 60 ps (``top-clean-2-signoff``). No run
-reports the ``hclk`` tree's latency.
+slew at 49.6 ps at TT, against 60 ps (``closure-1``). For ``hclk`` it gives
+only the mean arrival at the top's registers, 79.7 ps at SS and 46.9 ps at
+FF (``closure-1``). No run reports the ``hclk`` tree's full latency.
 
 5 Port timing
 =============
@@ -254,19 +264,21 @@ parasitics and in both modes.
 =========================  ======================================  ===========================
 figure                     value                                   run
 =========================  ======================================  ===========================
-setup, SS                  +5.9 ps                                 ``top-clean-2-signoff``
-hold, FF                   +1.1 ps                                 ``top-clean-2-signoff``
-hold, TT                   +12.0 ps                                ``top-clean-2-signoff``
-flat setup, SS             +5.9 ps, ``ffe_sample[299]`` to its     ``check-flat-timing``,
-                           feeder flop                             ``top-clean-2``
-flat hold, SS              +15.3 ps                                ``check-flat-timing``,
-                                                                   ``top-clean-2``
-flat hold, FF              -6.7 ps at four SRAM data pins          ``check-flat-timing``,
-                           (section 10)                            ``top-clean-2``
+setup, SS                  +2.6 ps, ``ack_data[4]_reg`` from       ``closure-1``
+                           ``u_master.return_data[4]_reg``
+hold, FF                   +2.0 ps, ``scan_in[70]``                ``closure-1``
+hold, TT                   +12.7 ps                                ``closure-1``
+flat setup, SS             +2.6 ps, ``ack_data[4]_reg``            ``check-flat-timing``,
+                                                                   ``closure-1``
+flat hold, SS              +28.1 ps                                ``check-flat-timing``,
+                                                                   ``closure-1``
+flat hold, FF              +2.3 ps, ``scan_in[70]``                ``check-flat-timing``,
+                                                                   ``closure-1``
 =========================  ======================================  ===========================
 
 Sign-off times the tiles by their Liberty views, and the flat check reads
-every tile from its netlist and SPEF.
+every tile from its netlist and SPEF. Hold buffers take 5.54% of the top's
+cell area (``check-cells``, ``closure-1``).
 
 6 Resets
 ========
@@ -302,7 +314,7 @@ applied alone, as the interface specification describes (section 1.3).
 1.6 um wide and run the height of the die, from y = 1.071 to 128.799 um,
 with one strap of each net every 5.4 um. The layout has 143 ``VDD`` straps
 from x = 4.564 to 771.364 um and 144 ``VSS`` straps from x = 1.864 to
-774.064 um (``top-clean-2``). The layers of the grid are listed below.
+774.064 um (``closure-1``). The layers of the grid are listed below.
 
 =====  ==========  ==========================  ================================
 layer  direction   width, pitch of each net    purpose
@@ -324,7 +336,7 @@ y = 15, 65 and 115 um. Along each row ``VDD`` and ``VSS`` alternate every
 25 um, starting with ``VDD`` at x = 13 um. A bump is a 16 um pad, and it
 feeds every M9 strap of its net under it. The power-grid stage placed 48
 ``VDD`` bumps with 432 feed points and 45 ``VSS`` bumps with 396 feed points
-(``top-clean-2``), and sign-off solved the drop from those points, which
+(``closure-1``), and sign-off solved the drop from those points, which
 are committed in the sign-off's list of power sources. Bumps placed
 elsewhere by the chip need the drop to be solved again.
 
@@ -340,14 +352,14 @@ are listed below.
 ======================  ======  ========  ==================================
 figure                  limit   value     run
 ======================  ======  ========  ==================================
-static drop, tile       1.0%    0.34%     tile sign-off in ``top-clean-2``
-static drop, top VDD    2.0%    1.25%     ``top-clean-2-signoff``
-static drop, top VSS    2.0%    1.68%     ``top-clean-2-signoff``
-power of one tile               18.08 mW  tile sign-off in ``top-clean-2``
-power of the block              229.8 mW  ``top-clean-2-signoff``
+static drop, tile       1.0%    0.34%     ``closure-1``
+static drop, top VDD    2.0%    1.29%     ``closure-1``
+static drop, top VSS    2.0%    1.68%     ``closure-1``
+power of one tile               18.22 mW  ``closure-1``
+power of the block              230.7 mW  ``closure-1``
 ======================  ======  ========  ==================================
 
-The block's power counts every tile at 18.08 mW. Each SRAM is taken at its
+The block's power counts every tile at 18.22 mW. Each SRAM is taken at its
 Liberty power plus 3 mW (``power.macro_mw`` in the sign-off limits), about
 9 mW over its 234 um2 (specification, section 6.2), because its view is
 typical only. The drop and power figures are therefore estimates. The
@@ -359,7 +371,7 @@ left out.
 
 The block has 72 scan chains, and chain ``c`` runs from ``scan_in[c]`` to
 ``scan_out[c]``. Their lengths are listed below from the stitching report
-(``top-clean-2``).
+(``closure-1``).
 
 =========  ======  ==================  =========================================
 chains     clock   flops per chain     content
@@ -375,7 +387,7 @@ ASAP7 has no scan flop with an asynchronous reset. The scan flop has only an
 inverted output, so a chain inverts once for each flop, and a chain of odd
 length returns its data inverted. The chains were stitched by location after
 placement, and a shift simulation on the final netlist passed all 72 chains
-(``scan-shift``, ``top-clean-2``).
+(``scan-shift``, ``closure-1``).
 
 ``scan_en`` and ``test_mode`` are held at 0 in functional use. For shift
 both are 1 and both clocks run at 10 ns (100 MHz). The clock gates take
@@ -383,7 +395,7 @@ both are 1 and both clocks run at 10 ns (100 MHz). The clock gates take
 while the clocks run at the shift period, and ``test_mode`` only with the
 clocks stopped, because both sign-off modes hold the two pins by case
 analysis and time scan data at 10 ns only (specification, section 7.3). A
-load of the longest chain takes 395 shift cycles, 3.95 us (``top-clean-2``).
+load of the longest chain takes 395 shift cycles, 3.95 us (``closure-1``).
 
 9 Registers
 ===========
@@ -400,35 +412,35 @@ bits 15 to 0 of the data bus.
 10.1 Misses
 -----------
 
-Sign-off passes (``top-clean-2-signoff``). The project's own checks and the
-specification's tighter windows leave the misses listed below.
+Sign-off passes (``closure-1``). The project's own checks and the
+specification's tighter windows leave the misses and narrow margins listed
+below.
 
 =============================  ======================================  ============  =========================
 check                          figure                                  limit         run
 =============================  ======================================  ============  =========================
-flat hold, FF                  -6.7 ps (TNS -26.1 ps) at four SRAM     0 ps          ``check-flat-timing``,
-                               data pins fed by tile result                          ``top-clean-2``
-                               registers, worst at ``wdata_in[49]``
-                               of lane 4's SRAM
-``rx_clk`` pin to latest       601.2 ps at SS, at a top register       600 ps        ``check-clocks``,
-sink                                                                                 ``top-clean-2``
-tile views against the         clock to output up to 21.7 ps late and  10 ps         ``check-view-match`` on
-tile's extraction              41.4 ps early at SS                                   ``lane-final-r2``
-top on the tile views          1,107 setup and 1,410 hold endpoints    15 ps         ``check-model-match``,
-against flat timing            over, worst 482.3 ps at                               ``top-clean-2``
-                               ``u_lane7/scan_in[2]``
-tile insertion window          latest flop 292.6 ps at SS              250 to        ``lane-final-r2``
+top on the tile views          setup: 99 endpoints at SS and 23 at     15 ps         ``check-model-match``,
+against flat timing            FF over, each at a tile ``cfg_in``                    ``closure-1``
+                               pin, the views up to 32.2 ps more
+                               pessimistic (``u_lane4/cfg_in[5]``),
+                               hold within 15 ps everywhere
+tile insertion                 earliest flop 250.7 ps at SS            250 to        ``closure-1``
+                                                                       330 ps
+tile insertion window          latest flop 266.6 ps at SS              250 to        ``closure-1``
                                                                        265 ps
+skew over ``rx_clk``           98.8 ps at SS, from an SRAM clock pin   100 ps        ``check-clocks``,
+                               to ``fec_symbol[224]_reg``                            ``closure-1``
+configuration crossing         two surviving mutants in ``cfg_cdc``    none          ``closure-1``
+SRAM timing view               typical, read at every corner with      a view per
+                               derates of 0.90 and 1.10                corner
 =============================  ======================================  ============  =========================
 
-The tile's Liberty views in the hand-off carry the clock-to-output error,
-because they were written with the SDC's port loads still in the reduced
-nets. They also ignore the input slew at the tile pins, the clock slew at
-the tile's clock pin and the tile's own derates. Chip timing that reads each
-tile from ``dfe_lane.v`` and its SPEF avoids these errors. The view fix
-(the SPEF read again before the views are written) has been tried in a
-scratch run only, and it needs the tile views and the top rebuilt. The tile
-insertion meets the required 250 to 330 ps.
+The cause of the setup difference at the ``cfg_in`` pins was not found.
+Because the views are the more pessimistic side, the difference costs margin
+and hides no failure. Every arc of the tile's views matches the tile's
+extraction within 4.3 ps at SS, TT and FF (``check-view-match``,
+``closure-1``). The skew is set by the SRAM clock lead of section 4.1, and
+the surviving mutants are described in ``tests/cdc/README.rst``.
 
 10.2 Estimates and limits of the checks
 ---------------------------------------
@@ -441,16 +453,17 @@ The following figures are estimates, or rest on checks with known limits.
 - The SRAM has an abstract only. It stays an empty cell in
   ``veranda_dfe.gds``, and sign-off's DRC and LVS take it as a black box of
   its LEF pins. The chip must supply its layout.
-- The DRC deck ran on 203 of the top's 1,014 windows
-  (``top-clean-2-signoff``) and on 36 of the tile's 81 windows (tile
-  sign-off in ``top-clean-2``), as sign-off draws them. Markers in rules that
-  stock blocks break too are not judged, 333,192 in 19 rules at the top and
-  10,449 in 13 rules in the tile.
+- The DRC deck ran on 203 of the top's 1,014 windows and on 36 of the
+  tile's 81 windows, as sign-off draws them (``closure-1``). Two more draws
+  of each level (``--seed 2`` and ``3``) found no judged marker. Markers in
+  rules that stock blocks break too are not judged, 332,085 in 19 rules at
+  the top and 10,410 in 13 rules in the tile (``closure-1``).
 - ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the
   cells' pins and extracted no device. At the top the tiles were traced to
   their pins and not checked inside.
 - One set of RC rules serves every corner, so the SPEF of SS, TT and FF are
   the same extraction.
-- No run reports the ``hclk`` tree's latency.
+- No run reports the ``hclk`` tree's full latency, only its mean arrival
+  at the top's registers.
 - The hand-off holds no abstract of ``veranda_dfe``. The outline and pins of
   sections 2 and 3 and the GDS stand for it.

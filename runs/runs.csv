@@ -14,3 +14,6 @@ top-final-v2,2026-12-24,veranda_dfe,route,-89.9,-2404.2,0.5,0,3356,2129.7,14169,
 top-final-v2-signoff,2026-12-24,veranda_dfe,signoff,16.3,,-20.3,,841,2153.6,14395,SIGNOFF FAIL: 22 passed; routing 501 markers; ir 11.17% VDD; slew 19 pins; structure and crossings entries missing
 top-clean-1,2026-12-24,veranda_dfe,signoff,3.8,,0.5,0,0,2238.0,15782,make signoff in a fresh clone; SIGNOFF FAIL on design only in clocks (port skew 62.0 ps; clock slew 81.8 ps) and ir (VDD 2.34%); hold buffers 8.10%
 top-clean-2,2026-12-24,veranda_dfe,signoff,5.9,,1.1,0,0,2237.3,15770,SIGNOFF PASS (29 checks) with the pending list of e2ce84f; IR 1.25% VDD and 1.68% VSS; hold buffers 7.98%; root to any sink 601.2 ps at SS
+lane-s5,2026-12-24,dfe_lane,views,21.6,0.0,12.9,0,,4244.1,34141,working build: gated branches balanced, offset 16 ps; views SS insertion 249.4 to 264.6 ps (skew 15.2 ps); every view arc within 4.3 ps of the extraction
+closure-1-tile,2026-12-24,dfe_lane,signoff,24.2,,12.6,0,0,4272.5,34342,make signoff in a fresh clone at afc4c5f; SIGNOFF PASS (27 checks); views SS insertion 250.7 to 266.6 ps (skew 15.9 ps); release run SIGNOFF PASS (28 checks)
+closure-1,2026-12-24,veranda_dfe,signoff,2.6,,2.0,0,0,2206.7,15428,make signoff in a fresh clone at afc4c5f; SIGNOFF PASS (30 checks); root to any sink 572.0 ps at SS; SRAM lead 54 to 63 ps at SS; hold buffers 5.54%; model match misses setup at 99 cfg_in pins
