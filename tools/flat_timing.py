@@ -15,6 +15,7 @@ tools/model_match.py and tools/clock_report.py read.
 import argparse
 import re
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from timing_common import (ROLES, ROOT, SDC_HELPER, SESSION_TCL, SRAM_LIB, SRAM_MASTER,
@@ -37,6 +38,7 @@ def arguments():
     parser.add_argument("--work", default="build/timing/flat")
     parser.add_argument("--report", default="build/timing/flat_timing.rpt")
     parser.add_argument("--timeout", type=int, default=7200, help="seconds for each sta session")
+    parser.add_argument("--sessions", type=int, default=4, help="sta sessions side by side")
     return parser.parse_args()
 
 
@@ -123,20 +125,31 @@ def main():
         digests = manifest_inputs(inputs)
         write_manifest(work, digests, {"tiles": tiles, "sessions": []})
 
+        # The jobs and their shared SPEF copies are written one after the
+        # other; the sessions then run side by side, and are judged in a
+        # fixed order.
+        runs = [(corner, mode) for corner in options.corners for mode in options.modes]
+        jobs = {run: flat_job(options, *run, work, tiles) for run in runs}
+
+        def session(run):
+            folder, job = jobs[run]
+            return run_session(job, SESSION_TCL, folder / "sta.log", options.timeout)
+
+        with ThreadPoolExecutor(max_workers=options.sessions) as pool:
+            futures = {run: pool.submit(session, run) for run in runs}
         table = []
         sessions = []
-        for corner in options.corners:
-            for mode in options.modes:
-                try:
-                    folder, job = flat_job(options, corner, mode, work, tiles)
-                    seconds = run_session(job, SESSION_TCL, folder / "sta.log", options.timeout)
-                    figures = judge(verdict, corner, mode, folder, seconds)
-                    sessions.append(f"{mode}_{corner}")
-                except CheckFailed as error:
-                    verdict.failed(f"{mode} {corner} run", str(error))
-                    continue
-                for check, (wns, tns) in figures.items():
-                    table.append(f"{mode:<6} {corner:<3} {check:<6} {wns:>9.1f} {tns:>11.1f}")
+        for corner, mode in runs:
+            folder = jobs[(corner, mode)][0]
+            try:
+                seconds = futures[(corner, mode)].result()
+                figures = judge(verdict, corner, mode, folder, seconds)
+                sessions.append(f"{mode}_{corner}")
+            except CheckFailed as error:
+                verdict.failed(f"{mode} {corner} run", str(error))
+                continue
+            for check, (wns, tns) in figures.items():
+                table.append(f"{mode:<6} {corner:<3} {check:<6} {wns:>9.1f} {tns:>11.1f}")
         write_manifest(work, digests, {"tiles": tiles, "sessions": sessions})
 
         verdict.text("")

@@ -239,8 +239,13 @@ if {$job(kind) in {flat model}} {
     }
 
     # Endpoints at the top level, and each block's input pins. Flat, a block
-    # pin has no timing node, so it takes the worst slack of the leaf pins on
-    # its inner side, which is the worst slack of every path through it.
+    # pin is no endpoint, so it takes the worst slack of the paths through
+    # it, each with its own clock reconvergence credit. The slack of a leaf
+    # pin on its inner side is no substitute: its required time comes from
+    # the endpoint's worst path, whose credit can be larger. At u_lane4/
+    # cfg_in[5], fed by u_lane3, the leaf pin read 379.7 ps at SS from a path
+    # inside u_lane4 (53.6 ps of credit), while the worst path through the
+    # pin has 348.8 ps (22.7 ps of credit, the top's tree alone).
     set rows {}
     foreach pin [sta::endpoints] {
         set name [get_full_name $pin]
@@ -265,18 +270,22 @@ if {$job(kind) in {flat model}} {
                 if {[get_property $pin direction] ne "input" || [get_full_name $pin] eq "$tile/rx_clk"} {
                     continue
                 }
-                set setup none
-                set hold none
-                foreach load [inner_loads $pin] {
-                    foreach side {max min} {
-                        set value [slack_ps $load $side]
-                        set current [expr {$side eq "max" ? $setup : $hold}]
-                        if {$value ne "none" && ($current eq "none" || $value < $current)} {
-                            if {$side eq "max"} { set setup $value } else { set hold $value }
+                set worst(max) none
+                set worst(min) none
+                foreach side {max min} {
+                    foreach end [find_timing_paths -through $pin -path_delay $side \
+                                     -group_path_count 1 -endpoint_path_count 1] {
+                        if {[$end is_unconstrained]} continue
+                        set value [ps [$end slack]]
+                        if {$value eq "none"} {
+                            error "path through [get_full_name $pin] has slack [$end slack]"
+                        }
+                        if {$worst($side) eq "none" || $value < $worst($side)} {
+                            set worst($side) $value
                         }
                     }
                 }
-                lappend rows [list tile_input [get_full_name $pin] $setup $hold]
+                lappend rows [list tile_input [get_full_name $pin] $worst(max) $worst(min)]
             }
         }
     }
