@@ -132,10 +132,16 @@ C3    high      The tile's views took the late path to      The views are writte
                 derate in their checks, so they missed the  tile's derates and an early twin to each clock-
                 extraction by up to 41.4 ps.                to-output arc. Every arc is within 4.3 ps.
 C4    high      The top on the tile's views differed from   Each view input carries a 50 ps slew limit,      ``make check-model-match``
-                flat timing by up to 482 ps at scan inputs  which the top's repair meets, and OCV counts
-                driven over 700 um of top wire, and by      once on every path through a tile (C3). Hold is
-                over 15 ps at 2,517 endpoints.              within 15 ps everywhere. Setup differs by up to
-                                                            32.2 ps at 99 cfg_in pins, which stays open.
+                flat timing by up to 482 ps at scan inputs  which the top's repair meets, and OCV counts     and the bad-view test in
+                driven over 700 um of top wire, and by      once on every path through a tile (C3). The      ``tests/timing/``
+                over 15 ps at 2,517 endpoints.              last 32.2 ps, at 99 cfg_in pins, lay in the
+                                                            check: flat timing took a tile pin's slack
+                                                            from its inner leaf pins, whose required time
+                                                            holds the reconvergence credit of a path
+                                                            inside the tile. It now takes the worst path
+                                                            through the pin. Setup within 6.8 ps, hold
+                                                            within 6.0 ps on every endpoint
+                                                            (``release-1``).
 C5    medium    A 93-load select net in the tile left 23    Placement repair splits nets above 32 loads.     ``closure-1`` tile sign-off
                 pins at up to 330.8 ps once routed, over                                                     (electrical)
                 the 320 ps limit at FF.

@@ -15,20 +15,20 @@ resumed in the same clone after pulling the fix. Each stage is rerun when its
 inputs' content changes, so every stage of the final layouts ran from the
 final commit's files.
 
-==========  ============================================  ===================================
-commit      cause found in the run                        resumed at
-==========  ============================================  ===================================
-``aaf4e7d`` the top's clock stage had started with the    top clock stage, eight threads
-            SRAM branch of ``59a3f5a``, which the
-            working build had shown to make the output
-            strip late (section 3)
-``dbf1a79`` tile sign-off failed electrical: 23 pins at   tile placement, twelve threads
-            up to 330.8 ps against 320 ps at FF
-            (section 6)
-``afc4c5f`` the tile's earliest flop had come out at      tile placement, twelve threads
-            250.1 ps, 0.1 ps inside the requirement
-            (section 2)
-==========  ============================================  ===================================
+===========  ============================================  ===================================
+commit       cause found in the run                        resumed at
+===========  ============================================  ===================================
+``aaf4e7d``  the top's clock stage had started with the    top clock stage, eight threads
+             SRAM branch of ``59a3f5a``, which the
+             working build had shown to make the output
+             strip late (section 3)
+``dbf1a79``  tile sign-off failed electrical: 23 pins at   tile placement, twelve threads
+             up to 330.8 ps against 320 ps at FF
+             (section 6)
+``afc4c5f``  the tile's earliest flop had come out at      tile placement, twelve threads
+             250.1 ps, 0.1 ps inside the requirement
+             (section 2)
+===========  ============================================  ===================================
 
 The working build (``lane-s5`` for the tile, ``lane-s5`` top) ran each fix
 first where a stage could be judged alone. The layout build and sign-off took 162 minutes after the last resume. Both
@@ -195,6 +195,9 @@ against 379.7 ps at ``u_lane4/cfg_in[5]``), while the views match the tile's
 own extraction within 4.3 ps there, so the difference arises in context. Its
 cause was not found in this run, and the item stays in ``signoff/pending``.
 The models are the more pessimistic, and the slack there is over 340 ps.
+
+The cause was found after this run, in the check's flat side: see the run
+record *Release 1.0: run release-1*, section 2.
 
 6 Tile slew at FF
 =================

@@ -17,3 +17,5 @@ top-clean-2,2026-12-24,veranda_dfe,signoff,5.9,,1.1,0,0,2237.3,15770,SIGNOFF PAS
 lane-s5,2026-12-24,dfe_lane,views,21.6,0.0,12.9,0,,4244.1,34141,working build: gated branches balanced, offset 16 ps; views SS insertion 249.4 to 264.6 ps (skew 15.2 ps); every view arc within 4.3 ps of the extraction
 closure-1-tile,2026-12-24,dfe_lane,signoff,24.2,,12.6,0,0,4272.5,34342,make signoff in a fresh clone at afc4c5f; SIGNOFF PASS (27 checks); views SS insertion 250.7 to 266.6 ps (skew 15.9 ps); release run SIGNOFF PASS (28 checks)
 closure-1,2026-12-24,veranda_dfe,signoff,2.6,,2.0,0,0,2206.7,15428,make signoff in a fresh clone at afc4c5f; SIGNOFF PASS (30 checks); root to any sink 572.0 ps at SS; SRAM lead 54 to 63 ps at SS; hold buffers 5.54%; model match misses setup at 99 cfg_in pins
+release-1-tile,2026-12-24,dfe_lane,signoff,24.2,,12.6,0,0,4272.5,34342,release 1.0: make signoff in a fresh clone at 07e3dab; SIGNOFF PASS (27 checks); release run SIGNOFF PASS (28 checks); layout byte for byte that of closure-1
+release-1,2026-12-24,veranda_dfe,signoff,2.6,,2.0,0,0,2206.7,15428,release 1.0: make signoff in a fresh clone at 07e3dab; SIGNOFF PASS (30 checks); release run SIGNOFF PASS (31 checks); every own check passes; model match within 6.8 ps; layout byte for byte that of closure-1
