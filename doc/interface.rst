@@ -18,9 +18,9 @@ earliest in time. The error sign of lane ``l`` symbol ``s`` is
 =================  ===  =====  =======  =====  ==================================
 port               dir  width  clock    edge   function
 =================  ===  =====  =======  =====  ==================================
-``rx_clk``         in   1              west   core clock, 903 ps
+``rx_clk``         in   1               west   core clock, 903 ps
 ``rx_rst_n``       in   1      async    west   core reset, active low
-``hclk``           in   1              west   fabric clock, 2.5 ns
+``hclk``           in   1               west   fabric clock, 2.5 ns
 ``hresetn``        in   1      hclk     west   fabric reset, active low
 ``ffe_sample``     in   512    rx_clk   south  8 lanes x 8 symbols x 8 bits
 ``ffe_valid``      in   1      rx_clk   south  word qualifier for all lanes
@@ -39,10 +39,10 @@ port               dir  width  clock    edge   function
 ``hrdata``         out  32     hclk     west   read data
 ``hreadyout``      out  1      hclk     west   slave ready
 ``hresp``          out  1      hclk     west   ERROR response
-``scan_en``        in   1              west   scan shift enable
-``test_mode``      in   1              west   test mode, bypasses reset sync
-``scan_in``        in   72             west   scan chain inputs
-``scan_out``       out  72             west   scan chain outputs
+``scan_en``        in   1               west   scan shift enable
+``test_mode``      in   1               west   test mode, bypasses reset sync
+``scan_in``        in   72              west   scan chain inputs
+``scan_out``       out  72              west   scan chain outputs
 =================  ===  =====  =======  =====  ==================================
 
 ``scan_en`` and ``test_mode`` are held at 0 in functional mode. Scan chain
@@ -143,16 +143,16 @@ Other addresses above 0x7FC are unmapped.
 
 The top registers are listed below.
 
-===========  =======  =====  ===  ======  =======================================
-register     address  bits   rw   reset   function
-===========  =======  =====  ===  ======  =======================================
-``ERASEl``   0x800    5:0    rw   0       ``erase_back`` of lane ``l``, in words
+===========  =======  =====  ====  ======  =======================================
+register     address  bits   rw    reset   function
+===========  =======  =====  ====  ======  =======================================
+``ERASEl``   0x800    5:0    rw    0       ``erase_back`` of lane ``l``, in words
              + 4l
-             0x800    13:8   rw   0       ``erase_fwd`` of lane ``l``, in words
+             0x800    13:8   rw    0       ``erase_fwd`` of lane ``l``, in words
              + 4l
-``STATUS``   0xC00    0      r    1       core in reset, as seen on ``hclk``
-             0xC00    1      rw1c 1       core reset seen since last cleared
-===========  =======  =====  ===  ======  =======================================
+``STATUS``   0xC00    0      r     1       core in reset, as seen on ``hclk``
+             0xC00    1      rw1c  1       core reset seen since last cleared
+===========  =======  =====  ====  ======  =======================================
 
 3 Lane tile
 ===========

@@ -235,27 +235,27 @@ signs of a word with its valid bit low are 0.
 The top-level units are listed below. All run on ``rx_clk`` except the AHB
 slave and the fabric half of the configuration crossing.
 
-==================  ====  =====================================================
-unit                per   function
-==================  ====  =====================================================
-``ffe_feeder``      lane  registers the 64 samples at the south edge and the
-                          8 error signs on their way out
-``valid_feeder``    one   registers ``ffe_valid`` beside its centred pin,
-                          drives every tile's ``smp_valid`` over a full cycle,
-                          and delays it to ``ffe_err_valid``
-``delay_line``      lane  64-cycle delay of the 56 result bits in SRAM and of
-                          the word valid in 64 flops cleared by reset
-``sram_64x64_1r1w`` lane  wrapper of ``fakeregfile_64x64``, both clocks on
-                          ``rx_clk``
-``erasure_mark``    lane  burst history at the delay-line input, erasure
-                          window at its output
-``fec_gearbox``     lane  Gray mapping and packing into 10-bit FEC symbols
-``ahb_slave``       one   AHB-Lite slave on ``hclk``
-``cfg_cdc``         one   request and acknowledge toggles between the clocks
-``cfg_master``      one   launches a chain word and waits for its return
-``reset_sync``      one   core reset, asserted at once and released on
-                          ``rx_clk``
-==================  ====  =====================================================
+===================  ====  =====================================================
+unit                 per   function
+===================  ====  =====================================================
+``ffe_feeder``       lane  registers the 64 samples at the south edge and the
+                           8 error signs on their way out
+``valid_feeder``     one   registers ``ffe_valid`` beside its centred pin,
+                           drives every tile's ``smp_valid`` over a full cycle,
+                           and delays it to ``ffe_err_valid``
+``delay_line``       lane  64-cycle delay of the 56 result bits in SRAM and of
+                           the word valid in 64 flops cleared by reset
+``sram_64x64_1r1w``  lane  wrapper of ``fakeregfile_64x64``, both clocks on
+                           ``rx_clk``
+``erasure_mark``     lane  burst history at the delay-line input, erasure
+                           window at its output
+``fec_gearbox``      lane  Gray mapping and packing into 10-bit FEC symbols
+``ahb_slave``        one   AHB-Lite slave on ``hclk``
+``cfg_cdc``          one   request and acknowledge toggles between the clocks
+``cfg_master``       one   launches a chain word and waits for its return
+``reset_sync``       one   core reset, asserted at once and released on
+                           ``rx_clk``
+===================  ====  =====================================================
 
 4.2 Delay line
 --------------

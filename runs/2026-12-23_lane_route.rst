@@ -22,14 +22,14 @@ sets from ``SIGNAL_LAYERS`` and ``CLOCK_LAYERS``.
 The layer adjustments of 0.35 on M2, 0.25 on M3 and 0.2 on M4 and M5 left no
 overflow. The router's table is given below.
 
-=====  ========  ======  =====  ========
-layer  capacity  demand  usage  overflow
-=====  ========  ======  =====  ========
-M2     189,999   119,002 62.6%  0
-M3     305,703   151,266 49.5%  0
-M4     236,691   80,233  33.9%  0
-M5     226,779   19,333  8.5%   0
-=====  ========  ======  =====  ========
+=====  ========  =======  =====  ========
+layer  capacity  demand   usage  overflow
+=====  ========  =======  =====  ========
+M2     189,999   119,002  62.6%  0
+M3     305,703   151,266  49.5%  0
+M4     236,691   80,233   33.9%  0
+M5     226,779   19,333   8.5%   0
+=====  ========  =======  =====  ========
 
 Timing with global-route parasitics and the repair that followed are listed
 below. ``check_antennas`` found no violation, as the technology LEF has no

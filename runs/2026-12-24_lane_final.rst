@@ -63,13 +63,13 @@ and extraction read it at 228.0 ps, below the required 250 ps. The root
 delay stage now adds 30 ps to its floor. The second run's figures are given
 below, from the views' reports.
 
-=====  ========  ========  ========  ======
-corner min       mean      max       skew
-=====  ========  ========  ========  ======
-SS     263.5 ps  277.2 ps  292.6 ps  29.1 ps
-TT     194.7 ps  205.2 ps  216.0 ps  21.3 ps
-FF     155.7 ps  164.6 ps  173.2 ps  17.5 ps
-=====  ========  ========  ========  ======
+======  ========  ========  ========  =======
+corner  min       mean      max       skew
+======  ========  ========  ========  =======
+SS      263.5 ps  277.2 ps  292.6 ps  29.1 ps
+TT      194.7 ps  205.2 ps  216.0 ps  21.3 ps
+FF      155.7 ps  164.6 ps  173.2 ps  17.5 ps
+======  ========  ========  ========  =======
 
 The offset came out at 19.6 ps in the second run, not 30, so the tile's
 latest flop is 27.6 ps later than the plan's window of 250 to 265 ps, while
