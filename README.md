@@ -101,6 +101,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, with a `MANIFEST` of sizes and checksums |
 | `make bench-settle` | the `cdc` run with settling synchronizer models, four seeds |
 | `make check-timing` | flat timing, tile views against extraction, top on models against flat timing, clock report (after both sign-off runs) |
+| `tests/timing/model_match_bad_view.sh` | runs check-model-match on a copy of the views with one setup check 20 ps off, which it must fail (after `make check-timing`) |
 | `make xstate`, `make scan-shift`, `make check-cells` | four-state reset simulation, scan shift through every chain, SLVT and hold-buffer shares |
 | `make model` | regenerates the vectors in `tests/cases/` from the reference model |
 
