@@ -31,7 +31,8 @@ run            content
                (``check-clocks``, ``check-flat-timing``, ``check-view-match``,
                ``check-model-match`` and the others), all passing
 ``closure-1``  the same at commit ``afc4c5f``, with two more DRC draws of
-               each level; ``release-1`` repeats its layouts byte for byte
+               each level; ``release-1`` repeats its final databases byte
+               for byte
 =============  ================================================================
 
 The runs are described in the run records *Release 1.0: run release-1* and

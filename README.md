@@ -16,7 +16,8 @@ The routed top (777 x 130 um) of run `release-1`: the eight tiles, each
 lane's SRAM at the north-east corner of its tile with the output strip
 around it, the feeder strip along the south edge and the west block. The
 picture was drawn from `closure-1`, whose layout `release-1` repeats: the
-same final databases byte for byte, the GDS apart from its dates. The routed tile is pictured in `runs/dfe_lane_route.png`.
+same final databases byte for byte, the GDS apart from its dates. The
+routed tile is pictured in `runs/dfe_lane_route.png`.
 
 ## Status
 
@@ -47,8 +48,8 @@ Every figure comes from run `release-1`, `make signoff` in a fresh clone at
 commit `07e3dab` (`runs/2026-12-24_release.rst`), at SS (0.63 V, 100 C)
 with 5% OCV and extracted parasitics unless a row says otherwise. Sign-off
 figures are those of `runs/signoff.csv`. `release-1` repeats the layouts of
-`closure-1` (the same final databases byte for byte), so figures measured only in `closure-1` (the
-extra DRC draws) hold for it.
+`closure-1` (the same final databases byte for byte), so figures measured
+only in `closure-1` (the extra DRC draws) hold for it.
 
 | target | requirement | measured | run |
 |---|---|---|---|
