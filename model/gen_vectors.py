@@ -1273,16 +1273,16 @@ repository root with ``python3 model/gen_vectors.py``, and
 
 The files of a case are listed below.
 
-=============  ================  ==============================================
-file           lines             value
-=============  ================  ==============================================
-``meta.hex``   2                 number of cycles N, then number of operations M
-``stim.hex``   N                 513 bits, ``{ffe_valid, ffe_sample[511:0]}``
-                                 driven during cycle i, 129 digits
-``expect.hex`` N                 353 bits expected at the outputs during
-                                 cycle i, 89 digits
-``ops.hex``    M                 84 bits per operation, 21 digits
-=============  ================  ==============================================
+==============  ================  ==============================================
+file            lines             value
+==============  ================  ==============================================
+``meta.hex``    2                 number of cycles N, then number of operations M
+``stim.hex``    N                 513 bits, ``{ffe_valid, ffe_sample[511:0]}``
+                                  driven during cycle i, 129 digits
+``expect.hex``  N                 353 bits expected at the outputs during
+                                  cycle i, 89 digits
+``ops.hex``     M                 84 bits per operation, 21 digits
+==============  ================  ==============================================
 
 The fields of an ``expect.hex`` value are listed below. Every output bit is
 compared in every cycle.
