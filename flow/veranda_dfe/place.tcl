@@ -51,6 +51,54 @@ estimate_parasitics -placement
 # Every switching port gets a buffer of its own.
 buffer_ports -inputs -outputs
 global_connect
+
+# Tile input drivers. A small cell that drives a tile input over a short net
+# passes on much of its own input edge: an INVx1 whose input net also carried
+# a 75 um scan wire from an SDFHx1 QN (17.5 fF, 284 ps) gave a tile input
+# 67 ps at extraction, against the views' limit of 50 ps, and repair could not
+# mend it at the pin. So every other load on such a driver's input net moves
+# behind a buffer beside the driver, and the driver's input sees only the
+# driver and that buffer.
+set isolation_buffer BUFx2_ASAP7_75t_R
+proc isolate_tile_drivers {} {
+    set drivers {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(TILE_MASTER)"] \
+                     -filter "direction == input"] {
+        if {[regexp {/rx_clk$} [get_full_name $pin]]} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] \
+                            -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+            dict set drivers [get_full_name $cell] $cell
+        }
+    }
+    set isolated 0
+    dict for {name cell} $drivers {
+        set box [[sta::sta_to_db_inst $cell] getBBox]
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        set location [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]]
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            set net [get_nets -quiet -of_objects $input]
+            if {$net eq ""} continue
+            set others {}
+            foreach load [get_pins -of_objects $net] {
+                if {[get_full_name $load] eq [get_full_name $input]} continue
+                if {[get_property $load direction] eq "input"} {
+                    lappend others $load
+                }
+            }
+            if {[llength [get_ports -quiet -of_objects $net]] || ![llength $others]} continue
+            insert_buffer -buffer_cell $::isolation_buffer -net $net -load_pins $others \
+                -location $location -buffer_name tile_isolation_$isolated \
+                -net_name tile_isolation_net_$isolated
+            incr isolated
+        }
+    }
+    return [list [dict size $drivers] $isolated]
+}
+lassign [isolate_tile_drivers] tile_drivers isolated
+note "tile input drivers      $tile_drivers cells, $isolated input nets isolated by a buffer"
+global_connect
 repair_design
 global_connect
 detailed_placement
