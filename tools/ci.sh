@@ -40,6 +40,7 @@ function_job=$!
 # =============================================================================
 step model_test python3 model/test_model.py
 step vectors make --no-print-directory vectors-check
+step signoff_status tests/flow/signoff_status.sh build/ci/signoff_status
 
 # =============================================================================
 # Tile flow and early sign-off

@@ -55,7 +55,15 @@ done
 # =============================================================================
 # Verdicts
 # =============================================================================
+# The exit status is 0 only when both levels give SIGNOFF PASS and every own
+# check passes.
+status=0
 for level in dfe_lane veranda_dfe; do
     printf '%-12s %s\n' "$level" "${verdict[$level]}"
+    [[ ${verdict[$level]} == "SIGNOFF PASS "* ]] || status=1
 done
-[ ${#failed[@]} -eq 0 ] || echo "own checks failed: ${failed[*]}"
+if [ ${#failed[@]} -ne 0 ]; then
+    echo "own checks failed: ${failed[*]}"
+    status=1
+fi
+exit $status

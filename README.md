@@ -95,8 +95,8 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, vector check, RTL sign-off with mutants and coverage, tile flow through placement with its cell census, four-state simulation, early sign-off of both levels, floorplan and scan check |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on each, then the own checks, with each level's verdict at the end |
+| `make ci` | the test command: model self-test, vector check, exit status of `make signoff` on stubbed tools, RTL sign-off with mutants and coverage, tile flow through placement with its cell census, four-state simulation, early sign-off of both levels, floorplan and scan check |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on each, then the own checks, with each level's verdict at the end; it exits 0 only when both levels give SIGNOFF PASS and every own check passes |
 | `make bench` | the testbench's nine runs on the RTL |
 | `make lane-views`, `make top-finish top-handoff` | the flow of each level to its GDS and hand-off views |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, with a `MANIFEST` of sizes and checksums |
