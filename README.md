@@ -179,12 +179,15 @@ layouts:
   twelve after); other counts give other layouts, whose small margins were
   not measured.
 - Two mutants survive in the configuration crossing, and no bench can
-  catch them: `sync_2ff.sv:15` (acknowledge synchronizer inverted) is equal
+  catch them. `sync_2ff.sv:15` (acknowledge synchronizer inverted) is equal
   to the original after the first `hclk` edge, proved by induction in
-  `tests/cdc/ack_sync_equiv.sh`, and `cfg_cdc.sv:137` (fabric reset term of
-  the request window) showed no difference in 16 ms of settling simulation
-  with resets of 40 ns or more (`tests/cdc/request_window_diff.sh`), which
-  is no proof.
+  `tests/cdc/ack_sync_equiv.sh`. `cfg_cdc.sv:137` (fabric reset term of the
+  request window) is proved to change no request with resets of the
+  specification's length, by `tests/cdc/request_window_equiv.sh`. That
+  proof assumes two or three `rx_clk` rises per `hclk` period, settling
+  synchronizers and free inputs; shorter resets (12 `rx_clk` or 2 `hclk`
+  edges) give a difference there. The mutant run itself still lists both
+  as survivors.
 - Sign-off draws a part of each layout's DRC windows (203 of 1,014 at the
   top, 36 of 81 in the tile). Two more draws of each were clean.
 - IR drop and the SRAM's timing rest on its typical-only view, and are
