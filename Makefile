@@ -37,7 +37,7 @@ include flow/handoff.mk
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-.PHONY: ci signoff signoff-function own-checks-list help
+.PHONY: ci signoff signoff-function own-checks-list help report-tile-slew
 
 # Both levels from RTL to GDS, signoff run on each, then the project's own
 # checks. Every step runs, and the verdicts are printed at the end.
@@ -45,6 +45,10 @@ OWN_CHECKS := check-cells scan-shift xstate check-timing
 
 signoff:
 	tools/signoff.sh
+
+# Slew at every tile input with its driver, after the top's sign-off run
+report-tile-slew:
+	$(OPENROAD) -no_init -exit tools/tile_input_slew.tcl
 
 own-checks-list:
 	@echo $(OWN_CHECKS)
