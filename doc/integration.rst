@@ -19,25 +19,31 @@ column or in parentheses, so that it can be brought up to date after a new
 run. The runs are listed below. Values given without a run are settings of
 the flow or limits of the specification, which change only with the design.
 
-=============  ================================================================
-run            content
-=============  ================================================================
-``release-1``  release 1.0: ``make signoff`` in a fresh clone at commit
-               ``07e3dab``, then ``signoff run --release`` on both levels and
-               ``make handoff``: the tile's layout and hand-off views, the
-               top's layout, the tile's sign-off (SIGNOFF PASS, 27 checks;
-               release run 28), the top's sign-off (SIGNOFF PASS, 30 checks;
-               release run 31) and the project's own checks
-               (``check-clocks``, ``check-flat-timing``, ``check-view-match``,
-               ``check-model-match`` and the others), all passing
-``closure-1``  the same at commit ``afc4c5f``, with two more DRC draws of
-               each level; ``release-1`` repeats its final databases byte
-               for byte
-=============  ================================================================
+===============  ==============================================================
+run              content
+===============  ==============================================================
+``release-2``    release 1.1: ``make signoff`` in a fresh clone at commit
+                 ``e93d9be`` at the default thread count, then ``signoff run
+                 --release`` on both levels and ``make handoff``: the tile's
+                 layout and hand-off views, the top's layout, the tile's
+                 sign-off (SIGNOFF PASS, 27 checks; release run 28), the
+                 top's sign-off (SIGNOFF PASS, 30 checks; release run 31)
+                 and the project's own checks (``check-clocks``,
+                 ``check-flat-timing``, ``check-view-match``,
+                 ``check-model-match`` and the others), all passing
+``isolation-1``  the top of the same commit built at twelve threads on the
+                 tile of ``release-1``; ``release-2`` repeats its databases
+                 byte for byte. Two more DRC draws of the top
+``release-1``    release 1.0 at commit ``07e3dab``; its tile is that of
+                 ``release-2`` byte for byte
+``closure-1``    the build that ``release-1`` repeats, with two more DRC
+                 draws of each level
+===============  ==============================================================
 
-The runs are described in the run records *Release 1.0: run release-1* and
-*Closure: clocks, SRAM lead and timing views*. The hand-off views of
-release 1.0 are those that ``make handoff`` wrote in ``release-1``.
+The runs are described in the run records *Release 1.1: run release-2*,
+*Release 1.0: run release-1* and *Closure: clocks, SRAM lead and timing
+views*. The hand-off views of release 1.1 are those that ``make handoff``
+wrote in ``release-2``.
 
 1.1 Hand-off views
 ------------------
@@ -87,16 +93,16 @@ outline and the placement of its macros are listed below, in um.
 =====================  ==============================================  =================
 item                   size or position                                run
 =====================  ==============================================  =================
-die                    777.492 x 129.870 (100,973 um2)                 ``release-1``
-core                   (0.864, 1.080) to (776.628, 128.790)            ``release-1``
-tile ``dfe_lane``      87.588 x 87.750                                 ``release-1``
-tile ``u_lane<l>``     at (20.736 + 95.472 l, 8.640), orientation N    ``release-1``
-channel between tiles  7.884                                           ``release-1``
-SRAM                   8.360 x 28.000                                  ``release-1``
-SRAM of lane ``l``     at (99.954 + 95.472 l, 100.752), orientation N  ``release-1``
-feeder strip           7.560 high, below the tile row                  ``release-1``
-output strip           32.400 high, above the tile row                 ``release-1``
-west block             19.872 wide                                     ``release-1``
+die                    777.492 x 129.870 (100,973 um2)                 ``release-2``
+core                   (0.864, 1.080) to (776.628, 128.790)            ``release-2``
+tile ``dfe_lane``      87.588 x 87.750                                 ``release-2``
+tile ``u_lane<l>``     at (20.736 + 95.472 l, 8.640), orientation N    ``release-2``
+channel between tiles  7.884                                           ``release-2``
+SRAM                   8.360 x 28.000                                  ``release-2``
+SRAM of lane ``l``     at (99.954 + 95.472 l, 100.752), orientation N  ``release-2``
+feeder strip           7.560 high, below the tile row                  ``release-2``
+output strip           32.400 high, above the tile row                 ``release-2``
+west block             19.872 wide                                     ``release-2``
 =====================  ==============================================  =================
 
 The top's signals are routed on M2 to M7, and the tiles block M1 to M5 over
@@ -114,7 +120,7 @@ edge and is 0.024 um wide. Pins on the south and north edges are on M5, and
 pins on the west edge on M4. Each is centred on a track of its layer, and
 two pins on one edge keep at least one free track between them. The east
 edge has no pins. The pins of each edge are listed below with their centres
-in um (``release-1``).
+in um (``release-2``).
 
 =====  =====  ========================================  =====  ==============================================
 edge   layer  pins                                      count  position
@@ -135,18 +141,18 @@ west   M4     ``hwdata[b]``, ``hrdata[b]``              64     y = 63.036 + 0.19
 =====  =====  ========================================  =====  ==============================================
 
 In all, the south edge holds 578 pins, the north edge 288 and the west edge
-236 (``release-1``).
+236 (``release-2``).
 
 3.2 Lane columns
 ----------------
 
 The FFE pins of lane ``l`` lie under its tile. ``ffe_sample[64l+8s+k]``
 is within 0.192 um of the x of the tile's ``smp_data[8s+k]`` pin
-(``release-1``), and ``ffe_err_sign[8l+s]`` lies in the same column as
+(``release-2``), and ``ffe_err_sign[8l+s]`` lies in the same column as
 symbol ``s``, so symbol 0 is westmost. The FEC pins of lane ``l`` are spread
 evenly from the tile's west edge to 2 um short of its SRAM, slot by slot,
 each slot's ten symbol bits followed by its erase and valid bits. The x
-ranges of each lane's pins are listed below, in um (``release-1``).
+ranges of each lane's pins are listed below, in um (``release-2``).
 
 ====  =====================  =====================
 lane  south pins             north pins
@@ -176,7 +182,7 @@ pin, behind a chain of delay buffers that brings their mean arrival to the
 tile's mean insertion. Each SRAM takes its clock from a branch of its own off
 its lane's chain, a feed buffer beside the chain and a BUFx16f beside the
 clock pins. The branch brings the SRAM clock 54 to 63 ps ahead of the lane's
-registers at SS (``release-1``), which gives hold margin at the SRAM's data
+registers at SS (``release-2``), which gives hold margin at the SRAM's data
 pins. The registers of the west block form a group of
 their own on lane 0's branch. Clock nets are routed on M6 and M7. The SDC
 drives every input, the clocks included, from ``BUFx4_ASAP7_75t_R``.
@@ -186,23 +192,24 @@ drives every input, the clocks included, from ``BUFx4_ASAP7_75t_R``.
 
 The delays from the ``rx_clk`` pin are listed below. They come from the
 flat clock report on the extracted layouts of both levels (``check-clocks``,
-``release-1``).
+``release-2``).
 
 ======================  ==================  ==================  ======
 sinks                   SS                  FF                  limit
 ======================  ==================  ==================  ======
-tile clock pins         287.8 to 294.8 ps   215.1 to 219.8 ps   320 ps
-tile flops              538.8 to 563.4 ps   362.3 to 383.8 ps
-top flops               523.7 to 572.0 ps   345.9 to 391.0 ps
-SRAM clock pins         473.2 to 507.7 ps   331.5 to 357.0 ps
-latest sink             572.0 ps            391.0 ps            600 ps
-skew over ``rx_clk``    98.8 ps             59.5 ps             100 ps
+tile clock pins         286.5 to 294.6 ps   213.8 to 220.1 ps   320 ps
+tile flops              537.9 to 564.0 ps   361.5 to 384.5 ps
+top flops               526.7 to 546.4 ps   353.8 to 377.1 ps
+SRAM clock pins         472.8 to 487.2 ps   330.0 to 337.0 ps
+latest sink             564.0 ps            384.5 ps            600 ps
+skew over ``rx_clk``    91.2 ps             54.5 ps             100 ps
 ======================  ==================  ==================  ======
 
-The latest sink at both corners is ``fec_symbol[224]_reg``. The earliest
-sink is an SRAM clock pin, so the SRAM clock lead sets the skew at SS, 1.2 ps
-under the limit (section 10). The tile's own insertion, from its clock pin to
-its flops, is listed below from the tile's views (``release-1``). The
+The latest sink at both corners is a flop of ``u_lane0``
+(``u_error_reliability/res_decision[7]_reg``). The earliest sink is an SRAM
+clock pin, so the SRAM clock lead sets the skew, 8.8 ps under the limit at
+SS. The tile's own insertion, from its clock pin to
+its flops, is listed below from the tile's views (``release-2``). The
 requirement is 250 to 330 ps at SS.
 
 ======  ========  ========  ========  =======
@@ -213,11 +220,11 @@ TT      185.1 ps  193.4 ps  201.1 ps  15.9 ps
 FF      147.9 ps  156.0 ps  163.6 ps  15.7 ps
 ======  ========  ========  ========  =======
 
-Sign-off read the skew between the registers on port paths at 31.2 ps at
+Sign-off read the skew between the registers on port paths at 10.1 ps at
 SS, against a limit of 45.2 ps (5% of the period), and the worst clock pin
-slew at 49.6 ps at TT, against 60 ps (``release-1``). For ``hclk`` it gives
-only the mean arrival at the top's registers, 79.7 ps at SS and 46.9 ps at
-FF (``release-1``). No run reports the ``hclk`` tree's full latency.
+slew at 48.7 ps at TT, against 60 ps (``release-2``). For ``hclk`` it gives
+only the mean arrival at the top's registers, 79.6 ps at SS and 46.9 ps at
+FF (``release-2``). No run reports the ``hclk`` tree's full latency.
 
 5 Port timing
 =============
@@ -270,21 +277,21 @@ parasitics and in both modes.
 =========================  ======================================  ===========================
 figure                     value                                   run
 =========================  ======================================  ===========================
-setup, SS                  +2.6 ps, ``ack_data[4]_reg`` from       ``release-1``
-                           ``u_master.return_data[4]_reg``
-hold, FF                   +2.0 ps, ``scan_in[70]``                ``release-1``
-hold, TT                   +12.7 ps                                ``release-1``
-flat setup, SS             +2.6 ps, ``ack_data[4]_reg``            ``check-flat-timing``,
-                                                                   ``release-1``
-flat hold, SS              +28.1 ps                                ``check-flat-timing``,
-                                                                   ``release-1``
+setup, SS                  +0.3 ps, ``ffe_err_sign[63]_reg``       ``release-2``
+                           from ``u_reset_sync.released_reg``
+hold, FF                   +2.5 ps, ``scan_in[70]``                ``release-2``
+hold, TT                   +13.7 ps                                ``release-2``
+flat setup, SS             +0.3 ps, ``ffe_err_sign[63]_reg``       ``check-flat-timing``,
+                                                                   ``release-2``
+flat hold, SS              +29.8 ps                                ``check-flat-timing``,
+                                                                   ``release-2``
 flat hold, FF              +2.3 ps, ``scan_in[70]``                ``check-flat-timing``,
-                                                                   ``release-1``
+                                                                   ``release-2``
 =========================  ======================================  ===========================
 
 Sign-off times the tiles by their Liberty views, and the flat check reads
-every tile from its netlist and SPEF. Hold buffers take 5.54% of the top's
-cell area (``check-cells``, ``release-1``).
+every tile from its netlist and SPEF. Hold buffers take 4.68% of the top's
+cell area (``check-cells``, ``release-2``).
 
 6 Resets
 ========
@@ -320,7 +327,7 @@ applied alone, as the interface specification describes (section 1.3).
 1.6 um wide and run the height of the die, from y = 1.071 to 128.799 um,
 with one strap of each net every 5.4 um. The layout has 143 ``VDD`` straps
 from x = 4.564 to 771.364 um and 144 ``VSS`` straps from x = 1.864 to
-774.064 um (``release-1``). The layers of the grid are listed below.
+774.064 um (``release-2``). The layers of the grid are listed below.
 
 =====  ==========  ==========================  ================================
 layer  direction   width, pitch of each net    purpose
@@ -342,7 +349,7 @@ y = 15, 65 and 115 um. Along each row ``VDD`` and ``VSS`` alternate every
 25 um, starting with ``VDD`` at x = 13 um. A bump is a 16 um pad, and it
 feeds every M9 strap of its net under it. The power-grid stage placed 48
 ``VDD`` bumps with 432 feed points and 45 ``VSS`` bumps with 396 feed points
-(``release-1``), and sign-off solved the drop from those points, which
+(``release-2``), and sign-off solved the drop from those points, which
 are committed in the sign-off's list of power sources. Bumps placed
 elsewhere by the chip need the drop to be solved again.
 
@@ -358,11 +365,11 @@ are listed below.
 ======================  ======  ========  ==================================
 figure                  limit   value     run
 ======================  ======  ========  ==================================
-static drop, tile       1.0%    0.34%     ``release-1``
-static drop, top VDD    2.0%    1.29%     ``release-1``
-static drop, top VSS    2.0%    1.68%     ``release-1``
-power of one tile               18.22 mW  ``release-1``
-power of the block              230.7 mW  ``release-1``
+static drop, tile       1.0%    0.34%     ``release-2``
+static drop, top VDD    2.0%    1.29%     ``release-2``
+static drop, top VSS    2.0%    1.68%     ``release-2``
+power of one tile               18.22 mW  ``release-2``
+power of the block              230.8 mW  ``release-2``
 ======================  ======  ========  ==================================
 
 The block's power counts every tile at 18.22 mW. Each SRAM is taken at its
@@ -377,7 +384,7 @@ left out.
 
 The block has 72 scan chains, and chain ``c`` runs from ``scan_in[c]`` to
 ``scan_out[c]``. Their lengths are listed below from the stitching report
-(``release-1``).
+(``release-2``).
 
 =========  ======  ==================  =========================================
 chains     clock   flops per chain     content
@@ -393,7 +400,7 @@ ASAP7 has no scan flop with an asynchronous reset. The scan flop has only an
 inverted output, so a chain inverts once for each flop, and a chain of odd
 length returns its data inverted. The chains were stitched by location after
 placement, and a shift simulation on the final netlist passed all 72 chains
-(``scan-shift``, ``release-1``).
+(``scan-shift``, ``release-2``).
 
 ``scan_en`` and ``test_mode`` are held at 0 in functional use. For shift
 both are 1 and both clocks run at 10 ns (100 MHz). The clock gates take
@@ -401,7 +408,7 @@ both are 1 and both clocks run at 10 ns (100 MHz). The clock gates take
 while the clocks run at the shift period, and ``test_mode`` only with the
 clocks stopped, because both sign-off modes hold the two pins by case
 analysis and time scan data at 10 ns only (specification, section 7.3). A
-load of the longest chain takes 395 shift cycles, 3.95 us (``release-1``).
+load of the longest chain takes 395 shift cycles, 3.95 us (``release-2``).
 
 9 Registers
 ===========
@@ -418,29 +425,34 @@ bits 15 to 0 of the data bus.
 10.1 Misses
 -----------
 
-Sign-off passes (``release-1``), and so does every own check. The
+Sign-off passes (``release-2``), and so does every own check. The
 specification's tighter windows leave the misses and narrow margins listed
 below.
 
 =============================  ======================================  ============  =========================
 check                          figure                                  limit         run
 =============================  ======================================  ============  =========================
-tile insertion                 earliest flop 250.7 ps at SS            250 to        ``release-1``
+tile insertion                 earliest flop 250.7 ps at SS            250 to        ``release-2``
                                                                        330 ps
-tile insertion window          latest flop 266.6 ps at SS              250 to        ``release-1``
+tile insertion window          latest flop 266.6 ps at SS              250 to        ``release-2``
                                                                        265 ps
-skew over ``rx_clk``           98.8 ps at SS, from an SRAM clock pin   100 ps        ``check-clocks``,
-                               to ``fec_symbol[224]_reg``                            ``release-1``
-configuration crossing         two surviving mutants in ``cfg_cdc``    none          ``release-1``
+top setup                      +0.3 ps at SS, core reset release to    0 ps          ``release-2``
+                               ``ffe_err_sign[63]_reg``
+configuration crossing         two surviving mutants in ``cfg_cdc``,   none          ``release-2``
+                               each proved to change no output
 SRAM timing view               typical, read at every corner with      a view per
                                derates of 0.90 and 1.10                corner
 =============================  ======================================  ============  =========================
 
-The top on the tile's views matches flat timing within 6.8 ps in setup and
-6.0 ps in hold on every endpoint (``check-model-match``, ``release-1``),
+The top on the tile's views matches flat timing within 5.3 ps in setup and
+6.5 ps in hold on every endpoint (``check-model-match``, ``release-2``),
 and every arc of the tile's views matches the tile's extraction within
-4.3 ps at SS, TT and FF (``check-view-match``, ``release-1``). The skew is set by the SRAM clock lead of section 4.1, and
-the surviving mutants are described in ``tests/cdc/README.rst``.
+4.3 ps at SS, TT and FF (``check-view-match``, ``release-2``). The skew
+over ``rx_clk``, 91.2 ps at SS against 100 ps, is set by the SRAM clock
+lead of section 4.1. The surviving mutants and their proofs are described
+in ``tests/cdc/README.rst``. The tile inputs read 40.3 ps at most at SS,
+against the views' limit of 50 ps (``make report-tile-slew``,
+``release-2``).
 
 10.2 Estimates and limits of the checks
 ---------------------------------------
@@ -454,11 +466,12 @@ The following figures are estimates, or rest on checks with known limits.
   ``veranda_dfe.gds``, and sign-off's DRC and LVS take it as a black box of
   its LEF pins. The chip must supply its layout.
 - The DRC deck ran on 203 of the top's 1,014 windows and on 36 of the
-  tile's 81 windows, as sign-off draws them (``release-1``). Two more draws
-  of each level (``--seed 2`` and ``3``, ``closure-1``, the same layouts)
-  found no judged marker. Markers in rules that stock blocks break too are
-  not judged, 332,085 in 19 rules at the top and 10,410 in 13 rules in the
-  tile (``release-1``).
+  tile's 81 windows, as sign-off draws them (``release-2``). Two more draws
+  of each level (``--seed 2`` and ``3``) found no judged marker: of the top
+  in ``isolation-1``, whose layout ``release-2`` repeats, and of the tile in
+  ``closure-1``, the same tile. Markers in rules that stock blocks break too are
+  not judged, 332,360 in 19 rules at the top and 10,410 in 13 rules in the
+  tile (``release-2``).
 - ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the
   cells' pins and extracted no device. At the top the tiles were traced to
   their pins and not checked inside.

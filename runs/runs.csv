@@ -14,8 +14,11 @@ top-final-v2,2026-12-24,veranda_dfe,route,-89.9,-2404.2,0.5,0,3356,2129.7,14169,
 top-final-v2-signoff,2026-12-24,veranda_dfe,signoff,16.3,,-20.3,,841,2153.6,14395,SIGNOFF FAIL: 22 passed; routing 501 markers; ir 11.17% VDD; slew 19 pins; structure and crossings entries missing
 top-clean-1,2026-12-24,veranda_dfe,signoff,3.8,,0.5,0,0,2238.0,15782,make signoff in a fresh clone; SIGNOFF FAIL on design only in clocks (port skew 62.0 ps; clock slew 81.8 ps) and ir (VDD 2.34%); hold buffers 8.10%
 top-clean-2,2026-12-24,veranda_dfe,signoff,5.9,,1.1,0,0,2237.3,15770,SIGNOFF PASS (29 checks) with the pending list of e2ce84f; IR 1.25% VDD and 1.68% VSS; hold buffers 7.98%; root to any sink 601.2 ps at SS
-lane-s5,2026-12-24,dfe_lane,views,21.6,0.0,12.9,0,,4244.1,34141,working build: gated branches balanced, offset 16 ps; views SS insertion 249.4 to 264.6 ps (skew 15.2 ps); every view arc within 4.3 ps of the extraction
+lane-s5,2026-12-24,dfe_lane,views,21.6,0.0,12.9,0,,4244.1,34141,working build: gated branches balanced; offset 16 ps; views SS insertion 249.4 to 264.6 ps (skew 15.2 ps); every view arc within 4.3 ps of the extraction
 closure-1-tile,2026-12-24,dfe_lane,signoff,24.2,,12.6,0,0,4272.5,34342,make signoff in a fresh clone at afc4c5f; SIGNOFF PASS (27 checks); views SS insertion 250.7 to 266.6 ps (skew 15.9 ps); release run SIGNOFF PASS (28 checks)
 closure-1,2026-12-24,veranda_dfe,signoff,2.6,,2.0,0,0,2206.7,15428,make signoff in a fresh clone at afc4c5f; SIGNOFF PASS (30 checks); root to any sink 572.0 ps at SS; SRAM lead 54 to 63 ps at SS; hold buffers 5.54%; model match misses setup at 99 cfg_in pins
 release-1-tile,2026-12-24,dfe_lane,signoff,24.2,,12.6,0,0,4272.5,34342,release 1.0: make signoff in a fresh clone at 07e3dab; SIGNOFF PASS (27 checks); release run SIGNOFF PASS (28 checks); layout byte for byte that of closure-1
 release-1,2026-12-24,veranda_dfe,signoff,2.6,,2.0,0,0,2206.7,15428,release 1.0: make signoff in a fresh clone at 07e3dab; SIGNOFF PASS (30 checks); release run SIGNOFF PASS (31 checks); every own check passes; model match within 6.8 ps; layout byte for byte that of closure-1
+isolation-1,2026-12-25,veranda_dfe,signoff,0.3,,2.5,0,0,2225.2,15693,top of e93d9be at twelve threads on the tile of release-1; tile-input drivers isolated (543 nets); SIGNOFF PASS (30 checks); every own check passes; tile inputs 40.3 ps at most; two more DRC draws (seeds 2 and 3) clean
+release-2-tile,2026-12-25,dfe_lane,signoff,24.2,,12.6,0,0,4272.5,34342,release 1.1: make signoff in a fresh clone at e93d9be at four threads; SIGNOFF PASS (27 checks); release run SIGNOFF PASS (28 checks); every database and view byte for byte that of release-1
+release-2,2026-12-25,veranda_dfe,signoff,0.3,,2.5,0,0,2225.2,15693,release 1.1: make signoff in a fresh clone at e93d9be at four threads; SIGNOFF PASS (30 checks; the first top run was killed by the out-of-memory killer and run again alone); release run SIGNOFF PASS (31 checks); every own check passes; top byte for byte that of isolation-1; root to any sink 564.0 ps at SS; skew 91.2 ps; hold buffers 4.68%; tile inputs 40.3 ps at most

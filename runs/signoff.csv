@@ -13,17 +13,17 @@ dfe_lane,synth_cells,33491
 dfe_lane,timed_endpoints,9698
 dfe_lane,wire_length_um,192364
 veranda_dfe,bench_symbols_per_cycle,64
-veranda_dfe,cell_area_um2,2206.74
+veranda_dfe,cell_area_um2,2225.17
 veranda_dfe,core_area_um2,99072.8
 veranda_dfe,die_area_um2,100973
 veranda_dfe,excepted_endpoints,960
 veranda_dfe,exceptions,20
-veranda_dfe,hold_slack_ns,0.002031
+veranda_dfe,hold_slack_ns,0.0025
 veranda_dfe,max_delays_ns,13.403
 veranda_dfe,multicycles,21
 veranda_dfe,period_ns,0.903
-veranda_dfe,power_mw,230.713
-veranda_dfe,setup_slack_ns,0.002607
+veranda_dfe,power_mw,230.772
+veranda_dfe,setup_slack_ns,0.000254
 veranda_dfe,synth_cells,10925
 veranda_dfe,timed_endpoints,14966
-veranda_dfe,wire_length_um,182089
+veranda_dfe,wire_length_um,183091

@@ -12,19 +12,20 @@ lane and an AHB-Lite configuration port.
 
 ![Routed top level](runs/veranda_dfe_route.png)
 
-The routed top (777 x 130 um) of run `release-1`: the eight tiles, each
+The routed top (777 x 130 um) of run `release-2`: the eight tiles, each
 lane's SRAM at the north-east corner of its tile with the output strip
 around it, the feeder strip along the south edge and the west block. The
-picture was drawn from `closure-1`, whose layout `release-1` repeats: the
-same final databases byte for byte, the GDS apart from its dates. The
 routed tile is pictured in `runs/dfe_lane_route.png`.
 
 ## Status
 
-**Release 1.0** is commit `07e3dab` (tag `release-1.0`). Run `release-1` built it by
-`make signoff` in a fresh clone beside the locked limits, with `build/`
-empty, then ran `signoff run --release` on both levels and `make handoff`
-(`runs/2026-12-24_release.rst`):
+**Release 1.1** is commit `e93d9be` (tag `release-1.1`). Run `release-2`
+built it by `make signoff` in a fresh clone beside the locked limits, with
+`build/` empty and the default thread count, then ran `signoff run
+--release` on both levels and `make handoff`
+(`runs/2026-12-25_release.rst`). The top's sign-off run within `make
+signoff` was killed by the out-of-memory killer while other runs shared the
+machine; it ran again alone on the same build, and `check-timing` after it.
 
 - tile `dfe_lane`: SIGNOFF PASS, 27 checks; release run SIGNOFF PASS,
   28 checks;
@@ -36,53 +37,60 @@ empty, then ran `signoff run --release` on both levels and `make handoff`
 - `make handoff` wrote all 16 views with their `MANIFEST`.
 
 The lock compares equal at both levels, both outlines meet their goals, and
-no item stands in `signoff/pending`, which is removed. Only SIGNOFF PASS
-counts as signed off.
+no item stands in `signoff/pending`. Only SIGNOFF PASS counts as signed
+off.
+
+Release 1.1 differs from release 1.0 (commit `07e3dab`, tag `release-1.0`,
+run `release-1`) in the top's placement alone: each cell that drives a tile
+input gets an input net of its own, so that a slow edge before it no longer
+reaches the tile's pins. The tile, its views and the top's floorplan are
+those of release 1.0. The commits after `e93d9be` change tests, checks, the
+scripts around the flow and documents, not the layouts.
 
 RTL freeze is declared at commit `8f935ae`, the last one that changed `rtl/`.
 No change after it touched `rtl/`.
 
 ## Targets and measured results
 
-Every figure comes from run `release-1`, `make signoff` in a fresh clone at
-commit `07e3dab` (`runs/2026-12-24_release.rst`), at SS (0.63 V, 100 C)
+Every figure comes from run `release-2`, `make signoff` in a fresh clone at
+commit `e93d9be` (`runs/2026-12-25_release.rst`), at SS (0.63 V, 100 C)
 with 5% OCV and extracted parasitics unless a row says otherwise. Sign-off
-figures are those of `runs/signoff.csv`. `release-1` repeats the layouts of
-`closure-1` (the same final databases byte for byte), so figures measured
-only in `closure-1` (the extra DRC draws) hold for it.
+figures are those of `runs/signoff.csv`. The tile of `release-2` is that of
+`release-1` byte for byte, so tile figures are those of release 1.0.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `release-1` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, both modes | `release-1` |
-| core clock, tile | 903 ps | setup +24.2 ps, hold +26.6 ps (SS) and +12.6 ps (FF), both modes | `release-1` |
-| core and fabric clock, top | 903 ps, 2.5 ns | setup +2.6 ps, hold +2.0 ps (FF), +12.7 ps (TT) and +28.7 ps (SS), both modes | `release-1` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `release-2` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, both modes | `release-2` |
+| core clock, tile | 903 ps | setup +24.2 ps, hold +26.6 ps (SS) and +12.6 ps (FF), both modes | `release-2` |
+| core and fabric clock, top | 903 ps, 2.5 ns | setup +0.3 ps, hold +2.5 ps (FF), +13.7 ps (TT) and +31.4 ps (SS), both modes | `release-2` |
 | throughput | 64 symbols per cycle | 64 | bench `workload` |
-| bit-exact outputs | every output, every cycle | 9 of 9 bench runs pass, also on both final netlists | `release-1` (gatesim) |
+| bit-exact outputs | every output, every cycle | 9 of 9 bench runs pass, also on both final netlists | `release-2` (gatesim) |
 | sample in to FEC symbol out | 80 cycles or fewer | 77 at most (asserted in every vector run) | bench |
 | nearest floating tap | 4 cycles or fewer | 4, bit-exact at position 32 | bench `reflect` |
-| tile clock insertion | 250 to 330 ps, skew within 100 ps | SS 250.7 to 266.6 ps (skew 15.9 ps), TT 185.1 to 201.1 ps, FF 147.9 to 163.6 ps, from the pin at 20 ps slew | `release-1` tile views |
-| root to tile pin | 320 ps (plan) | 294.8 ps at SS, 219.8 ps at FF (flat, extracted) | check-clocks, `release-1` |
-| root to any flop, skew | 600 ps (585 ps aimed), 100 ps | SS: 572.0 ps at `fec_symbol[224]_reg`, skew 98.8 ps (SRAM clock pin to top flop); FF: 391.0 ps, skew 59.5 ps (flat, extracted) | check-clocks, `release-1` |
-| SRAM clock lead | 60 ps at SS (plan) | 54.4 to 62.8 ps at SS (clock stage) | `release-1` |
-| port register skew | 5% of the period (45.2 ps) | 31.2 ps at SS, 26.7 ps at TT, 23.9 ps at FF | `release-1` |
-| clock pin slew | 60 ps at TT | 49.6 ps | `release-1` |
-| tile utilization | 56% | 58.9% final | check-cells, `release-1` |
+| tile clock insertion | 250 to 330 ps, skew within 100 ps | SS 250.7 to 266.6 ps (skew 15.9 ps), TT 185.1 to 201.1 ps, FF 147.9 to 163.6 ps, from the pin at 20 ps slew | `release-2` tile views |
+| root to tile pin | 320 ps (plan) | 294.6 ps at SS, 220.1 ps at FF (flat, extracted) | check-clocks, `release-2` |
+| root to any flop, skew | 600 ps (585 ps aimed), 100 ps | SS: 564.0 ps at `u_lane0/u_error_reliability/res_decision[7]_reg`, skew 91.2 ps (SRAM clock pin to tile flop); FF: 384.5 ps, skew 54.5 ps (flat, extracted) | check-clocks, `release-2` |
+| SRAM clock lead | 60 ps at SS (plan) | 54.4 to 62.8 ps at SS (clock stage) | `release-2` |
+| port register skew | 5% of the period (45.2 ps) | 10.1 ps at SS, 7.6 ps at TT, 10.2 ps at FF | `release-2` |
+| clock pin slew | 60 ps at TT | 48.7 ps | `release-2` |
+| tile utilization | 56% | 58.9% final | check-cells, `release-2` |
 | channels between tiles | 12 um or less | 7.9 um | check_floorplan |
-| SLVT share | 25% or less | 0.00% (tile), 0.29% (top) | check-cells, `release-1` |
-| hold buffers | under 8% of cell area (top aim 6%) | 0.87% (tile), 5.54% (top) | check-cells, `release-1` |
-| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.34%; top 1.29% VDD, 1.68% VSS (estimates: typical-only SRAM model) | `release-1` |
-| routing, DRC, LVS | clean | 0 markers, 0 judged DRC violations, 0 shorts and opens, both levels; two more DRC window draws each clean (`closure-1`, `runs/2026-12-24_closure.rst`, section 8) | `release-1` |
-| outline | tile 7,700 um2, top 101,000 um2 at most | 7,685.8 um2, 100,972.9 um2 | `release-1` (goals) |
-| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 on the tile netlist and 72 of 72 on the top netlist | scan-shift, `release-1` |
-| east and west chain pins | same layer and track | 32 of 32 in the final LEF | `release-1` tile views |
-| tile Liberty against extracted timing | 10 ps per arc, SS, TT and FF | every arc within 4.3 ps (setup 4.3, hold 2.8, clock to output 2.5 late and 1.7 early, clock tree 2.2) | check-view-match, `release-1` |
-| flat timing | both modes, SS and FF | setup +2.6 ps (SS), hold +28.1 ps (SS) and +2.3 ps (FF), both modes | check-flat-timing, `release-1` |
-| top on models against flat timing | 15 ps per endpoint, setup and hold | setup within 6.8 ps (SS) and 4.4 ps (FF), hold within 6.0 ps (SS) and 5.2 ps (FF), every endpoint, both modes; fails on a view 20 ps off (`tests/timing/`) | check-model-match, `release-1` |
-| four-state reset check | no control output unknown | pass, and fails on two planted missing resets | xstate, `release-1` |
-| mutants | 85% and 70% | 96.7% (tile), 93.3% (top), controls 100% | `release-1` |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches | `release-1` |
-| planned size | about 224,000 cells | 8 x 34,342 + 15,428 = 290,164 placed | `release-1` |
+| SLVT share | 25% or less | 0.00% (tile), 0.33% (top) | check-cells, `release-2` |
+| hold buffers | under 8% of cell area (top aim 6%) | 0.87% (tile), 4.68% (top) | check-cells, `release-2` |
+| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.34%; top 1.29% VDD, 1.68% VSS (estimates: typical-only SRAM model) | `release-2` |
+| routing, DRC, LVS | clean | 0 markers, 0 judged DRC violations, 0 shorts and opens, both levels; two more DRC window draws of each level clean (the top in `isolation-1`, the same layout; the tile in `closure-1`, the same tile) | `release-2` |
+| outline | tile 7,700 um2, top 101,000 um2 at most | 7,685.8 um2, 100,972.9 um2 | `release-2` (goals) |
+| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 on the tile netlist and 72 of 72 on the top netlist | scan-shift, `release-2` |
+| east and west chain pins | same layer and track | 32 of 32 in the final LEF | `release-2` tile views |
+| tile Liberty against extracted timing | 10 ps per arc, SS, TT and FF | every arc within 4.3 ps (setup 4.3, hold 2.8, clock to output 2.5 late and 1.7 early, clock tree 2.2) | check-view-match, `release-2` |
+| flat timing | both modes, SS and FF | setup +0.3 ps (SS), hold +29.8 ps (SS) and +2.3 ps (FF), both modes | check-flat-timing, `release-2` |
+| top on models against flat timing | 15 ps per endpoint, setup and hold | setup within 5.3 ps (SS) and 4.7 ps (FF), hold within 6.5 ps (SS) and 5.0 ps (FF), every endpoint, both modes; fails on a view 20 ps off (`tests/timing/`) | check-model-match, `release-2` |
+| tile input slew | 50 ps (limit of the views) | 40.3 ps at `u_lane0/scan_in[6]`; 31.9 ps at most where an `INVx1` drives the pin | report-tile-slew, `release-2` |
+| four-state reset check | no control output unknown | pass, and fails on two planted missing resets | xstate, `release-2` |
+| mutants | 85% and 70% | 96.7% (tile), 93.3% (top), controls 100% | `release-2` |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | `release-2` |
+| planned size | about 224,000 cells | 8 x 34,342 + 15,693 = 290,429 placed | `release-2` |
 
 ## Tools
 
@@ -103,21 +111,23 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make bench-settle` | the `cdc` run with settling synchronizer models, four seeds |
 | `make check-timing` | flat timing, tile views against extraction, top on models against flat timing, clock report (after both sign-off runs) |
 | `tests/timing/model_match_bad_view.sh` | runs check-model-match on a copy of the views with one setup check 20 ps off, which it must fail (after `make check-timing`) |
+| `make report-tile-slew` | slew at every tile data input at SS with its driver and the edge before it, from the top's sign-off layout (after its sign-off run) |
 | `make xstate`, `make scan-shift`, `make check-cells` | four-state reset simulation, scan shift through every chain, SLVT and hold-buffer shares |
 | `make model` | regenerates the vectors in `tests/cases/` from the reference model |
 
 `.ci/run` runs `make ci`. Build results go to `build/`, which may be a link
 to a cache folder.
 
-Release 1.0 was built in a fresh clone beside `../shared`, with `build/`
-empty, by these commands; the thread counts are those that give its
-layouts:
+Release 1.1 was built in a fresh clone beside the locked limits, with
+`build/` empty, by these commands, at the default thread count (four):
 
-    make lane-gplace FLOW_THREADS=8
-    FLOW_THREADS=12 SIGNOFF_ARGS=--record make signoff
+    SIGNOFF_ARGS=--record make signoff
     signoff run signoff/dfe_lane.toml --release -j 4 --out build/signoff/dfe_lane_release
     signoff run signoff/veranda_dfe.toml --release -j 4 --out build/signoff/veranda_dfe_release
     make handoff
+
+`FLOW_THREADS` sets the flow's thread count; four, eight and twelve threads
+gave the same layouts.
 
 ## Documents
 
@@ -130,6 +140,24 @@ layouts:
   chip's integration.
 - `flow/README.rst`: the flow's stages, settings and port budgets.
 - `runs/`: the table of runs and a record of each run that decided something.
+
+## Closed by `release-2`
+
+- Tile inputs followed a slow edge before their driver: 494 of 864 are
+  driven by an `INVx1`, and the worst (42.6 ps in `release-1`, 67 ps in an
+  earlier build) hung on an `SDFHx1` QN net that also carried a long scan
+  wire. Each such driver now has an input net of its own: 40.3 ps at worst,
+  31.9 ps where an `INVx1` drives the pin.
+- The layouts were thought to repeat only at `release-1`'s thread counts.
+  The build that suggested it ran older code; `release-2` at four threads
+  gave `release-1`'s tile byte for byte and `isolation-1`'s twelve-thread
+  top byte for byte.
+- The request-window mutant rested on simulation; it is now proved
+  equivalent under the specification's reset lengths.
+- `make signoff` exited 0 whatever the verdicts; it now exits 1 unless both
+  levels pass and every own check passes.
+- CI failed at its vector check, since a document table that the vector
+  generator writes had been widened by hand; the generator now writes it.
 
 ## Closed by `release-1`
 
@@ -165,19 +193,17 @@ layouts:
 
 ## Open items
 
-- Small margins: the tile's earliest flop is clocked 250.7 ps after its pin
-  at SS (requirement 250 to 330 ps; 251.0 ps in place), and the skew over
-  the whole `rx_clk` domain is 98.8 ps at SS against 100 ps, set by the SRAM
-  clock lead. The tile's latest flop (266.6 ps) lies 1.6 ps past the plan's
-  window of 250 to 265 ps. The tile's root delay overshot its placement
-  floor by a different amount in each build (18.6 to 26.4 ps to the views).
-- A tile input on the 50 ps slew limit of the views is met by the top's
-  repair in `closure-1` and `release-1`, but a working build of the same
-  code at six threads left one pin at 67 ps (`u_lane2/smp_data[27]`), which
-  sign-off would have failed. The layouts repeat exactly only at the thread
-  counts of `release-1` (eight threads to the tile's global placement,
-  twelve after); other counts give other layouts, whose small margins were
-  not measured.
+- Small margins: the top's setup slack is +0.3 ps at SS (+2.6 ps in
+  `release-1`), on the synchronous release of the core reset to the far end
+  of the feeder strip. The tile's earliest flop is clocked 250.7 ps after its
+  pin at SS (requirement 250 to 330 ps), and its latest flop (266.6 ps) lies
+  1.6 ps past the plan's window of 250 to 265 ps. The tile's root delay
+  overshot its placement floor by a different amount in each build (18.6 to
+  26.4 ps to the views).
+- Tile inputs driven by repair buffers on long scan nets still see a slow
+  edge before the buffer (up to 184 ps); they read 37.2 ps at most
+  (`u_lane3/scan_in[2]`), against the views' 50 ps.
+- Layouts were compared at four, eight and twelve threads only.
 - Two mutants survive in the configuration crossing, and no bench can
   catch them. `sync_2ff.sv:15` (acknowledge synchronizer inverted) is equal
   to the original after the first `hclk` edge, proved by induction in
@@ -189,7 +215,7 @@ layouts:
   edges) give a difference there. The mutant run itself still lists both
   as survivors.
 - Sign-off draws a part of each layout's DRC windows (203 of 1,014 at the
-  top, 36 of 81 in the tile). Two more draws of each were clean.
+  top, 36 of 81 in the tile). Two more draws of each level were clean.
 - IR drop and the SRAM's timing rest on its typical-only view, and are
   estimates.
 - No setting of `FLOAT_TAPS` reaches the planned 26,000 cells per tile; two
