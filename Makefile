@@ -33,6 +33,7 @@ include flow/top.mk
 include tools/checks.mk
 include tests/checks.mk
 include flow/handoff.mk
+include eco/eco1.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

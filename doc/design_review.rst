@@ -146,3 +146,37 @@ C5    medium    A 93-load select net in the tile left 23    Placement repair spl
                 pins at up to 330.8 ps once routed, over                                                     (electrical)
                 the 320 ps limit at FF.
 ====  ========  ==========================================  ===============================================  ============================
+
+5 Review of ECO 1
+=================
+
+ECO 1 adds the ``LANEERASE`` register to the released top as a functional
+ECO on its routed layout. Its change was worked through the erasure marking,
+the register crossing, the frozen-layout check, the rebuild of release 1.1
+and the scan ports before the patch was written. The findings are listed
+below.
+
+====  ========  ==========================================  ===============================================  ============================
+id    severity  failing case                                fix                                              test or run
+====  ========  ==========================================  ===============================================  ============================
+E1    high      A force applied at the output registers     The force is a word mark in ``erasure_mark``,    ``+test=laneerase`` of the
+                misses ``held_erase``, so after a clear a   beside the burst marks, so ``held_erase``        patched bench, with the RTL
+                slot that holds bits of a forced word goes  carries it into the next word's first slot.      mutant that forces at the
+                out unerased.                                                                                output registers
+E2    high      An effect counted from the chain access     The effect is counted from the register's own    ``+test=laneerase`` and the
+                has no reference, since erasure accesses    ``rx_clk`` edge, which the interface             landing-edge monitor run
+                never use the chain, and counted from the   specification bounds from the data phase. The
+                bus completion it drifts with the clock     bench's vectors take that edge and the monitor
+                phase.                                      run checks it at the register.
+E3    medium    A frozen table that keeps ``placement``     ``except`` lists the new flops, every removed    ``signoff run`` of
+                fails on every removed start cell.          start cell and the filler taken out, as the      ``veranda_dfe_eco1``
+                                                            patch stage writes them, and sign-off compares   (frozen, rebuilt)
+                                                            the committed table with that list.
+E4    medium    GDS and SPEF carry dates, so their          They are compared without their dates (GDS       ``tools/dateless_digest.py``
+                checksums differ on every rebuild.          record by record without library and structure   in ``make
+                                                            dates, SPEF without ``*DATE``).                  eco1-release-match``
+E5    medium    Scan exists only in the netlists, so an     A gate-level run drives random ``scan_in``       ``make scan-func`` on the
+                RTL assertion on the scan ports cannot      values in the functional mode and must leave     release 1.1 and ECO netlists
+                fail.                                       every output bit-exact, and a control run that
+                                                            raises ``scan_en`` for one cycle must fail.
+====  ========  ==========================================  ===============================================  ============================

@@ -133,26 +133,68 @@ address            registers              domain
                                           ``haddr[7:2]``
 0x800 to 0x81C     ``ERASE0`` to          ``rx_clk``, in ``cfg_master``
                    ``ERASE7``
+0x820              ``LANEERASE``          ``rx_clk``, in ``cfg_master``, from
+                                          release 1.2
 0xC00              ``STATUS``             ``hclk``, in ``ahb_slave``
 =================  =====================  =====================================
 
-Other addresses above 0x7FC are unmapped.
+Other addresses above 0x7FC are unmapped. Up to release 1.1, 0x820 was
+unmapped too.
 
 2.3 Top registers
 -----------------
 
 The top registers are listed below.
 
-===========  =======  =====  ====  ======  =======================================
-register     address  bits   rw    reset   function
-===========  =======  =====  ====  ======  =======================================
-``ERASEl``   0x800    5:0    rw    0       ``erase_back`` of lane ``l``, in words
-             + 4l
-             0x800    13:8   rw    0       ``erase_fwd`` of lane ``l``, in words
-             + 4l
-``STATUS``   0xC00    0      r     1       core in reset, as seen on ``hclk``
-             0xC00    1      rw1c  1       core reset seen since last cleared
-===========  =======  =====  ====  ======  =======================================
+=============  =======  =====  ====  ======  =======================================
+register       address  bits   rw    reset   function
+=============  =======  =====  ====  ======  =======================================
+``ERASEl``     0x800    5:0    rw    0       ``erase_back`` of lane ``l``, in words
+               + 4l
+               0x800    13:8   rw    0       ``erase_fwd`` of lane ``l``, in words
+               + 4l
+``LANEERASE``  0x820    7:0    rw    0       bit ``l`` forces erasure on lane ``l``
+``STATUS``     0xC00    0      r     1       core in reset, as seen on ``hclk``
+               0xC00    1      rw1c  1       core reset seen since last cleared
+=============  =======  =====  ====  ======  =======================================
+
+Bits 15 to 8 of ``LANEERASE`` read as 0. A write to ``LANEERASE`` changes no
+``ERASEl`` register, and the ``ERASEl`` registers keep their meaning, so
+firmware of release 1.1 runs unchanged. A core reset clears ``LANEERASE`` as
+it clears the ``ERASEl`` registers, and a fabric reset leaves both as they
+are.
+
+2.4 Erasure registers
+---------------------
+
+A lane whose receiver has lost its signal still delivers decisions.
+Firmware sets its bit in ``LANEERASE`` so that the FEC decoder sees them as
+erasures. The force is a word mark. It joins the burst marks where a word's
+erasure is formed, so a forced word is erased whatever its burst window, and
+the first slot of the next word, which carries leftover bits of a forced
+word, is erased too (specification, section 4.4). The same holds at a set,
+since slot 0 of the first forced word is erased although it carries
+leftover bits of an earlier word. ``fec_symbol`` and ``fec_valid`` do not
+change, a slot with ``fec_valid`` at 0 stays all zero, and no other lane
+changes.
+
+A write to ``ERASEl`` or ``LANEERASE`` is taken at one rising edge of
+``rx_clk``, the register's own edge ``E``. ``E`` is the sixth rising edge of
+``rx_clk`` after the rising edge of ``hclk`` that ends the first cycle of
+the write's data phase, at which the request crosses to ``rx_clk``, or the
+seventh when the first stage of the request synchronizer settles late. With
+the nominal clocks ``E`` falls 4.5 to 6.3 ns after that ``hclk`` edge, which
+is within three ``hclk`` cycles. The data phase itself ends later, once the
+acknowledge has crossed back and ``hreadyout`` rises.
+
+Counting cycle ``n`` of the FEC ports as the one that begins at ``rx_clk``
+edge ``n``, the word whose symbols are at the FEC ports in cycle ``E + 3`` is
+the first word judged with the new value, and every earlier word is judged
+with the old one. That word was at ``ffe_sample`` in cycle ``E - 73``. After a
+set of bit ``l``, every valid slot of lane ``l`` from cycle ``E + 3`` on is
+erased. After a clear at edge ``E'``, the slots of lane ``l`` from cycle
+``E' + 3`` on follow the burst marks again, apart from a first slot that
+carries bits of the last forced word.
 
 3 Lane tile
 ===========

@@ -604,3 +604,99 @@ setup is timed at 10 ns by the ``shift`` mode, and the sign-off modes hold
 them by case analysis. Without the exception, repair would buffer the
 enable's fan-out to about 2,400 scan flops for a path that never runs at
 903 ps.
+
+8 ECO 1: forced lane erasure
+============================
+
+8.1 Change
+----------
+
+Release 1.2 adds the ``LANEERASE`` register (``doc/interface.rst``, sections
+2.3 and 2.4) as a functional ECO on release 1.1's routed top. The RTL
+change is small. ``cfg_master`` gets eight flops and their write decode,
+``ERASEl`` writes exclude 0x820, the read mux gets the new register,
+``ahb_slave`` accepts 0x820 as a core address, and each ``erasure_mark``
+ORs its lane's bit into the word's erasure. The tile does not change.
+
+The released RTL, model, bench, vectors, constraints and flow scripts stay
+as they are, so ``make`` still builds release 1.1. The RTL, model, bench and
+generator changes are patches in ``eco/patches``. ``make eco1-src`` applies
+them to a copy in ``build/veranda_dfe_eco1/src``, where the patched
+generator writes the vectors, and the released cases other than ``regs``
+must come out unchanged. ``regs`` read 0x820 as an unmapped address, and the
+patch moves that read to 0x824.
+
+8.2 Patch
+---------
+
+No tool computes a functional patch, so ``eco/scripts/eco_plan.py`` finds
+it. It simulates release 1.1's final netlist and the patched synthesis with
+the same random values on every port, register and macro output (16,384
+patterns, most of them with a shared low or high bias, because a wide OR of
+burst marks is almost always 1 under uniform inputs). Registers are matched
+by name. A register that synthesis named anew is matched by its next state
+(``request_address[3]_reg`` becomes ``u_master.lane_access_reg``, and the
+layout keeps the old name). Each register, macro input and output whose
+next state differs is changed in the layout as follows, in this order of
+preference:
+
+* a start gate is kept where the patched synthesis has a gate of the same
+  cell at the same place in the cone, and its differing inputs are
+  followed further;
+* the new function is one gate on the old net and up to three nets of the
+  patched synthesis (AND, OR, AO21, OA21, or a select through AO22);
+* the cone of the patched synthesis is copied, cut at every start net of the
+  same function, the nearest such net to the change being taken.
+
+Nets on setup paths with less than 20 ps at SS take no new load, so the
+reset gating of the new flops stays off the core reset's repeater chain
+along the feeder strip (+0.3 ps in ``release-2``). Start gates left without
+loads are removed. The plan is simulated once more on the patched start
+netlist, and every endpoint must then equal the patched synthesis. That is a
+random check only. ``equiv`` in the ECO's sign-off run is the proof.
+
+The trial of the plan on the two synthesized netlists, run before the first
+ECO run, changed 118 endpoints: 96 ``ERASEl`` flops whose write enable now
+excludes 0x820, 14 ``ack_data`` flops behind the read mux and 8
+``word_erase`` flops, with the eight new flops. Synthesis restructured the
+enable and read muxes, so those flops take copied cones, about 3 cells for
+each ``ERASEl`` flop and 12 for each ``ack_data`` bit. Each ``word_erase``
+flop takes one OR gate on its old input.
+
+8.3 Layout
+----------
+
+``eco/scripts/eco_patch.py`` reads ``build/veranda_dfe/6_final.odb``. A new
+gate goes to the free or filled sites nearest the centre of the start cells
+that it joins, and a new flop beside the logic of its data input, so the
+``LANEERASE`` flops sit in the west block. Only the filler under a new cell
+is taken out, and no start cell moves. A new net that reaches loads more
+than 120 um from its driver gets ``BUFx4`` repeaters every 150 um towards
+them. The longest is the lane 7 force, about 700 um from ``cfg_master``. Each
+new flop is a scan flop, stitched into the nearest of chains 64 to 70 right
+after its nearest flop, and clocked from the leaf net of the nearest flop of
+its clock. The nets whose pins changed lose their wires and are routed again
+by incremental global and detailed routing. The top's own ``eco`` stage
+then swaps threshold flavours on any setup miss, and its ``finish`` stage
+fills the rows and writes the GDS.
+
+8.4 Targets
+-----------
+
+The ECO's own targets stand in ``signoff/veranda_dfe_eco1.toml``. They were
+set from the trial above before the first ECO run. The estimate is about 530
+logic cells added (517 in the trial and about 13 repeaters) and 450 removed.
+Filler is counted too, in case sign-off counts it: each new cell takes out
+one or two filler cells and leaves a gap that new filler closes, about 800
+removed and 550 added. The estimate is therefore 1,100 cells added and 1,250
+removed, and the targets are twice that.
+
+==================  =====  ===========================================
+figure              bound  reason
+==================  =====  ===========================================
+``cells_moved``     0      every start cell stays where it is
+``cells_added``     2,200  twice the estimate of 1,100
+``cells_removed``   2,500  twice the estimate of 1,250
+``nets_rerouted``   none   recorded, with the router's disturbed
+                           neighbours explained in the run record
+==================  =====  ===========================================

@@ -1,0 +1,209 @@
+# -----------------------------------------------------------------------------
+# eco1.mk : ECO 1, forced lane erasure, on the routed top
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Design
+# =============================================================================
+# The patched sources are a copy in the build folder. The released RTL,
+# model, bench and vectors stay as they are, so the top above still builds.
+eco1_BUILD   := build/veranda_dfe_eco1
+eco1_SRC     := $(eco1_BUILD)/src
+eco1_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+eco1_COPIED  := rtl model tb tests/cases tests/scan tests/xstate design.json
+eco1_START   := $(top_BUILD)/6_final.odb
+eco1_START_V := $(top_BUILD)/6_final.v
+eco1_START_SPEF   := $(top_HANDOFF)/veranda_dfe.spef
+eco1_START_CHAINS := $(top_BUILD)/reports/scan_chains.rpt
+
+# =============================================================================
+# Settings
+# =============================================================================
+# Nets with less setup slack than SLACK_FLOOR ps at SS take no new load.
+# Repeaters go on new wire that runs further than REPEATER_REACH um.
+eco1_SLACK_FLOOR    := 20
+eco1_REPEATER       := BUFx4_ASAP7_75t_R
+eco1_REPEATER_REACH := 120
+eco1_REPEATER_PITCH := 150
+eco1_PLAN_SEED      := eco1
+
+# Released cases that the patch changes: regs reads 0x824 as unmapped now
+eco1_CHANGED_CASES  := regs
+
+eco1_stage_env = $(call top_env,top,$(1)) BUILD_DIR=$(eco1_BUILD) \
+  STAGE_REPORT=$(eco1_BUILD)/reports/$(2).rpt
+eco1_netlist_libs = $(foreach vt,$(top_VT),$(foreach group,AO_$(vt)VT_SS_nldm_211120 \
+  INVBUF_$(vt)VT_SS_nldm_220122 OA_$(vt)VT_SS_nldm_211120 SEQ_$(vt)VT_SS_nldm_220123 \
+  SIMPLE_$(vt)VT_SS_nldm_211120,$(eco1_BUILD)/lib/asap7sc7p5t_$(group).lib))
+
+.PHONY: eco1-src eco1-synth eco1-plan eco1-patch eco1-eco eco1-finish eco1-handoff eco1-clean
+
+eco1-clean:
+	rm -rf $(eco1_BUILD)
+
+# =============================================================================
+# Patched sources
+# =============================================================================
+# The copy is made anew whenever a patch or a copied file changes. The
+# patched generator writes the vectors, and the cases that the patch does
+# not touch must come out equal to the released ones.
+eco1_src_files = $(shell find $(eco1_COPIED) -type f 2>/dev/null | sort)
+
+eco1-src: $(eco1_SRC)/design.json
+
+$(eco1_BUILD)/stamps/src.sha: FORCE
+	@mkdir -p $(dir $@)
+	@$(PYTHON) tools/stamp.py $@ $(eco1_PATCHES) $(eco1_src_files) eco/scripts/eco_design.py
+
+$(eco1_SRC)/design.json: $(eco1_BUILD)/stamps/src.sha
+	rm -rf $(eco1_SRC) $(eco1_SRC).part
+	mkdir -p $(eco1_SRC).part
+	tar cf - $(eco1_COPIED) | tar xf - -C $(eco1_SRC).part
+	for patch in $(eco1_PATCHES); do patch -s -p1 -d $(eco1_SRC).part < $$patch || exit 1; done
+	cd $(eco1_SRC).part && $(PYTHON) model/gen_vectors.py > /dev/null
+	cd $(eco1_SRC).part && $(PYTHON) model/test_model.py > ../model_test.log 2>&1 \
+	  || { tail -n 20 $(eco1_BUILD)/model_test.log; exit 1; }
+	$(PYTHON) eco/scripts/eco_design.py --released tests/cases --patched $(eco1_SRC).part \
+	  --prefix $(eco1_SRC) --changed $(eco1_CHANGED_CASES)
+	mv $(eco1_SRC).part $(eco1_SRC)
+
+# =============================================================================
+# Synthesis of the patched top
+# =============================================================================
+eco1_RTL_FILES = $(addprefix $(eco1_SRC)/,$(top_RTL_FILES))
+
+eco1-synth: $(eco1_BUILD)/1_synth.v
+
+$(eco1_BUILD)/stamps/synth.sha: FORCE $(eco1_SRC)/design.json $(top_TILE_READY)
+	@$(PYTHON) tools/stamp.py $@ $(top_synth_SCRIPT) $(top_files_synth) $(eco1_RTL_FILES) \
+	  --value 'tools=$(flow_versions)' \
+	  $(foreach key,$(top_keys_all) $(top_keys_synth),--value '$(key)=$(strip $(top_$(key)))')
+
+$(eco1_BUILD)/1_synth.v: $(eco1_BUILD)/stamps/synth.sha
+	@mkdir -p $(eco1_BUILD)/logs $(eco1_BUILD)/reports
+	$(call eco1_stage_env,synth,1_synth) RTL_FILES='$(eco1_RTL_FILES)' STAGE_OUTPUT=$@ \
+	  $(YOSYS) -c $(top_synth_SCRIPT) -l $(eco1_BUILD)/logs/1_synth.log -q
+	$(PYTHON) tools/check_log.py $(eco1_BUILD)/logs/1_synth.log
+
+# =============================================================================
+# Plan
+# =============================================================================
+# Both netlists as Yosys JSON, the start layout's cell places and narrow
+# nets, then the patch that takes the one to the other.
+$(eco1_BUILD)/%.json: eco/scripts/netlist_json.tcl
+	@mkdir -p $(eco1_BUILD)/lib $(eco1_BUILD)/logs
+	$(PYTHON) eco/scripts/unpacked_libs.py $(FLOW_PLATFORM)/lib/NLDM $(eco1_BUILD)/lib $(top_VT)
+	env NETLIST=$(NETLIST) TOP=$(top_DESIGN) JSON=$@ \
+	  LIBS='$(eco1_netlist_libs) $(top_VIEW_DIR)/$(top_TILE_MASTER)_SS.lib $(top_SRAM_LIB)' \
+	  $(YOSYS) -c eco/scripts/netlist_json.tcl -q -l $(eco1_BUILD)/logs/$*_json.log
+
+$(eco1_BUILD)/start.json: NETLIST = $(eco1_START_V)
+$(eco1_BUILD)/start.json: $(eco1_START)
+$(eco1_BUILD)/synth.json: NETLIST = $(eco1_BUILD)/1_synth.v
+$(eco1_BUILD)/synth.json: $(eco1_BUILD)/1_synth.v
+
+$(eco1_BUILD)/reports/places.json: $(eco1_START) $(eco1_START_SPEF) eco/scripts/eco_survey.py
+	@mkdir -p $(eco1_BUILD)/reports $(eco1_BUILD)/logs
+	$(call eco1_stage_env,route,0_survey) STAGE_INPUT=$(eco1_START) START_SPEF=$(eco1_START_SPEF) \
+	  SLACK_FLOOR=$(eco1_SLACK_FLOOR) SURVEY_PLACES=$@.part SURVEY_AVOID=$(eco1_BUILD)/reports/narrow_nets.txt \
+	  $(call flow_run_python,eco/scripts/eco_survey.py,$(eco1_BUILD)/logs/0_survey.log)
+	$(PYTHON) tools/check_log.py $(eco1_BUILD)/logs/0_survey.log
+	mv $@.part $@
+
+eco1-plan: $(eco1_BUILD)/reports/eco_plan.json
+
+$(eco1_BUILD)/reports/eco_plan.json: $(eco1_BUILD)/start.json $(eco1_BUILD)/synth.json \
+    $(eco1_BUILD)/reports/places.json eco/scripts/eco_plan.py
+	$(PYTHON) eco/scripts/eco_plan.py --start $(eco1_BUILD)/start.json --new $(eco1_BUILD)/synth.json \
+	  --top $(top_DESIGN) --liberty $(eco1_netlist_libs) \
+	  --places $(eco1_BUILD)/reports/places.json --avoid $(eco1_BUILD)/reports/narrow_nets.txt \
+	  --hold scan_en test_mode --seed $(eco1_PLAN_SEED) \
+	  --plan $@.part --report $(eco1_BUILD)/reports/eco_plan.rpt
+	mv $@.part $@
+
+# =============================================================================
+# Patch, placement, scan and routing
+# =============================================================================
+eco1-patch: $(eco1_BUILD)/2_route.odb
+
+$(eco1_BUILD)/2_route.odb: $(eco1_BUILD)/reports/eco_plan.json $(eco1_START) eco/scripts/eco_patch.py \
+    $(eco1_START_CHAINS)
+	$(call eco1_stage_env,route,1_patch) STAGE_INPUT=$(eco1_START) STAGE_OUTPUT=$@ \
+	  PLACED_OUTPUT=$(eco1_BUILD)/1_patch.odb PLAN=$< START_CHAINS=$(eco1_START_CHAINS) \
+	  FILL_CELLS='$(top_FILL_CELLS)' FROZEN=$(eco1_BUILD)/reports/frozen.toml START_DB=$(eco1_START) \
+	  REPEATER=$(eco1_REPEATER) REPEATER_REACH=$(eco1_REPEATER_REACH) REPEATER_PITCH=$(eco1_REPEATER_PITCH) \
+	  $(call flow_run_python,eco/scripts/eco_patch.py,$(eco1_BUILD)/logs/1_patch.log)
+	$(PYTHON) tools/check_log.py $(eco1_BUILD)/logs/1_patch.log
+
+# =============================================================================
+# Timing repair, fill and views, by the top's own stage scripts
+# =============================================================================
+eco1-eco: $(eco1_BUILD)/5_eco.odb
+
+$(eco1_BUILD)/5_eco.odb: $(eco1_BUILD)/2_route.odb $(top_eco_SCRIPT) $(top_files_eco)
+	$(call eco1_stage_env,eco,5_eco) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	  $(call flow_run_openroad,$(top_eco_SCRIPT),$(eco1_BUILD)/logs/5_eco.log)
+	$(PYTHON) tools/check_log.py $(eco1_BUILD)/logs/5_eco.log
+
+eco1-finish: $(eco1_BUILD)/6_final.odb
+
+$(eco1_BUILD)/6_final.odb: $(eco1_BUILD)/5_eco.odb $(top_finish_SCRIPT) $(top_files_finish)
+	$(call eco1_stage_env,finish,6_final) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	  $(call flow_run_openroad,$(top_finish_SCRIPT),$(eco1_BUILD)/logs/6_final.log)
+	$(PYTHON) tools/check_log.py $(eco1_BUILD)/logs/6_final.log
+
+eco1-handoff: $(eco1_BUILD)/handoff/veranda_dfe.spef
+
+$(eco1_BUILD)/handoff/veranda_dfe.spef: $(eco1_BUILD)/6_final.odb flow/scripts/extract.tcl
+	@mkdir -p $(dir $@)
+	env EXTRACT_DB=$< EXTRACT_SPEF=$@.part PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) \
+	  $(OPENROAD) -no_splash -no_init -exit flow/scripts/extract.tcl > $(eco1_BUILD)/logs/7_handoff_extract.log 2>&1
+	$(PYTHON) tools/check_log.py $(eco1_BUILD)/logs/7_handoff_extract.log
+	cp $(eco1_BUILD)/6_final.v $(eco1_BUILD)/6_final.gds $(dir $@)
+	mv $@.part $@
+
+# =============================================================================
+# Release 1.1 rebuilt
+# =============================================================================
+# The ECO starts from release 1.1's layout, so the build that make gives
+# must be release 1.1: the files without dates by their MANIFEST checksums,
+# GDS and SPEF by digests that leave their dates out.
+eco1_release_files := \
+  veranda_dfe.v=$(top_BUILD)/6_final.v \
+  dfe_lane.v=$(lane_BUILD)/views/dfe_lane.v \
+  dfe_lane.lef=$(lane_BUILD)/views/dfe_lane.lef \
+  $(foreach corner,SS TT FF,dfe_lane_$(corner).lib=$(lane_BUILD)/views/dfe_lane_$(corner).lib) \
+  veranda_dfe.gds=$(top_BUILD)/6_final.gds \
+  veranda_dfe.spef=$(top_HANDOFF)/veranda_dfe.spef \
+  dfe_lane.gds=$(lane_BUILD)/6_final.gds \
+  dfe_lane.spef=$(lane_BUILD)/views/dfe_lane_SS.spef
+
+.PHONY: eco1-release-match
+eco1-release-match:
+	$(PYTHON) tools/dateless_digest.py --check eco/release-1.1.digests $(eco1_release_files)
+
+# =============================================================================
+# Own checks on the ECO's layout
+# =============================================================================
+ECO1_OWN_CHECKS := eco1-release-match eco1-floorplan eco1-check-cells eco1-scan-shift \
+                   eco1-xstate eco1-check-timing
+
+.PHONY: $(ECO1_OWN_CHECKS)
+
+eco1-floorplan:
+	$(OPENROAD) -python -no_splash -exit tools/check_floorplan.py top $(eco1_BUILD)/6_final.odb
+
+eco1-check-cells:
+	$(MAKE) --no-print-directory check-cells-top CHECKS_TOP_BUILD=$(eco1_BUILD)
+
+eco1-scan-shift:
+	$(MAKE) --no-print-directory scan-shift-top CHECKS_TOP_BUILD=$(eco1_BUILD) CHECKS_BUILD=build/checks_eco1
+
+# The unknown-state check of the patched RTL, run from its copy
+eco1-xstate: $(eco1_SRC)/design.json
+	timeout $(XSTATE_TIMEOUT) $(PYTHON) $(eco1_SRC)/tests/xstate/xstate.py --work build/checks_eco1/xstate \
+	  $(addprefix --drop-reset ,$(XSTATE_DROP))
+
+eco1-check-timing:
+	$(MAKE) --no-print-directory check-timing TIMING_TOP_RUN=build/signoff/veranda_dfe_eco1 \
+	  TIMING_WORK=build/timing_eco1

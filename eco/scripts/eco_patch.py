@@ -1,0 +1,474 @@
+#!/usr/bin/env python3
+# =============================================================================
+# eco_patch.py : netlist patch, placement, scan and routing of an ECO
+# =============================================================================
+import json
+import math
+import os
+import re
+import sys
+
+import odb
+import openroad
+
+sys.path.insert(0, "flow/scripts")
+import scan_stitch  # noqa: E402
+
+env = os.environ
+tech = openroad.Tech()
+design = openroad.Design(tech)
+PLAIN_FLOP = re.compile(r"^DFFHQNx([1-4])_ASAP7_75t_(R|L|SL)$")
+
+
+class PatchError(Exception):
+    pass
+
+
+def tcl(command):
+    return design.evalTclString(command)
+
+
+def note(text):
+    tcl("note {" + text + "}")
+
+
+def plain(name):
+    return name.replace("\\", "").replace("/", ".")
+
+
+def escaped(name):
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+
+
+# =============================================================================
+# Start layout
+# =============================================================================
+tcl(f"source {env['STAGE_COMMON']}")
+tcl("source flow/scripts/measure.tcl")
+tcl("read_clocked_stage")
+block = design.getBlock()
+db = block.getDb()
+microns = block.getDbUnitsPerMicron()
+with open(env["PLAN"]) as handle:
+    plan = json.load(handle)
+
+insts = {plain(inst.getName()): inst for inst in block.getInsts()}
+ports = {plain(bterm.getName()): bterm for bterm in block.getBTerms()}
+start_names = set(insts)
+touched = set()
+
+
+def center(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def find_inst(name):
+    inst = insts.get(plain(name))
+    if inst is None:
+        raise PatchError(f"no instance {name}")
+    return inst
+
+
+def iterm_of(reference):
+    cell, pin = reference.rsplit("/", 1)
+    iterm = find_inst(cell).findITerm(pin)
+    if iterm is None:
+        raise PatchError(f"no pin {reference}")
+    return iterm
+
+
+for layer, adjustment in zip(env["ROUTE_ADJUSTMENT"].split()[0::2], env["ROUTE_ADJUSTMENT"].split()[1::2]):
+    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+tcl("global_route -start_incremental")
+
+# =============================================================================
+# New cells
+# =============================================================================
+nets = {}
+new_cells = {}
+ties = 0
+
+
+def net_of(reference, near):
+    global ties
+    if "new" in reference:
+        name = reference["new"]
+        if name not in nets:
+            nets[name] = odb.dbNet_create(block, name)
+        return nets[name]
+    if "driver" in reference:
+        net = iterm_of(reference["driver"]).getNet()
+    elif "port" in reference:
+        net = ports[plain(reference["port"])].getNet()
+    else:
+        master = db.findMaster("TIEHIx1_ASAP7_75t_R" if reference["constant"] else "TIELOx1_ASAP7_75t_R")
+        tie = odb.dbInst_create(block, master, f"eco1_tie_{ties}")
+        ties += 1
+        net = odb.dbNet_create(block, f"eco1_tie_net_{ties}")
+        tie.findITerm("H" if reference["constant"] else "L").connect(net)
+        new_cells[tie.getName()] = tie
+        return net
+    if net is None:
+        raise PatchError(f"reference {reference} has no net")
+    return net
+
+
+for entry in plan["cells"]:
+    master_name = entry["master"]
+    if entry.get("register"):
+        twin = PLAIN_FLOP.match(master_name)
+        if twin is None:
+            raise PatchError(f"register {entry['name']} is a {master_name}, which has no scan twin")
+        master_name = f"SDFHx{twin.group(1)}_ASAP7_75t_{twin.group(2)}"
+    master = db.findMaster(master_name)
+    if master is None:
+        raise PatchError(f"master {master_name} is not loaded")
+    name = escaped(entry["name"]) if entry.get("register") else entry["name"]
+    inst = odb.dbInst_create(block, master, name)
+    if inst is None:
+        raise PatchError(f"cannot create {name}")
+    new_cells[entry["name"]] = inst
+    insts[plain(name)] = inst
+for entry in plan["cells"]:
+    inst = new_cells[entry["name"]]
+    for pin, reference in entry["pins"].items():
+        if "clock_port" in reference:
+            continue
+        net = net_of(reference, None)
+        inst.findITerm(pin).connect(net)
+        touched.add(net.getName())
+    output = net_of({"new": entry["net"]}, None)
+    inst.findITerm("QN" if entry.get("register") else entry["output"]).connect(output)
+    touched.add(output.getName())
+
+# =============================================================================
+# Moved inputs and removed cells
+# =============================================================================
+for move in plan["moves"]:
+    if move["what"] != "input" or move["pin"].startswith("port/"):
+        raise PatchError(f"move {move} is not an input of a start cell")
+    iterm = iterm_of(move["pin"])
+    old = iterm.getNet()
+    net = net_of(move["to"], None)
+    iterm.disconnect()
+    iterm.connect(net)
+    touched.update({old.getName(), net.getName()} if old is not None else {net.getName()})
+for name in plan["removed"]:
+    inst = find_inst(name)
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None and iterm.getSigType() == "SIGNAL":
+            touched.add(iterm.getNet().getName())
+    odb.dbInst_destroy(inst)
+    del insts[plain(name)]
+note(f"eco cells added          {len(new_cells)}")
+note(f"eco cells removed        {len(plan['removed'])}")
+note(f"eco inputs moved         {len(plan['moves'])}")
+
+# =============================================================================
+# Places
+# =============================================================================
+# A register goes beside the logic of its data input, a gate at the centre
+# of the start cells that it joins. Cells joined only to new cells follow
+# them. Filler is taken out only where new cells go.
+def pin_points(inst, data_only, start_only):
+    points = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or iterm.getSigType() != "SIGNAL":
+            continue
+        if data_only and iterm.getMTerm().getName() != "D":
+            continue
+        if iterm.isInputSignal():
+            others = [other for other in net.getITerms() if other.isOutputSignal()]
+        else:
+            others = [other for other in net.getITerms() if other.isInputSignal()]
+        for other in others:
+            other_inst = other.getInst()
+            if other_inst.getName() == inst.getName() or other_inst.getPlacementStatus() == "NONE":
+                continue
+            if start_only and plain(other_inst.getName()) not in start_names:
+                continue
+            points.append(center(other_inst))
+        for bterm in net.getBTerms():
+            box = bterm.getBBox()
+            points.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+    return points
+
+
+# Free sites by row: intervals taken by cells other than filler. A new
+# cell takes the nearest span of free or filled sites, and only the filler
+# under it goes.
+fill_masters = set(env["FILL_CELLS"].split())
+fill_cleared = []
+rows = sorted(block.getRows(), key=lambda row: (row.getOrigin()[1], row.getOrigin()[0]))
+row_height = rows[0].getSite().getHeight()
+site_width = rows[0].getSite().getWidth()
+taken = {index: [] for index in range(len(rows))}
+rows_at = {}
+for index, row in enumerate(rows):
+    rows_at.setdefault(row.getOrigin()[1], []).append(index)
+for inst in block.getInsts():
+    if inst.getMaster().getName() in fill_masters or inst.getPlacementStatus() == "NONE":
+        continue
+    box = inst.getBBox()
+    for y, indices in rows_at.items():
+        if box.yMax() > y and box.yMin() < y + row_height:
+            for index in indices:
+                taken[index].append((box.xMin(), box.xMax()))
+for index in taken:
+    taken[index].sort()
+
+
+def free_spans(index):
+    row = rows[index]
+    left = row.getOrigin()[0]
+    right = left + row.getSiteCount() * site_width
+    spans = []
+    cursor = left
+    for start, end in taken[index]:
+        if start > cursor:
+            spans.append((cursor, min(start, right)))
+        cursor = max(cursor, end)
+    if cursor < right:
+        spans.append((cursor, right))
+    return spans
+
+
+def place_at(inst, x, y):
+    width = inst.getMaster().getWidth()
+    best = None
+    for index, row in enumerate(rows):
+        row_y = row.getOrigin()[1]
+        if abs(row_y - y) > 40 * row_height:
+            continue
+        origin = row.getOrigin()[0]
+        for start, end in free_spans(index):
+            if end - start < width:
+                continue
+            low = origin + math.ceil((start - origin) / site_width) * site_width
+            high = origin + math.floor((end - width - origin) / site_width) * site_width
+            if high < low:
+                continue
+            spot = min(max(origin + round((x - origin) / site_width) * site_width, low), high)
+            cost = abs(spot - x) + abs(row_y - y)
+            if best is None or cost < best[0]:
+                best = (cost, index, spot)
+    if best is None:
+        raise PatchError(f"no free sites near {inst.getName()}")
+    _, index, spot = best
+    row = rows[index]
+    row_y = row.getOrigin()[1]
+    for other in list(block.getInsts()):
+        if other.getMaster().getName() not in fill_masters:
+            continue
+        box = other.getBBox()
+        if box.yMin() == row_y and box.xMax() > spot and box.xMin() < spot + width:
+            fill_cleared.append(plain(other.getName()))
+            start_names.discard(plain(other.getName()))
+            odb.dbInst_destroy(other)
+    inst.setOrient(row.getOrient())
+    inst.setLocation(spot, row_y)
+    inst.setPlacementStatus("PLACED")
+    taken[index].append((spot, spot + width))
+    taken[index].sort()
+
+
+pending = dict(new_cells)
+for start_only in (True, True, False, False, False, False):
+    placed_now = {}
+    for name, inst in sorted(pending.items()):
+        is_register = scan_stitch.SCAN_FLOP.match(inst.getMaster().getName()) is not None
+        points = pin_points(inst, is_register, start_only)
+        if not points:
+            continue
+        place_at(inst, sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        placed_now[name] = inst
+    for name in placed_now:
+        del pending[name]
+    if not pending:
+        break
+if pending:
+    raise PatchError(f"no place found for {sorted(pending)[:5]}")
+tcl("check_placement")
+
+# =============================================================================
+# Repeaters on long nets
+# =============================================================================
+# A net that reaches loads further than REPEATER_REACH um from its driver
+# gets a chain of repeaters every REPEATER_PITCH um towards them.
+reach = float(env["REPEATER_REACH"]) * microns
+pitch = float(env["REPEATER_PITCH"]) * microns
+repeater_master = db.findMaster(env["REPEATER"])
+if repeater_master is None:
+    raise PatchError(f"master {env['REPEATER']} is not loaded")
+repeaters = 0
+for net_name in sorted(touched):
+    net = block.findNet(net_name)
+    if net is None or net.getSigType() != "SIGNAL":
+        continue
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1:
+        continue
+    origin = center(drivers[0].getInst())
+    far = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
+           and abs(center(iterm.getInst())[0] - origin[0]) + abs(center(iterm.getInst())[1] - origin[1]) > reach]
+    if not far:
+        continue
+    target = (sum(center(i.getInst())[0] for i in far) / len(far),
+              sum(center(i.getInst())[1] for i in far) / len(far))
+    length = abs(target[0] - origin[0]) + abs(target[1] - origin[1])
+    count = max(1, math.ceil(length / pitch) - 1)
+    previous = net
+    for index in range(count):
+        share = (index + 1) / (count + 1)
+        buffer = odb.dbInst_create(block, repeater_master, f"eco1_repeater_{repeaters}")
+        output = odb.dbNet_create(block, f"eco1_repeater_net_{repeaters}")
+        repeaters += 1
+        buffer.findITerm("A").connect(previous)
+        buffer.findITerm("Y").connect(output)
+        x = origin[0] + (target[0] - origin[0]) * share
+        y = origin[1] + (target[1] - origin[1]) * share
+        place_at(buffer, x, y)
+        new_cells[buffer.getName()] = buffer
+        touched.add(output.getName())
+        previous = output
+    for iterm in far:
+        iterm.disconnect()
+        iterm.connect(previous)
+    note(f"repeaters               {count} on {net_name}, {length / microns:.0f} um")
+if repeaters:
+    tcl("check_placement")
+
+# =============================================================================
+# Scan
+# =============================================================================
+# Each new register joins the top's own chain whose nearest flop is closest,
+# right after that flop, so the rest of the chain keeps its order.
+chains = {chain: scan_stitch.trace_chain(block, chain) for chain in range(64, 71)}
+scan_enable = ports["scan_en"].getNet()
+lengths = {}
+for name, inst in sorted(new_cells.items()):
+    if not scan_stitch.SCAN_FLOP.match(inst.getMaster().getName()):
+        continue
+    here = center(inst)
+    best = None
+    for chain, order in chains.items():
+        for position, flop_name in enumerate(order[:-1]):
+            flop = block.findInst(flop_name)
+            distance = abs(center(flop)[0] - here[0]) + abs(center(flop)[1] - here[1])
+            if best is None or distance < best[0]:
+                best = (distance, chain, position, flop)
+    _, chain, position, flop = best
+    successor = block.findInst(chains[chain][position + 1])
+    previous_net = flop.findITerm("QN").getNet()
+    scan_input = successor.findITerm("SI")
+    if scan_input.getNet().getName() != previous_net.getName():
+        raise PatchError(f"chain {chain} is not direct at {successor.getName()}")
+    inst.findITerm("SI").connect(previous_net)
+    scan_input.disconnect()
+    scan_input.connect(inst.findITerm("QN").getNet())
+    chains[chain].insert(position + 1, inst.getName())
+    touched.update({previous_net.getName(), inst.findITerm("QN").getNet().getName()})
+
+    # Scan enable and clock from the nearest flops of the same domain
+    nearest_scan = min((i for i in block.getInsts() if scan_stitch.SCAN_FLOP.match(i.getMaster().getName())
+                        and i.getName() != inst.getName()),
+                       key=lambda i: abs(center(i)[0] - here[0]) + abs(center(i)[1] - here[1]))
+    inst.findITerm("SE").connect(nearest_scan.findITerm("SE").getNet())
+    entry = next(e for e in plan["cells"] if e["name"] == plain(name))
+    clock_port = next(r["clock_port"] for r in entry["pins"].values() if "clock_port" in r)
+    cache = {}
+    same_domain = []
+    for other in block.getInsts():
+        if other.getName() == inst.getName() or not scan_stitch.SCAN_FLOP.match(other.getMaster().getName()):
+            continue
+        clock = other.findITerm("CLK").getNet()
+        if clock is None:
+            continue
+        domain, inversions = scan_stitch.clock_domain(clock, cache)
+        if domain == clock_port and inversions == 0:
+            same_domain.append(other)
+    if not same_domain:
+        raise PatchError(f"no flop on {clock_port} near {name}")
+    nearest_clocked = min(same_domain, key=lambda i: abs(center(i)[0] - here[0]) + abs(center(i)[1] - here[1]))
+    inst.findITerm("CLK").connect(nearest_clocked.findITerm("CLK").getNet())
+    touched.update({nearest_scan.findITerm("SE").getNet().getName(),
+                    nearest_clocked.findITerm("CLK").getNet().getName()})
+    lengths[chain] = len(chains[chain])
+    note(f"scan                    {plain(name)} after {plain(flop.getName())} in chain {chain}, "
+         f"clock {nearest_clocked.findITerm('CLK').getNet().getName()}")
+for chain, order in chains.items():
+    if scan_stitch.trace_chain(block, chain) != order:
+        raise PatchError(f"chain {chain} does not trace as planned")
+
+# Chain report, the start's with the changed rows
+with open(env["START_CHAINS"]) as handle:
+    report_lines = handle.read().split("\n")
+out = []
+for line in report_lines:
+    fields = line.split()
+    if len(fields) == 6 and fields[0].isdigit() and int(fields[0]) in lengths:
+        chain = int(fields[0])
+        order = chains[chain]
+        line = (f"{chain:5d}  {fields[1]:8s}  {len(order):6d}  {len(order):10d}  "
+                f"{order[0]}  {order[-1]}")
+    elif line.startswith("# Generated by"):
+        line = "# Generated by flow/scripts/scan_stitch.py, with the ECO's flops added by eco/scripts/eco_patch.py."
+    out.append(line)
+with open(os.path.join(env["BUILD_DIR"], "reports", "scan_chains.rpt"), "w") as handle:
+    handle.write("\n".join(out))
+
+# =============================================================================
+# Frozen table
+# =============================================================================
+# New flops are new clock sinks, and removed cells and filler taken out are
+# start cells that left their places. Sign-off compares this table with the
+# committed one.
+added_flops = sorted(plain(inst.getName()) for inst in new_cells.values()
+                     if scan_stitch.SCAN_FLOP.match(inst.getMaster().getName()))
+removed_cells = sorted(plain(name) for name in plan["removed"])
+
+
+def toml_list(names):
+    return "[\n" + "".join(f'    "{name}",\n' for name in names) + "]"
+
+
+with open(env["FROZEN"], "w") as handle:
+    handle.write("# Frozen table of ECO 1, written by eco/scripts/eco_patch.py\n")
+    handle.write("[frozen]\n")
+    handle.write(f'start = "{env["START_DB"]}"\n')
+    handle.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
+    handle.write(f"except = {toml_list(added_flops + removed_cells + sorted(fill_cleared))}\n")
+    handle.write('reason = "the LANEERASE flops are new clock sinks; the cells removed are gates of the '
+                 'start whose every load moved to the patch; the filler was taken out where new cells went '
+                 'and is placed again in the finish stage"\n')
+
+# =============================================================================
+# Routing
+# =============================================================================
+tcl(f"filler_placement -prefix eco1_fill_ {env['FILL_CELLS']}")
+tcl("global_connect")
+tcl("check_supplies")
+held = []
+for name in sorted(touched):
+    net = block.findNet(name)
+    if net is None:
+        continue
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
+    held.append(name)
+with open(os.path.join(env["BUILD_DIR"], "reports", "eco_nets.txt"), "w") as handle:
+    handle.write("\n".join(sorted(held)) + "\n")
+note(f"nets with changed pins  {len(held)}")
+note(f"filler taken out        {len(fill_cleared)}")
+tcl("global_route -end_incremental")
+tcl(f"write_db {env['PLACED_OUTPUT']}")
+tcl(f"detailed_route -output_drc {env['BUILD_DIR']}/reports/eco_route_drc.rpt -verbose 1 "
+    f"-droute_end_iter {env['ROUTE_END_ITER']}")
+tcl("global_connect")
+tcl("check_supplies")
+tcl("note_cells")
+tcl("write_stage")
+tcl("close $::report_file")
