@@ -207,3 +207,7 @@ eco1-xstate: $(eco1_SRC)/design.json
 eco1-check-timing:
 	$(MAKE) --no-print-directory check-timing TIMING_TOP_RUN=build/signoff/veranda_dfe_eco1 \
 	  TIMING_WORK=build/timing_eco1
+
+.PHONY: eco1-own-checks-list
+eco1-own-checks-list:
+	@echo $(ECO1_OWN_CHECKS)
