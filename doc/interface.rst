@@ -48,7 +48,10 @@ port               dir  width  clock    edge   function
 ``scan_en`` and ``test_mode`` are held at 0 in functional mode. Scan chain
 ``8l + k`` is chain ``k`` of tile ``l``, and chains 64 to 71 are the top's
 own. HBURST, HPROT and HMASTLOCK are not ports, because the slave treats every
-beat as a single transfer.
+beat as a single transfer. ``scan_out`` has no defined value in functional
+mode, since each bit follows the last flop of its chain, and it must not be
+used there. ``scan_in`` may take any value in functional mode and changes no
+other output.
 
 1.2 Data ports
 --------------

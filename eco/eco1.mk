@@ -186,7 +186,7 @@ eco1-release-match:
 # Own checks on the ECO's layout
 # =============================================================================
 ECO1_OWN_CHECKS := eco1-release-match eco1-floorplan eco1-check-cells eco1-scan-shift \
-                   eco1-xstate eco1-check-timing
+                   eco1-scan-func eco1-xstate eco1-check-timing
 
 .PHONY: $(ECO1_OWN_CHECKS)
 
@@ -198,6 +198,13 @@ eco1-check-cells:
 
 eco1-scan-shift:
 	$(MAKE) --no-print-directory scan-shift-top CHECKS_TOP_BUILD=$(eco1_BUILD) CHECKS_BUILD=build/checks_eco1
+
+# The patched bench replays the laneerase case on the ECO's netlist, with
+# random scan data
+eco1-scan-func: $(eco1_SRC)/design.json
+	timeout $(SCAN_FUNC_TIMEOUT) $(PYTHON) $(eco1_SRC)/tests/scan/scan_func.py \
+	  --netlist $(eco1_BUILD)/6_final.v --netlist $(SCAN_LANE_NETLIST) \
+	  --model $(SCAN_SRAM_MODEL) --case laneerase --work build/checks_eco1/scan_func
 
 # The unknown-state check of the patched RTL, run from its copy
 eco1-xstate: $(eco1_SRC)/design.json
@@ -211,3 +218,9 @@ eco1-check-timing:
 .PHONY: eco1-own-checks-list
 eco1-own-checks-list:
 	@echo $(ECO1_OWN_CHECKS)
+
+# Start nets that the router moved, apart from those whose pins changed
+.PHONY: eco1-rerouted
+eco1-rerouted: $(eco1_BUILD)/6_final.odb
+	$(PYTHON) eco/scripts/rerouted_nets.py $(top_BUILD)/6_final.def $(eco1_BUILD)/6_final.def \
+	  --changed $(eco1_BUILD)/reports/eco_nets.txt --report $(eco1_BUILD)/reports/rerouted_nets.rpt

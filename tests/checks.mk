@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk : unknown-state run, cell census and final scan shift
+# checks.mk : unknown-state run, cell census and final scan checks
 # -----------------------------------------------------------------------------
 PYTHON   ?= python3
 OPENROAD ?= openroad
@@ -9,7 +9,7 @@ CHECKS_LANE_BUILD ?= $(or $(lane_BUILD),build/dfe_lane)
 CHECKS_TOP_BUILD  ?= $(or $(top_BUILD),build/veranda_dfe)
 
 .PHONY: xstate check-cells check-cells-lane check-cells-top \
-        scan-shift scan-shift-lane scan-shift-top
+        scan-shift scan-shift-lane scan-shift-top scan-func
 
 # ============================================================================
 # Unknown state after reset
@@ -65,3 +65,19 @@ scan-shift-top:
 	  --model $(SCAN_SRAM_MODEL) \
 	  --report $(CHECKS_TOP_BUILD)/reports/scan_chains.rpt \
 	  --work $(CHECKS_BUILD)/scan/veranda_dfe
+
+# ============================================================================
+# Functional replay of the final netlists under scan data
+# ============================================================================
+# The bench replays one case on the top and tile netlists with random values
+# at scan_in in every cycle, which must pass bit-exact. A control run that
+# raises scan_en for one cycle in mid-traffic must fail, or the target fails.
+SCAN_FUNC_CASE    ?= adapt
+SCAN_FUNC_WORK    ?= $(CHECKS_BUILD)/scan_func
+SCAN_FUNC_TIMEOUT ?= 3600
+
+scan-func:
+	timeout $(SCAN_FUNC_TIMEOUT) $(PYTHON) tests/scan/scan_func.py \
+	  --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_LANE_NETLIST) \
+	  --model $(SCAN_SRAM_MODEL) --case $(SCAN_FUNC_CASE) \
+	  --work $(SCAN_FUNC_WORK)

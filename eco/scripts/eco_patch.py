@@ -25,7 +25,12 @@ class PatchError(Exception):
 
 
 def tcl(command):
-    return design.evalTclString(command)
+    """A Tcl command whose error stops the script; evalTclString only returns it."""
+    design.evalTclString(f"set ::eco_status [catch {{{command}}} ::eco_result]")
+    result = design.evalTclString("set ::eco_result")
+    if design.evalTclString("set ::eco_status") != "0":
+        raise RuntimeError(f"Tcl error in '{command.strip()[:60]}': {result}")
+    return result
 
 
 def note(text):
@@ -205,17 +210,23 @@ rows = sorted(block.getRows(), key=lambda row: (row.getOrigin()[1], row.getOrigi
 row_height = rows[0].getSite().getHeight()
 site_width = rows[0].getSite().getWidth()
 taken = {index: [] for index in range(len(rows))}
+fillers = {}
 rows_at = {}
 for index, row in enumerate(rows):
     rows_at.setdefault(row.getOrigin()[1], []).append(index)
+grid = rows[0].getOrigin()[1] % row_height
 for inst in block.getInsts():
-    if inst.getMaster().getName() in fill_masters or inst.getPlacementStatus() == "NONE":
+    if inst.getPlacementStatus() == "NONE":
         continue
     box = inst.getBBox()
-    for y, indices in rows_at.items():
-        if box.yMax() > y and box.yMin() < y + row_height:
-            for index in indices:
-                taken[index].append((box.xMin(), box.xMax()))
+    if inst.getMaster().getName() in fill_masters:
+        fillers.setdefault(box.yMin(), []).append(inst)
+        continue
+    y = box.yMin() - (box.yMin() - grid) % row_height
+    while y < box.yMax():
+        for index in rows_at.get(y, []):
+            taken[index].append((box.xMin(), box.xMax()))
+        y += row_height
 for index in taken:
     taken[index].sort()
 
@@ -259,14 +270,16 @@ def place_at(inst, x, y):
     _, index, spot = best
     row = rows[index]
     row_y = row.getOrigin()[1]
-    for other in list(block.getInsts()):
-        if other.getMaster().getName() not in fill_masters:
-            continue
+    kept = []
+    for other in fillers.get(row_y, []):
         box = other.getBBox()
-        if box.yMin() == row_y and box.xMax() > spot and box.xMin() < spot + width:
+        if box.xMax() > spot and box.xMin() < spot + width:
             fill_cleared.append(plain(other.getName()))
             start_names.discard(plain(other.getName()))
             odb.dbInst_destroy(other)
+        else:
+            kept.append(other)
+    fillers[row_y] = kept
     inst.setOrient(row.getOrient())
     inst.setLocation(spot, row_y)
     inst.setPlacementStatus("PLACED")
@@ -295,15 +308,17 @@ tcl("check_placement")
 # =============================================================================
 # Repeaters on long nets
 # =============================================================================
-# A net that reaches loads further than REPEATER_REACH um from its driver
-# gets a chain of repeaters every REPEATER_PITCH um towards them.
+# A new net that reaches loads further than REPEATER_REACH um from its
+# driver gets a chain of repeaters every REPEATER_PITCH um towards them.
 reach = float(env["REPEATER_REACH"]) * microns
 pitch = float(env["REPEATER_PITCH"]) * microns
 repeater_master = db.findMaster(env["REPEATER"])
 if repeater_master is None:
     raise PatchError(f"master {env['REPEATER']} is not loaded")
+# Only nets that the ECO made are considered: a start net keeps its own
+# buffering, and a start net that a patch gate taps is its nearest one.
 repeaters = 0
-for net_name in sorted(touched):
+for net_name in sorted(net.getName() for net in nets.values()):
     net = block.findNet(net_name)
     if net is None or net.getSigType() != "SIGNAL":
         continue
@@ -345,17 +360,64 @@ if repeaters:
 # =============================================================================
 # Each new register joins the top's own chain whose nearest flop is closest,
 # right after that flop, so the rest of the chain keeps its order.
-chains = {chain: scan_stitch.trace_chain(block, chain) for chain in range(64, 71)}
-scan_enable = ports["scan_en"].getNet()
+def chain_order(chain):
+    """Flops of a chain from its scan_in port, through any repeaters that
+    placement and repair put on the scan wires."""
+    def next_scan_input(net):
+        found = []
+        frontier = [net]
+        seen = set()
+        while frontier:
+            current = frontier.pop()
+            if current is None or current.getName() in seen:
+                continue
+            seen.add(current.getName())
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                cell = iterm.getInst()
+                if iterm.getMTerm().getName() == "SI" and scan_stitch.SCAN_FLOP.match(cell.getMaster().getName()):
+                    found.append(cell)
+                elif scan_stitch.is_repeater(cell):
+                    frontier.append(cell.getFirstOutput().getNet())
+        if len(found) > 1:
+            raise PatchError(f"chain {chain} forks after net {net.getName()}")
+        return found[0] if found else None
+
+    order = []
+    flop = next_scan_input(scan_stitch.port_bit(block, "scan_in", chain).getNet())
+    while flop is not None:
+        if flop.getName() in order:
+            raise PatchError(f"chain {chain} loops at {flop.getName()}")
+        order.append(flop.getName())
+        flop = next_scan_input(flop.findITerm("QN").getNet())
+    if not order:
+        raise PatchError(f"chain {chain} has no flop")
+    return order
+
+
+chains = {chain: chain_order(chain) for chain in range(64, 71)}
+scan_flops = [inst for inst in block.getInsts() if scan_stitch.SCAN_FLOP.match(inst.getMaster().getName())
+              and plain(inst.getName()) in start_names]
+domain_cache = {}
+domains = {}
+for flop in scan_flops:
+    clock = flop.findITerm("CLK").getNet()
+    if clock is not None:
+        domains[flop.getName()] = scan_stitch.clock_domain(clock, domain_cache)
 lengths = {}
 for name, inst in sorted(new_cells.items()):
     if not scan_stitch.SCAN_FLOP.match(inst.getMaster().getName()):
         continue
     here = center(inst)
     best = None
+    # Only where the next flop's scan input sits on this flop's output net
     for chain, order in chains.items():
         for position, flop_name in enumerate(order[:-1]):
             flop = block.findInst(flop_name)
+            successor_input = block.findInst(order[position + 1]).findITerm("SI").getNet()
+            if successor_input is None or successor_input.getName() != flop.findITerm("QN").getNet().getName():
+                continue
             distance = abs(center(flop)[0] - here[0]) + abs(center(flop)[1] - here[1])
             if best is None or distance < best[0]:
                 best = (distance, chain, position, flop)
@@ -372,23 +434,11 @@ for name, inst in sorted(new_cells.items()):
     touched.update({previous_net.getName(), inst.findITerm("QN").getNet().getName()})
 
     # Scan enable and clock from the nearest flops of the same domain
-    nearest_scan = min((i for i in block.getInsts() if scan_stitch.SCAN_FLOP.match(i.getMaster().getName())
-                        and i.getName() != inst.getName()),
-                       key=lambda i: abs(center(i)[0] - here[0]) + abs(center(i)[1] - here[1]))
+    nearest_scan = min(scan_flops, key=lambda i: abs(center(i)[0] - here[0]) + abs(center(i)[1] - here[1]))
     inst.findITerm("SE").connect(nearest_scan.findITerm("SE").getNet())
     entry = next(e for e in plan["cells"] if e["name"] == plain(name))
     clock_port = next(r["clock_port"] for r in entry["pins"].values() if "clock_port" in r)
-    cache = {}
-    same_domain = []
-    for other in block.getInsts():
-        if other.getName() == inst.getName() or not scan_stitch.SCAN_FLOP.match(other.getMaster().getName()):
-            continue
-        clock = other.findITerm("CLK").getNet()
-        if clock is None:
-            continue
-        domain, inversions = scan_stitch.clock_domain(clock, cache)
-        if domain == clock_port and inversions == 0:
-            same_domain.append(other)
+    same_domain = [other for other in scan_flops if domains.get(other.getName()) == (clock_port, 0)]
     if not same_domain:
         raise PatchError(f"no flop on {clock_port} near {name}")
     nearest_clocked = min(same_domain, key=lambda i: abs(center(i)[0] - here[0]) + abs(center(i)[1] - here[1]))
@@ -396,10 +446,11 @@ for name, inst in sorted(new_cells.items()):
     touched.update({nearest_scan.findITerm("SE").getNet().getName(),
                     nearest_clocked.findITerm("CLK").getNet().getName()})
     lengths[chain] = len(chains[chain])
-    note(f"scan                    {plain(name)} after {plain(flop.getName())} in chain {chain}, "
+    note(f"scan                    {plain(name)} at ({here[0] / microns:.1f}, {here[1] / microns:.1f}) um "
+         f"after {plain(flop.getName())} in chain {chain}, "
          f"clock {nearest_clocked.findITerm('CLK').getNet().getName()}")
 for chain, order in chains.items():
-    if scan_stitch.trace_chain(block, chain) != order:
+    if chain_order(chain) != order:
         raise PatchError(f"chain {chain} does not trace as planned")
 
 # Chain report, the start's with the changed rows
@@ -447,7 +498,7 @@ with open(env["FROZEN"], "w") as handle:
 # =============================================================================
 # Routing
 # =============================================================================
-tcl(f"filler_placement -prefix eco1_fill_ {env['FILL_CELLS']}")
+tcl("filler_placement -prefix eco1_fill_ {" + env["FILL_CELLS"] + "}")
 tcl("global_connect")
 tcl("check_supplies")
 held = []

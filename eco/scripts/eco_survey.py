@@ -13,7 +13,12 @@ design = openroad.Design(tech)
 
 
 def tcl(command):
-    return design.evalTclString(command)
+    """A Tcl command whose error stops the script; evalTclString only returns it."""
+    design.evalTclString(f"set ::eco_status [catch {{{command}}} ::eco_result]")
+    result = design.evalTclString("set ::eco_result")
+    if design.evalTclString("set ::eco_status") != "0":
+        raise RuntimeError(f"Tcl error in '{command.strip()[:60]}': {result}")
+    return result
 
 
 def plain(name):
@@ -52,7 +57,7 @@ foreach path_end [find_timing_paths -path_delay max -corner SS -slack_max {env['
                       -group_path_count 100000 -endpoint_path_count 4 -unique_paths_to_endpoint] {{
     foreach pin [[$path_end path] pins] {{
         set net [get_nets -quiet -of_objects $pin]
-        if {{$net ne ""}} {{
+        if {{$net ne "" && $net ne "NULL"}} {{
             lappend ::narrow_nets [get_full_name $net]
         }}
     }}
