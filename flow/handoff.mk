@@ -18,6 +18,8 @@ handoff_tile_views := $(HANDOFF_TILE_BUILD)/views
 handoff_top_spef   := $(HANDOFF_TOP_BUILD)/handoff/$(top_DESIGN).spef
 handoff_stages     := $(HANDOFF_TILE_BUILD)/$(flow_output_views) \
                       $(HANDOFF_TOP_BUILD)/$(flow_output_finish) $(handoff_top_spef)
+handoff_sdc_tools  := tools/handoff_sdc.py tools/handoff_sdc.tcl tools/timing_common.py
+HANDOFF_SDC_WORK   ?= build/handoff_sdc/write
 
 # =============================================================================
 # Views
@@ -39,17 +41,21 @@ handoff_note_spef := SPEF of SS, TT and FF: one extraction for each level, since
                      of extraction rules
 handoff_note_gds  := $(top_DESIGN).gds: the $(lane_DESIGN) tiles merged from $(lane_DESIGN).gds, \
                      $(top_SRAM_MASTER) an empty cell (abstract only)
-handoff_note_sdc  := $(top_DESIGN)_MODE.sdc: $(top_MODE_SDC) with SIGNOFF_MODE set, as sign-off reads \
-                     it; it sources /opt/signoff/sdc.tcl
+handoff_note_sdc  := $(top_DESIGN)_MODE_CORNER.sdc: $(top_MODE_SDC) in that mode as OpenSTA holds it on \
+                     the final layout at that corner, written by write_sdc. It sources nothing, and each \
+                     port delay names the register of its -reference_pin, chosen at that corner
+handoff_sdcs      := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+                       $(top_DESIGN)_$(mode)_$(corner).sdc))
 
 # =============================================================================
 # Folder
 # =============================================================================
 # The folder is built beside its final place and renamed at the end, so a
-# run that stops leaves no folder that could pass for a hand-off.
+# run that stops leaves no folder that could pass for a hand-off. Each SDC
+# is expanded in a timer session of its own mode and corner.
 .PHONY: handoff
 
-handoff: $(handoff_stages) $(top_MODE_SDC) tools/handoff_manifest.py
+handoff: $(handoff_stages) $(top_MODE_SDC) $(handoff_sdc_tools) tools/handoff_manifest.py
 	@test "$(top_TILE_SOURCE)" = final || \
 	  { echo "handoff: the top is built on placed-tile views (TILE_SOURCE = $(top_TILE_SOURCE))"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR).part
@@ -64,18 +70,16 @@ handoff: $(handoff_stages) $(top_MODE_SDC) tools/handoff_manifest.py
 	  cp "$${view#*=}" "$(HANDOFF_DIR).part/$${view%%=*}" || exit 1; \
 	done
 
-	@for mode in $(HANDOFF_MODES); do \
-	  echo "$(top_MODE_SDC) -> $(HANDOFF_DIR).part/$(top_DESIGN)_$$mode.sdc"; \
-	  { echo "# $(top_DESIGN) constraints in the $$mode mode, from $(top_MODE_SDC) by make handoff"; \
-	    echo "set ::SIGNOFF_MODE $$mode"; \
-	    echo; \
-	    cat $(top_MODE_SDC); } > $(HANDOFF_DIR).part/$(top_DESIGN)_$$mode.sdc || exit 1; \
-	done
+	$(PYTHON) tools/handoff_sdc.py --top $(top_DESIGN) --odb $(HANDOFF_TOP_BUILD)/$(flow_output_finish) \
+	  --spef $(handoff_top_spef) --sdc $(top_MODE_SDC) \
+	  --macro-lib $(top_SRAM_LIB) '$(handoff_tile_views)/$(lane_DESIGN)_{corner}.lib' \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	  --work $(HANDOFF_SDC_WORK) --out $(HANDOFF_DIR).part
 
 	$(PYTHON) tools/handoff_manifest.py $(HANDOFF_DIR).part \
 	  --generator "make handoff (flow/handoff.mk, tools/handoff_manifest.py)" \
 	  --note '$(handoff_note_spef)' --note '$(handoff_note_gds)' --note '$(handoff_note_sdc)' \
 	  $(foreach view,$(handoff_views),--source $(view)) \
-	  $(foreach mode,$(HANDOFF_MODES),--source $(top_DESIGN)_$(mode).sdc=$(top_MODE_SDC))
+	  $(foreach sdc,$(handoff_sdcs),--source $(sdc)=$(top_MODE_SDC))
 	mv $(HANDOFF_DIR).part $(HANDOFF_DIR)
-	@echo "handoff: $(HANDOFF_DIR), $(words $(handoff_views) $(HANDOFF_MODES)) views and MANIFEST"
+	@echo "handoff: $(HANDOFF_DIR), $(words $(handoff_views) $(handoff_sdcs)) views and MANIFEST"

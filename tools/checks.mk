@@ -13,6 +13,10 @@ TIMING_TOP_RUN  ?= build/signoff/veranda_dfe
 TIMING_VIEWS    ?= build/dfe_lane/views
 TIMING_WORK     ?= build/timing
 
+# The hand-off folder against the final database that sign-off reads
+HANDOFF_CHECK_DIR ?= build/handoff
+HANDOFF_CHECK_ODB ?= build/veranda_dfe/6_final.odb
+
 timing_levels = --tile-netlist $(TIMING_TILE_RUN)/layout/final.v \
                 --tile-spef '$(TIMING_TILE_RUN)/parasitics/{corner}.spef' \
                 --top-netlist $(TIMING_TOP_RUN)/layout/final.v \
@@ -21,7 +25,8 @@ timing_levels = --tile-netlist $(TIMING_TILE_RUN)/layout/final.v \
 # =============================================================================
 # Checks
 # =============================================================================
-.PHONY: check-timing check-view-match check-flat-timing check-model-match check-clocks
+.PHONY: check-timing check-view-match check-flat-timing check-model-match check-clocks \
+        check-handoff-sdc
 
 # The tile's views against its own extraction
 check-view-match:
@@ -41,6 +46,14 @@ check-model-match:
 check-clocks:
 	$(PYTHON) tools/clock_report.py $(timing_levels) \
 	  --flat $(TIMING_WORK)/flat --work $(TIMING_WORK)/clock --report $(TIMING_WORK)/clock_report.rpt
+
+# Port slacks of each hand-off SDC, read alone, against the sign-off reading
+check-handoff-sdc:
+	$(PYTHON) tools/handoff_sdc_check.py --odb $(HANDOFF_CHECK_ODB) \
+	  --netlist $(HANDOFF_CHECK_DIR)/veranda_dfe.v --spef '$(HANDOFF_CHECK_DIR)/veranda_dfe_{corner}.spef' \
+	  --macro-lib $(top_SRAM_LIB) '$(HANDOFF_CHECK_DIR)/dfe_lane_{corner}.lib' \
+	  --handoff-sdc '$(HANDOFF_CHECK_DIR)/veranda_dfe_{mode}_{corner}.sdc' \
+	  --work $(TIMING_WORK)/handoff_sdc --report $(TIMING_WORK)/handoff_sdc.rpt
 
 # Every check runs, and the target fails if any of them did.
 check-timing:
