@@ -32,8 +32,8 @@ include flow/flow.mk
 include flow/top.mk
 include tools/checks.mk
 include tests/checks.mk
-include flow/handoff.mk
 include eco/eco1.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -61,8 +61,8 @@ file                                       content
 ``veranda_dfe.v``                          top netlist with its scan chains,
                                            ``dfe_lane`` and the SRAM as macros
 ``veranda_dfe_{SS,TT,FF}.spef``            top parasitics, tiles excluded
-``veranda_dfe_func.sdc``,                  constraints of each mode
-``veranda_dfe_shift.sdc``
+``veranda_dfe_{func,shift}_{SS,TT,FF}``    constraints of each mode and
+``.sdc``                                   corner
 ``dfe_lane.gds``                           tile layout
 ``dfe_lane.lef``                           tile abstract, M1 to M5 blocked over
                                            the whole outline
@@ -72,11 +72,23 @@ file                                       content
 =========================================  ===================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
-hold the same extraction. Each SDC file is the sign-off constraints file of
-the top with ``SIGNOFF_MODE`` set to its mode. It sources the sign-off
-helper ``/opt/signoff/sdc.tcl``, which must be present where the file is
-read, because the port budgets refer to the mean clock arrival that the
-helper measures (section 5).
+hold the same extraction.
+
+Each SDC file holds the top's constraints in one mode as the timer expands
+them on the final layout at one corner. ``make handoff`` reads
+``constraints/veranda_dfe.sdc`` as sign-off does, in one OpenROAD session
+for each mode and corner, and writes the result with OpenSTA ``write_sdc``.
+The files contain SDC commands only and source no other file. Every port
+delay is written with ``-reference_pin``, the clock pin of the top's
+register nearest the mean arrival of its clock at that corner (section 5).
+Sign-off chooses this register at each corner separately, and the choice
+differs between corners, so each corner must be timed with its own file.
+The file of another corner moves the port slacks by up to 6.8 ps. On-chip
+variation and the recovery and removal checks are settings of the timer
+rather than of the SDC, and must be turned on as in sign-off. ``make
+check-handoff-sdc`` reads each file alone with ``veranda_dfe.v`` and the
+SPEF, and requires the setup and hold slack of every port to match the
+sign-off reading within 0.1 ps at SS and FF.
 
 The tile's Liberty views carry checks measured with the tile's own derates,
 an early twin of every clock-to-output arc (``sdf_cond`` ``early``) and a
@@ -401,6 +413,14 @@ inverted output, so a chain inverts once for each flop, and a chain of odd
 length returns its data inverted. The chains were stitched by location after
 placement, and a shift simulation on the final netlist passed all 72 chains
 (``scan-shift``, ``release-2``).
+
+The functional constraints give the scan ports eleven ``rx_clk`` cycles,
+which holds only while scan data cannot reach a functional output. ``make
+scan-func`` replays the ``adapt`` case on the final netlists with random
+values at every ``scan_in`` bit in every cycle. Every output matched the
+vectors in all 4,228 cycles, and a control run with ``scan_en`` raised for
+cycle 1042 differed from cycle 1043 on (release 1.1 netlists rebuilt in run
+``eco1-1``).
 
 ``scan_en`` and ``test_mode`` are held at 0 in functional use. For shift
 both are 1 and both clocks run at 10 ns (100 MHz). The clock gates take

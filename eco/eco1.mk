@@ -10,11 +10,16 @@
 eco1_BUILD   := build/veranda_dfe_eco1
 eco1_SRC     := $(eco1_BUILD)/src
 eco1_PATCHES := $(sort $(wildcard eco/patches/*.patch))
-eco1_COPIED  := rtl model tb tests/cases tests/scan tests/xstate design.json
+eco1_COPIED  := rtl model tb tests/cases tests/scan tests/xstate constraints design.json
 eco1_START   := $(top_BUILD)/6_final.odb
 eco1_START_V := $(top_BUILD)/6_final.v
 eco1_START_SPEF   := $(top_HANDOFF)/veranda_dfe.spef
 eco1_START_CHAINS := $(top_BUILD)/reports/scan_chains.rpt
+
+# The patched constraints name the renamed payload register. The stages
+# after the patch read them, and so do sign-off and the timing checks.
+eco1_SDC      := $(eco1_SRC)/constraints/veranda_dfe.sdc
+eco1_FLOW_SDC := $(eco1_SRC)/constraints/veranda_dfe_flow.sdc
 
 # =============================================================================
 # Settings
@@ -140,15 +145,15 @@ $(eco1_BUILD)/2_route.odb: $(eco1_BUILD)/reports/eco_plan.json $(eco1_START) eco
 # =============================================================================
 eco1-eco: $(eco1_BUILD)/5_eco.odb
 
-$(eco1_BUILD)/5_eco.odb: $(eco1_BUILD)/2_route.odb $(top_eco_SCRIPT) $(top_files_eco)
-	$(call eco1_stage_env,eco,5_eco) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+$(eco1_BUILD)/5_eco.odb: $(eco1_BUILD)/2_route.odb $(top_eco_SCRIPT) $(top_files_eco) $(eco1_SRC)/design.json
+	$(call eco1_stage_env,eco,5_eco) SDC=$(eco1_FLOW_SDC) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
 	  $(call flow_run_openroad,$(top_eco_SCRIPT),$(eco1_BUILD)/logs/5_eco.log)
 	$(PYTHON) tools/check_log.py $(eco1_BUILD)/logs/5_eco.log
 
 eco1-finish: $(eco1_BUILD)/6_final.odb
 
 $(eco1_BUILD)/6_final.odb: $(eco1_BUILD)/5_eco.odb $(top_finish_SCRIPT) $(top_files_finish)
-	$(call eco1_stage_env,finish,6_final) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	$(call eco1_stage_env,finish,6_final) SDC=$(eco1_FLOW_SDC) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
 	  $(call flow_run_openroad,$(top_finish_SCRIPT),$(eco1_BUILD)/logs/6_final.log)
 	$(PYTHON) tools/check_log.py $(eco1_BUILD)/logs/6_final.log
 
@@ -213,7 +218,7 @@ eco1-xstate: $(eco1_SRC)/design.json
 
 eco1-check-timing:
 	$(MAKE) --no-print-directory check-timing TIMING_TOP_RUN=build/signoff/veranda_dfe_eco1 \
-	  TIMING_WORK=build/timing_eco1
+	  TIMING_WORK=build/timing_eco1 TIMING_TOP_SDC=$(eco1_SDC)
 
 .PHONY: eco1-own-checks-list
 eco1-own-checks-list:

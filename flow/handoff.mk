@@ -5,12 +5,15 @@
 # =============================================================================
 # Sources
 # =============================================================================
-# The defaults read the outputs of lane-views, top-finish and top-handoff,
-# which are the stages that make signoff builds, so make brings them up to
-# date first. Other build folders are read as they stand.
+# The defaults read the outputs of lane-views and of ECO 1's finish and
+# extraction, which make signoff builds, so make brings them up to date
+# first. The top of release 1.1 is HANDOFF_TOP_BUILD=build/veranda_dfe with
+# HANDOFF_MODE_SDC=constraints/veranda_dfe.sdc. Other build folders are read
+# as they stand.
 HANDOFF_DIR        ?= build/handoff
 HANDOFF_TILE_BUILD ?= $(lane_BUILD)
-HANDOFF_TOP_BUILD  ?= $(top_BUILD)
+HANDOFF_TOP_BUILD  ?= $(eco1_BUILD)
+HANDOFF_MODE_SDC   ?= $(eco1_SDC)
 HANDOFF_CORNERS    := SS TT FF
 HANDOFF_MODES      := func shift
 
@@ -41,7 +44,7 @@ handoff_note_spef := SPEF of SS, TT and FF: one extraction for each level, since
                      of extraction rules
 handoff_note_gds  := $(top_DESIGN).gds: the $(lane_DESIGN) tiles merged from $(lane_DESIGN).gds, \
                      $(top_SRAM_MASTER) an empty cell (abstract only)
-handoff_note_sdc  := $(top_DESIGN)_MODE_CORNER.sdc: $(top_MODE_SDC) in that mode as OpenSTA holds it on \
+handoff_note_sdc  := $(top_DESIGN)_MODE_CORNER.sdc: $(HANDOFF_MODE_SDC) in that mode as OpenSTA holds it on \
                      the final layout at that corner, written by write_sdc. It sources nothing, and each \
                      port delay names the register of its -reference_pin, chosen at that corner
 handoff_sdcs      := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -55,7 +58,7 @@ handoff_sdcs      := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_
 # is expanded in a timer session of its own mode and corner.
 .PHONY: handoff
 
-handoff: $(handoff_stages) $(top_MODE_SDC) $(handoff_sdc_tools) tools/handoff_manifest.py
+handoff: $(handoff_stages) $(HANDOFF_MODE_SDC) $(handoff_sdc_tools) tools/handoff_manifest.py
 	@test "$(top_TILE_SOURCE)" = final || \
 	  { echo "handoff: the top is built on placed-tile views (TILE_SOURCE = $(top_TILE_SOURCE))"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR).part
@@ -71,7 +74,7 @@ handoff: $(handoff_stages) $(top_MODE_SDC) $(handoff_sdc_tools) tools/handoff_ma
 	done
 
 	$(PYTHON) tools/handoff_sdc.py --top $(top_DESIGN) --odb $(HANDOFF_TOP_BUILD)/$(flow_output_finish) \
-	  --spef $(handoff_top_spef) --sdc $(top_MODE_SDC) \
+	  --spef $(handoff_top_spef) --sdc $(HANDOFF_MODE_SDC) \
 	  --macro-lib $(top_SRAM_LIB) '$(handoff_tile_views)/$(lane_DESIGN)_{corner}.lib' \
 	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
 	  --work $(HANDOFF_SDC_WORK) --out $(HANDOFF_DIR).part
@@ -80,6 +83,6 @@ handoff: $(handoff_stages) $(top_MODE_SDC) $(handoff_sdc_tools) tools/handoff_ma
 	  --generator "make handoff (flow/handoff.mk, tools/handoff_manifest.py)" \
 	  --note '$(handoff_note_spef)' --note '$(handoff_note_gds)' --note '$(handoff_note_sdc)' \
 	  $(foreach view,$(handoff_views),--source $(view)) \
-	  $(foreach sdc,$(handoff_sdcs),--source $(sdc)=$(top_MODE_SDC))
+	  $(foreach sdc,$(handoff_sdcs),--source $(sdc)=$(HANDOFF_MODE_SDC))
 	mv $(HANDOFF_DIR).part $(HANDOFF_DIR)
 	@echo "handoff: $(HANDOFF_DIR), $(words $(handoff_views) $(handoff_sdcs)) views and MANIFEST"

@@ -12,10 +12,12 @@ TIMING_TILE_RUN ?= build/signoff/dfe_lane
 TIMING_TOP_RUN  ?= build/signoff/veranda_dfe
 TIMING_VIEWS    ?= build/dfe_lane/views
 TIMING_WORK     ?= build/timing
+TIMING_TOP_SDC  ?= constraints/veranda_dfe.sdc
 
 # The hand-off folder against the final database that sign-off reads
 HANDOFF_CHECK_DIR ?= build/handoff
-HANDOFF_CHECK_ODB ?= build/veranda_dfe/6_final.odb
+HANDOFF_CHECK_ODB ?= build/veranda_dfe_eco1/6_final.odb
+HANDOFF_CHECK_SDC ?= build/veranda_dfe_eco1/src/constraints/veranda_dfe.sdc
 
 timing_levels = --tile-netlist $(TIMING_TILE_RUN)/layout/final.v \
                 --tile-spef '$(TIMING_TILE_RUN)/parasitics/{corner}.spef' \
@@ -36,20 +38,20 @@ check-view-match:
 
 # The whole hierarchy flat, which the next two checks read
 check-flat-timing:
-	$(PYTHON) tools/flat_timing.py $(timing_levels) \
+	$(PYTHON) tools/flat_timing.py $(timing_levels) --sdc $(TIMING_TOP_SDC) \
 	  --work $(TIMING_WORK)/flat --report $(TIMING_WORK)/flat_timing.rpt
 
 check-model-match:
-	$(PYTHON) tools/model_match.py $(timing_levels) --tile-lib '$(TIMING_VIEWS)/dfe_lane_{corner}.lib' \
+	$(PYTHON) tools/model_match.py $(timing_levels) --sdc $(TIMING_TOP_SDC) --tile-lib '$(TIMING_VIEWS)/dfe_lane_{corner}.lib' \
 	  --flat $(TIMING_WORK)/flat --work $(TIMING_WORK)/model --report $(TIMING_WORK)/model_match.rpt
 
 check-clocks:
-	$(PYTHON) tools/clock_report.py $(timing_levels) \
+	$(PYTHON) tools/clock_report.py $(timing_levels) --top-sdc $(TIMING_TOP_SDC) \
 	  --flat $(TIMING_WORK)/flat --work $(TIMING_WORK)/clock --report $(TIMING_WORK)/clock_report.rpt
 
 # Port slacks of each hand-off SDC, read alone, against the sign-off reading
 check-handoff-sdc:
-	$(PYTHON) tools/handoff_sdc_check.py --odb $(HANDOFF_CHECK_ODB) \
+	$(PYTHON) tools/handoff_sdc_check.py --odb $(HANDOFF_CHECK_ODB) --sdc $(HANDOFF_CHECK_SDC) \
 	  --netlist $(HANDOFF_CHECK_DIR)/veranda_dfe.v --spef '$(HANDOFF_CHECK_DIR)/veranda_dfe_{corner}.spef' \
 	  --macro-lib $(top_SRAM_LIB) '$(HANDOFF_CHECK_DIR)/dfe_lane_{corner}.lib' \
 	  --handoff-sdc '$(HANDOFF_CHECK_DIR)/veranda_dfe_{mode}_{corner}.sdc' \

@@ -159,6 +159,13 @@ for move in plan["moves"]:
     iterm.disconnect()
     iterm.connect(net)
     touched.update({old.getName(), net.getName()} if old is not None else {net.getName()})
+for old_name, new_name in plan["renamed"]:
+    inst = find_inst(old_name)
+    inst.rename(escaped(new_name))
+    insts[plain(new_name)] = insts.pop(plain(old_name))
+    start_names.discard(plain(old_name))
+    start_names.add(plain(new_name))
+    note(f"register renamed        {old_name} to {new_name}, the name that synthesis gives it")
 for name in plan["removed"]:
     inst = find_inst(name)
     for iterm in inst.getITerms():
@@ -206,6 +213,7 @@ def pin_points(inst, data_only, start_only):
 # under it goes.
 fill_masters = set(env["FILL_CELLS"].split())
 fill_cleared = []
+spans = {}
 rows = sorted(block.getRows(), key=lambda row: (row.getOrigin()[1], row.getOrigin()[0]))
 row_height = rows[0].getSite().getHeight()
 site_width = rows[0].getSite().getWidth()
@@ -285,6 +293,13 @@ def place_at(inst, x, y):
     inst.setPlacementStatus("PLACED")
     taken[index].append((spot, spot + width))
     taken[index].sort()
+    spans[inst.getName()] = (index, (spot, spot + width))
+
+
+def release(inst):
+    """Free the sites that a new cell took, before it is placed again."""
+    index, span = spans.pop(inst.getName())
+    taken[index].remove(span)
 
 
 pending = dict(new_cells)
@@ -354,6 +369,63 @@ for net_name in sorted(net.getName() for net in nets.values()):
     note(f"repeaters               {count} on {net_name}, {length / microns:.0f} um")
 if repeaters:
     tcl("check_placement")
+
+# =============================================================================
+# Repair of the new logic
+# =============================================================================
+# Cones copied from synthesis come unsized, as synthesis leaves them. Repair
+# runs with every start net held but those that the ECO made or changed, so
+# that it buffers only those, and its own buffers then take free sites like
+# the other new cells. Holding start cells instead stops repair (RSZ-3006) on
+# any new net that ends on a start cell. Timing repair is left to the eco
+# stage's threshold swaps on the extracted layout: it stops on a held net
+# (ODB-0372), and at placement it reads the routed start nets by estimate,
+# so it would rework paths that sign-off passes.
+start_masters = {inst.getName(): inst.getMaster() for inst in block.getInsts()
+                 if plain(inst.getName()) in start_names and inst.getMaster().getName() not in fill_masters}
+new_net_names = {net.getName() for net in nets.values()} | set(touched)
+held_nets = []
+for net in block.getNets():
+    if net.getName() not in new_net_names and not net.isDoNotTouch() and net.getSigType() == "SIGNAL":
+        net.setDoNotTouch(True)
+        held_nets.append(net)
+tcl("estimate_parasitics -placement")
+tcl("note_timing {before repair}")
+tcl(f"repair_design -slew_margin 20 -cap_margin 10")
+for net in held_nets:
+    net.setDoNotTouch(False)
+
+# A start cell that repair sized goes back to its own cell, so that no start
+# cell grows into its neighbours.
+restored = 0
+for name, master in start_masters.items():
+    inst = block.findInst(name)
+    if inst is None:
+        raise PatchError(f"repair removed start cell {name}")
+    if inst.getMaster().getName() != master.getName():
+        inst.swapMaster(master)
+        restored += 1
+note(f"start cells restored    {restored} that repair had sized")
+tcl("estimate_parasitics -placement")
+tcl("note_timing {after repair}")
+
+# Cells of the repair, and new cells that it resized, take free sites again
+repaired = [inst for inst in block.getInsts()
+            if plain(inst.getName()) not in start_names and inst.getName() not in spans
+            and inst.getMaster().getName() not in fill_masters]
+for inst in list(new_cells.values()):
+    if inst.getName() in spans:
+        release(inst)
+        repaired.append(inst)
+for inst in sorted(repaired, key=lambda i: i.getName()):
+    new_cells.setdefault(plain(inst.getName()), inst)
+    x, y = center(inst)
+    place_at(inst, x - inst.getMaster().getWidth() / 2, y - row_height / 2)
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None and iterm.getSigType() == "SIGNAL":
+            touched.add(iterm.getNet().getName())
+note(f"repair cells placed     {len(repaired)}")
+tcl("check_placement")
 
 # =============================================================================
 # Scan
@@ -490,10 +562,11 @@ with open(env["FROZEN"], "w") as handle:
     handle.write("[frozen]\n")
     handle.write(f'start = "{env["START_DB"]}"\n')
     handle.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
-    handle.write(f"except = {toml_list(added_flops + removed_cells + sorted(fill_cleared))}\n")
-    handle.write('reason = "the LANEERASE flops are new clock sinks; the cells removed are gates of the '
-                 'start whose every load moved to the patch; the filler was taken out where new cells went '
-                 'and is placed again in the finish stage"\n')
+    renamed = sorted(plain(old_name) for old_name, _ in plan["renamed"])
+    handle.write(f"except = {toml_list(added_flops + renamed + removed_cells)}\n")
+    handle.write('reason = "the LANEERASE flops are new clock sinks; a renamed register takes the name that '
+                 'synthesis gives it; the cells removed are gates of the start whose every load moved to '
+                 'the patch"\n')
 
 # =============================================================================
 # Routing

@@ -926,7 +926,7 @@ def main():
         check_plan(args, models, stimulus, planner, removed)
 
     plan = {"cells": planner.new_cells, "moves": planner.moves, "removed": removed,
-            "changed": changed, "added": added}
+            "changed": changed, "added": added, "renamed": renamed}
     with open(args.plan, "w") as handle:
         json.dump(plan, handle, indent=1, sort_keys=True)
 

@@ -104,15 +104,21 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, vector check, exit status of `make signoff` on stubbed tools, RTL sign-off with mutants and coverage, tile flow through placement with its cell census, four-state simulation, early sign-off of both levels, floorplan and scan check |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on each, then the own checks, with each level's verdict at the end; it exits 0 only when both levels give SIGNOFF PASS and every own check passes |
+| `make signoff` | both levels and ECO 1 from RTL to GDS, `signoff run` on `dfe_lane`, `veranda_dfe` and `veranda_dfe_eco1`, then the own checks, with each verdict at the end; it exits 0 only when all three give SIGNOFF PASS and every own check passes |
 | `make bench` | the testbench's nine runs on the RTL |
 | `make lane-views`, `make top-finish top-handoff` | the flow of each level to its GDS and hand-off views |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, with a `MANIFEST` of sizes and checksums |
+| `make handoff` | the hand-off views in `build/handoff/`: the tile's, ECO 1's top, and an SDC for each mode and corner, with a `MANIFEST` of sizes and checksums |
 | `make bench-settle` | the `cdc` run with settling synchronizer models, four seeds |
 | `make check-timing` | flat timing, tile views against extraction, top on models against flat timing, clock report (after both sign-off runs) |
 | `tests/timing/model_match_bad_view.sh` | runs check-model-match on a copy of the views with one setup check 20 ps off, which it must fail (after `make check-timing`) |
 | `make report-tile-slew` | slew at every tile data input at SS with its driver and the edge before it, from the top's sign-off layout (after its sign-off run) |
 | `make xstate`, `make scan-shift`, `make check-cells` | four-state reset simulation, scan shift through every chain, SLVT and hold-buffer shares |
+| `make scan-func` | replays the `adapt` case on the final netlists with random data at every `scan_in` bit, which must match every output, and a control run with one `scan_en` pulse, which must fail |
+| `make check-handoff-sdc` | reads each hand-off SDC alone with the netlist and SPEF, and matches the sign-off port slacks within 0.1 ps (after `make handoff`) |
+| `make eco1-src`, `make eco1-synth` | ECO 1's patched sources in `build/veranda_dfe_eco1/src` and their synthesis |
+| `make eco1-plan`, `make eco1-patch`, `make eco1-finish`, `make eco1-handoff` | ECO 1 on release 1.1's routed top: the patch plan, its placement, scan and incremental routing, the top's eco and finish stages, and the extraction |
+| `make eco1-release-match` | the rebuilt release 1.1 against its MANIFEST checksums, and its GDS and SPEF against their digests without dates |
+| `make eco1-floorplan`, `eco1-check-cells`, `eco1-scan-shift`, `eco1-scan-func`, `eco1-xstate`, `eco1-check-timing`, `eco1-rerouted` | the own checks on ECO 1's layout, and the start nets that its routing moved |
 | `make model` | regenerates the vectors in `tests/cases/` from the reference model |
 
 `.ci/run` runs `make ci`. Build results go to `build/`, which may be a link
