@@ -635,10 +635,13 @@ the same random values on every port, register and macro output (16,384
 patterns, most of them with a shared low or high bias, because a wide OR of
 burst marks is almost always 1 under uniform inputs). Registers are matched
 by name. A register that synthesis named anew is matched by its next state
-(``request_address[3]_reg`` becomes ``u_master.lane_access_reg``, and the
-layout keeps the old name). Each register, macro input and output whose
-next state differs is changed in the layout as follows, in this order of
-preference:
+(``request_address[3]_reg`` becomes ``u_master.lane_access_reg``), and the
+layout takes the new name, which the patched constraints list among the
+request payload. Random patterns miss rare events such as the one address of
+a wide decode, so Z3 then checks every endpoint that simulation finds
+unchanged, and each counterexample becomes a pattern of its own until none is
+left. Each register, macro input and output whose next state differs is
+changed in the layout as follows, in this order of preference:
 
 * a start gate is kept where the patched synthesis has a gate of the same
   cell at the same place in the cone, and its differing inputs are
@@ -651,14 +654,17 @@ preference:
 Nets on setup paths with less than 20 ps at SS take no new load, so the
 reset gating of the new flops stays off the core reset's repeater chain
 along the feeder strip (+0.3 ps in ``release-2``). Start gates left without
-loads are removed. The plan is simulated once more on the patched start
-netlist, and every endpoint must then equal the patched synthesis. That is a
-random check only. ``equiv`` in the ECO's sign-off run is the proof.
+loads are removed. The patched start netlist is simulated, and Z3 must then
+prove every endpoint equal to the patched synthesis, or the plan is made
+again with the new counterexamples. ``equiv`` in the ECO's sign-off run is
+the proof of the final layout.
 
 The trial of the plan on the two synthesized netlists, run before the first
 ECO run, changed 118 endpoints: 96 ``ERASEl`` flops whose write enable now
 excludes 0x820, 14 ``ack_data`` flops behind the read mux and 8
-``word_erase`` flops, with the eight new flops. Synthesis restructured the
+``word_erase`` flops, with the eight new flops. The proof added later found 33 more, the
+``ahb_slave`` registers behind the decode of 0x820, which no random pattern
+had reached. Synthesis restructured the
 enable and read muxes, so those flops take copied cones, about 3 cells for
 each ``ERASEl`` flop and 12 for each ``ack_data`` bit. Each ``word_erase``
 flop takes one OR gate on its old input.

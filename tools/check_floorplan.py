@@ -236,7 +236,8 @@ if level == "top":
 # =============================================================================
 # Scan chains
 # =============================================================================
-report = target["chain_report"]
+# The chain report of the build that holds the database
+report = database.parent / "reports" / target["chain_report"].name
 chains = {}
 if not report.is_file():
     fail(f"chain report {report} not found")

@@ -431,7 +431,9 @@ tcl("check_placement")
 # Scan
 # =============================================================================
 # Each new register joins the top's own chain whose nearest flop is closest,
-# right after that flop, so the rest of the chain keeps its order.
+# right after that flop, so the rest of the chain keeps its order. A chain
+# takes a flop only while it stays within one flop of the longest chain's
+# start length, so that the chains stay balanced within one flop.
 def chain_order(chain):
     """Flops of a chain from its scan_in port, through any repeaters that
     placement and repair put on the scan wires."""
@@ -469,6 +471,7 @@ def chain_order(chain):
 
 
 chains = {chain: chain_order(chain) for chain in range(64, 71)}
+chain_limit = max(len(order) for order in chains.values()) + 1
 scan_flops = [inst for inst in block.getInsts() if scan_stitch.SCAN_FLOP.match(inst.getMaster().getName())
               and plain(inst.getName()) in start_names]
 domain_cache = {}
@@ -485,6 +488,8 @@ for name, inst in sorted(new_cells.items()):
     best = None
     # Only where the next flop's scan input sits on this flop's output net
     for chain, order in chains.items():
+        if len(order) >= chain_limit:
+            continue
         for position, flop_name in enumerate(order[:-1]):
             flop = block.findInst(flop_name)
             successor_input = block.findInst(order[position + 1]).findITerm("SI").getNet()
