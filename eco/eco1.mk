@@ -30,6 +30,11 @@ eco1_SLACK_FLOOR    := 20
 eco1_REPEATER       := BUFx4_ASAP7_75t_R
 eco1_REPEATER_REACH := 120
 eco1_REPEATER_PITCH := 150
+
+# Hold of the new logic at FF, on the placement estimate, with the route
+# stage's margin, since extraction reads FF hold worse than the estimate
+eco1_HOLD_MARGIN    := 15
+eco1_HOLD_BUFFER    := BUFx2_ASAP7_75t_R
 eco1_PLAN_SEED      := eco1
 
 # Released cases that the patch changes: regs reads 0x824 as unmapped now
@@ -137,6 +142,7 @@ $(eco1_BUILD)/2_route.odb: $(eco1_BUILD)/reports/eco_plan.json $(eco1_START) eco
 	  PLACED_OUTPUT=$(eco1_BUILD)/1_patch.odb PLAN=$< START_CHAINS=$(eco1_START_CHAINS) \
 	  FILL_CELLS='$(top_FILL_CELLS)' FROZEN=$(eco1_BUILD)/reports/frozen.toml START_DB=$(eco1_START) \
 	  REPEATER=$(eco1_REPEATER) REPEATER_REACH=$(eco1_REPEATER_REACH) REPEATER_PITCH=$(eco1_REPEATER_PITCH) \
+	  ECO_HOLD_MARGIN=$(eco1_HOLD_MARGIN) HOLD_BUFFER=$(eco1_HOLD_BUFFER) \
 	  $(call flow_run_python,eco/scripts/eco_patch.py,$(eco1_BUILD)/logs/1_patch.log)
 	$(PYTHON) tools/check_log.py $(eco1_BUILD)/logs/1_patch.log
 
@@ -150,9 +156,19 @@ $(eco1_BUILD)/5_eco.odb: $(eco1_BUILD)/2_route.odb $(top_eco_SCRIPT) $(top_files
 	  $(call flow_run_openroad,$(top_eco_SCRIPT),$(eco1_BUILD)/logs/5_eco.log)
 	$(PYTHON) tools/check_log.py $(eco1_BUILD)/logs/5_eco.log
 
+# Clock pins at TT, after the router moved clock wires as neighbours
+eco1_CLOCK_SLEW  := 60
+eco1_SLEW_MARGIN := 3
+
+$(eco1_BUILD)/5_clock.odb: $(eco1_BUILD)/5_eco.odb eco/scripts/eco_clock.tcl
+	$(call eco1_stage_env,eco,5_clock) SDC=$(eco1_FLOW_SDC) CORNERS=TT STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	  SPEF=$(eco1_BUILD)/5_route.spef CLOCK_SLEW=$(eco1_CLOCK_SLEW) SLEW_MARGIN=$(eco1_SLEW_MARGIN) \
+	  $(call flow_run_openroad,eco/scripts/eco_clock.tcl,$(eco1_BUILD)/logs/5_clock.log)
+	$(PYTHON) tools/check_log.py $(eco1_BUILD)/logs/5_clock.log
+
 eco1-finish: $(eco1_BUILD)/6_final.odb
 
-$(eco1_BUILD)/6_final.odb: $(eco1_BUILD)/5_eco.odb $(top_finish_SCRIPT) $(top_files_finish)
+$(eco1_BUILD)/6_final.odb: $(eco1_BUILD)/5_clock.odb $(top_finish_SCRIPT) $(top_files_finish)
 	$(call eco1_stage_env,finish,6_final) SDC=$(eco1_FLOW_SDC) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
 	  $(call flow_run_openroad,$(top_finish_SCRIPT),$(eco1_BUILD)/logs/6_final.log)
 	$(PYTHON) tools/check_log.py $(eco1_BUILD)/logs/6_final.log

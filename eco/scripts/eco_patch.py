@@ -395,6 +395,41 @@ tcl(f"repair_design -slew_margin 20 -cap_margin 10")
 for net in held_nets:
     net.setDoNotTouch(False)
 
+# Hold. The copied cones replace start cones together with their hold
+# buffers, so an endpoint that a new or changed net feeds and that misses
+# hold at FF by the estimate gets a delay buffer at its pin, a pass at a time.
+hold_list = os.path.join(env["BUILD_DIR"], "reports", "eco_hold_nets.txt")
+tcl("set ::eco_hold_buffers 0")
+for hold_pass in range(4):
+    with open(hold_list, "w") as handle:
+        handle.write("\n".join(sorted(new_net_names)) + "\n")
+    count = tcl(f"""
+estimate_parasitics -placement
+array unset ::eco_nets
+set handle [open {hold_list}]
+foreach name [split [read $handle] \n] {{
+    set ::eco_nets($name) 1
+}}
+close $handle
+set count 0
+foreach path_end [find_timing_paths -path_delay min -corner FF -slack_max {env['ECO_HOLD_MARGIN']} \
+                      -group_path_count 5000 -endpoint_path_count 1] {{
+    set pin [$path_end pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {{$net eq "" || $net eq "NULL" || ![info exists ::eco_nets([get_full_name $net])]}} continue
+    insert_buffer -buffer_cell {env['HOLD_BUFFER']} -load_pins $pin \
+        -buffer_name eco1_hold_$::eco_hold_buffers -net_name eco1_hold_net_$::eco_hold_buffers
+    incr ::eco_hold_buffers
+    incr count
+}}
+set count
+""")
+    new_net_names |= {f"eco1_hold_net_{index}" for index in range(int(tcl("set ::eco_hold_buffers")))}
+    if count == "0":
+        break
+hold_buffers = int(tcl("set ::eco_hold_buffers"))
+note(f"hold buffers added      {hold_buffers}")
+
 # A start cell that repair sized goes back to its own cell, so that no start
 # cell grows into its neighbours.
 restored = 0
