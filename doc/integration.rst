@@ -38,6 +38,12 @@ run              content
                  ``release-2`` byte for byte
 ``closure-1``    the build that ``release-1`` repeats, with two more DRC
                  draws of each level
+``rebuild-1``    release 1.1 rebuilt by ``make`` at twelve threads; its
+                 netlists, LEF and Liberty carry the checksums of
+                 ``release-2``
+``eco1-1``       ECO 1 on the top of ``rebuild-1``, not signed off (run
+                 record *ECO 1, forced lane erasure*); the figures of this
+                 guide stay those of release 1.1
 ===============  ==============================================================
 
 The runs are described in the run records *Release 1.1: run release-2*,
@@ -419,8 +425,8 @@ which holds only while scan data cannot reach a functional output. ``make
 scan-func`` replays the ``adapt`` case on the final netlists with random
 values at every ``scan_in`` bit in every cycle. Every output matched the
 vectors in all 4,228 cycles, and a control run with ``scan_en`` raised for
-cycle 1042 differed from cycle 1043 on (release 1.1 netlists rebuilt in run
-``eco1-1``).
+cycle 1042 differed from cycle 1043 on (release 1.1 netlists of run
+``rebuild-1``).
 
 ``scan_en`` and ``test_mode`` are held at 0 in functional use. For shift
 both are 1 and both clocks run at 10 ns (100 MHz). The clock gates take

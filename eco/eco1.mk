@@ -134,13 +134,17 @@ $(eco1_BUILD)/reports/eco_plan.json: $(eco1_BUILD)/start.json $(eco1_BUILD)/synt
 # =============================================================================
 # Patch, placement, scan and routing
 # =============================================================================
-eco1-patch: $(eco1_BUILD)/2_route.odb
+eco1-patch: $(eco1_BUILD)/2_route.odb $(eco1_BUILD)/reports/frozen.toml
+
+# The frozen table that sign-off compares with signoff/veranda_dfe_eco1.frozen.toml
+$(eco1_BUILD)/reports/frozen.toml: $(eco1_BUILD)/reports/eco_plan.json eco/scripts/frozen_table.py
+	$(PYTHON) eco/scripts/frozen_table.py --plan $< --start $(eco1_START) --out $@
 
 $(eco1_BUILD)/2_route.odb: $(eco1_BUILD)/reports/eco_plan.json $(eco1_START) eco/scripts/eco_patch.py \
     $(eco1_START_CHAINS)
 	$(call eco1_stage_env,route,1_patch) STAGE_INPUT=$(eco1_START) STAGE_OUTPUT=$@ \
 	  PLACED_OUTPUT=$(eco1_BUILD)/1_patch.odb PLAN=$< START_CHAINS=$(eco1_START_CHAINS) \
-	  FILL_CELLS='$(top_FILL_CELLS)' FROZEN=$(eco1_BUILD)/reports/frozen.toml START_DB=$(eco1_START) \
+	  FILL_CELLS='$(top_FILL_CELLS)' \
 	  REPEATER=$(eco1_REPEATER) REPEATER_REACH=$(eco1_REPEATER_REACH) REPEATER_PITCH=$(eco1_REPEATER_PITCH) \
 	  ECO_HOLD_MARGIN=$(eco1_HOLD_MARGIN) HOLD_BUFFER=$(eco1_HOLD_BUFFER) \
 	  $(call flow_run_python,eco/scripts/eco_patch.py,$(eco1_BUILD)/logs/1_patch.log)
@@ -173,7 +177,7 @@ $(eco1_BUILD)/6_final.odb: $(eco1_BUILD)/5_clock.odb $(top_finish_SCRIPT) $(top_
 	  $(call flow_run_openroad,$(top_finish_SCRIPT),$(eco1_BUILD)/logs/6_final.log)
 	$(PYTHON) tools/check_log.py $(eco1_BUILD)/logs/6_final.log
 
-eco1-handoff: $(eco1_BUILD)/handoff/veranda_dfe.spef
+eco1-handoff: $(eco1_BUILD)/handoff/veranda_dfe.spef $(eco1_BUILD)/reports/frozen.toml
 
 $(eco1_BUILD)/handoff/veranda_dfe.spef: $(eco1_BUILD)/6_final.odb flow/scripts/extract.tcl
 	@mkdir -p $(dir $@)

@@ -1,4 +1,4 @@
-# Frozen table of ECO 1, written by eco/scripts/eco_patch.py
+# Frozen table of ECO 1, written by eco/scripts/frozen_table.py
 [frozen]
 start = "build/veranda_dfe/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -12,6 +12,7 @@ except = [
     "u_out6.lane_erase_reg",
     "u_out7.lane_erase_reg",
     "request_address[3]_reg",
+    "u_master.lane_access_reg",
     "_09220_",
     "_09223_",
     "_09228_",
@@ -181,6 +182,10 @@ except = [
     "_09513_",
     "_09515_",
     "_09516_",
+    "_09536_",
+    "_09538_",
+    "_10056_",
+    "_10134_",
     "_10840_",
     "_10842_",
     "_10844_",
@@ -291,6 +296,51 @@ except = [
     "_10966_",
     "_10967_",
     "_10969_",
+    "_11002_",
+    "_11012_",
+    "_11013_",
+    "_11020_",
+    "_11021_",
+    "_11022_",
+    "_11025_",
+    "_11027_",
+    "_11029_",
+    "_11030_",
+    "_11032_",
+    "_11033_",
+    "_11034_",
+    "_11037_",
+    "_11041_",
+    "_11044_",
+    "_11045_",
+    "_11046_",
+    "_11047_",
+    "_11049_",
+    "_11050_",
+    "_11051_",
+    "_11054_",
+    "_11055_",
+    "_11057_",
+    "_11058_",
+    "_11059_",
+    "_11060_",
+    "_11062_",
+    "_11063_",
+    "_11064_",
+    "_11066_",
+    "_11067_",
+    "_11068_",
+    "_11070_",
+    "_11071_",
+    "_11072_",
+    "_11074_",
+    "_11075_",
+    "_11118_",
+    "_11119_",
+    "_11123_",
+    "_11125_",
+    "_11126_",
+    "_11130_",
     "_11141_",
     "_11142_",
     "_11143_",
@@ -302,6 +352,10 @@ except = [
     "_11149_",
     "_11150_",
     "_11151_",
+    "_11164_",
+    "_11165_",
+    "_11166_",
+    "_11221_",
     "_11403_",
     "_11404_",
     "_11406_",
@@ -334,6 +388,10 @@ except = [
     "_11447_",
     "_11449_",
     "_11450_",
+    "place2442",
+    "place2443",
+    "place2445",
+    "place2460",
     "place2481",
     "place2482",
     "place2483",
@@ -346,4 +404,4 @@ except = [
     "place2598",
     "place3201",
 ]
-reason = "the LANEERASE flops are new clock sinks; a renamed register takes the name that synthesis gives it; the cells removed are gates of the start whose every load moved to the patch"
+reason = "the LANEERASE flops are new clock sinks; a register that synthesis named anew leaves under its old name and comes under the new one; the cells removed are start gates whose every load moved to the patch"

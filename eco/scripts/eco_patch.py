@@ -465,8 +465,9 @@ tcl("check_placement")
 # =============================================================================
 # Scan
 # =============================================================================
-# Each new register joins the top's own chain whose nearest flop is closest,
-# right after that flop, so the rest of the chain keeps its order. A chain
+# Each new register joins the top's own chain where it adds the least scan
+# wire, between two flops that stay in order, so the rest of the chain keeps
+# its order. A chain
 # takes a flop only while it stays within one flop of the longest chain's
 # start length, so that the chains stay balanced within one flop.
 def chain_order(chain):
@@ -530,7 +531,11 @@ for name, inst in sorted(new_cells.items()):
             successor_input = block.findInst(order[position + 1]).findITerm("SI").getNet()
             if successor_input is None or successor_input.getName() != flop.findITerm("QN").getNet().getName():
                 continue
-            distance = abs(center(flop)[0] - here[0]) + abs(center(flop)[1] - here[1])
+            after = center(block.findInst(order[position + 1]))
+            before = center(flop)
+            distance = (abs(before[0] - here[0]) + abs(before[1] - here[1])
+                        + abs(after[0] - here[0]) + abs(after[1] - here[1])
+                        - abs(after[0] - before[0]) - abs(after[1] - before[1]))
             if best is None or distance < best[0]:
                 best = (distance, chain, position, flop)
     _, chain, position, flop = best
@@ -581,32 +586,6 @@ for line in report_lines:
     out.append(line)
 with open(os.path.join(env["BUILD_DIR"], "reports", "scan_chains.rpt"), "w") as handle:
     handle.write("\n".join(out))
-
-# =============================================================================
-# Frozen table
-# =============================================================================
-# New flops are new clock sinks, and removed cells and filler taken out are
-# start cells that left their places. Sign-off compares this table with the
-# committed one.
-added_flops = sorted(plain(inst.getName()) for inst in new_cells.values()
-                     if scan_stitch.SCAN_FLOP.match(inst.getMaster().getName()))
-removed_cells = sorted(plain(name) for name in plan["removed"])
-
-
-def toml_list(names):
-    return "[\n" + "".join(f'    "{name}",\n' for name in names) + "]"
-
-
-with open(env["FROZEN"], "w") as handle:
-    handle.write("# Frozen table of ECO 1, written by eco/scripts/eco_patch.py\n")
-    handle.write("[frozen]\n")
-    handle.write(f'start = "{env["START_DB"]}"\n')
-    handle.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
-    renamed = sorted(plain(old_name) for old_name, _ in plan["renamed"])
-    handle.write(f"except = {toml_list(added_flops + renamed + removed_cells)}\n")
-    handle.write('reason = "the LANEERASE flops are new clock sinks; a renamed register takes the name that '
-                 'synthesis gives it; the cells removed are gates of the start whose every load moved to '
-                 'the patch"\n')
 
 # =============================================================================
 # Routing

@@ -19,36 +19,44 @@ routed tile is pictured in `runs/dfe_lane_route.png`.
 
 ## Status
 
-**Release 1.1** is commit `e93d9be` (tag `release-1.1`). Run `release-2`
-built it by `make signoff` in a fresh clone beside the locked limits, with
-`build/` empty and the default thread count, then ran `signoff run
---release` on both levels and `make handoff`
-(`runs/2026-12-25_release.rst`). The top's sign-off run within `make
-signoff` was killed by the out-of-memory killer while other runs shared the
-machine; it ran again alone on the same build, and `check-timing` after it.
+**Release 1.1** is commit `e93d9be` (tag `release-1.1`), run `release-2`
+(`runs/2026-12-25_release.rst`): both levels SIGNOFF PASS, both release
+runs SIGNOFF PASS, every own check passing, and the hand-off written.
 
-- tile `dfe_lane`: SIGNOFF PASS, 27 checks; release run SIGNOFF PASS,
-  28 checks;
-- top `veranda_dfe`: SIGNOFF PASS, 30 checks, both modes; release run
-  SIGNOFF PASS, 31 checks;
-- every own check passes: floorplan, cell census, scan shift, four-state
-  reset, and the timing checks (flat timing, views against extraction, top
-  on the views against flat timing, clock report);
-- `make handoff` wrote all 16 views with their `MANIFEST`.
+**ECO 1** adds the `LANEERASE` register (0x820, forced erasure per lane) to
+release 1.1's routed top as a functional ECO (`doc/plan.rst`, section 8;
+`doc/interface.rst`, sections 2.3 and 2.4). The RTL, model, bench, vectors
+and constraints of release 1.1 stay as they are, and `make` still builds
+release 1.1: run `rebuild-1` rebuilt it, and its netlists, LEF and Liberty
+carry the checksums of release 1.1's `MANIFEST`. The change is a set of
+patches in `eco/patches`, and the ECO is a scripted stage of `make` on
+`build/veranda_dfe/6_final.odb` (`eco/eco1.mk`, `eco/scripts`), with its own
+sign-off configuration `signoff/veranda_dfe_eco1.toml`.
 
-The lock compares equal at both levels, both outlines meet their goals, and
-no item stands in `signoff/pending`. Only SIGNOFF PASS counts as signed
-off.
+Run `eco1-1` built ECO 1 on `rebuild-1`'s top at commit `54b313b` (twelve
+threads, `runs/2026-12-25_eco1.rst`). Its plan changes 151 endpoints and adds
+eight flops, and Z3 proves the patched netlist equal to the patched
+synthesis at all 5,246 endpoints. Sign-off of `veranda_dfe_eco1` gives
+**SIGNOFF FAIL**, 28 checks passed: `equiv`, `frozen` (no start cell moved),
+the goals, DRC, LVS, the bench and gate-level runs of the patched design,
+mutants and coverage pass, and four items stand in `signoff/pending`:
 
-Release 1.1 differs from release 1.0 (commit `07e3dab`, tag `release-1.0`,
-run `release-1`) in the top's placement alone: each cell that drives a tile
-input gets an input net of its own, so that a slow edge before it no longer
-reaches the tile's pins. The tile, its views and the top's floorplan are
-those of release 1.0. The commits after `e93d9be` change tests, checks, the
-scripts around the flow and documents, not the layouts.
+- hold at FF, -8.0 ps on three address registers behind the copied decode;
+- clock pin slew at TT, 61.2 ps on three `hclk` pins after the router moved
+  the `hclk` root net;
+- slew over 320 ps at SS on eight new nets, and nine `haddr` ports that the
+  copied decode taps without their input buffers;
+- no `--record` run, since the ECO does not pass.
 
-RTL freeze is declared at commit `8f935ae`, the last one that changed `rtl/`.
-No change after it touched `rtl/`.
+The own checks run on the ECO's layout pass (release match, floorplan, cell
+census, scan shift of all 72 chains, scan replay of `laneerase` with random
+scan data, four-state check of the patched RTL). `eco1-check-timing` and the
+ECO's hand-off were not run. The ECO is not signed off.
+
+**Release 1.2 is not made.** It needs `make signoff` in a fresh clone, with
+`build/` empty, to give SIGNOFF PASS on `dfe_lane`, `veranda_dfe` and
+`veranda_dfe_eco1` with every own check passing, then `signoff run
+--release` on `veranda_dfe_eco1` and `make handoff`. That run was not made.
 
 ## Targets and measured results
 
@@ -91,6 +99,24 @@ figures are those of `runs/signoff.csv`. The tile of `release-2` is that of
 | mutants | 85% and 70% | 96.7% (tile), 93.3% (top), controls 100% | `release-2` |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | `release-2` |
 | planned size | about 224,000 cells | 8 x 34,342 + 15,693 = 290,429 placed | `release-2` |
+
+### ECO 1 against its own targets
+
+Figures of run `eco1-1` from the sign-off of `veranda_dfe_eco1`, with the
+bounds of `signoff/veranda_dfe_eco1.toml`, set before the first ECO run
+(`doc/plan.rst`, section 8.4).
+
+| target | bound | measured | run |
+|---|---|---|---|
+| ECO sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical, record open | `eco1-1` |
+| equivalence with the patched synthesis | proved | `equiv` PASS, 2,835 registers | `eco1-1` |
+| cells moved | 0 | 0 | `eco1-1` |
+| cells added | 2,200 | 664 | `eco1-1` |
+| cells removed | 2,500 | 391 | `eco1-1` |
+| nets rerouted | recorded | 1,550 (748 start nets with changed pins, 663 new, 141 neighbours) | `eco1-1` |
+| setup | 0 ps | +2.7 ps (SS) | `eco1-1` |
+| hold | 0 ps | -8.0 ps (FF), three endpoints | `eco1-1` |
+| release 1.1 rebuilt by `make` | MANIFEST checksums | netlists, LEF and Liberty equal | `rebuild-1` |
 
 ## Tools
 
