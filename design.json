@@ -72,6 +72,7 @@
       "+test=resets",
       "+test=adapt",
       "+test=regs",
+      "+test=laneerase",
       "+test=ahb",
       "+test=cdc"
     ]

@@ -202,10 +202,16 @@ set_false_path -hold \
     -from [get_cells u_cdc.core_reset_reg] -to [get_pins u_cdc.u_core_reset_sync.meta_reg/D]
 
 # Request payload, held from launch until the access completes. Synthesis
-# names the register of address bit 9 after the cfg_master wire that it
-# feeds (erase_access).
+# names the registers of address bits 9 and 3 after the cfg_master wires
+# that they feed (erase_access, lane_access). The set is the write bit, ten
+# address bits and sixteen data bits. A register named otherwise would be
+# timed as a synchronous hclk to rx_clk path and left out of the crossing, so
+# the constraints stop unless the set holds exactly those 27 registers.
 set payload [get_cells {request_write_reg request_address*_reg request_data*_reg
-                        u_master.erase_access_reg}]
+                        u_master.erase_access_reg u_master.lane_access_reg}]
+if {[llength $payload] != 27} {
+    error "request payload: [llength $payload] registers found, 27 expected (write, 10 address and 16 data bits)"
+}
 set_max_delay $rx_period -ignore_clock_latency -from $payload -to [get_clocks rx_clk]
 set_false_path -hold -from $payload -to [get_clocks rx_clk]
 

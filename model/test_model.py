@@ -372,6 +372,127 @@ def test_top_latency():
     assert outputs[177]['fec_erase'] == outputs[177]['fec_valid']
 
 
+# -----------------------------------------------------------------------------
+# LANEERASE
+# -----------------------------------------------------------------------------
+def test_lane_erase_registers():
+    top = vm.VerandaTop()
+    lane_erase = vm.LANE_ERASE_ADDR
+    erase2 = vm.ERASE_BASE + 8
+    for _ in range(10):
+        top.cycle(False, 0)
+    assert top.ahb_read(lane_erase) == (vm.OKAY, 0)
+
+    # Bits 15:8 and 31:16 ignored, no ERASE register touched
+    assert top.ahb_write(lane_erase, 0xFFFFFFFF) == vm.OKAY
+    assert top.ahb_read(lane_erase) == (vm.OKAY, 0xFF)
+    assert all(top.ahb_read(vm.ERASE_BASE + 4 * l) == (vm.OKAY, 0) for l in range(8))
+    assert top.ahb_write(lane_erase, 0x5A5AC35A) == vm.OKAY
+    assert top.ahb_read(lane_erase) == (vm.OKAY, 0x5A)
+    assert [m.forced for m in top.markers] == [l in (1, 3, 4, 6) for l in range(8)]
+
+    # ERASE all ones keeps its meaning
+    assert top.ahb_write(erase2, 0xFFFFFFFF) == vm.OKAY
+    assert top.ahb_read(erase2) == (vm.OKAY, 0x3F3F)
+    assert (top.markers[2].erase_back, top.markers[2].erase_fwd) == (63, 63)
+    assert top.ahb_read(lane_erase) == (vm.OKAY, 0x5A)
+
+    # Unmapped above 0x820, STATUS apart
+    for addr in (0x824, 0x828, 0x83C, 0x8FC, 0xA00, 0xBFC, 0xC04, 0xFFC):
+        assert top.ahb_write(addr, 0xFFFFFFFF) == vm.OKAY
+        assert top.ahb_read(addr) == (vm.OKAY, 0)
+    assert top.ahb_read(lane_erase) == (vm.OKAY, 0x5A)
+    assert top.ahb_read(erase2) == (vm.OKAY, 0x3F3F)
+
+    # A fabric reset keeps it
+    top.fabric_reset(16)
+    for _ in range(200):
+        top.cycle(False, 0)
+    assert top.ahb_read(lane_erase) == (vm.OKAY, 0x5A)
+
+    # A core reset refuses accesses, then clears it with the ERASE registers
+    top.core_reset(44)
+    for _ in range(20):
+        top.cycle(False, 0)
+    assert top.ahb_write(lane_erase, 0xFF) == vm.ERROR
+    assert top.ahb_read(lane_erase) == (vm.ERROR, 0)
+    for _ in range(100):
+        top.cycle(False, 0)
+    assert top.ahb_read(lane_erase) == (vm.OKAY, 0)
+    assert top.ahb_read(erase2) == (vm.OKAY, 0)
+
+    # Landing edges only for erasure registers, and not in the past
+    for addr, landing in ((0x104, 200), (vm.STATUS_ADDR, 200), (lane_erase, 10)):
+        try:
+            top.ahb_write(addr, 1, landing=landing)
+        except ValueError:
+            continue
+        raise AssertionError(f'write to {addr:#05x} landing at {landing} accepted')
+
+
+FORCED_LANES = (2, 5)
+
+
+def lane_erase_run(changes, n=320):
+    """Clean traffic with a 3-word gap; changes are (landing edge, LANEERASE value)."""
+    rng = random.Random(41)
+    valid = [20 <= c < 260 and not 100 <= c < 103 for c in range(n)]
+    top = vm.VerandaTop()
+    outputs = []
+    for c in range(n):
+        for edge, value in changes:
+            if c == edge - 12:
+                assert top.ahb_write(vm.LANE_ERASE_ADDR, value, landing=edge) == vm.OKAY
+        sample = 0
+        for i in range(64):
+            sample |= ((16 * vm.level(rng.randrange(8)) + rng.randint(-5, 5)) & 0xFF) << (8 * i)
+        outputs.append(top.cycle(valid[c], sample))
+    return valid, outputs, top
+
+
+def test_lane_erase_force():
+    # A write landing at edge E acts from the word of cycle E - 73, which
+    # reaches the FEC ports in cycle E + 3. Words 61 and 155 start with held bits.
+    set_edge, clear_edge = 134, 228
+    first, last = 61, 155
+    valid, plain, _ = lane_erase_run([])
+    _, forced, top = lane_erase_run([(set_edge, 0xA524), (clear_edge, 0x0100)])
+
+    held = []
+    count = 0
+    for v in valid:
+        held.append(count if v else 0)
+        count = (count + 24) % 10 if v else 0
+    assert held[first] and held[last] and not all(valid[first:last])
+    assert [entry['leftover'][2] for entry in top.landing_log] == [held[first], held[last]]
+
+    for c, (p, f) in enumerate(zip(plain, forced)):
+        for port in ('ffe_err_valid', 'ffe_err_sign', 'fec_valid', 'fec_symbol'):
+            assert f[port] == p[port], (c, port)
+        w = c - vm.FEC_LATENCY
+        want = p['fec_erase']
+        for l in FORCED_LANES:
+            for q in range(3):
+                slot = 3 * l + q
+                if not p['fec_valid'] >> slot & 1 or not valid[w]:
+                    continue
+                if first <= w < last or (q == 0 and held[w] and first <= w - 1 < last):
+                    want |= 1 << slot
+        assert f['fec_erase'] == want, c
+
+    # Set: slot 0 of the first forced word holds bits of an unforced one
+    lane = 3 * FORCED_LANES[0]
+    landed = forced[set_edge + 3]
+    assert forced[set_edge + 2]['fec_erase'] >> lane & 7 == 0
+    assert landed['fec_erase'] >> lane & 7 == landed['fec_valid'] >> lane & 7 == 0b011
+    assert plain[set_edge + 3]['fec_erase'] >> lane & 7 == 0
+    # Clear: only the slot that carries bits of the last forced word
+    assert forced[clear_edge + 3]['fec_erase'] >> lane & 7 == 0b001
+    assert forced[clear_edge + 4]['fec_erase'] >> lane & 7 == 0
+    assert top.ahb_read(vm.LANE_ERASE_ADDR) == (vm.OKAY, 0)
+    assert top.counters['forced_words'] == 2 * sum(valid[first:last])
+
+
 def main():
     tests = [(name, value) for name, value in globals().items()
              if name.startswith('test_') and callable(value)]

@@ -21,6 +21,10 @@ TILE_EXIT = 9
 ERR_LATENCY = 10
 FEC_LATENCY = 76
 
+# Landing edge of an erasure register write to the FEC ports of the first
+# word judged with it
+LANDING_LATENCY = 3
+
 # Lane register indices
 REG_CTRL = 0
 REG_BURST = 1
@@ -32,6 +36,7 @@ REG_INFO = 22
 
 # Top addresses
 ERASE_BASE = 0x800
+LANE_ERASE_ADDR = 0x820
 STATUS_ADDR = 0xC00
 
 # AHB responses
@@ -449,16 +454,17 @@ def erase_flags(marks, erase_back, erase_fwd):
 
 
 class EraseMarker:
-    """Erasure marking of one lane: backward window and forward down-counter."""
+    """Erasure marking of one lane: backward window, forward down-counter and force."""
 
     def __init__(self):
         self.erase_back = 0
         self.erase_fwd = 0
         self.counter = 0
+        self.forced = False
 
     def leave(self, marks):
         """Word leaving the delay line; marks[i] is the burst mark of word w + i."""
-        erased = any(marks[:self.erase_back + 1]) or self.counter != 0
+        erased = any(marks[:self.erase_back + 1]) or self.counter != 0 or self.forced
         if marks[0]:
             self.counter = self.erase_fwd
         elif self.counter:
@@ -511,7 +517,9 @@ class VerandaTop:
 
     Register accesses land between cycles. They are exact only while the
     datapath is idle, and an access that falls where the fabric's view of the
-    core reset is still settling raises ValueError.
+    core reset is still settling raises ValueError. A write to an erasure
+    register can instead be given the rx_clk edge at which cfg_master takes
+    it, and is then exact in traffic too.
     """
 
     def __init__(self, float_taps=FLOAT_TAPS):
@@ -530,10 +538,14 @@ class VerandaTop:
             'erased_words': 0,
             'forward_only_erasures': 0,
             'forward_across_gap': 0,
+            'forced_words': 0,
             'flushes': 0,
         }
         self.flush_sizes = {}
         self.reset_snapshots = []
+        self.landings = []
+        self.landing_log = []
+        self.leaving = [(False, False)] * LANES
         self.decision_log = None
         self._clear_core()
 
@@ -558,7 +570,14 @@ class VerandaTop:
     def cycle(self, valid, sample512):
         """One rx_clk cycle; returns the port values during it."""
         t = self.cycle_number
+        landed = False
+        while self.landings and self.landings[0][0] == t:
+            _, addr, value = self.landings.pop(0)
+            self._land(t - LANDING_LATENCY, addr, value)
+            landed = True
         out = self._outputs(t)
+        if landed:
+            self.landing_log[-1]['first'] = list(self.leaving)
 
         # Tiles
         entering_valid, entering = self.feeder.popleft()
@@ -579,6 +598,8 @@ class VerandaTop:
                 self.counters['valid_words'] += 1
 
         if self.core_resets and self.core_resets[-1][0] == t:
+            if self.landings:
+                raise ValueError(f'core reset in cycle {t} with an erasure write in flight')
             self._snapshot_reset(t)
             self._clear_core()
         self.cycle_number = t + 1
@@ -621,12 +642,17 @@ class VerandaTop:
                 marks.append(entry is not None and entry[2])
             entry = ring[word % RESULT_SIZE]
             valid = entry is not None and entry[0]
+            forced = marker.forced
+            windowed = any(marks) or marker.counter != 0
             erased = marker.leave(marks)
+            self.leaving[l] = (valid, windowed)
             if marks[0]:
                 self.last_mark_word[l] = word
+            if valid and forced:
+                self.counters['forced_words'] += 1
             if valid and erased:
                 self.counters['erased_words'] += 1
-                if not any(marks):
+                if not forced and not any(marks):
                     self.counters['forward_only_erasures'] += 1
                     if self._gap_between(l, self.last_mark_word[l], word):
                         self.counters['forward_across_gap'] += 1
@@ -704,19 +730,52 @@ class VerandaTop:
     # -------------------------------------------------------------------------
     # AHB
     # -------------------------------------------------------------------------
-    def ahb_write(self, addr, data):
-        """Word write; returns the response."""
+    def _erasure_write(self, addr, value):
+        if addr == LANE_ERASE_ADDR:
+            for l, marker in enumerate(self.markers):
+                marker.forced = bool(value >> l & 1)
+        else:
+            marker = self.markers[(addr >> 2) & 7]
+            marker.erase_back = value & 0x3F
+            marker.erase_fwd = (value >> 8) & 0x3F
+
+    def _land(self, edge, addr, value):
+        # Gearbox bits held ahead of the first word judged with the write
+        self.landing_log.append({
+            'edge': edge,
+            'addr': addr,
+            'value': value,
+            'forced': [marker.forced for marker in self.markers],
+            'leftover': [gearbox.count for gearbox in self.gearboxes],
+        })
+        self._erasure_write(addr, value)
+
+    def ahb_write(self, addr, data, landing=None):
+        """Word write; returns the response.
+
+        landing is the rx_clk edge (cycle number) at which an erasure register
+        takes the write. The FEC ports carry the first word judged with it in
+        cycle landing + 3.
+        """
         value = data & 0xFFFF
+        erasure = ERASE_BASE <= addr <= LANE_ERASE_ADDR
+        if landing is not None and not erasure:
+            raise ValueError(f'landing edge given for a write to {addr:#05x}')
         if addr < ERASE_BASE:
             if self._core_in_reset():
                 return ERROR
             self.lanes[(addr >> 8) & 7].write((addr >> 2) & 63, value)
-        elif addr < ERASE_BASE + 4 * LANES:
+        elif erasure:
             if self._core_in_reset():
                 return ERROR
-            marker = self.markers[(addr >> 2) & 7]
-            marker.erase_back = value & 0x3F
-            marker.erase_fwd = (value >> 8) & 0x3F
+            if landing is None:
+                self._erasure_write(addr, value)
+            else:
+                due = landing + LANDING_LATENCY
+                if due < self.cycle_number:
+                    raise ValueError(f'landing edge {landing} already passed')
+                self.landings.append((due, addr, value))
+                self.landings.sort()
         elif addr == STATUS_ADDR:
             if not self._core_in_reset() and value & 2:
                 self.status_sticky = 0
@@ -733,6 +792,10 @@ class VerandaTop:
                 return ERROR, 0
             marker = self.markers[(addr >> 2) & 7]
             return OKAY, marker.erase_back | marker.erase_fwd << 8
+        if addr == LANE_ERASE_ADDR:
+            if self._core_in_reset():
+                return ERROR, 0
+            return OKAY, sum(int(marker.forced) << l for l, marker in enumerate(self.markers))
         if addr == STATUS_ADDR:
             return OKAY, int(self._core_in_reset()) | self.status_sticky << 1
         return OKAY, 0

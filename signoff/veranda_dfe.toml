@@ -89,8 +89,8 @@ reason = "request and acknowledge toggles, each through a two-flop sync_2ff with
 
 [[crossing]]
 scheme = "qualified"
-from   = ["request_write_reg", "request_address[*]_reg", "u_master.erase_access_reg", "request_data[*]_reg"]
-reason = "request payload, held on hclk from the request toggle flip until the access completes. rx_clk takes it only with request, three cycles after the synchronized toggle changes, and in the response that follows. u_master.erase_access_reg is the flop of request_address[9], named by synthesis after the erase_access wire"
+from   = ["request_write_reg", "request_address[*]_reg", "u_master.erase_access_reg", "u_master.lane_access_reg", "request_data[*]_reg"]
+reason = "request payload, held on hclk from the request toggle flip until the access completes. rx_clk takes it only with request, three cycles after the synchronized toggle changes, and in the response that follows. u_master.erase_access_reg and u_master.lane_access_reg are the flops of request_address[9] and [3], named by synthesis after the erase_access and lane_access wires"
 
 [[crossing]]
 scheme = "qualified"

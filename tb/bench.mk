@@ -15,6 +15,7 @@ BENCH_RUNS := \
   +test=resets \
   +test=adapt \
   +test=regs \
+  +test=laneerase \
   +test=ahb \
   +test=cdc
 
@@ -111,3 +112,41 @@ bench-settle: $(SETTLE_BIN)
 	if [ $$request -eq 0 ] || [ $$ack -eq 0 ]; then echo "bench-settle: race not reproduced"; failed=$$((failed + 1)); fi; \
 	if [ $$failed -ne 0 ]; then echo "bench-settle: $$failed failures"; exit 1; fi; \
 	echo "bench-settle: all runs passed"
+
+# ============================================================================
+# Landing run
+# ============================================================================
+# The laneerase vectors with a monitor bound into cfg_master, which matches
+# every erasure register write that the core takes with landing.hex and checks
+# the edge of each write in traffic. The monitor reaches inside the design, so
+# this run stays out of BENCH_RUNS and the sign-off.
+LANDING_DIR     := $(BENCH_DIR)/landing
+LANDING_BIN     := $(LANDING_DIR)/obj/V$(BENCH_TOP)
+LANDING_TESTS   := laneerase
+LANDING_CASES   := tests/cases
+LANDING_SOURCES := $(BENCH_SOURCES) tb/landing_monitor.sv
+
+.PHONY: bench-landing
+
+$(LANDING_BIN): $(LANDING_SOURCES) tb/bench.mk
+	@mkdir -p $(LANDING_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+	  --top-module $(BENCH_TOP) --Mdir $(LANDING_DIR)/obj $(LANDING_SOURCES) \
+	  > $(LANDING_DIR)/build.log 2>&1 || { tail -n 40 $(LANDING_DIR)/build.log; exit 1; }
+	@echo "bench-landing build: $$(grep -c '^%Warning' $(LANDING_DIR)/build.log) warnings"
+
+# Every listed write must be seen, or the run did not check them all
+bench-landing: $(LANDING_BIN)
+	@failed=0; \
+	for name in $(LANDING_TESTS); do \
+	  log=$(LANDING_DIR)/$$name.log; \
+	  listed=$$(cat $(LANDING_CASES)/$$name/landing.hex 2>/dev/null | grep -vc '^//'); \
+	  tb/run_bench.sh $(LANDING_BIN) $$log $$name +test=$$name +cases=$(LANDING_CASES) \
+	    +period_ns=$(BENCH_PERIOD_NS) || failed=$$((failed + 1)); \
+	  seen=$$(grep -c '^LANDING op' $$log); \
+	  traffic=$$(grep -c '^LANDING op .* as listed' $$log); \
+	  echo "bench-landing: $$name: $$seen of $$listed listed writes seen, $$traffic of them in traffic at their edges"; \
+	  if [ $$listed -eq 0 ] || [ $$seen -ne $$listed ] || [ $$traffic -eq 0 ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "bench-landing: $$failed failures"; exit 1; fi; \
+	echo "bench-landing: all runs passed"

@@ -22,12 +22,14 @@ module veranda_dfe_tb;
   localparam int RELEASE_LAG    = 4;
   localparam int SETTLE_CYCLES  = 100;
   localparam int TRANSFER_LIMIT = 2000;
+  localparam int TRAFFIC_LIMIT  = 64;
   localparam int REPORT_LIMIT   = 12;
   localparam int MESSAGE_LIMIT  = 40;
   localparam int SKEW_PS        = 10;
 
-  localparam logic [11:0] ERASE_ADDR  = 12'h800;
-  localparam logic [11:0] STATUS_ADDR = 12'hC00;
+  localparam logic [11:0] ERASE_ADDR     = 12'h800;
+  localparam logic [11:0] LANEERASE_ADDR = 12'h820;
+  localparam logic [11:0] STATUS_ADDR    = 12'hC00;
 
   localparam logic [1:0]  IDLE   = 2'b00;
   localparam logic [1:0]  BUSY   = 2'b01;
@@ -36,7 +38,7 @@ module veranda_dfe_tb;
   localparam logic [2:0]  WORD   = 3'b010;
   localparam logic [31:0] JUNK   = 32'hDEAD_BEEF;
 
-  localparam logic [11:0] UNMAPPED [6] = '{12'h820, 12'h8FC, 12'hA00, 12'hBFC, 12'hC04, 12'hFFC};
+  localparam logic [11:0] UNMAPPED [6] = '{12'h824, 12'h8FC, 12'hA00, 12'hBFC, 12'hC04, 12'hFFC};
 
   localparam logic [15:0] TAP1_RESET = 16'h0000;
   localparam logic [15:0] THR6_RESET = 16'h3000;
@@ -736,20 +738,29 @@ module veranda_dfe_tb;
       if (int'(start) >= cycles) abort_run($sformatf("operation %0d at cycle %0d, after the end", n, start));
 
       case (kind)
-        4'd1, 4'd2: begin
+        // A write in traffic lands at an edge fixed by its start, so it must
+        // start on time
+        4'd1, 4'd2, 4'd5: begin
           if (want > 4'd1) abort_run($sformatf("operation %0d: response code %0d", n, want));
+          if (kind == 4'd5 && cycle >= int'(start))
+            fail($sformatf("operation %0d: started late, in cycle %0d instead of %0d", n, cycle, start));
           wait (cycle >= int'(start));
-          ahb_word(kind == 4'd1, address, data, WORD, 1'b0, resp, rdata, waits);
+          ahb_word(kind != 4'd2, address, data, WORD, 1'b0, resp, rdata, waits);
           if (resp != (want[0] ? RESP_ERROR : RESP_OKAY))
             fail($sformatf("operation %0d (%s 0x%03h): answered %s, expected %s", n,
-                           kind == 4'd1 ? "write" : "read", address, resp_name(resp),
+                           kind != 4'd2 ? "write" : "read", address, resp_name(resp),
                            want[0] ? "ERROR" : "OKAY"));
           else if (kind == 4'd2 && resp == RESP_OKAY && rdata !== data)
             fail($sformatf("operation %0d: read of 0x%03h returned 0x%08h, expected 0x%08h",
                            n, address, rdata, data));
-          if (cycle >= gap_end[start])
+          if (kind == 4'd5) begin
+            if (cycle >= int'(start) + TRAFFIC_LIMIT)
+              fail($sformatf("operation %0d: write in traffic finished in cycle %0d, %0d or more cycles after it started",
+                             n, cycle, TRAFFIC_LIMIT));
+          end else if (cycle >= gap_end[start]) begin
             fail($sformatf("operation %0d: finished in cycle %0d, after its gap ended in cycle %0d",
                            n, cycle, gap_end[start]));
+          end
         end
 
         4'd3: begin
@@ -913,6 +924,7 @@ module veranda_dfe_tb;
       read_check(lane_register(lane, 63), '0, $sformatf("lane %0d unmapped index 63", lane));
       read_check(erase_register(lane), '0, $sformatf("ERASE%0d after reset", lane));
     end
+    read_check(LANEERASE_ADDR, '0, "LANEERASE after reset");
     read_check(STATUS_ADDR, 32'h2, "STATUS after the power-on reset");
   endtask
 
@@ -928,6 +940,13 @@ module veranda_dfe_tb;
     write_okay(erase_register(4), 32'hFFFF_FFFF);
     read_check(erase_register(4), 32'h0000_3F3F, "ERASE4 after writing all ones");
     read_check(erase_register(3), '0, "ERASE3 untouched");
+    read_check(LANEERASE_ADDR, '0, "LANEERASE untouched by ERASE4");
+    write_okay(LANEERASE_ADDR, 32'hFFFF_FFFF);
+    read_check(LANEERASE_ADDR, 32'h0000_00FF, "LANEERASE after writing all ones");
+    read_check(erase_register(4), 32'h0000_3F3F, "ERASE4 untouched by LANEERASE");
+    read_check(erase_register(0), '0, "ERASE0 untouched by LANEERASE");
+    write_okay(LANEERASE_ADDR, 32'h0000_FF00);
+    read_check(LANEERASE_ADDR, '0, "LANEERASE after writing bits 15:8");
     write_okay(erase_register(4), '0);
 
     // Unmapped addresses
@@ -1278,11 +1297,14 @@ module veranda_dfe_tb;
     test_core_in_reset(lane_register(0, 2), 32'h0000_5A5A, {16'h0, TAP1_RESET});
     test_core_in_reset(lane_register(7, 9), 32'h0000_1234, {16'h0, THR6_RESET});
     test_core_in_reset(erase_register(7), 32'h0000_0203, '0);
+    write_okay(LANEERASE_ADDR, 32'h0000_0081);
+    test_core_in_reset(LANEERASE_ADDR, 32'h0000_00A5, '0);
     test_launch_race();
     test_sizes();
     test_idle_busy();
     test_fabric_first_cycle(lane_register(3, 2), 32'h0000_1357);
     test_fabric_first_cycle(erase_register(5), 32'h0000_0A0B);
+    test_fabric_first_cycle(LANEERASE_ADDR, 32'h0000_0042);
     test_fabric_first_cycle(lane_register(7, 12), 32'h0000_0246);
   endtask
 
@@ -1559,7 +1581,7 @@ module veranda_dfe_tb;
     $display("%s: rx_clk %0d ps, hclk %0d ps", test_name, rx_period_ps, HCLK_PS);
 
     case (test_name)
-      "workload", "reflect", "extremes", "gaps", "resets", "adapt", "regs": begin
+      "workload", "reflect", "extremes", "gaps", "resets", "adapt", "regs", "laneerase": begin
         test_vectors(test_name);
       end
       "ahb", "cdc": begin

@@ -48,7 +48,7 @@ module ahb_slave (
   assign transfer   = state == IDLE && hsel && hready && htrans[1];
   assign word_size  = hsize == 3'b010;
   assign status_hit = haddr[11:2] == 10'h300;
-  assign core_hit   = !haddr[11] || haddr[11:5] == 7'h40;
+  assign core_hit   = !haddr[11] || haddr[11:5] == 7'h40 || haddr[11:2] == 10'h208;
   assign refused    = !word_size || (core_hit && core_in_reset);
   assign start      = transfer && !refused && core_hit;
   assign launch     = state == LAUNCH && !core_in_reset;

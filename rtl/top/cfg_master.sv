@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// cfg_master.sv : configuration chain master and ERASE registers
+// cfg_master.sv : configuration chain master and erasure registers
 // -----------------------------------------------------------------------------
 module cfg_master (
   input  logic            rx_clk,
@@ -17,10 +17,12 @@ module cfg_master (
   input  logic [31:0]     chain_return,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0][5:0] erase_back,
-  output logic [7:0][5:0] erase_fwd
+  output logic [7:0][5:0] erase_fwd,
+  output logic [7:0]      lane_erase
 );
 
   logic        erase_access;
+  logic        lane_access;
   logic [2:0]  erase_lane;
   logic        chain_access;
   logic        waiting;
@@ -30,6 +32,7 @@ module cfg_master (
 
   // Request decode
   assign erase_access = request_address[9];
+  assign lane_access  = request_address[3];
   assign erase_lane   = request_address[2:0];
   assign chain_access = request && !erase_access;
 
@@ -71,15 +74,25 @@ module cfg_master (
     if (!rst_n) begin
       erase_back <= '0;
       erase_fwd  <= '0;
-    end else if (request && erase_access && request_write) begin
+    end else if (request && erase_access && !lane_access && request_write) begin
       erase_back[erase_lane] <= request_data[5:0];
       erase_fwd[erase_lane]  <= request_data[13:8];
     end
   end
 
+  // LANEERASE register
+  always_ff @(posedge rx_clk) begin
+    if (!rst_n)
+      lane_erase <= '0;
+    else if (request && erase_access && lane_access && request_write)
+      lane_erase <= request_data[7:0];
+  end
+
   // Response
   assign response       = (request && erase_access) || (waiting && return_valid && !fabric_in_reset);
   assign response_error = waiting && !return_answered;
-  assign response_data  = waiting ? return_data : {2'b0, erase_fwd[erase_lane], 2'b0, erase_back[erase_lane]};
+  assign response_data  = waiting      ? return_data :
+                          lane_access  ? {8'b0, lane_erase} :
+                                         {2'b0, erase_fwd[erase_lane], 2'b0, erase_back[erase_lane]};
 
 endmodule

@@ -6,6 +6,7 @@ module erasure_mark (
   input  logic        rst_n,
   input  logic [5:0]  erase_back,
   input  logic [5:0]  erase_fwd,
+  input  logic        lane_erase,
   input  logic [7:0]  res_burst,
   input  logic        line_valid,
   input  logic [23:0] line_decision,
@@ -43,7 +44,8 @@ module erasure_mark (
       forward_count <= forward_count - 6'd1;
   end
 
-  assign erase = |(marks & window) || forward_count != 6'd0;
+  // A forced lane marks every word, so held bits carry it too
+  assign erase = |(marks & window) || forward_count != 6'd0 || lane_erase;
 
   // Output stage
   always_ff @(posedge rx_clk) begin

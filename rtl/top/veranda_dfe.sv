@@ -45,6 +45,7 @@ module veranda_dfe
   logic [LANES:0][CHAIN_BITS-1:0] chain;
   logic [LANES-1:0][5:0]          erase_back;
   logic [LANES-1:0][5:0]          erase_fwd;
+  logic [LANES-1:0]               lane_erase;
   logic                           core_in_reset;
   logic                           start;
   logic                           launch;
@@ -323,6 +324,7 @@ module veranda_dfe
     .rst_n           (core_rst_n),
     .erase_back      (erase_back[0]),
     .erase_fwd       (erase_fwd[0]),
+    .lane_erase      (lane_erase[0]),
     .res_valid       (res_valid[0]),
     .res_decision    (res_decision[0]),
     .res_reliability (res_reliability[0]),
@@ -337,6 +339,7 @@ module veranda_dfe
     .rst_n           (core_rst_n),
     .erase_back      (erase_back[1]),
     .erase_fwd       (erase_fwd[1]),
+    .lane_erase      (lane_erase[1]),
     .res_valid       (res_valid[1]),
     .res_decision    (res_decision[1]),
     .res_reliability (res_reliability[1]),
@@ -351,6 +354,7 @@ module veranda_dfe
     .rst_n           (core_rst_n),
     .erase_back      (erase_back[2]),
     .erase_fwd       (erase_fwd[2]),
+    .lane_erase      (lane_erase[2]),
     .res_valid       (res_valid[2]),
     .res_decision    (res_decision[2]),
     .res_reliability (res_reliability[2]),
@@ -365,6 +369,7 @@ module veranda_dfe
     .rst_n           (core_rst_n),
     .erase_back      (erase_back[3]),
     .erase_fwd       (erase_fwd[3]),
+    .lane_erase      (lane_erase[3]),
     .res_valid       (res_valid[3]),
     .res_decision    (res_decision[3]),
     .res_reliability (res_reliability[3]),
@@ -379,6 +384,7 @@ module veranda_dfe
     .rst_n           (core_rst_n),
     .erase_back      (erase_back[4]),
     .erase_fwd       (erase_fwd[4]),
+    .lane_erase      (lane_erase[4]),
     .res_valid       (res_valid[4]),
     .res_decision    (res_decision[4]),
     .res_reliability (res_reliability[4]),
@@ -393,6 +399,7 @@ module veranda_dfe
     .rst_n           (core_rst_n),
     .erase_back      (erase_back[5]),
     .erase_fwd       (erase_fwd[5]),
+    .lane_erase      (lane_erase[5]),
     .res_valid       (res_valid[5]),
     .res_decision    (res_decision[5]),
     .res_reliability (res_reliability[5]),
@@ -407,6 +414,7 @@ module veranda_dfe
     .rst_n           (core_rst_n),
     .erase_back      (erase_back[6]),
     .erase_fwd       (erase_fwd[6]),
+    .lane_erase      (lane_erase[6]),
     .res_valid       (res_valid[6]),
     .res_decision    (res_decision[6]),
     .res_reliability (res_reliability[6]),
@@ -421,6 +429,7 @@ module veranda_dfe
     .rst_n           (core_rst_n),
     .erase_back      (erase_back[7]),
     .erase_fwd       (erase_fwd[7]),
+    .lane_erase      (lane_erase[7]),
     .res_valid       (res_valid[7]),
     .res_decision    (res_decision[7]),
     .res_reliability (res_reliability[7]),
@@ -493,7 +502,8 @@ module veranda_dfe
     .chain_launch    (chain[0]),
     .chain_return    (chain[8]),
     .erase_back      (erase_back),
-    .erase_fwd       (erase_fwd)
+    .erase_fwd       (erase_fwd),
+    .lane_erase      (lane_erase)
   );
 
 endmodule
