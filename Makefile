@@ -32,7 +32,6 @@ include flow/flow.mk
 include flow/top.mk
 include tools/checks.mk
 include tests/checks.mk
-include eco/eco1.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------

@@ -5,15 +5,13 @@
 # =============================================================================
 # Sources
 # =============================================================================
-# The defaults read the outputs of lane-views and of ECO 1's finish and
-# extraction, which make signoff builds, so make brings them up to date
-# first. The top of release 1.1 is HANDOFF_TOP_BUILD=build/veranda_dfe with
-# HANDOFF_MODE_SDC=constraints/veranda_dfe.sdc. Other build folders are read
-# as they stand.
+# The defaults read the outputs of lane-views, top-finish and top-handoff,
+# which are the stages that make signoff builds, so make brings them up to
+# date first. Other build folders are read as they stand.
 HANDOFF_DIR        ?= build/handoff
 HANDOFF_TILE_BUILD ?= $(lane_BUILD)
-HANDOFF_TOP_BUILD  ?= $(eco1_BUILD)
-HANDOFF_MODE_SDC   ?= $(eco1_SDC)
+HANDOFF_TOP_BUILD  ?= $(top_BUILD)
+HANDOFF_MODE_SDC   ?= $(top_MODE_SDC)
 HANDOFF_CORNERS    := SS TT FF
 HANDOFF_MODES      := func shift
 

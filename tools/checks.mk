@@ -16,8 +16,8 @@ TIMING_TOP_SDC  ?= constraints/veranda_dfe.sdc
 
 # The hand-off folder against the final database that sign-off reads
 HANDOFF_CHECK_DIR ?= build/handoff
-HANDOFF_CHECK_ODB ?= build/veranda_dfe_eco1/6_final.odb
-HANDOFF_CHECK_SDC ?= build/veranda_dfe_eco1/src/constraints/veranda_dfe.sdc
+HANDOFF_CHECK_ODB ?= build/veranda_dfe/6_final.odb
+HANDOFF_CHECK_SDC ?= constraints/veranda_dfe.sdc
 
 timing_levels = --tile-netlist $(TIMING_TILE_RUN)/layout/final.v \
                 --tile-spef '$(TIMING_TILE_RUN)/parasitics/{corner}.spef' \

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# signoff.sh : both levels and ECO 1 to GDS, sign-off and own checks
+# signoff.sh : both levels to GDS, sign-off and own checks
 # -----------------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/.."
@@ -16,7 +16,7 @@ failed=()
 # Builds
 # =============================================================================
 # A build that fails stops here, since every later step reads its output.
-if ! make --no-print-directory lane-views top-finish top-handoff eco1-handoff; then
+if ! make --no-print-directory lane-views top-finish top-handoff; then
     echo "signoff: the layout build failed"
     exit 1
 fi
@@ -24,9 +24,8 @@ fi
 # =============================================================================
 # Sign-off runs
 # =============================================================================
-# The tile runs first, because the top's levels check reads its run. ECO 1
-# is the top after its functional ECO.
-levels=(dfe_lane veranda_dfe veranda_dfe_eco1)
+# The tile runs first, because the top's levels check reads its run.
+levels=(dfe_lane veranda_dfe)
 for level in "${levels[@]}"; do
     signoff run "signoff/$level.toml" -j "$jobs" ${SIGNOFF_ARGS:-} > "$log/$level.log" 2>&1
     verdict[$level]=$(grep -E '^SIGNOFF ' "$log/$level.log" | tail -n 1)
@@ -40,7 +39,7 @@ checks=(
     "floorplan_lane openroad -python -no_splash -exit tools/check_floorplan.py lane build/dfe_lane/6_final.odb"
     "floorplan_top openroad -python -no_splash -exit tools/check_floorplan.py top build/veranda_dfe/6_final.odb"
 )
-for target in $(make --no-print-directory -s own-checks-list) $(make --no-print-directory -s eco1-own-checks-list); do
+for target in $(make --no-print-directory -s own-checks-list); do
     checks+=("$target make --no-print-directory $target")
 done
 for entry in "${checks[@]}"; do

@@ -7,8 +7,7 @@
 # the drivers of clock nets whose pins come within SLEW_MARGIN of it swap to
 # the fastest flavour of the same footprint, which moves no pin and needs no
 # routing. Where the wire, not the driver, sets the slew, the swap gains
-# little (about 1 ps on the hclk leaf of run eco1-1), and the notes say what
-# is left for sign-off to judge.
+# little, and the notes say what is left for sign-off to judge.
 source $::env(STAGE_COMMON)
 source flow/scripts/measure.tcl
 
@@ -16,8 +15,8 @@ read_clocked_stage $::env(SPEF)
 set limit [expr {$::env(CLOCK_SLEW) - $::env(SLEW_MARGIN)}]
 
 # Each register clock pin's slew, as sign-off reads it at TT. A limit set
-# with set_max_transition -clock_path did not flag the pins that sign-off
-# failed in run eco1-1, so the pins are read one by one.
+# with set_max_transition -clock_path misses pins that sign-off fails, so
+# the pins are read one by one.
 proc clock_pins_over {limit} {
     set over {}
     foreach pin [all_registers -clock_pins] {

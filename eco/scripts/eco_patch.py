@@ -15,6 +15,7 @@ sys.path.insert(0, "flow/scripts")
 import scan_stitch  # noqa: E402
 
 env = os.environ
+eco_name = env["ECO_NAME"]
 tech = openroad.Tech()
 design = openroad.Design(tech)
 PLAIN_FLOP = re.compile(r"^DFFHQNx([1-4])_ASAP7_75t_(R|L|SL)$")
@@ -109,9 +110,9 @@ def net_of(reference, near):
         net = ports[plain(reference["port"])].getNet()
     else:
         master = db.findMaster("TIEHIx1_ASAP7_75t_R" if reference["constant"] else "TIELOx1_ASAP7_75t_R")
-        tie = odb.dbInst_create(block, master, f"eco1_tie_{ties}")
+        tie = odb.dbInst_create(block, master, f"{eco_name}_tie_{ties}")
         ties += 1
-        net = odb.dbNet_create(block, f"eco1_tie_net_{ties}")
+        net = odb.dbNet_create(block, f"{eco_name}_tie_net_{ties}")
         tie.findITerm("H" if reference["constant"] else "L").connect(net)
         new_cells[tie.getName()] = tie
         return net
@@ -324,11 +325,10 @@ tcl("check_placement")
 # =============================================================================
 # Scan
 # =============================================================================
-# Each new register joins the top's own chain where it adds the least scan
-# wire, between two flops that stay in order, so the rest of the chain keeps
-# its order. A chain
-# takes a flop only while it stays within one flop of the longest chain's
-# start length, so that the chains stay balanced within one flop.
+# Each new register joins one of the SCAN_CHAINS where it adds the least
+# scan wire, between two flops that stay in order, so the rest of the chain
+# keeps its order. A chain takes a flop only while it stays within one flop
+# of the longest chain's start length, so that the chains stay balanced.
 def chain_order(chain):
     """Flops of a chain from its scan_in port, through any repeaters that
     placement and repair put on the scan wires."""
@@ -365,7 +365,7 @@ def chain_order(chain):
     return order
 
 
-chains = {chain: chain_order(chain) for chain in range(64, 71)}
+chains = {chain: chain_order(chain) for chain in map(int, env["SCAN_CHAINS"].split())}
 chain_limit = max(len(order) for order in chains.values()) + 1
 scan_flops = [inst for inst in block.getInsts() if scan_stitch.SCAN_FLOP.match(inst.getMaster().getName())
               and plain(inst.getName()) in start_names]
@@ -432,9 +432,8 @@ for name, inst in sorted(new_cells.items()):
 # driver gives those loads to a chain of repeaters every REPEATER_PITCH um
 # towards them. Where a new flop drives, the chain starts with a buffer
 # beside it, so that the long wire hangs on a cell that repair may size and
-# not on the scan flop's weak QN (in run eco1-1 a LANEERASE flop drove 197 um
-# and read 484 ps at SS). Gates get no such buffer, since repair sizes them
-# and each stage costs setup on the hclk to rx_clk payload paths. The tiles
+# not on the scan flop's weak QN. Gates get no such buffer, since repair
+# sizes them and each added stage costs setup on their paths. The tiles
 # and SRAMs leave no sites under most such lines, so a repeater whose nearest
 # free site lies more than REPEATER_SLIP um off its point is left out: placed
 # there, it would lengthen the wire that it was to cut.
@@ -470,7 +469,7 @@ for net_name in sorted(net.getName() for net in nets.values()):
     previous = net
     placed = 0
     for share in shares:
-        buffer = odb.dbInst_create(block, repeater_master, f"eco1_repeater_{repeaters}")
+        buffer = odb.dbInst_create(block, repeater_master, f"{eco_name}_repeater_{repeaters}")
         x = origin[0] + (target[0] - origin[0]) * share
         y = origin[1] + (target[1] - origin[1]) * share
         place_at(buffer, x, y)
@@ -480,7 +479,7 @@ for net_name in sorted(net.getName() for net in nets.values()):
             odb.dbInst_destroy(buffer)
             dropped += 1
             continue
-        output = odb.dbNet_create(block, f"eco1_repeater_net_{repeaters}")
+        output = odb.dbNet_create(block, f"{eco_name}_repeater_net_{repeaters}")
         repeaters += 1
         placed += 1
         buffer.findITerm("A").connect(previous)
@@ -511,8 +510,7 @@ if repeaters:
 # Repair puts its buffers where the wire runs, over tiles and SRAMs as well,
 # and a buffer that takes the nearest free site may sit far from there. So
 # repair runs again on the placed result until no pin of a new or changed
-# net breaks its slew or capacitance limit by the estimate, which read the
-# new nets of run eco1-1 up to 17% slower than their extraction.
+# net breaks its slew or capacitance limit by the placement estimate.
 start_masters = {inst.getName(): inst.getMaster() for inst in block.getInsts()
                  if plain(inst.getName()) in start_names and inst.getMaster().getName() not in fill_masters}
 
@@ -588,9 +586,8 @@ def over_limits():
 
 # New nets are held to REPAIR_SLEW ps, below the library's 320 ps: a slow
 # edge is a slow stage, and the copied cells come at the drive that
-# synthesis gave them for its own placement. In a trial of this stage, a
-# copied BUFx2 drove seven loads 80 um apart at 203 ps on the hclk to rx_clk
-# path into a LANEERASE flop. Held start nets keep their own limits.
+# synthesis gave them for its own placement. Held start nets keep their own
+# limits.
 tcl(f"set_max_transition {env['REPAIR_SLEW']} [current_design]")
 new_names = {key: inst.getName() for key, inst in new_cells.items()}
 tcl("estimate_parasitics -placement")
@@ -622,8 +619,7 @@ for pin in left:
 # buffers, so an endpoint that misses hold at FF by the estimate, by less
 # than the margin, on a path through a new or changed net, gets a delay
 # buffer at its pin, a pass at a time. The endpoint's own net may be a
-# start net: the hold misses of run eco1-1 ended on start registers behind
-# the copied decode.
+# start net, since a copied cone often ends on start registers.
 hold_list = os.path.join(env["BUILD_DIR"], "reports", "eco_hold_nets.txt")
 tcl("set ::eco_hold_buffers 0")
 for hold_pass in range(4):
@@ -651,7 +647,7 @@ foreach path_end [find_timing_paths -path_delay min -corner FF -slack_max {env['
     }}
     if {{!$through}} continue
     insert_buffer -buffer_cell {env['HOLD_BUFFER']} -load_pins $pin \\
-        -buffer_name eco1_hold_$::eco_hold_buffers -net_name eco1_hold_net_$::eco_hold_buffers
+        -buffer_name {eco_name}_hold_$::eco_hold_buffers -net_name {eco_name}_hold_net_$::eco_hold_buffers
     incr ::eco_hold_buffers
     incr count
 }}
@@ -671,15 +667,14 @@ note(f"new-net pins over limits {len(left)} after hold buffering, by the estimat
 # =============================================================================
 # Spacing of long new nets
 # =============================================================================
-# In run eco1-1 two new nets ran beside the hclk leaf wire above lane 0 on
-# the adjacent M2 track for 40 um, and their coupling (3.7 fF) took the
-# clock pin slew at TT from 48.7 to 61.2 ps. New nets whose loads spread
-# over more than SPACED_REACH um route at twice the minimum spacing, the
+# A long new net on the track beside a clock leaf wire couples into it and
+# slows the edge at the clock pins. New nets whose loads spread over more
+# than SPACED_REACH um therefore route at twice the minimum spacing, the
 # rule that the top's clock trunk uses.
 spaced_reach = float(env["SPACED_REACH"]) * microns
-spacing_rule = block.findNonDefaultRule("eco1_spacing")
+spacing_rule = block.findNonDefaultRule(f"{eco_name}_spacing")
 if spacing_rule is None:
-    spacing_rule = odb.dbTechNonDefaultRule_create(block, "eco1_spacing")
+    spacing_rule = odb.dbTechNonDefaultRule_create(block, f"{eco_name}_spacing")
     for layer in db.getTech().getLayers():
         if layer.getType() != "ROUTING":
             continue
@@ -724,7 +719,7 @@ with open(os.path.join(env["BUILD_DIR"], "reports", "scan_chains.rpt"), "w") as 
 # =============================================================================
 # Routing
 # =============================================================================
-tcl("filler_placement -prefix eco1_fill_ {" + env["FILL_CELLS"] + "}")
+tcl(f"filler_placement -prefix {eco_name}_fill_ {{" + env["FILL_CELLS"] + "}")
 tcl("global_connect")
 tcl("check_supplies")
 held = []

@@ -7,11 +7,10 @@
 # the guides that the database keeps for every net.
 #
 # On a routed block, the router can stop with DRT-1231 on a pin whose access
-# point it lost, on a net that the patch did not touch (u_out3.u_erasure
-# marks[31]_reg/SE in the first try of this stage, in its second pass).
-# make then runs this stage again from the same database, and each pin that
-# the router named (LOST_PINS) has its net's wire taken out as well, so that
-# the router draws that net anew on its guide.
+# point it lost, on a net that the patch did not touch. The caller then runs
+# this stage again from the same database, and each pin that the router
+# named (LOST_PINS) has its net's wire taken out as well, so that the router
+# draws that net anew on its guide.
 import os
 
 import odb

@@ -49,8 +49,8 @@ with open(env["SURVEY_PLACES"], "w") as handle:
 # Narrow nets
 # =============================================================================
 # A new load slows its net, so nets on setup paths at SS with less than
-# SLACK_FLOOR ps take none. The core reset's repeater chain is among them.
-# The session's time unit is the picosecond of the cell libraries.
+# SLACK_FLOOR ps take none. The session's time unit is the picosecond of the
+# cell libraries.
 tcl(f"""
 set ::narrow_nets {{}}
 foreach path_end [find_timing_paths -path_delay max -corner SS -slack_max {env['SLACK_FLOOR']} \\

@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--start", required=True, help="start database, as sign-off reads it")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--name", required=True, help="name of the change")
     args = parser.parse_args()
     with open(args.plan) as handle:
         plan = json.load(handle)
@@ -31,12 +32,12 @@ def main():
     if not flops:
         raise SystemExit("frozen_table: the plan adds no flop")
     with open(args.out, "w") as handle:
-        handle.write("# Frozen table of ECO 1, written by eco/scripts/frozen_table.py\n")
+        handle.write(f"# Frozen table of {args.name}, written by eco/scripts/frozen_table.py\n")
         handle.write("[frozen]\n")
         handle.write(f'start = "{args.start}"\n')
         handle.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
         handle.write(f"except = {toml_list(flops + renamed + removed)}\n")
-        handle.write('reason = "the LANEERASE flops are new clock sinks; a register that synthesis named anew '
+        handle.write('reason = "the new flops are new clock sinks; a register that synthesis named anew '
                      'leaves under its old name and comes under the new one; the cells removed are start '
                      'gates whose every load moved to the patch"\n')
 

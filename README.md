@@ -23,16 +23,15 @@ routed tile is pictured in `runs/dfe_lane_route.png`.
 (`runs/2026-12-25_release.rst`): both levels SIGNOFF PASS, both release
 runs SIGNOFF PASS, every own check passing, and the hand-off written.
 
-**ECO 1** adds the `LANEERASE` register (0x820, forced erasure per lane) to
+**ECO 1** added the `LANEERASE` register (0x820, forced erasure per lane) to
 release 1.1's routed top as a functional ECO (`doc/plan.rst`, section 8;
 `doc/interface.rst`, sections 2.3 and 2.4). The RTL, model, bench, vectors
-and constraints of release 1.1 stay as they are, and `make` still builds
-release 1.1: its netlists, LEF and Liberty carry the checksums of release
-1.1's `MANIFEST`, and its GDS and SPEF equal release 1.1's without dates
-(`make eco1-release-match`). The change is a set of patches in
-`eco/patches`, and the ECO is a chain of scripted stages of `make` on
-`build/veranda_dfe/6_final.odb` (`eco/eco1.mk`, `eco/scripts`), with its
-own sign-off configuration `signoff/veranda_dfe_eco1.toml`.
+and constraints of release 1.1 were left as they were, and `make` still
+built release 1.1: its netlists, LEF and Liberty carried the checksums of
+release 1.1's `MANIFEST`, and its GDS and SPEF equalled release 1.1's
+without dates. The change was a set of patches, applied by a chain of
+scripted `make` stages to `build/veranda_dfe/6_final.odb`, with a sign-off
+configuration of its own (`veranda_dfe_eco1`).
 
 Run `release-3` (`runs/2026-12-25_release12.rst`) built release 1.1 and
 ECO 1 in a fresh clone at twelve threads. The plan changes 151 endpoints
@@ -59,6 +58,17 @@ outline or the clock tree (`doc/integration.rst`, section 1.2). `make
 signoff` as a whole exited 1 in `release-3`, since its ECO run failed on
 the stale pending rows before they were removed; it was not run again to
 exit 0 (`runs/2026-12-25_release12.rst`, section 4).
+
+Release 1.2 stays buildable from its own commit `09211b5` (tag
+`release-1.2`) in a checkout beside the locked limits, where `make signoff`
+builds release 1.1 and ECO 1 on its routed top as in run `release-3`.
+
+**Revision B** carries the `LANEERASE` change in its sources (RTL, model,
+bench, vectors and constraints). ECO 1's stages, patches, sign-off
+configuration and release 1.1 digests therefore left the tree, because
+they apply to release 1.1's routed database only. `make signoff` and `make
+handoff` build the top from the current sources again. The ECO planner and
+layout scripts stay in `eco/scripts` for a later change (`eco/README.rst`).
 
 ## Targets and measured results
 
@@ -105,9 +115,9 @@ figures are those of `runs/signoff.csv`. The tile of `release-2` is that of
 ### ECO 1 against its own targets
 
 Figures of run `release-3` from the sign-off of `veranda_dfe_eco1`, with
-the bounds of `signoff/veranda_dfe_eco1.toml`, set before the first ECO run
-(`doc/plan.rst`, section 8.4), and those of the first ECO run `eco1-1` for
-comparison.
+the bounds of its configuration at commit `09211b5`, set before the first
+ECO run (`doc/plan.rst`, section 8.4), and those of the first ECO run
+`eco1-1` for comparison.
 
 | target | bound | measured | run |
 |---|---|---|---|
@@ -136,10 +146,10 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, vector check, exit status of `make signoff` on stubbed tools, RTL sign-off with mutants and coverage, tile flow through placement with its cell census, four-state simulation, early sign-off of both levels, floorplan and scan check |
-| `make signoff` | both levels and ECO 1 from RTL to GDS, `signoff run` on `dfe_lane`, `veranda_dfe` and `veranda_dfe_eco1`, then the own checks, with each verdict at the end; it exits 0 only when all three give SIGNOFF PASS and every own check passes |
-| `make bench` | the testbench's nine runs on the RTL |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on `dfe_lane` and `veranda_dfe`, then the own checks, with each verdict at the end; it exits 0 only when both give SIGNOFF PASS and every own check passes |
+| `make bench` | the testbench's ten runs on the RTL |
 | `make lane-views`, `make top-finish top-handoff` | the flow of each level to its GDS and hand-off views |
-| `make handoff` | the hand-off views in `build/handoff/`: the tile's, ECO 1's top, and an SDC for each mode and corner, with a `MANIFEST` of sizes and checksums |
+| `make handoff` | the hand-off views in `build/handoff/`: the tile's, the top's, and an SDC for each mode and corner, with a `MANIFEST` of sizes and checksums |
 | `make bench-settle` | the `cdc` run with settling synchronizer models, four seeds |
 | `make check-timing` | flat timing, tile views against extraction, top on models against flat timing, clock report (after both sign-off runs) |
 | `tests/timing/model_match_bad_view.sh` | runs check-model-match on a copy of the views with one setup check 20 ps off, which it must fail (after `make check-timing`) |
@@ -147,10 +157,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make xstate`, `make scan-shift`, `make check-cells` | four-state reset simulation, scan shift through every chain, SLVT and hold-buffer shares |
 | `make scan-func` | replays the `adapt` case on the final netlists with random data at every `scan_in` bit, which must match every output, and a control run with one `scan_en` pulse, which must fail |
 | `make check-handoff-sdc` | reads each hand-off SDC alone with the netlist and SPEF, and matches the sign-off port slacks within 0.1 ps (after `make handoff`) |
-| `make eco1-src`, `make eco1-synth` | ECO 1's patched sources in `build/veranda_dfe_eco1/src` and their synthesis |
-| `make eco1-plan`, `make eco1-patch`, `make eco1-finish`, `make eco1-handoff` | ECO 1 on release 1.1's routed top: the patch plan, its placement, scan and incremental routing, the top's eco and finish stages, and the extraction |
-| `make eco1-release-match` | the rebuilt release 1.1 against its MANIFEST checksums, and its GDS and SPEF against their digests without dates |
-| `make eco1-floorplan`, `eco1-check-cells`, `eco1-scan-shift`, `eco1-scan-func`, `eco1-xstate`, `eco1-check-timing`, `eco1-rerouted` | the own checks on ECO 1's layout, and the start nets that its routing moved |
+| `tests/constraints/payload_count.sh` | reads the top's synthesized netlist with the SDC as the flow and each sign-off mode read it, which must pass, and a copy with one request payload register renamed, which must stop the constraints (after `make top-synth`) |
 | `make model` | regenerates the vectors in `tests/cases/` from the reference model |
 
 `.ci/run` runs `make ci`. Build results go to `build/`, which may be a link
@@ -176,6 +183,8 @@ gave the same layouts.
   covers each.
 - `doc/integration.rst`: outline, pins, clocks, power and scan for the
   chip's integration.
+- `eco/README.rst`: the ECO scripts and how a change on a routed top calls
+  them.
 - `flow/README.rst`: the flow's stages, settings and port budgets.
 - `runs/`: the table of runs and a record of each run that decided something.
 
