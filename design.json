@@ -3,6 +3,7 @@
   "files": [
     "rtl/veranda_pkg.sv",
     "rtl/lib/clock_gate.sv",
+    "rtl/lib/reset_fanout.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/sram_64x64_1r1w.sv",
     "rtl/lib/sync_2ff.sv",

@@ -72,10 +72,15 @@ sections 2 and 4).
 1.3 Resets
 ----------
 
-``rx_rst_n`` is asynchronous. It clears the core state at the first rising
-edge of ``rx_clk`` at which it is low, and every output on ``rx_clk`` is 0
-from then on until traffic resumes. It is released on ``rx_clk`` through
-``reset_sync``. A core reset alone clears the tiles, their coefficients and
+``rx_rst_n`` is asynchronous. Counting rising edges of ``rx_clk`` from the
+first one at which it is low as edge 1, it clears the top's core state at
+edge 2 and the tiles at edge 3, and every output on ``rx_clk`` is 0 from edge
+2 on until traffic resumes. It is released on ``rx_clk`` through
+``reset_sync`` and a fan-out register in each region of the top (the
+specification, section 5.3): counting from the first edge at which the pin
+is high again as edge 1, the top runs again from edge 4 and the tiles from
+edge 5, and words at the FFE ports at edges 1 to 3 are dropped. The fabric
+side sees the core leave reset only after every region has. A core reset alone clears the tiles, their coefficients and
 configuration included, the delay-line valid flops, the erasure markers and
 their configuration, the gearboxes and the core half of the configuration
 crossing. The SRAM contents stay, but no word written before the reset ever

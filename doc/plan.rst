@@ -386,24 +386,42 @@ has seen it leave reset.
 5.3 Resets
 ----------
 
-``rx_rst_n`` enters ``reset_sync``, which asserts the internal core reset at
-once and releases it on the second rising edge of ``rx_clk``. Every other
-``rx_clk`` flop has a synchronous reset or none. Each tile gets its own
-``lane_rst_n`` from a top register, so the tile reset leaves the top one
-cycle after the top's own. ``hresetn`` is released synchronously by the
-system, so the ``hclk`` flops use it directly as a synchronous reset. In
-``test_mode`` the synchronizer is bypassed and the core reset follows the
-pin.
+``rx_rst_n`` enters ``reset_sync``, which asserts its output at once and
+releases it on the second rising edge of ``rx_clk``. That output reaches the
+logic only through a row of core reset fan-out registers, one for each region
+of the top: each lane's feeder slice, each lane's output slice, the valid
+feeder and the west block. Each region's logic takes the core reset from its
+own register, and so does the core-in-reset flag that crosses to ``hclk``, so
+that the fabric side never sees the core leave reset before the logic behind
+it has. The fan-out registers have no reset. Each tile gets its own
+``lane_rst_n`` from a register behind its feeder slice's fan-out register, so
+the tile reset leaves the top one cycle after its own top region.
+``hresetn`` is released synchronously by the system, so the ``hclk`` flops
+use it directly as a synchronous reset. In ``test_mode`` the synchronizer is
+bypassed: its output follows the pin, and the fan-out registers follow it one
+cycle later and are controlled through their scan chains.
 
-Every reset clears its domain in one clock edge, because all flops in it have
-a synchronous reset. A reset must then last long enough for the far side to
-see it and to finish the discard window of section 5.2. On the fabric side
-that is two synchronizer flops, up to one cycle of arrival skew and three
-cycles of discard window, six ``hclk`` cycles or 15 ns. The core side needs
-the same six cycles of ``rx_clk``, plus two for ``reset_sync`` and one for
-the tile reset register, nine cycles or 8.1 ns. A minimum of 40 ns (16
-``hclk`` and 44 ``rx_clk`` cycles) covers both with more than twice the
-margin, and every test applies it.
+The core reset therefore reaches the top's logic one ``rx_clk`` edge after
+``reset_sync``, and the tiles one edge after that. Counting rising edges of
+``rx_clk`` from the first edge at which ``rx_rst_n`` is low as edge 1, the
+top's ``rx_clk`` logic and every output on ``rx_clk`` are cleared at edge 2
+and the tiles at edge 3. Counting from the first edge at which ``rx_rst_n``
+is high again as edge 1, the top's logic runs again from edge 4 and the tiles
+from edge 5. A word at the FFE ports up to three cycles after the release
+(at edges 1 to 3) meets a cleared top and is dropped, and no word from
+before the reset reaches a FEC port.
+
+Every flop of a domain that has a reset has a synchronous one, so each region
+clears in one edge once its reset arrives. A reset must then last long
+enough for the far side to see it and to finish the discard window of
+section 5.2. On the fabric side that is two synchronizer flops, up to one
+cycle of arrival skew and three cycles of discard window, six ``hclk``
+cycles or 15 ns, after the two ``rx_clk`` edges (1.8 ns) that the core
+reset takes from the pin to the core-in-reset flag: 16.8 ns. The core side
+needs the same six cycles of ``rx_clk``, plus two for ``reset_sync``, one
+for the fan-out register and one for the tile reset register, ten cycles or
+9.0 ns. A minimum of 40 ns (16 ``hclk`` and 44 ``rx_clk`` cycles) covers
+both with more than twice the margin, and every test applies it.
 
 5.4 Scan
 --------
@@ -449,8 +467,9 @@ with channels of 7.9 um between them (limit 12 um), and the output strip
 flush with the tile's east edge and the core's north edge, with its pin edge
 (west) facing that lane's delay-line control, erasure marker and gearbox. The west block, about 20 um wide, holds the AHB slave,
 ``cfg_cdc``, ``cfg_master`` and the clock entry. The core reset synchronizer
-sits in the middle of the output strip, because its release reaches the
-output logic of every lane in one cycle.
+sits in the middle of the output strip, and each core reset fan-out register
+(section 5.3) at the centre of its region's loads, so that no reset path
+spans more than half the row in one cycle.
 
 The FFE pins lie on the south edge in each tile's bit columns, with
 ``ffe_valid`` and ``ffe_err_valid`` at the centre of the edge. The FEC pins
@@ -608,6 +627,11 @@ enable's fan-out to about 2,400 scan flops for a path that never runs at
 8 ECO 1: forced lane erasure
 ============================
 
+This section describes release 1.2 as it was built at its own commit
+(tag ``release-1.2``). Revision B (section 9) carries the change in its
+sources, so the patches, make targets and sign-off configuration named
+below are no longer in the tree. The ECO scripts stay in ``eco/scripts``.
+
 8.1 Change
 ----------
 
@@ -735,3 +759,80 @@ figure              bound  reason
 ``nets_rerouted``   none   recorded, with the router's disturbed
                            neighbours explained in the run record
 ==================  =====  ===========================================
+
+9 Revision B
+============
+
+Revision B is the next base-layer revision of the block. It carries the
+``LANEERASE`` register in its sources, moves the core reset fan-out into
+registers (section 5.3), and adds spare cells to both levels so that a later
+fix can be made in metal alone. Targets, limits, levels, clocks, modes,
+ports and outlines are those of sections 1 to 7.
+
+9.1 Function
+------------
+
+The RTL, model, bench, vectors and constraints take release 1.2's change as
+it was patched. Synthesis names the flop of ``request_address[3]`` after the
+wire that it feeds (``u_master.lane_access_reg``), as it names bit 9
+(``u_master.erase_access_reg``). The constraints' payload set and sign-off's
+qualified crossing list both, and the constraints stop unless the payload set
+holds exactly its 27 registers.
+
+9.2 Core reset fan-out
+----------------------
+
+In release 1.1 one flop in the middle of the output strip reset every top
+``rx_clk`` register in one cycle over the whole 777 um row, and it was the
+top's narrowest setup path. In revision B it drives a fan-out register in
+each region, listed below, and each region takes its reset from its own
+register. Synthesis names each register after the region wire that it
+drives, and keeps them apart.
+
+========================  ==============================  ==========================================
+region                    register                        loads
+========================  ==============================  ==========================================
+feeder slice of lane l    ``u_feedl.rst_n_reg``           error-sign flops and the ``lane_rst_n[l]``
+                                                          register
+output slice of lane l    ``u_outl.rst_n_reg``            delay-line control, erasure marker and
+                                                          gearbox
+valid feeder              ``u_rst_valid.rst_n_out_reg``   valid and error-valid delay
+west block                ``u_cdc.rst_n_reg``             core half of ``cfg_cdc``, ``cfg_master``
+                                                          and the core-in-reset flag
+========================  ==============================  ==========================================
+
+The registers are held at their region's centre through global placement
+and then placed at the centre of their loads. The synchronizer stays in the
+middle of the output strip, so its longest path reaches half the row.
+
+9.3 Spare cells
+---------------
+
+Each level carries sets of twelve spare cells: two NAND2, two NOR2, two
+inverters, one AOI22, one OAI22, one XOR2, one buffer, one scan flop, and a
+TIELO and a TIEHI cell that tie the set's inputs. Their outputs are open. A
+flow stage of each level places the sets after the place stage's tie repair,
+in the regions of the data flow, so that every register lies within 20 um of
+a complete set in the tile and within 40 um at the top, for about 1% of the
+level's standard-cell area. Gates, tie cells and tie nets are ``dont_touch``.
+Each spare flop is a sink of its region's ungated clock and sits on its
+region's scan chain, so it stays on scan once a metal change takes it into
+the function. The integration notes give the counts and the use.
+
+9.4 Margins
+-----------
+
+The aims below are the project's own and are not sign-off bars. The timing
+ECO stage swaps thresholds until the worst setup slack at SS reaches +10 ps,
+and the top's hold margin is raised as far as the hold-buffer limit allows.
+
+=============================================  ===========  ================
+figure                                         release 1.1  aim
+=============================================  ===========  ================
+top setup at SS                                +0.3 ps      +10 ps or more
+hold at FF, tile, top and flat                 +12.6, +2.5  +5 ps or more
+                                               and +2.3 ps
+tile's earliest flop from its pin at SS        250.7 ps     253 ps or more,
+                                                            top skew within
+                                                            100 ps
+=============================================  ===========  ================

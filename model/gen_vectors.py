@@ -121,6 +121,7 @@ class Op:
         self.resp = vm.OKAY
         self.cycle = None
         self.landing = None
+        self.first = False
 
     @property
     def slot(self):
@@ -250,15 +251,30 @@ class Timeline:
         return op
 
     def both_resets(self, cycles=CORE_RESET_CYCLES, hclk_cycles=FABRIC_RESET_HCLK, traffic=0):
-        """Core and fabric reset from one cycle; the fabric reset may wait for the core one."""
+        """Core and fabric reset from one cycle, held together."""
         core = Op(CORE_RESET, data=cycles)
         fabric = Op(FABRIC_RESET, data=hclk_cycles)
         core.cycle = fabric.cycle = self.now
         self.ops += [core, fabric]
         self.traffic(traffic)
-        self.idle(cycles - traffic)
-        self.quiet_from = self.now + fabric_span(hclk_cycles) + RESET_QUIET
-        self.idle(RESET_QUIET)
+        self.idle(max(cycles, fabric_span(hclk_cycles)) - traffic)
+        self.quiet_from = core.cycle + max(cycles, fabric_span(hclk_cycles)) + RESET_QUIET
+        self.idle_until(self.quiet_from)
+
+    def first_access(self, op):
+        """AHB access in the first hclk cycle after the resets just placed end."""
+        resets = []
+        for placed in reversed(self.ops):
+            if placed.kind not in (CORE_RESET, FABRIC_RESET):
+                break
+            resets.append(placed)
+        assert resets, 'first access without a reset before it'
+        cores = [r.cycle + r.data for r in resets if r.kind == CORE_RESET]
+        op.first = True
+        op.cycle = max(cores) if cores else resets[0].cycle
+        self.ops.append(op)
+        self.idle_until(op.cycle + 1)
+        return op
 
     def finish(self):
         last_valid = max((c for c, v in enumerate(self.valid) if v), default=0)
@@ -281,24 +297,29 @@ def check_placement(valid, ops):
     assert cycles == sorted(cycles), 'operations out of cycle order'
 
     windows = []
-    busy = 0
     for op in ops:
         if op.kind == CORE_RESET:
             assert op.data >= CORE_RESET_CYCLES
-            release = max(op.cycle, busy) + op.data
+            release = op.cycle + op.data
             assert not any(valid[release:release + RESET_QUIET]), \
                 f'traffic within 40 cycles of the core reset release at {release}'
             windows.append((op.cycle, release + RESET_QUIET))
-            busy = release
         elif op.kind == FABRIC_RESET:
             assert op.data >= FABRIC_RESET_HCLK
-            release = max(op.cycle, busy) + fabric_span(op.data)
+            release = op.cycle + fabric_span(op.data)
             windows.append((op.cycle, release + RESET_QUIET))
-            busy = release
 
+    # A first access after a reset changes no register and no output
     previous = None
     for op in ops:
-        if op.is_ahb:
+        if op.first:
+            c = op.cycle
+            assert previous is not None and previous.kind in (CORE_RESET, FABRIC_RESET), \
+                f'first access at {c} not right after a reset'
+            assert op.in_gap and not valid[c], f'first access at {c} in traffic'
+            assert op.resp == vm.ERROR or op.addr > vm.LANE_ERASE_ADDR, \
+                f'first access at {c} reaches a register'
+        elif op.is_ahb:
             c = op.cycle
             if op.in_gap:
                 assert c >= QUIET_BEFORE and not any(valid[c - QUIET_BEFORE:c]), \
@@ -312,7 +333,7 @@ def check_placement(valid, ops):
                     f'write in traffic at {c} without its landing edge'
             for start, end in windows:
                 assert not start <= c < end, f'AHB operation at {c} inside a reset window'
-            if previous is not None and previous.is_ahb:
+            if previous is not None and previous.is_ahb and not previous.first:
                 if not (op.in_gap and previous.in_gap):
                     assert c - previous.cycle >= CORE_SLOT, f'AHB operation at {c} crowded'
                 elif not any(valid[previous.cycle:c]):
@@ -403,7 +424,6 @@ class Case:
     # Simulation
     def run(self, float_taps, monitor=None):
         self.build_stimulus()
-        check_placement(self.tl.valid, self.tl.ops)
         n = self.valid.size
         top = vm.VerandaTop(float_taps)
         top.decision_log = [dict() for _ in range(vm.LANES)]
@@ -430,6 +450,7 @@ class Case:
             if monitor is not None:
                 monitor(c, top)
         assert index == len(ops)
+        check_placement(self.tl.valid, self.tl.ops)
         self.stim = stim
         self.expect = expect
 
@@ -445,11 +466,13 @@ class Case:
     def apply(self, top, op):
         if op.kind in (AHB_WRITE, TRAFFIC_WRITE):
             landing = None if op.landing is None else op.landing + self.landing_shift
-            op.resp = top.ahb_write(op.addr, op.data, landing)
-            assert op.resp == vm.OKAY, f'{self.name}: write {op.addr:#05x} response'
+            op.resp = top.ahb_write(op.addr, op.data, landing, op.first)
+            assert op.resp == vm.OKAY or op.first, f'{self.name}: write {op.addr:#05x} response'
         elif op.kind == AHB_READ:
-            op.resp, op.data = top.ahb_read(op.addr)
-            if op.expect is not None:
+            op.resp, op.data = top.ahb_read(op.addr, op.first)
+            if op.expect is not None and op.first:
+                assert op.data == op.expect, f'{self.name}: first read {op.addr:#05x}'
+            elif op.expect is not None:
                 assert op.resp == vm.OKAY and op.data == op.expect, \
                     f'{self.name}: read {op.addr:#05x} gave {op.data:#06x}, ' \
                     f'expected {op.expect:#06x}'
@@ -1023,7 +1046,47 @@ def case_gaps():
 # -----------------------------------------------------------------------------
 # resets: core and fabric resets in mid-traffic
 # -----------------------------------------------------------------------------
-def case_resets():
+def lane_registers(float_taps):
+    indices = [vm.REG_CTRL, vm.REG_BURST, vm.REG_TAP1]
+    indices += [vm.REG_THR + j for j in range(vm.THRESHOLDS)]
+    indices += [vm.REG_FTAP + k for k in range(float_taps)]
+    return indices + [vm.REG_FPOS + k for k in range(float_taps)]
+
+
+def random_setup(rng, float_taps):
+    """Random legal values in every lane register, the ERASE registers and LANEERASE."""
+    ops = []
+    for l in range(vm.LANES):
+        enables = rng.integers(0, 2, 3)
+        ops.append(write(lane_addr(l, vm.REG_CTRL),
+                         ctrl(*enables, mu_tap=int(rng.integers(1, 5)),
+                              mu_thr=int(rng.integers(1, 5)), rel_shift=int(rng.integers(0, 8)))))
+        ops.append(write(lane_addr(l, vm.REG_BURST),
+                         burst(int(rng.integers(0, 8)), int(rng.integers(0, 128)))))
+        ops.append(write(lane_addr(l, vm.REG_TAP1), accumulator(int(rng.integers(-6, 7)), 9)))
+        for j in range(vm.THRESHOLDS):
+            step = 32 * (j - 3) + int(rng.integers(-5, 6))
+            ops.append(write(lane_addr(l, vm.REG_THR + j), accumulator(step, 7)))
+        for k in range(float_taps):
+            value = accumulator(int(rng.integers(-2, 3)), 10) | int(rng.integers(0, 1024))
+            ops.append(write(lane_addr(l, vm.REG_FTAP + k), value))
+            ops.append(write(lane_addr(l, vm.REG_FPOS + k), int(rng.integers(0, 32))))
+    ops += [write(erase_addr(l), erase(int(rng.integers(0, 64)), int(rng.integers(0, 64))))
+            for l in range(vm.LANES)]
+    ops.append(write(vm.LANE_ERASE_ADDR, int(rng.integers(1, 255))))
+    return ops
+
+
+def random_traffic(tl, rng, words):
+    """Runs of 5 to 120 valid words with gaps of 1 to 9 words, ending in traffic."""
+    end = tl.now + words
+    while tl.now < end:
+        tl.traffic(min(int(rng.integers(5, 121)), end - tl.now))
+        if tl.now < end - 20:
+            tl.idle(int(rng.integers(1, 10)))
+
+
+def case_resets(float_taps=vm.FLOAT_TAPS):
     case = Case('resets', 505, 'core and fabric resets in mid-traffic')
     for l in range(vm.LANES):
         case.channels[l] = Channel(0.22 + 0.02 * l, [(32 + 4 * l, 0.05)], noise=3.2)
@@ -1064,6 +1127,54 @@ def case_resets():
     tl.core_reset()
     tl.ahb([read(status, 0x2), write(status, 0x2)] + setup())
     tl.traffic(303)
+
+    # Random state: every register and random traffic, then a fabric reset,
+    # which keeps the configuration
+    rng = np.random.default_rng([505, 9])
+    registers = lane_registers(float_taps)
+    tl.ahb(random_setup(rng, float_taps))
+    random_traffic(tl, rng, 700)
+    tl.fabric_reset()
+    random_traffic(tl, rng, 200)
+    kept = [read(lane_addr(l, index)) for l in range(vm.LANES)
+            for index in (vm.REG_CTRL, vm.REG_BURST, vm.REG_TAP1, vm.REG_THR + 3, vm.REG_FPOS)]
+    kept += [read(erase_addr(l)) for l in range(vm.LANES)] + [read(vm.LANE_ERASE_ADDR)]
+    tl.ahb([read(status, 0x2), write(status, 0x2)] + kept)
+
+    # Core reset from the random state
+    random_traffic(tl, rng, 500)
+    tl.core_reset()
+    tl.first_access(write(lane_addr(2, vm.REG_TAP1), 0x0C00))
+    cleared = [read(lane_addr(l, index), reset_value(index, float_taps))
+               for l in range(vm.LANES) for index in registers]
+    cleared += [read(erase_addr(l), 0) for l in range(vm.LANES)] + [read(vm.LANE_ERASE_ADDR, 0)]
+    tl.ahb([read(status, 0x2)] + cleared + [write(status, 0x2)])
+    tl.traffic(300)
+
+    # Both resets from a random state, the fabric one released last
+    tl.ahb([op for op in random_setup(rng, float_taps)
+            if op.addr >= vm.ERASE_BASE or (op.addr >> 2) & 63 <= vm.REG_THR + 1])
+    random_traffic(tl, rng, 400)
+    tl.both_resets(traffic=10)
+    tl.first_access(read(status, 0x3))
+    tl.ahb([read(lane_addr(l, index), reset_value(index, float_taps))
+            for l in range(vm.LANES) for index in (vm.REG_CTRL, vm.REG_TAP1)]
+           + [read(erase_addr(l), 0) for l in range(vm.LANES)] + [read(vm.LANE_ERASE_ADDR, 0)])
+    tl.ahb([write(status, 0x2)] + setup())
+    tl.traffic(250)
+
+    # First accesses in a gap: fabric reset alone, then both with the core
+    # reset released last
+    tl.idle(100)
+    tl.fabric_reset()
+    tl.first_access(write(lane_addr(5, vm.REG_CTRL), 0x0001))
+    tl.idle(fabric_span(FABRIC_RESET_HCLK) + RESET_QUIET)
+    tl.ahb([read(lane_addr(5, vm.REG_CTRL), ctrl(mu_tap=3, mu_thr=3)), write(status, 0x2)])
+    tl.both_resets(cycles=2 * CORE_RESET_CYCLES)
+    tl.first_access(write(status, 0x2))
+    tl.ahb([read(status, 0x2), read(lane_addr(5, vm.REG_CTRL), CTRL_RESET), write(status, 0x2)]
+           + setup())
+    tl.traffic(200)
     tl.finish()
     case.require = ['core_resets', 'fabric_resets', 'burst_flags', 'erased_symbols', 'flushes']
 
@@ -1071,16 +1182,34 @@ def case_resets():
         'Every reset is of the minimum length (44 rx_clk or 16 hclk cycles) and lands '
         'in traffic. The first core reset lets traffic run on while rx_rst_n is low. '
         'The fabric reset alone leaves the core equalizing, so the outputs run on '
-        'unchanged. The core and fabric resets start in one cycle with traffic stopping '
-        '20 cycles into them, and the last core reset follows a 2-word gap. Every core '
-        'reset is followed by reads of reset values, STATUS reads that show the sticky '
-        'bit set and cleared, and the full configuration again.',
+        'unchanged. The core and fabric resets start in one cycle and are held '
+        'together, with traffic stopping 20 cycles into them, and the next core reset '
+        'follows a 2-word gap. Every core reset is followed by reads of reset values, '
+        'STATUS reads that show the sticky bit set and cleared, and the full '
+        'configuration again.',
+        'Three resets then start from a random state. Every lane register, every ERASE '
+        'register and LANEERASE are written with random legal values, with random '
+        'adaptation enables and step shifts, and 700 words of random traffic with '
+        'short gaps follow. A fabric reset in that traffic keeps the configuration, '
+        'which is read back with the accumulators that adaptation produced. A core '
+        'reset in the traffic that follows clears every register, and every lane '
+        'register, ERASE register and LANEERASE is read back at its reset value. Part '
+        'of the configuration is made random again before both resets are applied '
+        'together in traffic.',
+        'Four accesses fall in the first hclk cycle after a release, where the fabric '
+        'side still sees the core in reset. A lane write after the core reset from the '
+        'random state is answered ERROR and has no effect, and so is a lane write after '
+        'a fabric reset alone in a gap. A STATUS read after both resets reads 3, and a '
+        'STATUS clear after both resets with the core reset held twice as long leaves '
+        'the sticky bit set.',
     ]
 
     def reset_points(case, counters):
         snapshots = case.top.reset_snapshots
-        assert len(snapshots) == 3
-        assert all(s['valid_in_flight'] > 0 for s in snapshots), 'reset outside traffic'
+        firsts = [op for op in case.tl.ops if op.first]
+        assert len(snapshots) == 6 and len(firsts) == 4
+        assert all(op.resp == vm.ERROR for op in firsts if op.addr != vm.STATUS_ADDR)
+        assert all(s['valid_in_flight'] > 0 for s in snapshots[:5]), 'reset outside traffic'
         assert any(any(s['leftover']) for s in snapshots), 'no reset with symbols partly packed'
         rows = [(str(s['cycle']), str(s['valid_in_flight']),
                  ' '.join(str(v) for v in s['leftover']),
@@ -1595,8 +1724,13 @@ releases ``rx_rst_n`` and ``hresetn``, which are held low for at least 64
 ``rx_clk`` cycles before. Operations run in file order. An operation starts
 at the first moment at or after the start of its cycle at which the previous
 one has finished, and AHB operations take as many ``hclk`` cycles as the
-testbench needs. The testbench fails the run when an AHB operation has not
-completed by the end of the gap in ``ffe_valid`` that contains it.
+testbench needs. A reset counts as finished once it is asserted, and it is
+held by a process of its own, so the two resets can be held together. An AHB
+operation waits until neither reset is held. When it has waited for a
+release, it drives its address phase at once, in the first ``hclk`` cycle
+after the release, and is called a first access. The testbench fails the run
+when an AHB operation has not completed by the end of the gap in
+``ffe_valid`` that contains it.
 
 The generator places operations by the rules below and asserts them.
 
@@ -1606,7 +1740,11 @@ The generator places operations by the rules below and asserts them.
   least 64 cycles apart when they reach the lane or ``ERASE`` registers and
   at least 16 cycles apart otherwise, so an access through the configuration
   chain must complete within 64 ``rx_clk`` cycles on average to keep up.
-* No AHB operation starts during a reset or within 40 cycles of its release.
+* No AHB operation starts during a reset or within 40 cycles of its release,
+  except a first access. A first access directly follows its resets, lies
+  where ``ffe_valid`` is low and changes no register, because the fabric side
+  still sees the core in reset. It is answered ERROR, or it reaches
+  ``STATUS`` or an unmapped address.
 * ``ffe_valid`` is low for at least 40 cycles after every core reset release.
   Traffic may continue while ``rx_rst_n`` is low, and those words are lost.
 * A reset follows the last AHB operation by at least 256 cycles.
@@ -1629,11 +1767,13 @@ falls in the same time step, because the order of the two edges is then up to
 the simulator. The landing edges hold for zero-delay simulation only, in which
 the first stage of a synchronizer never settles late.
 
-A core reset whose pin goes low at the start of cycle X clears the core at the
-edge that ends cycle X, so all outputs are 0 from cycle X + 1 until traffic
-resumes. The words at ``ffe_sample`` in cycles X to X + ``data`` + 1 are lost,
-because the feeder stays in reset for the two ``reset_sync`` edges after the
-pin is released.
+A core reset whose pin goes low at the start of cycle X clears the top at the
+edge that ends cycle X + 1 and the tiles one edge later, so all outputs are 0
+from cycle X + 2 until traffic resumes. The words at ``ffe_sample`` in cycles
+X to X + ``data`` + 2 are lost, because the top stays in reset for the two
+``reset_sync`` edges and the edge of its fan-out register after the pin is
+released. The fabric side sees the core in reset from cycle X + 9 at the
+latest, and until after the first ``hclk`` cycle that follows the release.
 
 3 Stimulus
 ==========
@@ -1742,7 +1882,7 @@ def wrap(text, width=79):
 # Main
 # -----------------------------------------------------------------------------
 def build_cases(float_taps):
-    return [case_workload(), case_reflect(), case_extremes(), case_gaps(), case_resets(),
+    return [case_workload(), case_reflect(), case_extremes(), case_gaps(), case_resets(float_taps),
             case_adapt(float_taps=float_taps), case_regs(float_taps), case_laneerase()]
 
 

@@ -292,6 +292,113 @@ def test_errors_during_reset():
     assert top.ahb_read(burst_lane1) == (vm.OKAY, 0x7F00)
 
 
+def reset_run(valid, reset_at=None, length=44, tap1=0x0600):
+    """Flat traffic on every lane with a core reset from cycle reset_at; outputs and lane state."""
+    rng = random.Random(17)
+    top = vm.VerandaTop()
+    for l in range(8):
+        top.ahb_write((l << 8) | (vm.REG_TAP1 << 2), tap1)
+    outputs, taps, pipes = [], [], []
+    for c, v in enumerate(valid):
+        if c == reset_at:
+            top.core_reset(length)
+        sample = 0
+        for i in range(64):
+            sample |= ((16 * vm.level(rng.randrange(8)) + rng.randint(-4, 4)) & 0xFF) << (8 * i)
+        outputs.append(top.cycle(v, sample))
+        taps.append(top.lanes[3].acc_tap1)
+        pipes.append(len(top.lanes[3].pipe))
+    return outputs, taps, pipes, top
+
+
+def quiet(out):
+    return not any(out.values())
+
+
+def test_core_reset_edges():
+    # Pin low from the start of cycle 200: top clear at edge 2, tiles at edge 3
+    n, start, length = 420, 200, 44
+    release = start + length
+    valid = [60 <= c < 230 for c in range(n)]
+    plain, _, _, _ = reset_run(valid)
+    outputs, taps, pipes, top = reset_run(valid, start, length)
+    assert outputs[:start + 2] == plain[:start + 2]
+    assert not quiet(outputs[start + 1]) and all(quiet(o) for o in outputs[start + 2:])
+    assert taps[start + 1] == 0x0600 and pipes[start + 1] > 0
+    assert taps[start + 2] == 0 and pipes[start + 2] == 0
+    assert top.reset_snapshots[0]['cycle'] == start
+
+    # Words at edges 1 to 3 after the release are dropped, the fourth is kept
+    for word, kept in ((release - 1, False), (release + 2, False), (release + 3, True)):
+        valid = [60 <= c < 230 or c == word for c in range(n)]
+        outputs, _, pipes, _ = reset_run(valid, start, length)
+        errors = [c for c, o in enumerate(outputs) if o['ffe_err_valid'] and c > start + 1]
+        assert errors == ([word + vm.ERR_LATENCY] if kept else []), (word, errors)
+        fec = [c for c, o in enumerate(outputs) if o['fec_valid'] and c > start + 1]
+        assert fec == ([word + vm.FEC_LATENCY, word + vm.FEC_LATENCY + 1] if kept else []), word
+
+    # Top runs from edge 4, tiles from edge 5
+    assert pipes[release + 3] == 0 and pipes[release + 4] == 1
+    top = vm.VerandaTop()
+    for _ in range(start):
+        top.cycle(False, 0)
+    top.core_reset(length)
+    for _ in range(2):
+        top.cycle(False, 0)
+    assert not top._held(start, vm.TOP_CLEAR_EDGE) and top._held(start + 1, vm.TOP_CLEAR_EDGE)
+    assert top._held(release + 2, vm.TOP_CLEAR_EDGE)
+    assert not top._held(release + 3, vm.TOP_CLEAR_EDGE)
+    assert not top._held(start + 1, vm.TILE_CLEAR_EDGE) and top._held(release + 3, vm.TILE_CLEAR_EDGE)
+    assert not top._held(release + 4, vm.TILE_CLEAR_EDGE)
+
+
+def test_core_reset_view():
+    # View of the core reset on hclk
+    start, length = 50, 44
+    release = start + length
+    top = vm.VerandaTop()
+    lane_ctrl = 0x300
+    for _ in range(start):
+        top.cycle(False, 0)
+    top.core_reset(length)
+    seen = {}
+    for c in range(start, release + 60):
+        for first in (False, True):
+            try:
+                seen[c, first] = (top.ahb_read(vm.STATUS_ADDR, first), top.ahb_read(lane_ctrl, first))
+            except ValueError:
+                seen[c, first] = None
+        top.cycle(False, 0)
+    in_reset = ((vm.OKAY, 0x3), (vm.ERROR, 0))
+    assert seen[start + vm.RESET_SEEN - 1, False] is None
+    assert all(seen[c, False] == in_reset for c in range(start + vm.RESET_SEEN, release + 2))
+    assert seen[release + 2, False] is None and seen[release + 39, False] is None
+    assert seen[release + 40, False] == ((vm.OKAY, 0x2), (vm.OKAY, 0x2220))
+    assert all(seen[c, True] == in_reset for c in range(start, release + 60))
+
+    # A write in the first cycle after the release is refused and has no effect
+    top = vm.VerandaTop()
+    for _ in range(start):
+        top.cycle(False, 0)
+    top.core_reset(length)
+    for _ in range(length):
+        top.cycle(False, 0)
+    assert top.ahb_write(lane_ctrl, 0x1234) == vm.ERROR
+    assert top.ahb_write(vm.STATUS_ADDR, 0x2) == vm.OKAY
+    for _ in range(40):
+        top.cycle(False, 0)
+    assert top.ahb_read(lane_ctrl) == (vm.OKAY, 0x2220)
+    assert top.ahb_read(vm.STATUS_ADDR) == (vm.OKAY, 0x2)
+
+    # First access after a fabric reset, core running
+    top.fabric_reset(16)
+    assert top.ahb_write(lane_ctrl, 0x1234, first=True) == vm.ERROR
+    assert top.ahb_read(vm.STATUS_ADDR, first=True) == (vm.OKAY, 0x3)
+    for _ in range(100):
+        top.cycle(False, 0)
+    assert top.ahb_read(lane_ctrl) == (vm.OKAY, 0x2220)
+
+
 def test_top_against_windows():
     # FEC and error-sign ports rebuilt from the tile results with the window rule
     rng = random.Random(31)

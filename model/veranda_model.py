@@ -43,9 +43,18 @@ STATUS_ADDR = 0xC00
 OKAY = 0
 ERROR = 1
 
+# Core reset edges, counted from the first rx_clk edge with the pin low or
+# high again as edge 1
+TOP_CLEAR_EDGE = 2
+TILE_CLEAR_EDGE = 3
+DROPPED_AFTER_RELEASE = 3
+
 # Register accesses this close to a reset edge depend on synchronizer timing,
-# so the model refuses them rather than guess
-RESET_SEEN = 8
+# so the model refuses them rather than guess. The view on hclk is certain
+# from RESET_SEEN cycles after the pin falls, and still shows the core in
+# reset for RESET_LEFT cycles after the pin rises.
+RESET_SEEN = 9
+RESET_LEFT = 2
 RESET_SETTLE = 40
 HCLK_PER_RX = 2.5 / 0.903
 
@@ -510,10 +519,16 @@ class VerandaTop:
     driven during the cycle and returns the outputs during that cycle.
     ahb_write(), ahb_read(), core_reset() and fabric_reset() act between
     two cycle() calls. core_reset(length) drives rx_rst_n low from the start
-    of the next cycle X for length cycles. The outputs of cycle X are
-    unchanged, the core is cleared at the edge that ends cycle X, and the
-    words at ffe_sample in cycles X to X + length + 1 are lost (rx_rst_n,
-    then two reset_sync edges).
+    of the next cycle X for length cycles. The outputs of cycles X and X + 1
+    are unchanged, and the top is cleared at the edge that ends cycle X + 1
+    (reset_sync, then the fan-out register). The tiles clear one edge later
+    and run again one edge after the top, which no port shows. The
+    words at ffe_sample in cycles X to X + length + 2 are lost (rx_rst_n,
+    then two reset_sync edges and the fan-out register).
+
+    An access with first set is the one whose address phase falls in the
+    first hclk cycle after the last reset ends. The fabric side then still
+    sees the core in reset.
 
     Register accesses land between cycles. They are exact only while the
     datapath is idle, and an access that falls where the fabric's view of the
@@ -547,11 +562,9 @@ class VerandaTop:
         self.landing_log = []
         self.leaving = [(False, False)] * LANES
         self.decision_log = None
-        self._clear_core()
+        self._clear_top()
 
-    def _clear_core(self):
-        for lane in self.lanes:
-            lane.reset()
+    def _clear_top(self):
         self.feeder = deque([(False, None), (False, None)])
         self.results = [[None] * RESULT_SIZE for _ in range(LANES)]
         self.markers = [EraseMarker() for _ in range(LANES)]
@@ -563,7 +576,15 @@ class VerandaTop:
     # -------------------------------------------------------------------------
     def _dropping(self, t):
         for start, release in self.core_resets:
-            if start <= t < release + 2:
+            if start <= t < release + DROPPED_AFTER_RELEASE:
+                return True
+        return False
+
+    def _held(self, t, clear_edge):
+        # Held at the edge that ends cycle t. A region that clears one edge
+        # after the top also runs again one edge after it.
+        for start, release in self.core_resets:
+            if start + clear_edge - 1 <= t < release + DROPPED_AFTER_RELEASE + clear_edge - 2:
                 return True
         return False
 
@@ -580,11 +601,15 @@ class VerandaTop:
             self.landing_log[-1]['first'] = list(self.leaving)
 
         # Tiles
+        top_held = self._held(t, TOP_CLEAR_EDGE)
+        tiles_held = self._held(t, TILE_CLEAR_EDGE)
         entering_valid, entering = self.feeder.popleft()
         for l, lane in enumerate(self.lanes):
             samples = entering[l] if entering is not None else [0] * SYMBOLS
             result = lane.step(entering_valid, samples)
-            self._store(l, t - TILE_EXIT, result)
+            self._store(l, t - TILE_EXIT, None if top_held else result)
+            if tiles_held:
+                lane.reset()
 
         # Feeder
         if self._dropping(t):
@@ -597,11 +622,11 @@ class VerandaTop:
             if valid:
                 self.counters['valid_words'] += 1
 
-        if self.core_resets and self.core_resets[-1][0] == t:
+        if self.core_resets and self.core_resets[-1][0] + TOP_CLEAR_EDGE - 1 == t:
             if self.landings:
                 raise ValueError(f'core reset in cycle {t} with an erasure write in flight')
-            self._snapshot_reset(t)
-            self._clear_core()
+            self._snapshot_reset(self.core_resets[-1][0])
+            self._clear_top()
         self.cycle_number = t + 1
         return out
 
@@ -716,12 +741,14 @@ class VerandaTop:
         self.fabric_busy_until = release + RESET_SETTLE
         self.status_sticky = 1
 
-    def _core_in_reset(self):
+    def _core_in_reset(self, first=False):
         t = self.cycle_number
+        if first:
+            return True
         if t < self.fabric_busy_until:
             raise ValueError(f'register access in cycle {t} too close to a fabric reset')
         for start, release in self.core_resets:
-            if start + RESET_SEEN <= t < release:
+            if start + RESET_SEEN <= t < release + RESET_LEFT:
                 return True
             if start <= t < release + RESET_SETTLE:
                 raise ValueError(f'register access in cycle {t} too close to a core reset edge')
@@ -750,7 +777,7 @@ class VerandaTop:
         })
         self._erasure_write(addr, value)
 
-    def ahb_write(self, addr, data, landing=None):
+    def ahb_write(self, addr, data, landing=None, first=False):
         """Word write; returns the response.
 
         landing is the rx_clk edge (cycle number) at which an erasure register
@@ -762,11 +789,11 @@ class VerandaTop:
         if landing is not None and not erasure:
             raise ValueError(f'landing edge given for a write to {addr:#05x}')
         if addr < ERASE_BASE:
-            if self._core_in_reset():
+            if self._core_in_reset(first):
                 return ERROR
             self.lanes[(addr >> 8) & 7].write((addr >> 2) & 63, value)
         elif erasure:
-            if self._core_in_reset():
+            if self._core_in_reset(first):
                 return ERROR
             if landing is None:
                 self._erasure_write(addr, value)
@@ -777,25 +804,25 @@ class VerandaTop:
                 self.landings.append((due, addr, value))
                 self.landings.sort()
         elif addr == STATUS_ADDR:
-            if not self._core_in_reset() and value & 2:
+            if not self._core_in_reset(first) and value & 2:
                 self.status_sticky = 0
         return OKAY
 
-    def ahb_read(self, addr):
+    def ahb_read(self, addr, first=False):
         """Word read; returns (response, data)."""
         if addr < ERASE_BASE:
-            if self._core_in_reset():
+            if self._core_in_reset(first):
                 return ERROR, 0
             return OKAY, self.lanes[(addr >> 8) & 7].read((addr >> 2) & 63)
         if addr < ERASE_BASE + 4 * LANES:
-            if self._core_in_reset():
+            if self._core_in_reset(first):
                 return ERROR, 0
             marker = self.markers[(addr >> 2) & 7]
             return OKAY, marker.erase_back | marker.erase_fwd << 8
         if addr == LANE_ERASE_ADDR:
-            if self._core_in_reset():
+            if self._core_in_reset(first):
                 return ERROR, 0
             return OKAY, sum(int(marker.forced) << l for l, marker in enumerate(self.markers))
         if addr == STATUS_ADDR:
-            return OKAY, int(self._core_in_reset()) | self.status_sticky << 1
+            return OKAY, int(self._core_in_reset(first)) | self.status_sticky << 1
         return OKAY, 0

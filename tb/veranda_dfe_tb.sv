@@ -137,6 +137,10 @@ module veranda_dfe_tb;
   int           symbols_at [0:MAX_CYCLES-1];
   logic         ops_done;
   logic         cycles_done;
+  logic         core_held;
+  logic         fabric_held;
+  int           core_last;
+  int           fabric_edges;
   string        file_names [4] = '{"meta.hex", "stim.hex", "expect.hex", "ops.hex"};
 
   // FEC latency tracking
@@ -212,6 +216,8 @@ module veranda_dfe_tb;
     master_started  = 1'b0;
     ops_done        = 1'b0;
     cycles_done     = 1'b0;
+    core_held       = 1'b0;
+    fabric_held     = 1'b0;
     watchdog_ps     = 64'd5_000_000_000;
   end
 
@@ -731,7 +737,7 @@ module veranda_dfe_tb;
     resp_t       resp;
     logic [31:0] rdata;
     int          waits;
-    int          begun;
+    logic        first;
 
     for (int n = 0; n < op_count; n++) begin
       {start, kind, want, address, data} = ops[n];
@@ -745,7 +751,10 @@ module veranda_dfe_tb;
           if (kind == 4'd5 && cycle >= int'(start))
             fail($sformatf("operation %0d: started late, in cycle %0d instead of %0d", n, cycle, start));
           wait (cycle >= int'(start));
-          ahb_word(kind != 4'd2, address, data, WORD, 1'b0, resp, rdata, waits);
+          first = core_held || fabric_held;
+          wait (!core_held && !fabric_held);
+          if (first) count_outcome("first access after a reset");
+          ahb_word(kind != 4'd2, address, data, WORD, first, resp, rdata, waits);
           if (resp != (want[0] ? RESP_ERROR : RESP_OKAY))
             fail($sformatf("operation %0d (%s 0x%03h): answered %s, expected %s", n,
                            kind != 4'd2 ? "write" : "read", address, resp_name(resp),
@@ -763,27 +772,50 @@ module veranda_dfe_tb;
           end
         end
 
+        // Resets are held by processes of their own, so that both can be
+        // held together
         4'd3: begin
+          if (core_held) abort_run($sformatf("operation %0d: core reset already held", n));
           wait_cycle_start(int'(start));
-          begun = cycle;
+          core_last = cycle + int'(data);
           #(SKEW_PS) rx_rst_n = 1'b0;
-          wait (cycle >= begun + int'(data));
-          #(SKEW_PS) rx_rst_n = 1'b1;
+          core_held = 1'b1;
         end
 
         4'd4: begin
+          if (fabric_held) abort_run($sformatf("operation %0d: fabric reset already held", n));
           wait (cycle >= int'(start));
           if (hclk_edge_time != $realtime) @(posedge hclk);
+          fabric_edges = int'(data);
           #(SKEW_PS) hresetn = 1'b0;
-          repeat (int'(data)) @(posedge hclk);
-          #(SKEW_PS) hresetn = 1'b1;
+          fabric_held = 1'b1;
         end
 
         default: abort_run($sformatf("operation %0d: unknown kind %0d", n, kind));
       endcase
     end
+    wait (!core_held && !fabric_held);
     ops_done = 1'b1;
   endtask
+
+  // Reset release
+  initial begin
+    forever begin
+      wait (core_held);
+      wait (cycle >= core_last);
+      #(SKEW_PS) rx_rst_n = 1'b1;
+      core_held = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (fabric_held);
+      repeat (fabric_edges) @(posedge hclk);
+      #(SKEW_PS) hresetn = 1'b1;
+      fabric_held = 1'b0;
+    end
+  end
 
   // The window starts FEC_LIMIT cycles into the longest stretch of traffic
   // and ends with the last symbol that the stretch completes
@@ -1194,7 +1226,10 @@ module veranda_dfe_tb;
   // must start its ERROR in the data phase after that edge, or in its own
   // first data phase when it comes later.
   localparam int RACE_READS    = 8;
-  localparam int RACE_DELAY_PS = HCLK_PS + 700;
+  // The pin falls early in an hclk cycle, so that the core-in-reset flag,
+  // two rx_clk edges later, is loaded in that same hclk cycle at every phase
+  // of the two clocks
+  localparam int RACE_DELAY_PS = HCLK_PS + 300;
 
   int race_seen;
 
@@ -1329,11 +1364,24 @@ module veranda_dfe_tb;
     repeat (SETTLE_CYCLES) @(posedge rx_clk);
   endtask
 
-  // Core reset in one hclk cycle of a pending write to A. The write cannot
-  // have reached the core when the reset comes before the request toggle has
+  // Delay from the start of a transfer to the reset of a trial: offset hclk
+  // cycles and 700 ps, or with per_rx set offset rx_clk edges after the
+  // address phase and a quarter of a cycle
+  task automatic trial_delay(int offset, logic per_rx);
+    if (per_rx) begin
+      @(posedge hclk);
+      repeat (offset) @(posedge rx_clk);
+      #(rx_period_ps / 4);
+    end else begin
+      #((offset + 1) * HCLK_PS + 700);
+    end
+  endtask
+
+  // Core reset in one cycle of a pending write to A. The write cannot have
+  // reached the core when the reset comes before the request toggle has
   // crossed (one hclk edge for the data phase, then at least four rx_clk
   // edges of synchronizer and detector), so it must be answered ERROR.
-  task automatic core_reset_trial(int offset);
+  task automatic core_reset_trial(int offset, logic per_rx);
     logic [31:0] value;
     logic [31:0] c_value;
     resp_t       resp;
@@ -1361,7 +1409,7 @@ module veranda_dfe_tb;
       end
       begin
         wait (master_started);
-        #((offset + 1) * HCLK_PS + 700);
+        trial_delay(offset, per_rx);
         reset_time = $realtime;
         rx_rst_n = 1'b0;
         repeat (CORE_RESET + 1) @(posedge rx_clk);
@@ -1477,8 +1525,8 @@ module veranda_dfe_tb;
     read_check(CDC_B, b_value, $sformatf("B after a fabric reset at offset %0d", offset));
   endtask
 
-  // Both resets in one hclk cycle of a transfer
-  task automatic both_reset_trial(int offset, logic fabric_first);
+  // Both resets in one cycle of a transfer
+  task automatic both_reset_trial(int offset, logic fabric_first, logic per_rx);
     logic [31:0] value;
     logic [31:0] c_value;
     logic [31:0] rdata;
@@ -1501,7 +1549,7 @@ module veranda_dfe_tb;
       ahb_word(1'b1, CDC_A, value, WORD, 1'b0, resp, pending_data, pending_waits);
       begin
         wait (master_started);
-        #((offset + 1) * HCLK_PS + 700);
+        trial_delay(offset, per_rx);
         rx_rst_n = 1'b0;
         hresetn  = 1'b0;
         fork
@@ -1565,10 +1613,12 @@ module veranda_dfe_tb;
     transfer_rx   = (transfer_hclk * HCLK_PS + rx_period_ps - 1) / rx_period_ps;
     $display("cdc: a write to lane 7 takes %0d hclk cycles (%0d rx_clk cycles)", transfer_hclk, transfer_rx);
 
-    for (int offset = -1; offset <= transfer_hclk + 1; offset++) core_reset_trial(offset);
+    for (int offset = -1; offset <= transfer_hclk + 1; offset++) core_reset_trial(offset, 1'b0);
+    for (int offset = 0; offset <= transfer_rx + 1; offset++) core_reset_trial(offset, 1'b1);
     for (int offset = -1; offset <= transfer_rx + 1; offset++) fabric_reset_trial(offset, 1'b1);
     for (int offset = -1; offset <= transfer_rx + 1; offset++) fabric_reset_trial(offset, 1'b0);
-    for (int offset = -1; offset <= transfer_hclk + 1; offset++) both_reset_trial(offset, offset[0]);
+    for (int offset = -1; offset <= transfer_hclk + 1; offset++) both_reset_trial(offset, offset[0], 1'b0);
+    for (int offset = 0; offset <= transfer_rx + 1; offset++) both_reset_trial(offset, offset[0], 1'b1);
   endtask
 
   // ===========================================================================

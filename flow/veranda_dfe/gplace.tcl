@@ -96,8 +96,15 @@ note "chain return registers  $returns beside the last tile's east edge"
 # cycle. From the west block its far loads lie 750 um away, so both of its
 # flops are held in the middle of the output strip, which halves the reach.
 set tile_top 0
+set tile_y_min ""
+set tile_x_min ""
+set tile_centre {}
 dict for {lane tile} [lane_macros $::env(TILE_MASTER) {(?:^|[./])u_lane(\d+)(?:$|[./])}] {
-    set tile_top [expr {max($tile_top, [[$tile getBBox] yMax])}]
+    set box [$tile getBBox]
+    set tile_top [expr {max($tile_top, [$box yMax])}]
+    set tile_y_min [expr {$tile_y_min eq "" ? [$box yMin] : min($tile_y_min, [$box yMin])}]
+    set tile_x_min [expr {$tile_x_min eq "" ? [$box xMin] : min($tile_x_min, [$box xMin])}]
+    dict set tile_centre $lane [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 set core [$block getCoreArea]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -114,6 +121,42 @@ if {$synchronizer != 2} {
 }
 
 # =============================================================================
+# Core reset fan-out registers
+# =============================================================================
+# Each region takes the core reset from a register of its own: the feeder
+# and output slice of each lane, the valid feeder and the west block. They
+# are held at their region's centre through global placement and then set
+# at the centre of their loads, because the placer would pull all eighteen
+# towards the synchronizer in the middle of the row.
+set feeder_y [expr {([$core yMin] + $tile_y_min) / 2}]
+set output_y $middle_y
+set west_x [expr {([$core xMin] + $tile_x_min) / 2}]
+# Synthesis names each one after the region wire that it drives.
+set core_reset [$block findNet core_rst_n]
+if {$core_reset eq "NULL"} {
+    error "no net core_rst_n"
+}
+set fanout {}
+foreach iterm [$core_reset getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^u_(?:rst_)?(feed|out|valid|cdc|master|west)(\d*)[./]} [$inst getName] -> region lane]} {
+        error "core reset register [$inst getName] belongs to no region"
+    }
+    switch $region {
+        feed    { set target [list [dict get $tile_centre $lane] $feeder_y] }
+        out     { set target [list [dict get $tile_centre $lane] $output_y] }
+        valid   { set target [list $middle_x $feeder_y] }
+        default { set target [list $west_x [expr {([$core yMin] + [$core yMax]) / 2}]] }
+    }
+    hold_beside $inst {*}$target
+    lappend fanout $inst
+}
+if {[llength $fanout] != 2 * [dict size $tile_centre] + 2} {
+    error "found [llength $fanout] core reset fan-out registers, not [expr {2 * [dict size $tile_centre] + 2}]"
+}
+
+# =============================================================================
 # Global placement
 # =============================================================================
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
@@ -121,6 +164,42 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # Free again, so that legalization and sizing may move them a little
 foreach inst $held {
     $inst setPlacementStatus PLACED
+}
+
+# Fan-out registers to the centre of their loads. The flop's only output
+# is inverted, so the loads are found behind inverters and buffers.
+proc reset_loads {net depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst getFirstOutput]
+        if {$depth < 3 && [regexp {^(INV|BUF)} [[$inst getMaster] getName]] && $output ne "NULL"
+            && [$output getNet] ne "NULL"} {
+            lappend loads {*}[reset_loads [$output getNet] [expr {$depth + 1}]]
+        } else {
+            lappend loads $inst
+        }
+    }
+    return $loads
+}
+
+foreach inst $fanout {
+    set xs {}
+    set ys {}
+    foreach load [reset_loads [[$inst getFirstOutput] getNet] 0] {
+        lassign [$load getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} {
+        error "core reset fan-out register [$inst getName] has no loads"
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    hold_beside $inst $x $y
+    $inst setPlacementStatus PLACED
+    note [format "%-23s %s, %d loads" "fan-out loads" [$inst getName] [llength $xs]]
 }
 
 # =============================================================================

@@ -23,14 +23,22 @@ log "black boxes: $macros"
 # =============================================================================
 # Per-lane registers
 # =============================================================================
-# The eight tile reset registers share their input, and opt_merge would leave
-# one of them to drive all eight tiles, which no placement can time. They are
-# marked keep as soon as the RTL is read.
+# The eight tile reset registers and the eighteen core reset fan-out
+# registers each share their input within their kind, and opt_merge would
+# leave one of them to drive every region, which no placement can time. They
+# are marked keep as soon as the RTL is read, and synthesis stops unless both
+# kinds are found.
 rename read_slang read_slang_rtl
 proc read_slang {args} {
     read_slang_rtl {*}$args
     setattr -set keep 1 ffe_feeder*/w:lane_rst_n %ci1 ffe_feeder*/t:*dff* %i
-    log "kept apart: [llength [tee -q -s result.string select -list ffe_feeder*/a:keep]] tile reset registers"
+    setattr -set keep 1 reset_fanout*/t:*dff*
+    set tile [llength [tee -q -s result.string select -list ffe_feeder*/a:keep]]
+    set fanout [llength [tee -q -s result.string select -list reset_fanout*/a:keep]]
+    log "kept apart: $tile tile reset register(s) and $fanout fan-out register(s) per module"
+    if {!$tile || !$fanout} {
+        error "keep: tile reset or reset fan-out register not found"
+    }
 }
 
 # =============================================================================

@@ -24,7 +24,7 @@ module ffe_feeder (
       ffe_err_sign <= err_sign;
   end
 
-  // Tile reset, one cycle behind the core reset
+  // Tile reset, one cycle behind this feeder slice's own reset register
   always_ff @(posedge rx_clk) begin
     lane_rst_n <= rst_n;
   end

@@ -34,6 +34,10 @@ module veranda_dfe
 );
 
   logic                           core_rst_n;
+  logic [LANES-1:0]               feed_rst_n;
+  logic [LANES-1:0]               out_rst_n;
+  logic                           valid_rst_n;
+  logic                           west_rst_n;
   logic                           smp_valid;
   logic [LANES-1:0]               lane_rst_n;
   logic [LANES-1:0][63:0]         smp_data;
@@ -72,9 +76,24 @@ module veranda_dfe
     .rst_n_out (core_rst_n)
   );
 
+  // One fan-out register per region: each lane's feeder slice and output
+  // slice, the valid feeder and the west block. Every consumer of the core
+  // reset takes it from its own region's register.
+  reset_fanout u_rst_valid (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (valid_rst_n)
+  );
+
+  reset_fanout u_rst_west (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (west_rst_n)
+  );
+
   valid_feeder u_valid (
     .rx_clk        (rx_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (valid_rst_n),
     .ffe_valid     (ffe_valid),
     .smp_valid     (smp_valid),
     .ffe_err_valid (ffe_err_valid)
@@ -84,9 +103,15 @@ module veranda_dfe
   // Feeders
   // ---------------------------------------------------------------------------
 
+  reset_fanout u_rst_feed0 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (feed_rst_n[0])
+  );
+
   ffe_feeder u_feed0 (
     .rx_clk       (rx_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (feed_rst_n[0]),
     .sample       (ffe_sample[63:0]),
     .err_sign     (err_sign[0]),
     .smp_data     (smp_data[0]),
@@ -94,9 +119,15 @@ module veranda_dfe
     .lane_rst_n   (lane_rst_n[0])
   );
 
+  reset_fanout u_rst_feed1 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (feed_rst_n[1])
+  );
+
   ffe_feeder u_feed1 (
     .rx_clk       (rx_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (feed_rst_n[1]),
     .sample       (ffe_sample[127:64]),
     .err_sign     (err_sign[1]),
     .smp_data     (smp_data[1]),
@@ -104,9 +135,15 @@ module veranda_dfe
     .lane_rst_n   (lane_rst_n[1])
   );
 
+  reset_fanout u_rst_feed2 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (feed_rst_n[2])
+  );
+
   ffe_feeder u_feed2 (
     .rx_clk       (rx_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (feed_rst_n[2]),
     .sample       (ffe_sample[191:128]),
     .err_sign     (err_sign[2]),
     .smp_data     (smp_data[2]),
@@ -114,9 +151,15 @@ module veranda_dfe
     .lane_rst_n   (lane_rst_n[2])
   );
 
+  reset_fanout u_rst_feed3 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (feed_rst_n[3])
+  );
+
   ffe_feeder u_feed3 (
     .rx_clk       (rx_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (feed_rst_n[3]),
     .sample       (ffe_sample[255:192]),
     .err_sign     (err_sign[3]),
     .smp_data     (smp_data[3]),
@@ -124,9 +167,15 @@ module veranda_dfe
     .lane_rst_n   (lane_rst_n[3])
   );
 
+  reset_fanout u_rst_feed4 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (feed_rst_n[4])
+  );
+
   ffe_feeder u_feed4 (
     .rx_clk       (rx_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (feed_rst_n[4]),
     .sample       (ffe_sample[319:256]),
     .err_sign     (err_sign[4]),
     .smp_data     (smp_data[4]),
@@ -134,9 +183,15 @@ module veranda_dfe
     .lane_rst_n   (lane_rst_n[4])
   );
 
+  reset_fanout u_rst_feed5 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (feed_rst_n[5])
+  );
+
   ffe_feeder u_feed5 (
     .rx_clk       (rx_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (feed_rst_n[5]),
     .sample       (ffe_sample[383:320]),
     .err_sign     (err_sign[5]),
     .smp_data     (smp_data[5]),
@@ -144,9 +199,15 @@ module veranda_dfe
     .lane_rst_n   (lane_rst_n[5])
   );
 
+  reset_fanout u_rst_feed6 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (feed_rst_n[6])
+  );
+
   ffe_feeder u_feed6 (
     .rx_clk       (rx_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (feed_rst_n[6]),
     .sample       (ffe_sample[447:384]),
     .err_sign     (err_sign[6]),
     .smp_data     (smp_data[6]),
@@ -154,9 +215,15 @@ module veranda_dfe
     .lane_rst_n   (lane_rst_n[6])
   );
 
+  reset_fanout u_rst_feed7 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (feed_rst_n[7])
+  );
+
   ffe_feeder u_feed7 (
     .rx_clk       (rx_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (feed_rst_n[7]),
     .sample       (ffe_sample[511:448]),
     .err_sign     (err_sign[7]),
     .smp_data     (smp_data[7]),
@@ -319,9 +386,15 @@ module veranda_dfe
   // Lane outputs
   // ---------------------------------------------------------------------------
 
+  reset_fanout u_rst_out0 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (out_rst_n[0])
+  );
+
   lane_output u_out0 (
     .rx_clk          (rx_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (out_rst_n[0]),
     .erase_back      (erase_back[0]),
     .erase_fwd       (erase_fwd[0]),
     .lane_erase      (lane_erase[0]),
@@ -334,9 +407,15 @@ module veranda_dfe
     .fec_valid       (fec_valid[2:0])
   );
 
+  reset_fanout u_rst_out1 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (out_rst_n[1])
+  );
+
   lane_output u_out1 (
     .rx_clk          (rx_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (out_rst_n[1]),
     .erase_back      (erase_back[1]),
     .erase_fwd       (erase_fwd[1]),
     .lane_erase      (lane_erase[1]),
@@ -349,9 +428,15 @@ module veranda_dfe
     .fec_valid       (fec_valid[5:3])
   );
 
+  reset_fanout u_rst_out2 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (out_rst_n[2])
+  );
+
   lane_output u_out2 (
     .rx_clk          (rx_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (out_rst_n[2]),
     .erase_back      (erase_back[2]),
     .erase_fwd       (erase_fwd[2]),
     .lane_erase      (lane_erase[2]),
@@ -364,9 +449,15 @@ module veranda_dfe
     .fec_valid       (fec_valid[8:6])
   );
 
+  reset_fanout u_rst_out3 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (out_rst_n[3])
+  );
+
   lane_output u_out3 (
     .rx_clk          (rx_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (out_rst_n[3]),
     .erase_back      (erase_back[3]),
     .erase_fwd       (erase_fwd[3]),
     .lane_erase      (lane_erase[3]),
@@ -379,9 +470,15 @@ module veranda_dfe
     .fec_valid       (fec_valid[11:9])
   );
 
+  reset_fanout u_rst_out4 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (out_rst_n[4])
+  );
+
   lane_output u_out4 (
     .rx_clk          (rx_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (out_rst_n[4]),
     .erase_back      (erase_back[4]),
     .erase_fwd       (erase_fwd[4]),
     .lane_erase      (lane_erase[4]),
@@ -394,9 +491,15 @@ module veranda_dfe
     .fec_valid       (fec_valid[14:12])
   );
 
+  reset_fanout u_rst_out5 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (out_rst_n[5])
+  );
+
   lane_output u_out5 (
     .rx_clk          (rx_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (out_rst_n[5]),
     .erase_back      (erase_back[5]),
     .erase_fwd       (erase_fwd[5]),
     .lane_erase      (lane_erase[5]),
@@ -409,9 +512,15 @@ module veranda_dfe
     .fec_valid       (fec_valid[17:15])
   );
 
+  reset_fanout u_rst_out6 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (out_rst_n[6])
+  );
+
   lane_output u_out6 (
     .rx_clk          (rx_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (out_rst_n[6]),
     .erase_back      (erase_back[6]),
     .erase_fwd       (erase_fwd[6]),
     .lane_erase      (lane_erase[6]),
@@ -424,9 +533,15 @@ module veranda_dfe
     .fec_valid       (fec_valid[20:18])
   );
 
+  reset_fanout u_rst_out7 (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (out_rst_n[7])
+  );
+
   lane_output u_out7 (
     .rx_clk          (rx_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (out_rst_n[7]),
     .erase_back      (erase_back[7]),
     .erase_fwd       (erase_fwd[7]),
     .lane_erase      (lane_erase[7]),
@@ -477,7 +592,7 @@ module veranda_dfe
     .ack_error       (ack_error),
     .ack_data        (ack_data),
     .rx_clk          (rx_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (west_rst_n),
     .fabric_in_reset (fabric_in_reset),
     .request         (request),
     .request_write   (request_write),
@@ -490,7 +605,7 @@ module veranda_dfe
 
   cfg_master u_master (
     .rx_clk          (rx_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (west_rst_n),
     .fabric_in_reset (fabric_in_reset),
     .request         (request),
     .request_write   (request_write),

@@ -217,8 +217,9 @@ module xstate_tb;
               || has_x(fec_erase) || has_x(fec_valid);
     any_set = |{ffe_err_sign, ffe_err_valid, fec_symbol, fec_erase, fec_valid};
 
-    // Cleared from the first edge of the core reset on
-    if (!rx_released && !rx_rst_n && rx_reset_edges >= 1)
+    // Cleared from the second edge of the core reset on. The region flops
+    // stay unknown until the fan-out registers have loaded at the first.
+    if (!rx_released && !rx_rst_n && rx_reset_edges >= 2)
       record(C_RX_RESET, any_x, any_set);
 
     if (rx_released) begin
