@@ -33,6 +33,7 @@ include flow/top.mk
 include tools/checks.mk
 include tests/checks.mk
 include flow/handoff.mk
+include flow/spares.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -41,7 +42,7 @@ include flow/handoff.mk
 
 # Both levels from RTL to GDS, signoff run on each, then the project's own
 # checks. Every step runs, and the verdicts are printed at the end.
-OWN_CHECKS := check-cells scan-shift scan-func xstate check-timing
+OWN_CHECKS := check-cells check-spares scan-shift scan-func xstate check-timing
 
 signoff:
 	tools/signoff.sh

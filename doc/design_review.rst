@@ -182,3 +182,41 @@ E5    medium    Scan exists only in the netlists, so an     A gate-level run dri
                 fail.                                       every output bit-exact, and a control run that
                                                             raises ``scan_en`` for one cycle must fail.
 ====  ========  ==========================================  ===============================================  ============================
+
+6 Review of revision B
+======================
+
+Revision B carries the ``LANEERASE`` register in its sources, so the top is
+synthesized again and its register names come from that synthesis. Each
+case below names the test or run that covers it.
+
+====  ========  ==========================================  ===============================================  ============================
+id    severity  failing case                                fix                                              test or run
+====  ========  ==========================================  ===============================================  ============================
+B1    high      Synthesis names the flops of request        The payload set and sign-off's qualified         ``tests/constraints/``
+                address bits 9 and 3 after the              crossing name both flops as synthesis names      ``payload_count.sh`` on the
+                ``cfg_master`` wires that they feed         them, and the constraints stop unless the set    revision B netlist: 27 in
+                (``u_master.erase_access_reg``,             holds exactly 27 registers (write, ten address   the flow's reading and both
+                ``u_master.lane_access_reg``). A payload    and sixteen data bits).                          modes, and a stop with one
+                set without them times their hclk to                                                         payload register renamed.
+                rx_clk paths as synchronous and leaves                                                       Sign-off crossings and slack
+                them out of the crossing.                                                                    follow in the release run.
+B2    high      The core reset reaches each region through  The model clears the top at the second           ``make bench``: 10 of 10
+                a fan-out register without reset, so the    ``rx_clk`` edge of the reset and the tiles at    runs pass, ``resets`` with
+                top clears one edge later, words at the     the third, drops the words of the first three    4 first accesses, ``cdc``
+                FFE ports in the first three cycles after   cycles after the release, and sees the core in   with 186 trials. ``make
+                the release are lost, and the fabric side   reset on ``hclk`` one cycle later. ``resets``    bench-landing`` 37 of 37
+                sees the core in reset one cycle later. A   adds resets from a random state, both resets     writes, ``make
+                model, vectors or four-state check on the   held together and an access in the first         bench-settle`` 4 of 4.
+                old edges would pass a wrong reset.         ``hclk`` cycle after each release. ``cdc``       ``make xstate`` passes, and
+                                                            sweeps the core reset and both resets over       both planted faults fail.
+                                                            every ``rx_clk`` cycle of a transfer, and the    Mutants 28 of 30 and 20 of
+                                                            four-state check judges outputs from the         20 (control), coverage 100
+                                                            second edge.                                     % lines, 99.5 % branches.
+B4    medium    Spare gates placed with the netlist would   The sets go in after the place stage's tie       ``make check-spares`` on the
+                each get a tie cell of their own from       repair, with the tie cells and tie nets          final database of each
+                ``repair_tie_fanout``, and repair could     dont_touch and the sets FIRM. The spare          level. ``tests/spares/``
+                resize or buffer them, so a metal-only      table is written from the final database.        ``bad_input.sh`` fails on a
+                change would find them scattered or                                                          moved and an untied spare.
+                changed.
+====  ========  ==========================================  ===============================================  ============================

@@ -48,6 +48,9 @@ run              content
                  top, then ``signoff run --release`` on ECO 1 and ``make
                  handoff`` (run record *ECO 1 and release 1.2: run
                  release-3*); section 1.2
+``spares-1``     the spares stage on copies of release 1.1's placed tile and
+                 top, followed by the clock tree stage of each level; a trial
+                 of the stage, not a release (section 11)
 ===============  ==============================================================
 
 The runs are described in the run records *Release 1.1: run release-2*,
@@ -69,7 +72,8 @@ outline, the placement of every start cell and the clock tree (``frozen``,
 2, 3, 6, 7 and 9 therefore hold for release 1.2 as they stand, with their
 ``release-2`` figures, and so does section 8 but for the lengths of chains
 64 to 70, which took one ``LANEERASE`` flop each at most. The figures of the top that the ECO changes are
-listed below; the hand-off writes ECO 1's netlist, GDS, SPEF and SDC files.
+listed below; its hand-off, built at tag ``release-1.2``, holds ECO 1's
+netlist, GDS, SPEF and SDC files.
 
 ==================================  ====================  ====================
 figure                              ``release-2``         ``release-3`` (1.2)
@@ -358,21 +362,26 @@ The block has two active-low resets, listed below. The minimum lengths are
 derived in the specification (section 5.3) from every pipeline and
 handshake that a reset must clear.
 
-=============  =======  ===========================  ==========================  =================
-reset          domain   assertion                    release                     minimum low time
-=============  =======  ===========================  ==========================  =================
-``rx_rst_n``   rx_clk   asynchronous                 on the second ``rx_clk``    40 ns (44
-                                                     edge, through               ``rx_clk`` cycles)
-                                                     ``reset_sync``
-``hresetn``    hclk     asynchronous                 synchronous to ``hclk``,    40 ns (16 ``hclk``
-                                                     by the system               cycles)
-=============  =======  ===========================  ==========================  =================
+=============  =======  ===========================  ===========================  ==================
+reset          domain   assertion                    release                      minimum low time
+=============  =======  ===========================  ===========================  ==================
+``rx_rst_n``   rx_clk   asynchronous at              ``reset_sync`` releases on   40 ns (44
+                        ``reset_sync``, at the       the second ``rx_clk`` edge,  ``rx_clk`` cycles)
+                        top's logic on the second    the top runs from the
+                        ``rx_clk`` edge and at the   fourth and the tiles from
+                        tiles on the third           the fifth
+``hresetn``    hclk     asynchronous                 synchronous to ``hclk``,     40 ns (16 ``hclk``
+                                                     by the system                cycles)
+=============  =======  ===========================  ===========================  ==================
 
 The SDC bounds the path from the ``rx_rst_n`` pin to the two flops of
 ``reset_sync`` by one ``rx_clk`` period (903 ps), and leaves removal to the
-two-flop release. ``hresetn`` is timed like the AHB inputs. In
-``test_mode`` the synchronizer is bypassed and the core reset follows the
-pin, which the tester drives in the ``shift`` mode. Either reset may be
+two-flop release. From ``reset_sync`` the core reset reaches each region
+of the top through a fan-out register of its own (each lane's feeder and
+output slice, the valid feeder and the west block), whose paths are ordinary
+single-cycle ``rx_clk`` paths. ``hresetn`` is timed like the AHB inputs. In
+``test_mode`` the synchronizer is bypassed, and the fan-out registers follow
+the pin one cycle later, which the tester drives in the ``shift`` mode. Either reset may be
 applied alone, as the interface specification describes (section 1.3).
 
 7 Power
@@ -549,3 +558,116 @@ The following figures are estimates, or rest on checks with known limits.
   at the top's registers.
 - The hand-off holds no abstract of ``veranda_dfe``. The outline and pins of
   sections 2 and 3 and the GDS stand for it.
+
+11 Spare cells
+==============
+
+Both levels carry sets of spare cells for metal-only changes. A set holds
+the thirteen RVT cells listed below. The gates' inputs and the flop's D are
+tied to the set's own tie cells, and every gate output is open.
+
+========================  =====  =================================================
+master                    count  connections
+========================  =====  =================================================
+``NAND2x1_ASAP7_75t_R``   2      inputs on the set's ``TIEHIx1``
+``NOR2x1_ASAP7_75t_R``    2      inputs on the set's ``TIELOx1``
+``INVx1_ASAP7_75t_R``     2      one input high, one low
+``AOI22x1_ASAP7_75t_R``   1      inputs high
+``OAI22x1_ASAP7_75t_R``   1      inputs low
+``XOR2x1_ASAP7_75t_R``    1      inputs low
+``BUFx2_ASAP7_75t_R``     1      input low
+``SDFHx1_ASAP7_75t_R``    1      D low, clock, ``scan_en`` and chain connected
+``TIELOx1_ASAP7_75t_R``   1      drives the set's low net
+``TIEHIx1_ASAP7_75t_R``   1      drives the set's high net
+========================  =====  =================================================
+
+The cells are named ``spare_REGION_SET_CELL`` (for example
+``spare_col3_1_nand2_0``) and the tie nets ``spare_REGION_SET_lo`` and
+``_hi``. The sets are placed FIRM. The gates, the tie cells and the tie
+nets are dont_touch, so no repair, hold fixing or timing ECO changes them.
+The flops are not dont_touch, because the tree builder must connect their
+clock pins, and the ECO stage skips every ``spare_`` instance by name.
+
+11.1 Regions and counts
+-----------------------
+
+The sets lie in the regions of the data flow, and every register lies
+within 20 um of the farthest cell of a whole set in the tile, and within 40
+um at the top. The counts come from that radius and from 1% of the level's
+standard-cell area, whichever needs more. The figures below are those of
+the trial ``spares-1`` on release 1.1's placement, and a new build will
+differ slightly.
+
+=========  ===========================================  =========  ====  ==========
+level      region                                       registers  sets  clock
+=========  ===========================================  =========  ====  ==========
+tile       ``col0`` to ``col7``, bit columns of         2,019      24    ``rx_clk``
+           symbols 0 to 7 (1, 3, 4, 3, 3, 4, 3, 3)
+tile       ``acc``, LMS accumulators                    288        3     ``rx_clk``
+tile       ``cfg``, configuration registers             64         2     ``rx_clk``
+top        ``ahb``, AHB part of the west block          62         1     ``hclk``
+top        ``west``, rest of the west block             30         1     ``rx_clk``
+top        ``feed0`` to ``feed7``, feeder slices        602        16    ``rx_clk``
+top        ``out0`` to ``out7``, output slices          2,133      13    ``rx_clk``
+           (1, 2, 2, 2, 2, 1, 2, 1)
+=========  ===========================================  =========  ====  ==========
+
+=====================================  ==================  ==================
+figure (``spares-1``)                  tile                top
+=====================================  ==================  ==================
+sets                                   29                  31
+spare area                             41.4 um2 (1.00%)    44.3 um2 (2.21%)
+worst register to its nearest set      17.2 um             34.6 um
+spare flops per chain                  3 or 4              4 or 5, 1 on 71
+=====================================  ==================  ==================
+
+At the top the radius sets the count, since the feeder and output strips
+run the width of the die. A lane's slice runs from the middle of the
+channel west of its tile to the middle of the channel east of it.
+
+Each spare flop is clocked from the ungated tree of its region (``hclk``
+for the AHB part, ``rx_clk`` elsewhere) and is spliced into a chain of its
+own clock where it adds the least wire, so the chains of one clock stay
+within one flop of each other. Chains 0 to 7 of the tile held 300 flops
+each, and chains 64 to 70 of the top 399 and chain 71 63 (``spares-1``).
+The chain report and section 8 follow the build.
+
+11.2 Spare table
+----------------
+
+``make spare-tables`` writes ``dfe_lane_spares.csv`` and
+``veranda_dfe_spares.csv`` from each level's final database, with a row for
+every spare cell: instance, cell, location in um, orientation, region, set,
+the tie cell on its inputs and, for the flop, its clock. ``make
+check-spares`` compares each final database with the record that the
+spares stage wrote (``reports/spare_cells.rpt``). It fails unless every set
+is whole with its masters, places and orientations unchanged, every gate
+input lies on its own set's tie net, every gate output is open, every spare
+flop's output reaches nothing but its chain successor's scan input, and
+every register lies within the radius of a whole set.
+
+11.3 Metal-only changes
+-----------------------
+
+A change that uses spares keeps the base layers and rewires M1 to M5 with
+their vias in the tile, or M1 to M7 at the top. The set nearest the logic
+that changes is taken from the spare table.
+
+To use a spare gate, its dont_touch and that of its tie net are cleared in
+the change's session. Its inputs are then disconnected from the tie net and
+connected to the new nets, and its output to its loads. The tie cells stay
+in place on the inputs that are left. Every net whose pins changed loses its
+wiring (``odb::dbWire_destroy``) and is routed again between ``global_route
+-start_incremental`` and ``-end_incremental``, followed by ``detailed_route``.
+
+A spare flop is already on its region's clock tree, on ``scan_en`` and on a
+chain. Its D is moved from the low tie net to the new logic, and its QN
+drives the new loads in addition to its chain successor, as every chain
+flop does, so the chains and their lengths stay as reported. Hold repair
+may have put a buffer between a spare flop's QN and its successor, and the
+new loads then connect to QN ahead of it.
+
+Each cell taken into use is marked ``used`` in the tie column of
+``reports/spare_cells.rpt``. ``check-spares`` then still requires its set
+in place but no longer counts the set as whole, so the radius must be met
+by the other sets.

@@ -23,7 +23,7 @@ FORCE:
 # files whose content reruns it. The previous stage's output is its input. A
 # level may give a stage its own script as LEVEL_STAGE_SCRIPT, and pin
 # placement always needs one.
-FLOW_STAGES := synth floorplan pins pdn gplace place cts route eco finish views
+FLOW_STAGES := synth floorplan pins pdn gplace place spares cts route eco finish views
 
 flow_output_synth     := 1_synth.v
 flow_output_floorplan := 2_floorplan.odb
@@ -31,6 +31,7 @@ flow_output_pins      := 2_pins.odb
 flow_output_pdn       := 2_pdn.odb
 flow_output_gplace    := 3_gplace.odb
 flow_output_place     := 3_place.odb
+flow_output_spares    := 3_spares.odb
 flow_output_cts       := 4_cts.odb
 flow_output_route     := 5_route.odb
 flow_output_eco       := 5_eco.odb
@@ -43,6 +44,7 @@ flow_tool_pins        := python
 flow_tool_pdn         := openroad
 flow_tool_gplace      := openroad
 flow_tool_place       := openroad
+flow_tool_spares      := openroad
 flow_tool_cts         := openroad
 flow_tool_route       := openroad
 flow_tool_eco         := openroad
@@ -55,6 +57,7 @@ flow_script_pins      :=
 flow_script_pdn       := flow/scripts/pdn.tcl
 flow_script_gplace    := flow/scripts/gplace.tcl
 flow_script_place     := flow/scripts/place.tcl
+flow_script_spares    := flow/scripts/spares.tcl
 flow_script_cts       := flow/scripts/cts.tcl
 flow_script_route     := flow/scripts/route.tcl
 flow_script_eco       := flow/scripts/eco.tcl
@@ -73,13 +76,14 @@ flow_keys_pdn       := STRAP_WIDTH STRAP_SPACING STRAP_PITCH STRAP_OFFSET
 flow_keys_gplace    := SDC SDC_FILES SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY
 flow_keys_place     := SDC SDC_FILES SIGNAL_LAYERS CLOCK_LAYERS SLVT_LIMIT \
                        SETUP_MARGIN IMAGE_WIDTH MAX_FANOUT
+flow_keys_spares    := SIGNAL_LAYERS CLOCK_LAYERS SPARE_REGIONS SPARE_RADIUS SPARE_SHARE
 flow_keys_built     := SDC SDC_FILES MODE_SDC SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER \
                        SLVT_LIMIT HOLD_LIMIT HOLD_MARGIN
 flow_keys_cts       := $(flow_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER \
                        CTS_DELAY_CHOICES CTS_INSERTION CTS_EXTRACTION_OFFSET CTS_SETUP_MARGIN
 flow_keys_route     := $(flow_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT \
                        IMAGE_WIDTH
-flow_keys_eco       := $(flow_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT
+flow_keys_eco       := $(flow_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT ECO_SETUP_TARGET
 flow_keys_finish    := $(flow_keys_built) FILL_CELLS
 flow_keys_views     := $(flow_keys_built) VIEW_CORNERS FILL_CELLS VIEW_INPUT_SLEW VIEW_CLOCK_SLEW \
                        VIEW_INPUT_SLEW_LIMIT VIEW_CLOCK_SLEW_LIMIT
@@ -88,6 +92,7 @@ flow_keys_views     := $(flow_keys_built) VIEW_CORNERS FILL_CELLS VIEW_INPUT_SLE
 flow_filekeys_synth  := RTL_FILES
 flow_filekeys_gplace := SDC_FILES
 flow_filekeys_place  := SDC_FILES
+flow_filekeys_spares := SPARE_REGIONS
 flow_filekeys_cts    := SDC_FILES
 flow_filekeys_route  := SDC_FILES
 flow_filekeys_eco    := SDC_FILES
@@ -99,6 +104,7 @@ flow_files_pdn      := flow/scripts/common.tcl
 flow_files_gplace   := flow/scripts/common.tcl
 flow_files_place    := flow/scripts/common.tcl flow/scripts/report.tcl \
                        flow/scripts/congestion.tcl flow/scripts/image.tcl
+flow_files_spares   := flow/scripts/common.tcl flow/scripts/scan_stitch.py
 flow_files_built    := flow/scripts/common.tcl flow/scripts/measure.tcl
 flow_files_cts      := $(flow_files_built) flow/scripts/cts_shift.tcl
 flow_files_route    := $(flow_files_built) flow/scripts/picture.tcl

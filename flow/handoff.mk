@@ -42,6 +42,8 @@ handoff_note_spef := SPEF of SS, TT and FF: one extraction for each level, since
                      of extraction rules
 handoff_note_gds  := $(top_DESIGN).gds: the $(lane_DESIGN) tiles merged from $(lane_DESIGN).gds, \
                      $(top_SRAM_MASTER) an empty cell (abstract only)
+handoff_note_spares := LEVEL_spares.csv: the spare cells of each level (instance, cell, location, region, \
+  tie cell), written by tools/spare_table.py from the level's final database
 handoff_note_sdc  := $(top_DESIGN)_MODE_CORNER.sdc: $(HANDOFF_MODE_SDC) in that mode as OpenSTA holds it on \
                      the final layout at that corner, written by write_sdc. It sources nothing, and each \
                      port delay names the register of its -reference_pin, chosen at that corner
@@ -77,10 +79,16 @@ handoff: $(handoff_stages) $(HANDOFF_MODE_SDC) $(handoff_sdc_tools) tools/handof
 	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
 	  --work $(HANDOFF_SDC_WORK) --out $(HANDOFF_DIR).part
 
+	$(MAKE) --no-print-directory spare-tables SPARES_TABLE_DIR=$(HANDOFF_DIR).part \
+	  SPARES_LANE_BUILD=$(HANDOFF_TILE_BUILD) SPARES_TOP_BUILD=$(HANDOFF_TOP_BUILD) SPARES_STAGE=6_final
+
 	$(PYTHON) tools/handoff_manifest.py $(HANDOFF_DIR).part \
-	  --generator "make handoff (flow/handoff.mk, tools/handoff_manifest.py)" \
+	  --generator "make handoff (flow/handoff.mk, tools/handoff_manifest.py, tools/spare_table.py)" \
 	  --note '$(handoff_note_spef)' --note '$(handoff_note_gds)' --note '$(handoff_note_sdc)' \
+	  --note '$(handoff_note_spares)' \
 	  $(foreach view,$(handoff_views),--source $(view)) \
-	  $(foreach sdc,$(handoff_sdcs),--source $(sdc)=$(HANDOFF_MODE_SDC))
+	  $(foreach sdc,$(handoff_sdcs),--source $(sdc)=$(HANDOFF_MODE_SDC)) \
+	  $(foreach level,$(lane_DESIGN)=$(HANDOFF_TILE_BUILD) $(top_DESIGN)=$(HANDOFF_TOP_BUILD), \
+	    --source $(firstword $(subst =, ,$(level)))_spares.csv=$(lastword $(subst =, ,$(level)))/6_final.odb)
 	mv $(HANDOFF_DIR).part $(HANDOFF_DIR)
 	@echo "handoff: $(HANDOFF_DIR), $(words $(handoff_views) $(handoff_sdcs)) views and MANIFEST"

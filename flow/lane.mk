@@ -114,6 +114,9 @@ lane_ROUTE_SETUP_MARGIN := 50
 # A few router markers may stand after detailed routing, since the eco stage
 # routes again and sign-off's DRC judges the final layout.
 lane_ROUTE_MARKER_LIMIT := 50
+# The eco stage swaps thresholds until setup at SS reads this much, in ps.
+# Release 1.1's tile read +24.4 ps once extracted and needed no swap.
+lane_ECO_SETUP_TARGET := 10
 lane_FILL_CELLS       := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
                          FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 lane_VIEW_CORNERS     := SS TT FF
@@ -141,5 +144,16 @@ lane_gplace_HOOK    := $(wildcard flow/scripts/scan_stitch.py)
 ifneq ($(if $(lane_floorplan_HOOK),1),$(if $(lane_gplace_HOOK),1))
 $(error lane: flow/scripts/scan_swap.py and scan_stitch.py must come together)
 endif
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+# Spare sets go in after placement repair, so that their tied inputs keep
+# the set's own two tie cells. Every register must lie within SPARE_RADIUS um
+# of a whole set. The hook puts each spare flop on a chain.
+lane_SPARE_REGIONS := flow/scripts/lane_spare_regions.tcl
+lane_SPARE_RADIUS  := 20
+lane_SPARE_SHARE   := 1.0
+lane_spares_HOOK   := $(if $(lane_gplace_HOOK),flow/scripts/spare_chains.py)
 
 $(eval $(call flow_level,lane))

@@ -168,6 +168,12 @@ top_ROUTE_END_ITER      := 30
 top_ROUTE_SETUP_MARGIN  := 30
 # Extraction read FF hold 17 ps worse than the global-route estimate.
 top_ROUTE_HOLD_MARGIN   := 15
+# The eco stage swaps thresholds until setup at SS reads this much, in ps.
+# In a trial of the eco stage on release 1.1's routed top (-28.4 ps once
+# extracted), one pass of 65 swaps reached +10.3 ps, against 20 swaps and
+# +0.3 ps with the stop at 0 ps. SLVT rose from 0.33% to 0.52% of the cells,
+# and hold stayed at +30.1 ps at SS and +2.2 ps at FF.
+top_ECO_SETUP_TARGET    := 10
 top_FILL_CELLS          := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
                            FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 top_MACRO_GDS           := $(top_TILE_GDS)
@@ -184,9 +190,19 @@ $(error top: flow/scripts/scan_swap.py and scan_stitch.py must come together)
 endif
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+# As in the tile, with regions of the west block and of each lane's feeder
+# and output slices.
+top_SPARE_REGIONS := flow/veranda_dfe/spare_regions.tcl
+top_SPARE_RADIUS  := 40
+top_SPARE_SHARE   := 1.0
+top_spares_HOOK   := $(if $(top_gplace_HOOK),flow/scripts/spare_chains.py)
+
+# =============================================================================
 # Stage scripts, settings and input files
 # =============================================================================
-top_STAGES := synth floorplan pins pdn gplace place cts route eco finish
+top_STAGES := synth floorplan pins pdn gplace place spares cts route eco finish
 
 top_synth_SCRIPT     := flow/veranda_dfe/synth.tcl
 top_floorplan_SCRIPT := flow/veranda_dfe/floorplan.py
@@ -194,6 +210,7 @@ top_pins_SCRIPT      := flow/veranda_dfe/pins.py
 top_pdn_SCRIPT       := flow/veranda_dfe/pdn.tcl
 top_gplace_SCRIPT    := flow/veranda_dfe/gplace.tcl
 top_place_SCRIPT     := flow/veranda_dfe/place.tcl
+top_spares_SCRIPT    := flow/scripts/spares.tcl
 top_cts_SCRIPT       := flow/veranda_dfe/cts.tcl
 top_route_SCRIPT     := flow/veranda_dfe/route.tcl
 top_eco_SCRIPT       := flow/scripts/eco.tcl
@@ -214,6 +231,8 @@ top_keys_pdn       := STRAP_WIDTH STRAP_SPACING STRAP_PITCH STRAP_OFFSET UPPER_S
 top_keys_place_all := SDC SDC_FILES SIGNAL_LAYERS CLOCK_LAYERS VIEW_DIR SRAM_LIB TILE_LIBS
 top_keys_gplace    := $(top_keys_place_all) PLACE_DENSITY MACRO_HALO
 top_keys_place     := $(top_keys_place_all) SLVT_LIMIT SETUP_MARGIN IMAGE_WIDTH CHANNEL_LIMIT
+top_keys_spares    := SIGNAL_LAYERS CLOCK_LAYERS VIEW_DIR SRAM_LIB TILE_LIBS STAGE_COMMON \
+                      SPARE_REGIONS SPARE_RADIUS SPARE_SHARE
 top_keys_built     := $(top_keys_place_all) MODE_SDC STAGE_COMMON CLOCK_WIRE_LAYER SLVT_LIMIT \
                       HOLD_LIMIT HOLD_MARGIN
 top_keys_cts       := $(top_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER \
@@ -221,7 +240,7 @@ top_keys_cts       := $(top_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BU
                       LANE_TAP_BUFFER TAP_DRIVER_OFFSET TILE_CLOCK_REPORT SRAM_CLOCK_LEAD
 top_keys_route     := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT ROUTE_END_ITER \
                       ROUTE_HOLD_MARGIN IMAGE_WIDTH
-top_keys_eco       := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT
+top_keys_eco       := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT ECO_SETUP_TARGET
 top_keys_finish    := $(top_keys_built) FILL_CELLS MACRO_LEFS MACRO_GDS EMPTY_CELLS
 
 top_files_synth     := flow/scripts/synth.tcl $(flow_files_synth) $(top_MACRO_LIBS)
@@ -231,6 +250,8 @@ top_files_gplace    := flow/scripts/common.tcl flow/veranda_dfe/top_common.tcl \
                        $(top_TILE_LIBS) $(top_SRAM_LIB) $(if $(top_gplace_HOOK),$(top_TILE_CHAINS))
 top_files_place     := flow/scripts/common.tcl flow/veranda_dfe/top_common.tcl \
                        flow/veranda_dfe/picture.py $(top_TILE_LIBS) $(top_SRAM_LIB)
+top_files_spares    := flow/scripts/common.tcl flow/veranda_dfe/top_common.tcl \
+                       flow/scripts/scan_stitch.py $(top_TILE_LIBS) $(top_SRAM_LIB)
 top_files_built     := flow/scripts/common.tcl flow/scripts/measure.tcl \
                        flow/veranda_dfe/top_common.tcl $(top_TILE_LIBS) $(top_SRAM_LIB)
 top_files_cts       := $(top_files_built) flow/scripts/cts_shift.tcl $(top_TILE_CLOCK_REPORT)

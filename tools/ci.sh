@@ -45,11 +45,12 @@ step signoff_status tests/flow/signoff_status.sh build/ci/signoff_status
 # =============================================================================
 # Tile flow and early sign-off
 # =============================================================================
-step lane_place make --no-print-directory lane-place
+step lane_place make --no-print-directory lane-spares
 step lane_early signoff run signoff/dfe_lane.toml --early build/dfe_lane/3_gplace.odb \
     -j 4 --out build/signoff/ci_lane_early
-step lane_floorplan openroad -python -no_splash -exit tools/check_floorplan.py lane build/dfe_lane/3_place.odb
-step lane_cells make --no-print-directory check-cells-lane CELLS_STAGE=3_place
+step lane_floorplan openroad -python -no_splash -exit tools/check_floorplan.py lane build/dfe_lane/3_spares.odb
+step lane_cells make --no-print-directory check-cells-lane CELLS_STAGE=3_spares
+step lane_spares make --no-print-directory check-spares-lane SPARES_STAGE=3_spares
 
 # =============================================================================
 # Unknown state after reset

@@ -26,9 +26,9 @@ set fast [sta::find_scene FF]
 # Setup by threshold voltage
 # =============================================================================
 # The resizer crashes on a database with extracted parasitics, so the ECO
-# swaps cells on the failing paths to a faster flavour of the same footprint.
-# A swap moves no pin and needs no new routing, and each net keeps its
-# extracted parasitics.
+# swaps cells on the paths below ECO_SETUP_TARGET at SS to a faster flavour
+# of the same footprint, until the worst path reaches it. A swap moves no
+# pin and needs no new routing, and each net keeps its extracted parasitics.
 proc faster_master {master} {
     foreach {slow_suffix fast_suffix} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
         if {[regsub "${slow_suffix}\$" $master $fast_suffix faster]} {
@@ -57,33 +57,133 @@ proc find_db_inst {name} {
     return $inst
 }
 
+# Spare cells wait for metal-only changes and keep their masters.
+proc spare_cell {name} {
+    return [regexp {(^|/)spare_} $name]
+}
+
+proc slack_value {scene side} {
+    return [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+}
+
+# SLVT swaps stop at SLVT_LIMIT of the logic cells.
+set logic_count 0
+set slvt_count 0
+foreach inst [logic_cells] {
+    incr logic_count
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        incr slvt_count
+    }
+}
+set slvt_room [expr {int(floor($::env(SLVT_LIMIT) * $logic_count / 100.0)) - $slvt_count}]
+
+proc swap_cell {inst master} {
+    set before [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]
+    set after [string match *_ASAP7_75t_SL [$master getName]]
+    incr ::slvt_room [expr {$before - $after}]
+    $inst swapMaster $master
+}
+
+# A faster cell shortens the hold paths through it as well. Hold at SS and
+# FF may not fall below where it stood before the swaps: a swap of this pass
+# on a hold path below that floor goes back and is not tried again.
+set hold_floor [dict create SS [slack_value $slow min] FF [slack_value $fast min]]
+
+proc hold_misses {} {
+    set corners {}
+    dict for {corner floor} $::hold_floor {
+        if {[slack_value [sta::find_scene $corner] min] < $floor - 0.05} {
+            lappend corners $corner
+        }
+    }
+    return $corners
+}
+
+proc undo_hold_swaps {swapped} {
+    set on_hold_paths {}
+    foreach corner [hold_misses] {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner \
+                              -slack_max [expr {[dict get $::hold_floor $corner] - 0.05}] \
+                              -group_path_count 1000 -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                dict set on_hold_paths [get_full_name [$pin instance]] 1
+            }
+        }
+    }
+    set undone 0
+    foreach {name inst master} $swapped {
+        if {[dict exists $on_hold_paths $name]} {
+            swap_cell $inst $master
+            dict set ::held_back $name 1
+            incr undone
+        }
+    }
+    return $undone
+}
+
+set target $::env(ECO_SETUP_TARGET)
+note [format "setup target            %+.1f ps at SS, hold floor SS %.1f FF %.1f ps" \
+    $target [dict get $hold_floor SS] [dict get $hold_floor FF]]
 set swaps 0
-for {set pass 0} {$pass < 40 && [sta::worst_slack_scene $slow max] < 0} {incr pass} {
-    set changed 0
+set undone 0
+set passes 0
+set held_back {}
+set stop ""
+for {set pass 0} {$pass < 40 && [slack_value $slow max] < $target} {incr pass} {
+    set swapped {}
     set seen {}
-    foreach path_end [find_timing_paths -path_delay max -corner SS -slack_max 0 \
+    foreach path_end [find_timing_paths -path_delay max -corner SS -slack_max $target \
                           -group_path_count 500 -endpoint_path_count 1] {
         foreach pin [[$path_end path] pins] {
             set inst [$pin instance]
             if {$inst eq [sta::top_instance]} continue
             set name [get_full_name $inst]
-            if {[dict exists $seen $name] || [regexp {^(clkbuf|clkload|clock_)} [file tail $name]]} continue
+            if {[dict exists $seen $name] || [regexp {^(clkbuf|clkload|clock_)} [file tail $name]]
+                || [spare_cell $name]} continue
             dict set seen $name 1
+            if {[dict exists $held_back $name]} continue
             set db_inst [find_db_inst $name]
             if {$db_inst eq "NULL"} {
                 error "no database instance $name"
             }
             set faster [faster_master [[$db_inst getMaster] getName]]
             if {$faster eq "NULL"} continue
-            $db_inst swapMaster $faster
-            incr changed
+            if {[string match *_ASAP7_75t_SL [$faster getName]] && $slvt_room <= 0} continue
+            lappend swapped $name $db_inst [$db_inst getMaster]
+            swap_cell $db_inst $faster
         }
     }
-    incr swaps $changed
+    if {![llength $swapped]} {
+        set stop "no cell left to swap"
+        break
+    }
+    incr passes
+    set pass_undone [undo_hold_swaps $swapped]
+    set pass_swaps [expr {[llength $swapped] / 3 - $pass_undone}]
+
+    # A miss left by a cell off the hold paths takes back the whole pass.
+    if {[llength [hold_misses]]} {
+        foreach {name inst master} $swapped {
+            if {[$inst getMaster] ne $master} {
+                swap_cell $inst $master
+            }
+        }
+        incr pass_undone $pass_swaps
+        set pass_swaps 0
+        set stop "hold fell below its floor"
+    }
+    incr swaps $pass_swaps
+    incr undone $pass_undone
     note_timing [format "swap pass %-13d" $pass]
-    if {!$changed} break
+    note [format "  swaps                 %d kept, %d undone for hold" $pass_swaps $pass_undone]
+    if {$stop ne ""} break
 }
-note "threshold swaps         $swaps cells"
+if {$stop eq "" && [slack_value $slow max] < $target} {
+    set stop "pass limit"
+}
+note "threshold swaps         $swaps cells, $undone undone for hold, in $passes passes"
+note [format "setup after swaps       WNS %+.1f ps at SS, target %+.1f ps%s" [slack_value $slow max] $target \
+    [expr {$stop eq "" ? "" : ", stopped: $stop"}]]
 
 # =============================================================================
 # Slew by threshold voltage
@@ -105,10 +205,11 @@ for {set pass 0} {$pass < 5 && [sta::max_slew_violation_count]} {incr pass} {
         }
         set net [[$inst findITerm $pin] getNet]
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
+        if {$driver eq "NULL" || [spare_cell [[$driver getInst] getName]]} continue
         set faster [faster_master [[[$driver getInst] getMaster] getName]]
         if {$faster eq "NULL"} continue
-        [$driver getInst] swapMaster $faster
+        if {[string match *_ASAP7_75t_SL [$faster getName]] && $slvt_room <= 0} continue
+        swap_cell [$driver getInst] $faster
         incr changed
     }
     incr slew_swaps $changed
