@@ -85,11 +85,17 @@ lane_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 lane_CTS_DELAY_CHOICES := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
                           BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 lane_CTS_INSERTION    := 250 265
-# The views, at a 20 ps clock slew, read the earliest flop 18.6 and 22.2 ps
-# earlier than the placement estimate of the same tree in two builds (249.4
-# against 268.0 ps, and 250.1 against 272.3 ps), so the offset is 22 ps and
-# the floor 274 ps. The last two root buffers meet the floor closely.
-lane_CTS_EXTRACTION_OFFSET := 22
+# The views, at a 20 ps clock slew, read the earliest flop 16.5 to 26.4 ps
+# earlier than the placement estimate of the same tree (18.6 and 22.2 ps in
+# two earlier builds). Part of it is the estimate of the tree's wires. The
+# rest comes from the route stage's setup repair, which swaps RVT root delay
+# buffers to LVT: it did so in release 1.1's tile, whose views read 250.7 ps
+# against 277.1 ps at the tree. The offset covers that case with 1.6 ps to
+# spare, so the floor is 280 ps. A trial of the stages from cts to the SS
+# view on release 1.1's placed tile chose LVT root buffers, which stayed,
+# and read 281.0 ps at the tree and 264.5 ps in the view (mean 272.0, latest
+# 280.3).
+lane_CTS_EXTRACTION_OFFSET := 28
 
 # =============================================================================
 # Post-tree repair

@@ -153,9 +153,13 @@ top_SRAM_CLOCK_LEAD        := 60
 # =============================================================================
 # Post-tree repair
 # =============================================================================
-# The tile keeps its own 15 ps for flat timing. At the top a small margin
-# holds the hold buffers, most of them on the FFE inputs, under their share.
-top_HOLD_MARGIN := 5
+# The tile keeps its own 15 ps for flat timing. The top's margin is as high
+# as the 8% hold-buffer limit allows. Trials of the cts stage on release
+# 1.1's placed top gave hold buffers of 4.21, 4.46 and 6.19% of the cell
+# area at margins of 5, 10 and 15 ps, most of the rise on shift paths, and
+# release 1.1 added 0.5 points in routing, so 20 ps would pass the limit.
+# At 5 ps its extracted FF hold read +2.5 ps.
+top_HOLD_MARGIN := 15
 top_HOLD_LIMIT  := 8
 
 # =============================================================================

@@ -145,16 +145,18 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, vector check, exit status of `make signoff` on stubbed tools, RTL sign-off with mutants and coverage, tile flow through placement with its cell census, four-state simulation, early sign-off of both levels, floorplan and scan check |
+| `make ci` | the test command: model self-test, vector check, exit status of `make signoff` on stubbed tools, RTL sign-off with mutants and coverage, tile flow through placement and its spare cells with its cell census and spare check, four-state simulation, early sign-off of both levels, floorplan and scan check |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on `dfe_lane` and `veranda_dfe`, then the own checks, with each verdict at the end; it exits 0 only when both give SIGNOFF PASS and every own check passes |
 | `make bench` | the testbench's ten runs on the RTL |
 | `make lane-views`, `make top-finish top-handoff` | the flow of each level to its GDS and hand-off views |
-| `make handoff` | the hand-off views in `build/handoff/`: the tile's, the top's, and an SDC for each mode and corner, with a `MANIFEST` of sizes and checksums |
+| `make handoff` | the hand-off views in `build/handoff/`: the tile's, the top's, an SDC for each mode and corner and each level's spare table, with a `MANIFEST` of sizes and checksums |
 | `make bench-settle` | the `cdc` run with settling synchronizer models, four seeds |
 | `make check-timing` | flat timing, tile views against extraction, top on models against flat timing, clock report (after both sign-off runs) |
 | `tests/timing/model_match_bad_view.sh` | runs check-model-match on a copy of the views with one setup check 20 ps off, which it must fail (after `make check-timing`) |
 | `make report-tile-slew` | slew at every tile data input at SS with its driver and the edge before it, from the top's sign-off layout (after its sign-off run) |
 | `make xstate`, `make scan-shift`, `make check-cells` | four-state reset simulation, scan shift through every chain, SLVT and hold-buffer shares |
+| `make check-spares` | each level's final database against the record of its spare cells: every set complete, inputs on its own tie cells, outputs open, nothing moved or resized, every register within the set radius (20 um tile, 40 um top) |
+| `make spare-tables` | the spare table of each level (instance, cell, location, region, tie cell), which `make handoff` writes into the hand-off |
 | `make scan-func` | replays the `adapt` case on the final netlists with random data at every `scan_in` bit, which must match every output, and a control run with one `scan_en` pulse, which must fail |
 | `make check-handoff-sdc` | reads each hand-off SDC alone with the netlist and SPEF, and matches the sign-off port slacks within 0.1 ps (after `make handoff`) |
 | `tests/constraints/payload_count.sh` | reads the top's synthesized netlist with the SDC as the flow and each sign-off mode read it, which must pass, and a copy with one request payload register renamed, which must stop the constraints (after `make top-synth`) |
