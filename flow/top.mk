@@ -154,11 +154,15 @@ top_SRAM_CLOCK_LEAD        := 60
 # Post-tree repair
 # =============================================================================
 # The tile keeps its own 15 ps for flat timing. The top's margin is as high
-# as the 8% hold-buffer limit allows. Trials of the cts stage on release
-# 1.1's placed top gave hold buffers of 4.21, 4.46 and 6.19% of the cell
-# area at margins of 5, 10 and 15 ps, most of the rise on shift paths, and
-# release 1.1 added 0.5 points in routing, so 20 ps would pass the limit.
-# At 5 ps its extracted FF hold read +2.5 ps.
+# as the 8% hold-buffer limit allows with room for the route stage. Trials
+# of the cts stage on release 1.1's placed top gave hold buffers of 4.21,
+# 4.46 and 6.19% of the cell area at 5, 10 and 15 ps, most of the rise in
+# the shift session, and repair at global route took them to 4.74, 4.90 and
+# 6.31% (FF hold +4.2, +7.4 and +11.8 ps), so 20 ps would pass the limit.
+# The hold on the ffe_sample inputs costs their setup at SS (-0.1, -6.0 and
+# -10.3 ps at global route), which the eco stage mends by swaps. Extraction
+# reads long scan_in nets up to 10 ps worse for hold than global route: at
+# 10 ps, scan_in[70] to u_out0.u_gearbox.pack_symbol[12]_reg/SI read -2.5 ps.
 top_HOLD_MARGIN := 15
 top_HOLD_LIMIT  := 8
 
