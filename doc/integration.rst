@@ -595,8 +595,8 @@ The sets lie in the regions of the data flow, and every register lies
 within 20 um of the farthest cell of a whole set in the tile, and within 40
 um at the top. The counts come from that radius and from 1% of the level's
 standard-cell area, whichever needs more. The figures below are those of
-the trial ``spares-1`` on release 1.1's placement, and a new build will
-differ slightly.
+run ``release-4``, whose top is not signed off (run record *Revision B and
+release 2.0*).
 
 =========  ===========================================  =========  ====  ==========
 level      region                                       registers  sets  clock
@@ -606,31 +606,34 @@ tile       ``col0`` to ``col7``, bit columns of         2,019      24    ``rx_cl
 tile       ``acc``, LMS accumulators                    288        3     ``rx_clk``
 tile       ``cfg``, configuration registers             64         2     ``rx_clk``
 top        ``ahb``, AHB part of the west block          62         1     ``hclk``
-top        ``west``, rest of the west block             30         1     ``rx_clk``
-top        ``feed0`` to ``feed7``, feeder slices        602        16    ``rx_clk``
-top        ``out0`` to ``out7``, output slices          2,133      13    ``rx_clk``
-           (1, 2, 2, 2, 2, 1, 2, 1)
+top        ``west``, rest of the west block             38         1     ``rx_clk``
+top        ``feed0`` to ``feed7``, feeder slices        619        16    ``rx_clk``
+top        ``out0`` to ``out7``, output slices          2,134      12    ``rx_clk``
+           (3, 2, 1, 1, 1, 1, 2, 1)
 =========  ===========================================  =========  ====  ==========
 
 =====================================  ==================  ==================
-figure (``spares-1``)                  tile                top
+figure (``release-4``)                 tile                top
 =====================================  ==================  ==================
-sets                                   29                  31
-spare area                             41.4 um2 (1.00%)    44.3 um2 (2.21%)
-worst register to its nearest set      17.2 um             34.6 um
+sets                                   29                  30
+spare area                             41.4 um2 (1.00%)    42.9 um2 (2.14%)
+worst register to its nearest set      17.2 um             36.5 um
 spare flops per chain                  3 or 4              4 or 5, 1 on 71
 =====================================  ==================  ==================
 
 At the top the radius sets the count, since the feeder and output strips
 run the width of the die. A lane's slice runs from the middle of the
-channel west of its tile to the middle of the channel east of it.
+channel west of its tile to the middle of the channel east of it. The
+output slice of lane 0 holds 856 registers, because the placer draws the
+erasure markers of several lanes towards the configuration registers in the
+west block.
 
 Each spare flop is clocked from the ungated tree of its region (``hclk``
 for the AHB part, ``rx_clk`` elsewhere) and is spliced into a chain of its
 own clock where it adds the least wire, so the chains of one clock stay
-within one flop of each other. Chains 0 to 7 of the tile held 300 flops
-each, and chains 64 to 70 of the top 399 and chain 71 63 (``spares-1``).
-The chain report and section 8 follow the build.
+within one flop of each other. Chains 0 to 7 of the tile hold 300 flops
+each, and chains 64 to 70 of the top 402 or 403 and chain 71 63
+(``release-4``).
 
 11.2 Spare table
 ----------------

@@ -25,3 +25,5 @@ release-2,2026-12-25,veranda_dfe,signoff,0.3,,2.5,0,0,2225.2,15693,release 1.1: 
 rebuild-1,2026-12-25,veranda_dfe,finish,,,,0,,2225.2,15693,release 1.1 rebuilt from committed scripts at twelve threads with build/ empty; netlists LEF and Liberty equal release-2's MANIFEST checksums; tile sign-off SIGNOFF PASS (28 checks)
 eco1-1,2026-12-25,veranda_dfe_eco1,signoff,2.7,,-8.0,0,0,2251.0,15350,ECO 1 (LANEERASE) on rebuild-1's top; 151 endpoints changed; Z3 proves the patch at 5246 endpoints; equiv and frozen pass; 664 cells added 391 removed 0 moved; SIGNOFF FAIL on hold at FF clock slew at TT slew of new nets port buffers and record
 release-3,2026-12-25,veranda_dfe_eco1,signoff,2.3,,3.9,0,0,2268.9,16109,release 1.2 run in a fresh clone at twelve threads: tile and top rebuilt as release 1.1 (SIGNOFF PASS 27 and 30 checks); ECO 1 on its top: 807 cells added 391 removed 0 moved 1732 nets rerouted; detailed routing stopped once on DRT-1231 and completed on the second attempt; SIGNOFF PASS (31 checks) with --record after the stale pending rows were removed; clock pin slew 49.4 ps at TT
+release-4-tile,2026-12-26,dfe_lane,signoff,14.7,,11.1,0,0,4316.9,34763,revision B: make signoff in a fresh clone at c60f56c at twelve threads; SIGNOFF PASS (27 checks); 29 spare sets (1.00%); views SS insertion 264.9 to 280.6 ps with the tree 28 ps above its estimate
+release-4,2026-12-26,veranda_dfe,signoff,-8.1,-8.1,1.3,0,0,2330.8,16750,revision B: make signoff in a fresh clone at c60f56c at twelve threads; SIGNOFF FAIL (28 passed) on setup at ack_data[14]_reg (chain return) and slew 330.4 ps at wire2055/A; check-timing fails also on rx_clk skew 107.4 ps at SS; hold margin 15 ps: hold buffers 6.59%; 1349 threshold swaps; 30 spare sets (2.14%); make signoff exited 2

@@ -1,32 +1,32 @@
 name,figure,value
 dfe_lane,bench_symbols_per_cycle,64
-dfe_lane,cell_area_um2,4272.54
+dfe_lane,cell_area_um2,4316.89
 dfe_lane,core_area_um2,7311.78
 dfe_lane,die_area_um2,7685.85
 dfe_lane,excepted_endpoints,0
 dfe_lane,exceptions,1
-dfe_lane,hold_slack_ns,0.012569
+dfe_lane,hold_slack_ns,0.011113
 dfe_lane,period_ns,0.903
-dfe_lane,power_mw,18.2174
-dfe_lane,setup_slack_ns,0.024229
+dfe_lane,power_mw,18.315
+dfe_lane,setup_slack_ns,0.01467
 dfe_lane,synth_cells,33491
-dfe_lane,timed_endpoints,9698
-dfe_lane,wire_length_um,192364
+dfe_lane,timed_endpoints,9756
+dfe_lane,wire_length_um,193296
 veranda_dfe,bench_symbols_per_cycle,64
-veranda_dfe,cell_area_um2,2225.17
+veranda_dfe,cell_area_um2,2330.82
 veranda_dfe,core_area_um2,99072.8
 veranda_dfe,die_area_um2,100973
-veranda_dfe,excepted_endpoints,960
+veranda_dfe,excepted_endpoints,992
 veranda_dfe,exceptions,20
-veranda_dfe,hold_slack_ns,0.0025
+veranda_dfe,hold_slack_ns,0.001324
 veranda_dfe,max_delays_ns,13.403
 veranda_dfe,multicycles,21
 veranda_dfe,period_ns,0.903
-veranda_dfe,power_mw,230.772
-veranda_dfe,setup_slack_ns,0.000254
-veranda_dfe,synth_cells,10925
-veranda_dfe,timed_endpoints,14966
-veranda_dfe,wire_length_um,183091
+veranda_dfe,power_mw,231.864
+veranda_dfe,setup_slack_ns,-0.008144
+veranda_dfe,synth_cells,11021
+veranda_dfe,timed_endpoints,15130
+veranda_dfe,wire_length_um,183539
 veranda_dfe_eco1,bench_symbols_per_cycle,64
 veranda_dfe_eco1,cell_area_um2,2268.9
 veranda_dfe_eco1,core_area_um2,99072.8

@@ -45,13 +45,14 @@ def main():
     parser.add_argument("after", help="report.json of the run after")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--checks", nargs="+", default=list(CHECKS), choices=CHECKS)
     args = parser.parse_args()
     before = slacks(args.before)
     after = slacks(args.after)
     rows = []
     for mode in args.modes:
         for corner in args.corners:
-            for check in CHECKS:
+            for check in args.checks:
                 key = (mode, corner, check)
                 if key not in before or key not in after:
                     raise SystemExit(f"timing_table: no {check}/{mode}/{corner} in both reports")

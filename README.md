@@ -63,12 +63,29 @@ Release 1.2 stays buildable from its own commit `09211b5` (tag
 `release-1.2`) in a checkout beside the locked limits, where `make signoff`
 builds release 1.1 and ECO 1 on its routed top as in run `release-3`.
 
-**Revision B** carries the `LANEERASE` change in its sources (RTL, model,
-bench, vectors and constraints). ECO 1's stages, patches, sign-off
-configuration and release 1.1 digests therefore left the tree, because
-they apply to release 1.1's routed database only. `make signoff` and `make
-handoff` build the top from the current sources again. The ECO planner and
-layout scripts stay in `eco/scripts` for a later change (`eco/README.rst`).
+**Revision B** is the next base-layer revision (`doc/plan.rst`, section 9):
+the `LANEERASE` change in the sources, a core reset fan-out register in each
+region of the top (the reset reaches the logic one `rx_clk` edge later),
+spare cell sets in both levels, and the margins of the timing stages. ECO
+1's stages, patches and sign-off configuration left the tree, because they
+apply to release 1.1's routed database only; the ECO planner and layout
+scripts stay in `eco/scripts` (`eco/README.rst`).
+
+Run `release-4` (`runs/2026-12-26_revision_b.rst`) made `make signoff`
+from a fresh clone at `c60f56c` beside the locked limits, at twelve
+threads. `dfe_lane` gives **SIGNOFF PASS** (27 checks). `veranda_dfe` gives
+SIGNOFF FAIL (28 passed): setup misses by 8.1 ps at SS on the chain return
+(`u_master.return_data[14]_reg` to `ack_data[14]_reg`, a 750 um path whose
+repeaters were all SLVT after the eco stage), and one pin (`wire2055/A`) is
+at 330.4 ps of slew against 320 ps. Of the own checks, seven pass
+(floorplans, cell census, spare check, scan shift of every chain, scan
+replay, four-state check), and `check-timing` fails on the same setup path
+and on the rx_clk skew at SS, 107.4 ps against 100 ps, from an SRAM clock
+pin to a tile flop now that the tile's tree is 14 ps later. `make signoff`
+therefore exited 2, and **release 2.0 is not made**. The two sign-off
+misses stand in `signoff/pending`. They need larger drivers or repeaters on
+two long strip nets, which the eco stage's threshold swaps cannot give
+(record, section 5).
 
 ## Targets and measured results
 
@@ -133,6 +150,43 @@ ECO run (`doc/plan.rst`, section 8.4), and those of the first ECO run
 | clock pin slew | 60 ps at TT | 49.4 ps (`eco1-1`: 61.2 ps) | `release-3` |
 | slew of new nets | 320 ps at SS | no pin over its limit, either mode (`eco1-1`: 8 pins, up to 484.2 ps) | `release-3` |
 | release 1.1 rebuilt by `make` | MANIFEST checksums, GDS and SPEF without dates | all 10 files equal (`eco1-release-match`) | `release-3` |
+
+### Revision B against the targets
+
+Figures of run `release-4` (`make signoff` in a fresh clone at `c60f56c`,
+twelve threads, `runs/2026-12-26_revision_b.rst`), at SS with 5% OCV and
+extracted parasitics unless a row says otherwise. The top is not signed
+off, so these figures describe no release.
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `release-4` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass; setup and one slew pin miss | `release-4` |
+| core clock, tile | 903 ps | setup +14.7 ps, hold +33.2 ps (SS) and +11.1 ps (FF) | `release-4` |
+| core and fabric clock, top | 903 ps, 2.5 ns | setup **-8.1 ps** at `ack_data[14]_reg` (SS); hold +12.2 ps (SS), +5.7 ps (TT), +1.3 ps (FF) | `release-4` |
+| slew | 320 ps at SS | **330.4 ps** at `wire2055/A` (top); tile clean | `release-4` |
+| throughput | 64 symbols per cycle | 64 | bench `workload` |
+| bit-exact outputs | every output, every cycle | 10 of 10 bench runs; gate-level runs pass on both final netlists | `release-4` (gatesim) |
+| tile clock insertion | 250 to 330 ps, skew within 100 ps | SS 264.9 to 280.6 ps (skew 15.7 ps), TT 194.0 to 210.3 ps, FF 153.7 to 170.3 ps (views) | `release-4` |
+| root to tile pin | 320 ps (plan) | 308.7 ps at SS, 233.8 ps at FF (flat) | check-clocks, `release-4` |
+| root to any flop, skew | 600 ps, 100 ps | SS 591.4 ps, skew **107.4 ps** (SRAM clock pin to tile flop); FF 404.5 ps, skew 65.2 ps (flat) | check-clocks, `release-4` |
+| port register skew | 45.2 ps | 13.4 ps at SS, 14.6 ps at TT, 16.2 ps at FF | `release-4` |
+| clock pin slew | 60 ps at TT | 37.8 ps | `release-4` |
+| tile utilization | 56% | 59.5% | check-cells, `release-4` |
+| SLVT share | 25% or less | 0.00% (tile), 3.27% (top) | check-cells, `release-4` |
+| hold buffers | under 8% of cell area | 0.97% (tile), 6.59% (top) | check-cells, `release-4` |
+| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.34%, top 1.68% (estimates: typical-only SRAM model) | `release-4` |
+| routing, DRC, LVS | clean | 0 router violations, `drc` and `lvs` pass, both levels | `release-4` |
+| outline | tile 7,700 um2, top 101,000 um2 at most | 7,685.8 um2, 100,972.9 um2 | `release-4` |
+| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 (tile) and 72 of 72 (top); scan replay passes | `release-4` |
+| four-state reset check | no control output unknown | pass from the second reset edge; fails on both planted faults | `release-4` |
+| mutants | 85% and 70% | 96.7% (tile), 93.3% (top), controls 100% | `release-4` |
+| coverage | 90% of lines and branches | 100% of lines; 100% (tile) and 99.5% (top) of branches | `release-4` |
+| tile views against extraction | 10 ps per arc | every arc within 4.1 ps | check-view-match, `release-4` |
+| top on models against flat timing | 15 ps per endpoint | within 5.5 ps, every endpoint, both modes | check-model-match, `release-4` |
+| power | none | top 231.86 mW (internal 56.24, switching 4.05, leakage 1.05, clock 4.48, SRAMs 219.27 mW), tile 18.31 mW (estimates: typical-only SRAM model) | `release-4` |
+| spare cells | about 1% of cell area; every register within 20 um (tile) or 40 um (top) of a set | 29 sets, 1.00%, 17.2 um (tile); 30 sets, 2.14%, 36.5 um (top); check-spares passes | `release-4` |
+| planned size | about 224,000 cells | 8 x 34,763 + 16,750 = 294,854 placed | `release-4` |
 
 ## Tools
 
@@ -242,6 +296,25 @@ gave the same layouts.
 
 ## Open items
 
+- Release 2.0 is not made (run `release-4`). The top misses setup by 8.1 ps
+  on the chain return (`u_master.return_data[14]_reg` to
+  `ack_data[14]_reg`) and slew by 10.4 ps at `wire2055/A` (`net2934`, 156
+  um from a `BUFx3`); both need a larger driver or a repeater, which the
+  eco stage's threshold swaps cannot give, so a scripted stage that resizes
+  and repeats on the routed database and routes the changed nets
+  incrementally comes next. Both stand in `signoff/pending`.
+- The rx_clk skew at SS is 107.4 ps against 100 ps, from an SRAM clock pin
+  (clocked 45 to 74 ps ahead for hold) to a tile flop: the tile's tree was
+  built 28 ps above its views' estimate and came out 14 ps later than in
+  release 1.1 (earliest flop 264.9 ps against the aim of 253 ps). The
+  offset must lie between release 1.1's 22 ps and 28 ps.
+- Hold at FF is +1.3 ps at the top and +1.0 ps flat, against the project's
+  aim of +5 ps, on `scan_in[70]` to the head of chain 70 in lane 0's output
+  strip, which extraction reads over 10 ps worse than the tree stage's
+  estimate and no stage after routing repairs. The top's hold margin of
+  15 ps did not help there and cost setup (1,853 hold buffers, 6.59%).
+- The top's branch coverage is 99.5%: the `test_mode` bypass of
+  `reset_sync` is not driven by a functional bench run.
 - Small margins: the top's setup slack is +0.3 ps at SS (+2.6 ps in
   `release-1`), on the synchronous release of the core reset to the far end
   of the feeder strip. The tile's earliest flop is clocked 250.7 ps after its
