@@ -22,11 +22,15 @@ its top stages                                                    71  top to its
                                                                       electrical failed
 own checks                                                        45  7 of 8 pass, ``check-timing``
                                                                       fails
+``signoff run signoff/dfe_lane.toml --release -j 6``,             36  SIGNOFF PASS, 28 checks
+beside the next
+``signoff run signoff/veranda_dfe.toml --release -j 8``           36  SIGNOFF FAIL, 29 passed, slack and
+                                                                      electrical failed
 ===========================================================  =======  ======================================
 
 ``make signoff`` exited 2 (make's status for the script's 1), at 3 hours
-12 minutes. The release runs and ``make handoff`` then ran as a test of
-the steps, on a top that is not signed off (section 4).
+12 minutes. The release runs then ran as a test of the steps, on a top
+that is not signed off (section 4), and ``make handoff`` after them.
 
 2 What changed
 ==============
@@ -347,6 +351,13 @@ hold. The margin cost setup instead: 1,853 hold buffers (6.59% of the cell
 area, against 4.68% in release 1.1), mostly on shift paths and the
 ``ffe_sample`` inputs, and the extracted top read -77.0 ps and -1,612 ps
 of TNS before the swaps, against -28.4 and -46.0 ps in release 1.1.
+
+A trial of the top from the cts stage at a hold margin of 10 ps, on
+``release-4``'s placement in a scratch folder, gave hold buffers of 5.12%
+after the tree (6.05% at 15 ps) and -156.0 ps of setup at SS by the global
+route estimate after repair (-186.3 ps at 15 ps). It was stopped in
+detailed routing to free memory for the release runs, so its extracted
+figures are not known.
 
 9 Spare cells
 =============
