@@ -73,8 +73,8 @@ scripts stay in `eco/scripts` (`eco/README.rst`).
 
 Run `release-4` (`runs/2026-12-26_revision_b.rst`) made `make signoff`
 from a fresh clone at `c60f56c` beside the locked limits, at twelve
-threads. `dfe_lane` gives **SIGNOFF PASS** (27 checks). `veranda_dfe` gives
-SIGNOFF FAIL (28 passed): setup misses by 8.1 ps at SS on the chain return
+threads. `dfe_lane` gives **SIGNOFF PASS** (27 checks), and its `--release`
+run SIGNOFF PASS (28 checks). `veranda_dfe` gives SIGNOFF FAIL (28 passed): setup misses by 8.1 ps at SS on the chain return
 (`u_master.return_data[14]_reg` to `ack_data[14]_reg`, a 750 um path whose
 repeaters were all SLVT after the eco stage), and one pin (`wire2055/A`) is
 at 330.4 ps of slew against 320 ps. Of the own checks, seven pass
