@@ -43,7 +43,7 @@ handoff_note_spef := SPEF of SS, TT and FF: one extraction for each level, since
 handoff_note_gds  := $(top_DESIGN).gds: the $(lane_DESIGN) tiles merged from $(lane_DESIGN).gds, \
                      $(top_SRAM_MASTER) an empty cell (abstract only)
 handoff_note_spares := LEVEL_spares.csv: the spare cells of each level (instance, cell, location, region, \
-  tie cell), written by tools/spare_table.py from the level's final database
+  tie cell), written by tools/spare_table.py from the final database of each level
 handoff_note_sdc  := $(top_DESIGN)_MODE_CORNER.sdc: $(HANDOFF_MODE_SDC) in that mode as OpenSTA holds it on \
                      the final layout at that corner, written by write_sdc. It sources nothing, and each \
                      port delay names the register of its -reference_pin, chosen at that corner
