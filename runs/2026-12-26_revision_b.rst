@@ -30,7 +30,13 @@ beside the next
 
 ``make signoff`` exited 2 (make's status for the script's 1), at 3 hours
 12 minutes. The release runs then ran as a test of the steps, on a top
-that is not signed off (section 4), and ``make handoff`` after them.
+that is not signed off (section 4), and ``make handoff`` after them. The
+first ``make handoff`` stopped at its MANIFEST, because an apostrophe in the
+note of the spare tables ended the shell's quoting. With the note mended
+(the commit after this record's first one), it wrote 22 files, the two
+spare tables among them (377 and 390 rows), and ``make check-handoff-sdc``
+passed its 8 items with a worst difference of 0.0000 ps. That hand-off is
+of a top that is not signed off, and is no release.
 
 2 What changed
 ==============
