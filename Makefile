@@ -42,7 +42,7 @@ include flow/spares.mk
 
 # Both levels from RTL to GDS, signoff run on each, then the project's own
 # checks. Every step runs, and the verdicts are printed at the end.
-OWN_CHECKS := check-cells check-spares scan-shift scan-func xstate check-timing
+OWN_CHECKS := check-cells check-spares scan-shift scan-func scan-capture xstate check-timing
 
 signoff:
 	tools/signoff.sh

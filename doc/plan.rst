@@ -864,3 +864,105 @@ FF. Each miss has its cause, and the second build mends each at it:
   hold repair worked to. The eco stage now swaps cells on the hold paths
   below +5 ps to slower flavours wherever setup through the cell keeps
   40 ps.
+
+10 Revision C
+=============
+
+Revision C is the base-layer revision after release 2.0. Its function,
+register map, ports, pins, outlines and interface edges are those of
+revision B, and its RTL is unchanged. It places each lane's erasure
+configuration in the lane's output slice, checks the lane slices at
+placement, builds the hold margin of the chain heads where their paths are
+built, and checks the test-mode reset bypass at gate level.
+
+10.1 Erasure configuration registers
+------------------------------------
+
+Each lane's erasure marker takes 13 configuration bits from ``cfg_master``
+(``erase_back``, ``erase_fwd`` and the lane's ``LANEERASE`` bit), and they
+drive only that lane's window decode and its 64 marks. In release 2.0 the
+registers sat in the west block with the rest of ``cfg_master``, and each
+marker was drawn towards them: lane 7's marks spread from x = 53 to 766 um,
+and lane 0's output slice held 856 registers against about 180 in each
+other slice. The floorplan stage now fixes each lane's 13 registers in its
+output strip, halfway between the centre of the lane's FEC pins and the
+SRAM's read data pins, in four rows of slots wide enough for the widest scan
+flop. They are found by their synthesized names, listed below, and the stage
+stops unless it finds 13 for every lane.
+
+======================  ==========================  ==========
+register                name after synthesis        lane
+======================  ==========================  ==========
+``erase_back`` bit b    ``erase_back[k]_reg``       k = 6l + b
+``erase_fwd`` bit b     ``erase_fwd[k]_reg``        k = 6l + b
+``LANEERASE`` bit l     ``u_outl.lane_erase_reg``   l
+======================  ==========================  ==========
+
+The registers stay fixed through global placement, which draws their loads
+to them, and are then free to move a few sites for sizing and legalization.
+A copy register between ``cfg_master`` and the lane would not serve: two
+two-pin nets in series pull the marker west as hard as one net does, and the
+copy has no preferred place on that line. No timing exception is added. The
+paths that become long are ordinary ones: the payload crossing into the
+registers (under its maximum delay of one ``rx_clk`` period), the lane write
+enables from ``cfg_master``'s decode, and the read-back through the response
+multiplexer to ``ack_data``.
+
+10.2 Lane slices
+----------------
+
+Lane ``l``'s slice runs from the middle of the channel west of tile ``l`` to
+the middle of the channel east of it, and from tile 0's west edge or to the
+core's east edge at the ends. Every register of ``u_outl`` and ``u_feedl``
+and the lane's 13 configuration registers must lie in it, on the placed and
+on the final database. The top's floorplan check measures that, with each
+lane's marks' x-extent, and fails on any register outside its slice. The
+slices are not fenced with placement regions, because the detailed placer
+keeps every ungrouped cell off a region's sites, and the buffers of repair,
+the port and hold buffers and the spares are ungrouped.
+
+Two causes drew registers out of their slices in trial placements, and each
+is mended where it arises:
+
+- The timing-driven placer buffers high-fanout nets at 63% overflow, while
+  the cells still lie in a heap, and keeps the buffers. On the scan enable
+  net one such buffer tied lane 7's marks to registers of lanes 4 and 5, and
+  held them 90 um west of their slice. The scan enable net stays unbuffered
+  through global placement, which times the functional mode only, and the
+  place stage's repair buffers it by the final positions.
+- Global placement spread part of lane 0's word valid pipeline through the
+  lane's SRAM into the empty west part of lane 1's slice (38 to 48
+  registers), because every bus from the west block to the other lanes
+  crosses lane 0's output strip. Cells of a lane found past its SRAM, with
+  the unnamed gates on their nets, are mirrored back about the SRAM's centre
+  after global placement, and the place stage legalizes them there.
+
+10.3 Hold at the chain heads
+----------------------------
+
+In release 2.0 hold at FF missed the project's aim of +5 ps at the head of
+chain 70: ``scan_in[70]`` enters on the west edge about 10 um above the
+core's foot, and its head flop lies in lane 0's output strip, about 130 um
+away, behind an input buffer and one repeater (+2.8 ps). Hold repair at
+global route had left the path above its 15 ps margin by the estimate, and
+extraction read it 13 ps lower. Every path from a scan input port is now held
+to 25 ps at FF by the route stage, with delay buffers placed beside the
+chain head, past the long wire whose estimate is in doubt. The buffers are
+named ``hold_scan_in_CHAIN_N`` and count as hold buffers.
+
+10.4 Test-mode reset bypass
+---------------------------
+
+Capture is ``test_mode`` at 1 and ``scan_en`` at 0: every flop takes its
+functional input, and the core reset follows ``rx_rst_n`` directly through
+the bypass of ``reset_sync``. With ``rx_rst_n`` held low from the first
+capture edge, the edges are those of section 5.3: the fan-out registers take
+the reset at edge 1, the top's ``rx_clk`` logic is cleared at edge 2 and the
+tiles at edge 3. No bench run drives ``test_mode``, because with
+``test_mode`` and ``scan_en`` both at 1, as the shift mode gives them, every
+flop of the netlist takes its scan input and the RTL and netlist differ. The
+RTL branch of the bypass therefore stays uncovered. The project's scan
+check covers it at gate level instead, on the top's final netlist with the
+tiles' netlists inside: with the chains loaded, three capture edges with
+``rx_rst_n`` low must unload every register that the core reset clears at
+its reset value.

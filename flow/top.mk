@@ -201,6 +201,10 @@ top_ROUTE_CAP_MARGIN      := 10
 top_ROUTE_MAX_WIRE_LENGTH := 120
 # Extraction read FF hold 17 ps worse than the global-route estimate.
 top_ROUTE_HOLD_MARGIN   := 15
+# Paths from scan input ports, whose chain heads lie up to 130 um from the
+# pins, keep 10 ps more, by delay buffers beside the chain head.
+top_ROUTE_SCAN_HOLD_MARGIN := 25
+top_ROUTE_SCAN_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 # The eco stage swaps thresholds until setup at SS reads this much, in ps.
 # In a trial of the eco stage on release 1.1's routed top (-28.4 ps once
 # extracted), one pass of 65 swaps reached +10.3 ps, against 20 swaps and
@@ -278,7 +282,7 @@ top_keys_cts       := $(top_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BU
                       SRAM_FEED_CHOICES
 top_keys_route     := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT ROUTE_END_ITER \
                       ROUTE_HOLD_MARGIN ROUTE_GR_OPTIONS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
-                      ROUTE_MAX_WIRE_LENGTH IMAGE_WIDTH
+                      ROUTE_MAX_WIRE_LENGTH ROUTE_SCAN_HOLD_MARGIN ROUTE_SCAN_HOLD_BUFFER IMAGE_WIDTH
 top_keys_eco       := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_HOLD_SETUP_ROOM
 top_keys_finish    := $(top_keys_built) FILL_CELLS MACRO_LEFS MACRO_GDS EMPTY_CELLS
 

@@ -9,7 +9,7 @@ CHECKS_LANE_BUILD ?= $(or $(lane_BUILD),build/dfe_lane)
 CHECKS_TOP_BUILD  ?= $(or $(top_BUILD),build/veranda_dfe)
 
 .PHONY: xstate check-cells check-cells-lane check-cells-top \
-        scan-shift scan-shift-lane scan-shift-top scan-func
+        scan-shift scan-shift-lane scan-shift-top scan-func scan-capture
 
 # ============================================================================
 # Unknown state after reset
@@ -81,3 +81,22 @@ scan-func:
 	  --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_LANE_NETLIST) \
 	  --model $(SCAN_SRAM_MODEL) --case $(SCAN_FUNC_CASE) \
 	  --work $(SCAN_FUNC_WORK)
+
+# ============================================================================
+# Capture through the test-mode reset bypass
+# ============================================================================
+# The chains are loaded, rx_clk captures three edges in test mode with
+# rx_rst_n low, and every register cleared by the core reset must unload at
+# its reset value. A copy of the top with the bypass cut must fail, or the
+# target fails.
+SCAN_CAPTURE_PASSES  ?= 24
+SCAN_CAPTURE_WORK    ?= $(CHECKS_BUILD)/scan_capture
+SCAN_CAPTURE_TIMEOUT ?= 3600
+
+scan-capture:
+	timeout $(SCAN_CAPTURE_TIMEOUT) $(PYTHON) tests/scan/scan_capture.py \
+	  --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_LANE_NETLIST) \
+	  --model $(SCAN_SRAM_MODEL) \
+	  --report $(CHECKS_TOP_BUILD)/reports/scan_chains.rpt \
+	  --lane-report $(CHECKS_LANE_BUILD)/reports/scan_chains.rpt \
+	  --passes $(SCAN_CAPTURE_PASSES) --work $(SCAN_CAPTURE_WORK)

@@ -2,7 +2,9 @@
 # check_floorplan.py : placed design against floorplan and scan targets
 # -----------------------------------------------------------------------------
 # Run as: openroad -python -exit tools/check_floorplan.py LEVEL DATABASE
-# LEVEL is lane or top. Settings are read from flow/LEVEL.mk.
+# LEVEL is lane, top or top-place. Settings are read from flow/lane.mk or
+# flow/top.mk. top-place leaves out the scan chain section, whose chain report
+# and flop count only hold on the final database.
 import re
 import sys
 from pathlib import Path
@@ -13,6 +15,8 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 TARGETS = {
     "lane": {
+        "level": "lane",
+        "final": True,
         "settings": Path("flow/lane.mk"),
         "utilization": 56.0,
         "placed_utilization": (52.0, 62.0),
@@ -27,6 +31,8 @@ TARGETS = {
         },
     },
     "top": {
+        "level": "top",
+        "final": True,
         "settings": Path("flow/top.mk"),
         "utilization": None,
         "placed_utilization": None,
@@ -46,8 +52,12 @@ TARGETS = {
         "tile_master": "dfe_lane",
         "sram_master": "fakeregfile_64x64",
         "channel_um": 12.0,
+        "flop_masters": ("SDFH", "DFF"),
+        "config_per_lane": 13,
+        "stray_lines": 4,
     },
 }
+TARGETS["top-place"] = dict(TARGETS["top"], final=False)
 
 failures = []
 
@@ -72,9 +82,9 @@ def check(condition, text):
 # Inputs
 # =============================================================================
 if len(sys.argv) != 3 or sys.argv[1] not in TARGETS:
-    sys.exit("usage: check_floorplan.py lane|top DATABASE")
-level = sys.argv[1]
-target = TARGETS[level]
+    sys.exit("usage: check_floorplan.py lane|top|top-place DATABASE")
+target = TARGETS[sys.argv[1]]
+level = target["level"]
 database = Path(sys.argv[2])
 if not database.is_file():
     sys.exit(f"check_floorplan: {database} not found")
@@ -234,50 +244,147 @@ if level == "top":
         check(sram.getOrient() in ("R0", "MX", "MY", "R180"), f"{sram.getName()} orientation {sram.getOrient()}")
 
 # =============================================================================
+# Lane slices
+# =============================================================================
+if level == "top":
+    lanes = target["tiles"]
+    lane_tiles = [block.findInst(f"u_lane{lane}") for lane in range(lanes)]
+    missing = [f"u_lane{lane}" for lane, tile in enumerate(lane_tiles) if tile is None]
+    edges = []
+    if missing:
+        fail(f"lane slices need {' '.join(missing)}, not in the database")
+    else:
+        # Slices meet in the middle of each channel. The first starts at the
+        # west block and the last runs to the core's east edge.
+        tile_boxes = [tile.getBBox() for tile in lane_tiles]
+        edges = [tile_boxes[0].xMin()]
+        edges += [(tile_boxes[lane].xMax() + tile_boxes[lane + 1].xMin()) / 2 for lane in range(lanes - 1)]
+        edges.append(core.xMax())
+        if not all(edges[lane] < edges[lane + 1] for lane in range(lanes)):
+            fail("lane slices out of order, tiles not west to east")
+            edges = []
+
+    # Lane registers
+    owner_name = re.compile(r"^u_(?:out|feed)(\d+)[./]")
+    config_name = re.compile(r"^(?:u_master[./])?"
+                             r"(?:(erase_back|erase_fwd)\[(\d+)\]|lane_erase\[(\d+)\]|u_out(\d+)[./]lane_erase)_reg$")
+    mark_name = re.compile(r"^u_out(\d+)[./]u_erasure[./]marks\[\d+\]_reg$")
+    registers = [{} for _ in range(lanes)]
+    config = [{} for _ in range(lanes)]
+    marks = [[] for _ in range(lanes)]
+    for inst in block.getInsts():
+        if not inst.getMaster().getName().startswith(target["flop_masters"]):
+            continue
+        name = inst.getName().replace("\\", "")
+        box = inst.getBBox()
+        owner = owner_name.match(name)
+        if owner:
+            lane = int(owner.group(1))
+            if lane >= lanes:
+                fail(f"register {name} names no lane")
+                continue
+            registers[lane][name] = box
+        mark = mark_name.match(name)
+        if mark:
+            marks[int(mark.group(1))].append(box)
+        match = config_name.match(name)
+        if match:
+            bits, bit, lane_bit, out_lane = match.groups()
+            if bits:
+                lane = int(bit) // 6
+                key = (bits, int(bit))
+            else:
+                lane = int(lane_bit or out_lane)
+                key = ("lane_erase", lane)
+            if lane >= lanes:
+                fail(f"configuration register {name} names no lane")
+                continue
+            config[lane].setdefault(key, []).append(name)
+            registers[lane][name] = box
+
+    # Configuration register count
+    per_lane = target["config_per_lane"]
+    found = [sum(len(names) for names in config[lane].values()) for lane in range(lanes)]
+    check(sum(found) == lanes * per_lane,
+          f"{sum(found)} configuration registers found, {lanes * per_lane} expected")
+    for lane in range(lanes):
+        if found[lane] != per_lane or len(config[lane]) != per_lane:
+            fail(f"lane {lane} has {found[lane]} configuration registers "
+                 f"({len(config[lane])} distinct), {per_lane} expected")
+    counted = sum(found) == lanes * per_lane and all(count == per_lane for count in found)
+
+    # Registers against slices
+    if edges and counted:
+        for lane in range(lanes):
+            low, high = edges[lane], edges[lane + 1]
+            outside = []
+            for name, box in registers[lane].items():
+                distance = max(low - box.xMin(), box.xMax() - high)
+                if distance > 0:
+                    outside.append((distance, name, box.xMin()))
+            outside.sort(reverse=True)
+            stray_config = sum(1 for _, name, _ in outside if config_name.match(name))
+            inside = len(registers[lane]) - len(outside)
+            check(registers[lane] and not outside,
+                  f"lane {lane} slice {low / microns:.2f} to {high / microns:.2f} um: {inside} registers inside, "
+                  f"{len(outside)} outside ({stray_config} configuration)")
+            for _, name, x in outside[:target["stray_lines"]]:
+                print(f"      {name} at x {x / microns:.2f} um")
+            if len(outside) > target["stray_lines"]:
+                print(f"      and {len(outside) - target['stray_lines']} more")
+
+            # Erasure marks extent
+            boxes = marks[lane]
+            extent = (f", x {min(box.xMin() for box in boxes) / microns:.2f} to "
+                      f"{max(box.xMax() for box in boxes) / microns:.2f} um") if boxes else ""
+            check(boxes, f"lane {lane} erasure marks: {len(boxes)} found{extent}")
+
+# =============================================================================
 # Scan chains
 # =============================================================================
-# The chain report of the build that holds the database
-report = database.parent / "reports" / target["chain_report"].name
-chains = {}
-if not report.is_file():
-    fail(f"chain report {report} not found")
-else:
-    header = False
-    for line in report.read_text().splitlines():
-        if not line.strip() or line.startswith("#") or line.startswith("design"):
-            continue
-        fields = line.split()
-        if fields[0] == "chain":
-            header = True
-            continue
-        # Asynchronous-reset flops have no scan twin and stay off the chains.
-        if fields[0] == "excluded":
-            check(len(fields) >= 3 and fields[1].startswith("u_reset_sync.") and fields[2].startswith("DFFASRHQN"),
-                  f"{fields[1] if len(fields) > 1 else line} excluded as a reset synchronizer flop")
-            continue
-        if not header or len(fields) != 6 or not fields[0].isdigit() or not fields[2].isdigit():
-            fail(f"unparsed chain report line: {line}")
-            continue
-        chains[int(fields[0])] = (fields[1], int(fields[2]))
-    own = {number: value for number, value in chains.items() if level == "lane" or number >= 64}
-    for domain, count in target["chains"].items():
-        lengths = [length for name, length in own.values() if name == domain]
-        check(len(lengths) == count, f"{count} {domain} chains (found {len(lengths)})")
-        if lengths:
-            check(max(lengths) - min(lengths) <= 1, f"{domain} chains balanced ({min(lengths)} to {max(lengths)})")
-    if level == "top":
-        check(sorted(number for number in chains if number < 64) == list(range(64)), "tile chains 0 to 63 reported")
-    scan_flops = 0
-    plain_flops = []
-    for inst in block.getInsts():
-        master = inst.getMaster().getName()
-        if master.startswith("SDFH"):
-            scan_flops += 1
-        elif master.startswith("DFF") and not master.startswith("DFFASRHQN"):
-            plain_flops.append(inst.getName())
-    check(not plain_flops, f"no flop left outside the chains ({len(plain_flops)} found)")
-    check(scan_flops == sum(length for _, length in own.values()),
-          f"{scan_flops} scan flops, all on the level's own chains")
+if target["final"]:
+    # The chain report of the build that holds the database
+    report = database.parent / "reports" / target["chain_report"].name
+    chains = {}
+    if not report.is_file():
+        fail(f"chain report {report} not found")
+    else:
+        header = False
+        for line in report.read_text().splitlines():
+            if not line.strip() or line.startswith("#") or line.startswith("design"):
+                continue
+            fields = line.split()
+            if fields[0] == "chain":
+                header = True
+                continue
+            # Asynchronous-reset flops have no scan twin and stay off the chains.
+            if fields[0] == "excluded":
+                check(len(fields) >= 3 and fields[1].startswith("u_reset_sync.") and fields[2].startswith("DFFASRHQN"),
+                      f"{fields[1] if len(fields) > 1 else line} excluded as a reset synchronizer flop")
+                continue
+            if not header or len(fields) != 6 or not fields[0].isdigit() or not fields[2].isdigit():
+                fail(f"unparsed chain report line: {line}")
+                continue
+            chains[int(fields[0])] = (fields[1], int(fields[2]))
+        own = {number: value for number, value in chains.items() if level == "lane" or number >= 64}
+        for domain, count in target["chains"].items():
+            lengths = [length for name, length in own.values() if name == domain]
+            check(len(lengths) == count, f"{count} {domain} chains (found {len(lengths)})")
+            if lengths:
+                check(max(lengths) - min(lengths) <= 1, f"{domain} chains balanced ({min(lengths)} to {max(lengths)})")
+        if level == "top":
+            check(sorted(number for number in chains if number < 64) == list(range(64)), "tile chains 0 to 63 reported")
+        scan_flops = 0
+        plain_flops = []
+        for inst in block.getInsts():
+            master = inst.getMaster().getName()
+            if master.startswith("SDFH"):
+                scan_flops += 1
+            elif master.startswith("DFF") and not master.startswith("DFFASRHQN"):
+                plain_flops.append(inst.getName())
+        check(not plain_flops, f"no flop left outside the chains ({len(plain_flops)} found)")
+        check(scan_flops == sum(length for _, length in own.values()),
+              f"{scan_flops} scan flops, all on the level's own chains")
 
 print(f"{len(failures)} failed")
 sys.exit(1 if failures else 0)

@@ -37,6 +37,7 @@ done
 # =============================================================================
 checks=(
     "floorplan_lane openroad -python -no_splash -exit tools/check_floorplan.py lane build/dfe_lane/6_final.odb"
+    "floorplan_top_place openroad -python -no_splash -exit tools/check_floorplan.py top-place build/veranda_dfe/3_place.odb"
     "floorplan_top openroad -python -no_splash -exit tools/check_floorplan.py top build/veranda_dfe/6_final.odb"
 )
 for target in $(make --no-print-directory -s own-checks-list); do

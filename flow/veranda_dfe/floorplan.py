@@ -178,6 +178,77 @@ design.evalTclString("add_global_connection -net VSS -pin_pattern {^VSS$} -groun
 design.evalTclString("global_connect")
 
 # =============================================================================
+# Erasure configuration registers
+# =============================================================================
+# Each lane's erase_back, erase_fwd and lane_erase registers drive only that
+# lane's window decode and erasure marks. Left to the placer, all 104 sit in
+# the west block with cfg_master and draw every lane's marker west, so each
+# lane's 13 are fixed in its output strip, halfway between the centre of its
+# FEC pins (spread by the pins stage from the tile's west edge to the SRAM)
+# and the SRAM's read data pins. The slots are wide enough for the widest
+# scan flop, which replaces each register after this script.
+config_names = [
+    (re.compile(r"^(?:u_master[./])?erase_(?:back|fwd)\\?\[(\d+)\\?\]_reg$"), lambda index: index // 6),
+    (re.compile(r"^(?:u_master[./])?lane_erase\\?\[(\d+)\\?\]_reg$"), lambda index: index),
+    (re.compile(r"^u_out(\d+)[./]lane_erase_reg$"), lambda index: index),
+]
+config = {lane: [] for lane in range(lanes)}
+for inst in block.getInsts():
+    for pattern, lane_of in config_names:
+        match = pattern.match(inst.getName())
+        if match:
+            lane = lane_of(int(match.group(1)))
+            if lane not in config:
+                sys.exit(f"floorplan: {inst.getName()} belongs to no lane")
+            config[lane].append(inst)
+            break
+counts = [len(config[lane]) for lane in range(lanes)]
+if counts != [13] * lanes:
+    sys.exit(f"floorplan: erasure configuration registers per lane {counts}, not 13 each")
+
+scan_width = max(um(master.getWidth()) for library in db.getLibs() for master in library.getMasters()
+                 if re.match(r"^SDFHx\d_ASAP7_75t_", master.getName()))
+slot_pitch = snap(scan_width + 0.4, site_width, math.ceil)
+slot_columns = 4
+rows_by_y = {}
+for row in block.getRows():
+    rows_by_y.setdefault(row.getBBox().yMin(), []).append(row)
+
+
+def free_slot(x, y, width):
+    occupied = [inst.getBBox() for inst in block.getInsts()
+                if inst.isPlaced() and not inst.getMaster().isBlock()
+                and inst.getBBox().yMin() == dbu(y)]
+    for _ in range(200):
+        box = (dbu(x), dbu(x + width))
+        if not any(other.xMin() < box[1] and other.xMax() > box[0] for other in occupied):
+            return x
+        x += site_width
+    sys.exit(f"floorplan: no free slot near ({x:.3f} {y:.3f})")
+
+
+strip_low = tile_y + tile_height
+config_at = {}
+for lane in range(lanes):
+    fec_centre = (tile_at[lane][0] + sram_at[lane][0]) / 2
+    centre_x = (fec_centre + sram_at[lane][0]) / 2
+    centre_y = (strip_low + sram_y + sram_height) / 2
+    slot_rows = math.ceil(len(config[lane]) / slot_columns)
+    first_x = snap(centre_x - slot_columns * slot_pitch / 2, site_width)
+    first_y = snap(centre_y - slot_rows * row_height / 2, row_height)
+    registers = sorted(config[lane], key=lambda inst: inst.getName())
+    for number, inst in enumerate(registers):
+        y = first_y + (number // slot_columns) * row_height
+        rows_here = rows_by_y.get(dbu(y))
+        if not rows_here:
+            sys.exit(f"floorplan: no row at y = {y:.3f} for {inst.getName()}")
+        x = free_slot(first_x + (number % slot_columns) * slot_pitch, y, slot_pitch)
+        inst.setOrient(rows_here[0].getOrient())
+        inst.setLocation(dbu(x), dbu(y))
+        inst.setPlacementStatus("FIRM")
+    config_at[lane] = (first_x, first_y, slot_rows)
+
+# =============================================================================
 # Report
 # =============================================================================
 rows = list(block.getRows())
@@ -212,6 +283,10 @@ for lane in range(lanes):
     note(f"lane {lane}                  tile {tiles[lane].getName()} at "
          f"({tile_at[lane][0]:.3f} {tile_at[lane][1]:.3f}), SRAM {srams[lane].getName()} at "
          f"({sram_at[lane][0]:.3f} {sram_at[lane][1]:.3f})")
+for lane in range(lanes):
+    first_x, first_y, slot_rows = config_at[lane]
+    note(f"lane {lane} configuration    13 registers fixed from ({first_x:.3f} {first_y:.3f}), "
+         f"{slot_columns} slots of {slot_pitch:.3f} um in {slot_rows} rows")
 note(f"rows                    {len(rows)} ({row_area:.1f} um2), none under {env['ROW_MIN_WIDTH']} um")
 note(f"taps                    {taps}")
 note(f"core area               {core_area:.1f} um2, macros {macro_area:.1f} um2")

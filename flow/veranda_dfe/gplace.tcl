@@ -159,12 +159,86 @@ if {[llength $fanout] != 2 * [dict size $tile_centre] + 2} {
 # =============================================================================
 # Global placement
 # =============================================================================
+# The timing-driven placer buffers nets at 63% overflow, while the cells still
+# lie in a heap, and keeps the buffers. On the scan enable net, which reaches
+# every flop, such a buffer then holds flops of far lanes together (in a
+# trial, lane 7's erasure marks with registers of lanes 4 and 5, 90 um west of
+# their slice). The net stays unbuffered through global placement, and the
+# place stage's repair buffers it by the final positions. Its slew would then
+# make every scan enable pin the critical end, so this stage times the
+# functional mode only.
+set scan_enable [[$block findBTerm scan_en] getNet]
+$scan_enable setDoNotTouch 1
+set_case_analysis 0 [get_ports scan_en]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+$scan_enable setDoNotTouch 0
 
-# Free again, so that legalization and sizing may move them a little
+# =============================================================================
+# Output logic across an SRAM
+# =============================================================================
+# Global placement can spread part of a lane's output logic through the
+# lane's SRAM into the empty west part of the next slice (lane 0's word valid
+# pipeline, 38 to 48 registers, in three trials, while the buses from the west
+# block to every lane crowd lane 0's strip). A lane's cells east of its SRAM's
+# centre, and the unnamed gates on their nets there, are mirrored about that
+# centre back into the lane's slice, where the place stage legalizes them.
+set tiles [lane_macros $::env(TILE_MASTER) {(?:^|[./])u_lane(\d+)(?:$|[./])}]
+set srams [lane_macros $::env(SRAM_MASTER) {(?:^|[./])u_out(\d+)(?:$|[./])}]
+set slice_west [[[dict get $tiles [lindex [dict keys $tiles] 0]] getBBox] xMin]
+set mirrored 0
+foreach lane [dict keys $tiles] next [lrange [dict keys $tiles] 1 end] {
+    set sram_box [[dict get $srams $lane] getBBox]
+    set axis [expr {[$sram_box xMin] + [$sram_box xMax]}]
+    set low [expr {$axis / 2}]
+    set high [expr {$axis - $slice_west}]
+    if {$next ne ""} {
+        set box [[dict get $tiles $next] getBBox]
+        set slice_west [expr {([[[dict get $tiles $lane] getBBox] xMax] + [$box xMin]) / 2}]
+    }
+    set across {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || ![regexp "^u_out$lane\[./\]" [$inst getName]]} continue
+        set x [lindex [centre_of [$inst getBBox]] 0]
+        if {$x > $low && $x < $high} {
+            dict set across [$inst getName] $inst
+        }
+    }
+    foreach inst [dict values $across] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] eq "scan_en"} continue
+            foreach other [$net getITerms] {
+                set gate [$other getInst]
+                if {[$gate isFixed] || ![regexp {^(_\d+_|place\d+|rebuffer\d+|split\d+|wire\d+|load_slew\d+)$} [$gate getName]]} continue
+                set x [lindex [centre_of [$gate getBBox]] 0]
+                if {$x > $low && $x < $high} {
+                    dict set across [$gate getName] $gate
+                }
+            }
+        }
+    }
+    foreach inst [dict values $across] {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$axis - $x - [[$inst getMaster] getWidth]}] $y
+        incr mirrored
+    }
+}
+note "output logic mirrored   $mirrored cells back across their lane's SRAM"
+
+# Free again, so that legalization and sizing may move them a little. The
+# erasure configuration registers that the floorplan stage fixed in their
+# lanes go free too, since sizing can widen one by a few sites.
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+set freed 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^SDFH} [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus PLACED
+        incr freed
+    }
+}
+note "configuration registers $freed freed after global placement"
 
 # Fan-out registers to the centre of their loads. The flop's only output
 # is inverted, so the loads are found behind inverters and buffers.
@@ -208,6 +282,7 @@ foreach inst $fanout {
 estimate_parasitics -placement
 set slow [sta::find_scene SS]
 note "density target          $::env(PLACE_DENSITY)"
+note "scan_en                 held at 0 in this stage, its net unbuffered"
 note "worst setup slack SS    [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $slow max]]] ps (placed-tile views, an estimate)"
 note "total negative slack    [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] ps"
 note "wire length             [format %.0f [signal_hpwl]] um (half perimeter)"

@@ -11,6 +11,45 @@ proc repair_timing {args} {
         return
     }
     repair_timing_all {*}$args
+    if {"-hold" in $args} {
+        repair_scan_hold
+    }
+}
+
+# In release 2.0 extraction read hold at the head of chain 70 13 ps worse
+# than the repaired estimate, over the 130 um from its pin on the west edge
+# to the output strip. Every path from a scan input port is therefore held to
+# ROUTE_SCAN_HOLD_MARGIN at FF by delay buffers placed beside the chain head,
+# past the long wire whose estimate is in doubt.
+proc repair_scan_hold {} {
+    set margin $::env(ROUTE_SCAN_HOLD_MARGIN)
+    set added 0
+    set worst ""
+    foreach port [get_ports scan_in*] {
+        set chain [regsub {.*\[(\d+)\]$} [get_full_name $port] {\1}]
+        for {set count 0} {$count < 6} {incr count} {
+            set path_end [lindex [find_timing_paths -from $port -path_delay min -corner FF] 0]
+            if {$path_end eq "" || [get_property $path_end slack] >= $margin} break
+            set head [get_property $path_end endpoint]
+            set head_inst [[sta::sta_to_db_pin $head] getInst]
+            set microns [[ord::get_db_block] getDbUnitsPerMicron]
+            lassign [$head_inst getLocation] x y
+            insert_buffer -buffer_cell $::env(ROUTE_SCAN_HOLD_BUFFER) -net [get_nets -of_objects $head] \
+                -load_pins $head -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+                -buffer_name hold_scan_in_${chain}_$count -net_name hold_scan_in_${chain}_${count}_net
+            estimate_parasitics -global_routing
+            incr added
+        }
+        set path_end [lindex [find_timing_paths -from $port -path_delay min -corner FF] 0]
+        if {$path_end ne ""} {
+            set slack [get_property $path_end slack]
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack [get_full_name $port]]
+            }
+        }
+    }
+    note [format "scan input hold         %d delay buffers, worst FF %.1f ps at %s (margin %s ps)" \
+        $added {*}$worst $margin]
 }
 
 # The router stops after ROUTE_END_ITER passes, and what it leaves is
