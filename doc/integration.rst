@@ -428,7 +428,11 @@ of the top through a fan-out register of its own (each lane's feeder and
 output slice, the valid feeder and the west block), whose paths are ordinary
 single-cycle ``rx_clk`` paths. ``hresetn`` is timed like the AHB inputs. In
 ``test_mode`` the synchronizer is bypassed, and the fan-out registers follow
-the pin one cycle later, which the tester drives in the ``shift`` mode. Either reset may be
+the pin one cycle later, which the tester drives in the ``shift`` mode. In
+capture (``test_mode`` at 1, ``scan_en`` at 0) with ``rx_rst_n`` held low,
+the top's ``rx_clk`` logic is cleared at the second capture edge and the
+tiles at the third, as in functional use (specification, section 10.4).
+``make scan-capture`` checks that on the final netlists. Either reset may be
 applied alone, as the interface specification describes (section 1.3).
 
 7 Power

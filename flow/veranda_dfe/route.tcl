@@ -31,13 +31,14 @@ proc repair_scan_hold {} {
             set path_end [lindex [find_timing_paths -from $port -path_delay min -corner FF] 0]
             if {$path_end eq "" || [get_property $path_end slack] >= $margin} break
             set head [get_property $path_end endpoint]
-            set head_inst [[sta::sta_to_db_pin $head] getInst]
             set microns [[ord::get_db_block] getDbUnitsPerMicron]
-            lassign [$head_inst getLocation] x y
-            insert_buffer -buffer_cell $::env(ROUTE_SCAN_HOLD_BUFFER) -net [get_nets -of_objects $head] \
-                -load_pins $head -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+            lassign [[sta::sta_to_db_pin $head] getAvgXY] found x y
+            if {!$found} {
+                lassign [[[sta::sta_to_db_pin $head] getInst] getLocation] x y
+            }
+            set location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]]
+            insert_buffer -buffer_cell $::env(ROUTE_SCAN_HOLD_BUFFER) -load_pins $head -location $location \
                 -buffer_name hold_scan_in_${chain}_$count -net_name hold_scan_in_${chain}_${count}_net
-            estimate_parasitics -global_routing
             incr added
         }
         set path_end [lindex [find_timing_paths -from $port -path_delay min -corner FF] 0]

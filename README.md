@@ -235,6 +235,9 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make xstate`, `make scan-shift`, `make check-cells` | four-state reset simulation, scan shift through every chain, SLVT and hold-buffer shares |
 | `make check-spares` | each level's final database against the record of its spare cells: every set complete, inputs on its own tie cells, outputs open, nothing moved or resized, every register within the set radius (20 um tile, 40 um top) |
 | `make spare-tables` | the spare table of each level (instance, cell, location, region, tie cell), which `make handoff` writes into the hand-off |
+| `make scan-capture` | loads the top's chains (tiles inside), gives three capture edges in test mode with `rx_rst_n` low, and requires every register that the core reset clears to unload at its reset value; a copy with the reset bypass cut must fail |
+| `tests/floorplan/bad_input.sh` | the lane slice check on the placed top, which must pass, and on copies with one register moved into the next slice or the west block, which must fail (after `make top-place`) |
+| `tools/record_log.py` | copies a log into `runs/` with the build folder named `build/` |
 | `make scan-func` | replays the `adapt` case on the final netlists with random data at every `scan_in` bit, which must match every output, and a control run with one `scan_en` pulse, which must fail |
 | `make check-handoff-sdc` | reads each hand-off SDC alone with the netlist and SPEF, and matches the sign-off port slacks within 0.1 ps (after `make handoff`) |
 | `tests/constraints/payload_count.sh` | reads the top's synthesized netlist with the SDC as the flow and each sign-off mode read it, which must pass, and a copy with one request payload register renamed, which must stop the constraints (after `make top-synth`) |
