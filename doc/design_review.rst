@@ -256,32 +256,36 @@ apart from those of section 4. Each names the test or run that covers it.
 ====  ========  ==========================================  ===============================================  ============================
 id    severity  failing case                                fix                                              test or run
 ====  ========  ==========================================  ===============================================  ============================
-C1    high      A copy register between ``cfg_master`` and  No copy and no change to the RTL or the          Trial placements of the top
-                lane 7's window decode turns each of the    interface edges. The floorplan stage fixes each  (``revc-place``): marks'
-                13 nets into two in series. Their total     lane's 13 configuration registers in its output  x-extent 15 to 27 um in
-                length is the same wherever the copy sits   strip, found by their synthesized names, and     every lane (release 2.0:
-                between x = 15 um and the decode, so the    their loads are drawn to them.                   lane 7 from 53 to 766 um),
-                decode and the 64 marks are still pulled                                                     230 registers in each slice
-                west with the same force, and up to 13                                                       and none outside, worst
-                copies per lane fall outside the slice                                                       setup +10.4 ps at SS by the
-                that the new check tests.                                                                    estimate (read-back to
-                                                                                                             ``ack_data``).
-C2    high      Placement regions over the slices would     No region fences. A register that still strays   ``make signoff``'s
+C1    high      A copy register between ``cfg_master`` and  No copy and no change to the RTL or the          Trial placement
+                lane 7's window decode turns each of the    interface edges. The floorplan stage fixes each  ``revc-place-6`` and
+                13 nets into two in series. Their total     lane's 13 configuration registers in its output  ``release-6``: every lane's
+                length is the same wherever the copy sits   strip, found by their synthesized names, and     marks within 15 to 27 um
+                between x = 15 um and the decode, so the    their loads are drawn to them.                   (lane 7 at 720.9 to 741.0
+                decode and the 64 marks are still pulled                                                     um, against 80.7 to 281.6
+                west with the same force, and up to 13                                                       um in ``release-5``), 230
+                copies per lane fall outside the slice                                                       registers in each slice and
+                that the new check tests.                                                                    none outside; setup +10.4 ps
+                                                                                                             at placement and +26.8 ps
+                                                                                                             extracted on the read-back
+                                                                                                             to ``ack_data``.
+C2    high      Placement regions over the slices would     No region fences. A register that still strays   ``release-6``:
                 cover every site of both strips east of     is traced to what pulls it: a scan enable        ``floorplan_top_place`` and
-                the west block. The detailed placer keeps   buffer kept from 63% overflow (lane 7), and      ``floorplan_top``;
+                the west block. The detailed placer keeps   buffer kept from 63% overflow (lane 7), and      ``floorplan_top`` pass;
                 ungrouped cells off a region's sites, and   lane 0's word valid pipeline spread through its  ``tests/floorplan/``
                 the resizer's buffers, the sample port      SRAM. The scan enable net stays unbuffered       ``bad_input.sh`` fails on a
                 buffers, the FEC output buffers, the hold   through global placement, and cells past their   register moved into the next
                 buffers and the spares are ungrouped, so    SRAM's centre are mirrored back.                 slice and on a configuration
                 they either fail to legalize or move up                                                      register moved into the west
-                to 750 um, onto the worst setup path.                                                        block.
-C3    medium    A bench run that drives ``test_mode`` to    No bench run. The specification states capture   ``make scan-capture``: three
-                reach the ``reset_sync`` bypass also        and its reset edges (``doc/plan.rst``, section   capture edges unload every
-                raises ``scan_en``, as the shift mode       10.4). The scan script checks the bypass at      cleared register at its
-                gives both. In the netlist every flop then  gate level on the top's final netlist with the   reset value, and a copy with
-                takes its scan input, so the run differs    tiles inside, and fails with the bypass cut.     the bypass cut fails in
-                between RTL and netlist and sign-off's      The RTL branch stays uncovered and is listed.    every region. The bench's
-                gate-level runs fail.                                                                        gate-level runs unchanged.
+                to 750 um, onto the worst setup path.                                                        block; ``check-spares``
+                                                                                                             passes (35 sets).
+C3    medium    A bench run that drives ``test_mode`` to    No bench run. The specification states capture   ``release-6``: ``make
+                reach the ``reset_sync`` bypass also        and its reset edges (``doc/plan.rst``, section   scan-capture`` passes, 0 of
+                raises ``scan_en``, as the shift mode       10.4). The scan script checks the bypass at      5,233 cleared registers off
+                gives both. In the netlist every flop then  gate level on the top's final netlist with the   their reset value; with the
+                takes its scan input, so the run differs    tiles inside, and fails with the bypass cut.     bypass cut 5,228 are off, in
+                between RTL and netlist and sign-off's      The RTL branch stays uncovered and is listed.    27 of 27 regions. The
+                gate-level runs fail.                                                                        bench's gate-level runs pass
+                                                                                                             unchanged.
 C4    low       The model's self-test and the vector        Moot after C1: the edges do not change.          CI's model and vector steps
                 generator assert the landing edge at                                                         unchanged.
                 ``E + 3``, so a copy one edge later would

@@ -142,6 +142,41 @@ scan chains 0 to 63, 64 to 70, 71   297, 396, 62 flops    300, 403, 63 flops
 The power and drop figures rest on the typical-only SRAM model and are
 estimates.
 
+1.4 Release 2.1
+---------------
+
+Release 2.1 is revision C of the block (specification, section 10), built
+in full by ``make signoff`` in run ``release-6``. Each lane's erasure
+configuration registers now lie in the lane's output slice, with its
+marker, and every register of a lane lies in its slice. The tile, the
+ports, pins, outline, supply straps, register map and interface edges are
+those of release 2.0, as are the clock and port budgets of sections 4 and
+5. The figures of the top that differ are listed below. The hand-off of
+release 2.1 is the one that ``make handoff`` wrote in ``release-6``.
+
+==================================  ======================  ======================
+figure                              ``release-5`` (2.0)     ``release-6`` (2.1)
+==================================  ======================  ======================
+top cells placed                    16,923                  17,345
+top cell area                       2,370.6 um2             2,418.0 um2
+top routed wire length              183,387 um              207,791 um
+setup, worst of modes and corners   +10.0 ps (SS)           +3.3 ps (SS)
+hold, worst of modes and corners    +2.8 ps (FF)            +0.9 ps (FF)
+clock pin slew at TT                27.6 ps                 45.6 ps (``hclk``)
+port register skew, SS / TT / FF    18.7 / 12.4 / 13.1 ps   14.4 / 8.8 / 8.0 ps
+root to tile pin at SS              300.9 ps                308.6 ps
+root to any sink at SS              582.5 ps                589.9 ps
+skew over ``rx_clk`` at SS          93.1 ps                 82.0 ps
+total power at TT                   231.8 mW                231.8 mW
+static IR drop, VSS                 1.68%                   1.84%
+scan chains 0 to 63, 64 to 70, 71   300, 403, 63 flops      300, 404, 63 flops
+                                    at most                 at most
+spare sets at the top               30                      35
+==================================  ======================  ======================
+
+The power and drop figures rest on the typical-only SRAM model and are
+estimates.
+
 1.1 Hand-off views
 ------------------
 
@@ -502,7 +537,7 @@ left out.
 
 The block has 72 scan chains, and chain ``c`` runs from ``scan_in[c]`` to
 ``scan_out[c]``. Their lengths are listed below from the stitching report
-of release 2.0 (``release-5``).
+of release 2.1 (``release-6``).
 
 =========  ======  ==================  =========================================
 chains     clock   flops per chain     content
@@ -510,10 +545,11 @@ chains     clock   flops per chain     content
 0 to 63    rx_clk  300                 chain ``8l + k`` is chain ``k`` of tile
                                        ``l``, with its spare flops (296 or 297
                                        in release 1.1)
-64 to 70   rx_clk  402 or 403          the top's ``rx_clk`` flops, with the
+64 to 70   rx_clk  403 or 404          the top's ``rx_clk`` flops, with the
                                        ``LANEERASE`` flops, the core reset's
                                        fan-out registers and the spare flops
-                                       (394 or 395 in release 1.1)
+                                       (402 or 403 in release 2.0, 394 or 395
+                                       in release 1.1)
 71         hclk    63                  the top's ``hclk`` flops, with one spare
                                        flop (62 in release 1.1)
 =========  ======  ==================  =========================================
@@ -523,7 +559,7 @@ ASAP7 has no scan flop with an asynchronous reset. The scan flop has only an
 inverted output, so a chain inverts once for each flop, and a chain of odd
 length returns its data inverted. The chains were stitched by location after
 placement, and a shift simulation on the final netlist passed all 72 chains
-(``scan-shift``, ``release-2`` and ``release-5``).
+(``scan-shift``, ``release-2``, ``release-5`` and ``release-6``).
 
 The functional constraints give the scan ports eleven ``rx_clk`` cycles,
 which holds only while scan data cannot reach a functional output. ``make
@@ -539,7 +575,7 @@ both are 1 and both clocks run at 10 ns (100 MHz). The clock gates take
 while the clocks run at the shift period, and ``test_mode`` only with the
 clocks stopped, because both sign-off modes hold the two pins by case
 analysis and time scan data at 10 ns only (specification, section 7.3). A
-load of the longest chain takes 403 shift cycles, 4.03 us (``release-5``).
+load of the longest chain takes 404 shift cycles, 4.04 us (``release-6``).
 
 9 Registers
 ===========
@@ -649,8 +685,9 @@ The sets lie in the regions of the data flow, and every register lies
 within 20 um of the farthest cell of a whole set in the tile, and within 40
 um at the top. The counts come from that radius and from 1% of the level's
 standard-cell area, whichever needs more. The figures below are those of
-runs ``release-4`` and ``release-5`` (release 2.0), which inserted the same
-sets at the same places (run record *Release 2.0: run release-5*).
+run ``release-6`` (release 2.1), whose tile is that of release 2.0. A
+lane's slice runs from the middle of the channel west of its tile to the
+middle of the channel east of it.
 
 =========  ===========================================  =========  ====  ==========
 level      region                                       registers  sets  clock
@@ -660,27 +697,28 @@ tile       ``col0`` to ``col7``, bit columns of         2,019      24    ``rx_cl
 tile       ``acc``, LMS accumulators                    288        3     ``rx_clk``
 tile       ``cfg``, configuration registers             64         2     ``rx_clk``
 top        ``ahb``, AHB part of the west block          62         1     ``hclk``
-top        ``west``, rest of the west block             38         1     ``rx_clk``
+top        ``west``, rest of the west block             28         1     ``rx_clk``
 top        ``feed0`` to ``feed7``, feeder slices        619        16    ``rx_clk``
-top        ``out0`` to ``out7``, output slices          2,134      12    ``rx_clk``
-           (3, 2, 1, 1, 1, 1, 2, 1)
+top        ``out0`` to ``out7``, output slices          2,144      17    ``rx_clk``
+           (2 each, 3 in ``out5``)
 =========  ===========================================  =========  ====  ==========
 
-=====================================  ==================  ==================
-figure (``release-4``, ``release-5``)  tile                top
-=====================================  ==================  ==================
-sets                                   29                  30
-spare area                             41.4 um2 (1.00%)    42.9 um2 (2.14%)
-worst register to its nearest set      17.2 um             36.5 um
-spare flops per chain                  3 or 4              4 or 5, 1 on 71
-=====================================  ==================  ==================
+=====================================  ==================  ==================  ==================
+figure                                 tile                top, release 2.0    top, release 2.1
+=====================================  ==================  ==================  ==================
+sets                                   29                  30                  35
+spare area                             41.4 um2 (1.00%)    42.9 um2 (2.14%)    50.0 um2 (2.46%)
+worst register to its nearest set      17.2 um             36.5 um             35.2 um
+spare flops per chain                  3 or 4              4 or 5, 1 on 71     4 or 5, 1 on 71
+=====================================  ==================  ==================  ==================
 
 At the top the radius sets the count, since the feeder and output strips
-run the width of the die. A lane's slice runs from the middle of the
-channel west of its tile to the middle of the channel east of it. The
-output slice of lane 0 holds 856 registers, because the placer draws the
-erasure markers of several lanes towards the configuration registers in the
-west block.
+run the width of the die. In release 2.0 lane 0's output slice held 856
+registers and each other output slice about 180, because the placer drew
+the erasure markers of every lane towards their configuration registers in
+the west block, so one set served each of five output slices. In release
+2.1 each lane's configuration registers and marker lie in its own slice
+(about 270 registers each), and every output slice has two sets or more.
 
 Each spare flop is clocked from the ungated tree of its region (``hclk``
 for the AHB part, ``rx_clk`` elsewhere) and is spliced into a chain of its

@@ -882,8 +882,9 @@ Each lane's erasure marker takes 13 configuration bits from ``cfg_master``
 (``erase_back``, ``erase_fwd`` and the lane's ``LANEERASE`` bit), and they
 drive only that lane's window decode and its 64 marks. In release 2.0 the
 registers sat in the west block with the rest of ``cfg_master``, and each
-marker was drawn towards them: lane 7's marks spread from x = 53 to 766 um,
-and lane 0's output slice held 856 registers against about 180 in each
+marker was drawn towards them: in run ``release-5`` lane 7's marks lay
+between x = 81 and 282 um, over 400 um west of the lane's slice, and lane
+0's output strip held 856 registers at placement against about 180 in each
 other slice. The floorplan stage now fixes each lane's 13 registers in its
 output strip, halfway between the centre of the lane's FEC pins and the
 SRAM's read data pins, in four rows of slots wide enough for the widest scan
@@ -949,6 +950,14 @@ extraction read it 13 ps lower. Every path from a scan input port is now held
 to 25 ps at FF by the route stage, with delay buffers placed beside the
 chain head, past the long wire whose estimate is in doubt. The buffers are
 named ``hold_scan_in_CHAIN_N`` and count as hold buffers.
+
+In release 2.1 (run ``release-6``) every path from a scan input port holds
++18.1 ps or more at FF. The top's worst hold at FF moved to a scan hop
+between two lanes' clock taps (+0.9 ps), and its worst setup at SS stayed
+on the FFE inputs (+3.3 ps), so both aims of section 9.4 are missed there.
+A trial that buffered the hops between clock taps met the hold aim and
+left setup at -1.5 ps, since the feeder paths hold about 11 ps of setup
+and hold together.
 
 10.4 Test-mode reset bypass
 ---------------------------

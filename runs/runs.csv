@@ -29,3 +29,12 @@ release-4-tile,2026-12-26,dfe_lane,signoff,14.7,,11.1,0,0,4316.9,34763,revision 
 release-4,2026-12-26,veranda_dfe,signoff,-8.1,-8.1,1.3,0,0,2330.8,16750,revision B: make signoff in a fresh clone at c60f56c at twelve threads; SIGNOFF FAIL (28 passed) on setup at ack_data[14]_reg (chain return) and slew 330.4 ps at wire2055/A; check-timing fails also on rx_clk skew 107.4 ps at SS; hold margin 15 ps: hold buffers 6.59%; 1349 threshold swaps; 30 spare sets (2.14%); make signoff exited 2
 release-5-tile,2026-12-26,dfe_lane,signoff,14.7,,11.1,0,0,4316.9,34763,release 2.0: make signoff in a fresh clone at 03dbb40 at twelve threads; SIGNOFF PASS (27 checks); every sign-off figure equal to release-4's
 release-5,2026-12-26,veranda_dfe,signoff,10.0,,2.8,0,0,2370.6,16923,release 2.0: make signoff in a fresh clone at 03dbb40 at twelve threads; SIGNOFF PASS (30 checks); resistance-aware global route; nets over 120 um split at global route; SRAM lead 55 ps; eco 1147 setup and 2 hold swaps; hold buffers 6.15%; every own check passes; make signoff exited 0
+revc-place-1,2026-12-26,veranda_dfe,place,-19.6,-42.4,,0,,2031.0,13599,revision C trial at eight threads: erasure configuration registers fixed in their output strips; lanes 1 to 6 within their slices; lane 7's marks held 90 um west on a scan enable buffer (71 registers outside); 6 of lane 0's outside; worst path read-back to ack_data
+revc-place-2,2026-12-26,veranda_dfe,place,-66.6,-1441.3,,0,,2019.7,13521,scan enable net unbuffered through global placement: every register in its slice; timing-driven placement read every scan enable pin as critical
+revc-place-3,2026-12-26,veranda_dfe,place,10.4,0.0,,0,,2006.3,13508,scan_en held at 0 in global placement: setup restored; 38 registers of lane 0's word valid pipeline past its SRAM in lane 1's slice
+revc-place-4,2026-12-26,veranda_dfe,place,-24.2,-146.3,,0,,,,placer buffers kept only below 30% overflow: 48 of lane 0's registers past its SRAM; not kept
+revc-place-5,2026-12-26,veranda_dfe,gplace,-256.7,-7973.4,,0,,,,gap rows under each SRAM blocked: global placement's report equal to revc-place-3's (the halos had already removed those rows); not kept
+revc-place-6,2026-12-26,veranda_dfe,place,10.4,0.0,,0,,2006.2,13508,lane cells past their SRAM's centre mirrored back (77 cells): 230 registers in every slice and none outside; marks within 15 to 27 um; kept (d6ad965)
+release-6-tile,2026-12-26,dfe_lane,signoff,14.7,,11.1,0,0,4316.9,34763,release 2.1: make signoff in a fresh clone at 5440156 at twelve threads; SIGNOFF PASS (27 checks); database equal to release-5's
+release-6,2026-12-26,veranda_dfe,signoff,3.3,,0.9,0,0,2418.0,17345,release 2.1 (revision C): make signoff in a fresh clone at 5440156 at twelve threads; SIGNOFF PASS (30 checks); configuration registers in their lanes: 230 registers in every slice and none outside; chain heads +18.1 ps at FF; worst hold a scan hop between lane taps; eco 744 setup swaps (600 undone for hold); hold buffers 5.91%; 35 spare sets; every own check passes; make signoff exited 0
+revc-hop-trial,2026-12-26,veranda_dfe,eco,-1.5,-1.5,6.0,0,,2391.5,16707,trial beside release-6 at four threads: route stage also buffers 48 scan hops between clock taps below 25 ps at FF; by the eco stage's extraction FF hold +6.0 ps but 733 setup swaps undone for hold and setup -1.5 ps; not kept

@@ -13,20 +13,20 @@ dfe_lane,synth_cells,33491
 dfe_lane,timed_endpoints,9756
 dfe_lane,wire_length_um,193296
 veranda_dfe,bench_symbols_per_cycle,64
-veranda_dfe,cell_area_um2,2370.59
+veranda_dfe,cell_area_um2,2418.05
 veranda_dfe,core_area_um2,99072.8
 veranda_dfe,die_area_um2,100973
 veranda_dfe,excepted_endpoints,992
 veranda_dfe,exceptions,20
-veranda_dfe,hold_slack_ns,0.00276
+veranda_dfe,hold_slack_ns,0.000883
 veranda_dfe,max_delays_ns,13.403
 veranda_dfe,multicycles,21
 veranda_dfe,period_ns,0.903
-veranda_dfe,power_mw,231.816
-veranda_dfe,setup_slack_ns,0.010027
+veranda_dfe,power_mw,231.811
+veranda_dfe,setup_slack_ns,0.003335
 veranda_dfe,synth_cells,11021
-veranda_dfe,timed_endpoints,15130
-veranda_dfe,wire_length_um,183387
+veranda_dfe,timed_endpoints,15140
+veranda_dfe,wire_length_um,207791
 veranda_dfe_eco1,bench_symbols_per_cycle,64
 veranda_dfe_eco1,cell_area_um2,2268.9
 veranda_dfe_eco1,core_area_um2,99072.8

@@ -339,6 +339,30 @@ if level == "top":
                       f"{max(box.xMax() for box in boxes) / microns:.2f} um") if boxes else ""
             check(boxes, f"lane {lane} erasure marks: {len(boxes)} found{extent}")
 
+    # Registers of every owner in each slice, by strip
+    if edges:
+        row_low = min(box.yMin() for box in tile_boxes)
+        row_high = max(box.yMax() for box in tile_boxes)
+        held = [[0, 0] for _ in range(lanes)]
+        west = 0
+        for inst in block.getInsts():
+            if not inst.getMaster().getName().startswith(target["flop_masters"]):
+                continue
+            box = inst.getBBox()
+            x = (box.xMin() + box.xMax()) / 2
+            y = (box.yMin() + box.yMax()) / 2
+            if x < edges[0]:
+                west += 1
+                continue
+            lane = next(lane for lane in range(lanes) if x < edges[lane + 1] or lane == lanes - 1)
+            if y > row_high:
+                held[lane][0] += 1
+            elif y < row_low:
+                held[lane][1] += 1
+        print("      registers of every owner per slice, output strip / feeder strip: "
+              + ", ".join(f"{lane}: {out} / {feed}" for lane, (out, feed) in enumerate(held))
+              + f"; west block {west}")
+
 # =============================================================================
 # Scan chains
 # =============================================================================

@@ -12,44 +12,57 @@ lane and an AHB-Lite configuration port.
 
 ![Routed top level](runs/veranda_dfe_route.png)
 
-The routed top (777 x 130 um) of run `release-5` (release 2.0): the eight tiles, each
+The routed top (777 x 130 um) of run `release-6` (release 2.1): the eight tiles, each
 lane's SRAM at the north-east corner of its tile with the output strip
 around it, the feeder strip along the south edge and the west block. The
 routed tile is pictured in `runs/dfe_lane_route.png`.
 
 ## Status
 
-**Release 2.0** is commit `03dbb40` (tag `release-2.0`), run `release-5`
-(`runs/2026-12-26_release_2_0.rst`): one `make signoff` in a fresh clone
+**Release 2.1** is commit `5440156` (tag `release-2.1`), run `release-6`
+(`runs/2026-12-26_revision_c.rst`): one `make signoff` in a fresh clone
 beside the locked limits, `build/` empty, at twelve threads. `dfe_lane`
 gives **SIGNOFF PASS** (27 checks) and `veranda_dfe` **SIGNOFF PASS** (30
-checks), every own check passes (floorplans, cell census, spare check, scan
-shift of all 72 chains, scan replay, four-state check, `check-timing`), and
-`make signoff` exited 0. Both `--release` runs give SIGNOFF PASS (28 and
-31 checks), `make handoff` wrote 22 files with both spare tables, and `make
-check-handoff-sdc` matches sign-off's port slacks (0.0000 ps).
+checks), every own check passes (floorplans of the tile and of the placed
+and final top with the lane slices, cell census, spare check, scan shift of
+all 72 chains, scan replay, scan capture through the reset bypass,
+four-state check, `check-timing`), and `make signoff` exited 0.
+Both `--release` runs give SIGNOFF PASS (28 and 31 checks), `make handoff`
+wrote 22 files with both spare tables, and `make check-handoff-sdc` matches
+sign-off's port slacks (0.0000 ps).
 
-Release 2.0 is revision B of the block (`doc/plan.rst`, section 9).
-Against release 1.2 it changes:
+Release 2.1 is revision C of the block (`doc/plan.rst`, section 10).
+Against release 2.0 it changes the top's layout and checks:
 
-- the `LANEERASE` register (0x820) is in the RTL, model, bench, vectors and
-  constraints, where release 1.2 had it as a patch on release 1.1's routed
-  top; ECO 1's stages, patches and sign-off configuration left the tree;
-- the core reset reaches each region of the top through a fan-out register
-  of its own, one `rx_clk` edge later (`doc/interface.rst`, section 1.3);
-- spare cell sets in both levels (29 in the tile, 30 at the top), with
-  their tables in the hand-off (`doc/integration.rst`, section 11);
-- the timing stages' margins: the eco stage swaps thresholds to +10 ps of
-  setup at SS and swaps hold paths below +5 ps to slower flavours, global
-  routing assigns critical nets by resistance and splits nets over 120 um,
-  and each SRAM is clocked 55 ps ahead of its lane's registers at SS.
+- each lane's 13 erasure configuration registers are fixed in the lane's
+  output strip by the floorplan stage, so every lane's marks lie in its
+  slice (lane 7's within x = 720.9 to 741.0 um, against 80.7 to 281.6 um in
+  release 2.0) and every lane's registers lie in its slice (586 lay outside
+  in release 2.0);
+- global placement leaves the scan enable net unbuffered and times the
+  functional mode only, and returns cells that it spread past a lane's SRAM;
+- the route stage holds every path from a scan input port to 25 ps at FF
+  by delay buffers beside the chain head;
+- `check_floorplan.py` checks the lane slices on the placed and the final
+  top, and `make scan-capture` checks the test-mode reset bypass at gate
+  level;
+- logs under `runs/signoff` name the build folder `build/`.
 
-The block's ports, pins, outline and register map are those of release
-1.2. Both layouts were built anew: the tile with its spares and its tree
-28 ps later from its pin (earliest flop 264.9 ps at SS), the top with the
-fan-out registers, its spares and the flow changes above. ECO 1's planner
-and layout scripts stay in `eco/scripts` for the next change
-(`eco/README.rst`).
+The RTL, the constraints, the ports, pins, outlines, register map and
+interface edges, and the tile are those of release 2.0 (the tile of
+`release-6` has `release-5`'s database byte for byte, and its GDS without
+the dates). The top's margins fell:
+setup +3.3 ps at SS and hold +0.9 ps at FF, against the project's aims of
++10 and +5 ps (see Open items).
+
+**Release 2.0** is commit `03dbb40` (tag `release-2.0`), run `release-5`
+(`runs/2026-12-26_release_2_0.rst`): both levels SIGNOFF PASS (27 and 30
+checks), every own check passing, and `make signoff` exited 0. It is
+revision B of the block (`doc/plan.rst`, section 9): the `LANEERASE`
+register in the sources, a core reset fan-out register in each region of
+the top, spare cells in both levels, and the timing stages' margins. It
+stays buildable from its own commit beside the locked limits, by the
+commands of the Use section.
 
 **Release 1.1** is commit `e93d9be` (tag `release-1.1`), run `release-2`
 (`runs/2026-12-25_release.rst`): both levels SIGNOFF PASS, both release
@@ -103,6 +116,52 @@ net, and `rx_clk` skew 107.4 ps at SS from an SRAM clocked 74 ps ahead.
 Release 2.0 mends each at its cause in the top's flow.
 
 ## Targets and measured results
+
+### Release 2.1
+
+Every figure comes from run `release-6`, `make signoff` in a fresh clone at
+commit `5440156` at twelve threads (`runs/2026-12-26_revision_c.rst`), at
+SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says
+otherwise. Sign-off figures are those of `runs/signoff.csv`. The tile of
+`release-6` is that of `release-5` (equal database, and equal GDS without
+its dates).
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `release-6` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, both modes | `release-6` |
+| core clock, tile | 903 ps | setup +14.7 ps, hold +33.2 ps (SS) and +11.1 ps (FF), both modes | `release-6` |
+| core and fabric clock, top | 903 ps, 2.5 ns | setup +3.3 ps at `smp_data[439]_reg` (SS); hold +41.2 ps (SS), +16.7 ps (TT), +0.9 ps (FF), both modes | `release-6` |
+| slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels | `release-6` |
+| throughput | 64 symbols per cycle | 64 | bench `workload` |
+| bit-exact outputs | every output, every cycle | 10 of 10 bench runs pass, also on both synthesized and both final netlists | `release-6` (gatesim) |
+| sample in to FEC symbol out | 80 cycles or fewer | 77 at most (asserted in every vector run) | bench |
+| nearest floating tap | 4 cycles or fewer | 4, bit-exact at position 32 | bench `reflect` |
+| tile clock insertion | 250 to 330 ps, skew within 100 ps | SS 264.9 to 280.6 ps from the pin (views); 265.1 to 281.3 ps in place (flat) | `release-6` |
+| root to tile pin | 320 ps (plan) | 308.6 ps at SS, 237.9 ps at FF (flat) | check-timing, `release-6` |
+| root to any flop, skew | 600 ps, 100 ps | SS 589.9 ps, skew 82.0 ps (SRAM clock pin of lane 4 to a tile flop); FF 407.5 ps, skew 56.6 ps (flat) | check-timing, `release-6` |
+| SRAM clock lead | 55 ps at SS (plan) | 52.5 to 56.8 ps at SS, 31.0 to 33.1 ps at FF (tree stage) | `release-6` |
+| port register skew | 5% of the period (45.2 ps) | 14.4 ps at SS, 8.8 ps at TT, 8.0 ps at FF | `release-6` |
+| clock pin slew | 60 ps at TT | 45.6 ps (`hclk`, `request_address[0]_reg`) | `release-6` |
+| lane slices | every register of `u_outl`, `u_feedl` and lane `l`'s configuration in lane `l`'s slice | 230 in each slice and none outside, placed and final; each lane's marks within 15 to 27 um (lane 7: 720.9 to 741.0 um) | floorplan checks, `release-6` |
+| tile utilization | 56% | 59.5% | check-cells, `release-6` |
+| channels between tiles | 12 um or less | 7.9 um | check_floorplan |
+| SLVT share | 25% or less | 0.00% (tile), 1.93% (top) | check-cells, `release-6` |
+| hold buffers | under 8% of cell area | 0.97% (tile), 5.91% (top) | check-cells, `release-6` |
+| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.34%; top 1.27% VDD, 1.84% VSS (estimates: typical-only SRAM model) | `release-6` |
+| routing, DRC, LVS | clean | 0 router violations, `drc`, `lvs` and `routing` pass, both levels | `release-6` |
+| outline | tile 7,700 um2, top 101,000 um2 at most | 7,685.8 um2, 100,972.9 um2 | `release-6` (goals) |
+| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 (tile) and 72 of 72 (top); scan replay with random scan data passes; capture through the reset bypass clears 5,233 registers, and fails with the bypass cut | `release-6` |
+| tile Liberty against extracted timing | 10 ps per arc, SS, TT and FF | every arc within 4.1 ps | check-timing, `release-6` |
+| flat timing | both modes, SS and FF | setup +3.5 ps (SS), hold +41.1 ps (SS) and +0.9 ps (FF), both modes | check-timing, `release-6` |
+| top on models against flat timing | 15 ps per endpoint | within 6.0 ps, every endpoint, both modes | check-timing, `release-6` |
+| four-state reset check | no control output unknown | pass from the second reset edge; fails on both planted faults | xstate, `release-6` |
+| mutants | 85% and 70% | 96.7% (tile), 93.3% (top), controls 100% | `release-6` |
+| coverage | 90% of lines and branches | 100% of lines; 100% (tile) and 99.5% (top) of branches: the `test_mode` bypass of `reset_sync` (line 26) has no bench run, because raising `test_mode` with `scan_en` makes RTL and netlist differ; `scan-capture` covers it at gate level | `release-6` |
+| power | none | top 231.81 mW (internal 56.20, switching 4.05, leakage 1.04, clock 4.54 mW; tiles and SRAMs 219.26 mW), tile 18.31 mW (estimates: typical-only SRAM model) | `release-6` |
+| spare cells | about 1% of cell area; every register within 20 um (tile) or 40 um (top) of a set | 29 sets, 1.00%, 17.2 um (tile); 35 sets, 2.46%, 35.2 um (top); check-spares passes | `release-6` |
+| project aims (plan, section 9.4) | top setup +10 ps, hold +5 ps at FF, tile's earliest flop 253 ps, skew 100 ps | missed: setup +3.3 ps (`ffe_sample` inputs) and hold +0.9 ps at FF (scan hop from lane 4's to lane 3's output registers); chain heads +18.1 ps at FF; met: earliest flop 264.9 ps, skew 82.0 ps | `release-6` |
+| planned size | about 224,000 cells | 8 x 34,763 + 17,345 = 295,449 placed | `release-6` |
 
 ### Release 2.0
 
@@ -246,8 +305,8 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 `.ci/run` runs `make ci`. Build results go to `build/`, which may be a link
 to a cache folder.
 
-Release 2.0 was built in a fresh clone beside the locked limits, with
-`build/` empty, by these commands, at twelve threads:
+Releases 2.1 and 2.0 were built in a fresh clone beside the locked
+limits, with `build/` empty, by these commands, at twelve threads:
 
     SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 make signoff FLOW_THREADS=12
     signoff run signoff/dfe_lane.toml --release -j 6 --out build/signoff/dfe_lane_release
@@ -273,6 +332,22 @@ gave the same layouts.
   them.
 - `flow/README.rst`: the flow's stages, settings and port budgets.
 - `runs/`: the table of runs and a record of each run that decided something.
+
+## Closed by `release-6`
+
+- Release 2.1 is made (section Status).
+- Each lane's erasure marker is drawn to its own configuration registers,
+  now fixed in its output strip: every lane's marks lie within 15 to 27 um,
+  and lane 0's output strip holds 278 registers, not 856.
+- The lane slices are checked on the placed and the final top, and the
+  check fails on a register moved into the next slice or the west block
+  (`tests/floorplan/bad_input.sh`).
+- Hold at the chain heads: the worst path from a scan input port reads
+  +18.1 ps at FF (`scan_in[8]` to tile 1), where the head of chain 70 read
+  +2.8 ps in release 2.0.
+- The `test_mode` bypass of `reset_sync` is checked at gate level by
+  `make scan-capture`, which fails with the bypass cut.
+- The logs under `runs/signoff` name the build folder `build/`.
 
 ## Closed by `release-5`
 
@@ -342,23 +417,28 @@ gave the same layouts.
 
 ## Open items
 
-- Hold at FF is +2.8 ps at the top and +2.7 ps flat (sign-off's bar is 0),
-  against the project's aim of +5 ps, on `scan_in[70]` to the head of
-  chain 70 in lane 0's output strip. The path has an input buffer and one
-  repeater, both now RVT, and no hold buffer: the extracted net is faster
-  than the global-route estimate that hold repair worked to, and only a
-  delay cell with new routing would add more.
+- The project's margins at the top (plan, section 9.4) are missed in
+  release 2.1, where release 2.0 met the setup aim. Setup at SS is +3.3 ps
+  on the `ffe_sample` inputs to their feeder flops, and hold at FF is
+  +0.9 ps on a scan hop from `fec_symbol[126]_reg` (lane 4's clock tap) to
+  `fec_valid[11]_reg/SI` (lane 3's), against +10 and +5 ps. The hop's hold
+  read 11 ps lower once extracted than the global-route estimate that
+  repair worked to, since it crosses two branches of the tree. The eco
+  stage undoes any setup swap that takes a hold path below the worst hold
+  before the swaps, and the feeder paths hold only about 11 ps of setup
+  and hold together, so the two aims meet there: a trial that buffered the
+  48 hops between clock taps read +6.0 ps of hold and -1.5 ps of setup by
+  the eco stage's extraction
+  (record of `release-6`, section 7). Sign-off's bars are 0 ps and pass.
 - The top's branch coverage is 99.5%: the `test_mode` bypass of
-  `reset_sync` is not driven by a functional bench run.
-- Small margins: the top's setup slack is +10.0 ps at SS on the
-  `ffe_sample` inputs, and the flat setup +9.9 ps. The tile's latest flop
-  (280.6 ps from its pin at SS) lies past the plan's window of 250 to 265
-  ps, since its tree is built 28 ps above the views' estimate so that the
-  earliest flop stays above 253 ps.
+  `reset_sync` has no bench run, because `test_mode` with `scan_en` makes
+  RTL and netlist differ. `make scan-capture` covers it at gate level.
+- The tile's latest flop (280.6 ps from its pin at SS) lies past the plan's
+  window of 250 to 265 ps, since its tree is built 28 ps above the views'
+  estimate so that the earliest flop stays above 253 ps.
 - Tile inputs driven by repair buffers on long scan nets still see a slow
   edge before the buffer (up to 184 ps); they read 37.2 ps at most
-  (`u_lane3/scan_in[2]`, `release-2`), against the views' 50 ps; sign-off's
-  worst tile input in `release-5` is 35.9 ps.
+  (`u_lane3/scan_in[2]`, `release-2`), against the views' 50 ps.
 - Layouts were compared at four, eight and twelve threads only.
 - Two mutants survive in the configuration crossing, and no bench can
   catch them. `sync_2ff.sv:15` (acknowledge synchronizer inverted) is equal
