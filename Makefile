@@ -34,6 +34,7 @@ include tools/checks.mk
 include tests/checks.mk
 include flow/handoff.mk
 include flow/spares.mk
+include eco/eco2.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

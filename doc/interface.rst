@@ -120,8 +120,17 @@ lane or erasure register, core running      OKAY after the chain round trip
 lane or erasure register, core in reset     two-cycle ERROR, no access
 core reset during a pending access          two-cycle ERROR
 chain word returns unanswered               two-cycle ERROR
-unmapped address                            zero-wait OKAY, reads 0
+address above 0x7FC that names no register  0x824 to 0xBFC and 0xC04 to 0xFFC,
+                                            two-cycle ERROR, no access, from
+                                            release 2.2. Up to release 2.1,
+                                            zero-wait OKAY, reads 0
 ==========================================  ===================================
+
+A transfer that is refused for more than one reason (a byte transfer to an
+address that names no register, for example) gets one ERROR response. An
+ERROR response starts no chain word, leaves ``STATUS`` as it was and leaves
+``hrdata`` at its last read value, since ``hrdata`` changes only with an OKAY
+read response.
 
 A core access holds ``hreadyout`` low until the response is back. Only one
 transfer is in flight at a time, and a new address phase is taken only with
@@ -146,8 +155,11 @@ address            registers              domain
 0xC00              ``STATUS``             ``hclk``, in ``ahb_slave``
 =================  =====================  =====================================
 
-Other addresses above 0x7FC are unmapped. Up to release 1.1, 0x820 was
-unmapped too.
+Every index of 0x000 to 0x7FC is sent to its tile, including the indices
+that the tile does not use (section 3.3). The addresses above 0x7FC that name
+no register, 0x824 to 0xBFC and 0xC04 to 0xFFC, are answered with ERROR from
+release 2.2, and with a zero-wait OKAY that reads 0 up to release 2.1. Up to
+release 1.1, 0x820 named no register either.
 
 2.3 Top registers
 -----------------
@@ -293,8 +305,10 @@ index  register    bits   rw   reset    function
 The thresholds reset to ``t[j] = 32 (j - 3)``, that is accumulators of
 ``4096 (j - 3)``, which centres the seven thresholds between the levels of an
 eye with a level spacing of 32. Floating taps ``k`` at or above
-``FLOAT_TAPS`` do not exist. Their indices are unmapped, and bits 15 to 5 of
-an ``FPOSk`` register read as 0.
+``FLOAT_TAPS`` do not exist. An index that the tile does not use (a floating
+tap at or above ``FLOAT_TAPS``, or an index above 22) is still sent to the
+tile, which answers it with OKAY after the chain round trip, ignores a write
+and reads 0. Bits 15 to 5 of an ``FPOSk`` register read as 0.
 
 3.4 Requests that meet
 ----------------------

@@ -36,12 +36,24 @@ script                 purpose
 ``timing_table.py``    worst and total negative slack of two sign-off runs
 ``eco_design.py``      design file of a patched source copy, and the check
                        that released vector cases stay unchanged
+``eco_resub.py``       the smallest patch as gates on a few start nets, in
+                       ``eco_plan.py``'s format
+``eco_spares.py``      a plan mapped onto spare gates, chosen by the spare
+                       check's radius rule, and proved again (OpenROAD)
+``eco_connect.py``     the spare plan's connections on the start layout
+                       (OpenROAD)
+``eco_hold_route.py``  the changed nets routed in a scratch session with
+                       every other wire held as special wiring (OpenROAD)
+``eco_splice.py``      their routing spliced into the connected database
+                       (OpenROAD)
+``eco_paths.tcl``      worst setup and hold path through each changed net
+                       (OpenROAD)
 =====================  =====================================================
 
 2 Calling the scripts
 =====================
 
-No make stage calls the scripts. A change writes its own stages, which run
+A change writes its own make stages (``eco2.mk`` for ECO 2), which run
 from the repository root in a build folder of their own, in this order:
 
 1. Synthesize the changed sources with ``flow/veranda_dfe/synth.tcl`` and
@@ -74,3 +86,32 @@ that synthesis named anew (the plan's ``renamed`` list).
 The layout scripts take every setting from the environment and stop when
 one is missing. Release 1.2's own stages, at tag ``release-1.2``, show a
 complete use of the scripts on release 1.1's routed top.
+
+3 Metal-only changes
+====================
+
+A change on spare cells keeps every cell where it is, so it needs a patch
+of a few gates and routing that moves no other wire. ``eco2.mk`` holds the
+stages of ECO 2 (``doc/plan.rst``, section 11) on release 2.1's routed top,
+in this order:
+
+#. ``eco2-src`` and ``eco2-synth``: the patched copy and its synthesis, as
+   above.
+#. ``eco2-plan``: ``eco_resub.py`` on both netlists, with the spare flops
+   left out of the comparison (``--spares spare_``).
+#. ``eco2-spares``: ``eco_spares.py`` maps the plan onto the spare gates,
+   takes each from the nearest set whose loss keeps every register within
+   the record's radius of a whole set, proves the result at every endpoint,
+   and records the used cells and the nets that will change. The sign-off
+   configuration's ``nets_rerouted`` bound is set from that record before
+   any layout is made.
+#. ``eco2-connect``: ``eco_connect.py`` rewires the start database and stops
+   unless the changed nets are exactly the record's.
+#. ``eco2-route``: ``eco_hold_route.py`` routes the changed nets with every
+   other routed net made special, and ``eco_splice.py`` encodes their DEF
+   routing into the connected database.
+#. ``eco2-finish``: the top's finish stage, then ``rerouted_nets.py
+   --strict`` against the start DEF, which stops on any other net whose
+   wiring changed.
+#. ``eco2-handoff`` and ``eco2-paths``: the SPEF of the final layout, and
+   the paths through the changed nets after the ECO's sign-off run.

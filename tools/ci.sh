@@ -53,6 +53,12 @@ step lane_cells make --no-print-directory check-cells-lane CELLS_STAGE=3_spares
 step lane_spares make --no-print-directory check-spares-lane SPARES_STAGE=3_spares
 
 # =============================================================================
+# Release 2.2's function
+# =============================================================================
+# ECO 2's patched sources and vectors, and every run of the patched bench
+step eco2_bench make --no-print-directory eco2-bench
+
+# =============================================================================
 # Unknown state after reset
 # =============================================================================
 step xstate make --no-print-directory xstate

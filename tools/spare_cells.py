@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 import math
 import re
-from collections import Counter
+from collections import Counter, defaultdict
 
 SET_CONTENTS = Counter({
     "NAND2x1_ASAP7_75t_R": 2,
@@ -72,3 +72,29 @@ def reach(point, set_points):
         if best is None or far < best:
             best = far
     return best
+
+
+# A set is whole while every cell of it is in the block and none is marked
+# used, either in the record's tie column or in the names given. Returns the
+# worst register's distance to its nearest whole set (farthest cell of that
+# set, um) and the register's name.
+def whole_set_reach(block, rows, used):
+    microns = block.getDbUnitsPerMicron()
+    members = defaultdict(list)
+    for row in rows:
+        members[row["set"]].append(row)
+    set_points = {}
+    for name, set_rows in members.items():
+        if any(row["tie"] == "used" or row["instance"] in used for row in set_rows):
+            continue
+        cells = [block.findInst(row["instance"]) for row in set_rows]
+        if None in cells:
+            continue
+        set_points[name] = [centre(inst, microns) for inst in cells]
+
+    worst = (0.0, None)
+    for inst in registers(block):
+        distance = reach(centre(inst, microns), set_points) if set_points else math.inf
+        if distance > worst[0]:
+            worst = (distance, inst.getName())
+    return worst

@@ -43,16 +43,23 @@ for row in sorted(rows, key=lambda row: row["instance"]):
             if driver.isOutputSignal() and driver.getInst().getMaster().getName() \
                     in spare_cells.TIE_MASTERS.values():
                 ties.add(driver.getInst().getName())
+    # A cell is in use once an input leaves its tie net or its output drives
+    # a load. The flop's output always feeds its chain successor.
+    output = inst.getFirstOutput()
+    loads = [] if output is None or output.getNet() is None or row["master"] == spare_cells.FLOP_MASTER \
+        else [other for other in output.getNet().getITerms() if other.isInputSignal()]
+    state = "-" if row["master"] in spare_cells.TIE_MASTERS.values() \
+        else ("used" if loads or not ties else "spare")
     x, y = inst.getLocation()
     lines.append([inst.getName(), inst.getMaster().getName(), f"{x / microns:.3f}",
                   f"{y / microns:.3f}", inst.getOrient(), row["region"], row["set"],
-                  " ".join(sorted(ties)) or "-", row["clock"]])
+                  " ".join(sorted(ties)) or "-", row["clock"], state])
 
 os.makedirs(os.path.dirname(os.path.abspath(table_path)), exist_ok=True)
 with open(table_path + ".part", "w", newline="") as table:
     writer = csv.writer(table)
     writer.writerow(["instance", "cell", "x_um", "y_um", "orient", "region", "set",
-                     "tie_cell", "clock"])
+                     "tie_cell", "clock", "use"])
     writer.writerows(lines)
 os.replace(table_path + ".part", table_path)
 print(f"spare_table: {len(lines)} spares of {design} in {table_path}")

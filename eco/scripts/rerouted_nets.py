@@ -66,6 +66,8 @@ def main():
     parser.add_argument("--changed", required=True, help="nets whose pins the ECO changed")
     parser.add_argument("--units", type=float, default=1000.0, help="DEF units per um")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--strict", action="store_true",
+                        help="fail when a net outside the changed set is rerouted, added or removed")
     args = parser.parse_args()
     start = read_nets(args.start)
     final = read_nets(args.final)
@@ -94,6 +96,11 @@ def main():
             distance = min((gap(final[name][1], box) for box in changed_boxes), default=float("inf"))
             report.write(f"{name:46s} {distance / args.units:8.1f}\n")
     print(open(args.report).read().split("\n\n")[0])
+    if args.strict:
+        strangers = neighbours + [name for name in added + removed if plain(name) not in changed]
+        if strangers:
+            sys.exit(f"rerouted_nets: {len(strangers)} nets outside the changed set differ, first {strangers[0]}")
+        print("rerouted_nets: every net outside the changed set keeps its wiring")
 
 
 if __name__ == "__main__":
