@@ -17,6 +17,11 @@ eco2_START_DEF  := $(top_BUILD)/6_final.def
 eco2_START_SPEF := $(top_HANDOFF)/veranda_dfe.spef
 eco2_RECORD     := $(top_BUILD)/reports/spare_cells.rpt
 
+# The top's spares stage writes the record beside its database, and the
+# flow the scan chain report
+$(eco2_RECORD): $(top_spares_output) ;
+$(top_BUILD)/reports/scan_chains.rpt: $(top_finish_output) ;
+
 # No register is renamed, so the released constraints serve the ECO
 eco2_SDC      := constraints/veranda_dfe.sdc
 eco2_FLOW_SDC := $(top_SDC)
@@ -159,7 +164,8 @@ eco2_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 eco2-connect: $(eco2_BUILD)/1_connect.odb
 
-$(eco2_BUILD)/1_connect.odb: $(eco2_BUILD)/reports/eco_spares.json $(eco2_START) eco/scripts/eco_connect.py
+$(eco2_BUILD)/1_connect.odb: $(eco2_BUILD)/reports/eco_spares.json $(eco2_START) eco/scripts/eco_connect.py \
+    $(top_BUILD)/reports/scan_chains.rpt
 	$(OPENROAD) -python -no_splash -threads 1 -exit eco/scripts/eco_connect.py $(eco2_START) $< $@.part \
 	  $(eco2_BUILD)/reports/eco_nets.txt > $(eco2_BUILD)/logs/1_connect.log 2>&1 \
 	  || { tail -n 20 $(eco2_BUILD)/logs/1_connect.log; exit 1; }
@@ -174,7 +180,7 @@ $(eco2_BUILD)/1_connect.def: $(eco2_BUILD)/1_connect.odb
 
 eco2-route: $(eco2_BUILD)/2_route.odb
 
-$(eco2_BUILD)/reports/eco_wires.json: $(eco2_BUILD)/1_connect.def eco/scripts/eco_hold_route.py $(top_MACRO_LEFS)
+$(eco2_BUILD)/reports/eco_wires.json: $(eco2_BUILD)/1_connect.def eco/scripts/eco_hold_route.py $(top_TILE_READY)
 	$(call eco2_stage_env,route,2_route) ECO_LEFS='$(eco2_LEFS)' ECO_DEF=$< \
 	  ECO_NETS=$(eco2_BUILD)/reports/eco_nets.txt ECO_WIRES=$@.part ECO_DRC=$(eco2_BUILD)/reports/eco_route_drc.rpt \
 	  $(call flow_run_python,eco/scripts/eco_hold_route.py,$(eco2_BUILD)/logs/2_route.log) \
@@ -198,7 +204,7 @@ $(eco2_BUILD)/2_route.odb: $(eco2_BUILD)/1_connect.odb $(eco2_BUILD)/reports/eco
 # release 2.1.
 eco2-finish: $(eco2_BUILD)/6_final.odb
 
-$(eco2_BUILD)/6_final.odb: $(eco2_BUILD)/2_route.odb $(top_finish_SCRIPT) $(top_files_finish) \
+$(eco2_BUILD)/6_final.odb: $(eco2_BUILD)/2_route.odb $(top_finish_SCRIPT) $(top_TILE_READY) \
     eco/scripts/rerouted_nets.py
 	$(call eco2_stage_env,finish,6_final) SDC=$(eco2_FLOW_SDC) STAGE_INPUT=$< STAGE_OUTPUT=$(eco2_BUILD)/6_final_unchecked.odb \
 	  $(call flow_run_openroad,$(top_finish_SCRIPT),$(eco2_BUILD)/logs/6_final.log)

@@ -4,7 +4,8 @@
 # -----------------------------------------------------------------------------
 # Runs a copy of tools/signoff.sh in a scratch tree, with make, signoff and
 # openroad replaced by stubs, so that no build is needed. The script must
-# exit 0 only when both levels give SIGNOFF PASS and every own check passes.
+# exit 0 only when every configuration gives SIGNOFF PASS and every own check
+# passes.
 # Usage: tests/flow/signoff_status.sh [WORK]
 set -u
 cd "$(dirname "$0")/../.."
@@ -69,9 +70,10 @@ run_case 1 STUB_dfe_lane=PASS STUB_veranda_dfe=PARTIAL STUB_CHECK=0
 run_case 1 STUB_dfe_lane=PASS STUB_veranda_dfe=PASS STUB_CHECK=1
 run_case 1 STUB_dfe_lane=PASS STUB_veranda_dfe=NONE STUB_CHECK=0
 run_case 1 STUB_dfe_lane=PASS STUB_veranda_dfe=PASS STUB_CHECK=0 STUB_BUILD=1
+run_case 1 STUB_dfe_lane=PASS STUB_veranda_dfe=PASS STUB_veranda_dfe_eco2=FAIL STUB_CHECK=0
 
 if [ "$failures" -ne 0 ]; then
-  echo "signoff_status: FAIL, $failures of 6 cases"
+  echo "signoff_status: FAIL, $failures of 7 cases"
   exit 1
 fi
-echo "signoff_status: PASS, 6 of 6 cases"
+echo "signoff_status: PASS, 7 of 7 cases"
