@@ -294,3 +294,54 @@ C5    low       A reset on the copies changes no output,    Moot after C1: there
                 since the held erasure bit is used only
                 after a valid word has replaced it.
 ====  ========  ==========================================  ===============================================  ============================
+
+8 Review of ECO 2
+=================
+
+ECO 2 answers addresses above 0x7FC that name no register with ERROR, on
+release 2.1's routed top with its spare cells (``doc/plan.rst``, section
+11). Its cases are numbered F1 to F5 within this section. Each names the
+test or run that covers it.
+
+====  ========  ==========================================  ===============================================  ============================
+id    severity  failing case                                fix                                              test or run
+====  ========  ==========================================  ===============================================  ============================
+F1    high      The changed nets lie in the AHB corner of   Only the changed nets are routed, in a scratch   ``release-7``: 8 nets changed,
+                the west block, where ``clknet_0_hclk``     session from the connected DEF where every       0 neighbours rerouted
+                runs. The incremental router reroutes       other routed net is special wiring, and their    (``rerouted_nets.py
+                neighbours and clock trunks (ECO 1 moved    routing is spliced back. The finish stage stops  --strict``); ``frozen``
+                141 nets, 116 of them clock nets, and an    when any other net's wiring differs from         reports ``nets_rerouted`` 8
+                ``hclk`` leaf rose to 61.2 ps at TT), and   release 2.1's. ``tests/eco/                      and no change on V3 to M7;
+                a metal-only change has no driver swap to   rerouted_bad_input.sh`` sees that stop fail      ``clocks`` and
+                repair a clock slew or skew miss.           with one changed net left off the list.          ``electrical`` pass.
+F2    medium    A replaced cone of two gates with both      Only the root gate's output leaves the live      ``release-7``: ``structure``
+                outputs disconnected leaves the inner       net (``eco_connect.py`` and the spare plan's     passes on the ECO's netlist.
+                gate's input on an undriven net, which      proof both take it off), and the gates inside    The patch replaces no cone:
+                the four-state check cannot see.            keep their connections.                          the old word-size decode
+                                                                                                             stays the inverter's input,
+                                                                                                             so the rule is not reached
+                                                                                                             by this change.
+F3    medium    The AHB part of the west block has one      Each spare comes from the nearest set whose      ``release-7``: ``check-spares``
+                spare set, so using it would leave AHB      loss keeps every register within 40 um of a      on release 2.1's top passes
+                registers without a whole set within 40     whole set, by ``spare_cells.whole_set_reach``,   (35.2 um); on the ECO's top
+                um and fail ``check-spares`` on the ECO's   the function that the check uses, with the       3 cells in use as listed,
+                top.                                        candidate marked used. On the ECO's top the      34 whole sets, 40.0 um;
+                                                            check holds every set in place, the cells in     ``tests/spares/
+                                                            use to the plan's list and the rest tied, and    eco_bad_input.sh`` fails
+                                                            reports the reach of the whole sets.             without a used cell and
+                                                                                                             with an unused one.
+F4    medium    The lane register section called indices    The response table's new row names addresses     Bench run ``unmapped``:
+                of floating taps at or above                above 0x7FC that name no register, with both     ERROR at both ranges and
+                ``FLOAT_TAPS`` unmapped, so a bench         ranges. The lane section says that unused        their edges, OKAY and 0 at
+                written from the new ERROR row would        indices get OKAY, ignore a write and read 0.     every unused index of lanes
+                expect ERROR at 0x030, which the RTL                                                         0 and 7, with writes that
+                sends to tile 0.                                                                             change nothing.
+F5    low       With the new refusal term, the IDLE         The patch removes the zero branch.               ``release-7``: lines 543 of
+                state's read branch is reached only on a                                                     543, branches 185 of 186
+                ``STATUS`` read, so its zero branch could                                                    (the ``reset_sync`` bypass
+                                                                                                             of section 7, C3), mutants
+                                                                                                             28 of 30 (the two survivors
+                                                                                                             of release 2.1).
+                never be taken, and its mutant could not
+                be killed.
+====  ========  ==========================================  ===============================================  ============================

@@ -766,3 +766,36 @@ Each cell taken into use is marked ``used`` in the tie column of
 ``reports/spare_cells.rpt``. ``check-spares`` then still requires its set
 in place but no longer counts the set as whole, so the radius must be met
 by the other sets.
+
+11.4 Release 2.2
+----------------
+
+ECO 2 (``doc/plan.rst``, section 11) uses three gates of set
+``spare_west_0``, listed below. The other 34 sets are whole, and every
+register lies within 40.0 um of a whole set (``chain[6]_reg``, from the
+whole-set reach of ``check-spares``), against 35.2 um in release 2.1.
+
+=========================  ======================  ===========================
+cell                       master                  function in release 2.2
+=========================  ======================  ===========================
+``spare_west_0_nor2_0``    ``NOR2x1_ASAP7_75t_R``  neither a core address nor
+                                                   ``STATUS``
+``spare_west_0_inv_0``     ``INVx1_ASAP7_75t_R``   word size refused
+``spare_west_0_nor2_1``    ``NOR2x1_ASAP7_75t_R``  word size of a mapped
+                                                   address, to the three loads
+                                                   of the old decode
+=========================  ======================  ===========================
+
+The spare table of the hand-off marks each cell ``used`` or ``spare`` in its
+``use`` column. Two steps of section 11.3 needed more in practice. First,
+the incremental global and detailed route reroutes neighbours and clock
+trunks of a changed net, so ECO 2 routes its eight changed nets in a scratch
+session where every other routed net is special wiring, and splices their
+routing back (``eco/README.rst``, section 3). Second, the spare record is
+left as release 2.1 wrote it, and ``check-spares`` takes the change's list
+of used cells instead (``tools/check_spares.py DATABASE RECORD --used
+LIST``). It then requires every set in place, the cells in use to be
+exactly those of the list, released from dont_touch with every input on a
+live net, and every other cell tied as before. The tie nets stay dont_touch,
+and their dont_touch is cleared only while a used gate's inputs are taken
+off them.

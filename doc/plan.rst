@@ -975,3 +975,119 @@ check covers it at gate level instead, on the top's final netlist with the
 tiles' netlists inside: with the chains loaded, three capture edges with
 ``rx_rst_n`` low must unload every register that the core reset clears at
 its reset value.
+
+11 ECO 2: ERROR for addresses that name no register
+====================================================
+
+Release 2.2 answers an AHB transfer to an address above 0x7FC that names no
+register (0x824 to 0xBFC and 0xC04 to 0xFFC) with the two-cycle ERROR
+response, so that a firmware address fault is seen at once
+(``doc/interface.rst``, sections 2.1 and 2.2). The change is made on release
+2.1's routed top in metal only, with its spare cells. The tile, the base
+layers, the clock tree, the pins and the outline are release 2.1's.
+
+11.1 Change
+-----------
+
+In ``ahb_slave`` the refusal term gains ``unmapped``, an address that is
+neither a core address nor ``STATUS``, and the read line of the IDLE state
+loses its zero branch, which the new term makes unreachable. Nothing in the
+``rx_clk`` domain changes. Release 2.1's RTL, model, bench, vectors,
+constraints and flow stay as they are, so ``make`` still builds release 2.1.
+The RTL, model, generator and bench changes are patches in ``eco/patches``.
+``make eco2-src`` applies them to a copy in ``build/veranda_dfe_eco2/src``,
+where the patched generator writes the vectors. Of the released cases only
+``regs`` changes, because it reads and writes four addresses that now
+answer with ERROR, and the other cases must come out unchanged. No register
+is renamed, so the released constraints serve the ECO.
+
+11.2 Patch
+----------
+
+Spare gates are few, so the patch must be a handful of gates. The cone
+copier of ECO 1 (``eco_plan.py``) changes 20 endpoints of the patched
+synthesis (``hresp``, ``hreadyout``, two state flops and ``hrdata[15:0]``)
+with 64 new cells, because synthesis restructured the slave's decode.
+``eco/scripts/eco_resub.py`` looks instead for start nets whose loads can
+take a new function of the old net and one divisor, a start net or a net of
+the patched synthesis built from a few gates. For each start net within 10
+levels of the changed endpoints, two simulations with the net forced to 0
+and to 1 give the patterns where every endpoint behind it wants the net
+high or low, and a divisor with an AND or OR then fits when it gives those
+values. Simulation uses 16,384 patterns, Z3 checks every endpoint of the
+patched netlist, and each counterexample becomes a pattern of its own until
+the proof holds.
+
+The patch that results is a single rewrite: the word-size decode
+(``_03971_``, hsize equal to 3'b010) is ANDed with the OR of the core-hit
+and ``STATUS`` decodes that the start netlist already has (``_03968_`` and
+``_06123_``). A transfer to an address that names no register then looks
+like one of the wrong size and takes the existing ERROR path, which gives
+the new function at all 20 endpoints and leaves ``status_write`` as it was.
+The proof holds at 5,264 of 5,264 endpoints after one round of
+counterexamples.
+
+``eco/scripts/eco_spares.py`` maps the patch onto the spare gates' functions
+with ABC (NAND2, NOR2, inverter, XOR2, AOI22 and OAI22), which gives one
+inverter and two NOR2. Each gate takes the nearest free spare of its cell
+whose loss still leaves every register within 40 um of a whole set, by
+``tools/spare_cells.py``, the function that ``check-spares`` uses, with the
+candidate marked used. The mapped plan is proved again against the patched
+synthesis at every endpoint. An old cone that a change replaces would stay
+in place with only its root gate's output taken off the live net, so that
+every input stays driven. This patch leaves no cone without loads, because
+the old decode stays the inverter's input.
+
+11.3 Layout
+-----------
+
+The connection stage (``eco/scripts/eco_connect.py``) takes the used spares
+off their tie nets, clears their dont_touch, connects them by the plan and
+moves the loads of the rewritten net. The nets whose pins changed lose their
+wires, and the stage stops unless they are exactly the plan's estimate.
+
+The router reroutes the neighbours and clock trunks of a changed net, and
+neither wire type FIXED nor dont_touch stops it. The route stage
+(``eco/scripts/eco_hold_route.py``) therefore works in a scratch session
+read from the connected DEF. Every other routed net is made special, with
+its wires and vias as special wiring, so the global and detailed routers see
+them as fixed metal and route only the changed nets. Their DEF routing is
+spliced into the connected database (``eco/scripts/eco_splice.py``), path
+by path as the DEF reader encodes it. The top's finish stage then writes the
+database, DEF, netlist and GDS. Every row is filled already, so it adds no
+filler, and no metal fill is drawn. The stage stops when
+``rerouted_nets.py`` finds a net outside the changed set whose wiring
+differs from release 2.1's.
+
+No hold repair was needed on the new nets (section 11.4), so no spare buffer
+is used.
+
+11.4 Targets
+------------
+
+The ECO's own targets stand in ``signoff/veranda_dfe_eco2.toml``, with the
+top's locked limits. They were set from the spare plan's estimate before
+the first layout run: three spare cells in one set and eight changed nets
+(three new nets, the rewritten net, the two decodes that gain a load and
+the set's two tie nets).
+
+==================  =====  ===============================================
+figure              bound  reason
+==================  =====  ===============================================
+``cells_added``     0      a metal-only change adds no cell
+``cells_removed``   0      an old cone stays in place
+``cells_moved``     0      the base layers are release 2.1's
+``cells_resized``   0      no driver swap on the base layers
+``nets_rerouted``   8      the plan's estimate of changed nets
+==================  =====  ===============================================
+
+The frozen table keeps ``base_layers``, ``clock_tree``, ``pins``,
+``pin_order``, ``outline`` and ``ports`` of release 2.1's final top. Its
+``layers`` item holds whole masks: a layer fails on any changed wire or via,
+whatever its net. The changed nets are routed on M1 to M3 with their vias,
+so the item names V3 to M7, the masks that the change leaves as they are. On
+M1 to M3 the ``nets_rerouted`` bound holds every net outside the plan's
+eight, and the route stage's own comparison with release 2.1's DEF stops on
+any such net. A trial run with M1 to M7 all in ``layers``
+(``eco2-1``) failed M1, V1, M2, V2 and M3, each on the plan's
+changed nets and on no other net, as any routed change must.

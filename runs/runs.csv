@@ -38,3 +38,10 @@ revc-place-6,2026-12-26,veranda_dfe,place,10.4,0.0,,0,,2006.2,13508,lane cells p
 release-6-tile,2026-12-26,dfe_lane,signoff,14.7,,11.1,0,0,4316.9,34763,release 2.1: make signoff in a fresh clone at 5440156 at twelve threads; SIGNOFF PASS (27 checks); database equal to release-5's
 release-6,2026-12-26,veranda_dfe,signoff,3.3,,0.9,0,0,2418.0,17345,release 2.1 (revision C): make signoff in a fresh clone at 5440156 at twelve threads; SIGNOFF PASS (30 checks); configuration registers in their lanes: 230 registers in every slice and none outside; chain heads +18.1 ps at FF; worst hold a scan hop between lane taps; eco 744 setup swaps (600 undone for hold); hold buffers 5.91%; 35 spare sets; every own check passes; make signoff exited 0
 revc-hop-trial,2026-12-26,veranda_dfe,eco,-1.5,-1.5,6.0,0,,2391.5,16707,trial beside release-6 at four threads: route stage also buffers 48 scan hops between clock taps below 25 ps at FF; by the eco stage's extraction FF hold +6.0 ps but 733 setup swaps undone for hold and setup -1.5 ps; not kept
+eco2-plan-1,2026-12-26,veranda_dfe,eco,,,,,,,,ECO 2 plan by the cone copier of ECO 1 on release 2.1's top: 20 endpoints changed; 64 cells added and 56 removed; too many for the spares near the west block; not kept
+eco2-resub-1,2026-12-26,veranda_dfe,eco,,,,,,,,ECO 2 plan by eco_resub.py: simulation took the word-size decode AND not haddr[11]; Z3 34 counterexamples; the second search gave word size AND (core hit OR STATUS); proved at 5264 of 5264 endpoints; mapped onto 3 spares of spare_west_0; kept
+eco2-1,2026-12-26,veranda_dfe,signoff,3.3,0.0,0.9,0,,2418.0,,ECO 2 in the development build: frozen failed layer M1 V1 M2 V2 M3 on the 8 changed nets only (layers named M1 to M7); bench and gatesim failed on release 2.1's bench before the bench patch; stopped
+eco2-2,2026-12-26,veranda_dfe,signoff,3.3,0.0,0.9,0,0,2418.0,,ECO 2 in the development build with layers V3 to M7 and the patched bench: 30 checks pass; levels and record fail (tile run copied from another folder; no signoff.csv row yet); nets_rerouted 8; equiv 2886 registers
+release-7-tile,2026-12-26,dfe_lane,signoff,14.7,,11.1,0,0,4316.9,34763,release 2.2: make signoff in a fresh clone at 16c3143 at twelve threads; SIGNOFF PASS (27 checks); tile of release 2.1 (eco2-release-match)
+release-7,2026-12-26,veranda_dfe,signoff,3.3,,0.9,0,0,2418.0,17345,release 2.2: release 2.1's top rebuilt in the same run; SIGNOFF PASS (30 checks); netlist at release 2.1's checksum and GDS and SPEF equal without dates
+release-7-eco2,2026-12-26,veranda_dfe_eco2,signoff,3.3,,0.9,0,0,2418.0,17345,release 2.2 (ECO 2): 3 spares of spare_west_0 in use; 0 cells added removed moved or resized; 8 nets rerouted and no neighbour; SIGNOFF PASS (31 checks); timing equal to release 2.1 within 0.1 ps

@@ -43,3 +43,18 @@ veranda_dfe_eco1,setup_slack_ns,0.002325
 veranda_dfe_eco1,synth_cells,11039
 veranda_dfe_eco1,timed_endpoints,14998
 veranda_dfe_eco1,wire_length_um,195428
+veranda_dfe_eco2,bench_symbols_per_cycle,64
+veranda_dfe_eco2,cell_area_um2,2418.05
+veranda_dfe_eco2,core_area_um2,99072.8
+veranda_dfe_eco2,die_area_um2,100973
+veranda_dfe_eco2,excepted_endpoints,992
+veranda_dfe_eco2,exceptions,20
+veranda_dfe_eco2,hold_slack_ns,0.000883
+veranda_dfe_eco2,max_delays_ns,13.403
+veranda_dfe_eco2,multicycles,21
+veranda_dfe_eco2,period_ns,0.903
+veranda_dfe_eco2,power_mw,231.811
+veranda_dfe_eco2,setup_slack_ns,0.003335
+veranda_dfe_eco2,synth_cells,11022
+veranda_dfe_eco2,timed_endpoints,15140
+veranda_dfe_eco2,wire_length_um,207839

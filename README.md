@@ -15,9 +15,39 @@ lane and an AHB-Lite configuration port.
 The routed top (777 x 130 um) of run `release-6` (release 2.1): the eight tiles, each
 lane's SRAM at the north-east corner of its tile with the output strip
 around it, the feeder strip along the south edge and the west block. The
-routed tile is pictured in `runs/dfe_lane_route.png`.
+routed tile is pictured in `runs/dfe_lane_route.png`. Release 2.2 differs
+from it by eight nets near the west edge, too short to show at this scale.
 
 ## Status
+
+**Release 2.2** is commit `16c3143` (tag `release-2.2`), run `release-7`
+(`runs/2026-12-26_eco2.rst`): one `make signoff` in a fresh clone beside
+the locked limits, `build/` empty, at twelve threads. It rebuilt release
+2.1, whose netlists, LEF and Liberty carry release 2.1's checksums and
+whose GDS and SPEF equal release 2.1's without their dates
+(`eco2-release-match`), and made ECO 2 on its routed top. `dfe_lane` gives
+**SIGNOFF PASS** (27 checks), `veranda_dfe` **SIGNOFF PASS** (30 checks) and
+`veranda_dfe_eco2` **SIGNOFF PASS** (31 checks). Own checks of both tops: every check that had ended when this was
+written passed (floorplans with the lane slices, cell census, spare checks
+with the ECO's used list and both bad-input tests, scan shift of all 72
+chains, scan replay, scan capture). The four-state checks, `check-timing`
+and the ECO's path report were still running, so `make signoff`'s exit
+status is not given here. The ECO's `--release` run gives SIGNOFF PASS (32
+checks).
+
+Release 2.2 is ECO 2 (`doc/plan.rst`, section 11). A transfer to an
+address above 0x7FC that names no register (0x824 to 0xBFC and 0xC04 to
+0xFFC) gets the two-cycle ERROR response with no access, where release 2.1
+gave a zero-wait OKAY that read 0. The change is made on release 2.1's
+routed top in metal only, with three spare gates of set `spare_west_0`. No
+cell is added, removed, moved or resized, and the base layers, the clock
+tree, the pins, the outline and the tile are release 2.1's. Only the eight
+changed nets are routed, on M1 to M3, and no other net's wiring changed.
+Timing and clocks equal release 2.1's within 0.1 ps. Release 2.1's sources
+stay as they are, so `make` still builds release 2.1, and the patches in
+`eco/patches` carry the RTL, model, vector and bench changes. Commits
+`b5a6758` and `019d549` change only make dependency edges and CI (section
+Open items).
 
 **Release 2.1** is commit `5440156` (tag `release-2.1`), run `release-6`
 (`runs/2026-12-26_revision_c.rst`): one `make signoff` in a fresh clone
@@ -116,6 +146,29 @@ net, and `rx_clk` skew 107.4 ps at SS from an SRAM clocked 74 ps ahead.
 Release 2.0 mends each at its cause in the top's flow.
 
 ## Targets and measured results
+
+### ECO 2 (release 2.2) against its own targets
+
+Figures of run `release-7`, `make signoff` in a fresh clone at commit
+`16c3143` at twelve threads (`runs/2026-12-26_eco2.rst`), from the sign-off
+of `veranda_dfe_eco2` and the ECO's own checks. The bounds stand in
+`signoff/veranda_dfe_eco2.toml` and were set from the spare plan's estimate
+before the first layout run (`doc/plan.rst`, section 11.4). Every figure of
+release 2.1's table below holds for release 2.2 as well, except where this
+table gives another.
+
+| target | bound | measured | run |
+|---|---|---|---|
+| ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release run SIGNOFF PASS, 32 checks | `release-7` |
+| equivalence with the patched synthesis | proved | `equiv` PASS; the plan proved at 5,264 of 5,264 endpoints by Z3 | `release-7` |
+| frozen start layout | base layers, clock tree, pins, pin order, outline, ports; masks V3 to M7 | `frozen` PASS, 0 changes | `release-7` |
+| cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | `release-7` |
+| nets rerouted | 8 (the plan's estimate) | 8; 0 nets outside the changed set differ from release 2.1 | `release-7` |
+| spare cells | plan's cells in use, the rest tied; radius reported | 3 in use in `spare_west_0` as listed; 34 whole sets, every register within 40.0 um | `eco2-check-spares`, `release-7` |
+| timing against release 2.1 | sign-off bars, both modes | equal within 0.1 ps: setup +3.3 ps (SS), hold +0.9 ps (FF); paths through the changed nets +491.7 ps setup (SS) and +30.0 ps hold (FF) | `release-7` |
+| clock pin slew, `hclk` skew | 60 ps at TT; no change | 45.6 ps (unchanged); `hclk` port register skew 7.8 ps at SS (unchanged) | `release-7` |
+| function | the patched bench | 11 of 11 runs pass (new run `unmapped`), also on both netlists; mutants 93.3%, lines 100%, branches 185 of 186 | `release-7` (gatesim) |
+| release 2.1 rebuilt by `make` | checksums, GDS and SPEF without dates | all 10 files equal (`eco2-release-match`) | `release-7` |
 
 ### Release 2.1
 
@@ -283,7 +336,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, vector check, exit status of `make signoff` on stubbed tools, RTL sign-off with mutants and coverage, tile flow through placement and its spare cells with its cell census and spare check, four-state simulation, early sign-off of both levels, floorplan and scan check |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on `dfe_lane` and `veranda_dfe`, then the own checks, with each verdict at the end; it exits 0 only when both give SIGNOFF PASS and every own check passes |
+| `make signoff` | both levels from RTL to GDS and ECO 2 on the top, `signoff run` on `dfe_lane`, `veranda_dfe` and `veranda_dfe_eco2`, then the own checks of release 2.1 and of the ECO's top, with each verdict at the end; it exits 0 only when all three give SIGNOFF PASS and every own check passes |
 | `make bench` | the testbench's ten runs on the RTL |
 | `make lane-views`, `make top-finish top-handoff` | the flow of each level to its GDS and hand-off views |
 | `make handoff` | the hand-off views in `build/handoff/`: the tile's, the top's, an SDC for each mode and corner and each level's spare table, with a `MANIFEST` of sizes and checksums |
@@ -301,6 +354,12 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make check-handoff-sdc` | reads each hand-off SDC alone with the netlist and SPEF, and matches the sign-off port slacks within 0.1 ps (after `make handoff`) |
 | `tests/constraints/payload_count.sh` | reads the top's synthesized netlist with the SDC as the flow and each sign-off mode read it, which must pass, and a copy with one request payload register renamed, which must stop the constraints (after `make top-synth`) |
 | `make model` | regenerates the vectors in `tests/cases/` from the reference model |
+| `make eco2-finish eco2-handoff` | ECO 2 on the routed top: patched sources and synthesis, patch plan, spare plan, connections, routing with every other wire held, finish stage and SPEF in `build/veranda_dfe_eco2/` |
+| `make eco2-bench` | the patched testbench's eleven runs on the patched RTL (release 2.2's function) |
+| `make eco2-release-match` | the rebuilt release 2.1 files against `eco/release-2.1.digests` (checksums, and GDS and SPEF without dates) |
+| `make eco2-own-checks-list` | the own checks of the ECO's top, each a make target (floorplan, cells, spares with the used list, both bad-input tests, scan shift, replay and capture, four-state check, `check-timing`, paths through the changed nets) |
+| `tests/spares/eco_bad_input.sh` | `check_spares.py --used` on the ECO's top with its list, which must pass, without one used cell and with one unused cell, which must fail |
+| `tests/eco/rerouted_bad_input.sh` | the route stage's rerouted-net stop on the ECO's top with its changed nets, which must pass, and with one left out, which must fail |
 
 `.ci/run` runs `make ci`. Build results go to `build/`, which may be a link
 to a cache folder.
@@ -332,6 +391,20 @@ gave the same layouts.
   them.
 - `flow/README.rst`: the flow's stages, settings and port budgets.
 - `runs/`: the table of runs and a record of each run that decided something.
+
+## Closed by `release-7`
+
+- Release 2.2 is made (section Status): ECO 2 answers addresses above
+  0x7FC that name no register with ERROR, on three spare gates of release
+  2.1's routed top, with no cell added, removed, moved or resized.
+- Only the changed nets are routed: eight nets on M1 to M3, and no other
+  net's wiring differs from release 2.1's, which the route stage checks and
+  stops on (`tests/eco/rerouted_bad_input.sh` fails with one net left out).
+- `check-spares` takes an ECO's list of used cells and reports the reach of
+  the whole sets (40.0 um after ECO 2), and fails on a used cell that the
+  list does not name (`tests/spares/eco_bad_input.sh`).
+- The interface specification names the new response row with both ranges,
+  and says how unused lane indices are answered.
 
 ## Closed by `release-6`
 
@@ -416,6 +489,19 @@ gave the same layouts.
   buffers at every depth.
 
 ## Open items
+
+- The ECO's frozen table holds the masks V3 to M7 and not M1 to M3. A
+  `layers` item fails on any changed wire or via of its layer, whatever its
+  net, so no routed change can pass it on the layers that the change uses
+  (`eco2-1` failed M1 to M3, each on the eight changed nets only). The
+  `nets_rerouted` bound (8, the plan's estimate) and the route stage's own
+  comparison with release 2.1's DEF hold the other nets on M1 to M3.
+- CI failed at the release commit `16c3143` (`signoff_status`, whose stub
+  build plans the ECO's stages in an empty tree). Commit `b5a6758` adds the
+  missing make edges, with no change to any build output; CI on it is
+  reported in the run record.
+- ECO 2 leaves no old cone without loads, so the rule that such a cone
+  keeps its connections behind its root gate is not exercised by a layout.
 
 - The project's margins at the top (plan, section 9.4) are missed in
   release 2.1, where release 2.0 met the setup aim. Setup at SS is +3.3 ps
