@@ -27,13 +27,16 @@ the locked limits, `build/` empty, at twelve threads. It rebuilt release
 whose GDS and SPEF equal release 2.1's without their dates
 (`eco2-release-match`), and made ECO 2 on its routed top. `dfe_lane` gives
 **SIGNOFF PASS** (27 checks), `veranda_dfe` **SIGNOFF PASS** (30 checks) and
-`veranda_dfe_eco2` **SIGNOFF PASS** (31 checks). Own checks of both tops: every check that had ended when this was
-written passed (floorplans with the lane slices, cell census, spare checks
-with the ECO's used list and both bad-input tests, scan shift of all 72
-chains, scan replay, scan capture). The four-state checks, `check-timing`
-and the ECO's path report were still running, so `make signoff`'s exit
-status is not given here. The ECO's `--release` run gives SIGNOFF PASS (32
-checks).
+`veranda_dfe_eco2` **SIGNOFF PASS** (31 checks). Every own check of release 2.1's rebuilt top and of the ECO's top passes
+(floorplans with the lane slices, cell census, spare checks with the ECO's
+used list and both bad-input tests, scan shift of all 72 chains, scan
+replay, scan capture, four-state check, `check-timing`, paths through the
+changed nets), and `make signoff` exited 0 after 4 h 49 min. The ECO's
+`--release` run gives SIGNOFF PASS (32 checks), `make handoff` of the ECO's
+top beside the tile's views wrote 20 views, both spare tables (the three
+used cells marked `used`) and the `MANIFEST`, and `make check-handoff-sdc`
+matches sign-off's port slacks (0.0000 ps). Those three ran beside the own
+checks, once both tops were signed off.
 
 Release 2.2 is ECO 2 (`doc/plan.rst`, section 11). A transfer to an
 address above 0x7FC that names no register (0x824 to 0xBFC and 0xC04 to
@@ -498,8 +501,10 @@ gave the same layouts.
   comparison with release 2.1's DEF hold the other nets on M1 to M3.
 - CI failed at the release commit `16c3143` (`signoff_status`, whose stub
   build plans the ECO's stages in an empty tree). Commit `b5a6758` adds the
-  missing make edges, with no change to any build output; CI on it is
-  reported in the run record.
+  missing make edges, with no change to any build output. CI passed on
+  `b5a6758` and on `019d549` (13 of 13 steps, with an empty `HOME`), in 37
+  and 38 min at low priority beside the release build; it was not timed
+  alone against its 20-minute aim.
 - ECO 2 leaves no old cone without loads, so the rule that such a cone
   keeps its connections behind its root gate is not exercised by a layout.
 
