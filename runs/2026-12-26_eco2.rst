@@ -18,6 +18,22 @@ on release 2.1's RTL and on each of eight faulty slaves (ERROR on one range
 only, ``hrdata`` cleared, the zero branch back, a chain word sent, and
 others).
 
+Run ``release-7`` is one ``make signoff`` in a fresh clone at commit
+``16c3143``, beside the locked limits, with ``build/`` empty, at twelve
+threads (``SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 make signoff
+FLOW_THREADS=12``). It rebuilt release 2.1, whose files match
+``eco/release-2.1.digests`` (``eco2-release-match``: all ten, GDS and SPEF
+without dates), built ECO 2 on its top, signed off ``dfe_lane`` (SIGNOFF
+PASS, 27 checks), then ``veranda_dfe`` (30) and ``veranda_dfe_eco2`` (31)
+side by side, ran the own checks of both tops as two queues, all passing,
+and exited 0 after 4 h 49 min (21:38 to 02:27, beside development runs and
+two CI runs). Once both tops were signed off, the ECO's ``--release`` run
+(SIGNOFF PASS, 32 checks), its ``make handoff`` (20 views, both spare
+tables with the three used cells marked ``used``, ``MANIFEST``) and ``make
+check-handoff-sdc`` (0.0000 ps) ran beside the own checks. The spare plan,
+the final DEF and the path report are equal to those of the development
+build byte for byte.
+
 2 Patch
 =======
 
@@ -265,6 +281,10 @@ check                         result
 
 8 Not checked
 =============
+
+* CI at ``b5a6758`` and ``019d549`` passed 13 of 13 steps with an empty
+  ``HOME``, in 37 and 38 min at low priority beside the release build. It
+  was not timed alone, so its 20-minute aim is not judged here.
 
 * The rule that an old cone keeps its connections behind its root gate is
   implemented and proved in the spare plan's netlist, but this patch leaves
