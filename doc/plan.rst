@@ -995,6 +995,8 @@ loses its zero branch, which the new term makes unreachable. Nothing in the
 ``rx_clk`` domain changes. Release 2.1's RTL, model, bench, vectors,
 constraints and flow stay as they are, so ``make`` still builds release 2.1.
 The RTL, model, generator and bench changes are patches in ``eco/patches``.
+The interface specification gives the behaviour of every release row by
+row, so its new rows are written in place rather than patched.
 ``make eco2-src`` applies them to a copy in ``build/veranda_dfe_eco2/src``,
 where the patched generator writes the vectors. Of the released cases only
 ``regs`` changes, because it reads and writes four addresses that now
