@@ -34,7 +34,6 @@ include tools/checks.mk
 include tests/checks.mk
 include flow/handoff.mk
 include flow/spares.mk
-include eco/eco2.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -43,7 +42,8 @@ include eco/eco2.mk
 
 # Both levels from RTL to GDS, signoff run on each, then the project's own
 # checks. Every step runs, and the verdicts are printed at the end.
-OWN_CHECKS := check-cells check-spares scan-shift scan-func scan-capture xstate check-timing
+OWN_CHECKS := check-cells check-spares eco-spares-bad-input eco-rerouted-bad-input scan-shift scan-func \
+              scan-capture xstate check-timing
 
 signoff:
 	tools/signoff.sh

@@ -75,6 +75,7 @@
       "+test=regs",
       "+test=laneerase",
       "+test=ahb",
+      "+test=unmapped",
       "+test=cdc"
     ]
   },

@@ -53,8 +53,11 @@ script                 purpose
 2 Calling the scripts
 =====================
 
-A change writes its own make stages (``eco2.mk`` for ECO 2), which run
-from the repository root in a build folder of their own, in this order:
+No make stage of the tree calls the scripts. A change writes its own make
+file of stages, included from the ``Makefile`` while the change is built,
+and its own sign-off configuration. The stages run from the repository root
+in a build folder of their own. A change that adds cells runs them in this
+order:
 
 1. Synthesize the changed sources with ``flow/veranda_dfe/synth.tcl`` and
    the top's synthesis settings.
@@ -91,27 +94,38 @@ complete use of the scripts on release 1.1's routed top.
 ====================
 
 A change on spare cells keeps every cell where it is, so it needs a patch
-of a few gates and routing that moves no other wire. ``eco2.mk`` holds the
-stages of ECO 2 (``doc/plan.rst``, section 11) on release 2.1's routed top,
-in this order:
+of a few gates and routing that moves no other wire. Its stages run in this
+order:
 
-#. ``eco2-src`` and ``eco2-synth``: the patched copy and its synthesis, as
-   above.
-#. ``eco2-plan``: ``eco_resub.py`` on both netlists, with the spare flops
-   left out of the comparison (``--spares spare_``).
-#. ``eco2-spares``: ``eco_spares.py`` maps the plan onto the spare gates,
-   takes each from the nearest set whose loss keeps every register within
-   the record's radius of a whole set, proves the result at every endpoint,
-   and records the used cells and the nets that will change. The sign-off
+#. Synthesis of the changed sources and both netlists as JSON, as above.
+#. ``eco_resub.py`` on both netlists, with the spare flops left out of the
+   comparison (``--spares spare_``) and ``--name`` as the prefix of every
+   new net.
+#. ``eco_spares.py`` maps the plan onto the spare gates, takes each from
+   the nearest set whose loss keeps every register within the record's
+   radius of a whole set, proves the result at every endpoint, and records
+   the used cells and the nets that will change. The sign-off
    configuration's ``nets_rerouted`` bound is set from that record before
    any layout is made.
-#. ``eco2-connect``: ``eco_connect.py`` rewires the start database and stops
-   unless the changed nets are exactly the record's.
-#. ``eco2-route``: ``eco_hold_route.py`` routes the changed nets with every
-   other routed net made special, and ``eco_splice.py`` encodes their DEF
-   routing into the connected database.
-#. ``eco2-finish``: the top's finish stage, then ``rerouted_nets.py
-   --strict`` against the start DEF, which stops on any other net whose
-   wiring changed.
-#. ``eco2-handoff`` and ``eco2-paths``: the SPEF of the final layout, and
-   the paths through the changed nets after the ECO's sign-off run.
+#. ``eco_connect.py`` rewires the start database and stops unless the
+   changed nets are exactly the record's.
+#. ``eco_hold_route.py`` routes the changed nets with every other routed
+   net made special, and ``eco_splice.py`` encodes their DEF routing into
+   the connected database.
+#. The top's finish stage, then ``rerouted_nets.py --strict`` against the
+   start DEF, which stops on any other net whose wiring changed.
+#. The SPEF of the final layout, and ``eco_paths.tcl`` on the paths through
+   the changed nets after the change's sign-off run.
+
+The change's own checks run ``tools/check_spares.py`` with ``--used`` and
+the list of used cells that ``eco_spares.py`` writes. That mode of the spare
+check and the rerouted-net stop are tested on the tree's own final top,
+among the own checks of ``make signoff``. ``make eco-spares-bad-input``
+lists one unused spare, and leaves unlisted a spare taken off its tie.
+``make eco-rerouted-bad-input`` alters one net's wiring in a copy of the
+final DEF. Each check must pass on the layout as built and fail on the bad
+input.
+
+Release 2.2's stages (ECO 2, ``doc/plan.rst`` section 11) are kept at
+commit ``16c3143`` (tag ``release-2.2``), where they still build on release
+2.1's routed top.

@@ -111,13 +111,14 @@ BENCH_CLOCKS = BenchClocks()
 # Operations
 # -----------------------------------------------------------------------------
 class Op:
-    """One line of ops.hex; a read's expect is checked against the model."""
+    """One line of ops.hex; want and a read's expect are checked against the model."""
 
-    def __init__(self, kind, addr=0, data=0, expect=None):
+    def __init__(self, kind, addr=0, data=0, expect=None, want=vm.OKAY):
         self.kind = kind
         self.addr = addr
         self.data = data
         self.expect = expect
+        self.want = want
         self.resp = vm.OKAY
         self.cycle = None
         self.landing = None
@@ -151,12 +152,12 @@ def erase_addr(lane):
     return vm.ERASE_BASE + 4 * lane
 
 
-def write(addr, data):
-    return Op(AHB_WRITE, addr, data)
+def write(addr, data, want=vm.OKAY):
+    return Op(AHB_WRITE, addr, data, want=want)
 
 
-def read(addr, expect=None):
-    return Op(AHB_READ, addr, 0, expect)
+def read(addr, expect=None, want=vm.OKAY):
+    return Op(AHB_READ, addr, 0, expect, want)
 
 
 def ctrl(tap1=True, floating=True, thr=True, mu_tap=2, mu_thr=2, rel_shift=2):
@@ -317,7 +318,7 @@ def check_placement(valid, ops):
             assert previous is not None and previous.kind in (CORE_RESET, FABRIC_RESET), \
                 f'first access at {c} not right after a reset'
             assert op.in_gap and not valid[c], f'first access at {c} in traffic'
-            assert op.resp == vm.ERROR or op.addr > vm.LANE_ERASE_ADDR, \
+            assert op.resp == vm.ERROR or op.addr == vm.STATUS_ADDR, \
                 f'first access at {c} reaches a register'
         elif op.is_ahb:
             c = op.cycle
@@ -467,15 +468,15 @@ class Case:
         if op.kind in (AHB_WRITE, TRAFFIC_WRITE):
             landing = None if op.landing is None else op.landing + self.landing_shift
             op.resp = top.ahb_write(op.addr, op.data, landing, op.first)
-            assert op.resp == vm.OKAY or op.first, f'{self.name}: write {op.addr:#05x} response'
+            assert op.resp == op.want or op.first, f'{self.name}: write {op.addr:#05x} response'
         elif op.kind == AHB_READ:
             op.resp, op.data = top.ahb_read(op.addr, op.first)
             if op.expect is not None and op.first:
                 assert op.data == op.expect, f'{self.name}: first read {op.addr:#05x}'
             elif op.expect is not None:
-                assert op.resp == vm.OKAY and op.data == op.expect, \
-                    f'{self.name}: read {op.addr:#05x} gave {op.data:#06x}, ' \
-                    f'expected {op.expect:#06x}'
+                assert op.resp == op.want and op.data == op.expect, \
+                    f'{self.name}: read {op.addr:#05x} gave {op.resp}, {op.data:#06x}, ' \
+                    f'expected {op.want}, {op.expect:#06x}'
         elif op.kind == CORE_RESET:
             top.core_reset(op.data)
         elif op.kind == FABRIC_RESET:
@@ -1341,7 +1342,7 @@ def case_adapt(traffic=None, float_taps=vm.FLOAT_TAPS):
 
 
 # -----------------------------------------------------------------------------
-# regs: every register of every lane, top registers and unmapped addresses
+# regs: every register of every lane, top registers and addresses that name no register
 # -----------------------------------------------------------------------------
 def walk_value(index, lane):
     """A distinct legal value per register and lane, with the unused bits set."""
@@ -1402,17 +1403,27 @@ def case_regs(float_taps):
     tl = case.tl
     tl.idle(START_IDLE)
 
-    # Reset values, STATUS, INFO and unmapped addresses
-    first = [read(status, 0x2), write(status, 0x1), read(status, 0x2),
+    # Reset values, STATUS, INFO and addresses that name no register. Each
+    # refused read follows a read of a nonzero value, which hrdata must hold.
+    # The gap holds the operations of release 2.1 and still ends in a local
+    # access, so that it keeps its length and the traffic keeps its cycles.
+    def refused(addr, held):
+        return [write(addr, 0xFFFFFFFF, vm.ERROR), read(addr, held, vm.ERROR)]
+
+    def lane5(index):
+        return read(lane_addr(5, index), reset_value(index, float_taps))
+
+    first = [read(status, 0x2), write(status, 0x1), write(0xC04, 0xFFFFFFFF, vm.ERROR),
+             read(status, 0x2), read(0xC04, 0x2, vm.ERROR),
              write(status, upper | 0x2), read(status, 0x0)]
-    first += [read(lane_addr(5, index), reset_value(index, float_taps))
-              for index in (vm.REG_CTRL, vm.REG_BURST, vm.REG_TAP1, vm.REG_THR, vm.REG_THR + 6,
-                            vm.REG_FTAP, vm.REG_FTAP + 3, vm.REG_FPOS + 1, vm.REG_FPOS + 3)]
+    first += [lane5(vm.REG_CTRL)] + refused(0x824, CTRL_RESET)
+    first += [lane5(vm.REG_BURST)] + refused(0xBFC, BURST_RESET)
+    first += [lane5(index) for index in (vm.REG_TAP1, vm.REG_THR, vm.REG_THR + 6, vm.REG_FTAP,
+                                         vm.REG_FTAP + 3, vm.REG_FPOS + 1, vm.REG_FPOS + 3)]
+    first += [read(erase_addr(l), 0) for l in (0, 7)] + [read(vm.LANE_ERASE_ADDR, 0)]
     first += [read(lane_addr(l, vm.REG_INFO), float_taps) for l in range(vm.LANES)]
     first += [write(lane_addr(2, vm.REG_INFO), 0xFFFF), read(lane_addr(2, vm.REG_INFO), float_taps)]
-    first += [read(erase_addr(l), 0) for l in (0, 7)] + [read(vm.LANE_ERASE_ADDR, 0)]
-    for addr in (0x824, 0xBFC, 0xC04, 0xFFC):
-        first += [write(addr, 0xFFFFFFFF), read(addr, 0)]
+    first += refused(0xFFC, float_taps)
     tl.ahb(first)
     tl.traffic(151)
 
@@ -1456,8 +1467,11 @@ def case_regs(float_taps):
 
     case.text = [
         'STATUS is read, cleared and checked for its read-only bit first, together with '
-        'reset values of lane 5, INFO of every lane, a write to INFO, and writes and reads '
-        'of unmapped addresses (0x824, 0xBFC, 0xC04 and 0xFFC).',
+        'reset values of lane 5, INFO of every lane and a write to INFO. Writes and reads '
+        'of four addresses that name no register (0x824, 0xBFC, 0xC04 and 0xFFC) are '
+        'answered ERROR. Each of these reads follows a read of a nonzero value, and '
+        'hrdata must still hold that value at the end of the ERROR response. The write '
+        'to 0xC04 sets bit 1 between two STATUS reads that find the sticky bit still set.',
         'Every lane register is then written in lanes 7 down to 0 with values that differ '
         'per lane and set every unused bit, including bits 31 to 16 of the bus, and read '
         'back in lanes 0 to 7. Three registers go into one gap, and a short traffic '
@@ -1697,8 +1711,9 @@ kind  operation       fields
 ====  ==============  =========================================================
 1     AHB word write  ``data`` written to ``addr``, response ``resp``
                       (0 OKAY, 1 ERROR)
-2     AHB word read   ``addr`` read, response ``resp``, and read data ``data``
-                      when the response is OKAY
+2     AHB word read   ``addr`` read, response ``resp``, and ``data``, the
+                      value of ``hrdata`` at the end of the response, which
+                      an ERROR response leaves as it was
 3     core reset      ``rx_rst_n`` low from the start of cycle ``cycle``, right
                       after its opening ``rx_clk`` edge, for ``data`` cycles
 4     fabric reset    ``hresetn`` low from the first ``hclk`` rising edge at or
@@ -1744,7 +1759,7 @@ The generator places operations by the rules below and asserts them.
   except a first access. A first access directly follows its resets, lies
   where ``ffe_valid`` is low and changes no register, because the fabric side
   still sees the core in reset. It is answered ERROR, or it reaches
-  ``STATUS`` or an unmapped address.
+  ``STATUS``.
 * ``ffe_valid`` is low for at least 40 cycles after every core reset release.
   Traffic may continue while ``rx_rst_n`` is low, and those words are lost.
 * A reset follows the last AHB operation by at least 256 cycles.

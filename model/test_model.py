@@ -284,7 +284,7 @@ def test_errors_during_reset():
         top.cycle(False, 0)
     assert top.ahb_read(vm.STATUS_ADDR) == (vm.OKAY, 0x3)
     burst_lane1 = 0x104
-    assert top.ahb_read(burst_lane1) == (vm.ERROR, 0)
+    assert top.ahb_read(burst_lane1) == (vm.ERROR, 0x3)
     assert top.ahb_write(vm.ERASE_BASE, 0x0101) == vm.ERROR
     for _ in range(130):
         top.cycle(False, 0)
@@ -369,7 +369,7 @@ def test_core_reset_view():
             except ValueError:
                 seen[c, first] = None
         top.cycle(False, 0)
-    in_reset = ((vm.OKAY, 0x3), (vm.ERROR, 0))
+    in_reset = ((vm.OKAY, 0x3), (vm.ERROR, 0x3))
     assert seen[start + vm.RESET_SEEN - 1, False] is None
     assert all(seen[c, False] == in_reset for c in range(start + vm.RESET_SEEN, release + 2))
     assert seen[release + 2, False] is None and seen[release + 39, False] is None
@@ -480,6 +480,138 @@ def test_top_latency():
 
 
 # -----------------------------------------------------------------------------
+# Address map
+# -----------------------------------------------------------------------------
+NO_REGISTER = list(range(0x824, 0xC00, 4)) + list(range(0xC04, 0x1000, 4))
+
+
+def lane_state(top):
+    return [[lane.read(index) for index in range(64)] for lane in top.lanes]
+
+
+def test_no_register():
+    top = vm.VerandaTop()
+    lane_ctrl = 0x500
+    for _ in range(10):
+        top.cycle(False, 0)
+    assert top.ahb_write(vm.LANE_ERASE_ADDR, 0x5A) == vm.OKAY
+    assert top.ahb_write(vm.ERASE_BASE + 4, 0x0203) == vm.OKAY
+    assert top.ahb_write(lane_ctrl, 0x3335) == vm.OKAY
+    lanes = lane_state(top)
+
+    # Edges of both ranges, each refused read holding the read before it
+    assert top.ahb_read(vm.LANE_ERASE_ADDR) == (vm.OKAY, 0x5A)
+    assert top.ahb_read(0x824) == (vm.ERROR, 0x5A)
+    assert top.ahb_read(vm.ERASE_BASE + 4) == (vm.OKAY, 0x0203)
+    assert top.ahb_read(0xBFC) == (vm.ERROR, 0x0203)
+    assert top.ahb_read(vm.STATUS_ADDR) == (vm.OKAY, 0x2)
+    assert top.ahb_read(0xC04) == (vm.ERROR, 0x2)
+    assert top.ahb_read(lane_ctrl) == (vm.OKAY, 0x3335)
+    assert top.ahb_read(0xFFC) == (vm.ERROR, 0x3335)
+    assert top.ahb_read(0x7FC) == (vm.OKAY, 0)
+    assert top.ahb_read(0xC00) == (vm.OKAY, 0x2)
+
+    # Every such address, with the sticky bit still set after writes that
+    # would clear it
+    for addr in NO_REGISTER:
+        assert top.ahb_write(addr, 0xFFFFFFFF) == vm.ERROR, hex(addr)
+    assert top.ahb_read(lane_ctrl) == (vm.OKAY, 0x3335)
+    for addr in NO_REGISTER:
+        assert top.ahb_read(addr) == (vm.ERROR, 0x3335), hex(addr)
+    assert top.ahb_read(vm.STATUS_ADDR) == (vm.OKAY, 0x2)
+    assert top.ahb_read(vm.LANE_ERASE_ADDR) == (vm.OKAY, 0x5A)
+    assert top.ahb_read(vm.ERASE_BASE + 4) == (vm.OKAY, 0x0203)
+    assert lane_state(top) == lanes
+    assert not top.landings
+
+    # haddr[1:0] are not decoded
+    assert top.ahb_read(0x823) == (vm.OKAY, 0x5A)
+    assert top.ahb_read(0x826) == (vm.ERROR, 0x5A)
+    assert top.ahb_read(0xC02) == (vm.OKAY, 0x2)
+    assert top.ahb_read(0xC05) == (vm.ERROR, 0x2)
+
+    # Wrong size, at a register and at an address that names none
+    for size in (0, 1, 3):
+        assert top.ahb_write(0x824, 0xFFFFFFFF, size=size) == vm.ERROR
+        assert top.ahb_read(0xFFC, size=size) == (vm.ERROR, 0x2)
+        assert top.ahb_write(vm.STATUS_ADDR, 0x2, size=size) == vm.ERROR
+        assert top.ahb_read(vm.STATUS_ADDR, size=size) == (vm.ERROR, 0x2)
+        assert top.ahb_write(lane_ctrl, 0x1111, size=size) == vm.ERROR
+        assert top.ahb_read(lane_ctrl, size=size) == (vm.ERROR, 0x2)
+    assert lane_state(top) == lanes
+    assert top.ahb_read(vm.STATUS_ADDR) == (vm.OKAY, 0x2)
+
+    # No landing edge where no register is named
+    for addr in (0x824, 0xC04):
+        try:
+            top.ahb_write(addr, 1, landing=200)
+        except ValueError:
+            continue
+        raise AssertionError(f'write to {addr:#05x} landing at 200 accepted')
+
+    # STATUS clear still works, and an OKAY write leaves hrdata alone
+    assert top.ahb_read(lane_ctrl) == (vm.OKAY, 0x3335)
+    assert top.ahb_write(vm.STATUS_ADDR, 0x2) == vm.OKAY
+    assert top.ahb_read(0x900) == (vm.ERROR, 0x3335)
+    assert top.ahb_read(vm.STATUS_ADDR) == (vm.OKAY, 0x0)
+    assert top.ahb_write(0xC04, 0x0) == vm.ERROR
+    assert top.ahb_read(vm.STATUS_ADDR) == (vm.OKAY, 0x0)
+
+    # No dependence on the core's reset state: answered even where a core
+    # access would raise, and a fabric reset clears the held value
+    top.core_reset(44)
+    top.cycle(False, 0)
+    try:
+        top.ahb_read(lane_ctrl)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError('lane read beside a core reset edge answered')
+    assert top.ahb_read(0xC04) == (vm.ERROR, 0x0)
+    assert top.ahb_write(0x824, 0xFF) == vm.ERROR
+    for _ in range(20):
+        top.cycle(False, 0)
+    assert top.ahb_read(vm.STATUS_ADDR) == (vm.OKAY, 0x3)
+    assert top.ahb_read(0xBFC) == (vm.ERROR, 0x3)
+    assert top.ahb_read(0x824, first=True) == (vm.ERROR, 0x3)
+    top.fabric_reset(16)
+    assert top.ahb_read(0xFFC) == (vm.ERROR, 0)
+
+
+def test_lane_indices():
+    # Every index reaches its tile, used or not
+    for float_taps in (2, 4, 6):
+        top = vm.VerandaTop(float_taps)
+        used = {vm.REG_CTRL, vm.REG_BURST, vm.REG_TAP1, vm.REG_INFO}
+        used |= {vm.REG_THR + j for j in range(vm.THRESHOLDS)}
+        used |= {vm.REG_FTAP + k for k in range(float_taps)}
+        used |= {vm.REG_FPOS + k for k in range(float_taps)}
+        unused = sorted(set(range(64)) - used)
+        assert len(unused) == 64 - 11 - 2 * float_taps and unused[-1] == 63
+        lanes = lane_state(top)
+        for l in range(vm.LANES):
+            for index in unused:
+                addr = l << 8 | index << 2
+                assert top.ahb_write(addr, 0xFFFFFFFF) == vm.OKAY
+                assert top.ahb_read(addr) == (vm.OKAY, 0)
+            assert top.ahb_write(l << 8 | vm.REG_INFO << 2, 0xFFFF) == vm.OKAY
+            assert top.ahb_read(l << 8 | vm.REG_INFO << 2) == (vm.OKAY, float_taps)
+        assert lane_state(top) == lanes
+
+        # Used indices still write, up to the last floating tap
+        last_pos = 7 << 8 | (vm.REG_FPOS + float_taps - 1) << 2
+        assert top.ahb_write(last_pos, 0xFFE5) == vm.OKAY
+        assert top.ahb_read(last_pos) == (vm.OKAY, 0x05)
+
+    # An unused index is a core access, refused while the core is in reset
+    top.core_reset(100)
+    for _ in range(20):
+        top.cycle(False, 0)
+    assert top.ahb_read(0x7FC) == (vm.ERROR, 0x05)
+    assert top.ahb_write(0x7FC, 0x1234) == vm.ERROR
+
+
+# -----------------------------------------------------------------------------
 # LANEERASE
 # -----------------------------------------------------------------------------
 def test_lane_erase_registers():
@@ -504,10 +636,10 @@ def test_lane_erase_registers():
     assert (top.markers[2].erase_back, top.markers[2].erase_fwd) == (63, 63)
     assert top.ahb_read(lane_erase) == (vm.OKAY, 0x5A)
 
-    # Unmapped above 0x820, STATUS apart
+    # Addresses past LANEERASE name no register, STATUS apart
     for addr in (0x824, 0x828, 0x83C, 0x8FC, 0xA00, 0xBFC, 0xC04, 0xFFC):
-        assert top.ahb_write(addr, 0xFFFFFFFF) == vm.OKAY
-        assert top.ahb_read(addr) == (vm.OKAY, 0)
+        assert top.ahb_write(addr, 0xFFFFFFFF) == vm.ERROR
+        assert top.ahb_read(addr) == (vm.ERROR, 0x5A)
     assert top.ahb_read(lane_erase) == (vm.OKAY, 0x5A)
     assert top.ahb_read(erase2) == (vm.OKAY, 0x3F3F)
 
@@ -522,7 +654,7 @@ def test_lane_erase_registers():
     for _ in range(20):
         top.cycle(False, 0)
     assert top.ahb_write(lane_erase, 0xFF) == vm.ERROR
-    assert top.ahb_read(lane_erase) == (vm.ERROR, 0)
+    assert top.ahb_read(lane_erase) == (vm.ERROR, 0x5A)
     for _ in range(100):
         top.cycle(False, 0)
     assert top.ahb_read(lane_erase) == (vm.OKAY, 0)

@@ -43,6 +43,9 @@ STATUS_ADDR = 0xC00
 OKAY = 0
 ERROR = 1
 
+# hsize of a word transfer, the only size taken
+WORD = 2
+
 # Core reset edges, counted from the first rx_clk edge with the pin low or
 # high again as edge 1
 TOP_CLEAR_EDGE = 2
@@ -421,7 +424,7 @@ class DfeLane:
             self.pos[index - REG_FPOS] = value & 31
 
     def read(self, index):
-        """Read lane register index; unmapped indices read 0."""
+        """Read lane register index; an index the tile does not use reads 0."""
         ft = self.float_taps
         if index == REG_CTRL:
             return (int(self.adapt_tap1) | int(self.adapt_float) << 1 | int(self.adapt_thr) << 2
@@ -530,6 +533,9 @@ class VerandaTop:
     first hclk cycle after the last reset ends. The fabric side then still
     sees the core in reset.
 
+    ahb_read() returns hrdata as the response ends. An ERROR response leaves
+    it at its last value, and a fabric reset clears it.
+
     Register accesses land between cycles. They are exact only while the
     datapath is idle, and an access that falls where the fabric's view of the
     core reset is still settling raises ValueError. A write to an erasure
@@ -542,6 +548,7 @@ class VerandaTop:
         self.lanes = [DfeLane(float_taps) for _ in range(LANES)]
         self.cycle_number = 0
         self.status_sticky = 1
+        self.hrdata = 0
         self.core_resets = []
         self.fabric_busy_until = -1
         self.counters = {
@@ -740,6 +747,7 @@ class VerandaTop:
         release = self.cycle_number + int((hclk_cycles + 2) * HCLK_PER_RX) + 1
         self.fabric_busy_until = release + RESET_SETTLE
         self.status_sticky = 1
+        self.hrdata = 0
 
     def _core_in_reset(self, first=False):
         t = self.cycle_number
@@ -777,52 +785,61 @@ class VerandaTop:
         })
         self._erasure_write(addr, value)
 
-    def ahb_write(self, addr, data, landing=None, first=False):
-        """Word write; returns the response.
+    def _refused(self, addr, size):
+        # Refused on the address phase alone, whatever the core's reset state
+        named = addr <= LANE_ERASE_ADDR or addr == STATUS_ADDR
+        return size != WORD or not named
+
+    def ahb_write(self, addr, data, landing=None, first=False, size=WORD):
+        """Write of hsize size; returns the response.
 
         landing is the rx_clk edge (cycle number) at which an erasure register
         takes the write. The FEC ports carry the first word judged with it in
         cycle landing + 3.
         """
+        addr &= 0xFFC
         value = data & 0xFFFF
         erasure = ERASE_BASE <= addr <= LANE_ERASE_ADDR
-        if landing is not None and not erasure:
+        if landing is not None and (not erasure or size != WORD):
             raise ValueError(f'landing edge given for a write to {addr:#05x}')
-        if addr < ERASE_BASE:
-            if self._core_in_reset(first):
-                return ERROR
-            self.lanes[(addr >> 8) & 7].write((addr >> 2) & 63, value)
-        elif erasure:
-            if self._core_in_reset(first):
-                return ERROR
-            if landing is None:
-                self._erasure_write(addr, value)
-            else:
-                due = landing + LANDING_LATENCY
-                if due < self.cycle_number:
-                    raise ValueError(f'landing edge {landing} already passed')
-                self.landings.append((due, addr, value))
-                self.landings.sort()
-        elif addr == STATUS_ADDR:
+        if self._refused(addr, size):
+            return ERROR
+
+        if addr == STATUS_ADDR:
             if not self._core_in_reset(first) and value & 2:
                 self.status_sticky = 0
+            return OKAY
+        if self._core_in_reset(first):
+            return ERROR
+
+        if addr < ERASE_BASE:
+            self.lanes[(addr >> 8) & 7].write((addr >> 2) & 63, value)
+        elif landing is None:
+            self._erasure_write(addr, value)
+        else:
+            due = landing + LANDING_LATENCY
+            if due < self.cycle_number:
+                raise ValueError(f'landing edge {landing} already passed')
+            self.landings.append((due, addr, value))
+            self.landings.sort()
         return OKAY
 
-    def ahb_read(self, addr, first=False):
-        """Word read; returns (response, data)."""
-        if addr < ERASE_BASE:
-            if self._core_in_reset(first):
-                return ERROR, 0
-            return OKAY, self.lanes[(addr >> 8) & 7].read((addr >> 2) & 63)
-        if addr < ERASE_BASE + 4 * LANES:
-            if self._core_in_reset(first):
-                return ERROR, 0
-            marker = self.markers[(addr >> 2) & 7]
-            return OKAY, marker.erase_back | marker.erase_fwd << 8
-        if addr == LANE_ERASE_ADDR:
-            if self._core_in_reset(first):
-                return ERROR, 0
-            return OKAY, sum(int(marker.forced) << l for l, marker in enumerate(self.markers))
+    def ahb_read(self, addr, first=False, size=WORD):
+        """Read of hsize size; returns (response, hrdata)."""
+        addr &= 0xFFC
+        if self._refused(addr, size):
+            return ERROR, self.hrdata
+
         if addr == STATUS_ADDR:
-            return OKAY, int(self._core_in_reset(first)) | self.status_sticky << 1
-        return OKAY, 0
+            value = int(self._core_in_reset(first)) | self.status_sticky << 1
+        elif self._core_in_reset(first):
+            return ERROR, self.hrdata
+        elif addr < ERASE_BASE:
+            value = self.lanes[(addr >> 8) & 7].read((addr >> 2) & 63)
+        elif addr == LANE_ERASE_ADDR:
+            value = sum(int(marker.forced) << l for l, marker in enumerate(self.markers))
+        else:
+            marker = self.markers[(addr >> 2) & 7]
+            value = marker.erase_back | marker.erase_fwd << 8
+        self.hrdata = value
+        return OKAY, value

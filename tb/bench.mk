@@ -17,6 +17,7 @@ BENCH_RUNS := \
   +test=regs \
   +test=laneerase \
   +test=ahb \
+  +test=unmapped \
   +test=cdc
 
 BENCH_PERIOD_NS := 0.903

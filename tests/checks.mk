@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk : unknown-state run, cell census and final scan checks
+# checks.mk : unknown-state run, cell census, scan and ECO check tests
 # -----------------------------------------------------------------------------
 PYTHON   ?= python3
 OPENROAD ?= openroad
@@ -9,7 +9,8 @@ CHECKS_LANE_BUILD ?= $(or $(lane_BUILD),build/dfe_lane)
 CHECKS_TOP_BUILD  ?= $(or $(top_BUILD),build/veranda_dfe)
 
 .PHONY: xstate check-cells check-cells-lane check-cells-top \
-        scan-shift scan-shift-lane scan-shift-top scan-func scan-capture
+        scan-shift scan-shift-lane scan-shift-top scan-func scan-capture \
+        eco-spares-bad-input eco-rerouted-bad-input
 
 # ============================================================================
 # Unknown state after reset
@@ -100,3 +101,17 @@ scan-capture:
 	  --report $(CHECKS_TOP_BUILD)/reports/scan_chains.rpt \
 	  --lane-report $(CHECKS_LANE_BUILD)/reports/scan_chains.rpt \
 	  --passes $(SCAN_CAPTURE_PASSES) --work $(SCAN_CAPTURE_WORK)
+
+# ============================================================================
+# Bad-input tests of the ECO checks
+# ============================================================================
+# Both run on the top's final layout, which takes no spare into use and is
+# its own start layout. Each test fails unless its check passes on the good
+# input and fails on the bad one.
+eco-spares-bad-input:
+	OPENROAD=$(OPENROAD) tests/spares/eco_bad_input.sh $(CHECKS_TOP_BUILD)/6_final.odb \
+	  $(CHECKS_TOP_BUILD)/reports/spare_cells.rpt $(CHECKS_BUILD)/spares_eco_bad_input
+
+eco-rerouted-bad-input:
+	PYTHON=$(PYTHON) tests/eco/rerouted_bad_input.sh $(CHECKS_TOP_BUILD)/6_final.def \
+	  $(CHECKS_BUILD)/eco_rerouted_bad_input

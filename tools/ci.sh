@@ -42,13 +42,6 @@ step model_test python3 model/test_model.py
 step vectors make --no-print-directory vectors-check
 step signoff_status tests/flow/signoff_status.sh build/ci/signoff_status
 
-# Release 2.2's function beside the flow: ECO 2's patched sources and
-# vectors, and every run of the patched bench. It starts after the vector
-# check, which rewrites the released cases that it copies.
-(make --no-print-directory eco2-bench > build/ci/eco2_bench.log 2>&1
- echo $? > build/ci/eco2_bench.rc) &
-eco2_job=$!
-
 # =============================================================================
 # Tile flow and early sign-off
 # =============================================================================
@@ -74,17 +67,6 @@ step top_early signoff run signoff/veranda_dfe.toml --early build/veranda_dfe/1_
 # =============================================================================
 # Background results
 # =============================================================================
-wait "$eco2_job"
-if [ "$(cat build/ci/eco2_bench.rc 2>/dev/null)" = "0" ]; then
-    passed=$((passed + 1))
-    echo "PASS  eco2_bench"
-else
-    failed=$((failed + 1))
-    failures+=("eco2_bench")
-    echo "FAIL  eco2_bench"
-    tail -n 30 build/ci/eco2_bench.log
-fi
-
 wait "$function_job"
 cat build/ci/signoff_function.log > build/ci/function.log
 if [ "$(cat build/ci/signoff_function.rc 2>/dev/null)" = "0" ]; then

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# signoff.sh : both levels and ECO 2 to GDS, sign-off and own checks
+# signoff.sh : both levels to GDS, sign-off and own checks
 # -----------------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/.."
@@ -21,26 +21,13 @@ if ! make --no-print-directory lane-views top-finish top-handoff; then
     exit 1
 fi
 
-# ECO 2 starts from the rebuilt top, which must be release 2.1's
-if ! make --no-print-directory eco2-release-match eco2-finish eco2-handoff; then
-    echo "signoff: the ECO 2 build failed"
-    exit 1
-fi
-
 # =============================================================================
 # Sign-off runs
 # =============================================================================
-# The tile runs first, because the levels check of each top reads its run.
-# The two tops then run side by side.
-levels=(dfe_lane veranda_dfe veranda_dfe_eco2)
-run_level() {
-    signoff run "signoff/$1.toml" -j "$jobs" ${SIGNOFF_ARGS:-} > "$log/$1.log" 2>&1
-}
-run_level dfe_lane
-run_level veranda_dfe &
-run_level veranda_dfe_eco2 &
-wait
+# The tile runs first, because the top's levels check reads its run.
+levels=(dfe_lane veranda_dfe)
 for level in "${levels[@]}"; do
+    signoff run "signoff/$level.toml" -j "$jobs" ${SIGNOFF_ARGS:-} > "$log/$level.log" 2>&1
     verdict[$level]=$(grep -E '^SIGNOFF ' "$log/$level.log" | tail -n 1)
     [ -n "${verdict[$level]}" ] || verdict[$level]="SIGNOFF ERROR (no verdict line, see $log/$level.log)"
 done
@@ -48,8 +35,6 @@ done
 # =============================================================================
 # Own checks
 # =============================================================================
-# Release 2.1's checks and the ECO's checks run as two queues side by side.
-# Each queue writes the names of its failed checks to a file of its own.
 checks=(
     "floorplan_lane openroad -python -no_splash -exit tools/check_floorplan.py lane build/dfe_lane/6_final.odb"
     "floorplan_top_place openroad -python -no_splash -exit tools/check_floorplan.py top-place build/veranda_dfe/3_place.odb"
@@ -58,34 +43,15 @@ checks=(
 for target in $(make --no-print-directory -s own-checks-list); do
     checks+=("$target make --no-print-directory $target")
 done
-eco_checks=()
-for target in $(make --no-print-directory -s eco2-own-checks-list); do
-    eco_checks+=("$target make --no-print-directory $target")
-done
-
-run_queue() {
-    local out=$1
-    shift
-    : > "$out"
-    for entry in "$@"; do
-        name=${entry%% *}
-        command=${entry#* }
-        if bash -c "$command" > "$log/$name.log" 2>&1; then
-            echo "PASS  $name"
-        else
-            echo "FAIL  $name (see $log/$name.log)"
-            echo "$name" >> "$out"
-        fi
-    done
-}
-run_queue "$log/failed_top.txt" "${checks[@]}" &
-run_queue "$log/failed_eco2.txt" "${eco_checks[@]}" &
-wait
-for queue in "$log/failed_top.txt" "$log/failed_eco2.txt"; do
-    [ -f "$queue" ] || { failed+=("$(basename "$queue") missing"); continue; }
-    while read -r name; do
+for entry in "${checks[@]}"; do
+    name=${entry%% *}
+    command=${entry#* }
+    if bash -c "$command" > "$log/$name.log" 2>&1; then
+        echo "PASS  $name"
+    else
+        echo "FAIL  $name (see $log/$name.log)"
         failed+=("$name")
-    done < "$queue"
+    fi
 done
 
 # =============================================================================

@@ -4,8 +4,7 @@
 # -----------------------------------------------------------------------------
 # Runs a copy of tools/signoff.sh in a scratch tree, with make, signoff and
 # openroad replaced by stubs, so that no build is needed. The script must
-# exit 0 only when every configuration gives SIGNOFF PASS and every own check
-# passes.
+# exit 0 only when both levels give SIGNOFF PASS and every own check passes.
 # Usage: tests/flow/signoff_status.sh [WORK]
 set -u
 cd "$(dirname "$0")/../.."
@@ -70,7 +69,7 @@ run_case 1 STUB_dfe_lane=PASS STUB_veranda_dfe=PARTIAL STUB_CHECK=0
 run_case 1 STUB_dfe_lane=PASS STUB_veranda_dfe=PASS STUB_CHECK=1
 run_case 1 STUB_dfe_lane=PASS STUB_veranda_dfe=NONE STUB_CHECK=0
 run_case 1 STUB_dfe_lane=PASS STUB_veranda_dfe=PASS STUB_CHECK=0 STUB_BUILD=1
-run_case 1 STUB_dfe_lane=PASS STUB_veranda_dfe=PASS STUB_veranda_dfe_eco2=FAIL STUB_CHECK=0
+run_case 1 STUB_dfe_lane=PASS STUB_veranda_dfe=FAIL STUB_CHECK=0
 
 if [ "$failures" -ne 0 ]; then
   echo "signoff_status: FAIL, $failures of 7 cases"

@@ -370,9 +370,9 @@ module xstate_tb;
     expect_transfer(1'b1, ERASE3, 32'h0000_0302, 3'b010, 1'b0, 1'b0, 32'b0);
     expect_transfer(1'b0, ERASE3, 32'b0, 3'b010, 1'b0, 1'b1, 32'h0000_0302);
 
-    // Byte access is refused, an unmapped address reads 0
+    // Byte access and an unmapped address are refused, hrdata keeps ERASE3
     expect_transfer(1'b0, STATUS, 32'b0, 3'b000, 1'b1, 1'b0, 32'b0);
-    expect_transfer(1'b0, 12'hE00, 32'b0, 3'b010, 1'b0, 1'b1, 32'b0);
+    expect_transfer(1'b0, 12'hE00, 32'b0, 3'b010, 1'b1, 1'b1, 32'h0000_0302);
     ahb_done = 1'b1;
   end
 
