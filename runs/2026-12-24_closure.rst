@@ -292,3 +292,28 @@ model match over 15 ps             2,517 endpoints     122 (setup only)
 - The six-thread working build of the same code left one tile input at 67
   ps against the views' 50 ps limit, so the limit is met with little room
   in the top's repair; this was not pursued.
+
+11 Closed
+=========
+
+``closure-1`` closed the items below.
+
+- Root to the latest flop was 601.2 ps at SS. The tile's clock gates now sit
+  where their registers' mean meets the free registers', the tile's root
+  delay meets its floor with its last two buffers, and each lane's top
+  registers hang on taps at their own centre: 572.0 ps (tile skew 29.1 to
+  15.9 ps).
+- Flat FF hold missed by 6.7 ps at SRAM data pins, and hold buffers took
+  7.98% of the top's cell area. Each SRAM is now clocked about 60 ps ahead
+  of its lane's registers at SS from a branch of its own: hold +2.3 ps flat,
+  hold buffers 5.54%.
+- The tile's views missed their extraction by up to 41.4 ps. They now carry
+  derated checks, early clock-to-output arcs and input slew limits, and
+  every arc is within 4.3 ps at SS, TT and FF.
+- The top on the models differed from flat timing by up to 482 ps. Input
+  slew limits in the views, views at the top's clock slew and OCV counted
+  once bring hold within 15 ps everywhere and setup within 3 ps outside the
+  ``cfg_in`` pins.
+- The scan check names its converted netlists by path, the clock report
+  names its earliest and latest sink, and the stage reports count hold
+  buffers at every depth.

@@ -196,3 +196,16 @@ placed cells                       8 x 34,342 + 15,428 = 290,164               a
 - Mutant ``cfg_cdc.sv:137`` by proof; it rests on simulation.
 - The tile input slew against the views' 50 ps limit at other thread
   counts: a six-thread working build left one pin at 67 ps.
+
+7 Closed
+========
+
+``release-1`` closed the items below.
+
+- The top on the tile's models missed flat timing by up to 32.2 ps in setup
+  at 99 ``cfg_in`` pins. The miss lay in the check: flat timing took a tile
+  pin's slack from its inner leaf pins, whose required time carries the
+  clock reconvergence credit of a path inside the tile (53.6 ps), not that
+  of the path from the neighbouring tile (22.7 ps). The check now takes the
+  worst path through each pin, and the models match within 6.8 ps.
+- Release 1.0 is made (section 4).

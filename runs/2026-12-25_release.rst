@@ -250,3 +250,95 @@ It is the narrowest margin of the release.
 - Tile inputs driven by repair buffers on long scan nets keep a slow input
   edge (up to 184 ps at ``u_lane2/scan_in[5]``'s buffer); they read 33.6 ps
   and less.
+
+8 Targets
+=========
+
+Every figure below comes from ``release-2``, at SS (0.63 V, 100 C) with 5%
+OCV and extracted parasitics unless a row says otherwise. Sign-off figures
+are those of ``runs/signoff.csv``. The tile of ``release-2`` is that of
+``release-1`` byte for byte, so tile figures are those of release 1.0.
+
+=====================================  ==========================  ====================================================  ====================
+target                                 requirement                 measured                                              run
+=====================================  ==========================  ====================================================  ====================
+tile sign-off                          SIGNOFF PASS                SIGNOFF PASS, 27 checks                               ``release-2``
+top sign-off                           SIGNOFF PASS                SIGNOFF PASS, 30 checks, both modes                   ``release-2``
+core clock, tile                       903 ps                      setup +24.2 ps, hold +26.6 ps (SS) and +12.6 ps       ``release-2``
+                                                                   (FF), both modes
+core and fabric clock, top             903 ps, 2.5 ns              setup +0.3 ps, hold +2.5 ps (FF), +13.7 ps (TT) and   ``release-2``
+                                                                   +31.4 ps (SS), both modes
+throughput                             64 symbols per cycle        64                                                    bench ``workload``
+bit-exact outputs                      every output, every cycle   9 of 9 bench runs pass, also on both final netlists   ``release-2``
+                                                                                                                         (gatesim)
+sample in to FEC symbol out            80 cycles or fewer          77 at most (asserted in every vector run)             bench
+nearest floating tap                   4 cycles or fewer           4, bit-exact at position 32                           bench ``reflect``
+tile clock insertion                   250 to 330 ps, skew within  SS 250.7 to 266.6 ps (skew 15.9 ps), TT 185.1 to      ``release-2`` tile
+                                       100 ps                      201.1 ps, FF 147.9 to 163.6 ps, from the pin at       views
+                                                                   20 ps slew
+root to tile pin                       320 ps (plan)               294.6 ps at SS, 220.1 ps at FF (flat, extracted)      check-clocks,
+                                                                                                                         ``release-2``
+root to any flop, skew                 600 ps (585 ps aimed),      SS: 564.0 ps at                                       check-clocks,
+                                       100 ps                      ``u_lane0/u_error_reliability/res_decision[7]_reg``,  ``release-2``
+                                                                   skew 91.2 ps (SRAM clock pin to tile flop); FF:
+                                                                   384.5 ps, skew 54.5 ps (flat, extracted)
+SRAM clock lead                        60 ps at SS (plan)          54.4 to 62.8 ps at SS (clock stage)                   ``release-2``
+port register skew                     5% of the period (45.2 ps)  10.1 ps at SS, 7.6 ps at TT, 10.2 ps at FF            ``release-2``
+clock pin slew                         60 ps at TT                 48.7 ps                                               ``release-2``
+tile utilization                       56%                         58.9% final                                           check-cells,
+                                                                                                                         ``release-2``
+channels between tiles                 12 um or less               7.9 um                                                check_floorplan
+SLVT share                             25% or less                 0.00% (tile), 0.33% (top)                             check-cells,
+                                                                                                                         ``release-2``
+hold buffers                           under 8% of cell area (top  0.87% (tile), 4.68% (top)                             check-cells,
+                                       aim 6%)                                                                           ``release-2``
+static IR drop                         3% per rail (1.0% tile,     tile 0.34%; top 1.29% VDD, 1.68% VSS (estimates:      ``release-2``
+                                       2.0% top)                   typical-only SRAM model)
+routing, DRC, LVS                      clean                       0 markers, 0 judged DRC violations, 0 shorts and      ``release-2``
+                                                                   opens, both levels; two more DRC window draws of
+                                                                   each level clean (the top in ``isolation-1``, the
+                                                                   same layout; the tile in ``closure-1``, the same
+                                                                   tile)
+outline                                tile 7,700 um2, top         7,685.8 um2, 100,972.9 um2                            ``release-2``
+                                       101,000 um2 at most                                                               (goals)
+scan chains                            8 per tile, 8 at the top    shift simulation 8 of 8 on the tile netlist and 72    scan-shift,
+                                                                   of 72 on the top netlist                              ``release-2``
+east and west chain pins               same layer and track        32 of 32 in the final LEF                             ``release-2`` tile
+                                                                                                                         views
+tile Liberty against extracted timing  10 ps per arc, SS, TT and   every arc within 4.3 ps (setup 4.3, hold 2.8, clock   check-view-match,
+                                       FF                          to output 2.5 late and 1.7 early, clock tree 2.2)     ``release-2``
+flat timing                            both modes, SS and FF       setup +0.3 ps (SS), hold +29.8 ps (SS) and +2.3 ps    check-flat-timing,
+                                                                   (FF), both modes                                      ``release-2``
+top on models against flat timing      15 ps per endpoint, setup   setup within 5.3 ps (SS) and 4.7 ps (FF), hold        check-model-match,
+                                       and hold                    within 6.5 ps (SS) and 5.0 ps (FF), every endpoint,   ``release-2``
+                                                                   both modes; fails on a view 20 ps off
+                                                                   (``tests/timing/``)
+tile input slew                        50 ps (limit of the views)  40.3 ps at ``u_lane0/scan_in[6]``; 31.9 ps at most    report-tile-slew,
+                                                                   where an ``INVx1`` drives the pin                     ``release-2``
+four-state reset check                 no control output unknown   pass, and fails on two planted missing resets         xstate,
+                                                                                                                         ``release-2``
+mutants                                85% and 70%                 96.7% (tile), 93.3% (top), controls 100%              ``release-2``
+coverage                               90% of lines and branches   100% of lines, 100% of branches                       ``release-2``
+planned size                           about 224,000 cells         8 x 34,342 + 15,693 = 290,429 placed                  ``release-2``
+=====================================  ==========================  ====================================================  ====================
+
+9 Closed
+========
+
+``release-2`` closed the items below.
+
+- Tile inputs followed a slow edge before their driver: 494 of 864 are
+  driven by an ``INVx1``, and the worst (42.6 ps in ``release-1``, 67 ps in an
+  earlier build) hung on an ``SDFHx1`` QN net that also carried a long scan
+  wire. Each such driver now has an input net of its own: 40.3 ps at worst,
+  31.9 ps where an ``INVx1`` drives the pin.
+- The layouts were thought to repeat only at ``release-1``'s thread counts.
+  The build that suggested it ran older code; ``release-2`` at four threads
+  gave ``release-1``'s tile byte for byte and ``isolation-1``'s twelve-thread
+  top byte for byte.
+- The request-window mutant rested on simulation; it is now proved
+  equivalent under the specification's reset lengths.
+- ``make signoff`` exited 0 whatever the verdicts; it now exits 1 unless both
+  levels pass and every own check passes.
+- CI failed at its vector check, since a document table that the vector
+  generator writes had been widened by hand; the generator now writes it.

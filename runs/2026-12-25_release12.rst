@@ -342,3 +342,38 @@ clock net that the router moved as a neighbour arrives 0.9 ps earlier).
   thread counts give the same ECO layout was not tried.
 - The power and IR figures rest on the typical-only SRAM model and are
   estimates.
+
+7 Targets
+=========
+
+The ECO's figures of ``release-3`` come from the sign-off of
+``veranda_dfe_eco1``, against the bounds of its configuration at commit
+``09211b5``, which were set before the first ECO run (specification,
+section 8.4). Those of the first ECO run ``eco1-1`` are given for
+comparison.
+
+======================================  ==========================  ============================================  ====================
+target                                  bound                       measured                                      run
+======================================  ==========================  ============================================  ====================
+ECO sign-off                            SIGNOFF PASS                SIGNOFF PASS, 31 checks; release run 32       ``release-3``
+                                                                    (``eco1-1``: SIGNOFF FAIL)
+equivalence with the patched synthesis  proved                      ``equiv`` PASS: 387 outputs, 2,835            ``release-3``
+                                                                    registers, 2,040 macro inputs
+frozen start layout                     ports, pins, pin order,     0 changes beyond the listed exceptions        ``release-3``
+                                        outline, placement, clock
+                                        tree
+cells moved                             0                           0                                             ``release-3``
+cells added                             2,200                       807 (``eco1-1``: 664)                         ``release-3``
+cells removed                           2,500                       391                                           ``release-3``
+nets rerouted                           recorded                    1,732: 1,550 whose pins changed, one          ``release-3``
+                                                                    scan-enable net named by DRT-1231, and the
+                                                                    router's neighbours
+setup                                   0 ps                        +2.3 ps (SS; release 1.1 +0.3 ps)             ``release-3``
+hold                                    0 ps                        +3.9 ps (FF; release 1.1 +2.5 ps; ``eco1-1``  ``release-3``
+                                                                    -8.0 ps)
+clock pin slew                          60 ps at TT                 49.4 ps (``eco1-1``: 61.2 ps)                 ``release-3``
+slew of new nets                        320 ps at SS                no pin over its limit, either mode            ``release-3``
+                                                                    (``eco1-1``: 8 pins, up to 484.2 ps)
+release 1.1 rebuilt by ``make``         MANIFEST checksums, GDS     all 10 files equal (``eco1-release-match``)   ``release-3``
+                                        and SPEF without dates
+======================================  ==========================  ============================================  ====================

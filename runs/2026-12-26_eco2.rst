@@ -164,17 +164,17 @@ shift  FF      hold   +0.9        0.0         +0.9       0.0
 
 The clock figures did not move, since no clock wire changed.
 
-==========================================  ===================  ===================
-figure                                      release 2.1          ECO 2
-==========================================  ===================  ===================
-worst clock pin slew at TT                  45.6 ps,             45.6 ps,
-                                            ``request_address    ``request_address
-                                            [0]_reg/CLK``        [0]_reg/CLK``
-``hclk`` port register skew, SS / TT / FF   7.8 / 6.2 / 5.4 ps   7.8 / 6.2 / 5.4 ps
+===========================================  ===================  ===================
+figure                                       release 2.1          ECO 2
+===========================================  ===================  ===================
+worst clock pin slew at TT                   45.6 ps,             45.6 ps,
+                                             ``request_address    ``request_address
+                                             [0]_reg/CLK``        [0]_reg/CLK``
+``hclk`` port register skew, SS / TT / FF    7.8 / 6.2 / 5.4 ps   7.8 / 6.2 / 5.4 ps
 ``rx_clk`` skew, SS / FF (``check-clocks``)  82.0 / 56.6 ps       82.0 / 56.6 ps
-flat setup at SS, hold at FF                +3.5, +0.9 ps        +3.5, +0.9 ps
-wire length                                 207,790.6 um         207,839.4 um
-==========================================  ===================  ===================
+flat setup at SS, hold at FF                 +3.5, +0.9 ps        +3.5, +0.9 ps
+wire length                                  207,790.6 um         207,839.4 um
+===========================================  ===================  ===================
 
 5 Sign-off
 ==========
@@ -291,3 +291,59 @@ check                         result
   no cone without loads, so no layout has exercised it.
 * Power and IR drop rest on the SRAM's typical-only view and are estimates,
   as in release 2.1.
+
+9 Targets
+=========
+
+The figures below come from the sign-off of ``veranda_dfe_eco2`` in
+``release-7`` and from the ECO's own checks. The bounds stood in the ECO's
+sign-off configuration at ``16c3143`` and were set from the spare plan's
+estimate before the first layout run (specification, section 11.4). Every
+figure of release 2.1's targets (*Revision C and release 2.1: run
+release-6*, section 10) holds for release 2.2 as well, except where this
+table gives another.
+
+======================================  ==============================  ============================================  ======================
+target                                  bound                           measured                                      run
+======================================  ==============================  ============================================  ======================
+ECO sign-off                            SIGNOFF PASS                    SIGNOFF PASS, 31 checks; release run SIGNOFF  ``release-7``
+                                                                        PASS, 32 checks
+equivalence with the patched synthesis  proved                          ``equiv`` PASS; the plan proved at 5,264 of   ``release-7``
+                                                                        5,264 endpoints by Z3
+frozen start layout                     base layers, clock tree, pins,  ``frozen`` PASS, 0 changes                    ``release-7``
+                                        pin order, outline, ports;
+                                        masks V3 to M7
+cells added, removed, moved, resized    0 each                          0, 0, 0, 0                                    ``release-7``
+nets rerouted                           8 (the plan's estimate)         8; 0 nets outside the changed set differ      ``release-7``
+                                                                        from release 2.1
+spare cells                             plan's cells in use, the rest   3 in use in ``spare_west_0`` as listed; 34    ``eco2-check-spares``,
+                                        tied; radius reported           whole sets, every register within 40.0 um     ``release-7``
+timing against release 2.1              sign-off bars, both modes       equal within 0.1 ps: setup +3.3 ps (SS),      ``release-7``
+                                                                        hold +0.9 ps (FF); paths through the changed
+                                                                        nets +491.7 ps setup (SS) and +30.0 ps hold
+                                                                        (FF)
+clock pin slew, ``hclk`` skew           60 ps at TT; no change          45.6 ps (unchanged); ``hclk`` port register   ``release-7``
+                                                                        skew 7.8 ps at SS (unchanged)
+function                                the patched bench               11 of 11 runs pass (new run ``unmapped``),    ``release-7``
+                                                                        also on both netlists; mutants 93.3%, lines   (gatesim)
+                                                                        100%, branches 185 of 186
+release 2.1 rebuilt by ``make``         checksums, GDS and SPEF         all 10 files equal (``eco2-release-match``)   ``release-7``
+                                        without dates
+======================================  ==============================  ============================================  ======================
+
+10 Closed
+=========
+
+``release-7`` closed the items below.
+
+* Release 2.2 is made (section 1): ECO 2 answers addresses above
+  0x7FC that name no register with ERROR, on three spare gates of release
+  2.1's routed top, with no cell added, removed, moved or resized.
+* Only the changed nets are routed: eight nets on M1 to M3, and no other
+  net's wiring differs from release 2.1's, which the route stage checks and
+  stops on (``tests/eco/rerouted_bad_input.sh`` fails with one net left out).
+* ``check-spares`` takes an ECO's list of used cells and reports the reach of
+  the whole sets (40.0 um after ECO 2), and fails on a used cell that the
+  list does not name (``tests/spares/eco_bad_input.sh``).
+* The interface specification names the new response row with both ranges,
+  and says how unused lane indices are answered.

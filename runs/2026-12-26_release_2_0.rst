@@ -279,3 +279,101 @@ hold 300 flops each, chains 64 to 70 402 or 403 and chain 71 63.
   (line 26) is not reached by the bench.
 - The output slice of lane 0 holds 856 registers, since the placer draws
   the erasure markers of several lanes west.
+
+10 Targets
+==========
+
+Every figure below comes from ``release-5``, at SS (0.63 V, 100 C) with 5%
+OCV and extracted parasitics unless a row says otherwise. Sign-off figures
+are those of ``runs/signoff.csv``. The tile of ``release-5`` is that of
+``release-4`` in every sign-off figure.
+
+=====================================  ==========================  ============================================  ====================
+target                                 requirement                 measured                                      run
+=====================================  ==========================  ============================================  ====================
+tile sign-off                          SIGNOFF PASS                SIGNOFF PASS, 27 checks                       ``release-5``
+top sign-off                           SIGNOFF PASS                SIGNOFF PASS, 30 checks, both modes           ``release-5``
+core clock, tile                       903 ps                      setup +14.7 ps, hold +33.2 ps (SS) and        ``release-5``
+                                                                   +11.1 ps (FF), both modes
+core and fabric clock, top             903 ps, 2.5 ns              setup +10.0 ps at ``smp_data[476]_reg``       ``release-5``
+                                                                   (SS); hold +32.2 ps (SS), +14.0 ps (TT),
+                                                                   +2.8 ps (FF), both modes
+slew and capacitance                   kit limits, 50 ps at tile   no pin over, both levels; worst tile input    ``release-5``
+                                       inputs                      35.9 ps at ``u_lane0/scan_in[3]`` (SS)
+throughput                             64 symbols per cycle        64                                            bench ``workload``
+bit-exact outputs                      every output, every cycle   10 of 10 bench runs pass, also on both        ``release-5``
+                                                                   synthesized and both final netlists           (gatesim)
+sample in to FEC symbol out            80 cycles or fewer          77 at most (asserted in every vector run)     bench
+nearest floating tap                   4 cycles or fewer           4, bit-exact at position 32                   bench ``reflect``
+tile clock insertion                   250 to 330 ps, skew within  SS 264.9 to 280.6 ps (skew 15.7 ps), TT       ``release-5``
+                                       100 ps                      194.0 to 210.3 ps, FF 153.7 to 170.3 ps,
+                                                                   from the pin (views); 265.9 to 281.6 ps flat
+root to tile pin                       320 ps (plan)               300.9 ps at SS, 228.8 ps at FF (flat)         check-timing,
+                                                                                                                 ``release-5``
+root to any flop, skew                 600 ps, 100 ps              SS 582.5 ps, skew 93.1 ps (SRAM clock pin of  check-timing,
+                                                                   lane 4 to a tile flop); FF 398.9 ps, skew     ``release-5``
+                                                                   53.0 ps (flat)
+SRAM clock lead                        55 ps at SS (plan)          53.1 to 57.8 ps at SS, 27.9 to 35.6 ps at FF  ``release-5``
+                                                                   (tree stage)
+port register skew                     5% of the period (45.2 ps)  18.7 ps at SS, 12.4 ps at TT, 13.1 ps at FF   ``release-5``
+clock pin slew                         60 ps at TT                 27.6 ps                                       ``release-5``
+tile utilization                       56%                         59.5%                                         check-cells,
+                                                                                                                 ``release-5``
+channels between tiles                 12 um or less               7.9 um                                        check_floorplan
+SLVT share                             25% or less                 0.00% (tile), 2.78% (top)                     check-cells,
+                                                                                                                 ``release-5``
+hold buffers                           under 8% of cell area       0.97% (tile), 6.15% (top)                     check-cells,
+                                                                                                                 ``release-5``
+static IR drop                         3% per rail (1.0% tile,     tile 0.34%; top 1.27% VDD, 1.68% VSS          ``release-5``
+                                       2.0% top)                   (estimates: typical-only SRAM model)
+routing, DRC, LVS                      clean                       0 router violations, ``drc``, ``lvs`` and     ``release-5``
+                                                                   ``routing`` pass, both levels
+outline                                tile 7,700 um2, top         7,685.8 um2, 100,972.9 um2                    ``release-5``
+                                       101,000 um2 at most                                                       (goals)
+scan chains                            8 per tile, 8 at the top    shift simulation 8 of 8 (tile) and 72 of 72   ``release-5``
+                                                                   (top); scan replay with random scan data
+                                                                   passes
+tile Liberty against extracted timing  10 ps per arc, SS, TT and   every arc within 4.1 ps                       check-timing,
+                                       FF                                                                        ``release-5``
+flat timing                            both modes, SS and FF       setup +9.9 ps (SS), hold +31.7 ps (SS) and    check-timing,
+                                                                   +2.7 ps (FF), both modes                      ``release-5``
+top on models against flat timing      15 ps per endpoint          within 5.6 ps, every endpoint, both modes     check-timing,
+                                                                                                                 ``release-5``
+four-state reset check                 no control output unknown   pass from the second reset edge; fails on     xstate,
+                                                                   both planted faults                           ``release-5``
+mutants                                85% and 70%                 96.7% (tile), 93.3% (top), controls 100%      ``release-5``
+coverage                               90% of lines and branches   100% of lines; 100% (tile) and 99.5% (top)    ``release-5``
+                                                                   of branches
+power                                  none                        top 231.82 mW (internal 56.23, switching      ``release-5``
+                                                                   4.02, leakage 1.05, clock 4.45 mW; tiles and
+                                                                   SRAMs 219.26 mW), tile 18.31 mW (estimates:
+                                                                   typical-only SRAM model)
+spare cells                            about 1% of cell area;      29 sets, 1.00%, 17.2 um (tile); 30 sets,      ``release-5``
+                                       every register within       36.5 um (top); check-spares passes
+                                       20 um (tile) or 40 um
+                                       (top) of a set
+project aims (plan, section 9.4)       top setup +10 ps, hold      met but for hold at FF: +2.8 ps at the top    ``release-5``
+                                       +5 ps at FF, tile's         and +2.7 ps flat, on ``scan_in[70]`` to the
+                                       earliest flop 253 ps, skew  head of chain 70
+                                       100 ps
+planned size                           about 224,000 cells         8 x 34,763 + 16,923 = 295,027 placed          ``release-5``
+=====================================  ==========================  ============================================  ====================
+
+11 Closed
+=========
+
+``release-5`` closed the items below.
+
+- Release 2.0 is made (section 4).
+- The chain return missed setup by 8.1 ps at SS in ``release-4``: global
+  routing ran it 750 um on M2. Resistance-aware layer assignment put it on
+  upper layers, and the top's worst setup path is now ``ffe_sample[476]`` at
+  +10.0 ps.
+- A pin read 330.4 ps of slew against 320 ps at the end of a 156 um net.
+  Repair at global route now splits nets over 120 um, and no pin is over.
+- The ``rx_clk`` skew at SS was 107.4 ps against 100 ps, from an SRAM clocked
+  74 ps ahead of its registers. Each SRAM's lead is now held within a few ps
+  of 55 ps: 93.1 ps.
+- Hold at FF rose from +1.3 to +2.8 ps at the top and from +1.0 to +2.7 ps
+  flat, with the eco stage's hold swaps; the aim of +5 ps stays open.
+- The rows of ``signoff/pending`` are removed: nothing fails under them.

@@ -361,3 +361,113 @@ integration notes, section 11.1.
 - The layouts were built at twelve threads only (the trial placements at
   eight; the placed top of eight and twelve threads was the same).
 - Power and IR drop rest on the SRAM's typical-only view and are estimates.
+
+10 Targets
+==========
+
+Every figure below comes from ``release-6``, at SS (0.63 V, 100 C) with 5%
+OCV and extracted parasitics unless a row says otherwise. Sign-off figures
+are those of ``runs/signoff.csv``. The tile of ``release-6`` is that of
+``release-5`` (equal database, and equal GDS without its dates).
+
+=====================================  ==========================  ============================================  ====================
+target                                 requirement                 measured                                      run
+=====================================  ==========================  ============================================  ====================
+tile sign-off                          SIGNOFF PASS                SIGNOFF PASS, 27 checks                       ``release-6``
+top sign-off                           SIGNOFF PASS                SIGNOFF PASS, 30 checks, both modes           ``release-6``
+core clock, tile                       903 ps                      setup +14.7 ps, hold +33.2 ps (SS) and        ``release-6``
+                                                                   +11.1 ps (FF), both modes
+core and fabric clock, top             903 ps, 2.5 ns              setup +3.3 ps at ``smp_data[439]_reg`` (SS);  ``release-6``
+                                                                   hold +41.2 ps (SS), +16.7 ps (TT), +0.9 ps
+                                                                   (FF), both modes
+slew and capacitance                   kit limits, 50 ps at tile   no pin over, both levels                      ``release-6``
+                                       inputs
+throughput                             64 symbols per cycle        64                                            bench ``workload``
+bit-exact outputs                      every output, every cycle   10 of 10 bench runs pass, also on both        ``release-6``
+                                                                   synthesized and both final netlists           (gatesim)
+sample in to FEC symbol out            80 cycles or fewer          77 at most (asserted in every vector run)     bench
+nearest floating tap                   4 cycles or fewer           4, bit-exact at position 32                   bench ``reflect``
+tile clock insertion                   250 to 330 ps, skew within  SS 264.9 to 280.6 ps from the pin (views);    ``release-6``
+                                       100 ps                      265.1 to 281.3 ps in place (flat)
+root to tile pin                       320 ps (plan)               308.6 ps at SS, 237.9 ps at FF (flat)         check-timing,
+                                                                                                                 ``release-6``
+root to any flop, skew                 600 ps, 100 ps              SS 589.9 ps, skew 82.0 ps (SRAM clock pin of  check-timing,
+                                                                   lane 4 to a tile flop); FF 407.5 ps, skew     ``release-6``
+                                                                   56.6 ps (flat)
+SRAM clock lead                        55 ps at SS (plan)          52.5 to 56.8 ps at SS, 31.0 to 33.1 ps at FF  ``release-6``
+                                                                   (tree stage)
+port register skew                     5% of the period (45.2 ps)  14.4 ps at SS, 8.8 ps at TT, 8.0 ps at FF     ``release-6``
+clock pin slew                         60 ps at TT                 45.6 ps (``hclk``,                            ``release-6``
+                                                                   ``request_address[0]_reg``)
+lane slices                            every register of           230 in each slice and none outside, placed    floorplan checks,
+                                       ``u_outl``, ``u_feedl``     and final; each lane's marks within 15 to     ``release-6``
+                                       and lane ``l``'s            27 um (lane 7: 720.9 to 741.0 um)
+                                       configuration in lane
+                                       ``l``'s slice
+tile utilization                       56%                         59.5%                                         check-cells,
+                                                                                                                 ``release-6``
+channels between tiles                 12 um or less               7.9 um                                        check_floorplan
+SLVT share                             25% or less                 0.00% (tile), 1.93% (top)                     check-cells,
+                                                                                                                 ``release-6``
+hold buffers                           under 8% of cell area       0.97% (tile), 5.91% (top)                     check-cells,
+                                                                                                                 ``release-6``
+static IR drop                         3% per rail (1.0% tile,     tile 0.34%; top 1.27% VDD, 1.84% VSS          ``release-6``
+                                       2.0% top)                   (estimates: typical-only SRAM model)
+routing, DRC, LVS                      clean                       0 router violations, ``drc``, ``lvs`` and     ``release-6``
+                                                                   ``routing`` pass, both levels
+outline                                tile 7,700 um2, top         7,685.8 um2, 100,972.9 um2                    ``release-6``
+                                       101,000 um2 at most                                                       (goals)
+scan chains                            8 per tile, 8 at the top    shift simulation 8 of 8 (tile) and 72 of 72   ``release-6``
+                                                                   (top); scan replay with random scan data
+                                                                   passes; capture through the reset bypass
+                                                                   clears 5,233 registers, and fails with the
+                                                                   bypass cut
+tile Liberty against extracted timing  10 ps per arc, SS, TT and   every arc within 4.1 ps                       check-timing,
+                                       FF                                                                        ``release-6``
+flat timing                            both modes, SS and FF       setup +3.5 ps (SS), hold +41.1 ps (SS) and    check-timing,
+                                                                   +0.9 ps (FF), both modes                      ``release-6``
+top on models against flat timing      15 ps per endpoint          within 6.0 ps, every endpoint, both modes     check-timing,
+                                                                                                                 ``release-6``
+four-state reset check                 no control output unknown   pass from the second reset edge; fails on     xstate,
+                                                                   both planted faults                           ``release-6``
+mutants                                85% and 70%                 96.7% (tile), 93.3% (top), controls 100%      ``release-6``
+coverage                               90% of lines and branches   100% of lines; 100% (tile) and 99.5% (top)    ``release-6``
+                                                                   of branches: the ``test_mode`` bypass of
+                                                                   ``reset_sync`` (line 26) has no bench run,
+                                                                   because raising ``test_mode`` with
+                                                                   ``scan_en`` makes RTL and netlist differ;
+                                                                   ``scan-capture`` covers it at gate level
+power                                  none                        top 231.81 mW (internal 56.20, switching      ``release-6``
+                                                                   4.05, leakage 1.04, clock 4.54 mW; tiles and
+                                                                   SRAMs 219.26 mW), tile 18.31 mW (estimates:
+                                                                   typical-only SRAM model)
+spare cells                            about 1% of cell area;      29 sets, 1.00%, 17.2 um (tile); 35 sets,      ``release-6``
+                                       every register within       2.46%, 35.2 um (top); check-spares passes
+                                       20 um (tile) or 40 um
+                                       (top) of a set
+project aims (plan, section 9.4)       top setup +10 ps, hold      missed: setup +3.3 ps (``ffe_sample``         ``release-6``
+                                       +5 ps at FF, tile's         inputs) and hold +0.9 ps at FF (scan hop
+                                       earliest flop 253 ps, skew  from lane 4's to lane 3's output registers);
+                                       100 ps                      chain heads +18.1 ps at FF; met: earliest
+                                                                   flop 264.9 ps, skew 82.0 ps
+planned size                           about 224,000 cells         8 x 34,763 + 17,345 = 295,449 placed          ``release-6``
+=====================================  ==========================  ============================================  ====================
+
+11 Closed
+=========
+
+``release-6`` closed the items below.
+
+- Release 2.1 is made (section 4).
+- Each lane's erasure marker is drawn to its own configuration registers,
+  now fixed in its output strip: every lane's marks lie within 15 to 27 um,
+  and lane 0's output strip holds 278 registers, not 856.
+- The lane slices are checked on the placed and the final top, and the
+  check fails on a register moved into the next slice or the west block
+  (``tests/floorplan/bad_input.sh``).
+- Hold at the chain heads: the worst path from a scan input port reads
+  +18.1 ps at FF (``scan_in[8]`` to tile 1), where the head of chain 70 read
+  +2.8 ps in release 2.0.
+- The ``test_mode`` bypass of ``reset_sync`` is checked at gate level by
+  ``make scan-capture``, which fails with the bypass cut.
+- The logs under ``runs/signoff`` name the build folder ``build/``.
