@@ -38,12 +38,15 @@ include flow/spares.mk
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-.PHONY: ci signoff signoff-function own-checks-list help report-tile-slew
+.PHONY: ci signoff signoff-function own-checks-list signoff-checks-list help report-tile-slew
 
 # Both levels from RTL to GDS, signoff run on each, then the project's own
 # checks. Every step runs, and the verdicts are printed at the end.
-OWN_CHECKS := check-cells check-spares eco-spares-bad-input eco-rerouted-bad-input scan-shift scan-func \
-              scan-capture xstate check-timing
+# The first list reads the layouts and runs beside the top's sign-off, the
+# second reads the sign-off runs' netlists and parasitics.
+OWN_CHECKS         := check-cells check-spares eco-spares-bad-input eco-rerouted-bad-input scan-shift \
+                      scan-func scan-capture xstate
+OWN_CHECKS_SIGNOFF := check-timing
 
 signoff:
 	tools/signoff.sh
@@ -54,6 +57,9 @@ report-tile-slew:
 
 own-checks-list:
 	@echo $(OWN_CHECKS)
+
+signoff-checks-list:
+	@echo $(OWN_CHECKS_SIGNOFF)
 
 signoff-function:
 	signoff run signoff/veranda_dfe.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function
