@@ -155,6 +155,13 @@ top_CTS_SETUP_MARGIN       := 10
 # few ps by the feed buffer's size and flavour, leaves about 12 ps of skew
 # and costs those five SRAMs about 10 ps of hold at FF.
 top_SRAM_CLOCK_LEAD        := 55
+# The FFE input registers hang on a tap of their own per lane, whose delay
+# chain stops FEEDER_CLOCK_LEAD (ps at SS) short of the lane's target, to
+# open the input window that their zero minimum input delay closes at FF
+# (derived in doc/plan.rst, section 11.2). The scan stitching and the spare
+# chains read the same pattern to keep hops off and out of that tap.
+top_FEEDER_REGISTERS       := smp_*
+top_FEEDER_CLOCK_LEAD      := 30
 top_SRAM_FEED_CHOICES      := BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L \
                               BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R \
                               BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
@@ -205,6 +212,12 @@ top_ROUTE_HOLD_MARGIN   := 15
 # pins, keep 10 ps more, by delay buffers beside the chain head.
 top_ROUTE_SCAN_HOLD_MARGIN := 25
 top_ROUTE_SCAN_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+# A scan hop between two clock taps shares only the tree's first node, and
+# extraction read such a hop 11 ps below its repaired estimate in release
+# 2.1. Each remaining hop below the hold margin plus that gap at FF takes
+# delay buffers beside its capture pin.
+top_ROUTE_TAP_HOP_GAP      := 11
+top_ROUTE_TAP_HOP_BUFFER   := BUFx2_ASAP7_75t_R
 # The eco stage swaps thresholds until setup at SS reads this much, in ps.
 # In a trial of the eco stage on release 1.1's routed top (-28.4 ps once
 # extracted), one pass of 65 swaps reached +10.3 ps, against 20 swaps and
@@ -270,19 +283,20 @@ top_keys_pdn       := STRAP_WIDTH STRAP_SPACING STRAP_PITCH STRAP_OFFSET UPPER_S
                       M8_M9_CUT_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH SRAM_STRAP_OFFSET \
                       BUMP_PITCH BUMP_SIZE BUMP_OFFSET_X BUMP_OFFSET_Y MACRO_HALO
 top_keys_place_all := SDC SDC_FILES SIGNAL_LAYERS CLOCK_LAYERS VIEW_DIR SRAM_LIB TILE_LIBS
-top_keys_gplace    := $(top_keys_place_all) PLACE_DENSITY MACRO_HALO
+top_keys_gplace    := $(top_keys_place_all) PLACE_DENSITY MACRO_HALO FEEDER_REGISTERS
 top_keys_place     := $(top_keys_place_all) SLVT_LIMIT SETUP_MARGIN IMAGE_WIDTH CHANNEL_LIMIT
 top_keys_spares    := SIGNAL_LAYERS CLOCK_LAYERS VIEW_DIR SRAM_LIB TILE_LIBS STAGE_COMMON \
-                      SPARE_REGIONS SPARE_RADIUS SPARE_SHARE
+                      SPARE_REGIONS SPARE_RADIUS SPARE_SHARE FEEDER_REGISTERS
 top_keys_built     := $(top_keys_place_all) MODE_SDC STAGE_COMMON CLOCK_WIRE_LAYER SLVT_LIMIT \
                       HOLD_LIMIT HOLD_MARGIN
 top_keys_cts       := $(top_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER \
                       CTS_DELAY_CHOICES CTS_SETUP_MARGIN TRUNK_BUFFER TRUNK_REPEATER_PITCH \
                       LANE_TAP_BUFFER TAP_DRIVER_OFFSET TILE_CLOCK_REPORT SRAM_CLOCK_LEAD \
-                      SRAM_FEED_CHOICES
+                      SRAM_FEED_CHOICES FEEDER_REGISTERS FEEDER_CLOCK_LEAD VIEW_CORNERS
 top_keys_route     := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT ROUTE_END_ITER \
                       ROUTE_HOLD_MARGIN ROUTE_GR_OPTIONS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
-                      ROUTE_MAX_WIRE_LENGTH ROUTE_SCAN_HOLD_MARGIN ROUTE_SCAN_HOLD_BUFFER IMAGE_WIDTH
+                      ROUTE_MAX_WIRE_LENGTH ROUTE_SCAN_HOLD_MARGIN ROUTE_SCAN_HOLD_BUFFER IMAGE_WIDTH \
+                      ROUTE_TAP_HOP_GAP ROUTE_TAP_HOP_BUFFER
 top_keys_eco       := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_HOLD_SETUP_ROOM
 top_keys_finish    := $(top_keys_built) FILL_CELLS MACRO_LEFS MACRO_GDS EMPTY_CELLS
 

@@ -84,30 +84,54 @@ proc swap_cell {inst master} {
     $inst swapMaster $master
 }
 
-# A faster cell shortens the hold paths through it as well. Hold at SS and
-# FF may not fall below where it stood before the swaps: a swap of this pass
-# on a hold path below that floor goes back and is not tried again.
-set hold_floor [dict create SS [slack_value $slow min] FF [slack_value $fast min]]
+# A faster cell shortens the hold paths through it as well. Each hold path
+# keeps its own floor at SS and FF, the lower of its slack before the swaps
+# and ECO_HOLD_TARGET, so that setup takes a path's margin above the target
+# and never below it, and a path already below it never falls further. A
+# swap of this pass on a path below its floor goes back and is not tried
+# again.
+set hold_target $::env(ECO_HOLD_TARGET)
 
+proc low_hold_paths {corner} {
+    return [find_timing_paths -path_delay min -corner $corner -slack_max $::hold_target \
+                -group_path_count 100000 -endpoint_path_count 1]
+}
+
+set hold_floor {}
+foreach corner {SS FF} {
+    dict set hold_floor $corner {}
+    foreach path_end [low_hold_paths $corner] {
+        dict set hold_floor $corner [get_full_name [get_property $path_end endpoint]] \
+            [get_property $path_end slack]
+    }
+}
+
+proc endpoint_floor {corner endpoint} {
+    set floors [dict get $::hold_floor $corner]
+    return [expr {[dict exists $floors $endpoint] ? [dict get $floors $endpoint] : $::hold_target}]
+}
+
+# Hold paths below their floor, as {corner endpoint slack floor path_end}
 proc hold_misses {} {
-    set corners {}
-    dict for {corner floor} $::hold_floor {
-        if {[slack_value [sta::find_scene $corner] min] < $floor - 0.05} {
-            lappend corners $corner
+    set misses {}
+    foreach corner {SS FF} {
+        foreach path_end [low_hold_paths $corner] {
+            set endpoint [get_full_name [get_property $path_end endpoint]]
+            set slack [get_property $path_end slack]
+            set floor [endpoint_floor $corner $endpoint]
+            if {$slack < $floor - 0.05} {
+                lappend misses [list $corner $endpoint $slack $floor $path_end]
+            }
         }
     }
-    return $corners
+    return $misses
 }
 
 proc undo_hold_swaps {swapped} {
     set on_hold_paths {}
-    foreach corner [hold_misses] {
-        foreach path_end [find_timing_paths -path_delay min -corner $corner \
-                              -slack_max [expr {[dict get $::hold_floor $corner] - 0.05}] \
-                              -group_path_count 1000 -endpoint_path_count 1] {
-            foreach pin [[$path_end path] pins] {
-                dict set on_hold_paths [get_full_name [$pin instance]] 1
-            }
+    foreach miss [hold_misses] {
+        foreach pin [[[lindex $miss 4] path] pins] {
+            dict set on_hold_paths [get_full_name [$pin instance]] 1
         }
     }
     set undone 0
@@ -121,9 +145,16 @@ proc undo_hold_swaps {swapped} {
     return $undone
 }
 
+proc note_hold_misses {misses} {
+    foreach miss [lrange $misses 0 9] {
+        lassign $miss corner endpoint slack floor
+        note [format "  below its floor       %s %s %+.1f ps, floor %+.1f ps" $corner $endpoint $slack $floor]
+    }
+}
+
 set target $::env(ECO_SETUP_TARGET)
-note [format "setup target            %+.1f ps at SS, hold floor SS %.1f FF %.1f ps" \
-    $target [dict get $hold_floor SS] [dict get $hold_floor FF]]
+note [format "setup target            %+.1f ps at SS, hold floor %+.1f ps or lower where a path starts lower (%d at SS, %d at FF)" \
+    $target $hold_target [dict size [dict get $hold_floor SS]] [dict size [dict get $hold_floor FF]]]
 set swaps 0
 set undone 0
 set passes 0
@@ -162,7 +193,9 @@ for {set pass 0} {$pass < 40 && [slack_value $slow max] < $target} {incr pass} {
     set pass_swaps [expr {[llength $swapped] / 3 - $pass_undone}]
 
     # A miss left by a cell off the hold paths takes back the whole pass.
-    if {[llength [hold_misses]]} {
+    set misses [hold_misses]
+    if {[llength $misses]} {
+        note_hold_misses $misses
         foreach {name inst master} $swapped {
             if {[$inst getMaster] ne $master} {
                 swap_cell $inst $master
@@ -184,6 +217,13 @@ if {$stop eq "" && [slack_value $slow max] < $target} {
 note "threshold swaps         $swaps cells, $undone undone for hold, in $passes passes"
 note [format "setup after swaps       WNS %+.1f ps at SS, target %+.1f ps%s" [slack_value $slow max] $target \
     [expr {$stop eq "" ? "" : ", stopped: $stop"}]]
+if {[slack_value $slow max] < $target} {
+    foreach path_end [find_timing_paths -path_delay max -corner SS -slack_max $target \
+                          -group_path_count 5 -endpoint_path_count 1] {
+        note [format "  setup below target    %s %+.1f ps from %s" [get_full_name [get_property $path_end endpoint]] \
+            [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]]]
+    }
+}
 
 # =============================================================================
 # Slew by threshold voltage
@@ -248,7 +288,6 @@ proc hold_slack {} {
     return [expr {min([slack_value $::slow min], [slack_value $::fast min])}]
 }
 
-set hold_target $::env(ECO_HOLD_TARGET)
 set setup_floor [expr {min([slack_value $slow max], $target)}]
 note [format "hold target             %+.1f ps at SS and FF, setup room %.1f ps, setup floor %+.1f ps" \
     $hold_target $::env(ECO_HOLD_SETUP_ROOM) $setup_floor]

@@ -84,7 +84,7 @@ proc note_cells {} {
         set cell_area [inst_area $inst]
         incr count
         set area [expr {$area + $cell_area}]
-        if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+        if {[regexp {(^|/)hold(\d+|_scan_in_\d+_\d+|_tap_hop_\d+_\d+)$} [$inst getName]]} {
             incr hold_count
             set hold_area [expr {$hold_area + $cell_area}]
         }
@@ -175,5 +175,140 @@ proc note_clock {label} {
             note [format "  %-21s %s min %5.1f mean %5.1f max %5.1f ps, %+5.1f ps from the mean, %d flops" \
                 $group $corner $group_low $group_mean $group_high [expr {$group_mean - $mean}] $count]
         }
+    }
+}
+
+# =============================================================================
+# Feeder slices
+# =============================================================================
+# Path classes that start or end at a feeder slice register, as
+# {name {find_timing_paths filters}}. Classes that pass a tile take the
+# tile's pins as their through points.
+set feeder_classes {
+    "FFE inputs"         {-from {ffe_sample[*] ffe_valid}}
+    "feeder to tile"     {-from_cells {smp_data[*]_reg smp_valid_reg} -through_pins {u_lane*/smp_data[*] u_lane*/smp_valid}}
+    "tile to error sign" {-through_pins {u_lane*/err_sign[*]} -to_cells {ffe_err_sign[*]_reg}}
+    "error sign outputs" {-to {ffe_err_sign[*] ffe_err_valid}}
+}
+
+proc class_paths {filters side corner} {
+    set args {}
+    foreach {key pattern} $filters {
+        switch -- $key {
+            -from         { lappend args -from [get_ports -quiet $pattern] }
+            -to           { lappend args -to [get_ports -quiet $pattern] }
+            -from_cells   { lappend args -from [get_cells -quiet $pattern] }
+            -to_cells     { lappend args -to [get_cells -quiet $pattern] }
+            -through_pins { lappend args -through [get_pins -quiet $pattern] }
+        }
+    }
+    return [find_timing_paths {*}$args -path_delay $side -corner $corner \
+                -group_path_count 100000 -endpoint_path_count 1]
+}
+
+# Worst setup at SS, worst hold at FF and the hold buffers on the worst
+# hold path of every endpoint, for each class
+proc note_feeder_classes {label} {
+    foreach {class filters} $::feeder_classes {
+        set setup ""
+        foreach path_end [class_paths $filters max SS] {
+            set slack [get_property $path_end slack]
+            if {$setup eq "" || $slack < $setup} {
+                set setup $slack
+            }
+        }
+        set hold ""
+        set buffers {}
+        set endpoints 0
+        foreach path_end [class_paths $filters min FF] {
+            incr endpoints
+            set slack [get_property $path_end slack]
+            if {$hold eq "" || $slack < $hold} {
+                set hold $slack
+            }
+            foreach pin [[$path_end path] pins] {
+                set name [get_full_name [$pin instance]]
+                if {[regexp {(^|/)hold\d+$} $name]} {
+                    dict set buffers $name 1
+                }
+            }
+        }
+        if {!$endpoints} {
+            error "feeder class $class has no paths"
+        }
+        note [format "%-23s %-19s setup SS %+6.1f hold FF %+6.1f ps, %4d endpoints, %4d hold buffers" \
+            $label $class $setup $hold $endpoints [dict size $buffers]]
+    }
+}
+
+# Clock arrival of the port registers against the mean of every rx_clk
+# register of the top, as the port budgets count it, with each feeder
+# slice's mean arrival
+set port_register_groups {
+    "FFE inputs"  {^smp_}
+    "FFE outputs" {^(ffe_err_sign|u_valid)}
+    "FEC outputs" {^fec_}
+}
+
+proc port_register_names {} {
+    set names {}
+    set inputs [get_ports {ffe_sample[*] ffe_valid}]
+    foreach path_end [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+        dict set names [get_full_name [[get_property $path_end endpoint] instance]] 1
+    }
+    set outputs [get_ports {ffe_err_sign[*] ffe_err_valid fec_*}]
+    foreach path_end [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1] {
+        dict set names [get_full_name [[get_property $path_end startpoint] instance]] 1
+    }
+    return [dict keys $names]
+}
+
+proc note_port_registers {label} {
+    set window [expr {0.05 * [get_property [get_clocks rx_clk] period]}]
+    lassign [::clock_arrival::measure rx_clk] name pins means
+    set arrival {}
+    dict for {pin corners} $pins {
+        dict for {corner time} $corners {
+            dict set arrival $corner [get_full_name [$pin instance]] [expr {$time * 1e12}]
+        }
+    }
+    set registers [port_register_names]
+    dict for {corner times} $arrival {
+        set mean [expr {[dict get $means $corner] * 1e12}]
+        set values [dict values $times]
+        note [format "%-23s %s mean %5.1f ps, registers %5.1f to %5.1f ps, skew %5.1f ps, %d registers" \
+            $label $corner $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] [llength $values]]
+        for {set lane 0} {$lane < 8} {incr lane} {
+            set slice {}
+            for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
+                lappend slice [dict get $times "smp_data\[$bit\]_reg"]
+            }
+            note [format "  feeder slice %d         %s min %5.1f mean %5.1f max %5.1f ps, %+5.1f ps from the mean" \
+                $lane $corner [tcl::mathfunc::min {*}$slice] [expr {[tcl::mathop::+ {*}$slice] / 64.0}] \
+                [tcl::mathfunc::max {*}$slice] [expr {[tcl::mathop::+ {*}$slice] / 64.0 - $mean}]]
+        }
+        set worst {0 none}
+        foreach {group pattern} $::port_register_groups {
+            set offsets {}
+            foreach register $registers {
+                if {![regexp $pattern $register]} continue
+                if {![dict exists $times $register]} {
+                    error "port register $register has no rx_clk arrival at $corner"
+                }
+                set offset [expr {[dict get $times $register] - $mean}]
+                lappend offsets $offset
+                if {abs($offset) > abs([lindex $worst 0])} {
+                    set worst [list $offset $register]
+                }
+            }
+            if {![llength $offsets]} {
+                error "no port register in group $group"
+            }
+            note [format "  %-21s %s offset %+5.1f to %+5.1f ps from the mean, %d registers" \
+                $group $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [llength $offsets]]
+        }
+        note [format "  %-21s %s %+5.1f ps at %s (window %.1f ps)%s" "worst port register" $corner \
+            {*}$worst $window [expr {abs([lindex $worst 0]) > $window ? ", OUTSIDE" : ""}]]
     }
 }

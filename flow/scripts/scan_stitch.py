@@ -3,6 +3,7 @@
 # scan_stitch.py : stitch scan chains by placement
 # =============================================================================
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -328,6 +329,85 @@ def plan_domain(block, units, flops, chain_ids):
     return edge, plan
 
 
+# -----------------------------------------------------------------------------
+# Clock taps
+# -----------------------------------------------------------------------------
+# The top's clock stage hangs each register on a tap: the nearest tile clock
+# pin's lane, on its side of the tile row (south, north, or west of the row),
+# with the feeder registers of a south side on a tap of their own. The same
+# rule is applied here to the placed registers.
+class ClockTaps:
+    def __init__(self, block, feeder_pattern=None):
+        self.pins = {}
+        self.feeder_pattern = feeder_pattern
+        boxes = []
+        for inst in block.getInsts():
+            match = re.search(r"(?:^|[./])u_lane(\d+)(?:$|[./])", inst.getName())
+            clock = inst.findITerm("rx_clk")
+            if not inst.getMaster().isBlock() or match is None or clock is None:
+                continue
+            found, x, _ = clock.getAvgXY()
+            if not found:
+                raise ScanStitchError(f"{inst.getName()}/rx_clk has no pin shape")
+            self.pins[int(match.group(1))] = x
+            boxes.append(inst.getBBox())
+        if boxes:
+            self.middle = (max(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) / 2
+            self.west = min(box.xMin() for box in boxes)
+            self.west_lane = min(self.pins)
+        self.domain = None
+        if self.pins:
+            inst = [inst for inst in block.getInsts()
+                    if inst.getMaster().isBlock() and inst.findITerm("rx_clk")][0]
+            self.domain = clock_domain(inst.findITerm("rx_clk").getNet(), {})[0]
+
+    def group(self, inst):
+        x, y = inst.getLocation()
+        best = None
+        for lane in sorted(self.pins):
+            distance = abs(x - self.pins[lane])
+            if best is None or distance < best[0]:
+                best = (distance, lane)
+        lane = best[1]
+        side = "south" if y < self.middle else "north"
+        if x < self.west:
+            lane, side = self.west_lane, "west"
+        if side == "south" and self.feeder_pattern \
+                and fnmatch.fnmatchcase(inst.getName(), self.feeder_pattern):
+            side = "feed"
+        return lane, side
+
+
+def hops_between_taps(order, flops, taps):
+    groups = [taps.group(flops[name]) for name in order]
+    return sum(1 for first, second in zip(groups, groups[1:]) if first != second)
+
+
+def plan_by_taps(units, flops, chain_ids, taps):
+    # Lanes are cut into chains from west to east. Inside a chain the north
+    # and west registers come first (west to east), then the south ones (east
+    # to west) and the feeder registers last (west to east), so that a hop
+    # between taps never leaves the feeder tap, whose clock leads the others.
+    group_of = {id(unit): taps.group(flops[unit[0]]) for unit in units}
+    position = {id(unit): center(flops[unit[0]]) for unit in units}
+    side_rank = {"west": 0, "north": 1, "south": 2, "feed": 3}
+    ordered = sorted(units, key=lambda unit: (group_of[id(unit)][0],
+                                              side_rank[group_of[id(unit)][1]],
+                                              position[id(unit)][0]))
+    plan = {}
+    for chain, group in zip(chain_ids, balanced_cuts(ordered, len(chain_ids))):
+        parts = {side: [] for side in side_rank}
+        for unit in group:
+            parts[group_of[id(unit)][1]].append(unit)
+        path = []
+        for side, reverse in (("west", False), ("north", False), ("south", True), ("feed", False)):
+            members = sorted(parts[side], key=lambda unit: (group_of[id(unit)][0] * (-1 if reverse else 1),
+                                                             position[id(unit)][0] * (-1 if reverse else 1)))
+            path += members
+        plan[chain] = [name for unit in path for name in unit]
+    return plan
+
+
 def fix_chain_end(order, first_stages):
     # A first stage left without its second stage moves to the chain's head.
     for _ in range(len(order)):
@@ -542,7 +622,7 @@ def block_chains(block, own_chains, block_reports):
 # Stitch
 # -----------------------------------------------------------------------------
 def stitch_chains(block, chain_plan=None, report_path=None, block_reports=None,
-                  scan_enable_port="scan_en"):
+                  scan_enable_port="scan_en", feeder_pattern=None):
     design = block.getName()
     # Scan wiring joins flat nets only and leaves the module nets of a
     # hierarchical database alone, so the result must be read flat.
@@ -592,6 +672,7 @@ def stitch_chains(block, chain_plan=None, report_path=None, block_reports=None,
             raise ScanStitchError(f"clock {domain} has too few flops for its chains")
 
     first_stages, successor = synchronizer_links(flops, domains)
+    taps = ClockTaps(block, feeder_pattern)
 
     # Partition, order and wire
     rows = {}
@@ -599,14 +680,17 @@ def stitch_chains(block, chain_plan=None, report_path=None, block_reports=None,
         names = sorted(population[domain])
         units = build_units(names, successor)
         edge, plan = plan_domain(block, units, flops, chain_ids)
+        if taps.domain == domain:
+            plan = plan_by_taps(units, flops, chain_ids, taps)
         for chain in chain_ids:
             order = fix_chain_end(plan[chain], first_stages)
             wire_chain(block, chain, order, flops)
             if trace_chain(block, chain) != order:
                 raise ScanStitchError(f"chain {chain} does not trace as planned")
+            hops = hops_between_taps(order, flops, taps) if taps.domain == domain else 0
             print(f"scan_stitch: chain {chain}, {len(order)} flops, "
                   f"{wire_length(order, flops, block.getDbUnitsPerMicron()):.0f} um "
-                  f"between flops")
+                  f"between flops, {hops} hops between clock taps")
             rows[chain] = {"domain": domain, "length": len(order),
                            "inversions": len(order), "first": order[0],
                            "last": order[-1]}
@@ -675,6 +759,8 @@ def main(argv=None):
                         help="master=chain report of a hardened block, by default "
                              "BUILD_DIR/../MASTER/reports/scan_chains.rpt")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--feeder-registers", default=os.environ.get("FEEDER_REGISTERS"),
+                        help="pattern of the registers on the feeder clock taps")
     args = parser.parse_args(argv)
     build = os.environ.get("BUILD_DIR")
     if args.report is None:
@@ -705,7 +791,7 @@ def main(argv=None):
         block_reports[master] = path
     try:
         stitch_chains(block, parse_chains(args.chains), args.report,
-                      block_reports, args.scan_enable)
+                      block_reports, args.scan_enable, args.feeder_registers)
     except ScanStitchError as error:
         print(f"scan_stitch: {error}", file=sys.stderr)
         return 1

@@ -29,8 +29,14 @@ def may_follow(first, second):
     return data is None or data != first.findITerm("QN").getNet()
 
 
-def best_splice(order, flops, spare):
+# A splice that adds a hop between two clock taps costs as much as this much
+# more wire, in um.
+TAP_HOP_COST = 200
+
+
+def best_splice(order, flops, spare, taps=None, microns=1000):
     point = stitch.center(spare)
+    group = taps.group(spare) if taps else None
     best = None
     for index in range(len(order) - 1):
         first, second = flops[order[index]], flops[order[index + 1]]
@@ -38,6 +44,10 @@ def best_splice(order, flops, spare):
             continue
         a, b = stitch.center(first), stitch.center(second)
         cost = distance(a, point) + distance(point, b) - distance(a, b)
+        if taps:
+            before, after = taps.group(first), taps.group(second)
+            hops = (before != group) + (group != after) - (before != after)
+            cost += hops * TAP_HOP_COST * microns
         if best is None or cost < best[0]:
             best = (cost, index + 1)
     if best is None:
@@ -156,7 +166,7 @@ def assign(cost):
     return {owner[column] - 1: column - 1 for column in range(1, size + 1)}
 
 
-def add_spares(block, report_path):
+def add_spares(block, report_path, feeder_pattern=None):
     design = block.getName()
     plan = stitch.CHAINS.get(design)
     if plan is None:
@@ -184,8 +194,11 @@ def add_spares(block, report_path):
 
     flops = {inst.getName(): inst for inst in block.getInsts()
              if stitch.SCAN_FLOP.match(stitch.master_name(inst))}
+    taps = stitch.ClockTaps(block, feeder_pattern)
+    microns = block.getDbUnitsPerMicron()
     added = {}
     for domain, chain_ids in plan.items():
+        domain_taps = taps if taps.domain == domain else None
         # Lengths come from the database, since a rerun of this stage finds the
         # report already counting its spares.
         orders = {}
@@ -199,8 +212,8 @@ def add_spares(block, report_path):
 
         # Squared wire added, so that no flop takes a long detour. Idle rows
         # may fill only the optional slots.
-        microns = block.getDbUnitsPerMicron()
-        offers = {(spare.getName(), chain): (best_splice(orders[chain], flops, spare)[0] / microns) ** 2
+        offers = {(spare.getName(), chain):
+                  (best_splice(orders[chain], flops, spare, domain_taps, microns)[0] / microns) ** 2
                   for spare in found for chain in chain_ids}
         matrix = [[offers[(spare.getName(), chain)] for chain, _ in slots] for spare in found]
         matrix += [[1e12 if needed else 0.0 for _, needed in slots]
@@ -213,7 +226,7 @@ def add_spares(block, report_path):
         for name in sorted(chosen):
             chain = chosen[name]
             spare = flops[name]
-            cost, index = best_splice(orders[chain], flops, spare)
+            cost, index = best_splice(orders[chain], flops, spare, domain_taps, microns)
             splice(block, spare, flops[orders[chain][index]])
             orders[chain].insert(index, name)
             added[chain] = added.get(chain, 0) + 1
@@ -225,8 +238,9 @@ def add_spares(block, report_path):
                 raise SpareChainError(f"chain {chain} does not trace as spliced")
             rows[chain]["length"] = len(orders[chain])
             rows[chain]["inversions"] = len(orders[chain])
+            hops = stitch.hops_between_taps(orders[chain], flops, domain_taps) if domain_taps else 0
             print(f"spare_chains: chain {chain}, {added.get(chain, 0)} spares, "
-                  f"{len(orders[chain])} flops")
+                  f"{len(orders[chain])} flops, {hops} hops between clock taps")
     return {chain: rows[chain] for chain_ids in plan.values() for chain in chain_ids}
 
 
@@ -253,6 +267,8 @@ def main(argv=None):
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--report", help="by default BUILD_DIR/reports/scan_chains.rpt")
+    parser.add_argument("--feeder-registers", default=os.environ.get("FEEDER_REGISTERS"),
+                        help="pattern of the registers on the feeder clock taps")
     args = parser.parse_args(argv)
     if args.report is None:
         if not os.environ.get("BUILD_DIR"):
@@ -266,7 +282,7 @@ def main(argv=None):
         print("spare_chains: no design loaded", file=sys.stderr)
         return 1
     try:
-        rows = add_spares(block, args.report)
+        rows = add_spares(block, args.report, args.feeder_registers)
     except (SpareChainError, stitch.ScanStitchError) as error:
         print(f"spare_chains: {error}", file=sys.stderr)
         return 1

@@ -90,13 +90,16 @@ foreach iterm [$root_net getITerms] {
         set lane $west_lane
         set side west
     }
+    if {$side eq "south" && [string match $::env(FEEDER_REGISTERS) $name]} {
+        set side feed
+    }
     dict lappend lane_sinks ${lane}_$side $iterm
 }
 if {[dict size $tile_pins] != [llength $lanes]} {
     error "rx_clk reaches [dict size $tile_pins] of [llength $lanes] tile clock pins"
 }
 proc lane_sides {lane} {
-    return [expr {$lane eq $::west_lane ? {south north west} : {south north}}]
+    return [expr {$lane eq $::west_lane ? {south feed north west} : {south feed north}}]
 }
 set groups {}
 foreach lane $lanes {
@@ -301,6 +304,9 @@ set delay_cells 0
 foreach group $groups {
     set lane [lindex [split $group _] 0]
     set target [expr {[pin_arrival [dict get $tile_pins $lane] SS] + $tile_insertion}]
+    if {[string match *_feed $group]} {
+        set target [expr {$target - $::env(FEEDER_CLOCK_LEAD)}]
+    }
     set tap [dict get $lane_taps $group]
     set mean [lindex [group_arrivals $group SS] 1]
     set count 0
@@ -491,6 +497,9 @@ detailed_placement
 estimate_parasitics -placement
 note_timing "after hold repair"
 note_lanes "final"
+note_port_registers "final"
+note_feeder_classes "final"
+note_tap_hops "final"
 
 check_placement -verbose
 check_supplies
@@ -509,4 +518,21 @@ exec python3 tools/check_log.py $shift_log
 set shift [open $build/reports/4_cts_shift.rpt]
 puts -nonewline $report_file [read $shift]
 close $shift
+
+# =============================================================================
+# Port registers at every corner
+# =============================================================================
+# One session a corner, since a session with several corners loaded mixes
+# their clock latencies.
+foreach corner $::env(VIEW_CORNERS) {
+    set corner_log $build/logs/4_cts_clock_$corner.log
+    exec env STAGE_INPUT=$::env(STAGE_OUTPUT) STAGE_REPORT=$build/reports/4_cts_clock_$corner.rpt \
+        CORNERS=$corner STAGE_COMMON=flow/veranda_dfe/top_common.tcl \
+        openroad -no_splash -no_init -threads $::env(FLOW_THREADS) -exit flow/veranda_dfe/clock_corner.tcl \
+        >& $corner_log
+    exec python3 tools/check_log.py $corner_log
+    set clock_report [open $build/reports/4_cts_clock_$corner.rpt]
+    puts -nonewline $report_file [read $clock_report]
+    close $clock_report
+}
 close $report_file

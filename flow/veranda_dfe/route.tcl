@@ -13,6 +13,7 @@ proc repair_timing {args} {
     repair_timing_all {*}$args
     if {"-hold" in $args} {
         repair_scan_hold
+        repair_tap_hops
     }
 }
 
@@ -53,10 +54,56 @@ proc repair_scan_hold {} {
         $added {*}$worst $margin]
 }
 
+# Scan hops between two clock taps share only the tree's first node, and
+# extraction reads their hold below the estimate. Each one below the hold
+# margin plus ROUTE_TAP_HOP_GAP at FF takes delay buffers beside its capture
+# pin until it reaches that.
+proc repair_tap_hops {} {
+    set target [expr {$::env(HOLD_MARGIN) + $::env(ROUTE_TAP_HOP_GAP)}]
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    set hops [tap_hops]
+    set added 0
+    set buffered 0
+    set worst ""
+    set index 0
+    foreach hop $hops {
+        lassign $hop launch capture
+        set count 0
+        while {[set slack [tap_hop_hold $capture]] < $target && $count < 4} {
+            lassign [[$capture findITerm SI] getAvgXY] found x y
+            if {!$found} {
+                lassign [$capture getLocation] x y
+            }
+            insert_buffer -buffer_cell $::env(ROUTE_TAP_HOP_BUFFER) \
+                -load_pins [sta::find_pin "[$capture getName]/SI"] \
+                -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+                -buffer_name hold_tap_hop_${index}_$count -net_name hold_tap_hop_${index}_${count}_net
+            incr count
+        }
+        if {$count} {
+            incr buffered
+            incr added $count
+        }
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [$capture getName]]
+        }
+        incr index
+    }
+    if {$worst eq ""} {
+        set worst {0 none}
+    }
+    note [format "scan hops between taps  %d, %d buffered with %d delay buffers, worst FF %+.1f ps at %s (target %s ps)" \
+        [llength $hops] $buffered $added {*}$worst $target]
+}
+
 # The router stops after ROUTE_END_ITER passes, and what it leaves is
-# reported for sign-off's DRC to judge.
+# reported for sign-off's DRC to judge. The figures at global route come
+# ahead of it.
 rename detailed_route detailed_route_uncapped
 proc detailed_route {args} {
+    note_feeder_classes "global route"
+    note_tap_hops "global route"
+    note_cells
     detailed_route_uncapped {*}$args -droute_end_iter $::env(ROUTE_END_ITER)
 }
 

@@ -187,3 +187,102 @@ proc port_register_distance {pattern} {
     return [list [llength $distances] [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] \
                 [tcl::mathfunc::max {*}$distances]]
 }
+
+# =============================================================================
+# Clock taps and scan hops
+# =============================================================================
+# The tap of a register is the clock_lane_* buffer above it, found through
+# the tree's buffers.
+proc clock_tap {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set seen {}
+    while {$net ne "NULL"} {
+        set name [$net getName]
+        if {[dict exists $::tap_of_net $name]} {
+            set tap [dict get $::tap_of_net $name]
+            break
+        }
+        lappend seen $name
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set tap ""
+            break
+        }
+        set cell [$driver getInst]
+        if {[regexp {^clock_lane_(.+)$} [$cell getName] -> tap]} {
+            break
+        }
+        set input [$cell findITerm A]
+        if {$input eq "NULL"} {
+            set tap ""
+            break
+        }
+        set net [$input getNet]
+    }
+    foreach name $seen {
+        dict set ::tap_of_net $name $tap
+    }
+    return $tap
+}
+set tap_of_net {}
+
+proc is_register {inst} {
+    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# {launch capture launch_tap capture_tap} for every scan hop whose two
+# registers hang on different taps. Hold and repair buffers on the scan net
+# are passed through.
+proc tap_hops {} {
+    set ::tap_of_net {}
+    set hops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_register $inst]} continue
+        set scan_input [$inst findITerm SI]
+        if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} continue
+        set net [$scan_input getNet]
+        set launch ""
+        for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            if {[is_register $cell]} {
+                set launch $cell
+                break
+            }
+            set input [$cell findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+        if {$launch eq ""} continue
+        set capture_tap [clock_tap $inst]
+        set launch_tap [clock_tap $launch]
+        if {$capture_tap ne "" && $launch_tap ne "" && $capture_tap ne $launch_tap} {
+            lappend hops [list $launch $inst $launch_tap $capture_tap]
+        }
+    }
+    return $hops
+}
+
+# Worst FF hold of each scan hop between taps, into the capture's SI pin
+proc tap_hop_hold {capture} {
+    set pin [sta::find_pin "[$capture getName]/SI"]
+    if {$pin eq "NULL"} {
+        error "no timing pin [$capture getName]/SI"
+    }
+    set path_end [lindex [find_timing_paths -through $pin -path_delay min -corner FF] 0]
+    if {$path_end eq ""} {
+        error "no hold path through [$capture getName]/SI"
+    }
+    return [get_property $path_end slack]
+}
+
+proc note_tap_hops {label} {
+    set hops [tap_hops]
+    note [format "%-23s %d scan hops between clock taps" $label [llength $hops]]
+    foreach hop $hops {
+        lassign $hop launch capture launch_tap capture_tap
+        note [format "  %-8s to %-8s %s to %s, hold FF %+.1f ps" $launch_tap $capture_tap \
+            [$launch getName] [$capture getName] [tap_hop_hold $capture]]
+    }
+}
