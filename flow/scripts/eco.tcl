@@ -29,11 +29,14 @@ set fast [sta::find_scene FF]
 # swaps cells on the paths below ECO_SETUP_TARGET at SS to a faster flavour
 # of the same footprint, until the worst path reaches it. A swap moves no
 # pin and needs no new routing, and each net keeps its extracted parasitics.
+# Hold repair after the tree places the kit's delay cells (HB*xp67), which
+# DONT_USE keeps from every other step. A placed delay cell may still take
+# another flavour of itself.
 proc faster_master {master} {
     foreach {slow_suffix fast_suffix} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
         if {[regsub "${slow_suffix}\$" $master $fast_suffix faster]} {
             foreach pattern $::env(DONT_USE) {
-                if {[string match $pattern $faster]} {
+                if {[string match $pattern $faster] && ![string match HB*xp67_ASAP7_75t_* $faster]} {
                     return "NULL"
                 }
             }
@@ -274,7 +277,7 @@ proc slower_master {master} {
     foreach {fast_suffix slow_suffix} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
         if {[regsub "${fast_suffix}\$" $master $slow_suffix slower]} {
             foreach pattern $::env(DONT_USE) {
-                if {[string match $pattern $slower]} {
+                if {[string match $pattern $slower] && ![string match HB*xp67_ASAP7_75t_* $slower]} {
                     return "NULL"
                 }
             }
