@@ -96,6 +96,8 @@ lane_CTS_INSERTION    := 250 265
 # and read 281.0 ps at the tree and 264.5 ps in the view (mean 272.0, latest
 # 280.3).
 lane_CTS_EXTRACTION_OFFSET := 28
+# CI sets this to 0 to keep the root delay buffers as first placed
+lane_CTS_DELAY_SEARCH := 1
 
 # =============================================================================
 # Post-tree repair

@@ -5,81 +5,123 @@
 set -u
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+# =============================================================================
+# Threads
+# =============================================================================
+# Thread counts are pinned, so that runs repeat and the groups below fit 15
+# cores: 10 for the tile flow, 4 for the function sign-off, and 1 for xstate
+# and then for the tile's early sign-off. The top's early sign-off runs alone
+# at the end, one core for each mode and corner.
+flow_threads=10
+function_cores=4
+lane_early_cores=1
+top_early_cores=6
+
+# A step that hangs is stopped and fails, so that the tally is still printed.
+step_limit=5400
+
+# =============================================================================
+# Steps
+# =============================================================================
+# Every step leaves its verdict, seconds and start in build/ci/steps, where
+# the tally reads it. A step that left nothing there has failed.
+steps=(model_test signoff_status vectors signoff_function xstate lane_gplace lane_early
+       lane_place lane_floorplan lane_cells lane_spares top_synth top_early)
+
+rm -rf build/ci
+mkdir -p build/ci/steps
+ci_start=$EPOCHSECONDS
 
 step() {
     local name=$1
     shift
-    local log=build/ci/$name.log
-    local start=$SECONDS
-    if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  $((SECONDS - start)) s"
-        tail -n 30 "$log"
-    fi
+    local start=$((EPOCHSECONDS - ci_start))
+    local verdict=PASS
+    timeout --kill-after=60 $step_limit "$@" > "build/ci/$name.log" 2>&1 || verdict=FAIL
+    local seconds=$((EPOCHSECONDS - ci_start - start))
+    echo "$verdict $seconds $start" > "build/ci/steps/$name"
+    printf '%s  %-16s %5d s   start %5d s\n' "$verdict" "$name" "$seconds" "$start"
+    [ "$verdict" = PASS ]
 }
 
 # =============================================================================
-# Function, in the background
+# Model, then function sign-off
 # =============================================================================
-# The mutation run repeats the bench many times, so it runs beside the flow.
-(signoff run signoff/veranda_dfe.toml --only lock,design,bench,mutants,coverage -j 4 \
-    --out build/signoff/ci_function > build/ci/signoff_function.log 2>&1
- echo $? > build/ci/signoff_function.rc) &
-function_job=$!
+# The vectors step rewrites tests/cases in place, and the bench reads them,
+# so the function sign-off starts after it.
+model_group() {
+    step model_test python3 model/test_model.py
+    step signoff_status tests/flow/signoff_status.sh build/ci/signoff_status
+    step vectors make --no-print-directory vectors-check
+    step signoff_function signoff run signoff/veranda_dfe.toml \
+        --only lock,design,bench,mutants,coverage -j $function_cores --out build/signoff/ci_function
+}
 
 # =============================================================================
-# Model
+# Tile flow and early sign-off of both levels
 # =============================================================================
-step model_test python3 model/test_model.py
-step vectors make --no-print-directory vectors-check
-step signoff_status tests/flow/signoff_status.sh build/ci/signoff_status
+# The tile's early sign-off reads the global placement while the flow goes on,
+# and the checks of the spares database run beside the tile's clock tree. That
+# tree serves only the top's early sign-off, so it keeps its root delay
+# buffers as first placed, which saves about ten minutes.
+lane_checks() {
+    step lane_floorplan openroad -python -no_splash -exit tools/check_floorplan.py \
+        lane build/dfe_lane/3_spares.odb
+    step lane_cells make --no-print-directory check-cells-lane CELLS_STAGE=3_spares
+    step lane_spares make --no-print-directory check-spares-lane SPARES_STAGE=3_spares
+}
+
+flow_group() {
+    step lane_gplace make --no-print-directory lane-gplace FLOW_THREADS=$flow_threads || return
+    step lane_early signoff run signoff/dfe_lane.toml --early build/dfe_lane/3_gplace.odb \
+        -j $lane_early_cores --out build/signoff/ci_lane_early &
+    if step lane_place make --no-print-directory lane-spares FLOW_THREADS=$flow_threads; then
+        lane_checks &
+        step top_synth make --no-print-directory top-synth top_TILE_SOURCE=cts \
+            lane_CTS_DELAY_SEARCH=0 FLOW_THREADS=$flow_threads &&
+            step top_early signoff run signoff/veranda_dfe.toml --early build/veranda_dfe/1_synth.v \
+                -D tile_views=build/veranda_dfe/views -j $top_early_cores --out build/signoff/ci_top_early
+    fi
+    wait
+}
 
 # =============================================================================
-# Tile flow and early sign-off
+# Groups
 # =============================================================================
-step lane_place make --no-print-directory lane-spares
-step lane_early signoff run signoff/dfe_lane.toml --early build/dfe_lane/3_gplace.odb \
-    -j 4 --out build/signoff/ci_lane_early
-step lane_floorplan openroad -python -no_splash -exit tools/check_floorplan.py lane build/dfe_lane/3_spares.odb
-step lane_cells make --no-print-directory check-cells-lane CELLS_STAGE=3_spares
-step lane_spares make --no-print-directory check-spares-lane SPARES_STAGE=3_spares
+model_group &
+step xstate make --no-print-directory xstate &
+flow_group &
+wait
 
 # =============================================================================
-# Unknown state after reset
+# Tally
 # =============================================================================
-step xstate make --no-print-directory xstate
-
-# =============================================================================
-# Top synthesis and early sign-off
-# =============================================================================
-step top_synth make --no-print-directory top-synth top_TILE_SOURCE=cts
-step top_early signoff run signoff/veranda_dfe.toml --early build/veranda_dfe/1_synth.v \
-    -D tile_views=build/veranda_dfe/views -j 4 --out build/signoff/ci_top_early
-
-# =============================================================================
-# Background results
-# =============================================================================
-wait "$function_job"
-cat build/ci/signoff_function.log > build/ci/function.log
-if [ "$(cat build/ci/signoff_function.rc 2>/dev/null)" = "0" ]; then
-    passed=$((passed + 1))
-    echo "PASS  signoff_function"
-else
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do
+    verdict=
+    [ -f "build/ci/steps/$name" ] && read -r verdict seconds start < "build/ci/steps/$name"
+    if [ "$verdict" = PASS ]; then
+        passed=$((passed + 1))
+        continue
+    fi
+    [ -n "$verdict" ] || echo "FAIL  $name  did not run"
     failed=$((failed + 1))
-    failures+=("signoff_function")
-    echo "FAIL  signoff_function"
-    tail -n 30 build/ci/signoff_function.log
+    failures+=("$name")
+done
+
+for name in "${failures[@]}"; do
+    if [ -f "build/ci/$name.log" ]; then
+        echo "--- $name"
+        tail -n 30 "build/ci/$name.log"
+    fi
+done
+if [ -f build/ci/signoff_function.log ]; then
+    grep -E "^(PASS|FAIL|ERROR|SIGNOFF)|survivor|figures" build/ci/signoff_function.log
 fi
-grep -E "^(PASS|FAIL|ERROR|SIGNOFF)|survivor|figures" build/ci/signoff_function.log
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "total $((EPOCHSECONDS - ci_start)) s, $flow_threads flow threads"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -155,8 +155,10 @@ while {$latency_min < $insertion_floor && $delay_cells < 24} {
 }
 
 # Each buffer adds 17 to 32 ps, more than the guard, so the last two take the
-# sizes and flavours that clear the floor with the least latency.
-if {$delay_cells} {
+# sizes and flavours that clear the floor with the least latency. CI leaves
+# the search out (CTS_DELAY_SEARCH = 0), because its tree serves only the
+# top's early sign-off, and the search takes most of the stage.
+if {$delay_cells && $::env(CTS_DELAY_SEARCH)} {
     set stage [list $buffer]
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match clock_delay_* [$inst getName]] && $inst ne $buffer && [llength $stage] < 2} {
