@@ -176,13 +176,21 @@ proc drive_group {group input level} {
     foreach lane $group {
         [dict get $::tile_pins $lane] connect $net
     }
-    set taps [clock_buffer clock_taps_${level}_[lindex $group 0] $::trunk_master \
-        [expr {$x + [dbu $::env(TAP_DRIVER_OFFSET)]}] $::trunk_y $input]
-    foreach lane $group {
-        foreach side [lane_sides $lane] {
-            lassign [sink_centre [dict get $::lane_sinks ${lane}_$side]] tap_x tap_y
-            set tap [clock_buffer clock_lane_${lane}_$side $::tap_master $tap_x $tap_y $taps]
-            dict set ::lane_taps ${lane}_$side $tap
+    # The feeder strip's taps lie beside the node and the others across the
+    # tile row or in the west block, so each kind has a driver of its own.
+    # On one shared net the placement estimate gave the near taps the slew
+    # of the whole net, and extraction read them up to 47 ps earlier than the
+    # tree stage had balanced them (run revd-1).
+    foreach strip {south north} offset {1 2} {
+        set taps [clock_buffer clock_taps_${level}_[lindex $group 0]_$strip $::trunk_master \
+            [expr {$x + $offset * [dbu $::env(TAP_DRIVER_OFFSET)]}] $::trunk_y $input]
+        foreach lane $group {
+            foreach side [lane_sides $lane] {
+                if {($side in {south feed}) != ($strip eq "south")} continue
+                lassign [sink_centre [dict get $::lane_sinks ${lane}_$side]] tap_x tap_y
+                set tap [clock_buffer clock_lane_${lane}_$side $::tap_master $tap_x $tap_y $taps]
+                dict set ::lane_taps ${lane}_$side $tap
+            }
         }
     }
 }
