@@ -345,3 +345,49 @@ F5    low       With the new refusal term, the IDLE         The patch removes th
                 never be taken, and its mutant could not
                 be killed.
 ====  ========  ==========================================  ===============================================  ============================
+
+9 Review of revision D
+======================
+
+Revision D opens the input window of the FFE feeder registers with a clock
+lead, keeps scan hops within one clock tap, gives each hold path of the eco
+stage its own floor and runs CI side by side (``doc/plan.rst``, section 12).
+Its cases are numbered D1 to D4 within this section. Release 2.3 is not made
+yet, so the runs named are development runs of
+``runs/2026-12-27_revision_d.rst``.
+
+====  ========  ==========================================  ===============================================  ============================
+id    severity  failing case                                fix                                              test or run
+====  ========  ==========================================  ===============================================  ============================
+D1    high      The port budgets count from the register    The lead is derived against the mean as          ``revd-1``: the tree stage
+                nearest the mean arrival of the top's       sign-off recomputes it (specification, section   read the feeder slices -18.1
+                ``rx_clk`` registers. A lead on the         12.2). The tree stage reports each feeder        to -26.3 ps from the mean at
+                feeder taps moves that mean, so the         slice's arrival, every port register's offset    SS; extraction read -47.9
+                inputs gain less than the lead and the      from the mean at SS, TT and FF and the           ps, and sign-off's port
+                other port registers drift towards the      domain's skew. ``[[timing.offset]]`` is not      register check failed.
+                45.2 ps window.                             used.                                            ``revd-2``, with the feeder
+                                                                                                             strip's taps on a driver of
+                                                                                                             their own: -31.9 ps, check
+                                                                                                             passes. Open until the
+                                                                                                             release run.
+D2    medium    Hold repair worked to +15 ps by the         The classes that the lead touches are judged     ``revd-2``: FFE inputs
+                global-route estimate, and extraction       at global route against aim plus gap, and        +16.7 / +18.5 ps at global
+                read a hop between taps 11 ps lower. With   reported by the tree, route and eco stages.      route, +22.5 / -1.7 ps
+                the lead the FFE inputs are timed between                                                    extracted. The gap was 20
+                clock paths that share only the trunk.                                                       ps on lane 6, because
+                                                                                                             extraction reads the north
+                                                                                                             taps, which set the mean,
+                                                                                                             up to 38 ps earlier than
+                                                                                                             the estimate. Open.
+D3    medium    CI was timed beside a release build.        Not taken as a change of aim. CI is timed        CI timed alone on an idle
+                                                            alone, with each step's time and start.          machine (run record,
+                                                                                                             section 8).
+D4    low       A single hold floor fails one way or the    Each hold path has its own floor, the lower of   ``revd-eco-21``: release
+                other.                                      its hold before the swaps and +5 ps at FF. The   2.1's routed top +7.3 ps
+                                                            stage reports swaps kept and undone and the      (was +4.4 ps), 45 undone
+                                                            paths that stopped it.                           (was 600); ``revd-1``:
+                                                                                                             +10.0 ps, none undone.
+                                                                                                             With delay cells swapped
+                                                                                                             the release 2.1 layout
+                                                                                                             ended at -12.1 ps (open).
+====  ========  ==========================================  ===============================================  ============================

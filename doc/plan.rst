@@ -1093,3 +1093,141 @@ eight, and the route stage's own comparison with release 2.1's DEF stops on
 any such net. A trial run with M1 to M7 all in ``layers``
 (``eco2-1``) failed M1, V1, M2, V2 and M3, each on the plan's
 changed nets and on no other net, as any routed change must.
+
+12 Revision D
+=============
+
+Revision D rebuilds the top from sources that hold ECO 2's function. It
+opens the input window of the FFE feeder registers with a clock lead, keeps
+scan hops within one clock tap, gives every hold path of the eco stage a
+floor of its own, and brings CI within its 20 minutes. The targets, locked
+limits, clocks, modes, ports, pins, outlines, register map and interface are
+those of sections 1 to 11, with release 2.2's function. The tile does not
+change, so its database and views are release 2.1's.
+
+12.1 Function from the sources
+------------------------------
+
+ECO 2's patches are applied to the RTL, model, generator, vectors and bench,
+as revision B took ECO 1's. The bench's eleven runs, ``unmapped`` among
+them, pass on the RTL. The ECO's make stages, patches, digests and sign-off
+configuration applied to release 2.1's database and have left the tree.
+They still build from release 2.2's commit (``16c3143``, tag
+``release-2.2``). The scripts for later metal changes stay in
+``eco/scripts``, and the bad-input tests of ``check-spares --used`` and of
+``rerouted_nets.py --strict`` run on the top's own final layout, which uses
+no spare and is its own start layout. The top is placed anew, so every spare
+set is whole again.
+
+12.2 Feeder clock lead
+----------------------
+
+An FFE input (``ffe_sample``, ``ffe_valid``) has 587 ps of maximum and 0 ps
+of minimum input delay, counted from the register nearest the mean arrival
+of the top's ``rx_clk`` registers. Its feeder flop's clock was balanced to
+that arrival, so hold at FF needs the input path to outlast the flop's hold
+time, 10 ps of uncertainty and the OCV of the two clock paths, which share
+the trunk only. Hold repair met that with about three delay cells on every
+input path, and a delay cell is two to three times slower at SS, so the
+same paths held only about 11 ps of setup and hold together in release 2.1
+(setup +4.4 ps at SS, hold +6.6 ps at FF by the eco stage's extraction).
+
+The feeder registers (``smp_*``) therefore hang on a tap of their own in
+each lane, whose chain of delay buffers stops ``FEEDER_CLOCK_LEAD`` short of
+the lane's target at SS. The error-sign and reset registers of the feeder
+strip stay on the lane's south tap, because their paths need the opposite
+sign: ``err_sign`` from the tile is captured there, and ``ffe_err_sign``
+leaves with a minimum output delay of 0 ps. The lead is sized from the
+following figures.
+
+- The feeder registers are 513 of the top's 2,825 ``rx_clk`` registers
+  (f = 0.18). A lead L moves the mean, and the reference register with it,
+  by f x L, so the feeder flops move by (1 - f) x L against the reference
+  and every other port register by f x L the other way.
+- With 5% OCV on the clock paths, the capture clock of an input moves
+  0.95 x (1 - f) x L for setup and 1.05 x (1 - f) x L for hold. Setup at SS
+  loses 0.78 x L(SS), and hold at FF gains 0.86 x L(FF).
+- The lead is made by leaving delay buffers out of the tap's chain, and
+  these are about 1.8 times slower at SS than at FF. The hold that is gained
+  at FF lets repair leave out delay cells that are two to three times slower
+  at SS, so the input window at SS gains about 0.4 to 0.65 x L(SS).
+- The feeder flops drive the tile's ``smp_data`` pins, whose hold at FF was
+  +29.6 ps. The lead takes 1.05 x L(FF) from it, so L(FF) must stay below
+  about 23 ps to keep +5 ps there without hold buffers.
+- Every port register must stay within 5% of the period (45.2 ps) of the
+  mean at every corner. The feeder flops lay between -4.1 and +14.4 ps of
+  it at SS and between -8.0 and +4.7 ps at FF, so L(SS) may reach about
+  50 ps before the earliest of them leaves that window.
+- The SRAMs lead their registers by 55 ps at SS, and the domain's skew of
+  100 ps counts from them. A feeder lead below theirs leaves the skew as it
+  is.
+
+A lead of 30 ps at SS (about 17 ps at FF) meets every bound: the input
+window gains 12 to 20 ps for the 15 ps that the aims need after extraction,
+the feeder flops sit about 25 ps ahead of the mean at SS and 14 ps at FF,
+the tile's ``smp_data`` pins keep about 12 ps of hold at FF, and no other
+port register moves more than 6 ps.
+
+The feeder strip's taps of a lane pair (south and feeder) hang on a driver
+of their own, and the north and west taps on another. On one net with all
+seven taps, the placement estimate gave the near taps the slew of the whole
+net, and extraction read them up to 47 ps earlier than the tree stage had
+balanced them, which took lane 0's feeder slice out of the port register
+window (run ``revd-1``). Extraction still reads every tap earlier than the
+estimate, by 3 to 23 ps on the feeder strip and 12 to 38 ps on the north
+taps depending on the lane pair (run ``revd-2``), so the lead seen at
+sign-off differs from lane to lane. The tree stage's balancing does not yet
+allow for that.
+
+The eco stage may give a placed delay cell (HB*xp67) a faster or slower
+flavour of itself, although DONT_USE keeps those cells from every other
+step. Each FFE input carries one such cell from the tree stage's hold
+repair, and without that swap its setup cannot reach the aim.
+
+12.3 Scan hops between clock taps
+---------------------------------
+
+A scan hop between two clock taps is timed between clock paths that share
+only the trunk, so OCV counts on most of both, and extraction read such a
+hop 11 ps below the estimate that hold repair had worked to in release 2.1
+(``fec_symbol[126]_reg`` of lane 4 to ``fec_valid[11]_reg`` of lane 3,
++0.9 ps at FF). Release 2.1's stitching cut the ``rx_clk`` registers into
+seven bands along the west edge, and each chain crossed every lane, with
+127 hops between taps in the final layout.
+
+The stitching now assigns every register to its tap by the clock stage's
+rule (the nearest tile pin's lane, its side of the tile row, the west block
+and the feeder registers apart) and cuts the lanes into seven balanced
+chains from west to east. Inside a chain the north and west registers come
+first, then the south ones and last the feeder registers, so that no hop
+leaves the feeder tap, whose clock leads the others. A spare flop joins its
+chain where it adds no hop between taps, unless that costs more than 200 um
+of wire. Each chain then holds three to five hops between taps, 26 in all,
+and each is listed in the tree and route stages' reports. The route stage
+gives every hop between taps that lies below the hold margin plus 11 ps at
+FF delay buffers beside its capture pin, until it reaches that.
+
+12.4 Hold floor of the eco stage
+--------------------------------
+
+The eco stage's setup swaps shorten the hold paths through the swapped
+cells. Each hold path at SS and FF now has a floor of its own, the lower of
+its slack before the swaps and the hold target of +5 ps, so that setup may
+use a path's hold above the target and never below it, and a path already
+below the target never falls further. A swap on a path below its floor goes
+back and is not tried again. The stage reports the swaps kept and undone in
+each pass and the paths that stopped it.
+
+12.5 CI time
+------------
+
+CI starts three groups at once: the model self-test, the vector check and
+then the function sign-off with mutants and coverage; the four-state check;
+and the tile flow through global placement and on to the top's synthesis
+and both early sign-offs. Thread counts are pinned (10 for the flow, 4 for
+the function sign-off, 1 and 6 for the early sign-offs), so that the groups
+fit 15 cores and a run repeats exactly. The tile's clock tree that the top's
+early sign-off needs keeps its root delay buffers as first placed, because
+the search for the last two (64 pairs) took most of the stage and the tree
+serves only that early check.
+

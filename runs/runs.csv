@@ -45,3 +45,12 @@ eco2-2,2026-12-26,veranda_dfe,signoff,3.3,0.0,0.9,0,0,2418.0,,ECO 2 in the devel
 release-7-tile,2026-12-26,dfe_lane,signoff,14.7,,11.1,0,0,4316.9,34763,release 2.2: make signoff in a fresh clone at 16c3143 at twelve threads; SIGNOFF PASS (27 checks); tile of release 2.1 (eco2-release-match)
 release-7,2026-12-26,veranda_dfe,signoff,3.3,,0.9,0,0,2418.0,17345,release 2.2: release 2.1's top rebuilt in the same run; SIGNOFF PASS (30 checks); netlist at release 2.1's checksum and GDS and SPEF equal without dates
 release-7-eco2,2026-12-26,veranda_dfe_eco2,signoff,3.3,,0.9,0,0,2418.0,17345,release 2.2 (ECO 2): 3 spares of spare_west_0 in use; 0 cells added removed moved or resized; 8 nets rerouted and no neighbour; SIGNOFF PASS (31 checks); timing equal to release 2.1 within 0.1 ps
+revd-1-cts,2026-12-27,veranda_dfe,cts,3.2,0.0,7.0,,,2247.6,15604,revision D at 491f266: feeder taps with a 30 ps lead at SS; FFE inputs +3.2/+7.0 ps with 513 hold cells; feeder slices -18.1 to -26.3 ps from the mean (estimate); 26 scan hops between taps
+revd-1-groute,2026-12-27,veranda_dfe,groute,-17.8,-1348.3,14.8,0,,,,FFE inputs -17.8/+17.1 ps with 1025 hold cells; 7 tap hops buffered
+revd-1-eco,2026-12-27,veranda_dfe,eco,10.0,0.0,6.7,0,0,2342.2,16239,at f75cee8 (delay cells may swap flavour): 1120 swaps and none undone; at 491f266 -0.5 ps with no cell left to swap
+revd-1-signoff,2026-12-27,veranda_dfe,signoff-timing,10.2,0.0,7.0,0,,,,signoff --only timing clocks electrical sdc: clocks fail; smp_data[21]_reg 47.9 ps from the mean at SS (45.2 ps window); 64 of 871 port registers over
+revd-eco-21,2026-12-27,veranda_dfe,eco,7.3,0.0,0.9,0,0,,,eco stage alone on release-7's routed top with a hold floor for each path: 1299 swaps kept and 45 undone (was +4.4 ps with 744 and 600); with delay-cell swaps -12.1 ps and 1104 undone
+revd-2-cts,2026-12-27,veranda_dfe,cts,10.2,0.0,15.0,,,,,at e157afd: feeder strip taps on their own driver; FFE inputs +23.0/-9.4 ps after the func repair (smp_valid_reg) and FF hold +15.0 after the shift session; feeder slices -28.1 to -33.5 ps from the mean (estimate)
+revd-2-groute,2026-12-27,veranda_dfe,groute,16.7,0.0,15.1,0,,,,FFE inputs +16.7/+18.5 ps with 515 hold cells; 10 tap hops buffered
+revd-2-eco,2026-12-27,veranda_dfe,eco,22.5,0.0,-1.7,0,0,2312.0,15780,no setup swap; hold swaps stopped with no cell left at lane 6's FFE inputs (one HB4xp67 and one BUFx2 at RVT); hold buffers 4.13%
+revd-2-signoff,2026-12-27,veranda_dfe,signoff-timing,22.9,0.0,-1.6,0,,,,signoff --only timing clocks electrical sdc: hold FF fails at 15 endpoints of lane 6 (smp_data[384]); port registers within 31.9 ps; hclk clock pin slew 74.0 ps at TT fails
