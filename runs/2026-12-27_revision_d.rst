@@ -179,3 +179,46 @@ alone on an idle machine is given in section 8.
   window (47.9 ps against 45.2 ps).
 - ``revd-2`` fails sign-off on FF hold at lane 6's FFE inputs (-1.6 ps) and
   on one ``hclk`` clock pin slew at TT (74.0 ps against 60 ps).
+
+8 CI alone
+==========
+
+CI ran alone on the idle machine at ``e157afd``, from a fresh clone with an
+empty ``HOME`` (``.ci/run``), and passed 13 of 13 steps in 921 s (15 min 21
+s), against 26 minutes alone at release 2.1. Each step's time and start are
+listed below.
+
+==================  =======  =======  =============================================
+step                start    time     group
+==================  =======  =======  =============================================
+model_test          0 s      4 s      model, then function sign-off
+signoff_status      4 s      1 s
+vectors             5 s      73 s
+signoff_function    78 s     619 s    bench 155 s, coverage 169 s, mutants 616 s
+xstate              0 s      303 s    four-state check
+lane_gplace         0 s      409 s    tile flow, 10 threads
+lane_early          409 s    144 s    beside the tile's placement
+lane_place          409 s    119 s
+lane_floorplan      528 s    1 s      beside the top's synthesis
+lane_cells          529 s    1 s
+lane_spares         530 s    2 s
+top_synth           528 s    366 s    tile clock tree, views and top synthesis
+top_early           894 s    27 s
+==================  =======  =======  =============================================
+
+The critical path is the tile flow, the top's synthesis and its early
+sign-off (921 s). The function sign-off ends at 697 s.
+
+9 Open
+======
+
+- Release 2.3 is not made. ``revd-2`` fails sign-off on FF hold at lane 6's
+  FFE inputs (-1.6 ps), because extraction reads the north taps, which set
+  the mean, 12 to 38 ps earlier than the tree stage's estimate, and on one
+  ``hclk`` clock pin slew at TT (74.0 ps). The tree stage must balance
+  against arrivals closer to extraction, or the route stage must hold the
+  FFE inputs to the larger gap, before the release run.
+- The eco stage's undo of a whole path (section 5).
+- ``make handoff`` cannot be planned in an empty tree, because no rule
+  makes the tile's and the top's ``reports/spare_cells.rpt``. ``make
+  signoff`` writes both before it is called.

@@ -100,8 +100,10 @@ The project's sign-off tool is the machine's `signoff` command, and only
 SIGNOFF PASS from it is signed off. The project also needs OpenROAD, Yosys
 with `read_slang`, Verilator 5, Icarus Verilog, Python 3 with NumPy, GNU make,
 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The test
-command is `make ci`, which `.ci/run` calls. Build results go to `build/`,
-which may be a link to a cache folder.
+command is `make ci`, which `.ci/run` calls. It runs its groups side by
+side at pinned thread counts and took 15 min 21 s alone on an idle machine,
+13 of 13 steps passing (`e157afd`, `runs/2026-12-27_revision_d.rst`). Build
+results go to `build/`, which may be a link to a cache folder.
 
 ## 4 Use
 
@@ -162,8 +164,6 @@ release 2.1 and runs ECO 2's stages on its routed top, as in `release-7`.
 - The eco stage's undo takes back every swapped cell on a path below its
   floor, delay cells and buffers alike; with delay-cell swaps, release 2.1's
   routed top ended at -12.1 ps (`revd-eco-21`).
-- CI has not been timed alone against its 20-minute aim (37 and 38 min at
-  `b5a6758` and `019d549`, beside the build of `release-7`).
 - No layout has exercised the rule that an old cone without loads keeps its
   connections behind its root gate.
 - The top's branch coverage is 99.5%. The `test_mode` bypass of `reset_sync`
