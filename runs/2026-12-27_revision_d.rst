@@ -131,9 +131,13 @@ Sign-off's timing, clocks, electrical and sdc checks on ``revd-2`` read::
     fail slew/func/TT 74.043 ps (at most 60), request_address[0]_reg/CLK; 1 of 2886 pins over
 
 Setup was +22.9 ps at SS. The ``hclk`` clock pin slew at
-``request_address[0]_reg`` rose from 50.0 ps in ``revd-1`` to 74.0 ps,
-with the same placement and the same ``hclk`` tree settings. Its cause was
-not found in this session.
+``request_address[0]_reg`` rose from 50.0 ps in ``revd-1`` to 74.0 ps.
+Both runs share the placement, in which the register sits at x = 168 um in
+lane 1's output strip, while the four other registers of its ``hclk`` leaf
+(``clknet_3_3__leaf_hclk``) lie at x = 15 um in the west block, so the
+leaf net spans 153 by 45 um. The register drives the address decode of the
+lanes' configuration registers, which revision C placed in their lanes. In
+release 2.1 the same leaf spanned 81 um (45.6 ps).
 
 4 Scan hops between clock taps
 ==============================
@@ -215,9 +219,11 @@ sign-off (921 s). The function sign-off ends at 697 s.
 - Release 2.3 is not made. ``revd-2`` fails sign-off on FF hold at lane 6's
   FFE inputs (-1.6 ps), because extraction reads the north taps, which set
   the mean, 12 to 38 ps earlier than the tree stage's estimate, and on one
-  ``hclk`` clock pin slew at TT (74.0 ps). The tree stage must balance
-  against arrivals closer to extraction, or the route stage must hold the
-  FFE inputs to the larger gap, before the release run.
+  ``hclk`` clock pin slew at TT (74.0 ps), whose register the placer drew
+  153 um east of its leaf. The tree stage must balance against arrivals
+  closer to extraction, or the route stage must hold the FFE inputs to the
+  larger gap, and the ``hclk`` request registers must stay in the west
+  block, before the release run.
 - The eco stage's undo of a whole path (section 5).
 - ``make handoff`` cannot be planned in an empty tree, because no rule
   makes the tile's and the top's ``reports/spare_cells.rpt``. ``make

@@ -160,7 +160,8 @@ release 2.1 and runs ECO 2's stages on its routed top, as in `release-7`.
   earlier than the tree stage's estimate. Sign-off's bars are 0 ps.
 - No release has been built from the sources of `5741a70` yet (release 2.3).
 - The `hclk` clock pin slew at `request_address[0]_reg` reads 74.0 ps at TT
-  in `revd-2` (60 ps limit), 50.0 ps in `revd-1`; the cause is not found.
+  in `revd-2` (60 ps limit), because the placer drew that register 153 um
+  east of the other registers of its clock leaf.
 - The eco stage's undo takes back every swapped cell on a path below its
   floor, delay cells and buffers alike; with delay-cell swaps, release 2.1's
   routed top ended at -12.1 ps (`revd-eco-21`).
