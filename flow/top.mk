@@ -218,6 +218,9 @@ top_ROUTE_SCAN_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 # delay buffers beside its capture pin.
 top_ROUTE_TAP_HOP_GAP      := 11
 top_ROUTE_TAP_HOP_BUFFER   := BUFx2_ASAP7_75t_R
+# The FFE inputs keep the hold aim of 5 ps plus the 20 ps that extraction
+# read below the estimate on them in run revd-2.
+top_ROUTE_FEEDER_HOLD_MARGIN := 25
 # The eco stage swaps thresholds until setup at SS reads this much, in ps.
 # In a trial of the eco stage on release 1.1's routed top (-28.4 ps once
 # extracted), one pass of 65 swaps reached +10.3 ps, against 20 swaps and
@@ -296,7 +299,7 @@ top_keys_cts       := $(top_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BU
 top_keys_route     := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT ROUTE_END_ITER \
                       ROUTE_HOLD_MARGIN ROUTE_GR_OPTIONS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
                       ROUTE_MAX_WIRE_LENGTH ROUTE_SCAN_HOLD_MARGIN ROUTE_SCAN_HOLD_BUFFER IMAGE_WIDTH \
-                      ROUTE_TAP_HOP_GAP ROUTE_TAP_HOP_BUFFER
+                      ROUTE_TAP_HOP_GAP ROUTE_TAP_HOP_BUFFER ROUTE_FEEDER_HOLD_MARGIN
 top_keys_eco       := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_HOLD_SETUP_ROOM
 top_keys_finish    := $(top_keys_built) FILL_CELLS MACRO_LEFS MACRO_GDS EMPTY_CELLS
 

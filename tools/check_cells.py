@@ -23,7 +23,7 @@ FILL_TYPES = {"CORE_SPACER"}
 TAP_TYPES = {"CORE_WELLTAP"}
 
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
-HOLD_NAME = re.compile(r"^hold(\d+|_scan_in_\d+_\d+|_tap_hop_\d+_\d+)$")
+HOLD_NAME = re.compile(r"^hold(\d+|_scan_in_\d+_\d+|_tap_hop_\d+_\d+|_feeder_\d+)$")
 BUFFER_MASTER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 TREE_NAME = re.compile(r"^(clkbuf|clkload)")
 
@@ -97,7 +97,8 @@ for inst in block.getInsts():
 
     # Hold repair names its buffers holdN, inside a kept module too (u_lms/hold12),
     # and the top route stage its scan input delay buffers hold_scan_in_CHAIN_N
-    # and those of scan hops between clock taps hold_tap_hop_HOP_N.
+    # and those of scan hops between clock taps hold_tap_hop_HOP_N and of
+    # the FFE inputs hold_feeder_N.
     leaf = name.split("/")[-1]
     if TREE_NAME.match(leaf):
         tree_buffers += 1

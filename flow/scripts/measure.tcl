@@ -84,7 +84,7 @@ proc note_cells {} {
         set cell_area [inst_area $inst]
         incr count
         set area [expr {$area + $cell_area}]
-        if {[regexp {(^|/)hold(\d+|_scan_in_\d+_\d+|_tap_hop_\d+_\d+)$} [$inst getName]]} {
+        if {[regexp {(^|/)hold(\d+|_scan_in_\d+_\d+|_tap_hop_\d+_\d+|_feeder_\d+)$} [$inst getName]]} {
             incr hold_count
             set hold_area [expr {$hold_area + $cell_area}]
         }
@@ -228,7 +228,7 @@ proc note_feeder_classes {label} {
             }
             foreach pin [[$path_end path] pins] {
                 set name [get_full_name [$pin instance]]
-                if {[regexp {(^|/)hold\d+$} $name]} {
+                if {[regexp {(^|/)hold(\d+|_scan_in_\d+_\d+|_tap_hop_\d+_\d+|_feeder_\d+)$} $name]} {
                     dict set buffers $name 1
                 }
             }

@@ -14,7 +14,50 @@ proc repair_timing {args} {
     if {"-hold" in $args} {
         repair_scan_hold
         repair_tap_hops
+        repair_feeder_hold
     }
+}
+
+# The FFE inputs are timed against the mean arrival, which the north taps
+# set, and extraction reads those taps earlier than the estimate. In run
+# revd-2 lane 6's inputs read 20 ps less hold once extracted (+18.5 ps by
+# the estimate, -1.7 ps extracted), so each input below
+# ROUTE_FEEDER_HOLD_MARGIN at FF takes delay buffers beside its register.
+proc repair_feeder_hold {} {
+    set margin $::env(ROUTE_FEEDER_HOLD_MARGIN)
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    set added 0
+    set worst ""
+    # Endpoint names first, since a new buffer invalidates the paths
+    set names {}
+    foreach path_end [find_timing_paths -from [get_ports {ffe_sample[*] ffe_valid}] -path_delay min \
+                          -corner FF -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        lappend names [get_full_name [get_property $path_end endpoint]]
+    }
+    foreach name $names {
+        set endpoint [sta::find_pin $name]
+        for {set count 0} {$count < 3} {incr count} {
+            set path_end [lindex [find_timing_paths -to $endpoint -path_delay min -corner FF] 0]
+            if {[get_property $path_end slack] >= $margin} break
+            lassign [[sta::sta_to_db_pin $endpoint] getAvgXY] found x y
+            if {!$found} {
+                lassign [[[sta::sta_to_db_pin $endpoint] getInst] getLocation] x y
+            }
+            insert_buffer -buffer_cell $::env(ROUTE_SCAN_HOLD_BUFFER) -load_pins $endpoint \
+                -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+                -buffer_name hold_feeder_${added} -net_name hold_feeder_${added}_net
+            incr added
+        }
+        set slack [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -corner FF] 0] slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack $name]
+        }
+    }
+    if {$worst eq ""} {
+        set worst {0 none}
+    }
+    note [format "FFE input hold          %d delay buffers, worst FF %+.1f ps at %s (margin %s ps)" \
+        $added {*}$worst $margin]
 }
 
 # In release 2.0 extraction read hold at the head of chain 70 13 ps worse
