@@ -373,12 +373,12 @@ D1    high      The port budgets count from the register    The lead is derived 
 D2    medium    Hold repair worked to +15 ps by the         The classes that the lead touches are judged     ``revd-2``: FFE inputs
                 global-route estimate, and extraction       at global route against aim plus gap, and        +16.7 / +18.5 ps at global
                 read a hop between taps 11 ps lower. With   reported by the tree, route and eco stages.      route, +22.5 / -1.7 ps
-                the lead the FFE inputs are timed between                                                    extracted. The gap was 20
-                clock paths that share only the trunk.                                                       ps on lane 6, because
-                                                                                                             extraction reads the north
-                                                                                                             taps, which set the mean,
-                                                                                                             up to 38 ps earlier than
-                                                                                                             the estimate. Open.
+                the lead the FFE inputs are timed between   The route stage holds the FFE inputs to +25 ps   extracted (gap 20 ps, the
+                clock paths that share only the trunk.      at FF by the estimate.                           north taps read up to 38
+                                                                                                             ps early). ``revd-3``:
+                                                                                                             +25.0 ps at global route,
+                                                                                                             +1.1 ps in sign-off, setup
+                                                                                                             +10.0 ps. Open.
 D3    medium    CI was timed beside a release build.        Not taken as a change of aim. CI is timed        CI timed alone on an idle
                                                             alone, with each step's time and start.          machine (run record,
                                                                                                              section 8).

@@ -21,6 +21,8 @@ run                commit        what it ran
                                  ``f75cee8``
 ``revd-2``         ``e157afd``   top from the tree stage on, with the feeder strip's taps on
                                  a driver of their own
+``revd-3``         ``9009b73``   ``revd-2``'s tree, with the route stage holding the FFE inputs
+                                 to +25 ps at FF by the estimate
 ``release-8``      ``491f266``,  one ``make signoff`` in a fresh clone, stopped in the tile
                    ``f75cee8``   flow twice (section 7)
 =================  ============  ==============================================================
@@ -139,6 +141,19 @@ leaf net spans 153 by 45 um. The register drives the address decode of the
 lanes' configuration registers, which revision C placed in their lanes. In
 release 2.1 the same leaf spanned 81 um (45.6 ps).
 
+``revd-3`` kept ``revd-2``'s tree and held the FFE inputs to +25 ps at FF
+by the global-route estimate, the aim plus the 20 ps that ``revd-2`` lost
+to extraction. The route stage added 469 BUFx2 cells beside the feeder
+registers. Extraction read the FFE inputs at -10.9 ps of setup and -1.2 ps
+of hold, so the gap had grown to 26 ps, and the eco stage's swaps ended at
++10.1 ps of setup and +0.8 ps of hold (lanes 6 and 7, ``smp_data[437]``).
+Sign-off's timing, clocks, electrical and sdc checks on ``revd-3`` read
+setup +10.0 ps at SS, hold +1.1 ps at FF, the port registers within 32.2 ps
+of the mean, and one failure, the ``hclk`` clock pin slew of 74.2 ps at TT
+at ``request_address[0]_reg``. The setup aim is met there, and the hold
+aim is missed by 3.9 ps on the inputs of the two lanes whose feeder slices
+lie nearest the mean.
+
 4 Scan hops between clock taps
 ==============================
 
@@ -216,14 +231,13 @@ sign-off (921 s). The function sign-off ends at 697 s.
 9 Open
 ======
 
-- Release 2.3 is not made. ``revd-2`` fails sign-off on FF hold at lane 6's
-  FFE inputs (-1.6 ps), because extraction reads the north taps, which set
-  the mean, 12 to 38 ps earlier than the tree stage's estimate, and on one
-  ``hclk`` clock pin slew at TT (74.0 ps), whose register the placer drew
-  153 um east of its leaf. The tree stage must balance against arrivals
-  closer to extraction, or the route stage must hold the FFE inputs to the
-  larger gap, and the ``hclk`` request registers must stay in the west
-  block, before the release run.
+- Release 2.3 is not made. ``revd-3`` fails sign-off only on one ``hclk``
+  clock pin slew at TT (74.2 ps), whose register the placer drew 153 um
+  east of its clock leaf; the ``hclk`` request registers must stay in the
+  west block. Its FF hold of +1.1 ps misses the +5 ps aim at the FFE inputs
+  of lanes 6 and 7, because extraction reads the north taps, which set the
+  mean, 12 to 38 ps earlier than the tree stage's estimate; the tree stage
+  must balance against arrivals closer to extraction.
 - The eco stage's undo of a whole path (section 5).
 - ``make handoff`` cannot be planned in an empty tree, because no rule
   makes the tile's and the top's ``reports/spare_cells.rpt``. ``make

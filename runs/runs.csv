@@ -54,3 +54,6 @@ revd-2-cts,2026-12-27,veranda_dfe,cts,10.2,0.0,15.0,,,,,at e157afd: feeder strip
 revd-2-groute,2026-12-27,veranda_dfe,groute,16.7,0.0,15.1,0,,,,FFE inputs +16.7/+18.5 ps with 515 hold cells; 10 tap hops buffered
 revd-2-eco,2026-12-27,veranda_dfe,eco,22.5,0.0,-1.7,0,0,2312.0,15780,no setup swap; hold swaps stopped with no cell left at lane 6's FFE inputs (one HB4xp67 and one BUFx2 at RVT); hold buffers 4.13%
 revd-2-signoff,2026-12-27,veranda_dfe,signoff-timing,22.9,0.0,-1.6,0,,,,signoff --only timing clocks electrical sdc: hold FF fails at 15 endpoints of lane 6 (smp_data[384]); port registers within 31.9 ps; hclk clock pin slew 74.0 ps at TT fails
+revd-3-groute,2026-12-27,veranda_dfe,groute,-17.8,-2135.0,15.1,0,,,,at 9009b73: revd-2's tree; FFE inputs held to +25 ps at FF by the estimate with 469 delay buffers
+revd-3-eco,2026-12-27,veranda_dfe,eco,10.1,0.0,0.8,0,0,2346.2,16249,extracted -10.9/-1.2 ps; 772 setup swaps and none undone; 28 hold swaps; hold buffers 5.53%
+revd-3-signoff,2026-12-27,veranda_dfe,signoff-timing,10.0,0.0,1.1,0,,,,signoff --only timing clocks electrical sdc: slack passes; port registers within 32.2 ps; hclk clock pin slew 74.2 ps at TT fails (request_address[0]_reg)

@@ -36,9 +36,9 @@ stages have left the tree. The next release, 2.3 (revision D, specification,
 section 12), rebuilds the top from these sources with a clock lead on the
 FFE input registers, scan chains kept within clock taps and a hold floor for
 each path in the eco stage. It is not made yet: its development run
-`revd-2` (`e157afd`) misses FF hold at lane 6's FFE inputs by 1.6 ps and one
-`hclk` clock pin slew at TT (74.0 ps against 60 ps) in sign-off, while
-setup at SS reads +22.9 ps and every port register lies within the window
+`revd-3` (`9009b73`) reads setup +10.0 ps at SS, hold +1.1 ps at FF and every
+port register within 32.2 ps of the mean in sign-off's timing and clock
+checks, and fails one `hclk` clock pin slew at TT (74.2 ps against 60 ps)
 (`runs/2026-12-27_revision_d.rst`). Until then the figures below stay
 release 2.2's, and release 2.2 stays buildable from its own commit beside
 the locked limits.
@@ -154,13 +154,14 @@ release 2.1 and runs ECO 2's stages on its routed top, as in `release-7`.
   setup +3.3 ps at SS and hold +0.9 ps at FF against +10 and +5 ps
   (`release-6`). Revision D's run `revd-1` met both in sign-off (+10.2 and
   +7.0 ps) but put lane 0's feeder slice 47.9 ps ahead of the mean, outside
-  the 45.2 ps window. Run `revd-2` keeps the window (31.9 ps) and reads
-  setup +22.9 ps but FF hold -1.6 ps at lane 6's FFE inputs, because
-  extraction reads the north clock taps, which set the mean, up to 38 ps
-  earlier than the tree stage's estimate. Sign-off's bars are 0 ps.
+  the 45.2 ps window. Run `revd-3` keeps the window (32.2 ps) and meets the
+  setup aim (+10.0 ps) but reads FF hold +1.1 ps at the FFE inputs of lanes
+  6 and 7, because extraction reads the north clock taps, which set the
+  mean, up to 38 ps earlier than the tree stage's estimate. Sign-off's bars
+  are 0 ps.
 - No release has been built from the sources of `5741a70` yet (release 2.3).
-- The `hclk` clock pin slew at `request_address[0]_reg` reads 74.0 ps at TT
-  in `revd-2` (60 ps limit), because the placer drew that register 153 um
+- The `hclk` clock pin slew at `request_address[0]_reg` reads 74.2 ps at TT
+  in `revd-3` (60 ps limit), because the placer drew that register 153 um
   east of the other registers of its clock leaf.
 - The eco stage's undo takes back every swapped cell on a path below its
   floor, delay cells and buffers alike; with delay-cell swaps, release 2.1's
