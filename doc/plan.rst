@@ -1179,6 +1179,11 @@ taps depending on the lane pair (run ``revd-2``), so the lead seen at
 sign-off differs from lane to lane. The tree stage's balancing does not yet
 allow for that.
 
+The route stage therefore holds the FFE inputs to +25 ps at FF by the
+global-route estimate, the aim plus the 20 ps that extraction read below
+the estimate on them, with delay buffers beside the feeder registers. In
+run ``revd-3`` this left +1.1 ps at sign-off, as the gap had grown to 26 ps.
+
 The eco stage may give a placed delay cell (HB*xp67) a faster or slower
 flavour of itself, although DONT_USE keeps those cells from every other
 step. Each FFE input carries one such cell from the tree stage's hold
