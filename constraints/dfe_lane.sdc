@@ -34,10 +34,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # =============================================================================
 # Test mode
 # =============================================================================
-# test_mode has no function inside the tile, so only scan_en is held.
-if {$sdc_test_pins eq "case"} {
-    # Functional mode holds scan shift off, shift mode holds it on.
-    set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# test_mode has no function inside the tile. scan_en changes between shift
+# and capture cycles, so the shift mode times it as an input, and only the
+# functional mode holds it, at 0.
+if {$sdc_test_pins eq "case" && $sdc_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # =============================================================================
@@ -123,10 +124,12 @@ set_input_delay  $input_min -min {*}$outside [get_ports {scan_in[*]}]
 set_output_delay $scan_out  -max {*}$outside [get_ports {scan_out[*]}]
 set_output_delay 0          -min {*}$outside [get_ports {scan_out[*]}]
 
-# Timed as ordinary inputs in the flow, held by case analysis at sign-off
-if {$sdc_test_pins eq "free"} {
+# Timed as ordinary inputs in the flow and in the shift mode
+if {$sdc_test_pins eq "free" || $sdc_mode eq "shift"} {
     set_input_delay $test_max  -max {*}$outside $test_inputs
     set_input_delay $input_min -min {*}$outside $test_inputs
+}
+if {$sdc_test_pins eq "free"} {
     # scan_en and test_mode change only while the tester runs the clock at
     # the shift period of 10 ns, which the shift mode times (plan, section
     # 7.3). At 903 ps their fan-out to every scan flop is no real path, so

@@ -6,8 +6,8 @@
 source [expr {[info exists ::env(STAGE_COMMON)] ? $::env(STAGE_COMMON) : "flow/scripts/common.tcl"}]
 source flow/scripts/measure.tcl
 
-# Case analysis on scan_en leaves the functional D pins unclocked here, so
-# check_setup is left to the functional session.
+# The shift mode times scan_en as an input, so this session repairs the
+# hold of its fan-out too. check_setup is left to the functional session.
 read_clocked_stage
 
 # =============================================================================
