@@ -225,6 +225,25 @@ foreach lane [dict keys $tiles] next [lrange [dict keys $tiles] 1 end] {
 }
 note "output logic mirrored   $mirrored cells back across their lane's SRAM"
 
+# =============================================================================
+# hclk registers in the west block
+# =============================================================================
+# The hclk tree serves the west block only. The placer pulls a request
+# payload register towards its decode in the lanes (request_address[0] went
+# 153 um east in a trial), and its leaf then breaks the clock slew limit.
+# The payload is held stable for the whole access, so the long run belongs
+# on its data side. Registers east of the block return to its middle.
+set west_edge [expr {$tile_x_min - $halo}]
+set returned 0
+foreach cell [all_registers -clock hclk -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [centre_of [$inst getBBox]] x y
+    if {$x <= $west_edge} continue
+    hold_beside $inst $west_x $y
+    incr returned
+}
+note "hclk registers returned $returned to the west block"
+
 # Free again, so that legalization and sizing may move them a little. The
 # erasure configuration registers that the floorplan stage fixed in their
 # lanes go free too, since sizing can widen one by a few sites.
