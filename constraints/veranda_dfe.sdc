@@ -36,12 +36,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # =============================================================================
 # Test mode
 # =============================================================================
+# test_mode stays at one value for a whole test, so both sign-off modes hold
+# it. scan_en changes between shift and capture cycles, so the shift mode
+# times it as an input, and only the functional mode holds it, at 0.
 if {!$test_free} {
-    # Functional mode holds scan shift off, shift mode holds it on.
-    set test_value [expr {$sdc_mode eq "shift" ? 1 : 0}]
-    set_case_analysis $test_value [get_ports scan_en]
-    # Same value as scan_en in both modes, as the specification defines them.
-    set_case_analysis $test_value [get_ports test_mode]
+    set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports test_mode]
+    if {$sdc_mode eq "func"} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
 }
 
 # =============================================================================
@@ -86,7 +88,9 @@ set_output_delay 0   -min {*}$rx_outside $fec_outputs
 # =============================================================================
 set h_outside [at_mean_arrival hclk]
 
-# The system releases hresetn on hclk, so it is timed like the bus.
+# The system releases hresetn on hclk, so it is timed like the bus. Its
+# assertion is asynchronous and may reach two flops one edge apart, which
+# the crossing allows for by clearing the request toggle from the status flop.
 set ahb_inputs  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*] hresetn}]
 set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
 set_input_delay  1250 -max {*}$h_outside $ahb_inputs
@@ -120,22 +124,26 @@ set_input_delay  0                                 -min {*}$h_outside  $h_scan_i
 set_output_delay [expr {$scan_share * $h_period}]  -max {*}$h_outside  $h_scan_out
 set_output_delay 0                                 -min {*}$h_outside  $h_scan_out
 
-# Test pins and the reset bypass, timed only while the flow leaves them free
-if {$test_free} {
-    # The tester drives the test pins against both shift clocks, so each
-    # domain's registers are timed from their own clock and never across.
-    # rx_rst_n is bounded at the reset pins below, and reaches registers only
-    # through the test-mode bypass, whose hold the shift mode repairs. It
-    # gets a delay without latency for check_setup alone.
-    set_input_delay 0 -clock rx_clk [get_ports rx_rst_n]
-    set_false_path -hold -from [get_ports rx_rst_n]
-    set test_inputs [get_ports {scan_en test_mode}]
+# Test pins, timed in the shift mode and wherever the flow leaves them free.
+# The tester drives them against both shift clocks, so each domain's
+# registers are timed from their own clock and never across.
+if {$test_free || $sdc_mode eq "shift"} {
+    set test_inputs [get_ports [expr {$test_free ? {scan_en test_mode} : {scan_en}}]]
     set_input_delay [expr {$scan_share * $rx_period}] -max {*}$rx_outside $test_inputs
     set_input_delay 0                                 -min {*}$rx_outside $test_inputs
     set_input_delay [expr {$scan_share * $h_period}]  -max {*}$h_outside -add_delay $test_inputs
     set_input_delay 0                                 -min {*}$h_outside -add_delay $test_inputs
     set_false_path -from [get_clocks rx_clk] -through $test_inputs -to [get_clocks hclk]
     set_false_path -from [get_clocks hclk] -through $test_inputs -to [get_clocks rx_clk]
+}
+
+# Reset bypass
+if {$test_free} {
+    # rx_rst_n is bounded at the reset pins below, and reaches registers only
+    # through the test-mode bypass, whose hold the shift mode repairs. It
+    # gets a delay without latency for check_setup alone.
+    set_input_delay 0 -clock rx_clk [get_ports rx_rst_n]
+    set_false_path -hold -from [get_ports rx_rst_n]
 } elseif {$sdc_mode eq "shift"} {
     # In shift mode the tester drives rx_rst_n through the reset bypass.
     set_input_delay [expr {$scan_share * $rx_period}] -max {*}$rx_outside [get_ports rx_rst_n]
