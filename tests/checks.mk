@@ -105,9 +105,10 @@ scan-capture:
 # ============================================================================
 # Bad-input tests of the ECO checks
 # ============================================================================
-# Both run on the top's final layout, which takes no spare into use and is
-# its own start layout. Each test fails unless its check passes on the good
-# input and fails on the bad one.
+# Both run on a top's final layout, which takes no spare into use and is its
+# own start layout. Each test fails unless its check passes on the good input
+# and fails on the bad one. The current layout needs no ECO, so neither is
+# part of make signoff or CI.
 eco-spares-bad-input:
 	OPENROAD=$(OPENROAD) tests/spares/eco_bad_input.sh $(CHECKS_TOP_BUILD)/6_final.odb \
 	  $(CHECKS_TOP_BUILD)/reports/spare_cells.rpt $(CHECKS_BUILD)/spares_eco_bad_input
