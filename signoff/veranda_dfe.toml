@@ -80,7 +80,7 @@ reason = "the core reset pin is asserted asynchronously and released on the seco
 [[crossing]]
 scheme = "reset"
 from   = ["u_cdc.core_reset_reg", "u_cdc.fabric_reset_reg"]
-reason = "each side registers its own reset on the edge that can flip its toggle, and the far side takes it through sync_2ff, which resets to in-reset"
+reason = "each side registers its own reset, and its toggle is cleared from that register on the same edge or later, never before it, even when the flop takes an asynchronous assertion of hresetn an edge late. The far side takes the status through sync_2ff, which resets to in-reset, and discards a toggle change seen within three cycles of it"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -96,8 +96,10 @@ $(SETTLE_BIN): $(SETTLE_SOURCES) tb/bench.mk
 	  > $(SETTLE_DIR)/build.log 2>&1 || { tail -n 40 $(SETTLE_DIR)/build.log; exit 1; }
 	@echo "bench-settle build: $$(grep -c '^%Warning' $(SETTLE_DIR)/build.log) warnings"
 
-# Every run must pass, and the toggle must be seen ahead of the far reset on
-# both sides, or the race was not reproduced
+# Every run must pass. The request toggle is cleared from the fabric status
+# flop, so it must never be seen ahead of the fabric reset. The acknowledge
+# toggle and the core status change on one edge, so the acknowledge side must
+# be seen ahead at least once, or its race was not reproduced.
 bench-settle: $(SETTLE_BIN)
 	@failed=0; logs=""; \
 	for name in $(SETTLE_TESTS); do \
@@ -110,7 +112,8 @@ bench-settle: $(SETTLE_BIN)
 	request=$$(cat $$logs | grep -c '^SETTLE request'); \
 	ack=$$(cat $$logs | grep -c '^SETTLE acknowledge'); \
 	echo "bench-settle: request toggle ahead of the fabric reset $$request times, acknowledge toggle ahead of the core reset $$ack times"; \
-	if [ $$request -eq 0 ] || [ $$ack -eq 0 ]; then echo "bench-settle: race not reproduced"; failed=$$((failed + 1)); fi; \
+	if [ $$request -ne 0 ]; then echo "bench-settle: request toggle seen ahead of the fabric reset"; failed=$$((failed + 1)); fi; \
+	if [ $$ack -eq 0 ]; then echo "bench-settle: acknowledge race not reproduced"; failed=$$((failed + 1)); fi; \
 	if [ $$failed -ne 0 ]; then echo "bench-settle: $$failed failures"; exit 1; fi; \
 	echo "bench-settle: all runs passed"
 

@@ -30,12 +30,12 @@ module cdc_race_monitor (
   logic ack_by_reset        = 1'b0;
 
   // Request toggle. Each flip is sampled just after its edge, because the
-  // far side can detect it before the next hclk edge. A reset flip always
-  // clears the toggle, and the far side counts it when it detects the fall
-  // with the reset not yet seen.
+  // far side can detect it before the next hclk edge. A flip with the status
+  // set is a reset flip, which always clears the toggle, and the far side
+  // counts it when it detects the fall with the reset not yet seen.
   always @(posedge hclk) begin
     #1;
-    if (request_toggle != request_toggle_last) request_by_reset = fabric_reset && !fabric_reset_last;
+    if (request_toggle != request_toggle_last) request_by_reset = fabric_reset;
     request_toggle_last = request_toggle;
     fabric_reset_last   = fabric_reset;
   end

@@ -54,18 +54,19 @@ module cfg_cdc (
       request_data <= request_write ? launch_data : 16'b0;
   end
 
-  // Request toggle
+  // Fabric reset status
   always_ff @(posedge hclk) begin
-    if (!hresetn)
+    fabric_reset <= !hresetn;
+  end
+
+  // Request toggle. It is cleared from the status rather than the pin, because
+  // an asynchronous assertion can reach two flops one edge apart, and the
+  // discard window needs the status to change no later than the toggle.
+  always_ff @(posedge hclk) begin
+    if (fabric_reset)
       request_toggle <= 1'b0;
     else if (launch)
       request_toggle <= !request_toggle;
-  end
-
-  // Fabric reset status. It comes from a flop so that it changes on the same
-  // edge as the request toggle, which the discard window relies on.
-  always_ff @(posedge hclk) begin
-    fabric_reset <= !hresetn;
   end
 
   // Core reset as seen on hclk
