@@ -68,7 +68,7 @@ flow_script_views     := flow/scripts/views.tcl
 flow_keys_all       := DESIGN VT CORNERS DONT_USE
 flow_keys_synth     := RTL_FILES SYNTH_VT SYNTH_CORNER SYNTH_KEEP_COST \
                        SYNTH_AREA_MODULES CLOCK_PERIOD
-flow_keys_floorplan := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SCAN_RESERVE \
+flow_keys_floorplan := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_ROWS CORE_SITES SCAN_RESERVE \
                        TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS
 flow_keys_pins      := PIN_LAYER_NS PIN_LAYER_EW PIN_DEPTH STRAP_WIDTH \
                        STRAP_SPACING STRAP_PITCH STRAP_OFFSET

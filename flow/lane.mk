@@ -35,7 +35,13 @@ lane_SYNTH_AREA_MODULES := slicer_bank float_taps spec_thresholds
 # =============================================================================
 # Floorplan and pins
 # =============================================================================
+# The outline was frozen with the netlist of release 2.1 at 56% utilization
+# (87.588 x 87.750 um, 7,685.8 um2), and the top's row of tiles is built
+# around it. The per-level targets of the threshold adaptation add about 8%
+# of cell area, which the same outline takes at about 61%.
 lane_CORE_UTILIZATION := 56
+lane_CORE_ROWS        := 317
+lane_CORE_SITES       := 1582
 lane_CORE_ASPECT      := 1.0
 lane_CORE_MARGIN      := 1.08
 lane_SCAN_RESERVE     := 1
@@ -64,7 +70,7 @@ lane_STRAP_OFFSET  := 2.676
 # =============================================================================
 # Setup is repaired to 20 ps, room for the skew and clock derate that ideal
 # clocks leave out.
-lane_PLACE_DENSITY := 0.62
+lane_PLACE_DENSITY := 0.68
 lane_SETUP_MARGIN  := 20
 lane_MAX_FANOUT    := 32
 lane_IMAGE_WIDTH   := 800

@@ -75,11 +75,21 @@ def test_count_decision():
     assert vm.count_decision(5, shuffled, 2, 7) == 1
 
 
+def targets_for(thresholds, first):
+    """Level targets whose midpoints are the given thresholds, from target 0 on."""
+    targets = [first]
+    for t in thresholds:
+        targets.append(2 * t - targets[-1])
+    assert vm.midpoints(targets) == list(thresholds)
+    return targets
+
+
 def test_lane_out_of_order():
     lane = vm.DfeLane()
     shuffled = [0, -50, 10, 20, 30, 40, 50]
-    for j, t in enumerate(shuffled):
-        lane.write(vm.REG_THR + j, (t << 7) & 0xFFFF)
+    for k, c in enumerate(targets_for(shuffled, 25)):
+        lane.write(vm.REG_LVL + k, (c << 7) & 0xFFFF)
+    assert lane.thresholds() == shuffled
     results = run_lane(lane, [(True, [5, -60, 15, 100, 40, -100, 0, 25])] * 10)
     assert results[0].decision == [2, 0, 3, 7, 6, 0, 2, 4]
     assert lane.counters['out_of_order_words'] > 0
@@ -88,14 +98,26 @@ def test_lane_out_of_order():
 # -----------------------------------------------------------------------------
 # Grading
 # -----------------------------------------------------------------------------
+def test_midpoints():
+    reset = [acc >> 7 for acc in vm.DfeLane().acc_lvl]
+    assert reset == [16 * vm.level(k) for k in range(8)]
+    assert vm.midpoints(reset) == [32 * (j - 3) for j in range(7)]
+
+    # Rounded down, negative sums included
+    assert vm.midpoints([-3, 0, 1, 4, -256, -255, 255, 254]) == [-2, 0, 2, -126, -256, 0, 254]
+
+
 def test_grading():
     t = [32 * (j - 3) for j in range(7)]
-    u = vm.extended_thresholds(t)
-    assert u[0] == -128 and u[8] == 128
-    low, high = vm.distances(48, 5, u)
-    assert (low, high) == (16, 16) and vm.error_sign(low, high) == 1
-    low, high = vm.distances(47, 5, u)
-    assert vm.error_sign(low, high) == 0
+    assert vm.distances(48, 5, t) == (16, 16)
+    assert vm.distances(-200, 0, t) == (None, 104)
+    assert vm.distances(200, 7, t) == (104, None)
+
+    # The sign is taken against the level target, not the centre of the region
+    assert vm.error_sign(48, 48) == 1
+    assert vm.error_sign(47, 48) == 0
+    assert vm.error_sign(45, 40) == 1 and vm.distances(45, 5, t) == (13, 19)
+    assert vm.error_sign(-300, -256) == 0
     assert vm.reliability(5, 3, 29, 2) == 0
     assert vm.reliability(0, -100, 9, 1) == 4
     assert vm.reliability(7, 200, -72, 2) == 7
@@ -200,18 +222,18 @@ def reference_lane(words, ctrl, burst_rel, burst_tap, float_taps=4):
     lane.write(vm.REG_CTRL, ctrl)
     mu_tap, mu_thr = (ctrl >> 4) & 7, (ctrl >> 8) & 7
     rel_shift = (ctrl >> 12) & 7
-    state = {-1: (lane.acc_tap1, list(lane.acc_thr), list(lane.acc_ftap))}
+    state = {-1: (lane.acc_tap1, list(lane.acc_lvl), list(lane.acc_ftap))}
     reach = [32 + p for p in lane.pos]
     levels = []
     previous = 3
     out = []
     for w, (valid, x) in enumerate(words):
         _, _, ftap_acc = state[max(w - 8, -1)]
-        tap1_acc, thr_acc, _ = state[max(w - 7, -1)]
+        tap1_acc, lvl_acc, _ = state[max(w - 7, -1)]
         coeffs = [acc >> 10 for acc in ftap_acc]
         a = tap1_acc >> 9
-        t = [acc >> 7 for acc in thr_acc]
-        u = vm.extended_thresholds(t)
+        v = [acc >> 7 for acc in lvl_acc]
+        t = [(v[j] + v[j + 1]) >> 1 for j in range(7)]
 
         picked = [[levels[8 * w + s - r] if 8 * w + s - r >= 0 else 3 for s in range(8)]
                   for r in reach]
@@ -222,17 +244,18 @@ def reference_lane(words, ctrl, burst_rel, burst_tap, float_taps=4):
             prevs.append(previous)
             level = vm.count_decision(y[s], t, a, previous) if valid else 3
             e = y[s] - a * vm.level(previous)
-            lo, hi = e - u[level], u[level + 1] - e
+            lo = e - t[level - 1] if level > 0 else None
+            hi = t[level] - e if level < 7 else None
             d.append(level)
-            sign.append(int(lo >= hi) if valid else 0)
+            sign.append(int(e >= v[level]) if valid else 0)
             rel.append(vm.reliability(level, lo, hi, rel_shift))
             weak.append(int(valid and rel[-1] <= burst_rel and abs(a) >= burst_tap))
             previous = level
         levels += d
         out.append((d, sign, rel, weak))
 
-        tap1_new, thr_new, ftap_new = state[w - 1]
-        thr_new, ftap_new = list(thr_new), list(ftap_new)
+        tap1_new, lvl_new, ftap_new = state[w - 1]
+        lvl_new, ftap_new = list(lvl_new), list(ftap_new)
         if valid:
             e = [1 if b else -1 for b in sign]
             if ctrl & 1:
@@ -243,10 +266,10 @@ def reference_lane(words, ctrl, burst_rel, burst_tap, float_taps=4):
                     ftap_new[k] = vm.accumulate(ftap_new[k], sum(
                         e[s] * vm.level_sign(picked[k][s]) for s in range(8)), mu_tap)
             if ctrl & 4:
-                for j in range(7):
-                    thr_new[j] = vm.accumulate(thr_new[j], sum(
-                        e[s] for s in range(8) if d[s] in (j, j + 1)), mu_thr)
-        state[w] = (tap1_new, thr_new, ftap_new)
+                for k in range(8):
+                    lvl_new[k] = vm.accumulate(lvl_new[k], sum(
+                        e[s] for s in range(8) if d[s] == k), mu_thr)
+        state[w] = (tap1_new, lvl_new, ftap_new)
     return out, state[len(words) - 1]
 
 
@@ -271,7 +294,7 @@ def test_lane_against_timing_table():
         assert result.err_sign == sign, w
         assert result.reliability == rel, w
         assert result.burst == weak, w
-    assert (lane.acc_tap1, lane.acc_thr, lane.acc_ftap) == final
+    assert (lane.acc_tap1, lane.acc_lvl, lane.acc_ftap) == final
     assert sum(sum(result.burst) for result in results.values()) > 0
 
 
@@ -584,10 +607,12 @@ def test_lane_indices():
         top = vm.VerandaTop(float_taps)
         used = {vm.REG_CTRL, vm.REG_BURST, vm.REG_TAP1, vm.REG_INFO}
         used |= {vm.REG_THR + j for j in range(vm.THRESHOLDS)}
+        used |= {vm.REG_LVL + k for k in range(vm.TARGETS)}
         used |= {vm.REG_FTAP + k for k in range(float_taps)}
         used |= {vm.REG_FPOS + k for k in range(float_taps)}
         unused = sorted(set(range(64)) - used)
-        assert len(unused) == 64 - 11 - 2 * float_taps and unused[-1] == 63
+        assert len(unused) == 64 - 19 - 2 * float_taps
+        assert 31 in unused and unused[-1] == 63
         lanes = lane_state(top)
         for l in range(vm.LANES):
             for index in unused:
@@ -609,6 +634,82 @@ def test_lane_indices():
         top.cycle(False, 0)
     assert top.ahb_read(0x7FC) == (vm.ERROR, 0x05)
     assert top.ahb_write(0x7FC, 0x1234) == vm.ERROR
+
+
+# -----------------------------------------------------------------------------
+# Level targets
+# -----------------------------------------------------------------------------
+def test_level_registers():
+    lane = vm.DfeLane()
+    for k in range(vm.TARGETS):
+        assert lane.read(vm.REG_LVL + k) == (4096 * k - 14336) & 0xFFFF
+    for j in range(vm.THRESHOLDS):
+        assert lane.read(vm.REG_THR + j) == (4096 * (j - 3)) & 0xFFFF
+
+    # THRj ignores a write and reads the midpoint in the accumulator's scale
+    lane.write(vm.REG_THR + 2, 0x1234)
+    assert lane.read(vm.REG_THR + 2) == 0xF000
+    lane.write(vm.REG_LVL + 2, 0x1F85)
+    lane.write(vm.REG_LVL + 3, 0xFE7F)
+    assert [lane.read(vm.REG_LVL + k) for k in (2, 3)] == [0x1F85, 0xFE7F]
+    assert lane.thresholds()[1:4] == [-9, 29, 6]
+    assert [lane.read(vm.REG_THR + j) for j in (1, 2, 3)] == [0xFB80, 0x0E80, 0x0300]
+    assert lane.read(31) == 0
+    lane.write(31, 0xFFFF)
+    assert lane.read(31) == 0 and lane.read(vm.REG_LVL + 7) == 0x3800
+
+
+def test_target_adaptation():
+    # Level 5 samples above its target step only target 5, by 8 << mu_thr a word
+    lane = vm.DfeLane()
+    lane.write(vm.REG_CTRL, 0x0304)
+    before = list(lane.acc_lvl)
+    run_lane(lane, [(True, [56] * 8)] * 20 + [(False, [0] * 8)] * 8)
+    moved = [k for k in range(vm.TARGETS) if lane.acc_lvl[k] != before[k]]
+    assert moved == [5]
+    assert lane.acc_lvl[5] - before[5] == 20 * (8 << 3)
+
+    # Mixed signs at one level cancel, and a firmware write wins over the step
+    lane = vm.DfeLane()
+    lane.write(vm.REG_CTRL, 0x0004)
+    samples = [40, 60, 40, 60, 40, 60, 40, 60]
+    for c in range(16):
+        lane.step(True, samples)
+        if c == 9:
+            lane.write(vm.REG_LVL + 5, 0x2000)
+    assert lane.acc_lvl[5] == 0x2000
+
+
+def recovery_errors(seed, ctrl):
+    """Decision errors over 1,000 clean words that follow a noise burst on a converged lane."""
+    rng = random.Random(seed)
+    lane = vm.DfeLane()
+    lane.write(vm.REG_CTRL, ctrl)
+    sent = {}
+    previous = 3
+    clean, noise, settle, window = 3000, 512, 5000, 1000
+    errors = 0
+    for w in range(clean + noise + settle + window + 7):
+        symbols = [rng.randrange(8) for _ in range(8)]
+        if clean <= w < clean + noise:
+            samples = [rng.randint(-40, 40) for _ in range(8)]
+        else:
+            samples = []
+            for d in symbols:
+                samples.append(16 * vm.level(d) + vm.level(previous) + rng.randint(-1, 1))
+                previous = d
+        sent[w] = symbols
+        result = lane.step(True, samples)
+        word = w - 7
+        if result is not None and word >= clean + noise + settle:
+            errors += sum(1 for a, b in zip(result.decision, sent.pop(word)) if a != b)
+    return errors
+
+
+def test_burst_recovery():
+    # Thresholds locked by a noise burst must return to the clean signal
+    for seed, ctrl in ((1, 0x2227), (2, 0x2227), (3, 0x2327), (4, 0x2327)):
+        assert recovery_errors(seed, ctrl) == 0, (seed, hex(ctrl))
 
 
 # -----------------------------------------------------------------------------

@@ -9,6 +9,7 @@ from collections import deque
 LANES = 8
 SYMBOLS = 8
 THRESHOLDS = 7
+TARGETS = 8
 FLOAT_TAPS = 4
 IDLE_LEVEL = 3
 SLOTS = 3
@@ -33,6 +34,7 @@ REG_THR = 3
 REG_FTAP = 10
 REG_FPOS = 16
 REG_INFO = 22
+REG_LVL = 23
 
 # Top addresses
 ERASE_BASE = 0x800
@@ -112,18 +114,20 @@ def count_decision(sample, thresholds, tap1, previous):
     return sum(1 for threshold in thresholds if sample >= threshold + shift)
 
 
-def extended_thresholds(thresholds):
-    """u[0..8]: the thresholds with one virtual threshold added at each end."""
-    t = thresholds
-    return [2 * t[0] - t[1]] + list(t) + [2 * t[6] - t[5]]
+def midpoints(targets):
+    """Thresholds t[0..6] halfway between neighbouring level targets, rounded down."""
+    return [(targets[j] + targets[j + 1]) >> 1 for j in range(THRESHOLDS)]
 
 
-def distances(equalized, decision, bounds):
-    return equalized - bounds[decision], bounds[decision + 1] - equalized
+def distances(equalized, decision, thresholds):
+    """Distances to the thresholds below and above a level; None past an end."""
+    low = equalized - thresholds[decision - 1] if decision > 0 else None
+    high = thresholds[decision] - equalized if decision < THRESHOLDS else None
+    return low, high
 
 
-def error_sign(low_distance, high_distance):
-    return 1 if low_distance >= high_distance else 0
+def error_sign(equalized, target):
+    return 1 if equalized >= target else 0
 
 
 def reliability(decision, low_distance, high_distance, rel_shift):
@@ -172,7 +176,7 @@ class TileResult:
 
 class _Word:
     __slots__ = ('valid', 'x', 'y', 'picked', 'tap1', 'previous', 'decision', 'low', 'high',
-                 'sign', 'reliability', 'burst')
+                 'above', 'sign', 'reliability', 'burst')
 
     def __init__(self, valid, samples):
         self.valid = valid
@@ -196,7 +200,7 @@ class DfeLane:
     next step().
 
     Registers are sampled as follows for word w: FTAPk and FPOSk in cycle w
-    (F1), TAP1 and THRj through the snapshot taken in cycle w + 1, rel_shift
+    (F1), TAP1 and LVLk through the snapshot taken in cycle w + 1, rel_shift
     and BURST in cycle w + 5 (F6), the adapt enables and the step shifts in
     cycle w + 7, when the LMS sums of w are added to the accumulators.
 
@@ -232,7 +236,7 @@ class DfeLane:
         self.burst_rel = 0
         self.burst_tap = 127
         self.acc_tap1 = 0
-        self.acc_thr = [4096 * (j - 3) for j in range(THRESHOLDS)]
+        self.acc_lvl = [4096 * k - 14336 for k in range(TARGETS)]
         self.acc_ftap = [0] * self.float_taps
         self.pos = [(8 * k) & 31 for k in range(self.float_taps)]
         self.history = [IDLE_LEVEL] * HISTORY_SIZE
@@ -296,7 +300,8 @@ class DfeLane:
 
     def _decide(self, word, w):
         tap1 = self.acc_tap1 >> 9
-        thr = [acc >> 7 for acc in self.acc_thr]
+        targets = [acc >> 7 for acc in self.acc_lvl]
+        thr = midpoints(targets)
         word.tap1 = tap1
         word.previous = self.last_decision
 
@@ -316,21 +321,23 @@ class DfeLane:
         for s in range(SYMBOLS):
             self.history[(base + s) % HISTORY_SIZE] = decision[s]
 
-        # Equalized sample and distances
-        bounds = extended_thresholds(thr)
-        low, high = [], []
+        word.low, word.high, word.above = self._measure(word, tap1, thr, targets)
+
+    def _measure(self, word, tap1, thresholds, targets):
+        # Equalized sample against the thresholds and the decided level's target
+        low, high, above = [], [], []
         previous = word.previous
         for s in range(SYMBOLS):
             equalized = word.y[s] - tap1 * level(previous)
-            low_distance, high_distance = distances(equalized, decision[s], bounds)
+            low_distance, high_distance = distances(equalized, word.decision[s], thresholds)
             low.append(low_distance)
             high.append(high_distance)
-            previous = decision[s]
-        word.low = low
-        word.high = high
+            above.append(error_sign(equalized, targets[word.decision[s]]))
+            previous = word.decision[s]
+        return low, high, above
 
-    def _grade_symbols(self, word, tap1, low, high):
-        sign = [error_sign(lo, hi) for lo, hi in zip(low, high)]
+    def _grade_symbols(self, word, tap1, low, high, above):
+        sign = list(above)
         rel = [reliability(d, lo, hi, self.rel_shift)
                for d, lo, hi in zip(word.decision, low, high)]
         strong = abs(tap1) >= self.burst_tap
@@ -338,7 +345,7 @@ class DfeLane:
         return sign, rel, weak
 
     def _grade(self, word):
-        sign, rel, weak = self._grade_symbols(word, word.tap1, word.low, word.high)
+        sign, rel, weak = self._grade_symbols(word, word.tap1, word.low, word.high, word.above)
         word.reliability = rel
         if word.valid:
             word.sign = sign
@@ -352,17 +359,10 @@ class DfeLane:
     def _probe_snapshot(self, word):
         # Count symbols whose grading would change with the live registers
         tap1 = self.acc_tap1 >> 9
-        bounds = extended_thresholds([acc >> 7 for acc in self.acc_thr])
-        low, high = [], []
-        previous = word.previous
-        for s in range(SYMBOLS):
-            equalized = word.y[s] - tap1 * level(previous)
-            lo, hi = distances(equalized, word.decision[s], bounds)
-            low.append(lo)
-            high.append(hi)
-            previous = word.decision[s]
-        live = self._grade_symbols(word, tap1, low, high)
-        kept = self._grade_symbols(word, word.tap1, word.low, word.high)
+        targets = [acc >> 7 for acc in self.acc_lvl]
+        low, high, above = self._measure(word, tap1, midpoints(targets), targets)
+        live = self._grade_symbols(word, tap1, low, high, above)
+        kept = self._grade_symbols(word, word.tap1, word.low, word.high, word.above)
         for s in range(SYMBOLS):
             if any(live[i][s] != kept[i][s] for i in range(3)):
                 self.counters['snapshot_sensitive'] += 1
@@ -393,9 +393,9 @@ class DfeLane:
                 self.acc_ftap[k] = self._accumulate(self.acc_ftap[k], total, self.mu_tap)
 
         if self.adapt_thr:
-            for j in range(THRESHOLDS):
-                total = sum(e for e, d in zip(errors, word.decision) if d == j or d == j + 1)
-                self.acc_thr[j] = self._accumulate(self.acc_thr[j], total, self.mu_thr)
+            for k in range(TARGETS):
+                total = sum(e for e, d in zip(errors, word.decision) if d == k)
+                self.acc_lvl[k] = self._accumulate(self.acc_lvl[k], total, self.mu_thr)
 
     # -------------------------------------------------------------------------
     # Registers
@@ -416,8 +416,8 @@ class DfeLane:
             self.burst_tap = (value >> 8) & 127
         elif index == REG_TAP1:
             self.acc_tap1 = to_signed(value, 16)
-        elif REG_THR <= index < REG_THR + THRESHOLDS:
-            self.acc_thr[index - REG_THR] = to_signed(value, 16)
+        elif REG_LVL <= index < REG_LVL + TARGETS:
+            self.acc_lvl[index - REG_LVL] = to_signed(value, 16)
         elif REG_FTAP <= index < REG_FTAP + ft:
             self.acc_ftap[index - REG_FTAP] = to_signed(value, 16)
         elif REG_FPOS <= index < REG_FPOS + ft:
@@ -434,21 +434,27 @@ class DfeLane:
         if index == REG_TAP1:
             return self.acc_tap1 & 0xFFFF
         if REG_THR <= index < REG_THR + THRESHOLDS:
-            return self.acc_thr[index - REG_THR] & 0xFFFF
+            return (self.thresholds()[index - REG_THR] << 7) & 0xFFFF
         if REG_FTAP <= index < REG_FTAP + ft:
             return self.acc_ftap[index - REG_FTAP] & 0xFFFF
         if REG_FPOS <= index < REG_FPOS + ft:
             return self.pos[index - REG_FPOS]
         if index == REG_INFO:
             return ft
+        if REG_LVL <= index < REG_LVL + TARGETS:
+            return self.acc_lvl[index - REG_LVL] & 0xFFFF
         return 0
+
+    def thresholds(self):
+        return midpoints([acc >> 7 for acc in self.acc_lvl])
 
     def coefficients(self):
         return {
             'tap1': self.acc_tap1 >> 9,
             'ftap': [acc >> 10 for acc in self.acc_ftap],
             'pos': [32 + p for p in self.pos],
-            'thr': [acc >> 7 for acc in self.acc_thr],
+            'thr': self.thresholds(),
+            'lvl': [acc >> 7 for acc in self.acc_lvl],
         }
 
 

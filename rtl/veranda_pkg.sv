@@ -17,6 +17,7 @@ package veranda_pkg;
   localparam int FTAP_BITS      = 6;
   localparam int THR_BITS       = 9;
   localparam int THRESHOLDS     = 7;
+  localparam int TARGETS        = 8;
   localparam int CHAIN_BITS     = 32;
 
   // Level of an invalid word and of the history after reset

@@ -154,3 +154,31 @@ bench-landing: $(LANDING_BIN)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "bench-landing: $$failed failures"; exit 1; fi; \
 	echo "bench-landing: all runs passed"
+
+# ============================================================================
+# Recovery runs
+# ============================================================================
+# Threshold recovery after a noise burst or a loss of signal. A case runs to
+# 39,000 cycles, so the vectors are generated into the build folder on every
+# run, and the runs stay out of BENCH_RUNS and the sign-off, whose netlist
+# simulations would take too long. RECOVERY_DRAW picks another set of seeds.
+RECOVERY_DIR   := $(BENCH_DIR)/recovery
+RECOVERY_CASES := $(RECOVERY_DIR)/cases
+RECOVERY_TESTS := burst burst_mu3 los_noise los_stuck
+RECOVERY_DRAW  ?= 0
+
+.PHONY: bench-recovery
+
+# The bench runs even when the model's decision check fails, so that both
+# verdicts are seen
+bench-recovery: $(BENCH_BIN)
+	@rm -rf $(RECOVERY_CASES); mkdir -p $(RECOVERY_DIR); failed=0; \
+	$(PYTHON) model/gen_recovery.py --draw $(RECOVERY_DRAW) $(RECOVERY_CASES) $(RECOVERY_TESTS) \
+	  2>&1 | tee $(RECOVERY_DIR)/model.log; \
+	if [ $${PIPESTATUS[0]} -ne 0 ]; then echo "bench-recovery: generator failed, see $(RECOVERY_DIR)/model.log"; failed=$$((failed + 1)); fi; \
+	for name in $(RECOVERY_TESTS); do \
+	  tb/run_bench.sh $(BENCH_BIN) $(RECOVERY_DIR)/$$name.log $$name +test=$$name \
+	    +cases=$(RECOVERY_CASES) +period_ns=$(BENCH_PERIOD_NS) || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "bench-recovery: $$failed failures"; exit 1; fi; \
+	echo "bench-recovery: all runs passed"

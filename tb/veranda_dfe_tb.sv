@@ -43,7 +43,7 @@ module veranda_dfe_tb;
                                             12'hBFC, 12'hC04, 12'hC08, 12'hE00, 12'hFFC};
 
   localparam logic [15:0] TAP1_RESET = 16'h0000;
-  localparam logic [15:0] THR6_RESET = 16'h3000;
+  localparam logic [15:0] LVL7_RESET = 16'h3800;
 
   // ===========================================================================
   // Device under test
@@ -911,16 +911,27 @@ module veranda_dfe_tb;
     if (index >= 3 && index <= 9) return 16'(4096 * (index - 6));
     if (index >= 16 && index < 16 + float_taps) return 16'(8 * (index - 16));
     if (index == 22) return 16'(float_taps);
+    if (index >= 23 && index <= 30) return 16'(4096 * (index - 23) - 14336);
     return 16'h0000;
   endfunction
 
+  // THRj (3 to 9) is read-only
   function automatic logic [15:0] write_mask(int index);
     if (index == 0) return 16'h7777;
     if (index == 1) return 16'h7F07;
-    if (index >= 2 && index <= 9) return 16'hFFFF;
+    if (index == 2) return 16'hFFFF;
     if (index >= 10 && index < 10 + float_taps) return 16'hFFFF;
     if (index >= 16 && index < 16 + float_taps) return 16'h001F;
+    if (index >= 23 && index <= 30) return 16'hFFFF;
     return 16'h0000;
+  endfunction
+
+  // Read of a register after all ones were written to every index. Targets
+  // of -1 put every threshold at -1, which THRj reads in the accumulator's
+  // scale.
+  function automatic logic [15:0] ones_value(int index);
+    if (index >= 3 && index <= 9) return 16'hFF80;
+    return (reset_value(index) & ~write_mask(index)) | write_mask(index);
   endfunction
 
   // ===========================================================================
@@ -973,10 +984,10 @@ module veranda_dfe_tb;
 
   task automatic test_reset_values();
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int index = 0; index <= 22; index++)
+      for (int index = 0; index <= 30; index++)
         read_check(lane_register(lane, index), {16'h0, reset_value(index)},
                    $sformatf("lane %0d register %0d after reset", lane, index));
-      read_check(lane_register(lane, 23), '0, $sformatf("lane %0d unused index 23", lane));
+      read_check(lane_register(lane, 31), '0, $sformatf("lane %0d unused index 31", lane));
       read_check(lane_register(lane, 63), '0, $sformatf("lane %0d unused index 63", lane));
       read_check(erase_register(lane), '0, $sformatf("ERASE%0d after reset", lane));
     end
@@ -988,8 +999,7 @@ module veranda_dfe_tb;
     // All ones in every lane index
     for (int index = 0; index < 64; index++) write_okay(lane_register(6, index), 32'hFFFF_FFFF);
     for (int index = 0; index < 64; index++)
-      read_check(lane_register(6, index),
-                 {16'h0, (reset_value(index) & ~write_mask(index)) | write_mask(index)},
+      read_check(lane_register(6, index), {16'h0, ones_value(index)},
                  $sformatf("lane 6 register %0d after writing all ones", index));
     for (int lane = 0; lane < LANES; lane++)
       if (lane != 6) read_check(lane_register(lane, 2), '0, $sformatf("lane %0d TAP1 untouched", lane));
@@ -1165,16 +1175,16 @@ module veranda_dfe_tb;
     beats.delete();
     beats.push_back(make_beat(1'b1, NONSEQ, 1'b1, WORD, lane_register(2, 2), 32'h0000_1111));
     beats.push_back(make_beat(1'b1, NONSEQ, 1'b0, WORD, lane_register(2, 2), JUNK));
-    beats.push_back(make_beat(1'b1, SEQ,    1'b1, WORD, lane_register(6, 3), 32'h0000_2222));
-    beats.push_back(make_beat(1'b1, IDLE,   1'b1, WORD, lane_register(6, 3), 32'h0000_7777));
-    beats.push_back(make_beat(1'b1, NONSEQ, 1'b0, WORD, lane_register(6, 3), JUNK));
+    beats.push_back(make_beat(1'b1, SEQ,    1'b1, WORD, lane_register(6, 23), 32'h0000_2222));
+    beats.push_back(make_beat(1'b1, IDLE,   1'b1, WORD, lane_register(6, 23), 32'h0000_7777));
+    beats.push_back(make_beat(1'b1, NONSEQ, 1'b0, WORD, lane_register(6, 23), JUNK));
     beats.push_back(make_beat(1'b1, NONSEQ, 1'b0, WORD, STATUS_ADDR, JUNK));
     beats.push_back(make_beat(1'b1, NONSEQ, 1'b1, WORD, erase3, 32'h0000_0102));
     beats.push_back(make_beat(1'b1, NONSEQ, 1'b0, WORD, erase3, JUNK));
     beats.push_back(make_beat(1'b1, NONSEQ, 1'b0, WORD, 12'hA00, JUNK));
-    beats.push_back(make_beat(1'b1, NONSEQ, 1'b1, WORD, lane_register(1, 4), 32'h0000_ABCD));
-    beats.push_back(make_beat(1'b1, NONSEQ, 1'b1, WORD, lane_register(1, 4), 32'h0000_1234));
-    beats.push_back(make_beat(1'b1, SEQ,    1'b0, WORD, lane_register(1, 4), JUNK));
+    beats.push_back(make_beat(1'b1, NONSEQ, 1'b1, WORD, lane_register(1, 24), 32'h0000_ABCD));
+    beats.push_back(make_beat(1'b1, NONSEQ, 1'b1, WORD, lane_register(1, 24), 32'h0000_1234));
+    beats.push_back(make_beat(1'b1, SEQ,    1'b0, WORD, lane_register(1, 24), JUNK));
     beats.push_back(make_beat(1'b1, NONSEQ, 1'b1, WORD, STATUS_ADDR, 32'h0000_0002));
     beats.push_back(make_beat(1'b1, NONSEQ, 1'b0, WORD, STATUS_ADDR, JUNK));
     ahb_run(1'b0);
@@ -1200,7 +1210,7 @@ module veranda_dfe_tb;
     if (beats[8].rdata !== 32'h0000_0102) fail($sformatf("unmapped read changed hrdata to 0x%08h", beats[8].rdata));
     if (beats[11].rdata !== 32'h0000_1234) fail($sformatf("read after two writes returned 0x%08h", beats[11].rdata));
     if (beats[13].rdata !== 32'h0)        fail($sformatf("STATUS after clear: 0x%08h", beats[13].rdata));
-    read_check(lane_register(6, 3), 32'h0000_2222, "THR0 after an IDLE write");
+    read_check(lane_register(6, 23), 32'h0000_2222, "LVL0 after an IDLE write");
   endtask
 
   task automatic test_other_slave();
@@ -1352,7 +1362,7 @@ module veranda_dfe_tb;
     test_pipelined();
     test_other_slave();
     test_core_in_reset(lane_register(0, 2), 32'h0000_5A5A, {16'h0, TAP1_RESET});
-    test_core_in_reset(lane_register(7, 9), 32'h0000_1234, {16'h0, THR6_RESET});
+    test_core_in_reset(lane_register(7, 30), 32'h0000_1234, {16'h0, LVL7_RESET});
     test_core_in_reset(erase_register(7), 32'h0000_0203, '0);
     write_okay(LANEERASE_ADDR, 32'h0000_0081);
     test_core_in_reset(LANEERASE_ADDR, 32'h0000_00A5, '0);
@@ -1378,7 +1388,7 @@ module veranda_dfe_tb;
 
   function automatic logic index_used(int index);
     return index <= 9 || (index >= 10 && index < 10 + float_taps) ||
-           (index >= 16 && index < 16 + float_taps) || index == 22;
+           (index >= 16 && index < 16 + float_taps) || (index >= 22 && index <= 30);
   endfunction
 
   task automatic load_top_registers();
@@ -1676,14 +1686,14 @@ module veranda_dfe_tb;
     int          targets [2];
     int          watched [3];
     int          trip;
-    logic [31:0] prior   [3][23];
+    logic [31:0] prior   [3][31];
     logic [11:0] address;
     string       what;
 
     targets = '{0, 7};
     watched = '{0, 3, 7};
     foreach (watched[n])
-      for (int index = 0; index <= 22; index++)
+      for (int index = 0; index <= 30; index++)
         if (index_used(index)) read_value(lane_register(watched[n], index), prior[n][index]);
 
     foreach (targets[n]) begin
@@ -1706,7 +1716,7 @@ module veranda_dfe_tb;
     end
 
     foreach (watched[n])
-      for (int index = 0; index <= 22; index++)
+      for (int index = 0; index <= 30; index++)
         if (index_used(index))
           read_check(lane_register(watched[n], index), prior[n][index],
                      $sformatf("lane %0d register %0d after writes to unused indices", watched[n], index));
@@ -1732,7 +1742,7 @@ module veranda_dfe_tb;
   // and for stale responses. Resets here are asserted between clock edges, so
   // they are held for one more edge to keep their full length.
   localparam logic [11:0] CDC_A = 12'h708;
-  localparam logic [11:0] CDC_B = 12'h024;
+  localparam logic [11:0] CDC_B = 12'h078;
   localparam logic [11:0] CDC_C = 12'h42C;
 
   int   transfer_hclk;
@@ -1815,7 +1825,7 @@ module veranda_dfe_tb;
 
     settle();
     read_check(CDC_A, {16'h0, TAP1_RESET}, $sformatf("A after a core reset at offset %0d", offset));
-    read_check(CDC_B, {16'h0, THR6_RESET}, $sformatf("B after a core reset at offset %0d", offset));
+    read_check(CDC_B, {16'h0, LVL7_RESET}, $sformatf("B after a core reset at offset %0d", offset));
     if (!skipped) begin
       if (first_resp == RESP_OKAY)
         read_check(CDC_C, c_value, $sformatf("C written OKAY after a core reset at offset %0d", offset));
@@ -1974,11 +1984,11 @@ module veranda_dfe_tb;
     if (b_resp == RESP_OKAY)
       read_check(CDC_B, 32'h0000_0BBB, $sformatf("B written OKAY after both resets at offset %0d", offset));
     else
-      read_check(CDC_B, {16'h0, THR6_RESET}, $sformatf("B not written after both resets at offset %0d", offset));
+      read_check(CDC_B, {16'h0, LVL7_RESET}, $sformatf("B not written after both resets at offset %0d", offset));
     write_okay(CDC_A, value);
     read_check(CDC_A, value, $sformatf("A rewritten after both resets at offset %0d", offset));
     write_okay(CDC_C, '0);
-    write_okay(CDC_B, {16'h0, THR6_RESET});
+    write_okay(CDC_B, {16'h0, LVL7_RESET});
   endtask
 
   task automatic test_cdc();
@@ -2013,6 +2023,10 @@ module veranda_dfe_tb;
 
     case (test_name)
       "workload", "reflect", "extremes", "gaps", "resets", "adapt", "regs", "laneerase": begin
+        test_vectors(test_name);
+      end
+      // Recovery cases, generated at run time into the folder given by +cases
+      "burst", "burst_mu3", "los_noise", "los_stuck": begin
         test_vectors(test_name);
       end
       "ahb", "unmapped", "cdc": begin

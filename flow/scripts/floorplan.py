@@ -74,8 +74,13 @@ utilization = float(env["CORE_UTILIZATION"]) / 100.0
 aspect = float(env["CORE_ASPECT"])
 core_target = planned_area / utilization
 rows = math.ceil(math.sqrt(core_target * aspect) / row_height)
+sites = math.ceil(core_target / (rows * row_height) / site_width)
+
+# An outline frozen at an earlier netlist keeps its rows and sites
+if env.get("CORE_ROWS") and env.get("CORE_SITES"):
+    rows = int(env["CORE_ROWS"])
+    sites = int(env["CORE_SITES"])
 core_height = rows * row_height
-sites = math.ceil(core_target / core_height / site_width)
 core_width = sites * site_width
 margin = round(float(env["CORE_MARGIN"]) / row_height) * row_height
 die_width = core_width + 2 * margin
@@ -121,7 +126,7 @@ note(f"scan flop growth        {scan_growth:10.2f} um2 ({'reserved' if planned_a
 note(f"planned cell area       {planned_area:10.2f} um2")
 note(f"core target             {core_target:10.2f} um2 = {planned_area:.2f} / {utilization:.2f}")
 note(f"core height             {core_height:10.3f} um  = {rows} rows x {row_height:.3f}"
-     f" (sqrt of target x aspect {aspect})")
+     + (" (frozen outline)" if env.get("CORE_ROWS") else f" (sqrt of target x aspect {aspect})"))
 note(f"core width              {core_width:10.3f} um  = {sites} sites x {site_width:.3f}")
 note(f"core area               {core_area:10.2f} um2")
 note(f"margin                  {margin:10.3f} um")

@@ -37,7 +37,7 @@ module dfe_lane
   // ---------------------------------------------------------------------------
   logic                                 coef_clk;
   logic [ACC_BITS-1:0]                  tap1_acc;
-  logic [THRESHOLDS-1:0][ACC_BITS-1:0]  threshold_acc;
+  logic [TARGETS-1:0][ACC_BITS-1:0]     target_acc;
   logic [FLOAT_TAPS-1:0][ACC_BITS-1:0]  float_acc;
   logic                                 adapt_tap1;
   logic                                 adapt_float;
@@ -49,18 +49,26 @@ module dfe_lane
   logic [TAP1_BITS-1:0]                 burst_tap;
   logic [FLOAT_TAPS-1:0][4:0]           position;
   logic                                 tap1_write;
-  logic [THRESHOLDS-1:0]                threshold_write;
+  logic [TARGETS-1:0]                   target_write;
   logic [FLOAT_TAPS-1:0]                float_write;
   logic [ACC_BITS-1:0]                  write_data;
 
   logic signed [TAP1_BITS-1:0]          tap1;
+  logic signed [THR_BITS-1:0]           target [TARGETS];
+  logic signed [THR_BITS:0]             threshold_sum [THRESHOLDS];
   logic signed [THR_BITS-1:0]           threshold [THRESHOLDS];
   logic [FLOAT_TAPS-1:0][FTAP_BITS-1:0] coefficient;
 
   assign tap1 = tap1_acc[ACC_BITS-1 -: TAP1_BITS];
 
+  for (genvar k = 0; k < TARGETS; k++) begin : g_target
+    assign target[k] = target_acc[k][ACC_BITS-1 -: THR_BITS];
+  end
+
+  // Thresholds halfway between neighbouring targets, rounded down
   for (genvar j = 0; j < THRESHOLDS; j++) begin : g_threshold
-    assign threshold[j] = threshold_acc[j][ACC_BITS-1 -: THR_BITS];
+    assign threshold_sum[j] = (THR_BITS+1)'(target[j]) + (THR_BITS+1)'(target[j+1]);
+    assign threshold[j]     = threshold_sum[j][THR_BITS:1];
   end
 
   for (genvar k = 0; k < FLOAT_TAPS; k++) begin : g_coefficient
@@ -74,7 +82,8 @@ module dfe_lane
     .cfg_in          (cfg_in),
     .cfg_out         (cfg_out),
     .tap1_acc        (tap1_acc),
-    .threshold_acc   (threshold_acc),
+    .target_acc      (target_acc),
+    .threshold       (threshold),
     .float_acc       (float_acc),
     .adapt_tap1      (adapt_tap1),
     .adapt_float     (adapt_float),
@@ -86,7 +95,7 @@ module dfe_lane
     .burst_tap       (burst_tap),
     .position        (position),
     .tap1_write      (tap1_write),
-    .threshold_write (threshold_write),
+    .target_write    (target_write),
     .float_write     (float_write),
     .write_data      (write_data)
   );
@@ -140,8 +149,7 @@ module dfe_lane
   logic signed [SPEC_BITS-1:0]                    spec_threshold [LEVELS][THRESHOLDS];
   logic signed [TAP1_BITS-1:0]                    snapshot_tap1;
   logic signed [THR_BITS-1:0]                     snapshot_threshold [THRESHOLDS];
-  logic signed [SPEC_BITS-1:0]                    snapshot_lower;
-  logic signed [SPEC_BITS-1:0]                    snapshot_upper;
+  logic signed [THR_BITS-1:0]                     snapshot_target [TARGETS];
   logic [SYMBOLS-1:0][LEVELS-1:0][LEVEL_BITS-1:0] level_f3;
   logic                                           valid_f3;
   logic [SYMBOLS-1:0][LEVEL_BITS-1:0]             decision_f4;
@@ -152,11 +160,11 @@ module dfe_lane
     .clk                (coef_clk),
     .tap1               (tap1),
     .threshold          (threshold),
+    .target             (target),
     .spec_threshold     (spec_threshold),
     .snapshot_tap1      (snapshot_tap1),
     .snapshot_threshold (snapshot_threshold),
-    .snapshot_lower     (snapshot_lower),
-    .snapshot_upper     (snapshot_upper)
+    .snapshot_target    (snapshot_target)
   );
 
   slicer_bank u_slicer_bank (
@@ -193,8 +201,7 @@ module dfe_lane
     .corrected          (corrected_f2),
     .snapshot_tap1      (snapshot_tap1),
     .snapshot_threshold (snapshot_threshold),
-    .snapshot_lower     (snapshot_lower),
-    .snapshot_upper     (snapshot_upper),
+    .snapshot_target    (snapshot_target),
     .decision           (decision_f4),
     .previous_decision  (previous_decision),
     .valid_in           (valid_f4),
@@ -226,12 +233,12 @@ module dfe_lane
     .mu_tap          (mu_tap),
     .mu_thr          (mu_thr),
     .tap1_write      (tap1_write),
-    .threshold_write (threshold_write),
+    .target_write    (target_write),
     .float_write     (float_write),
     .write_data      (write_data),
     .coef_clk        (coef_clk),
     .tap1_acc        (tap1_acc),
-    .threshold_acc   (threshold_acc),
+    .target_acc      (target_acc),
     .float_acc       (float_acc)
   );
 

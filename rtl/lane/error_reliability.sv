@@ -5,7 +5,6 @@ module error_reliability
   import veranda_pkg::*;
 #(
   localparam int LEVELS           = 2 ** LEVEL_BITS,
-  localparam int SPEC_BITS        = 11,
   localparam int DISTANCE_BITS    = 12,
   localparam int RELIABILITY_BITS = 3
 ) (
@@ -14,8 +13,7 @@ module error_reliability
   input  logic signed [CORRECTED_BITS-1:0]              corrected [SYMBOLS],
   input  logic signed [TAP1_BITS-1:0]                   snapshot_tap1,
   input  logic signed [THR_BITS-1:0]                    snapshot_threshold [THRESHOLDS],
-  input  logic signed [SPEC_BITS-1:0]                   snapshot_lower,
-  input  logic signed [SPEC_BITS-1:0]                   snapshot_upper,
+  input  logic signed [THR_BITS-1:0]                    snapshot_target [TARGETS],
   input  logic [SYMBOLS-1:0][LEVEL_BITS-1:0]            decision,
   input  logic [LEVEL_BITS-1:0]                         previous_decision,
   input  logic                                          valid_in,
@@ -38,15 +36,13 @@ module error_reliability
   logic signed [CORRECTED_BITS-1:0] corrected_f3 [SYMBOLS];
   logic signed [TAP1_BITS-1:0]      tap1_f3;
   logic signed [THR_BITS-1:0]       threshold_f3 [THRESHOLDS];
-  logic signed [SPEC_BITS-1:0]      lower_f3;
-  logic signed [SPEC_BITS-1:0]      upper_f3;
+  logic signed [THR_BITS-1:0]       target_f3 [TARGETS];
 
   always_ff @(posedge clk) begin
     corrected_f3 <= corrected;
     tap1_f3      <= snapshot_tap1;
     threshold_f3 <= snapshot_threshold;
-    lower_f3     <= snapshot_lower;
-    upper_f3     <= snapshot_upper;
+    target_f3    <= snapshot_target;
   end
 
   logic signed [TAP1_BITS+3:0]      tap1_multiple [LEVELS];
@@ -54,8 +50,7 @@ module error_reliability
   logic signed [TAP1_BITS-1:0]      tap1_f4;
   logic signed [TAP1_BITS+3:0]      multiple_f4 [LEVELS];
   logic signed [THR_BITS-1:0]       threshold_f4 [THRESHOLDS];
-  logic signed [SPEC_BITS-1:0]      lower_f4;
-  logic signed [SPEC_BITS-1:0]      upper_f4;
+  logic signed [THR_BITS-1:0]       target_f4 [TARGETS];
 
   level_multiples #(
     .WIDTH (TAP1_BITS)
@@ -69,43 +64,53 @@ module error_reliability
     tap1_f4      <= tap1_f3;
     multiple_f4  <= tap1_multiple;
     threshold_f4 <= threshold_f3;
-    lower_f4     <= lower_f3;
-    upper_f4     <= upper_f3;
+    target_f4    <= target_f3;
   end
 
   // ---------------------------------------------------------------------------
-  // F5 distances to the region bounds
+  // F5 distances to the thresholds and the level target
   // ---------------------------------------------------------------------------
-  logic signed [SPEC_BITS-1:0]      lower_bound [LEVELS];
-  logic signed [SPEC_BITS-1:0]      upper_bound [LEVELS];
+  logic signed [THR_BITS-1:0]       lower_bound [LEVELS];
+  logic signed [THR_BITS-1:0]       upper_bound [LEVELS];
   logic signed [DISTANCE_BITS-1:0]  distance_low_next [SYMBOLS];
   logic signed [DISTANCE_BITS-1:0]  distance_high_next [SYMBOLS];
+  logic [SYMBOLS-1:0]               above_target_next;
   logic [LEVEL_BITS-1:0]            previous;
   logic signed [DISTANCE_BITS-1:0]  offset;
   logic signed [DISTANCE_BITS-1:0]  sample;
   logic signed [DISTANCE_BITS-1:0]  low;
   logic signed [DISTANCE_BITS-1:0]  high;
+  logic signed [DISTANCE_BITS-1:0]  target;
+  logic signed [DISTANCE_BITS-1:0]  target_distance;
 
+  // Level 0 has no threshold below it and level 7 none above. Their outer
+  // entries only fill the select, because the reliability of an end level
+  // reads its inner distance alone.
   always_comb begin
-    lower_bound[0]        = lower_f4;
-    upper_bound[LEVELS-1] = upper_f4;
+    lower_bound[0]        = threshold_f4[0];
+    upper_bound[LEVELS-1] = threshold_f4[THRESHOLDS-1];
     for (int i = 1; i < LEVELS; i++) begin
-      lower_bound[i]   = SPEC_BITS'(threshold_f4[i-1]);
-      upper_bound[i-1] = SPEC_BITS'(threshold_f4[i-1]);
+      lower_bound[i]   = threshold_f4[i-1];
+      upper_bound[i-1] = threshold_f4[i-1];
     end
-    previous = '0;
-    offset   = '0;
-    sample   = '0;
-    low      = '0;
-    high     = '0;
+    previous        = '0;
+    offset          = '0;
+    sample          = '0;
+    low             = '0;
+    high            = '0;
+    target          = '0;
+    target_distance = '0;
     for (int s = 0; s < SYMBOLS; s++) begin
       previous              = (s == 0) ? previous_decision : decision[s-1];
       offset                = DISTANCE_BITS'(multiple_f4[previous]);
       sample                = DISTANCE_BITS'(corrected_f4[s]);
       low                   = DISTANCE_BITS'(lower_bound[decision[s]]);
       high                  = DISTANCE_BITS'(upper_bound[decision[s]]);
+      target                = DISTANCE_BITS'(target_f4[decision[s]]);
       distance_low_next[s]  = sample - offset - low;
       distance_high_next[s] = high - sample + offset;
+      target_distance       = sample - offset - target;
+      above_target_next[s]  = !target_distance[DISTANCE_BITS-1];
     end
   end
 
@@ -115,6 +120,7 @@ module error_reliability
 
   logic signed [DISTANCE_BITS-1:0]    distance_low_f5 [SYMBOLS];
   logic signed [DISTANCE_BITS-1:0]    distance_high_f5 [SYMBOLS];
+  logic [SYMBOLS-1:0]                 above_target_f5;
   logic [SYMBOLS-1:0][LEVEL_BITS-1:0] decision_f5;
   logic                               previous_sign_f5;
   logic [TAP1_BITS-1:0]               magnitude_f5;
@@ -123,6 +129,7 @@ module error_reliability
   always_ff @(posedge clk) begin
     distance_low_f5  <= distance_low_next;
     distance_high_f5 <= distance_high_next;
+    above_target_f5  <= above_target_next;
     decision_f5      <= decision;
     previous_sign_f5 <= previous_decision[LEVEL_BITS-1];
     magnitude_f5     <= magnitude_next;
@@ -152,6 +159,7 @@ module error_reliability
   // the compare only selects between them. This keeps the compare and the
   // shifter in parallel.
   logic [SYMBOLS-1:0]                       error_sign_next;
+  logic [SYMBOLS-1:0]                       high_nearer;
   logic [SYMBOLS-1:0][RELIABILITY_BITS-1:0] reliability_next;
   logic [SYMBOLS-1:0]                       burst_next;
   logic [RELIABILITY_BITS-1:0]              reliability_low;
@@ -164,14 +172,15 @@ module error_reliability
     reliability_low  = '0;
     reliability_high = '0;
     for (int s = 0; s < SYMBOLS; s++) begin
-      error_sign_next[s] = distance_low_f5[s] >= distance_high_f5[s];
+      error_sign_next[s] = above_target_f5[s];
+      high_nearer[s]     = distance_low_f5[s] >= distance_high_f5[s];
       reliability_low    = reliability(distance_low_f5[s], rel_shift);
       reliability_high   = reliability(distance_high_f5[s], rel_shift);
       if (decision_f5[s] == '0) begin
         reliability_next[s] = reliability_high;
       end else if (decision_f5[s] == LEVEL_BITS'(LEVELS - 1)) begin
         reliability_next[s] = reliability_low;
-      end else if (error_sign_next[s]) begin
+      end else if (high_nearer[s]) begin
         reliability_next[s] = reliability_high;
       end else begin
         reliability_next[s] = reliability_low;

@@ -10,7 +10,8 @@ module lane_config
   input  logic [CHAIN_BITS-1:0]                cfg_in,
   output logic [CHAIN_BITS-1:0]                cfg_out,
   input  logic [ACC_BITS-1:0]                  tap1_acc,
-  input  logic [THRESHOLDS-1:0][ACC_BITS-1:0]  threshold_acc,
+  input  logic [TARGETS-1:0][ACC_BITS-1:0]     target_acc,
+  input  logic signed [THR_BITS-1:0]           threshold [THRESHOLDS],
   input  logic [FLOAT_TAPS-1:0][ACC_BITS-1:0]  float_acc,
   output logic                                 adapt_tap1,
   output logic                                 adapt_float,
@@ -22,7 +23,7 @@ module lane_config
   output logic [TAP1_BITS-1:0]                 burst_tap,
   output logic [FLOAT_TAPS-1:0][4:0]           position,
   output logic                                 tap1_write,
-  output logic [THRESHOLDS-1:0]                threshold_write,
+  output logic [TARGETS-1:0]                   target_write,
   output logic [FLOAT_TAPS-1:0]                float_write,
   output logic [ACC_BITS-1:0]                  write_data
 );
@@ -35,6 +36,7 @@ module lane_config
   localparam int FTAP_INDEX  = 10;
   localparam int FPOS_INDEX  = 16;
   localparam int INFO_INDEX  = 22;
+  localparam int LVL_INDEX   = 23;
 
   typedef struct packed {
     logic        valid;
@@ -63,8 +65,9 @@ module lane_config
   assign burst_write  = write_strobe && request.address == 10'(BURST_INDEX);
   assign tap1_write   = write_strobe && request.address == 10'(TAP1_INDEX);
 
-  for (genvar j = 0; j < THRESHOLDS; j++) begin : g_threshold_write
-    assign threshold_write[j] = write_strobe && request.address == 10'(THR_INDEX + j);
+  // THRj is read-only, so its writes are answered and dropped
+  for (genvar k = 0; k < TARGETS; k++) begin : g_target_write
+    assign target_write[k] = write_strobe && request.address == 10'(LVL_INDEX + k);
   end
 
   for (genvar k = 0; k < FLOAT_TAPS; k++) begin : g_float_write
@@ -90,7 +93,7 @@ module lane_config
     end
     for (int j = 0; j < THRESHOLDS; j++) begin
       if (request.address == 10'(THR_INDEX + j)) begin
-        read_data = threshold_acc[j];
+        read_data = {threshold[j], 7'b0};
       end
     end
     for (int k = 0; k < FLOAT_TAPS; k++) begin
@@ -103,6 +106,11 @@ module lane_config
     end
     if (request.address == 10'(INFO_INDEX)) begin
       read_data = 16'(FLOAT_TAPS);
+    end
+    for (int k = 0; k < TARGETS; k++) begin
+      if (request.address == 10'(LVL_INDEX + k)) begin
+        read_data = target_acc[k];
+      end
     end
   end
 

@@ -18,12 +18,12 @@ module lane_lms
   input  logic [2:0]                           mu_tap,
   input  logic [2:0]                           mu_thr,
   input  logic                                 tap1_write,
-  input  logic [THRESHOLDS-1:0]                threshold_write,
+  input  logic [TARGETS-1:0]                   target_write,
   input  logic [FLOAT_TAPS-1:0]                float_write,
   input  logic [ACC_BITS-1:0]                  write_data,
   output logic                                 coef_clk,
   output logic [ACC_BITS-1:0]                  tap1_acc,
-  output logic [THRESHOLDS-1:0][ACC_BITS-1:0]  threshold_acc,
+  output logic [TARGETS-1:0][ACC_BITS-1:0]     target_acc,
   output logic [FLOAT_TAPS-1:0][ACC_BITS-1:0]  float_acc
 );
 
@@ -78,7 +78,7 @@ module lane_lms
 
   logic signed [STEP_BITS-1:0] tap1_sum;
   logic signed [STEP_BITS-1:0] float_sum [FLOAT_TAPS];
-  logic signed [STEP_BITS-1:0] threshold_sum [THRESHOLDS];
+  logic signed [STEP_BITS-1:0] target_sum [TARGETS];
   logic [SYMBOLS-1:0]          previous;
   logic [SYMBOLS-1:0]          member;
 
@@ -92,22 +92,22 @@ module lane_lms
     for (int k = 0; k < FLOAT_TAPS; k++) begin
       float_sum[k] = sign_sum(~(error_sign ^ sign_line[CARRY-1][k]));
     end
-    for (int j = 0; j < THRESHOLDS; j++) begin
+    for (int k = 0; k < TARGETS; k++) begin
       for (int s = 0; s < SYMBOLS; s++) begin
-        member[s] = decision[s] == LEVEL_BITS'(j) || decision[s] == LEVEL_BITS'(j + 1);
+        member[s] = decision[s] == LEVEL_BITS'(k);
       end
-      threshold_sum[j] = STEP_BITS'(count_ones(member & error_sign)) - STEP_BITS'(count_ones(member & ~error_sign));
+      target_sum[k] = STEP_BITS'(count_ones(member & error_sign)) - STEP_BITS'(count_ones(member & ~error_sign));
     end
   end
 
   logic signed [STEP_BITS-1:0] tap1_sum_f7;
   logic signed [STEP_BITS-1:0] float_sum_f7 [FLOAT_TAPS];
-  logic signed [STEP_BITS-1:0] threshold_sum_f7 [THRESHOLDS];
+  logic signed [STEP_BITS-1:0] target_sum_f7 [TARGETS];
 
   always_ff @(posedge clk) begin
-    tap1_sum_f7      <= tap1_sum;
-    float_sum_f7     <= float_sum;
-    threshold_sum_f7 <= threshold_sum;
+    tap1_sum_f7   <= tap1_sum;
+    float_sum_f7  <= float_sum;
+    target_sum_f7 <= target_sum;
   end
 
   // ---------------------------------------------------------------------------
@@ -120,7 +120,7 @@ module lane_lms
   logic gate_hold;
 
   assign gate_request = adapt_tap1 || adapt_float || adapt_thr || tap1_write
-                        || (|threshold_write) || (|float_write) || !rst_n;
+                        || (|target_write) || (|float_write) || !rst_n;
 
   always_ff @(posedge clk) begin
     gate_hold <= gate_request;
@@ -158,14 +158,15 @@ module lane_lms
     end
   end
 
-  for (genvar j = 0; j < THRESHOLDS; j++) begin : g_threshold
+  // Targets reset to 16 L(k), the levels of an eye with a spacing of 32
+  for (genvar k = 0; k < TARGETS; k++) begin : g_target
     always_ff @(posedge coef_clk) begin
       if (!rst_n) begin
-        threshold_acc[j] <= ACC_BITS'(4096 * (j - 3));
-      end else if (threshold_write[j]) begin
-        threshold_acc[j] <= write_data;
+        target_acc[k] <= ACC_BITS'(4096 * k - 14336);
+      end else if (target_write[k]) begin
+        target_acc[k] <= write_data;
       end else if (adapt_thr && valid) begin
-        threshold_acc[j] <= adapted(threshold_acc[j], threshold_sum_f7[j], mu_thr);
+        target_acc[k] <= adapted(target_acc[k], target_sum_f7[k], mu_thr);
       end
     end
   end

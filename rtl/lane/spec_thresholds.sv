@@ -10,11 +10,11 @@ module spec_thresholds
   input  logic                                 clk,
   input  logic signed [TAP1_BITS-1:0]          tap1,
   input  logic signed [THR_BITS-1:0]           threshold [THRESHOLDS],
+  input  logic signed [THR_BITS-1:0]           target [TARGETS],
   output logic signed [SPEC_BITS-1:0]          spec_threshold [LEVELS][THRESHOLDS],
   output logic signed [TAP1_BITS-1:0]          snapshot_tap1,
   output logic signed [THR_BITS-1:0]           snapshot_threshold [THRESHOLDS],
-  output logic signed [SPEC_BITS-1:0]          snapshot_lower,
-  output logic signed [SPEC_BITS-1:0]          snapshot_upper
+  output logic signed [THR_BITS-1:0]           snapshot_target [TARGETS]
 );
 
   // ---------------------------------------------------------------------------
@@ -51,8 +51,7 @@ module spec_thresholds
   always_ff @(posedge clk) begin
     snapshot_tap1      <= tap1;
     snapshot_threshold <= threshold;
-    snapshot_lower     <= (SPEC_BITS'(threshold[0]) <<< 1) - SPEC_BITS'(threshold[1]);
-    snapshot_upper     <= (SPEC_BITS'(threshold[THRESHOLDS-1]) <<< 1) - SPEC_BITS'(threshold[THRESHOLDS-2]);
+    snapshot_target    <= target;
   end
 
 endmodule

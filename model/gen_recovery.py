@@ -1,0 +1,257 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# gen_recovery.py : threshold recovery vectors after noise and signal loss
+# -----------------------------------------------------------------------------
+"""Build the recovery cases, check the model's decisions, write their vectors."""
+
+import argparse
+import sys
+import time
+from collections import namedtuple
+from concurrent.futures import ProcessPoolExecutor
+from pathlib import Path
+
+import numpy as np
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_vectors as gv
+import veranda_model as vm
+
+GENERATOR = 'model/gen_recovery.py'
+
+# Traffic, in words
+CLEAN_WORDS = 8000
+SETTLE_WORDS = 15000
+CHECK_WORDS = 1000
+ERASE_HOLD = 200
+
+# Channel
+MAIN_CURSOR = 16
+NOISE = 1
+
+# Seeds of a further draw
+DRAW_STRIDE = 1000
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+Recovery = namedtuple('Recovery', 'name seed mu_thr words low high loss')
+
+RECOVERY_CASES = [
+    Recovery('burst',     911, 2,   512,  -40,   40, False),
+    Recovery('burst_mu3', 912, 3,   256,  -40,   40, False),
+    Recovery('los_noise', 913, 2, 13649,  -40,   40, True),
+    Recovery('los_stuck', 914, 2, 13649, -128, -100, True),
+]
+NAMES = [spec.name for spec in RECOVERY_CASES]
+
+
+def lane_samples(symbols, noise, position):
+    """Clean channel samples of one lane, one row per word."""
+    levels = vm.level(symbols.reshape(-1))
+    n = levels.size
+
+    def delayed(p):
+        out = np.full(n, vm.level(vm.IDLE_LEVEL))
+        out[p:] = levels[:n - p]
+        return out
+
+    x = MAIN_CURSOR * levels + delayed(1) + noise.integers(-NOISE, NOISE + 1, n)
+    if position is not None:
+        x += delayed(position)
+    assert x.min() >= -128 and x.max() <= 127
+    return x.reshape(-1, vm.SYMBOLS)
+
+
+def build_case(spec, draw):
+    seed = spec.seed + DRAW_STRIDE * draw
+    case = gv.Case(spec.name, seed, 'threshold recovery')
+    case.generator = GENERATOR
+    control = gv.ctrl(mu_thr=spec.mu_thr)
+    positions = [None] * vm.LANES
+    if spec.loss:
+        positions = [int(p) for p in np.random.default_rng([seed, 60]).integers(32, 64, vm.LANES)]
+
+    # Configuration
+    ops = []
+    for l, position in enumerate(positions):
+        if position is not None:
+            ops.append(gv.write(gv.lane_addr(l, vm.REG_FPOS), position - 32))
+        ops.append(gv.write(gv.lane_addr(l, vm.REG_CTRL), control))
+
+    # Traffic
+    tl = case.tl
+    tl.idle(gv.START_IDLE)
+    tl.ahb(ops)
+    tl.mark('clean')
+    tl.traffic(CLEAN_WORDS)
+    tl.mark('lost')
+    if spec.loss:
+        tl.write_in_traffic(vm.LANE_ERASE_ADDR, 0xFF)
+    tl.traffic(tl.marks['lost'] + spec.words - tl.now)
+    tl.mark('back')
+    if spec.loss:
+        tl.traffic(ERASE_HOLD)
+        tl.write_in_traffic(vm.LANE_ERASE_ADDR, 0)
+    tl.traffic(tl.marks['back'] + SETTLE_WORDS + CHECK_WORDS - tl.now)
+    tl.mark('end')
+    tl.finish()
+
+    def channel(symbols, samples, valid):
+        lost = slice(tl.marks['lost'], tl.marks['back'])
+        for l in range(vm.LANES):
+            noise = np.random.default_rng([seed, l, 10])
+            x = lane_samples(symbols[l], noise, positions[l])
+            samples[l, valid] = x[valid]
+            disturbance = np.random.default_rng([seed, l, 11])
+            samples[l, lost] = disturbance.integers(spec.low, spec.high + 1,
+                                                    size=samples[l, lost].shape)
+    case.shapers.append(channel)
+
+    case.require = ['valid_words', 'fec_symbols'] + (['forced_words'] if spec.loss else [])
+    case.control = control
+    case.positions = positions
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Decision errors
+# -----------------------------------------------------------------------------
+def lane_errors(case, lane, first, last):
+    """Symbol errors per word of a lane over the words at ffe_sample in [first, last)."""
+    log = case.top.decision_log[lane]
+    decided = np.array([log[c] for c in range(first, last)])
+    return (decided != case.symbols[lane, first:last]).sum(axis=1)
+
+
+def run_case(spec, draw, folder):
+    case = build_case(spec, draw)
+    float_taps = gv.float_taps_from_package()
+    started = time.time()
+    case.run(float_taps)
+    model_seconds = time.time() - started
+
+    counters = case.counters()
+    gv.require_nonzero(case, counters, case.require)
+    marks = case.tl.marks
+    converged = marks['clean'] + CLEAN_WORDS - CHECK_WORDS
+    window = marks['back'] + SETTLE_WORDS
+    rows = []
+    for l in range(vm.LANES):
+        before = int(lane_errors(case, l, converged, marks['lost']).sum())
+        after = lane_errors(case, l, marks['back'], marks['end'])
+        wrong = np.flatnonzero(after)
+        errors = int(after[SETTLE_WORDS:].sum())
+        rows.append({
+            'lane': l,
+            'position': case.positions[l],
+            'converged': before,
+            'return': int(after[:CHECK_WORDS].sum()),
+            'last': int(wrong[-1]) if wrong.size else None,
+            'window': errors,
+            'thresholds': case.top.lanes[l].coefficients()['thr'],
+        })
+
+    failures = []
+    unsettled = ' '.join(str(row['lane']) for row in rows if row['converged'])
+    if unsettled:
+        failures.append(f'{spec.name}: lanes {unsettled} made decision errors in words '
+                        f'{converged - marks["clean"]} to {CLEAN_WORDS - 1}, so they had not '
+                        'converged before the disturbance')
+    stuck = ' '.join(str(row['lane']) for row in rows if row['window'])
+    if stuck:
+        first = window - marks['clean']
+        failures.append(f'{spec.name}: lanes {stuck} made decision errors in words {first} to '
+                        f'{first + CHECK_WORDS - 1}, {SETTLE_WORDS} words after the clean '
+                        'channel returned')
+
+    size = case.write_files(folder) if folder is not None else 0
+    return {
+        'name': spec.name,
+        'seed': case.seed,
+        'control': case.control,
+        'cycles': len(case.stim),
+        'ops': len(case.tl.ops),
+        'forced_words': counters['forced_words'],
+        'out_of_order_words': counters['out_of_order_words'],
+        'window': (window - marks['clean'], window + CHECK_WORDS - 1 - marks['clean']),
+        'rows': rows,
+        'failures': failures,
+        'model_seconds': model_seconds,
+        'size': size,
+    }
+
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+def print_result(result):
+    print(f'{result["name"]}: seed {result["seed"]}, CTRL {result["control"]:#06x}, '
+          f'{result["cycles"]} cycles, {result["ops"]} operations, '
+          f'forced words {result["forced_words"]}, '
+          f'words with thresholds out of order {result["out_of_order_words"]}')
+    first, last = result['window']
+    print(f'  check window words {first} to {last}; model {result["model_seconds"]:.1f} s, '
+          f'files {result["size"] / 1e6:.1f} MB')
+    print(f'  {"lane":4s}  {"refl":>4s}  {"clean":>5s}  {"return":>6s}  {"last":>5s}  '
+          f'{"window":>6s}  thresholds')
+    for row in result['rows']:
+        position = '-' if row['position'] is None else str(row['position'])
+        last_error = '-' if row['last'] is None else str(row['last'])
+        thresholds = ' '.join(f'{t:+4d}' for t in row['thresholds'])
+        print(f'  {row["lane"]:4d}  {position:>4s}  {row["converged"]:5d}  {row["return"]:6d}  '
+              f'{last_error:>5s}  {row["window"]:6d}  {thresholds}')
+    errors = ', '.join(str(row['window']) for row in result['rows'])
+    missed = sum(1 for row in result['rows'] if row['window'])
+    verdict = 'FAIL' if result['failures'] else 'PASS'
+    print(f'  {result["name"]} {verdict}: window errors per lane {errors} '
+          f'({missed} of {vm.LANES} lanes with errors)')
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('folder', help='output folder, one subfolder per case')
+    parser.add_argument('cases', nargs='*', help=f'cases to build (default: {" ".join(NAMES)})')
+    parser.add_argument('--draw', type=int, default=0,
+                        help=f'seed draw, added to each seed times {DRAW_STRIDE}')
+    parser.add_argument('--jobs', type=int, default=4, help='cases run side by side')
+    parser.add_argument('--no-write', action='store_true', help='run the model only')
+    args = parser.parse_args()
+
+    for name in args.cases:
+        if name not in NAMES:
+            raise SystemExit(f'unknown case {name}; cases are {", ".join(NAMES)}')
+    selected = [spec for spec in RECOVERY_CASES if not args.cases or spec.name in args.cases]
+    folder = None if args.no_write else Path(args.folder)
+
+    started = time.time()
+    with ProcessPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
+        futures = [pool.submit(run_case, spec, args.draw, folder) for spec in selected]
+        results = [future.result() for future in futures]
+
+    print(f'Symbol errors per lane: clean in words {CLEAN_WORDS - CHECK_WORDS} to '
+          f'{CLEAN_WORDS - 1}, return in the first {CHECK_WORDS} words of the clean channel '
+          'and window in the check window. Last is the last word with an error, counted '
+          'from the return.')
+    failures = []
+    for result in results:
+        print_result(result)
+        failures += result['failures']
+    print(f'recovery: {len(results)} cases in {time.time() - started:.0f} s')
+    if failures:
+        for line in failures:
+            print(f'FAIL {line}')
+        sys.stdout.flush()
+        failed = sum(1 for result in results if result['failures'])
+        raise SystemExit(f'recovery: {failed} of {len(results)} cases failed')
+    print('recovery: every lane decided every symbol of its check window correctly')
+
+
+if __name__ == '__main__':
+    main()
