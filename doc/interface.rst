@@ -90,9 +90,9 @@ with ERROR while the core is in reset, and keeps a sticky status bit.
 ``hresetn`` is asserted asynchronously and released synchronously to
 ``hclk``, as the AHB-Lite protocol requires of the system. The slave is
 released directly with the pin, so it captures an address phase in the first
-cycle after the release. A fabric reset alone leaves the core equalizing with
-its current configuration, and returns the core half of the crossing and
-``cfg_master`` to idle. A chain word that returns to an idle master is
+cycle after the release. ``rx_clk`` must run whenever ``hresetn`` is high. A
+fabric reset alone leaves the core equalizing with its current configuration,
+and returns the core half of the crossing and ``cfg_master`` to idle. A chain word that returns to an idle master is
 dropped.
 
 Each reset must be held low for at least 40 ns, which is 16 ``hclk`` and 44
@@ -114,14 +114,17 @@ transfers get a zero-wait OKAY response. The responses are listed below.
 ==========================================  ===================================
 case                                        response
 ==========================================  ===================================
-``hsize`` other than 3'b010                 two-cycle ERROR, no access
+``hsize`` other than 3'b010                 two-cycle ERROR with no wait state
+                                            before it, no access
 status register                             zero-wait OKAY
 lane or erasure register, core running      OKAY after the chain round trip
-lane or erasure register, core in reset     two-cycle ERROR, no access
+lane or erasure register, core in reset     two-cycle ERROR with no wait state
+                                            before it, no access
 core reset during a pending access          two-cycle ERROR
 chain word returns unanswered               two-cycle ERROR
 address above 0x7FC that names no register  0x824 to 0xBFC and 0xC04 to 0xFFC,
-                                            two-cycle ERROR, no access, from
+                                            two-cycle ERROR with no wait state
+                                            before it, no access, from
                                             release 2.2. Up to release 2.1,
                                             zero-wait OKAY, reads 0
 ==========================================  ===================================
@@ -130,13 +133,13 @@ A transfer that is refused for more than one reason (a byte transfer to an
 address that names no register, for example) gets one ERROR response. An
 ERROR response starts no chain word, leaves ``STATUS`` as it was and leaves
 ``hrdata`` at its last read value, since ``hrdata`` changes only with an OKAY
-read response.
+read response and is 0 after a fabric reset.
 
 A core access holds ``hreadyout`` low until the response is back. Only one
 transfer is in flight at a time, and a new address phase is taken only with
 ``hreadyout`` high, as the protocol requires. Registers are 16 bits wide in
 bits 15 to 0 of the data bus. Bits 31 to 16 read as 0 and are ignored on a
-write.
+write, and so are the bits that a register's table does not list.
 
 2.2 Address map
 ---------------
@@ -175,7 +178,9 @@ register       address  bits   rw    reset   function
                + 4l
 ``LANEERASE``  0x820    7:0    rw    0       bit ``l`` forces erasure on lane ``l``
 ``STATUS``     0xC00    0      r     1       core in reset, as seen on ``hclk``
-               0xC00    1      rw1c  1       core reset seen since last cleared
+               0xC00    1      rw1c  1       core reset seen since last cleared.
+                                             A clear has no effect while bit 0
+                                             is 1.
 =============  =======  =====  ====  ======  =======================================
 
 Bits 15 to 8 of ``LANEERASE`` read as 0. A write to ``LANEERASE`` changes no
@@ -210,7 +215,10 @@ acknowledge has crossed back and ``hreadyout`` rises.
 Counting cycle ``n`` of the FEC ports as the one that begins at ``rx_clk``
 edge ``n``, the word whose symbols are at the FEC ports in cycle ``E + 3`` is
 the first word judged with the new value, and every earlier word is judged
-with the old one. That word was at ``ffe_sample`` in cycle ``E - 73``. After a
+with the old one. That word was at ``ffe_sample`` in cycle ``E - 73``. The one
+exception is a change of ``erase_fwd`` while a forward window is counting:
+that window ends with the ``erase_fwd`` that it was loaded with
+(specification, section 4.3). After a
 set of bit ``l``, every valid slot of lane ``l`` from cycle ``E + 3`` on is
 erased. After a clear at edge ``E'``, the slots of lane ``l`` from cycle
 ``E' + 3`` on follow the burst marks again, apart from a first slot that
@@ -281,32 +289,38 @@ has no effect, and a read of one returns 0.
 ------------------
 
 The lane registers are listed below. The index is the chain address field and
-``haddr[7:2]`` at the top. Coefficient registers read and write the whole
-16-bit accumulator.
+``haddr[7:2]`` at the top. ``TAP1``, ``FTAPk`` and ``LVLk`` read and write the
+whole 16-bit accumulator.
 
 =====  ==========  =====  ===  =======  =========================================
 index  register    bits   rw   reset    function
 =====  ==========  =====  ===  =======  =========================================
 0      ``CTRL``    0      rw   0        ``adapt_tap1``
                    1      rw   0        ``adapt_float``
-                   2      rw   0        ``adapt_thr``
+                   2      rw   0        ``adapt_thr``, adapts the level targets
                    6:4    rw   2        ``mu_tap``, step shift of the taps
-                   10:8   rw   2        ``mu_thr``, step shift of the thresholds
+                   10:8   rw   2        ``mu_thr``, step shift of the targets
                    14:12  rw   2        ``rel_shift``
 1      ``BURST``   2:0    rw   0        ``burst_rel``, reliability limit
                    14:8   rw   127      ``burst_tap``, tap 1 magnitude limit
 2      ``TAP1``    15:0   rw   0        tap 1 accumulator
-3+j    ``THRj``    15:0   rw   note     threshold ``j`` accumulator, j = 0..6
+3+j    ``THRj``    15:7   r    note     threshold ``j``, j = 0..6
+                   6:0    r    0
 10+k   ``FTAPk``   15:0   rw   0        floating tap ``k`` accumulator
 16+k   ``FPOSk``   4:0    rw   8k       floating tap ``k`` position minus 32
+                               mod 32
 22     ``INFO``    3:0    r    FT       ``FLOAT_TAPS``
+23+k   ``LVLk``    15:0   rw   note     level target ``k`` accumulator, k = 0..7
 =====  ==========  =====  ===  =======  =========================================
 
-The thresholds reset to ``t[j] = 32 (j - 3)``, that is accumulators of
-``4096 (j - 3)``, which centres the seven thresholds between the levels of an
-eye with a level spacing of 32. Floating taps ``k`` at or above
+The level targets reset to ``32k - 112``, that is accumulators of
+``4096k - 14336``, which are the levels of an eye with a level spacing of 32.
+Threshold ``j`` is the midpoint of targets ``j`` and ``j + 1``, rounded down
+(specification, section 2.4). ``THRj`` places it in the bits that a target
+occupies in its accumulator, so it reads ``4096 (j - 3)`` after reset. A write
+to ``THRj`` is answered and has no effect. Floating taps ``k`` at or above
 ``FLOAT_TAPS`` do not exist. An index that the tile does not use (a floating
-tap at or above ``FLOAT_TAPS``, or an index above 22) is still sent to the
+tap at or above ``FLOAT_TAPS``, or an index above 30) is still sent to the
 tile, which answers it with OKAY after the chain round trip, ignores a write
 and reads 0. Bits 15 to 5 of an ``FPOSk`` register read as 0.
 
@@ -322,8 +336,8 @@ case                                           outcome
 firmware write and LMS update to one           the write wins, the update of
 accumulator in the same cycle                  that cycle is lost
 two floating taps on one position              both products are subtracted
-firmware write with adaptation off             the accumulator loads and the
-                                               speculative thresholds follow
+firmware write to ``TAP1`` or ``LVLk`` with    the accumulator loads and the
+adaptation off                                 speculative thresholds follow
                                                within two cycles
 adaptation turned off right after a step       the speculative thresholds
                                                follow the last step

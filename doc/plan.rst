@@ -65,7 +65,8 @@ therefore closes in four cycles, as section 3 shows.
 ------------------------------------------------
 
 Tap 1 is a 7-bit signed coefficient ``a``. The seven thresholds ``t[0]`` to
-``t[6]`` are 9-bit signed numbers. For every hypothesis ``h`` of the previous
+``t[6]`` are 9-bit signed numbers, each midway between the targets of two
+neighbouring levels (section 2.4). For every hypothesis ``h`` of the previous
 decision the tile keeps a speculative threshold::
 
     T[h][j] = t[j] + a * L(h)        (11-bit signed, h = 0..7, j = 0..6)
@@ -88,7 +89,7 @@ one-cycle loop is the final 8:1 selection by ``d[-1]``.
 A word whose valid bit is low is decided as level 3 in all eight symbols. Its
 samples are still carried through the datapath, but its decisions never
 depend on them. The history and the decision register reset to level 3 as
-well. After five invalid words the decision state of a tile therefore depends
+well. After eight invalid words the decision state of a tile therefore depends
 only on its configuration, and the length of a gap in the traffic has no
 effect on the words that follow it. The constant is applied to the composed
 maps ahead of the final selection, which keeps it out of the one-cycle loop.
@@ -97,57 +98,56 @@ maps ahead of the final selection, which keeps it out of the one-cycle loop.
 ------------------------------------------
 
 The error sign, the reliability and the burst flag of a symbol use the same
-tap 1 and thresholds that made its decision. The tile keeps a copy of them
-beside the speculative thresholds and carries it down the pipeline with the
-word, because the live registers may already have moved.
+tap 1, thresholds and level targets that made its decision. The tile keeps a
+copy of them beside the speculative thresholds and carries it down the
+pipeline with the word, because the live registers may already have moved.
 
-The equalized sample is ``e[s] = y[s] - a * L(d[s-1])``. The decision region
-of level ``d`` is bounded by ``lo = u[d]`` and ``hi = u[d+1]``, where ``u`` is
-the threshold list extended by one virtual threshold at each end::
+The equalized sample is ``e[s] = y[s] - a * L(d[s-1])``. The error sign is 1
+(positive error) when the equalized sample is at or above the target of its
+decided level, ``e >= v[d]``, and 0 otherwise. In the LMS sums below a sign
+bit of 1 counts as +1 and 0 as -1.
 
-    u[0] = 2*t[0] - t[1]
-    u[i] = t[i-1]           (i = 1..7)
-    u[8] = 2*t[6] - t[5]
-
-The two distances are ``dlo = e - lo`` and ``dhi = hi - e``. Both fit in 12
-signed bits.
-
-The error sign is 1 (positive error) when ``dlo >= dhi``, that is when the
-equalized sample lies at or above the centre of its region, and 0 otherwise.
-In the LMS sums below a sign bit of 1 counts as +1 and 0 as -1.
-
-The reliability uses real thresholds only. Its distance ``m`` is ``dhi`` for
-level 0, ``dlo`` for level 7, and ``min(dlo, dhi)`` for the other levels. A
-negative ``m`` is taken as 0. The 3-bit reliability is::
+The reliability is taken from the distances to the thresholds that bound the
+decision region, ``dlo = e - t[d-1]`` and ``dhi = t[d] - e``. Both fit in 12
+signed bits. The reliability distance ``m`` is ``dhi`` for level 0, ``dlo``
+for level 7, and ``min(dlo, dhi)`` for the other levels. A negative ``m`` is
+taken as 0. The 3-bit reliability is::
 
     r = min(7, m >> rel_shift)
 
 The burst flag of a symbol is set when the word is valid, ``r <= burst_rel``
 and ``|a| >= burst_tap``. It flags a weak decision that tap 1 is strong enough
 to carry into the next symbol. A word with its valid bit low never raises a
-burst flag, so gaps in the traffic never cause erasures.
+burst flag, so a gap erases no word.
 
 2.4 Adaptation
 --------------
 
-Tap 1, every floating tap and the seven thresholds each have a 16-bit signed
-accumulator. The coefficient is the top of its accumulator, as listed below.
+Tap 1, every floating tap and the eight level targets ``v[0]`` to ``v[7]``
+each have a 16-bit signed accumulator. The target ``v[k]`` is the equalized
+sample that level ``k`` is expected to give. The coefficient is the top of its
+accumulator, as listed below.
 
 ============  =============  ============
 coefficient   width (bits)   accumulator
 ============  =============  ============
 ``a``         7              ``acc[15:9]``
 ``c[k]``      6              ``acc[15:10]``
-``t[j]``      9              ``acc[15:7]``
+``v[k]``      9              ``acc[15:7]``
 ============  =============  ============
 
+The thresholds have no accumulators. Each is the midpoint of the targets of
+its two levels, rounded down::
+
+    t[j] = (v[j] + v[j+1]) >> 1        (sum in 10 bits, j = 0..6)
+
 Each valid word adds one sign-sign LMS step to every enabled accumulator. The
-step is a sum of eight sign products, one for each symbol of the word, with
+step is a sum of sign products over the eight symbols of the word, with
 ``e`` the error sign as +1 or -1 and ``sgn`` the sign of a level::
 
     S_a    = sum_s e[s] * sgn(d[s-1])
     S_c[k] = sum_s e[s] * sgn(d[n_s - p[k]])
-    S_t[j] = sum over symbols with d[s] = j or d[s] = j+1 of e[s]
+    S_v[k] = sum over symbols with d[s] = k of e[s]
 
 ``S_c[k]`` uses the decision that tap ``k`` actually selected for that
 symbol, which the tile carries with the word from the history select to the
@@ -156,8 +156,15 @@ adaptation stage. The accumulator update is::
     acc = sat( acc + (S << mu), 16 )
 
 with ``mu = mu_tap`` for tap 1 and the floating taps and ``mu = mu_thr`` for
-the thresholds. ``adapt_tap1``, ``adapt_float`` and ``adapt_thr`` enable the
+the targets. ``adapt_tap1``, ``adapt_float`` and ``adapt_thr`` enable the
 three groups. A word with its valid bit low updates no accumulator.
+
+Noise moves a target only through the symbols decided at its own level, and
+every threshold lies midway between two targets. The thresholds therefore
+follow the levels of the signal, and return to them when a clean signal
+follows a noise burst. Once a clean signal returns after a noise burst or a
+loss of signal, a lane must decide every symbol correctly within 15,000
+words, with the steps at their reset values and with ``mu_thr`` at 3.
 
 The update of word ``w`` is timed exactly, as listed below, where the word
 number is the cycle in which the word is in the tile's input register.
@@ -168,11 +175,12 @@ event                                    words whose updates it includes
 accumulators visible in cycle ``c``      every valid word up to ``c - 8``
 floating taps used by word ``w``         every valid word up to ``w - 8``
 tap 1 and thresholds used by word ``w``  every valid word up to ``w - 7``
+targets used by word ``w``               every valid word up to ``w - 7``
 =======================================  ======================================
 
-A firmware write to a coefficient register loads its accumulator and wins
+A firmware write to an accumulator's register loads the accumulator and wins
 over an LMS update in the same cycle. A firmware read returns the whole
-accumulator.
+accumulator. The thresholds are read in the scale of the target accumulators.
 
 3 Lane pipeline
 ===============
@@ -197,7 +205,8 @@ F2     rest of the carry-save tree, carry-propagate adder, saturation to 9
 F3     448 comparators against the 56 registered speculative thresholds
 F4     count to level for each hypothesis, composition of the eight maps,
        final 8:1 selection into the decision register
-F5     equalized sample, both distances
+F5     equalized sample, both threshold distances, comparison with the
+       target of the decided level
 F6     error sign, reliability, burst flag
 F7     result register beside the north pins, error-sign register beside the
        south pins, LMS sums
@@ -205,10 +214,11 @@ F7     result register beside the north pins, error-sign register beside the
 
 The LMS sums of word ``w`` are in the F7 register during cycle ``w + 7`` and
 are added to the accumulators at the end of that cycle, so the accumulators
-include them from cycle ``w + 8``. The speculative thresholds and the decision copy of tap 1 and
-the thresholds are registered from the accumulators once a cycle, so the
-comparators of word ``w`` (in cycle ``w + 2``) see the accumulators of cycle
-``w + 1``.
+include them from cycle ``w + 8``. The speculative thresholds and the
+decision copy of tap 1, the thresholds and the targets are registered from
+the accumulators once a cycle, so the comparators of word ``w`` (in cycle
+``w + 2``) see the accumulators of cycle ``w + 1``. The midpoint adders of
+the thresholds work beside the tap 1 multiples, ahead of those registers.
 
 3.2 Floating-tap loop
 ---------------------
@@ -289,7 +299,8 @@ at the delay-line input, which holds words ``w`` to ``w + 63`` when word ``w``
 leaves. Words before ``w`` have left that register, so the forward window is
 a down-counter at the output. It is loaded with ``erase_fwd`` when a marked
 word leaves, counts down by one for each later word, and erases each word
-that leaves while it is not zero.
+that leaves while it is not zero. A count already running ends with the
+``erase_fwd`` that it was loaded with.
 
 4.4 FEC gearbox
 ---------------
@@ -347,7 +358,7 @@ and the fabric half of ``cfg_cdc``, which run on ``hclk`` (2.5 ns). The two
 clocks are asynchronous. The only crossings are the request and acknowledge
 toggles of ``cfg_cdc``, the payload that they qualify, and the two reset
 status synchronizers. In the ``shift`` mode both clocks run at 10 ns with
-``scan_en`` and ``test_mode`` at 1.
+``test_mode`` at 1, and ``scan_en`` is timed as an input (section 7.3).
 
 The SRAM's read and write clocks are both ``rx_clk``. Clock gates are
 ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``clock_gate``, with their
@@ -363,15 +374,20 @@ completes. The core half flips its acknowledge toggle when the response is
 ready, and holds the response (read data and error bit) stable until the next
 request. Each toggle reaches the other clock through ``sync_2ff``, and each
 side detects a change by comparing the synchronized toggle with its value one
-cycle earlier. Each toggle is cleared only by its own domain's reset.
+cycle earlier. Each toggle is cleared only by its own side's reset status,
+the registered reset that the far side synchronizes.
 
 A reset of one side can flip that side's toggle, and the far side must not
 take the flip as a transfer. Each side therefore also synchronizes the far
 side's reset, and acts on a detected toggle change only three of its own
 cycles after detecting it. A change is discarded when the far side's reset
-has been seen at any time in those three cycles. Both the toggle and the
-reset status pass through two flops, so one arrives at most one cycle after
-the other, and three cycles leave a margin of one. A discarded acknowledge
+has been seen at any time in those three cycles. A toggle changes on the
+edge after its status or later, never earlier. ``hresetn`` is asserted
+asynchronously, and the fabric status flop may take the assertion an edge
+late, but the request toggle is cleared from that flop and so follows it.
+Both the toggle and the status pass through two flops, either of whose first
+stages may settle an edge late, so the status arrives at most one cycle after
+the toggle, and three cycles leave a margin of one. A discarded acknowledge
 completes the pending access with ERROR. A discarded request is dropped.
 
 While a side is in reset, or sees the far side in reset, its detector follows
@@ -397,7 +413,10 @@ it has. The fan-out registers have no reset. Each tile gets its own
 ``lane_rst_n`` from a register behind its feeder slice's fan-out register, so
 the tile reset leaves the top one cycle after its own top region.
 ``hresetn`` is released synchronously by the system, so the ``hclk`` flops
-use it directly as a synchronous reset. In ``test_mode`` the synchronizer is
+use it directly as a synchronous reset. Its assertion is asynchronous, so
+two flops can take it one edge apart. The only order that a crossing relies
+on is that of the fabric status and the request toggle, which section 5.2
+keeps by clearing the toggle from the status. In ``test_mode`` the synchronizer is
 bypassed: its output follows the pin, and the fan-out registers follow it one
 cycle later and are controlled through their scan chains.
 
@@ -420,8 +439,11 @@ cycles or 15 ns, after the two ``rx_clk`` edges (1.8 ns) that the core
 reset takes from the pin to the core-in-reset flag: 16.8 ns. The core side
 needs the same six cycles of ``rx_clk``, plus two for ``reset_sync``, one
 for the fan-out register and one for the tile reset register, ten cycles or
-9.0 ns. A minimum of 40 ns (16 ``hclk`` and 44 ``rx_clk`` cycles) covers
-both with more than twice the margin, and every test applies it.
+9.0 ns. For a fabric reset the core side needs the same six cycles of
+``rx_clk`` (5.4 ns) after up to two ``hclk`` edges (5 ns) for the status flop
+to take an assertion that falls just ahead of an edge, 10.4 ns. A minimum of
+40 ns (16 ``hclk`` and 44 ``rx_clk`` cycles) covers all three with more than
+twice the margin, and every test applies it.
 
 5.4 Scan
 --------
@@ -617,15 +639,20 @@ that only the tester samples, and only in shift. Scan data therefore moves
 only with ``scan_en`` at 1, when both clocks run at 10 ns, and the ``shift``
 mode times those paths at that period.
 
-The tile's flow constraints leave ``scan_en`` and ``test_mode`` free, so that
-placement and repair see the shift paths and repair their hold. There the two
-inputs get two cycles for setup and keep hold at the launch edge. This is safe
-for the same reason: the tester changes ``scan_en`` only while the clock runs
-at the shift period, and ``test_mode`` only with the clock stopped, so their
-setup is timed at 10 ns by the ``shift`` mode, and the sign-off modes hold
-them by case analysis. Without the exception, repair would buffer the
-enable's fan-out to about 2,400 scan flops for a path that never runs at
-903 ps.
+The tester changes ``scan_en`` between shift and capture cycles while the
+clocks run at 10 ns, and ``test_mode`` only with the clocks stopped. The
+``shift`` mode of both levels therefore times ``scan_en`` as an input at
+10 ns, with the tester's 45% share of the cycle at the top and 22% at the
+tile, setup at SS and hold at FF, from the pin to the scan enable of every
+scan flop and the test enable of every clock gate. The ``func`` mode holds
+``scan_en`` at 0, and both modes hold ``test_mode`` by case analysis.
+
+The flow constraints of both levels leave ``scan_en`` and ``test_mode`` free
+at the functional period, so that placement and repair see the shift paths
+and repair their hold. There the two inputs get extra cycles for setup and
+keep hold at the launch edge, for the reason above. Without the exception,
+repair would buffer the enable's fan-out to about 2,400 scan flops in each
+tile for a path that never runs at 903 ps.
 
 8 ECO 1: forced lane erasure
 ============================
@@ -968,7 +995,7 @@ the bypass of ``reset_sync``. With ``rx_rst_n`` held low from the first
 capture edge, the edges are those of section 5.3: the fan-out registers take
 the reset at edge 1, the top's ``rx_clk`` logic is cleared at edge 2 and the
 tiles at edge 3. No bench run drives ``test_mode``, because with
-``test_mode`` and ``scan_en`` both at 1, as the shift mode gives them, every
+``test_mode`` and ``scan_en`` both at 1, as in scan shift, every
 flop of the netlist takes its scan input and the RTL and netlist differ. The
 RTL branch of the bypass therefore stays uncovered. The project's scan
 check covers it at gate level instead, on the top's final netlist with the
