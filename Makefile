@@ -44,7 +44,8 @@ include flow/spares.mk
 # checks. Every step runs, and the verdicts are printed at the end.
 # The first list reads the layouts and runs beside the top's sign-off, the
 # second reads the sign-off runs' netlists and parasitics.
-OWN_CHECKS         := check-cells check-spares scan-shift scan-func scan-capture xstate
+OWN_CHECKS         := check-cells check-spares scan-shift scan-func scan-capture xstate \
+                      crossing-skew bench-recovery
 OWN_CHECKS_SIGNOFF := check-timing
 
 signoff:

@@ -8,9 +8,15 @@ CHECKS_BUILD      ?= build/checks
 CHECKS_LANE_BUILD ?= $(or $(lane_BUILD),build/dfe_lane)
 CHECKS_TOP_BUILD  ?= $(or $(top_BUILD),build/veranda_dfe)
 
-.PHONY: xstate check-cells check-cells-lane check-cells-top \
+.PHONY: xstate crossing-skew check-cells check-cells-lane check-cells-top \
         scan-shift scan-shift-lane scan-shift-top scan-func scan-capture \
         eco-spares-bad-input eco-rerouted-bad-input
+
+# ============================================================================
+# Fabric reset assertion taken an edge apart
+# ============================================================================
+crossing-skew:
+	tests/cdc/fabric_reset_skew.sh
 
 # ============================================================================
 # Unknown state after reset

@@ -9,8 +9,9 @@ cd "$(dirname "$0")/.."
 # Threads
 # =============================================================================
 # Thread counts are pinned, so that runs repeat and the groups below fit 15
-# cores: 10 for the tile flow, 4 for the function sign-off, and 1 for xstate
-# and then for the tile's early sign-off. The top's early sign-off runs alone
+# cores: 10 for the tile flow, 4 for the function sign-off, and 1 for xstate,
+# the crossing test and the recovery runs, and then for the tile's early
+# sign-off. The top's early sign-off runs alone
 # at the end, one core for each mode and corner.
 flow_threads=10
 function_cores=4
@@ -25,8 +26,8 @@ step_limit=5400
 # =============================================================================
 # Every step leaves its verdict, seconds and start in build/ci/steps, where
 # the tally reads it. A step that left nothing there has failed.
-steps=(model_test signoff_status vectors signoff_function xstate lane_gplace lane_early
-       lane_place lane_floorplan lane_cells lane_spares top_synth top_early)
+steps=(model_test signoff_status vectors signoff_function xstate crossing_skew bench_recovery
+       lane_gplace lane_early lane_place lane_floorplan lane_cells lane_spares top_synth top_early)
 
 rm -rf build/ci
 mkdir -p build/ci/steps
@@ -86,10 +87,19 @@ flow_group() {
 }
 
 # =============================================================================
+# Unknown state, fabric reset crossing and recovery runs
+# =============================================================================
+test_group() {
+    step xstate make --no-print-directory xstate
+    step crossing_skew make --no-print-directory crossing-skew
+    step bench_recovery make --no-print-directory bench-recovery
+}
+
+# =============================================================================
 # Groups
 # =============================================================================
 model_group &
-step xstate make --no-print-directory xstate &
+test_group &
 flow_group &
 wait
 
