@@ -6,9 +6,13 @@
 source [expr {[info exists ::env(STAGE_COMMON)] ? $::env(STAGE_COMMON) : "flow/scripts/common.tcl"}]
 source flow/scripts/measure.tcl
 
-# The shift mode times scan_en as an input, so this session repairs the
-# hold of its fan-out too. check_setup is left to the functional session.
+# The shift mode times scan_en as an input, and with it free every functional
+# path as well, whose setup this session does not see. scan_en is therefore
+# held at 1 here, so that only the shift paths are repaired. The functional
+# session leaves scan_en free and repairs the hold of its fan-out. check_setup
+# is left to the functional session.
 read_clocked_stage
+set_case_analysis 1 [get_ports scan_en]
 
 # =============================================================================
 # Hold repair
