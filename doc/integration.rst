@@ -452,8 +452,9 @@ reset          domain   assertion                    release                    
                         top's logic on the second    the top runs from the
                         ``rx_clk`` edge and at the   fourth and the tiles from
                         tiles on the third           the fifth
-``hresetn``    hclk     asynchronous                 synchronous to ``hclk``,     40 ns (16 ``hclk``
-                                                     by the system                cycles)
+``hresetn``    hclk     asynchronous, the request    synchronous to ``hclk``,     40 ns (16 ``hclk``
+                        toggle cleared one edge      by the system                cycles)
+                        after the reset status
 =============  =======  ===========================  ===========================  ==================
 
 The SDC bounds the path from the ``rx_rst_n`` pin to the two flops of
@@ -461,7 +462,9 @@ The SDC bounds the path from the ``rx_rst_n`` pin to the two flops of
 two-flop release. From ``reset_sync`` the core reset reaches each region
 of the top through a fan-out register of its own (each lane's feeder and
 output slice, the valid feeder and the west block), whose paths are ordinary
-single-cycle ``rx_clk`` paths. ``hresetn`` is timed like the AHB inputs. In
+single-cycle ``rx_clk`` paths. The release of ``hresetn`` is timed like the
+AHB inputs. Its assertion may be taken by two ``hclk`` flops an edge apart,
+which the configuration crossing allows for (specification, section 5.2). In
 ``test_mode`` the synchronizer is bypassed, and the fan-out registers follow
 the pin one cycle later, which the tester drives in the ``shift`` mode. In
 capture (``test_mode`` at 1, ``scan_en`` at 0) with ``rx_rst_n`` held low,
@@ -573,8 +576,10 @@ cycle 1042 differed from cycle 1043 on (release 1.1 netlists of run
 both are 1 and both clocks run at 10 ns (100 MHz). The clock gates take
 ``scan_en`` as their test enable. The tester must change ``scan_en`` only
 while the clocks run at the shift period, and ``test_mode`` only with the
-clocks stopped, because both sign-off modes hold the two pins by case
-analysis and time scan data at 10 ns only (specification, section 7.3). A
+clocks stopped. The ``shift`` mode times ``scan_en`` at 10 ns against both
+clocks, with an input delay of 45% of the period at most and 0 at least from
+the mean clock arrival, and both sign-off modes hold ``test_mode`` by case
+analysis (specification, section 7.3). A
 load of the longest chain takes 404 shift cycles, 4.04 us (``release-6``).
 
 9 Registers
