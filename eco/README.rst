@@ -119,8 +119,9 @@ order:
 
 The change's own checks run ``tools/check_spares.py`` with ``--used`` and
 the list of used cells that ``eco_spares.py`` writes. That mode of the spare
-check and the rerouted-net stop are tested on the tree's own final top,
-among the own checks of ``make signoff``. ``make eco-spares-bad-input``
+check and the rerouted-net stop are tested on a final top by two make
+targets, which neither ``make signoff`` nor CI runs, since the current
+layout needs no ECO. ``make eco-spares-bad-input``
 lists one unused spare, and leaves unlisted a spare taken off its tie.
 ``make eco-rerouted-bad-input`` alters one net's wiring in a copy of the
 final DEF. Each check must pass on the layout as built and fail on the bad
@@ -128,4 +129,5 @@ input.
 
 Release 2.2's stages (ECO 2, ``doc/plan.rst`` section 11) are kept at
 commit ``16c3143`` (tag ``release-2.2``), where they still build on release
-2.1's routed top.
+2.1's routed top. The two bad-input targets last ran among the own checks at
+commit ``a222799``.
