@@ -129,5 +129,5 @@ input.
 
 Release 2.2's stages (ECO 2, ``doc/plan.rst`` section 11) are kept at
 commit ``16c3143`` (tag ``release-2.2``), where they still build on release
-2.1's routed top. The two bad-input targets last ran among the own checks at
-commit ``a222799``.
+2.1's routed top. The two bad-input targets were last run at commit ``5741a70``,
+on release 2.1's final top.
