@@ -645,7 +645,8 @@ clocks run at 10 ns, and ``test_mode`` only with the clocks stopped. The
 10 ns, with the tester's 45% share of the cycle at the top and 22% at the
 tile, setup at SS and hold at FF, from the pin to the scan enable of every
 scan flop and the test enable of every clock gate. The ``func`` mode holds
-``scan_en`` at 0, and both modes hold ``test_mode`` by case analysis.
+``scan_en`` at 0, and both modes of the top hold ``test_mode`` by case
+analysis. The tile's ``test_mode`` has no load.
 
 The flow constraints of both levels leave ``scan_en`` and ``test_mode`` free
 at the functional period, so that placement and repair see the shift paths

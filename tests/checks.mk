@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk : unknown-state run, cell census, scan and ECO check tests
+# checks.mk : unknown-state run, cell census, scan, constraints and ECO tests
 # -----------------------------------------------------------------------------
 PYTHON   ?= python3
 OPENROAD ?= openroad
@@ -10,7 +10,8 @@ CHECKS_TOP_BUILD  ?= $(or $(top_BUILD),build/veranda_dfe)
 
 .PHONY: xstate crossing-skew check-cells check-cells-lane check-cells-top \
         scan-shift scan-shift-lane scan-shift-top scan-func scan-capture \
-        eco-spares-bad-input eco-rerouted-bad-input
+        eco-spares-bad-input eco-rerouted-bad-input \
+        scan-enable-timed scan-enable-timed-bad-input
 
 # ============================================================================
 # Fabric reset assertion taken an edge apart
@@ -122,3 +123,42 @@ eco-spares-bad-input:
 eco-rerouted-bad-input:
 	PYTHON=$(PYTHON) tests/eco/rerouted_bad_input.sh $(CHECKS_TOP_BUILD)/6_final.def \
 	  $(CHECKS_BUILD)/eco_rerouted_bad_input
+
+# ============================================================================
+# Scan enable timing of the shift mode
+# ============================================================================
+# Both levels are read from their placed databases, where the scan flops are
+# in. The bad input is the pair of sign-off SDCs from before the shift mode
+# timed scan_en, which held it at 1 by case analysis. Every shift reading
+# must fail on it, or the target fails.
+SCAN_ENABLE_LEVELS       ?= lane top
+SCAN_ENABLE_LANE_NETLIST ?= $(CHECKS_LANE_BUILD)/3_place.odb
+SCAN_ENABLE_TOP_NETLIST  ?= $(CHECKS_TOP_BUILD)/3_place.odb
+SCAN_ENABLE_TILE_VIEWS   ?= $(top_VIEW_DIR)
+SCAN_ENABLE_OLD_COMMIT   ?= a222799
+SCAN_ENABLE_OLD_SDC      ?= $(CHECKS_BUILD)/scan_enable_sdc_$(SCAN_ENABLE_OLD_COMMIT)
+
+scan_enable_env = SCAN_ENABLE_LEVELS='$(SCAN_ENABLE_LEVELS)' \
+  SCAN_ENABLE_LANE_NETLIST=$(SCAN_ENABLE_LANE_NETLIST) \
+  SCAN_ENABLE_TOP_NETLIST=$(SCAN_ENABLE_TOP_NETLIST) \
+  SCAN_ENABLE_TILE_VIEWS=$(SCAN_ENABLE_TILE_VIEWS) OPENROAD=$(OPENROAD)
+
+scan-enable-timed:
+	$(scan_enable_env) tests/constraints/scan_enable_timed.sh constraints \
+	  $(CHECKS_BUILD)/scan_enable_timed
+
+scan-enable-timed-bad-input:
+	@mkdir -p $(SCAN_ENABLE_OLD_SDC)
+	git show $(SCAN_ENABLE_OLD_COMMIT):constraints/dfe_lane.sdc > $(SCAN_ENABLE_OLD_SDC)/dfe_lane.sdc
+	git show $(SCAN_ENABLE_OLD_COMMIT):constraints/veranda_dfe.sdc > $(SCAN_ENABLE_OLD_SDC)/veranda_dfe.sdc
+	@$(scan_enable_env) tests/constraints/scan_enable_timed.sh $(SCAN_ENABLE_OLD_SDC) \
+	  $(CHECKS_BUILD)/scan_enable_timed_old > $(SCAN_ENABLE_OLD_SDC)/run.log 2>&1; \
+	  code=$$?; cat $(SCAN_ENABLE_OLD_SDC)/run.log; \
+	  held=$$(grep -c '^ *scan_en under case analysis$$' $(SCAN_ENABLE_OLD_SDC)/run.log); \
+	  levels=$$(echo $(SCAN_ENABLE_LEVELS) | wc -w); \
+	  if [ $$code -eq 1 ] && [ $$held -eq $$levels ]; then \
+	    echo "scan-enable-timed-bad-input: PASS, $$held of $$levels shift readings caught"; \
+	  else \
+	    echo "scan-enable-timed-bad-input: FAIL, exit $$code, $$held of $$levels shift readings caught"; \
+	    exit 1; \
+	  fi
