@@ -57,6 +57,14 @@ name = ["cfg_in*"]
 input_ns = [0.02, 0.298]
 driver = "BUFx4_ASAP7_75t_R"
 
+# The tester's share of the 10 ns shift cycle for scan_en, which the
+# functional mode holds at 0
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.02, 2.2]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name = ["cfg_out*"]
 output_ns = [0.0, 0.623]

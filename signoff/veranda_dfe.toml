@@ -157,7 +157,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["rx_rst_n", "scan_in*"]
+name = ["rx_rst_n", "scan_in*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
