@@ -474,10 +474,15 @@ east edge use the same M4 track for each bit, so that tiles placed in a row
 line up their chain pins. Signals use M1 to M5. The tile's power grid has M1
 and M2 rails and M5 straps, and the straps are its power pins.
 
-The core is sized from the synthesized cell area at 56% utilization. With
-two floating taps the synthesized area of 3,921 um2 and 173 um2 for the scan
-flops that replace the plain ones need 7,310 um2, so the core is 85.4 x 85.6
-um and the die 87.6 x 87.8 um.
+The outline was sized from the synthesized cell area at 56% utilization.
+With two floating taps the synthesized area of 3,921 um2 and 173 um2 for
+the scan flops that replace the plain ones needed 7,310 um2, so the core is
+85.4 x 85.6 um (317 rows of 1,582 sites) and the die 87.6 x 87.8 um. The
+outline is frozen, because the top's row of tiles is built around it. The
+level targets of section 2.4 raise the synthesized area to 4,232 um2 and the
+scan flops' share to 186 um2, which the same core takes at 61%, so the
+placed tile must lie within 57% to 67% utilization, and global placement
+aims at a density of 0.68.
 
 6.2 Top
 -------

@@ -11,8 +11,8 @@ from pathlib import Path
 import odb
 
 TARGETS = {
-    "lane": {"slvt_limit": 25.0, "hold_limit": 8.0, "utilization": 56.0,
-             "placed_utilization": (52.0, 62.0)},
+    "lane": {"slvt_limit": 25.0, "hold_limit": 8.0, "utilization": 61.0,
+             "placed_utilization": (57.0, 67.0)},
     "top":  {"slvt_limit": 25.0, "hold_limit": 8.0, "utilization": None,
              "placed_utilization": None},
 }

@@ -18,8 +18,8 @@ TARGETS = {
         "level": "lane",
         "final": True,
         "settings": Path("flow/lane.mk"),
-        "utilization": 56.0,
-        "placed_utilization": (52.0, 62.0),
+        "outline": {"CORE_ROWS": "317", "CORE_SITES": "1582"},
+        "placed_utilization": (57.0, 67.0),
         "top_signal_layer": "M5",
         "chains": {"rx_clk": 8},
         "chain_report": Path("build/dfe_lane/reports/scan_chains.rpt"),
@@ -34,7 +34,7 @@ TARGETS = {
         "level": "top",
         "final": True,
         "settings": Path("flow/top.mk"),
-        "utilization": None,
+        "outline": None,
         "placed_utilization": None,
         "top_signal_layer": "M7",
         "chains": {"rx_clk": 7, "hclk": 1},
@@ -127,10 +127,10 @@ for key in ("SIGNAL_LAYERS", "CLOCK_LAYERS"):
     layers = setting(key).split()
     check(len(layers) == 2 and all(layer_index(layer) <= top_layer for layer in layers),
           f"{key} {' '.join(layers)} within M1 to {target['top_signal_layer']}")
-if target["utilization"] is not None:
-    value = setting("CORE_UTILIZATION")
-    check(value != "" and float(value) == target["utilization"],
-          f"CORE_UTILIZATION {value} is {target['utilization']:.0f}%")
+if target["outline"] is not None:
+    for key, frozen in target["outline"].items():
+        value = setting(key)
+        check(value == frozen, f"{key} {value} is the frozen outline's {frozen}")
 
 # =============================================================================
 # Utilization
