@@ -133,8 +133,19 @@ if {$test_free || $sdc_mode eq "shift"} {
     set_input_delay 0                                 -min {*}$rx_outside $test_inputs
     set_input_delay [expr {$scan_share * $h_period}]  -max {*}$h_outside -add_delay $test_inputs
     set_input_delay 0                                 -min {*}$h_outside -add_delay $test_inputs
-    set_false_path -from [get_clocks rx_clk] -through $test_inputs -to [get_clocks hclk]
-    set_false_path -from [get_clocks hclk] -through $test_inputs -to [get_clocks rx_clk]
+    if {$test_free} {
+        set_false_path -from [get_clocks rx_clk] -through $test_inputs -to [get_clocks hclk]
+        set_false_path -from [get_clocks hclk] -through $test_inputs -to [get_clocks rx_clk]
+    } else {
+        # The delay against the other clock is a crossing, bounded by one
+        # period of the receiving clock like every crossing below.
+        set_max_delay $h_period -ignore_clock_latency \
+            -from [get_clocks rx_clk] -through $test_inputs -to [get_clocks hclk]
+        set_max_delay $rx_period -ignore_clock_latency \
+            -from [get_clocks hclk] -through $test_inputs -to [get_clocks rx_clk]
+        set_false_path -hold -from [get_clocks rx_clk] -through $test_inputs -to [get_clocks hclk]
+        set_false_path -hold -from [get_clocks hclk] -through $test_inputs -to [get_clocks rx_clk]
+    }
 }
 
 # Reset bypass
