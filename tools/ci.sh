@@ -27,7 +27,7 @@ step_limit=5400
 # Every step leaves its verdict, seconds and start in build/ci/steps, where
 # the tally reads it. A step that left nothing there has failed.
 steps=(model_test signoff_status vectors signoff_function xstate crossing_skew bench_recovery
-       lane_gplace lane_early lane_place lane_floorplan lane_cells lane_spares top_synth top_early)
+       lane_gplace lane_early lane_place lane_floorplan lane_cells lane_spares top_floorplan top_early)
 
 rm -rf build/ci
 mkdir -p build/ci/steps
@@ -64,7 +64,10 @@ model_group() {
 # The tile's early sign-off reads the global placement while the flow goes on,
 # and the checks of the spares database run beside the tile's clock tree. That
 # tree serves only the top's early sign-off, so it keeps its root delay
-# buffers as first placed, which saves about ten minutes.
+# buffers as first placed, which saves about ten minutes. The top's early
+# sign-off reads its floorplan, where the scan flops have replaced the plain
+# ones, because the shift mode's scan enable crossings into hclk match a path
+# only there.
 lane_checks() {
     step lane_floorplan openroad -python -no_splash -exit tools/check_floorplan.py \
         lane build/dfe_lane/3_spares.odb
@@ -78,9 +81,9 @@ flow_group() {
         -j $lane_early_cores --out build/signoff/ci_lane_early &
     if step lane_place make --no-print-directory lane-spares FLOW_THREADS=$flow_threads; then
         lane_checks &
-        step top_synth make --no-print-directory top-synth top_TILE_SOURCE=cts \
+        step top_floorplan make --no-print-directory top-floorplan top_TILE_SOURCE=cts \
             lane_CTS_DELAY_SEARCH=0 FLOW_THREADS=$flow_threads &&
-            step top_early signoff run signoff/veranda_dfe.toml --early build/veranda_dfe/1_synth.v \
+            step top_early signoff run signoff/veranda_dfe.toml --early build/veranda_dfe/2_floorplan.odb \
                 -D tile_views=build/veranda_dfe/views -j $top_early_cores --out build/signoff/ci_top_early
     fi
     wait
