@@ -352,9 +352,11 @@ F5    low       With the new refusal term, the IDLE         The patch removes th
 Revision D opens the input window of the FFE feeder registers with a clock
 lead, keeps scan hops within one clock tap, gives each hold path of the eco
 stage its own floor and runs CI side by side (``doc/plan.rst``, section 12).
-Its cases are numbered D1 to D4 within this section. Release 2.3 is not made
-yet, so the runs named are development runs of
-``runs/2026-12-27_revision_d.rst``.
+Its cases are numbered D1 to D4 within this section. The runs named in the
+table are development runs of ``runs/2026-12-27_revision_d.rst``. Release
+2.3 (run ``release-10``, section 10) carries revision D: its port registers
+lie within 30.1 ps of the mean (D1), and the FFE inputs read hold +5.2 ps at
+FF and setup +9.9 ps at SS in sign-off (D2).
 
 ====  ========  ==========================================  ===============================================  ============================
 id    severity  failing case                                fix                                              test or run
@@ -390,4 +392,56 @@ D4    low       A single hold floor fails one way or the    Each hold path has i
                                                                                                              With delay cells swapped
                                                                                                              the release 2.1 layout
                                                                                                              ended at -12.1 ps (open).
+====  ========  ==========================================  ===============================================  ============================
+
+10 Review of revision E
+=======================
+
+Revision E mends three faults at their causes and lays out both levels
+again. The threshold adaptation becomes an adaptation of level targets with
+thresholds midway between them (specification, section 2.4), the request
+toggle of the configuration crossing is cleared from the fabric reset status
+(section 5.2), and the shift mode times ``scan_en`` (section 7.3). Its cases
+are numbered E1 to E5 within this section.
+
+====  ========  ==========================================  ===============================================  ============================
+id    severity  failing case                                fix                                              test or run
+====  ========  ==========================================  ===============================================  ============================
+E1    high      A threshold moved only by the error signs   Eight level targets, each adapted by sign-sign   ``make bench-recovery``:
+                of the two levels beside it, taken against  LMS from the symbols decided at its own level.   512-word noise burst,
+                centres that the thresholds bound           The error sign is taken against the target of    256-word burst at
+                themselves. After 512 words of noise the    the decided level, and each threshold is the     ``mu_thr`` 3, and a
+                thresholds locked crossed or with a         midpoint of two targets, so noise moves a        13,649-word loss of signal
+                squeezed region, and 6 to 8 of 8 lanes      target only inside its own region. ``LVLk``      as noise and stuck low.
+                kept deciding 23% to 70% of symbols wrong   registers hold the targets, ``THRj`` reads the   Old rule: 6 to 8 of 8
+                on a clean signal.                          threshold.                                       lanes wrong in both draws;
+                                                                                                             new rule: no error in 64
+                                                                                                             lanes. Model test
+                                                                                                             ``test_burst_recovery``.
+E2    high      ``hresetn`` cleared the request toggle      The toggle is cleared from the registered        ``tests/cdc/fabric_reset_skew.sh``:
+                from the pin while the reset status was a   status, so it changes on the status's edge or    a request during the reset
+                second flop on the pin. An asynchronous     later. The plan, the reset length and the        at 70 of 90 phases before,
+                assertion taken an edge apart reached       crossing's reason state the order.               none after.
+                ``rx_clk`` ahead of the status, and the                                                      ``make bench-settle``: the
+                core replayed the last write.                                                                request toggle never seen
+                                                                                                             ahead of the fabric reset
+                                                                                                             (81 times before).
+E3    medium    Both sign-off modes held ``scan_en`` by     The shift mode times ``scan_en`` as an input     ``make scan-enable-timed``:
+                case analysis, so its fan-out to every      at 10 ns, setup at SS and hold at FF, and only   2,552 of 2,552 tile and
+                scan enable and clock gate test enable was  the functional mode holds it at 0. Its delay     2,851 of 2,851 top scan
+                timed by nothing after the flow.            against the other clock is a crossing, bounded   enable pins reached in
+                                                            by one period.                                   shift, none with the SDCs
+                                                                                                             of ``a222799``. Both
+                                                                                                             sign-off runs of
+                                                                                                             ``release-10``.
+E4    medium    The targets add about 8% of cell area to    The tile keeps its outline of 317 rows by 1582   ``release-10``: tile placed
+                the tile, whose outline the top's row of    sites, at about 61% utilization, with a place    at 61.1%, final 64.3%, 0
+                tiles and the 7,700 um2 goal fix.           density of 0.68. The utilization checks move     router violations, setup
+                                                            with the plan to 57% to 67%.                     +14.4 ps at SS, hold
+                                                                                                             +13.0 ps at FF.
+E5    low       With ``scan_en`` free, the shift session    The shift session holds ``scan_en`` at 1 and     ``reve-dev``, before
+                of the tree stage also sees the             repairs shift paths only. The functional         ``6d8ff78``: 73 shift
+                functional paths but not their setup, and   session repairs the enable's fan-out.            buffers at the top;
+                buffered the FFE inputs blind to it.                                                         ``release-10``: 3 at the
+                                                                                                             top, 1 in the tile.
 ====  ========  ==========================================  ===============================================  ============================

@@ -57,6 +57,10 @@ run              content
                  at twelve threads, both levels SIGNOFF PASS and every own
                  check passing, then the release runs and ``make handoff``
                  (run record *Release 2.0: run release-5*); section 1.3
+``release-10``   release 2.3: ``make signoff`` in a fresh clone at ``e233a71``
+                 at twelve threads, both levels SIGNOFF PASS and every own
+                 check passing, then the release runs and ``make handoff``
+                 (run record *Revision E: release 2.3*); section 1.5
 ===============  ==============================================================
 
 The runs are described in the run records *Release 1.1: run release-2*,
@@ -176,6 +180,46 @@ spare sets at the top               30                      35
 
 The power and drop figures rest on the typical-only SRAM model and are
 estimates.
+
+1.5 Release 2.3
+---------------
+
+Release 2.3 is revision E of the block, built in full by ``make signoff``
+in run ``release-10``. The tile adapts eight level targets in place of the
+seven threshold accumulators, so the lane register map gains ``LVL0`` to
+``LVL7`` at indices 23 to 30 and ``THRj`` becomes read-only (interface
+specification, section 3.3). Firmware that set the thresholds at bring-up
+must write the targets instead. The fabric reset crossing and the shift
+mode's constraints changed as sections 6 and 8 describe. Ports, pins,
+outlines, supply straps and the clock and port budgets of sections 4 and 5
+are those of release 2.1. The figures that differ are listed below. The
+hand-off of release 2.3 is the one that ``make handoff`` wrote in
+``release-10``.
+
+==================================  ======================  ======================
+figure                              ``release-6`` (2.1)     ``release-10`` (2.3)
+==================================  ======================  ======================
+tile cells placed                   34,763                  38,355
+tile utilization                    59.5%                   64.3%
+top cells placed                    17,345                  16,751
+top cell area                       2,418.0 um2             2,382.9 um2
+setup, worst of modes and corners   +3.3 ps (SS)            +9.9 ps (SS)
+hold, worst of modes and corners    +0.9 ps (FF)            +5.2 ps (FF)
+clock pin slew at TT                45.6 ps (``hclk``)      24.1 ps
+port register skew, SS / TT / FF    14.4 / 8.8 / 8.0 ps     30.1 / 28.0 / 26.3 ps
+root to tile pin at SS              308.6 ps                316.3 ps
+root to any sink at SS              589.9 ps                598.4 ps
+skew over ``rx_clk`` at SS          82.0 ps                 86.6 ps
+total power at TT                   231.8 mW                239.5 mW
+static IR drop, VSS                 1.84%                   1.76%
+scan chains 0 to 63, 64 to 70, 71   300, 404, 63 flops      323, 404, 64 flops
+                                    at most                 at most
+spare sets, tile and top            29, 35                  31, 37
+==================================  ======================  ======================
+
+The port register skew rose because the FFE input registers take a clock
+tap of their own, 30 ps ahead at SS (specification, section 12.2). The power
+and drop figures rest on the typical-only SRAM model and are estimates.
 
 1.1 Hand-off views
 ------------------

@@ -57,3 +57,8 @@ revd-2-signoff,2026-12-27,veranda_dfe,signoff-timing,22.9,0.0,-1.6,0,,,,signoff 
 revd-3-groute,2026-12-27,veranda_dfe,groute,-17.8,-2135.0,15.1,0,,,,at 9009b73: revd-2's tree; FFE inputs held to +25 ps at FF by the estimate with 469 delay buffers
 revd-3-eco,2026-12-27,veranda_dfe,eco,10.1,0.0,0.8,0,0,2346.2,16249,extracted -10.9/-1.2 ps; 772 setup swaps and none undone; 28 hold swaps; hold buffers 5.53%
 revd-3-signoff,2026-12-27,veranda_dfe,signoff-timing,10.0,0.0,1.1,0,,,,signoff --only timing clocks electrical sdc: slack passes; port registers within 32.2 ps; hclk clock pin slew 74.2 ps at TT fails (request_address[0]_reg)
+reve-dev,2026-12-27,veranda_dfe,cts,-2.2,-2.2,15.0,,,,,before 6d8ff78 on the earlier tile's tree: hclk leaves within 26 um after the west-block return (5 registers); the shift session with scan_en free put 73 hold buffers on the FFE inputs
+release-9-lane,2026-12-27,dfe_lane,eco,13.9,0.0,13.0,0,0,4665.3,38292,at 6d8ff78 fresh clone: level targets; frozen outline 317 x 1582 rows x sites at 61.1% placed; extracted -0.4 ps before 49 swaps
+release-9-top,2026-12-27,veranda_dfe,eco,10.0,0.0,5.2,0,0,2352.7,16061,at 6d8ff78: 5 hclk registers returned to the west block; FFE inputs held to +31.3 ps at FF by the estimate (379 delay buffers); 555 setup swaps none undone; hold buffers 4.60%
+release-9-signoff,2026-12-27,veranda_dfe,signoff,9.9,0.0,5.2,0,0,2382.9,16751,dfe_lane FAIL on sdc (no shift budget for scan_en); veranda_dfe FAIL on constrained (scan_en crossings in shift) and levels; own checks floorplan_lane and check-cells failed the old 52-62% band; make signoff exit 2
+release-10-signoff,2026-12-27,veranda_dfe,signoff,9.9,0.0,5.2,0,0,2382.9,16751,at e233a71 fresh clone: dfe_lane SIGNOFF PASS (27) and veranda_dfe SIGNOFF PASS (30); 13 own checks pass; make signoff exit 0; databases equal release-9 byte for byte; port registers within 30.1 ps; worst clock pin slew 24.1 ps at TT; scan_en setup +2.41 ns in shift

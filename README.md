@@ -12,87 +12,61 @@ lane and an AHB-Lite configuration port.
 
 ![Routed top level](runs/veranda_dfe_route.png)
 
-The picture shows the routed top (777 x 130 um) of run `release-6` (release
-2.1), with the eight tiles, the feeder strip along the south edge and the west
-block. Each lane's SRAM sits at the north-east corner of its tile with the
-output strip around it. Release 2.2 differs from it by eight nets near the
-west edge, too short to show at this scale.
+The picture shows the routed top (777 x 130 um) of run `release-10`
+(release 2.3), with the eight tiles, the feeder strip along the south edge
+and the west block. Each lane's SRAM sits at the north-east corner of its
+tile with the output strip around it.
 
 ## 1 Current release
 
-Release 2.2 is commit `16c3143` (tag `release-2.2`), made by run `release-7`
-(`runs/2026-12-26_eco2.rst`). It is release 2.1 with ECO 2 (specification,
-section 11), which answers a transfer to an address above 0x7FC that names no
-register with the two-cycle ERROR response. The change was made on release
-2.1's routed top in metal only, with three spare gates and no cell added,
-removed, moved or resized. Run `release-7` was one `make signoff` in a fresh
-clone beside the locked limits at twelve threads. It rebuilt release 2.1 with
-its checksums, made ECO 2 on its top and gave SIGNOFF PASS on `dfe_lane` (27
-checks), `veranda_dfe` (30) and `veranda_dfe_eco2` (31, and 32 in its
-`--release` run), with every own check passing.
-
-Since commit `5741a70` the sources hold ECO 2's function, and ECO 2's make
-stages have left the tree. The next release, 2.3 (revision D, specification,
-section 12), rebuilds the top from these sources with a clock lead on the
-FFE input registers, scan chains kept within clock taps and a hold floor for
-each path in the eco stage. It is not made yet: its development run
-`revd-3` (`9009b73`) reads setup +10.0 ps at SS, hold +1.1 ps at FF and every
-port register within 32.2 ps of the mean in sign-off's timing and clock
-checks, and fails one `hclk` clock pin slew at TT (74.2 ps against 60 ps)
-(`runs/2026-12-27_revision_d.rst`). Until then the figures below stay
-release 2.2's, and release 2.2 stays buildable from its own commit beside
-the locked limits.
+Release 2.3 is commit `e233a71` (tag `release-2.3`), made by run
+`release-10` (`runs/2026-12-27_revision_e.rst`), one `make signoff` in a
+fresh clone beside the locked limits at twelve threads. It is revision E:
+the thresholds follow eight level targets adapted by sign-sign LMS, so a
+lane returns to correct decisions after a noise burst or a loss of signal
+(specification, section 2.4); the request toggle of the configuration
+crossing is cleared from the fabric reset status, so an asynchronous
+`hresetn` can no longer replay the last write (section 5.2); and the shift
+mode times the scan-enable network (section 7.3). Both levels were laid out
+again. `dfe_lane` and `veranda_dfe` give SIGNOFF PASS, every own check
+passes and `make signoff` exits 0. Revision D's feeder clock lead and scan
+hops between clock taps are part of this release.
 
 ## 2 Targets and measured results
 
-The table gives the main targets of release 2.2 against its measured figures.
-Rows of `release-7` come from the sign-off of `veranda_dfe_eco2` and the ECO's
-own checks. Rows of `release-6` come from release 2.1's build and hold for
-release 2.2 unless a `release-7` row gives another figure. Figures are at SS
-(0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says
-otherwise, and every target of release 2.1 stands in the record of `release-6`.
+The table gives the main targets against the figures of `release-10`
+(`e233a71`). Figures are at SS (0.63 V, 100 C) with 5% OCV and extracted
+parasitics unless a row says otherwise.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `release-7` (`16c3143`) |
-| ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release run SIGNOFF PASS, 32 checks | `release-7` (`16c3143`) |
-| equivalence with the patched synthesis | proved | `equiv` PASS; the plan proved at 5,264 of 5,264 endpoints by Z3 | `release-7` (`16c3143`) |
-| frozen start layout | base layers, clock tree, pins, pin order, outline, ports; masks V3 to M7 | `frozen` PASS, 0 changes | `release-7` (`16c3143`) |
-| cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | `release-7` (`16c3143`) |
-| nets rerouted | 8 (the plan's estimate) | 8; 0 nets outside the changed set differ from release 2.1 | `release-7` (`16c3143`) |
-| spare cells used by the ECO | plan's cells in use, the rest tied; radius reported | 3 in use in `spare_west_0` as listed; 34 whole sets, every register within 40.0 um | `eco2-check-spares`, `release-7` (`16c3143`) |
-| function | the patched bench | 11 of 11 runs pass (new run `unmapped`), also on both netlists; mutants 93.3%, lines 100%, branches 185 of 186 | `release-7` (`16c3143`), gatesim |
-| release 2.1 rebuilt by `make` | checksums, GDS and SPEF without dates | all 10 files equal (`eco2-release-match`) | `release-7` (`16c3143`) |
-| timing against release 2.1 | sign-off bars, both modes | equal within 0.1 ps: setup +3.3 ps (SS), hold +0.9 ps (FF); paths through the changed nets +491.7 ps setup (SS) and +30.0 ps hold (FF) | `release-7` (`16c3143`) |
-| clock pin slew, `hclk` skew | 60 ps at TT; no change | 45.6 ps (unchanged); `hclk` port register skew 7.8 ps at SS (unchanged) | `release-7` (`16c3143`) |
-| core clock, tile | 903 ps | setup +14.7 ps, hold +33.2 ps (SS) and +11.1 ps (FF), both modes | `release-6` (`5440156`) |
-| core and fabric clock, top | 903 ps, 2.5 ns | setup +3.3 ps at `smp_data[439]_reg` (SS); hold +41.2 ps (SS), +16.7 ps (TT), +0.9 ps (FF), both modes | `release-6` (`5440156`) |
-| slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels | `release-6` (`5440156`) |
+| sign-off | SIGNOFF PASS, both levels | `dfe_lane` 27 checks, `veranda_dfe` 30 checks; `--release` runs SIGNOFF PASS, 28 and 31 checks | `release-10` |
+| core clock, tile | 903 ps | setup +14.4 ps, hold +28.3 ps (SS) and +13.0 ps (FF), both modes | `release-10` |
+| core and fabric clock, top | 903 ps, 2.5 ns | setup +9.9 ps at `smp_data[205]_reg` (SS); hold +32.9 ps (SS), +16.5 ps (TT), +5.2 ps (FF), both modes | `release-10` |
+| scan enable, shift mode | timed at 10 ns, setup at SS, hold at FF | worst setup +2.41 ns (`scan_en` to `u_lane7/scan_en`), every scan enable pin reached (2,552 per tile, 2,851 at the top) | `release-10`, `scan-enable-timed` |
+| recovery after a noise burst or a loss of signal | no decision error within 15,000 words of a clean signal | 0 errors in 8 of 8 lanes in all four cases and both draws; the old rule left 6 to 8 of 8 lanes wrong | `bench-recovery` |
+| fabric reset crossing | no request from a reset, at any `rx_clk` phase | no request at 90 of 90 phases (70 before the mend) | `crossing-skew` |
+| slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels | `release-10` |
 | throughput | 64 symbols per cycle | 64 | bench `workload` |
 | sample in to FEC symbol out | 80 cycles or fewer | 77 at most (asserted in every vector run) | bench |
 | nearest floating tap | 4 cycles or fewer | 4, bit-exact at position 32 | bench `reflect` |
-| tile clock insertion | 250 to 330 ps, skew within 100 ps | SS 264.9 to 280.6 ps from the pin (views); 265.1 to 281.3 ps in place (flat) | `release-6` (`5440156`) |
-| root to any flop, skew | 600 ps, 100 ps | SS 589.9 ps, skew 82.0 ps (SRAM clock pin of lane 4 to a tile flop); FF 407.5 ps, skew 56.6 ps (flat) | check-timing, `release-6` (`5440156`) |
-| lane slices | every register of `u_outl`, `u_feedl` and lane `l`'s configuration in lane `l`'s slice | 230 in each slice and none outside, placed and final; each lane's marks within 15 to 27 um (lane 7: 720.9 to 741.0 um) | floorplan checks, `release-6` (`5440156`) |
-| SLVT share, hold buffers | 25% or less, under 8% of cell area | SLVT 0.00% (tile), 1.93% (top); hold buffers 0.97% (tile), 5.91% (top) | check-cells, `release-6` (`5440156`) |
-| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.34%; top 1.27% VDD, 1.84% VSS (estimates: typical-only SRAM model) | `release-6` (`5440156`) |
-| power | none | top 231.81 mW (internal 56.20, switching 4.05, leakage 1.04, clock 4.54 mW; tiles and SRAMs 219.26 mW), tile 18.31 mW (estimates: typical-only SRAM model) | `release-6` (`5440156`) |
-| routing, DRC, LVS | clean | 0 router violations, `drc`, `lvs` and `routing` pass, both levels | `release-6` (`5440156`) |
-| outline | tile 7,700 um2, top 101,000 um2 at most | 7,685.8 um2, 100,972.9 um2 | `release-6` (`5440156`), goals |
-| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 (tile) and 72 of 72 (top); scan replay with random scan data passes; capture through the reset bypass clears 5,233 registers, and fails with the bypass cut | `release-6` (`5440156`) |
-| tile Liberty against extracted timing | 10 ps per arc, SS, TT and FF | every arc within 4.1 ps | check-timing, `release-6` (`5440156`) |
-| flat timing | both modes, SS and FF | setup +3.5 ps (SS), hold +41.1 ps (SS) and +0.9 ps (FF), both modes | check-timing, `release-6` (`5440156`) |
-| top on models against flat timing | 15 ps per endpoint | within 6.0 ps, every endpoint, both modes | check-timing, `release-6` (`5440156`) |
-| four-state reset check | no control output unknown | pass from the second reset edge; fails on both planted faults | xstate, `release-6` (`5440156`) |
-| mutants, coverage | 85% and 70%, 90% of lines and branches | mutants 96.7% (tile), 93.3% (top), controls 100%; 100% of lines; 100% (tile) and 99.5% (top) of branches | `release-6` (`5440156`) |
-| spare cells | about 1% of cell area; every register within 20 um (tile) or 40 um (top) of a set | 29 sets, 1.00%, 17.2 um (tile); 35 sets, 2.46%, 35.2 um (top); check-spares passes | `release-6` (`5440156`) |
-| project aims (plan, section 9.4) | top setup +10 ps, hold +5 ps at FF, tile's earliest flop 253 ps, skew 100 ps | missed: setup +3.3 ps (`ffe_sample` inputs) and hold +0.9 ps at FF (scan hop from lane 4's to lane 3's output registers); chain heads +18.1 ps at FF; met: earliest flop 264.9 ps, skew 82.0 ps | `release-6` (`5440156`) |
-| planned size | about 224,000 cells | 8 x 34,763 + 17,345 = 295,449 placed | `release-6` (`5440156`) |
-
-The frozen table's `layers` item holds whole masks, whatever the net, so ECO 2
-names in it the masks V3 to M7 that the change leaves as they are. On M1 to
-M3, where the eight changed nets run, the `nets_rerouted` bound and the route
-stage's comparison with release 2.1's DEF hold every other net.
+| tile clock insertion | 250 to 330 ps, skew within 100 ps | SS 266.4 to 282.1 ps from the pin (tile alone); 265.7 to 282.1 ps in place | check-timing, `release-10` |
+| root to any flop, skew | 600 ps, 100 ps | SS 598.4 ps, skew 86.6 ps (SRAM clock pin of lane 5 to a tile flop); FF 411.7 ps, skew 55.7 ps (flat) | check-timing, `release-10` |
+| port registers, clock pins | 45.2 ps from the mean, 60 ps slew at TT | `rx_clk` 30.1 ps (SS); `hclk` 3.0 ps; worst clock pin 24.1 ps | `release-10` |
+| SLVT share, hold buffers | 25% or less, under 8% of cell area | SLVT 0.14% (tile), 1.73% (top); hold buffers 1.03% (tile), 4.54% (top) | check-cells, `release-10` |
+| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.29%; top 1.33% VDD, 1.76% VSS (estimates: typical-only SRAM model) | `release-10` |
+| power | none | top 239.51 mW (internal 56.43, switching 4.25, leakage 1.05, clock 4.97 mW; tiles and SRAMs 226.53 mW), tile 19.22 mW (estimates: typical-only SRAM model) | `release-10` |
+| routing, DRC, LVS | clean | 0 router violations, `drc`, `lvs` and `routing` pass, both levels | `release-10` |
+| outline | tile 7,700 um2, top 101,000 um2 at most | 7,685.8 um2 (64.3% utilization), 100,972.9 um2 | `release-10`, goals |
+| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 (tile) and 72 of 72 (top); scan replay with random scan data passes; capture through the reset bypass clears 5,314 registers, and fails with the bypass cut | `release-10` |
+| tile Liberty against extracted timing | 10 ps per arc, SS, TT and FF | every arc within 4.6 ps | check-timing, `release-10` |
+| flat timing | both modes, SS and FF | setup +10.2 ps (SS), hold +32.9 ps (SS) and +3.9 ps (FF), both modes | check-timing, `release-10` |
+| top on models against flat timing | 15 ps per endpoint | within 4.9 ps, every endpoint, both modes | check-timing, `release-10` |
+| four-state reset check | no control output unknown | pass, and fails on both planted faults | xstate, `release-10` |
+| mutants, coverage | 85% and 70%, 90% of lines and branches | mutants 93.3% (tile and top), controls 100% (tile), 95.0% (top); 100% of lines; 100% (tile) and 99.5% (top) of branches | `release-10` |
+| spare cells | about 1% of cell area; every register within 20 um (tile) or 40 um (top) of a set | 31 sets, 18.0 um (tile); 37 sets, 38.2 um (top); check-spares passes | `release-10` |
+| project aims (specification, section 9.4) | top setup +10 ps, hold +5 ps at FF at the top and flat | hold met at the top (+5.2 ps); missed: setup +9.9 ps (FFE inputs) and flat hold +3.9 ps (a scan hop inside lane 1) | `release-10` |
+| planned size | about 224,000 cells | 8 x 38,355 + 16,751 = 323,591 placed | `release-10` |
 
 ## 3 Tools
 
@@ -101,9 +75,12 @@ SIGNOFF PASS from it is signed off. The project also needs OpenROAD, Yosys
 with `read_slang`, Verilator 5, Icarus Verilog, Python 3 with NumPy, GNU make,
 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The test
 command is `make ci`, which `.ci/run` calls. It runs its groups side by
-side at pinned thread counts and took 15 min 21 s alone on an idle machine,
-13 of 13 steps passing (`e157afd`, `runs/2026-12-27_revision_d.rst`). Build
-results go to `build/`, which may be a link to a cache folder.
+side at pinned thread counts. It took 15 min 21 s alone on an idle machine
+at `e157afd` with 13 steps (`runs/2026-12-27_revision_d.rst`). Revision E
+added the crossing test and the recovery runs, and the top's early sign-off
+now reads its floorplan. At `022d0f8` CI passed 15 of 15 steps with an
+empty `HOME` in 13 min 8 s, run beside a release build and not timed
+alone. Build results go to `build/`, which may be a link to a cache folder.
 
 ## 4 Use
 
@@ -112,8 +89,11 @@ The make targets and test scripts of the tree are listed below.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, vector check, exit status of `make signoff` on stubbed tools, RTL sign-off with the bench, mutants and coverage, tile flow through placement and its spare cells with its floorplan check, cell census and spare check, four-state simulation, early sign-off of both levels |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on `dfe_lane` and `veranda_dfe`, and the own checks (floorplans of the tile and of the placed and final top, `check-cells`, `check-spares`, `eco-spares-bad-input`, `eco-rerouted-bad-input`, `scan-shift`, `scan-func`, `scan-capture`, `xstate`, `check-timing`), with each verdict at the end; it exits 0 only when both levels give SIGNOFF PASS and every own check passes |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on `dfe_lane` and `veranda_dfe`, and the own checks (floorplans of the tile and of the placed and final top, `check-cells`, `check-spares`, `scan-shift`, `scan-func`, `scan-capture`, `xstate`, `crossing-skew`, `bench-recovery`, `scan-enable-timed` from `0e81020`, `check-timing`), with each verdict at the end; it exits 0 only when both levels give SIGNOFF PASS and every own check passes |
 | `make bench` | the testbench's eleven runs on the RTL |
+| `make bench-recovery` | four recovery cases generated by the model into `build/` (a noise burst at two step sizes, a loss of signal as noise and stuck low with `LANEERASE`), each requiring correct decisions in every lane 15,000 words after the clean signal returns, and the bench on each; `RECOVERY_DRAW=1` draws other symbols |
+| `make crossing-skew` | the fabric reset assertion taken by the status flop one `hclk` edge late, over 90 `rx_clk` phases, which must raise no request; a control copy clearing the toggle from the pin must |
+| `make scan-enable-timed` | both placed databases with the sign-off SDCs: `scan_en` constant in `func` and timed to every scan enable pin in `shift`; `make scan-enable-timed-bad-input` requires it to fail with the SDCs of `a222799` |
 | `make bench-settle` | the `cdc` run with settling synchronizer models, four seeds |
 | `make bench-landing` | the `laneerase` vectors with a monitor that checks every erasure register write the core takes |
 | `make model` | regenerates the vectors in `tests/cases/` from the reference model |
@@ -127,42 +107,46 @@ The make targets and test scripts of the tree are listed below.
 | `make scan-capture` | loads the top's chains, gives three capture edges in test mode with `rx_rst_n` low, and requires every register that the core reset clears to unload at its reset value; a copy with the reset bypass cut must fail |
 | `make check-spares` | each level's final database against the record of its spare cells (sets complete, inputs tied, outputs open, nothing moved or resized, every register within 20 um in the tile or 40 um at the top of a set) |
 | `make spare-tables` | the spare table of each level (instance, cell, location, region, tie cell) |
-| `make eco-spares-bad-input` | `check_spares.py --used` on the top's final layout, which must pass with an empty list and fail with an unused spare listed or with an unlisted spare taken off its tie |
-| `make eco-rerouted-bad-input` | the rerouted-net stop of an ECO (`rerouted_nets.py --strict`) on the top's final DEF, which must pass against itself, fail on a copy with one net's wiring changed, and pass with that net listed |
+| `make eco-spares-bad-input` | not part of `make signoff` or CI, since the layout needs no ECO: `check_spares.py --used` on the top's final layout, which must pass with an empty list and fail with an unused spare listed or with an unlisted spare taken off its tie |
+| `make eco-rerouted-bad-input` | not part of `make signoff` or CI: the rerouted-net stop of an ECO (`rerouted_nets.py --strict`) on the top's final DEF, which must pass against itself, fail on a copy with one net's wiring changed, and pass with that net listed |
 | `tests/floorplan/bad_input.sh` | the lane slice check on the placed top, which must pass, and on copies with one register moved into the next slice or the west block, which must fail (after `make top-place`) |
 | `tests/timing/model_match_bad_view.sh` | check-model-match on a copy of the views with one setup check 20 ps off, which must fail (after `make check-timing`) |
 | `tests/constraints/payload_count.sh` | the top's synthesized netlist with the SDC as the flow and each sign-off mode read it, which must pass, and with one payload register renamed, which must stop the constraints (after `make top-synth`) |
 | `tools/record_log.py` | copies a log into `runs/` with the build folder named `build/` |
 
 A release is built in a fresh clone beside the locked limits, with `build/`
-empty, by the commands below (releases 2.0 and 2.1 at twelve threads, release
-1.1 at the default of four, which gave the same layouts).
+empty, by the commands below (releases 2.0 to 2.3 at twelve threads,
+release 1.1 at the default of four, which gave the same layouts).
 
-    SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 make signoff FLOW_THREADS=12
-    signoff run signoff/dfe_lane.toml --release -j 6 --out build/signoff/dfe_lane_release
-    signoff run signoff/veranda_dfe.toml --release -j 8 --out build/signoff/veranda_dfe_release
-    make handoff FLOW_THREADS=12
-    make check-handoff-sdc FLOW_THREADS=12
+    SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 make signoff FLOW_THREADS=12
+    signoff run signoff/dfe_lane.toml --release -j 6 --out build/signoff/release_lane
+    signoff run signoff/veranda_dfe.toml --release -j 8 --out build/signoff/release_top
+    make handoff
+    make check-handoff-sdc
 
 Release 2.2 stays buildable from its own commit `16c3143` (tag
 `release-2.2`) beside the locked limits, where `make signoff` rebuilds
 release 2.1 and runs ECO 2's stages on its routed top, as in `release-7`.
+The ECO scripts in `eco/scripts` are outside the build and CI, and ran
+last in that build.
 
 ## 5 Open items
 
-- The top misses the project's margins (specification, section 9.4) with
-  setup +3.3 ps at SS and hold +0.9 ps at FF against +10 and +5 ps
-  (`release-6`). Revision D's run `revd-1` met both in sign-off (+10.2 and
-  +7.0 ps) but put lane 0's feeder slice 47.9 ps ahead of the mean, outside
-  the 45.2 ps window. Run `revd-3` keeps the window (32.2 ps) and meets the
-  setup aim (+10.0 ps) but reads FF hold +1.1 ps at the FFE inputs of lanes
-  6 and 7, because extraction reads the north clock taps, which set the
-  mean, up to 38 ps earlier than the tree stage's estimate. Sign-off's bars
-  are 0 ps.
-- No release has been built from the sources of `5741a70` yet (release 2.3).
-- The `hclk` clock pin slew at `request_address[0]_reg` reads 74.2 ps at TT
-  in `revd-3` (60 ps limit), because the placer drew that register 153 um
-  east of the other registers of its clock leaf.
+- The project's margins (specification, section 9.4) are met for hold at
+  the top (+5.2 ps at FF) and missed for setup at the top (+9.9 ps at SS
+  against +10, at the FFE inputs) and for flat hold (+3.9 ps at FF against
+  +5, a scan hop inside lane 1). Sign-off's bars are 0 ps.
+- Root to the latest flop reads 598.4 ps at SS against 600 ps (check-timing).
+  The tile's flops sit 266 to 282 ps behind its pin, past the plan's window
+  of 250 to 265 ps, to keep the earliest flop above 253 ps.
+- The level targets add 8% of the tile's cell area inside its frozen
+  outline, which runs at 64.3% (57% to 67% allowed by the plan).
+- One control mutant survives every bench: `|target_write` stuck at 1 in
+  the coefficient gate request, which only keeps the gate open. Two
+  crossing mutants (`sync_2ff.sv:15`, `cfg_cdc.sv:138`) survive every bench
+  and are covered only by the proofs in `tests/cdc/`, the second for resets
+  of the specification's length.
+- CI has not been timed alone since revision E added two steps.
 - The eco stage's undo takes back every swapped cell on a path below its
   floor, delay cells and buffers alike; with delay-cell swaps, release 2.1's
   routed top ended at -12.1 ps (`revd-eco-21`).
@@ -170,18 +154,11 @@ release 2.1 and runs ECO 2's stages on its routed top, as in `release-7`.
   connections behind its root gate.
 - The top's branch coverage is 99.5%. The `test_mode` bypass of `reset_sync`
   is covered at gate level by `make scan-capture` only.
-- The tile's latest flop (280.6 ps at SS, `release-6`) lies past the plan's
-  window of 250 to 265 ps, to keep the earliest flop above 253 ps.
-- Tile inputs behind repair buffers on long scan nets read 37.2 ps at most
-  (`u_lane3/scan_in[2]`, `release-2`) against the views' 50 ps.
-- Two crossing mutants (`sync_2ff.sv:15`, `cfg_cdc.sv:137`) survive every
-  bench. They are covered only by the proofs in `tests/cdc/`, the second for
-  resets of the specification's length.
-- Sign-off draws 203 of the top's 1,014 DRC windows and 36 of the tile's 81
-  (`release-2`). Layouts were compared at four, eight and twelve threads only.
+- Sign-off draws 203 of the top's 1,014 DRC windows. Layouts were compared
+  at four, eight and twelve threads only.
 - IR drop, power and the SRAM's timing rest on its typical-only view.
 - No setting of `FLOAT_TAPS` reaches the planned 26,000 cells per tile (two
-  taps, 33,491 cells after synthesis in `release-7`).
+  taps, 36,686 cells after synthesis in `release-10`).
 
 ## 6 Releases
 
@@ -196,6 +173,7 @@ and lists of closed items of the earlier releases stand in their run records.
 | 2.0 | `03dbb40` | `release-2.0` | `release-5` | `runs/2026-12-26_release_2_0.rst` | revision B with `LANEERASE` in the sources, core reset fan-out registers, spare cells and timing margins, after the top failed in `release-4` (`runs/2026-12-26_revision_b.rst`) |
 | 2.1 | `5440156` | `release-2.1` | `release-6` | `runs/2026-12-26_revision_c.rst` | revision C with each lane's erasure configuration in its own slice, lane slice checks, chain-head hold and scan capture through the reset bypass |
 | 2.2 | `16c3143` | `release-2.2` | `release-7` | `runs/2026-12-26_eco2.rst` | ECO 2 on release 2.1's routed top, ERROR for addresses above 0x7FC that name no register |
+| 2.3 | `e233a71` | `release-2.3` | `release-10` | `runs/2026-12-27_revision_e.rst` | revision E: level targets for the thresholds, the request toggle cleared from the fabric reset status, `scan_en` timed in the shift mode, with revision D's feeder clock lead and scan hops within clock taps; both levels laid out again |
 
 ## 7 Documents
 
