@@ -445,3 +445,43 @@ E5    low       With ``scan_en`` free, the shift session    The shift session ho
                 buffered the FFE inputs blind to it.                                                         ``release-10``: 3 at the
                                                                                                              top, 1 in the tile.
 ====  ========  ==========================================  ===============================================  ============================
+
+11 Review of revision F
+=======================
+
+Revision F replaces the update rule of the level targets and lays out both
+levels again. Every symbol now steps every target, up when its equalized
+sample is at or above the target and down otherwise, and a bias per target
+makes each one settle where (2k + 1)/16 of the samples lie below it
+(specification, section 2.4). The tile's utilization of 56% is stated as a
+missed requirement (section 6.1). Its cases are numbered F1 to F4 within
+this section.
+
+====  ========  ==========================================  ===============================================  ============================
+id    severity  failing case                                fix                                              test or run
+====  ========  ==========================================  ===============================================  ============================
+F1    high      A target moved only with the symbols        Each target sums the signs of all eight          ``make bench-recovery``,
+                decided at its own level, so a state in     symbols against it and the bias ``2k - 7``. The  eight new cases at -60 to 60
+                which two targets split one level and one   sum balances where (2k + 1)/16 of the samples    and -100 to 100, 13,649 and
+                target spans two was balanced. Uniform      lie below the target, a point set by the         30,000 words, ``mu_thr`` 2
+                noise of -60 to 60 for 13,649 words left    samples alone, so each target has one point of   and 3: old rule 8 of 8 cases
+                8 of 8 lanes deciding 2,250 to 3,305 of     balance. F5 compares each symbol with all        failed, 7 or 8 of 8 lanes
+                8,000 symbols wrong 15,000 words after the  eight targets and F6 registers the sums. The     each; new rule 12 of 12
+                signal returned.                            synthesized tile is 4,176 um2 (4,232 before).    cases pass. Model test
+                                                                                                             ``test_target_adaptation``.
+F2    medium    With the full sum every symbol steps every  The sum is halved, with a rounding that          ``make recovery-sweep``:
+                target, so the targets wander about three   alternates from word to word and so keeps the    see section 11.1.
+                times as far as with the former rule, and   balance point. One flop per lane holds the
+                a channel whose taps leave one LSB of       rounding phase.
+                margin decided single symbols wrong in 23
+                of 276 sweep runs.
+F3    medium    A reflection at position 40 with ``FPOS1``  Not mended, because the thresholds do not        Model runs of section 11.1.
+                at its reset value puts both floating taps  cause it. The sweep draws its reflections
+                on one position. They take equal steps and  elsewhere, and the README lists the case.
+                cancel a reflection of 1 only as 0 or 2,
+                which leaves 7 of the eye's 16 and single
+                errors under either rule.
+F4    low       The level targets leave the tile at 60%     Stated as missed in section 6.1 and the          ``release-11`` placed and
+                utilization in the frozen outline, above    README. The outline limit of 7,700 um2 leaves    final utilization.
+                the requirement's 56%.                      no room to meet it.
+====  ========  ==========================================  ===============================================  ============================

@@ -147,11 +147,16 @@ step is a sum of sign products over the eight symbols of the word, with
 
     S_a    = sum_s e[s] * sgn(d[s-1])
     S_c[k] = sum_s e[s] * sgn(d[n_s - p[k]])
-    S_v[k] = sum over symbols with d[s] = k of e[s]
+    S_v[k] = (sum_s sgn(y[s] - a * L(d[s-1]) - v[k]) + L(k) + r) / 2
 
 ``S_c[k]`` uses the decision that tap ``k`` actually selected for that
 symbol, which the tile carries with the word from the history select to the
-adaptation stage. The accumulator update is::
+adaptation stage. In ``S_v[k]`` every symbol is compared with every target,
+and a sample at the target counts as +1, as in the error sign. The sum
+before halving is odd and lies within -15 to +15. The rounding term ``r``
+is -1 for the first word that updates the targets after a reset and
+alternates between +1 and -1 from then on, so ``S_v[k]`` lies within -8 to
++8 and its rounding averages to zero. The accumulator update is::
 
     acc = sat( acc + (S << mu), 16 )
 
@@ -159,12 +164,23 @@ with ``mu = mu_tap`` for tap 1 and the floating taps and ``mu = mu_thr`` for
 the targets. ``adapt_tap1``, ``adapt_float`` and ``adapt_thr`` enable the
 three groups. A word with its valid bit low updates no accumulator.
 
-Noise moves a target only through the symbols decided at its own level, and
-every threshold lies midway between two targets. The thresholds therefore
-follow the levels of the signal, and return to them when a clean signal
-follows a noise burst. Once a clean signal returns after a noise burst or a
-loss of signal, a lane must decide every symbol correctly within 15,000
-words, with the steps at their reset values and with ``mu_thr`` at 3.
+Every symbol steps every target, which is why the sum is halved. The bias
+``L(k)`` makes ``S_v[k]`` zero on average only where a fraction (2k + 1)/16
+of the equalized samples lies below ``v[k]``. With the eight
+levels equally likely, as scrambled traffic gives them, that point is the
+middle of level ``k``. Each target therefore has one point of balance, set by
+the samples alone and by neither the other targets nor the decisions, so no
+state left by noise of any amplitude or length, or by a firmware write, can
+hold once a clean signal returns. A rule that moves a target only with the
+symbols decided at its own level has further balanced states, in which two
+targets share one level and one target spans two, and noise can leave a lane
+in one of them.
+
+A sequence that uses the levels unequally for thousands of words, such as a
+training pattern, moves the targets away from the levels, so ``adapt_thr``
+must be cleared while one is sent. Once a clean signal returns after a noise
+burst or a loss of signal, a lane must decide every symbol correctly within
+15,000 words, with the steps at their reset values and with ``mu_thr`` at 3.
 
 The update of word ``w`` is timed exactly, as listed below, where the word
 number is the cycle in which the word is in the tile's input register.
@@ -205,11 +221,11 @@ F2     rest of the carry-save tree, carry-propagate adder, saturation to 9
 F3     448 comparators against the 56 registered speculative thresholds
 F4     count to level for each hypothesis, composition of the eight maps,
        final 8:1 selection into the decision register
-F5     equalized sample, both threshold distances, comparison with the
-       target of the decided level
-F6     error sign, reliability, burst flag
+F5     equalized sample, both threshold distances, comparison with each
+       of the eight targets
+F6     error sign, reliability, burst flag, target sums
 F7     result register beside the north pins, error-sign register beside the
-       south pins, LMS sums
+       south pins, LMS sums of tap 1 and the floating taps
 =====  ========================================================================
 
 The LMS sums of word ``w`` are in the F7 register during cycle ``w + 7`` and
@@ -479,10 +495,14 @@ With two floating taps the synthesized area of 3,921 um2 and 173 um2 for
 the scan flops that replace the plain ones needed 7,310 um2, so the core is
 85.4 x 85.6 um (317 rows of 1,582 sites) and the die 87.6 x 87.8 um. The
 outline is frozen, because the top's row of tiles is built around it. The
-level targets of section 2.4 raise the synthesized area to 4,232 um2 and the
-scan flops' share to 186 um2, which the same core takes at 61%, so the
-placed tile must lie within 57% to 67% utilization, and global placement
-aims at a density of 0.68.
+level targets of section 2.4 raise the synthesized area to 4,176 um2 and the
+scan flops' share to 192 um2, which the same core takes at 60%.
+
+The tile therefore misses the requirement of 56% utilization. Meeting it
+with the present netlist would need a core of 7,800 um2 and a die of about
+8,190 um2, above the tile's outline limit of 7,700 um2. The placed tile must
+lie within 57% to 67% utilization, and global placement aims at a density
+of 0.68.
 
 6.2 Top
 -------

@@ -37,8 +37,8 @@ lane_SYNTH_AREA_MODULES := slicer_bank float_taps spec_thresholds
 # =============================================================================
 # The outline was frozen with the netlist of release 2.1 at 56% utilization
 # (87.588 x 87.750 um, 7,685.8 um2), and the top's row of tiles is built
-# around it. The per-level targets of the threshold adaptation add about 8%
-# of cell area, which the same outline takes at about 61%.
+# around it. The level targets of the threshold adaptation add about 6% of
+# cell area, which the same outline takes at about 60%.
 lane_CORE_UTILIZATION := 56
 lane_CORE_ROWS        := 317
 lane_CORE_SITES       := 1582

@@ -34,22 +34,36 @@ NOISE = 1
 # Seeds of a further draw
 DRAW_STRIDE = 1000
 
+# Reset position of floating tap 1. A reflection there puts both taps on one
+# position, where they take equal steps and cancel it only in steps of two,
+# so the sweep draws its reflections elsewhere.
+SHARED_POSITION = 32 + 8
+
 
 # -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
-Recovery = namedtuple('Recovery', 'name seed mu_thr words low high loss')
+Recovery = namedtuple('Recovery', 'name seed mu_thr words low high loss signs',
+                      defaults=(False,))
 
 RECOVERY_CASES = [
-    Recovery('burst',     911, 2,   512,  -40,   40, False),
-    Recovery('burst_mu3', 912, 3,   256,  -40,   40, False),
-    Recovery('los_noise', 913, 2, 13649,  -40,   40, True),
-    Recovery('los_stuck', 914, 2, 13649, -128, -100, True),
+    Recovery('burst',           911, 2,   512,  -40,   40, False),
+    Recovery('burst_mu3',       912, 3,   256,  -40,   40, False),
+    Recovery('los_noise',       913, 2, 13649,  -40,   40, True),
+    Recovery('los_stuck',       914, 2, 13649, -128, -100, True),
+    Recovery('los60',           913, 2, 13649,  -60,   60, True),
+    Recovery('los60_mu3',       913, 3, 13649,  -60,   60, True),
+    Recovery('los100',          913, 2, 13649, -100,  100, True),
+    Recovery('los100_mu3',      913, 3, 13649, -100,  100, True),
+    Recovery('los60_long',      913, 2, 30000,  -60,   60, True),
+    Recovery('los60_long_mu3',  913, 3, 30000,  -60,   60, True),
+    Recovery('los100_long',     913, 2, 30000, -100,  100, True),
+    Recovery('los100_long_mu3', 913, 3, 30000, -100,  100, True),
 ]
 NAMES = [spec.name for spec in RECOVERY_CASES]
 
 
-def lane_samples(symbols, noise, position):
+def lane_samples(symbols, noise, position, signs=(1, 1)):
     """Clean channel samples of one lane, one row per word."""
     levels = vm.level(symbols.reshape(-1))
     n = levels.size
@@ -59,9 +73,9 @@ def lane_samples(symbols, noise, position):
         out[p:] = levels[:n - p]
         return out
 
-    x = MAIN_CURSOR * levels + delayed(1) + noise.integers(-NOISE, NOISE + 1, n)
+    x = MAIN_CURSOR * levels + signs[0] * delayed(1) + noise.integers(-NOISE, NOISE + 1, n)
     if position is not None:
-        x += delayed(position)
+        x += signs[1] * delayed(position)
     assert x.min() >= -128 and x.max() <= 127
     return x.reshape(-1, vm.SYMBOLS)
 
@@ -72,8 +86,15 @@ def build_case(spec, draw):
     case.generator = GENERATOR
     control = gv.ctrl(mu_thr=spec.mu_thr)
     positions = [None] * vm.LANES
-    if spec.loss:
+    if spec.signs:
+        free = [p for p in range(32, 64) if p != SHARED_POSITION]
+        positions = [int(p) for p in np.random.default_rng([seed, 60]).choice(free, vm.LANES)]
+    elif spec.loss:
         positions = [int(p) for p in np.random.default_rng([seed, 60]).integers(32, 64, vm.LANES)]
+    signs = [(1, 1)] * vm.LANES
+    if spec.signs:
+        drawn = np.random.default_rng([seed, 61]).choice([-1, 1], size=(vm.LANES, 2))
+        signs = [tuple(int(v) for v in row) for row in drawn]
 
     # Configuration
     ops = []
@@ -104,7 +125,7 @@ def build_case(spec, draw):
         lost = slice(tl.marks['lost'], tl.marks['back'])
         for l in range(vm.LANES):
             noise = np.random.default_rng([seed, l, 10])
-            x = lane_samples(symbols[l], noise, positions[l])
+            x = lane_samples(symbols[l], noise, positions[l], signs[l])
             samples[l, valid] = x[valid]
             disturbance = np.random.default_rng([seed, l, 11])
             samples[l, lost] = disturbance.integers(spec.low, spec.high + 1,
@@ -114,6 +135,7 @@ def build_case(spec, draw):
     case.require = ['valid_words', 'fec_symbols'] + (['forced_words'] if spec.loss else [])
     case.control = control
     case.positions = positions
+    case.signs = signs
     return case
 
 

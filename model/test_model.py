@@ -226,6 +226,7 @@ def reference_lane(words, ctrl, burst_rel, burst_tap, float_taps=4):
     reach = [32 + p for p in lane.pos]
     levels = []
     previous = 3
+    phase = False
     out = []
     for w, (valid, x) in enumerate(words):
         _, _, ftap_acc = state[max(w - 8, -1)]
@@ -239,11 +240,12 @@ def reference_lane(words, ctrl, burst_rel, burst_tap, float_taps=4):
                   for r in reach]
         y = [vm.corrected_sample(x[s], coeffs, [picked[k][s] for k in range(float_taps)])
              for s in range(8)]
-        d, sign, rel, weak, prevs = [], [], [], [], []
+        d, sign, rel, weak, prevs, equalized = [], [], [], [], [], []
         for s in range(8):
             prevs.append(previous)
             level = vm.count_decision(y[s], t, a, previous) if valid else 3
             e = y[s] - a * vm.level(previous)
+            equalized.append(e)
             lo = e - t[level - 1] if level > 0 else None
             hi = t[level] - e if level < 7 else None
             d.append(level)
@@ -267,8 +269,10 @@ def reference_lane(words, ctrl, burst_rel, burst_tap, float_taps=4):
                         e[s] * vm.level_sign(picked[k][s]) for s in range(8)), mu_tap)
             if ctrl & 4:
                 for k in range(8):
-                    lvl_new[k] = vm.accumulate(lvl_new[k], sum(
-                        e[s] for s in range(8) if d[s] == k), mu_thr)
+                    above = sum(1 for s in range(8) if equalized[s] >= v[k])
+                    rounded = 2 * above + 2 * k - 15 + (1 if phase else -1)
+                    lvl_new[k] = vm.accumulate(lvl_new[k], rounded // 2, mu_thr)
+                phase = not phase
         state[w] = (tap1_new, lvl_new, ftap_new)
     return out, state[len(words) - 1]
 
@@ -660,24 +664,32 @@ def test_level_registers():
 
 
 def test_target_adaptation():
-    # Level 5 samples above its target step only target 5, by 8 << mu_thr a word
+    # Level 5 samples above its target: targets 0 to 5 see eight symbols above
+    # them and sum 2k + 1, targets 6 and 7 see none and sum 2k - 15. Five
+    # words halve each sum, rounded down three times and up twice.
     lane = vm.DfeLane()
     lane.write(vm.REG_CTRL, 0x0304)
     before = list(lane.acc_lvl)
-    run_lane(lane, [(True, [56] * 8)] * 20 + [(False, [0] * 8)] * 8)
-    moved = [k for k in range(vm.TARGETS) if lane.acc_lvl[k] != before[k]]
-    assert moved == [5]
-    assert lane.acc_lvl[5] - before[5] == 20 * (8 << 3)
+    run_lane(lane, [(True, [56] * 8)] * 5 + [(False, [0] * 8)] * 8)
+    sums = [1, 3, 5, 7, 9, 11, -3, -1]
+    assert [lane.acc_lvl[k] - before[k] for k in range(vm.TARGETS)] == \
+        [((5 * total - 1) // 2) << 3 for total in sums]
 
-    # Mixed signs at one level cancel, and a firmware write wins over the step
-    lane = vm.DfeLane()
-    lane.write(vm.REG_CTRL, 0x0004)
-    samples = [40, 60, 40, 60, 40, 60, 40, 60]
-    for c in range(16):
-        lane.step(True, samples)
-        if c == 9:
-            lane.write(vm.REG_LVL + 5, 0x2000)
-    assert lane.acc_lvl[5] == 0x2000
+    # Half the symbols above target 5 sum 2 * 4 + 10 - 15, halved down to 1
+    def single_word(write_cycle):
+        lane = vm.DfeLane()
+        lane.write(vm.REG_CTRL, 0x0004)
+        samples = [40, 60, 40, 60, 40, 60, 40, 60]
+        for c in range(16):
+            lane.step(c == 2, samples)
+            if c == write_cycle:
+                lane.write(vm.REG_LVL + 5, 0x2000)
+        return lane.acc_lvl[5]
+
+    # The step of word 2 lands in cycle 9, where a firmware write wins over it
+    assert single_word(None) == 4096 * 5 - 14336 + 1
+    assert single_word(8) == 0x2000 + 1
+    assert single_word(9) == 0x2000
 
 
 def recovery_errors(seed, ctrl):

@@ -176,7 +176,7 @@ class TileResult:
 
 class _Word:
     __slots__ = ('valid', 'x', 'y', 'picked', 'tap1', 'previous', 'decision', 'low', 'high',
-                 'above', 'sign', 'reliability', 'burst')
+                 'above', 'equalized', 'targets', 'sign', 'reliability', 'burst')
 
     def __init__(self, valid, samples):
         self.valid = valid
@@ -237,6 +237,7 @@ class DfeLane:
         self.burst_tap = 127
         self.acc_tap1 = 0
         self.acc_lvl = [4096 * k - 14336 for k in range(TARGETS)]
+        self.thr_phase = 0
         self.acc_ftap = [0] * self.float_taps
         self.pos = [(8 * k) & 31 for k in range(self.float_taps)]
         self.history = [IDLE_LEVEL] * HISTORY_SIZE
@@ -322,6 +323,9 @@ class DfeLane:
             self.history[(base + s) % HISTORY_SIZE] = decision[s]
 
         word.low, word.high, word.above = self._measure(word, tap1, thr, targets)
+        word.targets = targets
+        word.equalized = [word.y[s] - tap1 * level(p)
+                          for s, p in enumerate([word.previous] + decision[:-1])]
 
     def _measure(self, word, tap1, thresholds, targets):
         # Equalized sample against the thresholds and the decided level's target
@@ -393,9 +397,14 @@ class DfeLane:
                 self.acc_ftap[k] = self._accumulate(self.acc_ftap[k], total, self.mu_tap)
 
         if self.adapt_thr:
+            # Sign of every symbol against every target, biased to balance at
+            # the (2k + 1)/16 point of the samples. The odd sum is halved with
+            # a rounding that alternates from word to word.
+            dither = 1 if self.thr_phase else -1
             for k in range(TARGETS):
-                total = sum(e for e, d in zip(errors, word.decision) if d == k)
-                self.acc_lvl[k] = self._accumulate(self.acc_lvl[k], total, self.mu_thr)
+                total = sum(1 if e >= word.targets[k] else -1 for e in word.equalized) + level(k)
+                self.acc_lvl[k] = self._accumulate(self.acc_lvl[k], (total + dither) >> 1, self.mu_thr)
+            self.thr_phase ^= 1
 
     # -------------------------------------------------------------------------
     # Registers

@@ -159,12 +159,13 @@ bench-landing: $(LANDING_BIN)
 # Recovery runs
 # ============================================================================
 # Threshold recovery after a noise burst or a loss of signal. A case runs to
-# 39,000 cycles, so the vectors are generated into the build folder on every
+# 56,000 cycles, so the vectors are generated into the build folder on every
 # run, and the runs stay out of BENCH_RUNS and the sign-off, whose netlist
 # simulations would take too long. RECOVERY_DRAW picks another set of seeds.
 RECOVERY_DIR   := $(BENCH_DIR)/recovery
 RECOVERY_CASES := $(RECOVERY_DIR)/cases
-RECOVERY_TESTS := burst burst_mu3 los_noise los_stuck
+RECOVERY_TESTS := burst burst_mu3 los_noise los_stuck los60 los60_mu3 los100 los100_mu3 \
+                  los60_long los60_long_mu3 los100_long los100_long_mu3
 RECOVERY_DRAW  ?= 0
 
 .PHONY: bench-recovery
@@ -182,3 +183,20 @@ bench-recovery: $(BENCH_BIN)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "bench-recovery: $$failed failures"; exit 1; fi; \
 	echo "bench-recovery: all runs passed"
+
+# ============================================================================
+# Recovery sweep
+# ============================================================================
+# The model alone over disturbance ranges from +-20 to full scale in steps of
+# 5, losses of 13,649 and 30,000 words and bursts of 512 and 2,048 words, with
+# three draws each, on the channel of the recovery runs, where the model is
+# bit-exact with the RTL. It takes about 15 minutes at twelve jobs and stays
+# out of the sign-off and CI.
+RECOVERY_SWEEP_JOBS ?= 12
+
+.PHONY: recovery-sweep
+
+recovery-sweep:
+	@mkdir -p $(RECOVERY_DIR)
+	@$(PYTHON) model/recovery_sweep.py --jobs $(RECOVERY_SWEEP_JOBS) 2>&1 | tee $(RECOVERY_DIR)/sweep.log; \
+	exit $${PIPESTATUS[0]}

@@ -2026,7 +2026,8 @@ module veranda_dfe_tb;
         test_vectors(test_name);
       end
       // Recovery cases, generated at run time into the folder given by +cases
-      "burst", "burst_mu3", "los_noise", "los_stuck": begin
+      "burst", "burst_mu3", "los_noise", "los_stuck", "los60", "los60_mu3", "los100",
+      "los100_mu3", "los60_long", "los60_long_mu3", "los100_long", "los100_long_mu3": begin
         test_vectors(test_name);
       end
       "ahb", "unmapped", "cdc": begin

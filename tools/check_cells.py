@@ -11,9 +11,9 @@ from pathlib import Path
 import odb
 
 TARGETS = {
-    "lane": {"slvt_limit": 25.0, "hold_limit": 8.0, "utilization": 61.0,
+    "lane": {"slvt_limit": 25.0, "hold_limit": 8.0, "utilization": 60.0, "required": 56.0,
              "placed_utilization": (57.0, 67.0)},
-    "top":  {"slvt_limit": 25.0, "hold_limit": 8.0, "utilization": None,
+    "top":  {"slvt_limit": 25.0, "hold_limit": 8.0, "utilization": None, "required": None,
              "placed_utilization": None},
 }
 
@@ -149,8 +149,11 @@ print(f"      core area                    {core_area:10.1f} um2, taps {tap_area
 if target["placed_utilization"] is not None:
     low, high = target["placed_utilization"]
     check(low <= utilization <= high,
-          f"utilization {utilization:.1f}% (target {target['utilization']:.0f}%) "
+          f"utilization {utilization:.1f}% (planned {target['utilization']:.0f}%) "
           f"within {low:.0f} to {high:.0f}%")
+    if utilization > target["required"]:
+        print(f"      utilization                  above the requirement's {target['required']:.0f}%, "
+              "which the frozen outline cannot meet")
 else:
     print(f"      utilization                  not checked at the {level} level, which holds macros")
 

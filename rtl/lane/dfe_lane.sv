@@ -194,6 +194,7 @@ module dfe_lane
   logic [SYMBOLS-1:0][LEVEL_BITS-1:0] lms_decision;
   logic                               lms_previous_sign;
   logic [SYMBOLS-1:0]                 lms_error_sign;
+  logic [SYMBOLS-1:0][TARGETS-1:0]    lms_target_above;
 
   error_reliability u_error_reliability (
     .clk                (rx_clk),
@@ -211,6 +212,7 @@ module dfe_lane
     .lms_decision       (lms_decision),
     .lms_previous_sign  (lms_previous_sign),
     .lms_error_sign     (lms_error_sign),
+    .lms_target_above   (lms_target_above),
     .err_sign           (err_sign),
     .res_decision       (res_decision),
     .res_reliability    (res_reliability),
@@ -226,6 +228,7 @@ module dfe_lane
     .decision        (lms_decision),
     .previous_sign   (lms_previous_sign),
     .error_sign      (lms_error_sign),
+    .target_above    (lms_target_above),
     .valid           (res_valid),
     .adapt_tap1      (adapt_tap1),
     .adapt_float     (adapt_float),

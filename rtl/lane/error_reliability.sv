@@ -23,6 +23,7 @@ module error_reliability
   output logic [SYMBOLS-1:0][LEVEL_BITS-1:0]            lms_decision,
   output logic                                          lms_previous_sign,
   output logic [SYMBOLS-1:0]                            lms_error_sign,
+  output logic [SYMBOLS-1:0][TARGETS-1:0]               lms_target_above,
   output logic [SYMBOLS-1:0]                            err_sign,
   output logic [SYMBOLS-1:0][LEVEL_BITS-1:0]            res_decision,
   output logic [SYMBOLS-1:0][RELIABILITY_BITS-1:0]      res_reliability,
@@ -68,20 +69,18 @@ module error_reliability
   end
 
   // ---------------------------------------------------------------------------
-  // F5 distances to the thresholds and the level target
+  // F5 distances to the thresholds and signs against every target
   // ---------------------------------------------------------------------------
-  logic signed [THR_BITS-1:0]       lower_bound [LEVELS];
-  logic signed [THR_BITS-1:0]       upper_bound [LEVELS];
-  logic signed [DISTANCE_BITS-1:0]  distance_low_next [SYMBOLS];
-  logic signed [DISTANCE_BITS-1:0]  distance_high_next [SYMBOLS];
-  logic [SYMBOLS-1:0]               above_target_next;
-  logic [LEVEL_BITS-1:0]            previous;
-  logic signed [DISTANCE_BITS-1:0]  offset;
-  logic signed [DISTANCE_BITS-1:0]  sample;
-  logic signed [DISTANCE_BITS-1:0]  low;
-  logic signed [DISTANCE_BITS-1:0]  high;
-  logic signed [DISTANCE_BITS-1:0]  target;
-  logic signed [DISTANCE_BITS-1:0]  target_distance;
+  logic signed [THR_BITS-1:0]         lower_bound [LEVELS];
+  logic signed [THR_BITS-1:0]         upper_bound [LEVELS];
+  logic signed [DISTANCE_BITS-1:0]    distance_low_next [SYMBOLS];
+  logic signed [DISTANCE_BITS-1:0]    distance_high_next [SYMBOLS];
+  logic [SYMBOLS-1:0][TARGETS-1:0]    above_next;
+  logic [LEVEL_BITS-1:0]              previous;
+  logic signed [DISTANCE_BITS-1:0]    offset;
+  logic signed [DISTANCE_BITS-1:0]    equalized;
+  logic signed [DISTANCE_BITS-1:0]    low;
+  logic signed [DISTANCE_BITS-1:0]    high;
 
   // Level 0 has no threshold below it and level 7 none above. Their outer
   // entries only fill the select, because the reliability of an end level
@@ -93,24 +92,22 @@ module error_reliability
       lower_bound[i]   = threshold_f4[i-1];
       upper_bound[i-1] = threshold_f4[i-1];
     end
-    previous        = '0;
-    offset          = '0;
-    sample          = '0;
-    low             = '0;
-    high            = '0;
-    target          = '0;
-    target_distance = '0;
+    previous  = '0;
+    offset    = '0;
+    equalized = '0;
+    low       = '0;
+    high      = '0;
     for (int s = 0; s < SYMBOLS; s++) begin
       previous              = (s == 0) ? previous_decision : decision[s-1];
       offset                = DISTANCE_BITS'(multiple_f4[previous]);
-      sample                = DISTANCE_BITS'(corrected_f4[s]);
+      equalized             = DISTANCE_BITS'(corrected_f4[s]) - offset;
       low                   = DISTANCE_BITS'(lower_bound[decision[s]]);
       high                  = DISTANCE_BITS'(upper_bound[decision[s]]);
-      target                = DISTANCE_BITS'(target_f4[decision[s]]);
-      distance_low_next[s]  = sample - offset - low;
-      distance_high_next[s] = high - sample + offset;
-      target_distance       = sample - offset - target;
-      above_target_next[s]  = !target_distance[DISTANCE_BITS-1];
+      distance_low_next[s]  = equalized - low;
+      distance_high_next[s] = high - equalized;
+      for (int k = 0; k < TARGETS; k++) begin
+        above_next[s][k] = equalized >= DISTANCE_BITS'(target_f4[k]);
+      end
     end
   end
 
@@ -120,7 +117,7 @@ module error_reliability
 
   logic signed [DISTANCE_BITS-1:0]    distance_low_f5 [SYMBOLS];
   logic signed [DISTANCE_BITS-1:0]    distance_high_f5 [SYMBOLS];
-  logic [SYMBOLS-1:0]                 above_target_f5;
+  logic [SYMBOLS-1:0][TARGETS-1:0]    above_f5;
   logic [SYMBOLS-1:0][LEVEL_BITS-1:0] decision_f5;
   logic                               previous_sign_f5;
   logic [TAP1_BITS-1:0]               magnitude_f5;
@@ -129,7 +126,7 @@ module error_reliability
   always_ff @(posedge clk) begin
     distance_low_f5  <= distance_low_next;
     distance_high_f5 <= distance_high_next;
-    above_target_f5  <= above_target_next;
+    above_f5         <= above_next;
     decision_f5      <= decision;
     previous_sign_f5 <= previous_decision[LEVEL_BITS-1];
     magnitude_f5     <= magnitude_next;
@@ -172,7 +169,7 @@ module error_reliability
     reliability_low  = '0;
     reliability_high = '0;
     for (int s = 0; s < SYMBOLS; s++) begin
-      error_sign_next[s] = above_target_f5[s];
+      error_sign_next[s] = above_f5[s][decision_f5[s]];
       high_nearer[s]     = distance_low_f5[s] >= distance_high_f5[s];
       reliability_low    = reliability(distance_low_f5[s], rel_shift);
       reliability_high   = reliability(distance_high_f5[s], rel_shift);
@@ -215,6 +212,7 @@ module error_reliability
   assign lms_decision      = decision_f6;
   assign lms_previous_sign = previous_sign_f6;
   assign lms_error_sign    = error_sign_f6;
+  assign lms_target_above  = above_f5;
 
   // ---------------------------------------------------------------------------
   // F7 result and error-sign registers

@@ -11,6 +11,7 @@ module lane_lms
   input  logic [SYMBOLS-1:0][LEVEL_BITS-1:0]   decision,
   input  logic                                 previous_sign,
   input  logic [SYMBOLS-1:0]                   error_sign,
+  input  logic [SYMBOLS-1:0][TARGETS-1:0]      target_above,
   input  logic                                 valid,
   input  logic                                 adapt_tap1,
   input  logic                                 adapt_float,
@@ -78,13 +79,10 @@ module lane_lms
 
   logic signed [STEP_BITS-1:0] tap1_sum;
   logic signed [STEP_BITS-1:0] float_sum [FLOAT_TAPS];
-  logic signed [STEP_BITS-1:0] target_sum [TARGETS];
   logic [SYMBOLS-1:0]          previous;
-  logic [SYMBOLS-1:0]          member;
 
   always_comb begin
     previous = '0;
-    member   = '0;
     for (int s = 0; s < SYMBOLS; s++) begin
       previous[s] = (s == 0) ? previous_sign : decision[s-1][LEVEL_BITS-1];
     end
@@ -92,22 +90,54 @@ module lane_lms
     for (int k = 0; k < FLOAT_TAPS; k++) begin
       float_sum[k] = sign_sum(~(error_sign ^ sign_line[CARRY-1][k]));
     end
-    for (int k = 0; k < TARGETS; k++) begin
-      for (int s = 0; s < SYMBOLS; s++) begin
-        member[s] = decision[s] == LEVEL_BITS'(k);
-      end
-      target_sum[k] = STEP_BITS'(count_ones(member & error_sign)) - STEP_BITS'(count_ones(member & ~error_sign));
-    end
   end
 
   logic signed [STEP_BITS-1:0] tap1_sum_f7;
   logic signed [STEP_BITS-1:0] float_sum_f7 [FLOAT_TAPS];
-  logic signed [STEP_BITS-1:0] target_sum_f7 [TARGETS];
 
   always_ff @(posedge clk) begin
-    tap1_sum_f7   <= tap1_sum;
-    float_sum_f7  <= float_sum;
-    target_sum_f7 <= target_sum;
+    tap1_sum_f7  <= tap1_sum;
+    float_sum_f7 <= float_sum;
+  end
+
+  // ---------------------------------------------------------------------------
+  // F6 and F7 target sums
+  // ---------------------------------------------------------------------------
+  // The sums are taken from the F5 signs and carried one stage, which keeps
+  // 40 bits in the F6 register instead of 64. The bias 2k - 7 balances the
+  // sum of target k where (2k + 1)/16 of the samples lie below it, so each
+  // target settles on its own level whatever the others hold.
+  logic [TARGETS-1:0][SYMBOLS-1:0] target_column;
+  logic signed [STEP_BITS-1:0]     target_sum [TARGETS];
+  logic signed [STEP_BITS-1:0]     target_sum_f6 [TARGETS];
+  logic signed [STEP_BITS-1:0]     target_sum_f7 [TARGETS];
+
+  always_comb begin
+    for (int k = 0; k < TARGETS; k++) begin
+      for (int s = 0; s < SYMBOLS; s++) begin
+        target_column[k][s] = target_above[s][k];
+      end
+      target_sum[k] = sign_sum(target_column[k]) + STEP_BITS'(2 * k - 7);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    target_sum_f6 <= target_sum;
+    target_sum_f7 <= target_sum_f6;
+  end
+
+  // Every symbol steps every target, so the odd sum is halved to keep the
+  // wander of the targets small. Its rounding alternates up and down from
+  // one adapting word to the next, which leaves the balance point in place.
+  logic                        thr_phase;
+  logic signed [STEP_BITS:0]   target_rounded [TARGETS];
+  logic signed [STEP_BITS-1:0] target_step [TARGETS];
+
+  always_comb begin
+    for (int k = 0; k < TARGETS; k++) begin
+      target_rounded[k] = (STEP_BITS+1)'(target_sum_f7[k]) + (thr_phase ? 6'sd1 : -6'sd1);
+      target_step[k]    = target_rounded[k][STEP_BITS:1];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -158,6 +188,14 @@ module lane_lms
     end
   end
 
+  always_ff @(posedge coef_clk) begin
+    if (!rst_n) begin
+      thr_phase <= 1'b0;
+    end else if (adapt_thr && valid) begin
+      thr_phase <= !thr_phase;
+    end
+  end
+
   // Targets reset to 16 L(k), the levels of an eye with a spacing of 32
   for (genvar k = 0; k < TARGETS; k++) begin : g_target
     always_ff @(posedge coef_clk) begin
@@ -166,7 +204,7 @@ module lane_lms
       end else if (target_write[k]) begin
         target_acc[k] <= write_data;
       end else if (adapt_thr && valid) begin
-        target_acc[k] <= adapted(target_acc[k], target_sum_f7[k], mu_thr);
+        target_acc[k] <= adapted(target_acc[k], target_step[k], mu_thr);
       end
     end
   end

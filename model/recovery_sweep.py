@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# recovery_sweep.py : threshold recovery over disturbance range and length
+# -----------------------------------------------------------------------------
+"""Run the recovery check of gen_recovery.py over a sweep of disturbances."""
+
+import argparse
+import sys
+import time
+from concurrent.futures import ProcessPoolExecutor
+from pathlib import Path
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_recovery as gr
+import veranda_model as vm
+
+# Disturbance ranges: +-20 to +-125 in steps of 5, then full scale
+RANGES = [(-r, r) for r in range(20, 130, 5)] + [(-128, 127)]
+
+# Kinds: loss of signal with LANEERASE, or a noise burst, and its length in words
+KINDS = [('loss', 13649), ('loss', 30000), ('burst', 512), ('burst', 2048)]
+
+# Draws: the first two at the reset steps, the third at mu_thr 3
+DRAWS = [(0, 2), (1, 2), (2, 3)]
+
+SEED_BASE = 5000
+SEED_STEP = 10
+
+
+def specs():
+    index = 0
+    for low, high in RANGES:
+        for kind, words in KINDS:
+            seed = SEED_BASE + SEED_STEP * index
+            index += 1
+            for draw, mu_thr in DRAWS:
+                name = f'{kind}{words}_{high - low + 1}_mu{mu_thr}'
+                yield draw, gr.Recovery(name, seed, mu_thr, words, low, high, kind == 'loss', True)
+
+
+def run(draw, spec):
+    result = gr.run_case(spec, draw, None)
+    return draw, spec, result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--jobs', type=int, default=4, help='runs side by side')
+    parser.add_argument('--ranges', type=int, nargs='*',
+                        help='only these half-widths of the range (128 for full scale)')
+    args = parser.parse_args()
+
+    selected = [(draw, spec) for draw, spec in specs()
+                if not args.ranges or spec.high + (spec.high == 127) in args.ranges]
+    assert len({gr.build_case(spec, draw).seed for draw, spec in selected}) == len(selected)
+
+    started = time.time()
+    with ProcessPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = [pool.submit(run, draw, spec) for draw, spec in selected]
+        outcomes = [future.result() for future in futures]
+
+    print('Lanes with a decision error in the check window, 15,000 words after the clean '
+          'channel returned, and lanes not converged before the disturbance. Tap-1 and '
+          'reflection signs are drawn per lane.')
+    print(f'{"kind":5s}  {"words":>5s}  {"range":>10s}  {"mu_thr":>6s}  {"seed":>5s}  '
+          f'{"unsettled":>9s}  {"wrong":>5s}  errors per lane')
+    failed = 0
+    for draw, spec, result in outcomes:
+        kind = 'loss' if spec.loss else 'burst'
+        unsettled = sum(1 for row in result['rows'] if row['converged'])
+        wrong = sum(1 for row in result['rows'] if row['window'])
+        errors = ' '.join(str(row['window']) for row in result['rows'])
+        failed += bool(result['failures'])
+        print(f'{kind:5s}  {spec.words:5d}  {spec.low:+4d}..{spec.high:+4d}  {spec.mu_thr:6d}  '
+              f'{result["seed"]:5d}  {unsettled:9d}  {wrong:5d}  {errors}')
+    print(f'recovery sweep: {len(outcomes)} runs in {time.time() - started:.0f} s, '
+          f'{failed} failed')
+    if failed:
+        raise SystemExit(f'recovery sweep: {failed} of {len(outcomes)} runs failed')
+    print('recovery sweep: every lane of every run decided its check window correctly')
+
+
+if __name__ == '__main__':
+    main()
