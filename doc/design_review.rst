@@ -485,3 +485,30 @@ F4    low       The level targets leave the tile at 60%     Stated as missed in 
                 utilization in the frozen outline, above    README. The outline limit of 7,700 um2 leaves    final utilization.
                 the requirement's 56%.                      no room to meet it.
 ====  ========  ==========================================  ===============================================  ============================
+
+11.1 Recovery sweep
+-------------------
+
+``make recovery-sweep`` runs the model over the lost samples' range from
+-20..20 to full scale in steps of 5, losses of 13,649 and 30,000 words and
+bursts of 512 and 2,048 words, with three draws of symbols, reflection
+positions and ISI signs each, 276 runs of eight lanes. Its results are
+listed below.
+
+=================================  ==========================================
+rule                               result
+=================================  ==========================================
+release 2.3                        52 of 276 runs locked, each with a lane
+                                   deciding over 100 of 8,000 symbols wrong
+full sum, reflections at 32 to 63  23 of 276 runs with 1 to 3 errors in a lane
+halved sum (``c4d89ef``)           1 of 276 runs: one error in lane 7 of a
+                                   512-word burst at -110..110, ``mu_thr`` 3,
+                                   15,122 words after the lane returned
+=================================  ==========================================
+
+The remaining error is of the kind that the recovery channel gives without
+any disturbance. ``model/channel_errors.py`` counts 20 errors in 4.6
+million symbols of six clean lanes under the old rule and 28 under the new
+one, and a window of 15,000 words instead of 1,000 finds single errors in 2
+of the 12 recovery cases. The sweep's one error and those windows stay
+listed as misses in the README.

@@ -166,15 +166,15 @@ three groups. A word with its valid bit low updates no accumulator.
 
 Every symbol steps every target, which is why the sum is halved. The bias
 ``L(k)`` makes ``S_v[k]`` zero on average only where a fraction (2k + 1)/16
-of the equalized samples lies below ``v[k]``. With the eight
-levels equally likely, as scrambled traffic gives them, that point is the
-middle of level ``k``. Each target therefore has one point of balance, set by
-the samples alone and by neither the other targets nor the decisions, so no
-state left by noise of any amplitude or length, or by a firmware write, can
-hold once a clean signal returns. A rule that moves a target only with the
-symbols decided at its own level has further balanced states, in which two
-targets share one level and one target spans two, and noise can leave a lane
-in one of them.
+of the equalized samples lies below ``v[k]``. With the eight levels equally
+likely, as scrambled traffic gives them, that point is the middle of level
+``k``. Each target therefore has one point of balance, set by the samples
+alone and by neither the other targets nor the decisions, so no state left
+by noise of any amplitude or length, or by a firmware write, can hold once
+a clean signal returns. A rule that moves a target only with the symbols
+decided at its own level has further balanced states, in which two targets
+share one level and one target spans two, and noise can leave a lane in one
+of them.
 
 A sequence that uses the levels unequally for thousands of words, such as a
 training pattern, moves the targets away from the levels, so ``adapt_thr``

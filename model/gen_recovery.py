@@ -80,7 +80,7 @@ def lane_samples(symbols, noise, position, signs=(1, 1)):
     return x.reshape(-1, vm.SYMBOLS)
 
 
-def build_case(spec, draw):
+def build_case(spec, draw, window_words=CHECK_WORDS):
     seed = spec.seed + DRAW_STRIDE * draw
     case = gv.Case(spec.name, seed, 'threshold recovery')
     case.generator = GENERATOR
@@ -117,7 +117,7 @@ def build_case(spec, draw):
     if spec.loss:
         tl.traffic(ERASE_HOLD)
         tl.write_in_traffic(vm.LANE_ERASE_ADDR, 0)
-    tl.traffic(tl.marks['back'] + SETTLE_WORDS + CHECK_WORDS - tl.now)
+    tl.traffic(tl.marks['back'] + SETTLE_WORDS + window_words - tl.now)
     tl.mark('end')
     tl.finish()
 
@@ -149,8 +149,8 @@ def lane_errors(case, lane, first, last):
     return (decided != case.symbols[lane, first:last]).sum(axis=1)
 
 
-def run_case(spec, draw, folder):
-    case = build_case(spec, draw)
+def run_case(spec, draw, folder, window_words=CHECK_WORDS):
+    case = build_case(spec, draw, window_words)
     float_taps = gv.float_taps_from_package()
     started = time.time()
     case.run(float_taps)
@@ -187,7 +187,7 @@ def run_case(spec, draw, folder):
     if stuck:
         first = window - marks['clean']
         failures.append(f'{spec.name}: lanes {stuck} made decision errors in words {first} to '
-                        f'{first + CHECK_WORDS - 1}, {SETTLE_WORDS} words after the clean '
+                        f'{first + window_words - 1}, {SETTLE_WORDS} words after the clean '
                         'channel returned')
 
     size = case.write_files(folder) if folder is not None else 0
@@ -199,7 +199,7 @@ def run_case(spec, draw, folder):
         'ops': len(case.tl.ops),
         'forced_words': counters['forced_words'],
         'out_of_order_words': counters['out_of_order_words'],
-        'window': (window - marks['clean'], window + CHECK_WORDS - 1 - marks['clean']),
+        'window': (window - marks['clean'], window + window_words - 1 - marks['clean']),
         'rows': rows,
         'failures': failures,
         'model_seconds': model_seconds,
@@ -244,6 +244,8 @@ def main():
                         help=f'seed draw, added to each seed times {DRAW_STRIDE}')
     parser.add_argument('--jobs', type=int, default=4, help='cases run side by side')
     parser.add_argument('--no-write', action='store_true', help='run the model only')
+    parser.add_argument('--window', type=int, default=CHECK_WORDS,
+                        help='length of the check window in words')
     args = parser.parse_args()
 
     for name in args.cases:
@@ -254,7 +256,7 @@ def main():
 
     started = time.time()
     with ProcessPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
-        futures = [pool.submit(run_case, spec, args.draw, folder) for spec in selected]
+        futures = [pool.submit(run_case, spec, args.draw, folder, args.window) for spec in selected]
         results = [future.result() for future in futures]
 
     print(f'Symbol errors per lane: clean in words {CLEAN_WORDS - CHECK_WORDS} to '

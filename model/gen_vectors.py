@@ -699,7 +699,8 @@ EXTREME_LANES = [
     'tap 1 at +63, every symbol flagged, windows 63 and 63, later tap 1 at -64 and '
     'tap limit 64',
     'targets 2, 5 and 7 out of order, step shifts 0',
-    'tap 1 at -64, positive samples, target step shift 7',
+    'tap 1 at -64, positive samples, target step shift 7, later tap 1 at 0, floating taps at '
+    '-32 and samples at 127',
     'rel_shift 7, step shifts 0, limits 0 and 0, later tap limit 127',
     'post-cursor 0.9, step shifts 7, limits 7 and 127, later 7 and 0',
     'tap 1 from -64 under adaptation, step shift 7, rel_shift 0',
@@ -820,6 +821,10 @@ def case_extremes():
             rng = np.random.default_rng([case.seed, 100 + l])
             if l == 4:
                 samples[l, rows] = rng.integers(0, 128, size=(rows.size, vm.SYMBOLS))
+                # Full scale in the second segment, where the floating taps
+                # at -32 lift every sample to the top of the corrected range
+                second = rows[(rows >= tl.marks['second']) & (rows < tl.marks['second_end'])]
+                samples[l, second] = 127
             else:
                 picks = rng.integers(0, 2, size=(rows.size, vm.SYMBOLS))
                 samples[l, rows] = np.where(picks == 1, 127, -128)
@@ -862,15 +867,23 @@ def case_extremes():
     tl.idle(START_IDLE)
     tl.ahb(ops)
     tl.traffic(801)
+    tl.mark('second')
     second = [read(lane_addr(0, vm.REG_FTAP + k)) for k in range(2)]
-    second += [read(lane_addr(1, vm.REG_FTAP)), read(lane_addr(4, vm.REG_LVL), 0x8000),
-               read(lane_addr(4, vm.REG_THR)), read(lane_addr(7, vm.REG_TAP1))]
+    second += [read(lane_addr(1, vm.REG_FTAP))]
+    second += [read(lane_addr(4, vm.REG_LVL + k), 0x8000) for k in range(vm.TARGETS)]
+    second += [read(lane_addr(4, vm.REG_THR)), read(lane_addr(7, vm.REG_TAP1))]
     second += [write(lane_addr(6, vm.REG_BURST), burst(7, 0)),
                write(lane_addr(2, vm.REG_TAP1), 0x8000),
                write(lane_addr(2, vm.REG_BURST), burst(0, 64)),
-               write(lane_addr(5, vm.REG_BURST), burst(0, 127))]
+               write(lane_addr(5, vm.REG_BURST), burst(0, 127)),
+               write(lane_addr(4, vm.REG_TAP1), 0)]
+    second += [write(lane_addr(4, vm.REG_FTAP + k), 0x8000) for k in range(4)]
     tl.ahb(second)
-    tl.traffic(402)
+    tl.traffic(1202)
+    tl.mark('second_end')
+
+    # Lane 4's targets pushed to the positive limit
+    tl.ahb([read(lane_addr(4, vm.REG_LVL + k), 0x7FFF) for k in range(vm.TARGETS)])
 
     # Slicer coverage, thresholds in order and then reversed
     tl.idle(DRAIN)
@@ -909,14 +922,17 @@ def case_extremes():
 
     case.text = [
         'Each lane takes one group of limits. The first traffic segment runs 801 words, '
-        'and a second segment of 402 words follows the changes made in the gap between '
+        'and a second segment of 1,202 words follows the changes made in the gap between '
         'them. In lane 0 every target is written to -256, so that every symbol is '
         'decided as level 7 with a positive error. In lane 1 target 0 is written to -256 '
         'and the other targets to +255, so that the clipped samples settle at level 0 on '
         'its target, again with positive errors. The error signs push the floating taps '
         'of both lanes beyond their limits. In lane 4 tap 1 is written to -64, so that '
         'the positive samples are decided as level 0 after level 0, below the range of '
-        'the targets, and target 0 is pushed beyond -32768.',
+        'the targets, and every target is pushed beyond -32768. In the second segment '
+        'tap 1 is 0 and both floating taps of lane 4 are -32, which lifts its samples of '
+        '127 to the top of the corrected range, so every target is pushed beyond +32767, '
+        'and the eight targets are read at the end.',
         'A core reset then returns every lane to its reset values, and two segments of '
         f'{COVER_WORDS} words exercise the speculative slicer with adaptation off and the '
         'floating taps at 0. In the first, tap 1 is written to a small value that keeps '
