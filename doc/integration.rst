@@ -221,6 +221,42 @@ The port register skew rose because the FFE input registers take a clock
 tap of their own, 30 ps ahead at SS (specification, section 12.2). The power
 and drop figures rest on the typical-only SRAM model and are estimates.
 
+1.6 Release 2.4
+---------------
+
+Release 2.4 is revision F of the block, built in full by ``make signoff``
+in run ``release-11``. Every symbol now steps every level target, so the
+targets settle on the levels of the signal whatever state a loss of signal
+left them in (specification, section 2.4). The register map, ports, pins,
+outlines, supply straps and the clock and port budgets are those of release
+2.3. Firmware sees one change of behaviour: the targets assume equally
+likely levels, so ``adapt_thr`` must be cleared while a pattern with
+unequal levels is sent. The figures that differ are listed below. The
+hand-off of release 2.4 is the one that ``make handoff`` wrote in
+``release-11``.
+
+==================================  ======================  ======================
+figure                              ``release-10`` (2.3)    ``release-11`` (2.4)
+==================================  ======================  ======================
+tile cells placed                   38,355                  37,918
+tile utilization                    64.3%                   64.1%
+top cells placed                    16,751                  17,008
+top cell area                       2,382.9 um2             2,405.6 um2
+setup, worst of modes and corners   +9.9 ps (SS)            +10.3 ps (SS)
+hold, worst of modes and corners    +5.2 ps (FF)            +9.5 ps (FF)
+clock pin slew at TT                24.1 ps                 22.0 ps
+port register skew at SS            30.1 ps                 28.8 ps
+root to tile pin at SS              316.3 ps                311.2 ps
+root to any sink at SS              598.4 ps                591.2 ps
+skew over ``rx_clk`` at SS          86.6 ps                 86.3 ps
+total power at TT                   239.5 mW                242.6 mW
+static IR drop, VSS                 1.76%                   1.79%
+spare sets, tile and top            31, 37                  31, 38
+==================================  ======================  ======================
+
+The power and drop figures rest on the typical-only SRAM model and are
+estimates.
+
 1.1 Hand-off views
 ------------------
 

@@ -12,61 +12,62 @@ lane and an AHB-Lite configuration port.
 
 ![Routed top level](runs/veranda_dfe_route.png)
 
-The picture shows the routed top (777 x 130 um) of run `release-10`
-(release 2.3), with the eight tiles, the feeder strip along the south edge
+The picture shows the routed top (777 x 130 um) of run `release-11`
+(release 2.4), with the eight tiles, the feeder strip along the south edge
 and the west block. Each lane's SRAM sits at the north-east corner of its
 tile with the output strip around it.
 
 ## 1 Current release
 
-Release 2.3 is commit `e233a71` (tag `release-2.3`), made by run
-`release-10` (`runs/2026-12-27_revision_e.rst`), one `make signoff` in a
-fresh clone beside the locked limits at twelve threads. It is revision E:
-the thresholds follow eight level targets adapted by sign-sign LMS, so a
-lane returns to correct decisions after a noise burst or a loss of signal
-(specification, section 2.4); the request toggle of the configuration
-crossing is cleared from the fabric reset status, so an asynchronous
-`hresetn` can no longer replay the last write (section 5.2); and the shift
-mode times the scan-enable network (section 7.3). Both levels were laid out
-again. `dfe_lane` and `veranda_dfe` give SIGNOFF PASS, every own check
-passes and `make signoff` exits 0. Revision D's feeder clock lead and scan
-hops between clock taps are part of this release.
+Release 2.4 is commit `c4d89ef` (tag `release-2.4`), made by run
+`release-11` (`runs/2026-12-28_revision_f.rst`), one `make signoff` in a
+fresh clone beside the locked limits at twelve threads. It is revision F:
+every symbol steps every level target, against a bias that gives each
+target one point of balance, so a lane returns to correct decisions after a
+loss of signal of any content (specification, section 2.4). The tile misses
+the requirement of 56% utilization, which its frozen outline cannot meet
+(section 6.1). Both levels were laid out again. `dfe_lane` and
+`veranda_dfe` give SIGNOFF PASS, every own check passes and `make signoff`
+exits 0. Commit `3f31863` then extended the `extremes` case, which catches
+two mutants of the targets' saturation that survived the release's
+sign-off; it changes tests only.
 
 ## 2 Targets and measured results
 
-The table gives the main targets against the figures of `release-10`
-(`e233a71`). Figures are at SS (0.63 V, 100 C) with 5% OCV and extracted
+The table gives the main targets against the figures of `release-11`
+(`c4d89ef`). Figures are at SS (0.63 V, 100 C) with 5% OCV and extracted
 parasitics unless a row says otherwise.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, both levels | `dfe_lane` 27 checks, `veranda_dfe` 30 checks; `--release` runs SIGNOFF PASS, 28 and 31 checks | `release-10` |
-| core clock, tile | 903 ps | setup +14.4 ps, hold +28.3 ps (SS) and +13.0 ps (FF), both modes | `release-10` |
-| core and fabric clock, top | 903 ps, 2.5 ns | setup +9.9 ps at `smp_data[205]_reg` (SS); hold +32.9 ps (SS), +16.5 ps (TT), +5.2 ps (FF), both modes | `release-10` |
-| scan enable, shift mode | timed at 10 ns, setup at SS, hold at FF | worst setup +2.41 ns (`scan_en` to `u_lane7/scan_en`), every scan enable pin reached (2,552 per tile, 2,851 at the top) | `release-10`, `scan-enable-timed` |
-| recovery after a noise burst or a loss of signal | no decision error within 15,000 words of a clean signal | 0 errors in 8 of 8 lanes in all four cases and both draws; the old rule left 6 to 8 of 8 lanes wrong | `bench-recovery` |
-| fabric reset crossing | no request from a reset, at any `rx_clk` phase | no request at 90 of 90 phases (70 before the mend) | `crossing-skew` |
-| slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels | `release-10` |
+| sign-off | SIGNOFF PASS, both levels | `dfe_lane` 27 checks, `veranda_dfe` 30 checks; the `--release` runs follow in the run record | `release-11` |
+| core clock, tile | 903 ps | setup +17.7 ps, hold +19.5 ps (SS) and +7.7 ps (FF), both modes | `release-11` |
+| core and fabric clock, top | 903 ps, 2.5 ns | setup +10.3 ps at `smp_data[176]_reg` (SS); hold +33.6 ps (SS), +17.7 ps (TT), +9.5 ps (FF), both modes | `release-11` |
+| scan enable, shift mode | timed at 10 ns, setup at SS, hold at FF | worst setup +1.85 ns (`scan_en` to `u_lane7/scan_en`), every scan enable pin reached (2,633 per tile, 2,851 at the top) | `release-11`, `scan-enable-timed` |
+| recovery after a noise burst or a loss of signal | no decision error within 15,000 words of a clean signal | 0 errors in 8 of 8 lanes in all twelve recovery cases (a 1,000-word window 15,000 words after the return), where release 2.3's rule left 7 or 8 of 8 lanes wrong in the eight new ones; sweep: 275 of 276 runs, missed in one by a single error 15,122 words after the lane returned; with a 15,000-word window, missed by single errors in 2 of the 12 cases (release 2.3: 0 of its 4) | `bench-recovery`, `recovery-sweep` |
+| fabric reset crossing | no request from a reset, at any `rx_clk` phase | no request at 90 of 90 phases (70 for the control copy) | `crossing-skew`, `release-11` |
+| slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels | `release-11` |
 | throughput | 64 symbols per cycle | 64 | bench `workload` |
 | sample in to FEC symbol out | 80 cycles or fewer | 77 at most (asserted in every vector run) | bench |
 | nearest floating tap | 4 cycles or fewer | 4, bit-exact at position 32 | bench `reflect` |
-| tile clock insertion | 250 to 330 ps, skew within 100 ps | SS 266.4 to 282.1 ps from the pin (tile alone); 265.7 to 282.1 ps in place | check-timing, `release-10` |
-| root to any flop, skew | 600 ps, 100 ps | SS 598.4 ps, skew 86.6 ps (SRAM clock pin of lane 5 to a tile flop); FF 411.7 ps, skew 55.7 ps (flat) | check-timing, `release-10` |
-| port registers, clock pins | 45.2 ps from the mean, 60 ps slew at TT | `rx_clk` 30.1 ps (SS); `hclk` 3.0 ps; worst clock pin 24.1 ps | `release-10` |
-| SLVT share, hold buffers | 25% or less, under 8% of cell area | SLVT 0.14% (tile), 1.73% (top); hold buffers 1.03% (tile), 4.54% (top) | check-cells, `release-10` |
-| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.29%; top 1.33% VDD, 1.76% VSS (estimates: typical-only SRAM model) | `release-10` |
-| power | none | top 239.51 mW (internal 56.43, switching 4.25, leakage 1.05, clock 4.97 mW; tiles and SRAMs 226.53 mW), tile 19.22 mW (estimates: typical-only SRAM model) | `release-10` |
-| routing, DRC, LVS | clean | 0 router violations, `drc`, `lvs` and `routing` pass, both levels | `release-10` |
-| outline | tile 7,700 um2, top 101,000 um2 at most | 7,685.8 um2 (64.3% utilization), 100,972.9 um2 | `release-10`, goals |
-| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 (tile) and 72 of 72 (top); scan replay with random scan data passes; capture through the reset bypass clears 5,314 registers, and fails with the bypass cut | `release-10` |
-| tile Liberty against extracted timing | 10 ps per arc, SS, TT and FF | every arc within 4.6 ps | check-timing, `release-10` |
-| flat timing | both modes, SS and FF | setup +10.2 ps (SS), hold +32.9 ps (SS) and +3.9 ps (FF), both modes | check-timing, `release-10` |
-| top on models against flat timing | 15 ps per endpoint | within 4.9 ps, every endpoint, both modes | check-timing, `release-10` |
-| four-state reset check | no control output unknown | pass, and fails on both planted faults | xstate, `release-10` |
-| mutants, coverage | 85% and 70%, 90% of lines and branches | mutants 93.3% (tile and top), controls 100% (tile), 95.0% (top); 100% of lines; 100% (tile) and 99.5% (top) of branches | `release-10` |
-| spare cells | about 1% of cell area; every register within 20 um (tile) or 40 um (top) of a set | 31 sets, 18.0 um (tile); 37 sets, 38.2 um (top); check-spares passes | `release-10` |
-| project aims (specification, section 9.4) | top setup +10 ps, hold +5 ps at FF at the top and flat | hold met at the top (+5.2 ps); missed: setup +9.9 ps (FFE inputs) and flat hold +3.9 ps (a scan hop inside lane 1) | `release-10` |
-| planned size | about 224,000 cells | 8 x 38,355 + 16,751 = 323,591 placed | `release-10` |
+| tile clock insertion | 250 to 330 ps, skew within 100 ps | SS 261.6 to 279.7 ps from the pin (tile alone); 260.6 to 280.3 ps in place | check-timing, `release-11` |
+| root to any flop, skew | 600 ps, 100 ps | SS 591.2 ps, skew 86.3 ps (SRAM clock pin of lane 5 to a top flop); FF 407.5 ps, skew 55.3 ps (flat) | check-timing, `release-11` |
+| port registers, clock pins | 45.2 ps from the mean, 60 ps slew at TT | `rx_clk` 28.8 ps (SS); `hclk` 2.3 ps; worst clock pin 22.0 ps | `release-11` |
+| SLVT share, hold buffers | 25% or less, under 8% of cell area | SLVT 0.00% (tile), 1.87% (top); hold buffers 1.09% (tile), 5.54% (top) | check-cells, `release-11` |
+| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.30%; top 1.35% VDD, 1.79% VSS (estimates: typical-only SRAM model) | `release-11` |
+| power | none | top 242.56 mW (internal 56.47, switching 4.27, leakage 1.04, clock 4.95 mW; tiles and SRAMs 229.52 mW), tile 19.60 mW (estimates: typical-only SRAM model) | `release-11` |
+| routing, DRC, LVS | clean | 0 router violations, `drc`, `lvs` and `routing` pass, both levels | `release-11` |
+| outline | tile 7,700 um2, top 101,000 um2 at most | 7,685.8 um2, 100,972.9 um2 | `release-11`, goals |
+| utilization | 56% in the tile | missed: 60% of the synthesized netlist, 60.9% placed and 64.1% at the end in the frozen outline, which leaves no room for 56% (specification, section 6.1) | `release-11`, check-cells |
+| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 (tile) and 72 of 72 (top); scan replay with random scan data passes; capture through the reset bypass clears 5,396 registers, and fails with the bypass cut | `release-11` |
+| tile Liberty against extracted timing | 10 ps per arc, SS, TT and FF | every arc within 3.9 ps | check-timing, `release-11` |
+| flat timing | both modes, SS and FF | setup +10.4 ps (SS), hold +33.4 ps (SS) and +8.4 ps (FF), both modes | check-timing, `release-11` |
+| top on models against flat timing | 15 ps per endpoint | within 6.1 ps, every endpoint, both modes | check-timing, `release-11` |
+| four-state reset check | no control output unknown | pass, and fails on both planted faults | xstate, `release-11` |
+| mutants, coverage | 85% and 70%, 90% of lines and branches | mutants 90.0% (tile, 96.7% at `3f31863`) and 93.3% (top), controls 100% (tile), 95.0% (top); 100% of lines; 100% (tile) and 99.5% (top) of branches | `release-11` |
+| spare cells | about 1% of cell area; every register within 20 um (tile) or 40 um (top) of a set | 31 sets, 16.6 um (tile); 38 sets, 38.1 um (top); check-spares passes | `release-11` |
+| project aims (specification, section 9.4) | top setup +10 ps, hold +5 ps at FF at the top and flat | met: top setup +10.3 ps and hold +9.5 ps, flat hold +8.4 ps | `release-11` |
+| planned size | about 224,000 cells | 8 x 37,918 + 17,008 = 320,352 placed | `release-11` |
 
 ## 3 Tools
 
@@ -78,8 +79,8 @@ command is `make ci`, which `.ci/run` calls. It runs its groups side by
 side at pinned thread counts. It took 15 min 21 s alone on an idle machine
 at `e157afd` with 13 steps (`runs/2026-12-27_revision_d.rst`). Revision E
 added the crossing test and the recovery runs, and the top's early sign-off
-now reads its floorplan. At `022d0f8` CI passed 15 of 15 steps with an
-empty `HOME` in 13 min 8 s, run beside a release build and not timed
+now reads its floorplan. At `3f31863` CI passed 15 of 15 steps with an
+empty `HOME` in 20 min 53 s, run beside a release build and not timed
 alone. Build results go to `build/`, which may be a link to a cache folder.
 
 ## 4 Use
@@ -117,7 +118,7 @@ The make targets and test scripts of the tree are listed below.
 | `tools/record_log.py` | copies a log into `runs/` with the build folder named `build/` |
 
 A release is built in a fresh clone beside the locked limits, with `build/`
-empty, by the commands below (releases 2.0 to 2.3 at twelve threads,
+empty, by the commands below (releases 2.0 to 2.4 at twelve threads,
 release 1.1 at the default of four, which gave the same layouts).
 
     SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 make signoff FLOW_THREADS=12
@@ -134,21 +135,40 @@ last in that build.
 
 ## 5 Open items
 
-- The project's margins (specification, section 9.4) are met for hold at
-  the top (+5.2 ps at FF) and missed for setup at the top (+9.9 ps at SS
-  against +10, at the FFE inputs) and for flat hold (+3.9 ps at FF against
-  +5, a scan hop inside lane 1). Sign-off's bars are 0 ps.
-- Root to the latest flop reads 598.4 ps at SS against 600 ps (check-timing).
-  The tile's flops sit 266 to 282 ps behind its pin, past the plan's window
-  of 250 to 265 ps, to keep the earliest flop above 253 ps.
-- The level targets add 8% of the tile's cell area inside its frozen
-  outline, which runs at 64.3% (57% to 67% allowed by the plan).
-- One control mutant survives every bench: `|target_write` stuck at 1 in
-  the coefficient gate request, which only keeps the gate open. Two
-  crossing mutants (`sync_2ff.sv:15`, `cfg_cdc.sv:138`) survive every bench
-  and are covered only by the proofs in `tests/cdc/`, the second for resets
-  of the specification's length.
-- CI has not been timed alone since revision E added two steps.
+- The tile misses the requirement of 56% utilization: its frozen outline
+  holds the synthesized netlist at 60% and ends at 64.1%, and 56% would
+  need a die of about 8,190 um2 against the limit of 7,700 um2
+  (specification, section 6.1).
+- Recovery: the sweep missed in 1 of 276 runs, by a single error in lane 7
+  of a 512-word burst at -110..110 (`mu_thr` 3), 15,122 words after the lane
+  returned, and a 15,000-word check window instead of 1,000 words finds
+  single errors in 2 of the 12 recovery cases, one in a
+  lane whose reflection sits at 40. The recovery channel gives such errors
+  without any disturbance under either rule (`model/channel_errors.py`: 20
+  errors in 4.6 million symbols with release 2.3's rule, 28 with this one),
+  so the recovery cases keep their 1,000-word window.
+- A reflection at position 40 with `FPOS1` at its reset value puts both
+  floating taps on one position, where they cancel a reflection of one LSB
+  only in steps of two; such lanes make sporadic errors under either rule,
+  and the sweep draws its reflections elsewhere.
+- The targets balance where (2k + 1)/16 of the samples lie below them, so
+  they assume equally likely levels; `adapt_thr` must be cleared while a
+  pattern with unequal levels is sent. On the impaired channels of
+  `workload` the rule flags more weak decisions than release 2.3's (17,858
+  erased symbols against 12,148), and a stuck input takes about 4,500 words
+  to recover from (9 words before).
+- The tile's flops sit 262 to 280 ps behind its pin, past the plan's window
+  of 250 to 265 ps, to keep the earliest flop above 253 ps; root to the
+  latest flop reads 591.2 ps at SS against 600 ps (check-timing).
+- One tile mutant survives: `slicer_bank.sv:20`, a full adder's carry term
+  of the level count, which needs a threshold order that no case gives; it
+  survived release 2.3's sign-off too. One top control mutant survives every
+  bench: `|target_write` stuck at 1 in the coefficient gate request, which
+  only keeps the gate open. Two crossing mutants (`sync_2ff.sv:15`,
+  `cfg_cdc.sv:138`) survive every bench and are covered only by the proofs
+  in `tests/cdc/`, the second for resets of the specification's length.
+- CI passed 15 of 15 steps with an empty `HOME` in 20 min 53 s at
+  `3f31863`, beside `release-11`'s top flow, so it was not timed alone.
 - The eco stage's undo takes back every swapped cell on a path below its
   floor, delay cells and buffers alike; with delay-cell swaps, release 2.1's
   routed top ended at -12.1 ps (`revd-eco-21`).
@@ -160,7 +180,7 @@ last in that build.
   at four, eight and twelve threads only.
 - IR drop, power and the SRAM's timing rest on its typical-only view.
 - No setting of `FLOAT_TAPS` reaches the planned 26,000 cells per tile (two
-  taps, 36,686 cells after synthesis in `release-10`).
+  taps, 36,049 cells after synthesis in `release-11`).
 
 ## 6 Releases
 
@@ -176,6 +196,7 @@ and lists of closed items of the earlier releases stand in their run records.
 | 2.1 | `5440156` | `release-2.1` | `release-6` | `runs/2026-12-26_revision_c.rst` | revision C with each lane's erasure configuration in its own slice, lane slice checks, chain-head hold and scan capture through the reset bypass |
 | 2.2 | `16c3143` | `release-2.2` | `release-7` | `runs/2026-12-26_eco2.rst` | ECO 2 on release 2.1's routed top, ERROR for addresses above 0x7FC that name no register |
 | 2.3 | `e233a71` | `release-2.3` | `release-10` | `runs/2026-12-27_revision_e.rst` | revision E: level targets for the thresholds, the request toggle cleared from the fabric reset status, `scan_en` timed in the shift mode, with revision D's feeder clock lead and scan hops within clock taps; both levels laid out again |
+| 2.4 | `c4d89ef` | `release-2.4` | `release-11` | `runs/2026-12-28_revision_f.rst` | revision F: every symbol steps every level target, so no state left by a loss of signal holds; the tile's 56% utilization stated as missed; both levels laid out again |
 
 ## 7 Documents
 
