@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Revision F and release 2.4: run release-11
-=========================================
+==========================================
 
 1 Runs
 ======
@@ -114,13 +114,16 @@ full sum, not halved (trial, not committed)    23 of 276: 15 lanes with errors
 halved sum (``c4d89ef``)                       1 of 276
 =============================================  ====================================
 
-The trial with the full sum drew its reflections from 32 to 63. Its targets
-wandered about three times as far as with the old rule (targets 3 and 4
-over -17..-14 and 15..18 on a lane with the reflection at 40, against
--16..-15 and 16..17), and a channel whose taps leave one LSB of margin
-(section 2.2) then decided single symbols wrong. Halving the sum took the
-sweep from 23 failures to 1 once the reflections were drawn away from
-position 40. The one failing run is a burst of 512 words over -110..110 at
+The trial with the full sum drew its reflections from 32 to 63. A probe of
+one lane with its reflection at 40 found its targets wandering about three
+times as far as with the old rule (targets 3 and 4 over -17..-14 and 15..18,
+against -16..-15 and 16..17), and a channel whose taps leave one LSB of
+margin (section 2.2) then decided single symbols wrong. Fourteen of the
+trial's failing runs were run again with the halved sum, and 5 still
+failed, each in a lane with its reflection at 40. With the reflections
+drawn away from position 40, the whole sweep failed in 1 run. The probe and
+the rerun were scripts outside the tree. The failing run is a burst of 512
+words over -110..110 at
 ``mu_thr`` 3 (seed 7740), in which lane 7 (reflection at 33) returned 21
 words after the burst and then decided one symbol wrong 15,122 words after
 it, inside the window::
@@ -146,17 +149,17 @@ runs one adapting lane on it without any disturbance and counts errors from
 word 4,000 on. The release 2.3 figures use its model folder in the worktree
 at ``cd383f7`` (``--model``).
 
-==============================  ========  ===========  ===========  ===========
-reflection, signs (ISI, refl)   CTRL      words, seed  release 2.3  ``c4d89ef``
-==============================  ========  ===========  ===========  ===========
-33, -1 +1                       0x2327    100,000, 101 0            0
-45, +1 -1                       0x2327    100,000, 102 0            0
-56, -1 -1                       0x2327    100,000, 103 18           28
-33, +1 +1                       0x2227    100,000, 104 1            0
-50, -1 +1                       0x2227    100,000, 105 1            0
-61, +1 -1                       0x2227    100,000, 106 0            0
-40, +1 +1                       0x2227    24,000, 1..4 2, 0, 4, 0   6, 0, 4, 1
-==============================  ========  ===========  ===========  ===========
+==============================  ========  =============  ===========  ===========
+reflection, signs (ISI, refl)   CTRL      words, seed    release 2.3  ``c4d89ef``
+==============================  ========  =============  ===========  ===========
+33, -1 +1                       0x2327    100,000, 101   0            0
+45, +1 -1                       0x2327    100,000, 102   0            0
+56, -1 -1                       0x2327    100,000, 103   18           28
+33, +1 +1                       0x2227    100,000, 104   1            0
+50, -1 +1                       0x2227    100,000, 105   1            0
+61, +1 -1                       0x2227    100,000, 106   0            0
+40, +1 +1                       0x2227    24,000, 1..4   2, 0, 4, 0   6, 0, 4, 1
+==============================  ========  =============  ===========  ===========
 
 A reflection at position 40 with ``FPOS1`` at its reset value puts both
 floating taps on one position. They take equal steps, so they cancel a
@@ -184,10 +187,10 @@ in the README.
 Every case of ``tests/cases`` was generated again from the new model
 (``make model``), and the bench's eleven runs, ``xstate``, the model's 24
 tests and the function sign-off (bench, mutants, coverage) pass on the new
-RTL. The surviving mutants are the three of release 2.3. On the eight
+RTL. The top's surviving mutants are the three of release 2.3. On the eight
 impaired channels of ``workload``, which adapt from reset and clip the
 outer levels, the new rule moves the symbol error rate over the last 1,000
-words by -0.0003 to +0.0031 per lane and flags more weak decisions. The
+words by -0.0016 to +0.0031 per lane and flags more weak decisions. The
 figures are listed below.
 
 =====================================  ==============  ==============

@@ -46,7 +46,7 @@ parasitics unless a row says otherwise.
 | scan enable, shift mode | timed at 10 ns, setup at SS, hold at FF | worst setup +1.85 ns (`scan_en` to `u_lane7/scan_en`), every scan enable pin reached (2,633 per tile, 2,851 at the top) | `release-11`, `scan-enable-timed` |
 | recovery after a noise burst or a loss of signal | no decision error within 15,000 words of a clean signal | 0 errors in 8 of 8 lanes in all twelve recovery cases (a 1,000-word window 15,000 words after the return), where release 2.3's rule left 7 or 8 of 8 lanes wrong in the eight new ones; sweep: 275 of 276 runs, missed in one by a single error 15,122 words after the lane returned; with a 15,000-word window, missed by single errors in 2 of the 12 cases (release 2.3: 0 of its 4) | `bench-recovery`, `recovery-sweep` |
 | fabric reset crossing | no request from a reset, at any `rx_clk` phase | no request at 90 of 90 phases (70 for the control copy) | `crossing-skew`, `release-11` |
-| slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels | `release-11` |
+| slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels; worst top slew 29.7 ps at `u_lane0/rx_clk` (SS) | `release-11` |
 | throughput | 64 symbols per cycle | 64 | bench `workload` |
 | sample in to FEC symbol out | 80 cycles or fewer | 77 at most (asserted in every vector run) | bench |
 | nearest floating tap | 4 cycles or fewer | 4, bit-exact at position 32 | bench `reflect` |
