@@ -282,7 +282,13 @@ sign-off jobs. The verdicts and own checks were::
     dfe_lane     SIGNOFF PASS dfe_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     veranda_dfe  SIGNOFF PASS veranda_dfe: 30 passed; not applicable: frozen, antenna, faults, record
 
-``make signoff`` exited 0 after 4 h 11 min.
+``make signoff`` exited 0 after 4 h 11 min. The ``--release`` runs of both
+levels, the hand-off and its SDC check followed in the same clone::
+
+    SIGNOFF PASS dfe_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS veranda_dfe: 31 passed; not applicable: frozen, antenna, faults
+    handoff: build/handoff, 20 views and MANIFEST
+    hand-off SDC: PASS, 8 items
 
 The tile's worst setup path runs from ``cfg_in[25]`` to the coefficient
 clock gate (+17.7 ps), and the top's from ``ffe_sample[176]`` to its input
