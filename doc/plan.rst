@@ -164,6 +164,24 @@ with ``mu = mu_tap`` for tap 1 and the floating taps and ``mu = mu_thr`` for
 the targets. ``adapt_tap1``, ``adapt_float`` and ``adapt_thr`` enable the
 three groups. A word with its valid bit low updates no accumulator.
 
+A word updates the accumulators only when it is active: when at least one
+of its samples ``x[s]`` at the tile's input differs from its first sample
+``x[0]`` by 16 or more, either way. A word whose eight samples all lie within
+15 of its first carries no level information. In traffic of eight equally
+likely levels 32 apart, a word is inactive only when all eight symbols fall
+on one level, once in about two million words. A lost signal may instead
+hold the FFE's output at one value, and without this rule such words would
+draw every target to that value. The thresholds would then lie on the
+sample itself, its decision would follow the earlier decisions through the
+feedback, and the error signs would correlate with them: tap 1 and the
+floating taps drift by several steps within a few thousand words, and a lane
+that returns with its floating taps two or more steps off decides thousands
+of symbols wrong for 10,000 to 30,000 words. An inactive word updates no
+tap and no target and leaves the rounding phase ``r`` as it is, so the
+coefficients stay at their values from before the loss. Noise of 16 or more
+keeps words active, and the targets' single point of balance brings them
+back from it.
+
 Every symbol steps every target, which is why the sum is halved. The bias
 ``L(k)`` makes ``S_v[k]`` zero on average only where a fraction (2k + 1)/16
 of the equalized samples lies below ``v[k]``. With the eight levels equally
@@ -215,7 +233,7 @@ stage  work
 S0     input register beside the south pins
 F1     history select (32:1 for each tap and symbol), tap products from the
        precomputed 1, 3, 5 and 7 multiples of each coefficient, first level
-       of the carry-save tree
+       of the carry-save tree, word activity (section 2.4)
 F2     rest of the carry-save tree, carry-propagate adder, saturation to 9
        bits
 F3     448 comparators against the 56 registered speculative thresholds
@@ -225,7 +243,8 @@ F5     equalized sample, both threshold distances, comparison with each
        of the eight targets
 F6     error sign, reliability, burst flag, target sums
 F7     result register beside the north pins, error-sign register beside the
-       south pins, LMS sums of tap 1 and the floating taps
+       south pins, LMS sums of tap 1 and the floating taps, word activity
+       that enables the accumulators' update
 =====  ========================================================================
 
 The LMS sums of word ``w`` are in the F7 register during cycle ``w + 7`` and

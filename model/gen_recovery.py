@@ -59,6 +59,12 @@ RECOVERY_CASES = [
     Recovery('los60_long_mu3',  913, 3, 30000,  -60,   60, True),
     Recovery('los100_long',     913, 2, 30000, -100,  100, True),
     Recovery('los100_long_mu3', 913, 3, 30000, -100,  100, True),
+    Recovery('los_m40',         913, 2, 13649,  -40,  -40, True),
+    Recovery('los_p40',         913, 2, 13649,   40,   40, True),
+    Recovery('los_m40_mu3',     913, 3, 13649,  -40,  -40, True),
+    Recovery('los_p40_mu3',     913, 3, 13649,   40,   40, True),
+    Recovery('los_near40',      913, 2, 13649,   38,   42, True),
+    Recovery('los_near_m40_mu3', 913, 3, 13649, -42,  -38, True),
 ]
 NAMES = [spec.name for spec in RECOVERY_CASES]
 
@@ -80,7 +86,8 @@ def lane_samples(symbols, noise, position, signs=(1, 1)):
     return x.reshape(-1, vm.SYMBOLS)
 
 
-def build_case(spec, draw, window_words=CHECK_WORDS):
+def build_case(spec, draw, window_words=CHECK_WORDS, disturbed=True):
+    """The case of spec and draw; with disturbed False, the clean channel throughout."""
     seed = spec.seed + DRAW_STRIDE * draw
     case = gv.Case(spec.name, seed, 'threshold recovery')
     case.generator = GENERATOR
@@ -127,6 +134,8 @@ def build_case(spec, draw, window_words=CHECK_WORDS):
             noise = np.random.default_rng([seed, l, 10])
             x = lane_samples(symbols[l], noise, positions[l], signs[l])
             samples[l, valid] = x[valid]
+            if not disturbed:
+                continue
             disturbance = np.random.default_rng([seed, l, 11])
             samples[l, lost] = disturbance.integers(spec.low, spec.high + 1,
                                                     size=samples[l, lost].shape)
@@ -177,18 +186,33 @@ def run_case(spec, draw, folder, window_words=CHECK_WORDS):
             'thresholds': case.top.lanes[l].coefficients()['thr'],
         })
 
+    # The clean channel makes a few errors of its own. A lane with errors in
+    # its window is held against the same case without the disturbance.
+    reference_seconds = 0.0
+    if any(row['window'] for row in rows):
+        started = time.time()
+        reference = build_case(spec, draw, window_words, disturbed=False)
+        reference.run(float_taps)
+        reference_seconds = time.time() - started
+        for row in rows:
+            row['reference'] = int(lane_errors(reference, row['lane'], window,
+                                               marks['end']).sum())
+    else:
+        for row in rows:
+            row['reference'] = 0
+
     failures = []
     unsettled = ' '.join(str(row['lane']) for row in rows if row['converged'])
     if unsettled:
         failures.append(f'{spec.name}: lanes {unsettled} made decision errors in words '
                         f'{converged - marks["clean"]} to {CLEAN_WORDS - 1}, so they had not '
                         'converged before the disturbance')
-    stuck = ' '.join(str(row['lane']) for row in rows if row['window'])
+    stuck = ' '.join(str(row['lane']) for row in rows if row['window'] > row['reference'])
     if stuck:
         first = window - marks['clean']
-        failures.append(f'{spec.name}: lanes {stuck} made decision errors in words {first} to '
-                        f'{first + window_words - 1}, {SETTLE_WORDS} words after the clean '
-                        'channel returned')
+        failures.append(f'{spec.name}: lanes {stuck} made more decision errors in words {first} '
+                        f'to {first + window_words - 1}, {SETTLE_WORDS} words after the clean '
+                        'channel returned, than the same channel without the disturbance')
 
     size = case.write_files(folder) if folder is not None else 0
     return {
@@ -203,6 +227,7 @@ def run_case(spec, draw, folder, window_words=CHECK_WORDS):
         'rows': rows,
         'failures': failures,
         'model_seconds': model_seconds,
+        'reference_seconds': reference_seconds,
         'size': size,
     }
 
@@ -219,18 +244,18 @@ def print_result(result):
     print(f'  check window words {first} to {last}; model {result["model_seconds"]:.1f} s, '
           f'files {result["size"] / 1e6:.1f} MB')
     print(f'  {"lane":4s}  {"refl":>4s}  {"clean":>5s}  {"return":>6s}  {"last":>5s}  '
-          f'{"window":>6s}  thresholds')
+          f'{"window":>6s}  {"undist":>6s}  thresholds')
     for row in result['rows']:
         position = '-' if row['position'] is None else str(row['position'])
         last_error = '-' if row['last'] is None else str(row['last'])
         thresholds = ' '.join(f'{t:+4d}' for t in row['thresholds'])
         print(f'  {row["lane"]:4d}  {position:>4s}  {row["converged"]:5d}  {row["return"]:6d}  '
-              f'{last_error:>5s}  {row["window"]:6d}  {thresholds}')
+              f'{last_error:>5s}  {row["window"]:6d}  {row["reference"]:6d}  {thresholds}')
     errors = ', '.join(str(row['window']) for row in result['rows'])
-    missed = sum(1 for row in result['rows'] if row['window'])
+    missed = sum(1 for row in result['rows'] if row['window'] > row['reference'])
     verdict = 'FAIL' if result['failures'] else 'PASS'
     print(f'  {result["name"]} {verdict}: window errors per lane {errors} '
-          f'({missed} of {vm.LANES} lanes with errors)')
+          f'({missed} of {vm.LANES} lanes with more errors than undisturbed)')
 
 
 # -----------------------------------------------------------------------------
@@ -261,8 +286,9 @@ def main():
 
     print(f'Symbol errors per lane: clean in words {CLEAN_WORDS - CHECK_WORDS} to '
           f'{CLEAN_WORDS - 1}, return in the first {CHECK_WORDS} words of the clean channel '
-          'and window in the check window. Last is the last word with an error, counted '
-          'from the return.')
+          'and window in the check window; undist is the window of the same case without '
+          'the disturbance, run only when a lane has window errors. Last is the last word '
+          'with an error, counted from the return.')
     failures = []
     for result in results:
         print_result(result)
@@ -274,7 +300,8 @@ def main():
         sys.stdout.flush()
         failed = sum(1 for result in results if result['failures'])
         raise SystemExit(f'recovery: {failed} of {len(results)} cases failed')
-    print('recovery: every lane decided every symbol of its check window correctly')
+    print('recovery: no lane made more errors in its check window than without the '
+          'disturbance')
 
 
 if __name__ == '__main__':

@@ -700,8 +700,8 @@ EXTREME_LANES = [
     'tap limit 64',
     'targets 2, 5 and 7 out of order, step shifts 0',
     'tap 1 at -64, positive samples, target step shift 7, later tap 1 at 0, floating taps at '
-    '-32 and samples at 127',
-    'rel_shift 7, step shifts 0, limits 0 and 0, later tap limit 127',
+    '-32 and samples at 111 and 127',
+    'rel_shift 7, step shifts 0, limits 0 and 0, later tap limit 127 and inactive words',
     'post-cursor 0.9, step shifts 7, limits 7 and 127, later 7 and 0',
     'tap 1 from -64 under adaptation, step shift 7, rel_shift 0',
 ]
@@ -821,14 +821,28 @@ def case_extremes():
             rng = np.random.default_rng([case.seed, 100 + l])
             if l == 4:
                 samples[l, rows] = rng.integers(0, 128, size=(rows.size, vm.SYMBOLS))
-                # Full scale in the second segment, where the floating taps
-                # at -32 lift every sample to the top of the corrected range
+                # Near full scale in the second segment, where the floating
+                # taps at -32 lift every sample to the top of the corrected
+                # range. The samples alternate by 16 from the first, down in
+                # one word and up in the next, so that every word adapts.
                 second = rows[(rows >= tl.marks['second']) & (rows < tl.marks['second_end'])]
-                samples[l, second] = 127
+                samples[l, second[0::2]] = [127, 111] * (vm.SYMBOLS // 2)
+                samples[l, second[1::2]] = [111, 127] * (vm.SYMBOLS // 2)
             else:
                 picks = rng.integers(0, 2, size=(rows.size, vm.SYMBOLS))
                 samples[l, rows] = np.where(picks == 1, 127, -128)
+        # Lane 5's second segment: one sample 15 above or below the other
+        # seven, so that no word adapts
+        second = rows[(rows >= tl.marks['second']) & (rows < tl.marks['second_end'])]
+        samples[5, second] = 40
+        samples[5, second[0::2], 1] = 55
+        samples[5, second[1::2], 1] = 25
     case.shapers.append(full_scale)
+
+    # Lane 5's accumulators, read before and after the second segment
+    held = [vm.REG_TAP1, vm.REG_FTAP, vm.REG_FTAP + 1] + [vm.REG_LVL + k for k in range(vm.TARGETS)]
+    held_before = [read(lane_addr(5, index)) for index in held]
+    held_after = [read(lane_addr(5, index)) for index in held]
 
     # Targets that give the full-scale samples positive errors against the
     # picked decisions' signs, so that the floating taps run past their limits
@@ -872,6 +886,7 @@ def case_extremes():
     second += [read(lane_addr(1, vm.REG_FTAP))]
     second += [read(lane_addr(4, vm.REG_LVL + k), 0x8000) for k in range(vm.TARGETS)]
     second += [read(lane_addr(4, vm.REG_THR)), read(lane_addr(7, vm.REG_TAP1))]
+    second += held_before
     second += [write(lane_addr(6, vm.REG_BURST), burst(7, 0)),
                write(lane_addr(2, vm.REG_TAP1), 0x8000),
                write(lane_addr(2, vm.REG_BURST), burst(0, 64)),
@@ -882,8 +897,9 @@ def case_extremes():
     tl.traffic(1202)
     tl.mark('second_end')
 
-    # Lane 4's targets pushed to the positive limit
-    tl.ahb([read(lane_addr(4, vm.REG_LVL + k), 0x7FFF) for k in range(vm.TARGETS)])
+    # Lane 4's targets pushed to the positive limit, lane 5's accumulators held
+    tl.ahb([read(lane_addr(4, vm.REG_LVL + k), 0x7FFF) for k in range(vm.TARGETS)]
+           + held_after)
 
     # Slicer coverage, thresholds in order and then reversed
     tl.idle(DRAIN)
@@ -931,8 +947,12 @@ def case_extremes():
         'the positive samples are decided as level 0 after level 0, below the range of '
         'the targets, and every target is pushed beyond -32768. In the second segment '
         'tap 1 is 0 and both floating taps of lane 4 are -32, which lifts its samples of '
-        '127 to the top of the corrected range, so every target is pushed beyond +32767, '
-        'and the eight targets are read at the end.',
+        '127 and 111 to the top of the corrected range, so every target is pushed beyond '
+        '+32767, '
+        'and the eight targets are read at the end. In lane 5 the second segment holds '
+        'seven samples at 40 and one 15 above or below them in every word, so no word is '
+        'active, and its taps and targets are read before and after it and must not '
+        'change.',
         'A core reset then returns every lane to its reset values, and two segments of '
         f'{COVER_WORDS} words exercise the speculative slicer with adaptation off and the '
         'floating taps at 0. In the first, tap 1 is written to a small value that keeps '
@@ -962,6 +982,10 @@ def case_extremes():
         for l in (0, 1, 4):
             assert lanes[l].counters['acc_saturations'] > 0, f'extremes: lane {l} never saturated'
         assert lanes[3].counters['out_of_order_words'] > 0
+        before = [op.data for op in held_before]
+        after = [op.data for op in held_after]
+        assert before == after, f'extremes: lane 5 adapted on inactive words, {before} {after}'
+        assert after != [0] * len(held) and len(set(after[3:])) == vm.TARGETS
     case.checks.append(limits)
 
     def comparisons(case, counters):

@@ -22,11 +22,25 @@ RANGES = [(-r, r) for r in range(20, 130, 5)] + [(-128, 127)]
 # Kinds: loss of signal with LANEERASE, or a noise burst, and its length in words
 KINDS = [('loss', 13649), ('loss', 30000), ('burst', 512), ('burst', 2048)]
 
+# Losses of signal with a constant input, and with samples within 2 of it:
+# the constants from -128 to 127 in steps of 8 and 127 itself
+CONSTANTS = list(range(-128, 128, 8)) + [127]
+CONSTANT_LOSSES = [512, 2048, 13649, 30000]
+NEAR = 2
+
+# Noise of up to 8 about every fourth constant, which leaves some words
+# active and some not
+MIXED = 8
+MIXED_CONSTANTS = CONSTANTS[::4]
+
 # Draws: the first two at the reset steps, the third at mu_thr 3
 DRAWS = [(0, 2), (1, 2), (2, 3)]
 
 SEED_BASE = 5000
 SEED_STEP = 10
+# Each draw adds 1,000 to a seed, so the seeds of one part stay within 1,000
+CONSTANT_SEED_BASE = 20000
+CONSTANT_SEED_STEP = 3
 
 
 def specs():
@@ -40,6 +54,21 @@ def specs():
                 yield draw, gr.Recovery(name, seed, mu_thr, words, low, high, kind == 'loss', True)
 
 
+def constant_specs():
+    index = 0
+    runs = [(value, words, spread) for value in CONSTANTS for words in CONSTANT_LOSSES
+            for spread in (0, NEAR)]
+    runs += [(value, words, MIXED) for value in MIXED_CONSTANTS for words in CONSTANT_LOSSES]
+    for value, words, spread in runs:
+        seed = CONSTANT_SEED_BASE + CONSTANT_SEED_STEP * index
+        index += 1
+        low = max(-128, value - spread)
+        high = min(127, value + spread)
+        for draw, mu_thr in DRAWS:
+            name = f'const{words}_{value:+d}_{spread}_mu{mu_thr}'
+            yield draw, gr.Recovery(name, seed, mu_thr, words, low, high, True, True)
+
+
 def run(draw, spec):
     result = gr.run_case(spec, draw, None)
     return draw, spec, result
@@ -49,11 +78,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--jobs', type=int, default=4, help='runs side by side')
     parser.add_argument('--ranges', type=int, nargs='*',
-                        help='only these half-widths of the range (128 for full scale)')
+                        help='only these half-widths of the noise range (128 for full scale)')
+    parser.add_argument('--part', choices=('all', 'noise', 'constant', 'mixed'), default='all',
+                        help='noise ranges, constant inputs (mixed included), both, or the '
+                        'mixed runs alone')
     args = parser.parse_args()
 
-    selected = [(draw, spec) for draw, spec in specs()
-                if not args.ranges or spec.high + (spec.high == 127) in args.ranges]
+    selected = []
+    if args.part in ('all', 'noise'):
+        selected += [(draw, spec) for draw, spec in specs()
+                     if not args.ranges or spec.high + (spec.high == 127) in args.ranges]
+    if args.part in ('all', 'constant'):
+        selected += list(constant_specs())
+    if args.part == 'mixed':
+        selected += [(draw, spec) for draw, spec in constant_specs()
+                     if spec.high - spec.low > 2 * NEAR]
     assert len({gr.build_case(spec, draw).seed for draw, spec in selected}) == len(selected)
 
     started = time.time()
@@ -61,17 +100,19 @@ def main():
         futures = [pool.submit(run, draw, spec) for draw, spec in selected]
         outcomes = [future.result() for future in futures]
 
-    print('Lanes with a decision error in the check window, 15,000 words after the clean '
-          'channel returned, and lanes not converged before the disturbance. Tap-1 and '
-          'reflection signs are drawn per lane.')
+    print('Lanes with more decision errors in the check window, 15,000 words after the '
+          'clean channel returned, than the same channel makes without the disturbance, and '
+          'lanes not converged before the disturbance. Tap-1 and reflection signs are drawn '
+          'per lane.')
     print(f'{"kind":5s}  {"words":>5s}  {"range":>10s}  {"mu_thr":>6s}  {"seed":>5s}  '
           f'{"unsettled":>9s}  {"wrong":>5s}  errors per lane')
     failed = 0
     for draw, spec, result in outcomes:
-        kind = 'loss' if spec.loss else 'burst'
+        kind = ('const' if spec.high - spec.low <= 2 * MIXED else 'loss') if spec.loss else 'burst'
         unsettled = sum(1 for row in result['rows'] if row['converged'])
-        wrong = sum(1 for row in result['rows'] if row['window'])
-        errors = ' '.join(str(row['window']) for row in result['rows'])
+        wrong = sum(1 for row in result['rows'] if row['window'] > row['reference'])
+        errors = ' '.join(f'{row["window"]}/{row["reference"]}' if row['reference']
+                          else str(row['window']) for row in result['rows'])
         failed += bool(result['failures'])
         print(f'{kind:5s}  {spec.words:5d}  {spec.low:+4d}..{spec.high:+4d}  {spec.mu_thr:6d}  '
               f'{result["seed"]:5d}  {unsettled:9d}  {wrong:5d}  {errors}')
@@ -79,7 +120,8 @@ def main():
           f'{failed} failed')
     if failed:
         raise SystemExit(f'recovery sweep: {failed} of {len(outcomes)} runs failed')
-    print('recovery sweep: every lane of every run decided its check window correctly')
+    print('recovery sweep: no lane of any run made more errors in its check window than '
+          'without the disturbance')
 
 
 if __name__ == '__main__':

@@ -670,7 +670,7 @@ def test_target_adaptation():
     lane = vm.DfeLane()
     lane.write(vm.REG_CTRL, 0x0304)
     before = list(lane.acc_lvl)
-    run_lane(lane, [(True, [56] * 8)] * 5 + [(False, [0] * 8)] * 8)
+    run_lane(lane, [(True, [50, 70] * 4)] * 5 + [(False, [0] * 8)] * 8)
     sums = [1, 3, 5, 7, 9, 11, -3, -1]
     assert [lane.acc_lvl[k] - before[k] for k in range(vm.TARGETS)] == \
         [((5 * total - 1) // 2) << 3 for total in sums]
@@ -690,6 +690,32 @@ def test_target_adaptation():
     assert single_word(None) == 4096 * 5 - 14336 + 1
     assert single_word(8) == 0x2000 + 1
     assert single_word(9) == 0x2000
+
+
+def test_active_spread():
+    # A word updates the accumulators only when one of its samples differs
+    # from its first by 16 or more, either way. The rounding phase of the
+    # targets steps only with a word that updates them.
+    def steps(samples, words=3):
+        lane = vm.DfeLane()
+        lane.write(vm.REG_CTRL, 0x0007)
+        lane.write(vm.REG_TAP1, 0x0400)
+        before = (lane.acc_tap1, list(lane.acc_ftap), list(lane.acc_lvl), lane.thr_phase)
+        run_lane(lane, [(True, samples)] * words + [(False, [0] * 8)] * 8)
+        after = (lane.acc_tap1, list(lane.acc_ftap), list(lane.acc_lvl), lane.thr_phase)
+        return before, after
+
+    for samples in ([40] * 8, [40, 55] * 4, [40, 25] * 4, [-128] + [-113] * 7,
+                    [127, 112, 127, 112, 127, 112, 127, 112], [0] * 7 + [15]):
+        before, after = steps(samples)
+        assert before == after, samples
+    for samples in ([40, 56] * 4, [40, 24] * 4, [0] * 7 + [16], [0] * 7 + [-16],
+                    [-128] + [127] * 7):
+        before, after = steps(samples)
+        assert before[2] != after[2], samples
+    assert steps([40, 56] * 4, words=1)[1][3] == 1
+    assert steps([40, 55] * 4, words=1)[1][3] == 0
+    assert vm.active([0, 16, 0, 0, 0, 0, 0, 0]) and not vm.active([16, 1, 31, 16, 16, 16, 16, 16])
 
 
 def recovery_errors(seed, ctrl):

@@ -12,6 +12,7 @@ THRESHOLDS = 7
 TARGETS = 8
 FLOAT_TAPS = 4
 IDLE_LEVEL = 3
+ACTIVE_SPREAD = 16
 SLOTS = 3
 HISTORY_SIZE = 128
 RESULT_SIZE = 256
@@ -124,6 +125,11 @@ def distances(equalized, decision, thresholds):
     low = equalized - thresholds[decision - 1] if decision > 0 else None
     high = thresholds[decision] - equalized if decision < THRESHOLDS else None
     return low, high
+
+
+def active(samples):
+    """True when a sample of the word differs from its first by ACTIVE_SPREAD or more."""
+    return any(abs(x - samples[0]) >= ACTIVE_SPREAD for x in samples[1:])
 
 
 def error_sign(equalized, target):
@@ -380,6 +386,10 @@ class DfeLane:
         return value
 
     def _adapt(self, word, w):
+        # A word whose samples all lie within ACTIVE_SPREAD - 1 of its first
+        # sample updates no accumulator
+        if not active(word.x):
+            return
         errors = [1 if bit else -1 for bit in word.sign]
         previous = [word.previous] + word.decision[:-1]
 

@@ -165,7 +165,8 @@ bench-landing: $(LANDING_BIN)
 RECOVERY_DIR   := $(BENCH_DIR)/recovery
 RECOVERY_CASES := $(RECOVERY_DIR)/cases
 RECOVERY_TESTS := burst burst_mu3 los_noise los_stuck los60 los60_mu3 los100 los100_mu3 \
-                  los60_long los60_long_mu3 los100_long los100_long_mu3
+                  los60_long los60_long_mu3 los100_long los100_long_mu3 los_m40 los_p40 \
+                  los_m40_mu3 los_p40_mu3 los_near40 los_near_m40_mu3
 RECOVERY_DRAW  ?= 0
 
 .PHONY: bench-recovery
@@ -188,15 +189,17 @@ bench-recovery: $(BENCH_BIN)
 # Recovery sweep
 # ============================================================================
 # The model alone over disturbance ranges from +-20 to full scale in steps of
-# 5, losses of 13,649 and 30,000 words and bursts of 512 and 2,048 words, with
-# three draws each, on the channel of the recovery runs, where the model is
-# bit-exact with the RTL. It takes about 15 minutes at twelve jobs and stays
-# out of the sign-off and CI.
+# 5, losses of 13,649 and 30,000 words and bursts of 512 and 2,048 words, and
+# over losses of 512 to 30,000 words held at a constant, within 2 of it or
+# within 8 of it, with three draws each, on the channel of the recovery runs,
+# where the model is bit-exact with the RTL. It stays out of the sign-off and
+# CI. RECOVERY_SWEEP_PART=noise, constant or mixed runs one part.
 RECOVERY_SWEEP_JOBS ?= 12
+RECOVERY_SWEEP_PART ?= all
 
 .PHONY: recovery-sweep
 
 recovery-sweep:
 	@mkdir -p $(RECOVERY_DIR)
-	@$(PYTHON) model/recovery_sweep.py --jobs $(RECOVERY_SWEEP_JOBS) 2>&1 | tee $(RECOVERY_DIR)/sweep.log; \
+	@$(PYTHON) model/recovery_sweep.py --jobs $(RECOVERY_SWEEP_JOBS) --part $(RECOVERY_SWEEP_PART) 2>&1 | tee $(RECOVERY_DIR)/sweep.log; \
 	exit $${PIPESTATUS[0]}

@@ -2027,7 +2027,8 @@ module veranda_dfe_tb;
       end
       // Recovery cases, generated at run time into the folder given by +cases
       "burst", "burst_mu3", "los_noise", "los_stuck", "los60", "los60_mu3", "los100",
-      "los100_mu3", "los60_long", "los60_long_mu3", "los100_long", "los100_long_mu3": begin
+      "los100_mu3", "los60_long", "los60_long_mu3", "los100_long", "los100_long_mu3",
+      "los_m40", "los_p40", "los_m40_mu3", "los_p40_mu3", "los_near40", "los_near_m40_mu3": begin
         test_vectors(test_name);
       end
       "ahb", "unmapped", "cdc": begin

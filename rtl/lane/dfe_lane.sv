@@ -224,6 +224,7 @@ module dfe_lane
     .clk             (rx_clk),
     .rst_n           (lane_rst_n),
     .scan_en         (scan_en),
+    .sample          (sample_s0),
     .tap_sign        (tap_sign_f1),
     .decision        (lms_decision),
     .previous_sign   (lms_previous_sign),

@@ -7,6 +7,7 @@ module lane_lms
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_en,
+  input  logic [SYMBOLS-1:0][SAMPLE_BITS-1:0]  sample,
   input  logic [FLOAT_TAPS-1:0][SYMBOLS-1:0]   tap_sign,
   input  logic [SYMBOLS-1:0][LEVEL_BITS-1:0]   decision,
   input  logic                                 previous_sign,
@@ -28,8 +29,10 @@ module lane_lms
   output logic [FLOAT_TAPS-1:0][ACC_BITS-1:0]  float_acc
 );
 
-  localparam int STEP_BITS = 5;
-  localparam int CARRY     = 5;
+  localparam int STEP_BITS     = 5;
+  localparam int CARRY         = 5;
+  localparam int ACTIVE_SPREAD = 16;
+  localparam int ACTIVE_DEPTH  = 7;
 
   localparam logic [ACC_BITS-1:0] ACC_MAX = {1'b0, {(ACC_BITS-1){1'b1}}};
   localparam logic [ACC_BITS-1:0] ACC_MIN = {1'b1, {(ACC_BITS-1){1'b0}}};
@@ -48,6 +51,37 @@ module lane_lms
     end
     return ACC_MAX;
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // F1 word activity, carried to F7
+  // ---------------------------------------------------------------------------
+  // A word whose eight samples all lie within ACTIVE_SPREAD - 1 of its first
+  // sample updates no accumulator. Such a word carries no level information,
+  // and a constant input, as a lost signal may give, would otherwise draw the
+  // targets together and step the taps on decisions that the feedback makes.
+  localparam logic signed [SAMPLE_BITS:0] SPREAD_HIGH = (SAMPLE_BITS+1)'(ACTIVE_SPREAD);
+  localparam logic signed [SAMPLE_BITS:0] SPREAD_LOW  = (SAMPLE_BITS+1)'(-ACTIVE_SPREAD);
+
+  logic signed [SAMPLE_BITS:0] spread [SYMBOLS];
+  logic                        active_s0;
+  logic [ACTIVE_DEPTH-1:0]     active_line;
+  logic                        active;
+
+  always_comb begin
+    active_s0 = 1'b0;
+    for (int s = 0; s < SYMBOLS; s++) begin
+      spread[s] = (SAMPLE_BITS+1)'(signed'(sample[s])) - (SAMPLE_BITS+1)'(signed'(sample[0]));
+      if (spread[s] >= SPREAD_HIGH || spread[s] <= SPREAD_LOW) begin
+        active_s0 = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    active_line <= {active_line[ACTIVE_DEPTH-2:0], active_s0};
+  end
+
+  assign active = active_line[ACTIVE_DEPTH-1];
 
   // ---------------------------------------------------------------------------
   // Tap signs carried from F1 to F6
@@ -171,7 +205,7 @@ module lane_lms
       tap1_acc <= '0;
     end else if (tap1_write) begin
       tap1_acc <= write_data;
-    end else if (adapt_tap1 && valid) begin
+    end else if (adapt_tap1 && valid && active) begin
       tap1_acc <= adapted(tap1_acc, tap1_sum_f7, mu_tap);
     end
   end
@@ -182,7 +216,7 @@ module lane_lms
         float_acc[k] <= '0;
       end else if (float_write[k]) begin
         float_acc[k] <= write_data;
-      end else if (adapt_float && valid) begin
+      end else if (adapt_float && valid && active) begin
         float_acc[k] <= adapted(float_acc[k], float_sum_f7[k], mu_tap);
       end
     end
@@ -191,7 +225,7 @@ module lane_lms
   always_ff @(posedge coef_clk) begin
     if (!rst_n) begin
       thr_phase <= 1'b0;
-    end else if (adapt_thr && valid) begin
+    end else if (adapt_thr && valid && active) begin
       thr_phase <= !thr_phase;
     end
   end
@@ -203,7 +237,7 @@ module lane_lms
         target_acc[k] <= ACC_BITS'(4096 * k - 14336);
       end else if (target_write[k]) begin
         target_acc[k] <= write_data;
-      end else if (adapt_thr && valid) begin
+      end else if (adapt_thr && valid && active) begin
         target_acc[k] <= adapted(target_acc[k], target_step[k], mu_thr);
       end
     end
