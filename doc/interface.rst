@@ -203,6 +203,12 @@ leftover bits of an earlier word. ``fec_symbol`` and ``fec_valid`` do not
 change, a slot with ``fec_valid`` at 0 stays all zero, and no other lane
 changes.
 
+Adaptation may stay on while the signal is lost. A word whose eight samples
+all lie within 15 of its first updates no tap and no level target, so an
+FFE output held at one value leaves the coefficients as they were. Noise
+during the loss does adapt them, and the targets settle on the levels again
+once the signal returns (specification, section 2.4).
+
 A write to ``ERASEl`` or ``LANEERASE`` is taken at one rising edge of
 ``rx_clk``, the register's own edge ``E``. ``E`` is the sixth rising edge of
 ``rx_clk`` after the rising edge of ``hclk`` that ends the first cycle of

@@ -167,9 +167,11 @@ three groups. A word with its valid bit low updates no accumulator.
 A word updates the accumulators only when it is active: when at least one
 of its samples ``x[s]`` at the tile's input differs from its first sample
 ``x[0]`` by 16 or more, either way. A word whose eight samples all lie within
-15 of its first carries no level information. In traffic of eight equally
-likely levels 32 apart, a word is inactive only when all eight symbols fall
-on one level, once in about two million words. A lost signal may instead
+15 of its first carries little level information. In traffic of eight
+equally likely levels 32 apart and without ISI, a word is inactive only
+when all eight symbols fall on one level, once in about two million words;
+residual ISI that brings neighbouring levels within 15 of each other makes
+inactive words somewhat more frequent. A lost signal may instead
 hold the FFE's output at one value, and without this rule such words would
 draw every target to that value. The thresholds would then lie on the
 sample itself, its decision would follow the earlier decisions through the
@@ -514,12 +516,13 @@ With two floating taps the synthesized area of 3,921 um2 and 173 um2 for
 the scan flops that replace the plain ones needed 7,310 um2, so the core is
 85.4 x 85.6 um (317 rows of 1,582 sites) and the die 87.6 x 87.8 um. The
 outline is frozen, because the top's row of tiles is built around it. The
-level targets of section 2.4 raise the synthesized area to 4,176 um2 and the
-scan flops' share to 192 um2, which the same core takes at 60%.
+level targets and the word activity of section 2.4 raise the synthesized
+area to 4,224 um2 with 2,640 flops and the scan flops' share to 192 um2,
+which the same core takes at 60%.
 
 The tile therefore misses the requirement of 56% utilization. Meeting it
-with the present netlist would need a core of 7,800 um2 and a die of about
-8,190 um2, above the tile's outline limit of 7,700 um2. The placed tile must
+with the present netlist would need a core of 7,890 um2 and a die of about
+8,280 um2, above the tile's outline limit of 7,700 um2. The placed tile must
 lie within 57% to 67% utilization, and global placement aims at a density
 of 0.68.
 
