@@ -88,20 +88,22 @@ lane_CLOCK_WIRE_LAYER := M5
 lane_CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
 lane_CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 lane_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-lane_CTS_DELAY_CHOICES := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
-                          BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+lane_CTS_DELAY_CHOICES := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 lane_CTS_INSERTION    := 250 265
-# The views, at a 20 ps clock slew, read the earliest flop 16.5 to 26.4 ps
-# earlier than the placement estimate of the same tree (18.6 and 22.2 ps in
-# two earlier builds). Part of it is the estimate of the tree's wires. The
-# rest comes from the route stage's setup repair, which swaps RVT root delay
-# buffers to LVT: it did so in release 1.1's tile, whose views read 250.7 ps
-# against 277.1 ps at the tree. The offset covers that case with 1.6 ps to
-# spare, so the floor is 280 ps. A trial of the stages from cts to the SS
-# view on release 1.1's placed tile chose LVT root buffers, which stayed,
-# and read 281.0 ps at the tree and 264.5 ps in the view (mean 272.0, latest
-# 280.3).
-lane_CTS_EXTRACTION_OFFSET := 28
+# The views, at a 20 ps clock slew, read the earliest flop earlier than the
+# placement estimate of the same tree. Part of it is the estimate of the
+# tree's wires. The rest came from the route stage's setup repair, which
+# swapped RVT root delay buffers to LVT, by a varying amount: the offset read
+# 26.4 ps in release 1.1's tile, 20.8 ps in release 2.4's (two buffers
+# swapped) and 13.3 ps in revision G's first layout (one), whose latest flop
+# then sat 292.5 ps behind the pin and 609.1 ps behind the root, over the
+# requirement of 600 ps. The root delay buffers are therefore LVT only and
+# kept from later repair (cts.tcl), which leaves the wires' part: 16.5 ps in
+# a trial on release 1.1's placed tile with LVT root buffers, less than 13.3
+# ps in revision G's. The offset of 14 ps puts the earliest flop at about
+# 250 to 257 ps, which with the tree's skew of up to 24 ps keeps the latest
+# flop near 282 ps at most and the root to any flop within 600 ps.
+lane_CTS_EXTRACTION_OFFSET := 14
 # CI sets this to 0 to keep the root delay buffers as first placed
 lane_CTS_DELAY_SEARCH := 1
 

@@ -194,6 +194,13 @@ if {$delay_cells && $::env(CTS_DELAY_SEARCH)} {
     }
     note "last root delay buffers [join [lindex $best 1] {, }]"
 }
+# Later repair would swap the root delay buffers to faster ones and move the
+# whole tree by an amount that the offset cannot foresee, so they are kept.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_delay_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -212,12 +219,13 @@ estimate_parasitics -placement
 note_timing "after the tree"
 
 repair_design
+# Setup repair keeps every buffer, so each port keeps its own (place.tcl).
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 if {[sta::worst_slack_scene [sta::find_scene SS] max] < 0} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     set_dont_use $::env(DONT_USE)
-    repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+    repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
 global_connect

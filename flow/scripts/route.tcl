@@ -49,12 +49,13 @@ if {$misses} {
     # Extraction reads the slew of long, wide nets up to 6% over the estimate,
     # and no later stage can split a net.
     repair_design -slew_margin 20 -cap_margin 10
+    # Setup repair keeps every buffer, so each port keeps its own (place.tcl).
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    repair_timing -setup -setup_margin $margin -repair_tns 100
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffer_removal
     if {[sta::time_sta_ui [sta::worst_slack_scene $slow max]] < $margin} {
         unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
         set_dont_use $::env(DONT_USE)
-        repair_timing -setup -setup_margin $margin -repair_tns 100
+        repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffer_removal
         set_dont_use [get_lib_cells *_ASAP7_75t_SL]
     }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
