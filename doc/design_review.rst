@@ -512,3 +512,92 @@ million symbols of six clean lanes under the old rule and 28 under the new
 one, and a window of 15,000 words instead of 1,000 finds single errors in 2
 of the 12 recovery cases. The sweep's one error and those windows stay
 listed as misses in the README.
+
+12 Review of revision G
+=======================
+
+Revision G stops adaptation on words that carry no level information, so
+that a loss of signal held at one value leaves the taps and targets where
+the clean signal put them (specification, section 2.4), and lays out both
+levels again. The layout of ``release-12`` met two faults of the tile's
+flow, which are G5 and G6. Its cases are numbered G1 to G6 within this
+section.
+
+====  ========  ==========================================  ===============================================  ============================
+id    severity  failing case                                fix                                              test or run
+====  ========  ==========================================  ===============================================  ============================
+G1    high      A loss of signal that holds the FFE's       A word updates the accumulators only when one    ``make bench-recovery``, six
+                output at one value draws every target to   of its eight samples differs from its first by   new cases at -40 and 40 and
+                it under revision F's rule. While the       16 or more. F1 computes the condition from the   within 2 of them, at the
+                targets cross the stuck sample, the error   S0 samples and seven flops carry it to F7,       reset steps and ``mu_thr``
+                signs correlate with the earlier            where it gates the tap, floating-tap and target  3: release 2.4's model fails
+                decisions, so tap 1 and the floating taps   updates and the rounding phase. The model does   4 of them, in 1 to 4 lanes
+                drift by several steps. With every lost     the same. The synthesized tile is 4,224 um2      each; here 18 of 18 cases
+                sample at -40 or 40 for 13,649 words (seed  with 2,640 flops (4,176 um2 and 2,633 before).   pass, the RTL bit-exact.
+                913), 4 of 8 lanes decided 2,837 to 3,286                                                    Model test
+                of 8,000 symbols wrong 15,000 words after                                                    ``test_active_spread``.
+                the signal returned.                                                                         ``make recovery-sweep``: see
+                                                                                                             section 12.1.
+G2    medium    The recovery check failed a lane on any     A case whose window holds errors is run a        ``make bench-recovery`` and
+                error in its window, but the recovery       second time with the same symbols, noise and     ``make recovery-sweep``
+                channel itself makes single errors now and  register writes and no disturbance, and a lane   (column ``undist`` of the
+                then with no disturbance at all, so such a  fails when its window holds more errors than     case tables).
+                check judged the channel rather than the    that run's. A lane not converged before the
+                return.                                     disturbance still fails the case.
+G3    medium    No vector case held words near the          ``extremes``: in lane 4's second segment each    ``make bench``: an RTL copy
+                activity limit, so a condition off by one,  word alternates 127 and 111 (spread 16,          with the limit at 15 fails
+                or one that never gates, would pass the     active), and in lane 5's each word holds seven   ``extremes``, and a model
+                bench.                                      samples at 40 and one at 55 or 25 (spread 15,    copy with the limit at 17
+                                                            inactive); lane 5's tap 1, floating taps and     stops the generator.
+                                                            eight targets are read before and after that
+                                                            segment, and the generator requires them equal.
+G4    low       The activity condition adds seven flops     The frozen outline holds them. The tile stays    ``release-12``: 4,224.4 um2
+                and seven 9-bit differences with their      listed as missing 56% (section 6.1).             synthesized, placed at
+                comparisons per lane to a tile whose                                                         61.5%, final 64.6%, 0 router
+                utilization already misses 56%.                                                              violations.
+G5    high      Setup repair removed the port buffers of    The tile's setup repair runs with                ``release-12``: the top's
+                ``cfg_in[16]`` and ``cfg_in[17]``, so each  ``-skip_buffer_removal`` in every stage, so      electrical check failed on
+                pin drove a BUFx12f over a net of about     each port keeps the buffer that                  13 pins, and
+                2.4 fF, and the previous tile's output      ``buffer_ports`` gave it.                        ``check-view-match`` on
+                buffer gave it up to 99.8 ps of slew at SS                                                   ``cfg_in[17]`` (12.2 ps).
+                at the top, against the views' 50 ps.                                                        The next layout from
+                                                                                                             ``10b0cd3``.
+G6    high      The tile's root delay stage is sized until  The root delay buffers are LVT only and set      ``release-12``:
+                the placement estimate of the earliest      ``dont_touch`` once chosen, and the offset       ``check-clocks`` failed at
+                flop reaches 252 ps plus a fixed offset,    covers the wires alone (14 ps). The window that  609.1 ps. The next layout
+                but later repair swapped one or two RVT     the earliest flop must hit is 9 ps wide, so the  from ``10b0cd3``.
+                root buffers to LVT, so the views read the  offset rests on three layouts.
+                tree 13.3 to 26.4 ps earlier than the
+                estimate. With 13.3 ps the latest tile
+                flop sat 609.1 ps behind the top's root,
+                over the requirement of 600 ps.
+====  ========  ==========================================  ===============================================  ============================
+
+
+12.1 Recovery sweep
+-------------------
+
+``make recovery-sweep`` adds 900 runs of losses of 512 to 30,000 words held
+at a constant from -128 to 127, within 2 of it, or within 8 of every fourth
+constant, with three draws each. A run fails when a lane is wrong before
+the disturbance or makes more errors in its window than the same run
+without the disturbance. Release 2.4's noise figure is from its own run
+record, with the former check.
+
+=================================  ====  ===========================  =========================
+part                               runs  release 2.4                  revision G
+=================================  ====  ===========================  =========================
+noise, ranges and bursts           276   1, one error 15,122 words    1, the same run
+                                         after the return
+constant, and within 2 of it       792   24: 22 with a lane deciding  2: one error 15,933 words
+                                         135 to 3,267 of 8,000        after the return, and the
+                                         symbols wrong, 1 with one    same unconverged lane
+                                         error, 1 lane not converged
+                                         before the loss
+within 8 of every fourth constant  108   0                            0
+=================================  ====  ===========================  =========================
+
+Both single errors are of the kind that the recovery channel makes without
+any disturbance (section 11.1), and they stay listed as misses in the
+README, as does the lane of seed 20684, which was wrong before the loss
+under either rule.

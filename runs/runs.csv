@@ -63,6 +63,10 @@ release-9-top,2026-12-27,veranda_dfe,eco,10.0,0.0,5.2,0,0,2352.7,16061,at 6d8ff7
 release-9-signoff,2026-12-27,veranda_dfe,signoff,9.9,0.0,5.2,0,0,2382.9,16751,dfe_lane FAIL on sdc (no shift budget for scan_en); veranda_dfe FAIL on constrained (scan_en crossings in shift) and levels; own checks floorplan_lane and check-cells failed the old 52-62% band; make signoff exit 2
 release-10-signoff,2026-12-27,veranda_dfe,signoff,9.9,0.0,5.2,0,0,2382.9,16751,at e233a71 fresh clone: dfe_lane SIGNOFF PASS (27) and veranda_dfe SIGNOFF PASS (30); 13 own checks pass; make signoff exit 0; databases equal release-9 byte for byte; port registers within 30.1 ps; worst clock pin slew 24.1 ps at TT; scan_en setup +2.41 ns in shift
 release-11-lane,2026-12-28,dfe_lane,eco,17.9,0.0,7.8,0,0,4653.7,37855,at c4d89ef fresh clone: placed at 60.9% (+20.0 ps); tree +4.9 ps; global route -94.9 ps; extraction +17.9 ps; no threshold swap; one hold swap
-release-11-top,2026-12-28,veranda_dfe,eco,10.0,0.0,9.4,0,0,,,at c4d89ef: tree -44.6 ps (FFE inputs -3.3 ps, 513 hold buffers); global route -7.3 ps; extraction +1.2 ps; 862 setup swaps none undone
+release-11-top,2026-12-28,veranda_dfe,eco,10.0,0.0,9.4,0,0,,,at c4d89ef: tree -44.6 ps (FFE inputs -3.3 ps with 513 hold buffers); global route -7.3 ps; extraction +1.2 ps; 862 setup swaps none undone
 release-11-signoff,2026-12-28,dfe_lane,signoff,17.7,0.0,7.7,0,0,4656.5,37918,dfe_lane SIGNOFF PASS (27); utilization 64.1%; tile mutants 27 of 30
 release-11-signoff,2026-12-28,veranda_dfe,signoff,10.3,0.0,9.5,0,0,2405.6,17008,veranda_dfe SIGNOFF PASS (30); 13 own checks pass; make signoff exit 0; flat setup +10.4 ps and FF hold +8.4 ps; root to latest flop 591.2 ps
+release-12-lane,2026-12-28,dfe_lane,eco,11.2,0.0,10.9,0,0,4689.8,38099,at 215721d fresh clone: placed at 61.5% (+20.3 ps); tree -5.1 ps; global route -81.8 ps and -19.8 ps after repair; extraction -3.1 ps; 41 threshold swaps; setup repair had removed the port buffers of cfg_in[16] and cfg_in[17]
+release-12-top,2026-12-28,veranda_dfe,eco,11.3,0.0,6.1,0,0,,,at 215721d: tree -17.5 ps; global route -8.3 ps; extraction -16.5 ps; 1550 setup swaps none undone
+release-12-signoff,2026-12-28,dfe_lane,signoff,11.2,0.0,10.9,0,0,4692.6,38099,dfe_lane SIGNOFF PASS (27); utilization 64.6%; tile flops 267.4 to 291.6 ps from the pin
+release-12-signoff,2026-12-28,veranda_dfe,signoff,11.3,0.0,6.2,0,0,2409.3,16482,veranda_dfe SIGNOFF FAIL: electrical (13 tile pins cfg_in[16] and cfg_in[17] up to 99.8 ps against 50 ps); check-timing FAIL (view match 12.2 ps at cfg_in[17]; root to latest flop 609.1 ps); make signoff exit 2

@@ -33,6 +33,20 @@ exits 0; the `--release` runs pass on both levels, and `make handoff` wrote
 two mutants of the targets' saturation that survived the release's
 sign-off; it changes tests only.
 
+Revision G (`d8e08e4`) is not yet signed off. It mends release 2.4's
+recovery from a loss of signal whose samples stay at one value, which
+drew the level targets together and drifted the taps: a word whose eight
+samples all lie within 15 of its first now updates no tap and no target
+(specification, section 2.4). Its RTL and model pass the eighteen recovery
+cases, six of which fail on release 2.4's model. Its first layout, run
+`release-12` at `215721d` (`runs/2026-12-28_revision_g.rst`), gave SIGNOFF
+PASS on `dfe_lane` but failed the top's electrical check and
+`check-timing`, on two faults of the tile's flow: setup repair removed two
+chain inputs' port buffers, which left 99.8 ps of slew at those tile pins
+against 50 ps, and the tile's tree sat late enough to put its latest flop
+609.1 ps behind the root, over 600 ps. `10b0cd3` mends both in the flow,
+and no layout from it has been signed off yet.
+
 ## 2 Targets and measured results
 
 The table gives the main targets against the figures of `release-11`
@@ -45,7 +59,7 @@ parasitics unless a row says otherwise.
 | core clock, tile | 903 ps | setup +17.7 ps, hold +19.5 ps (SS) and +7.7 ps (FF), both modes | `release-11` |
 | core and fabric clock, top | 903 ps, 2.5 ns | setup +10.3 ps at `smp_data[176]_reg` (SS); hold +33.6 ps (SS), +17.7 ps (TT), +9.5 ps (FF), both modes | `release-11` |
 | scan enable, shift mode | timed at 10 ns, setup at SS, hold at FF | worst setup +1.85 ns (`scan_en` to `u_lane7/scan_en`), every scan enable pin reached (2,633 per tile, 2,851 at the top) | `release-11`, `scan-enable-timed` |
-| recovery after a noise burst or a loss of signal | no decision error within 15,000 words of a clean signal | 0 errors in 8 of 8 lanes in all twelve recovery cases (a 1,000-word window 15,000 words after the return), where release 2.3's rule left 7 or 8 of 8 lanes wrong in the eight new ones; sweep: 275 of 276 runs, missed in one by a single error 15,122 words after the lane returned; with a 15,000-word window, missed by single errors in 2 of the 12 cases (release 2.3: 0 of its 4) | `bench-recovery`, `recovery-sweep` |
+| recovery after a noise burst or a loss of signal | no decision error within 15,000 words of a clean signal | release 2.4: 0 errors in 8 of 8 lanes in its twelve recovery cases (a 1,000-word window 15,000 words after the return), but with the lost samples at -40 or 40 (seed 913) 1 to 4 lanes of 8 still wrong, deciding up to 3,286 of 8,000 symbols wrong in the window. Revision G (RTL bench of `release-12`, not yet signed off): 0 lanes with more errors than without the disturbance in all eighteen cases; after a constant or near-constant input no error at all after the return; after noise stuck at -128..-100 the last error 3,784 to 4,212 words after the return in seven lanes and 11,735 in lane 2 (reflection at 40); sweep 1,173 of 1,176 runs (release 2.4's rule: 1,151), missed by single errors 15,122 and 15,933 words after the return and one lane not converged before the loss; a 15,000-word window finds one single error in the eighteen cases | `bench-recovery`, `recovery-sweep`, `release-12` |
 | fabric reset crossing | no request from a reset, at any `rx_clk` phase | no request at 90 of 90 phases (70 for the control copy) | `crossing-skew`, `release-11` |
 | slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels; worst top slew 29.7 ps at `u_lane0/rx_clk` (SS) | `release-11` |
 | throughput | 64 symbols per cycle | 64 | bench `workload` |
@@ -140,14 +154,24 @@ last in that build.
   holds the synthesized netlist at 60% and ends at 64.1%, and 56% would
   need a die of about 8,190 um2 against the limit of 7,700 um2
   (specification, section 6.1).
-- Recovery: the sweep missed in 1 of 276 runs, by a single error in lane 7
-  of a 512-word burst at -110..110 (`mu_thr` 3), 15,122 words after the lane
-  returned, and a 15,000-word check window instead of 1,000 words finds
-  single errors in 2 of the 12 recovery cases, one in a
-  lane whose reflection sits at 40. The recovery channel gives such errors
-  without any disturbance under either rule (`model/channel_errors.py`: 20
-  errors in 4.6 million symbols with release 2.3's rule, 28 with this one),
-  so the recovery cases keep their 1,000-word window.
+- Revision G has no signed-off layout (section 1): `release-12` failed on
+  the tile pins' slew and the root to the latest flop, and the flow's
+  mends at `10b0cd3` rest on an extraction offset estimated from three
+  layouts, in a window 9 ps wide, which the next layout has to show.
+- Release 2.4 leaves a lane wrong long after a loss of signal held at one
+  value: at -40 or 40 (seed 913), 1 to 4 lanes of 8 are still wrong 16,000
+  words after the return. Revision G mends it and is not yet released.
+- Recovery: with revision G the sweep missed in 3 of 1,176 runs: single
+  errors 15,122 words after the return (lane 7, a 512-word burst at
+  -110..110, `mu_thr` 3, seed 7740) and 15,933 words after it (lane 0, 512
+  words at -48, seed 21240), and a lane not converged before the loss
+  (13,649 words at 96, seed 20684, under either rule). A 15,000-word check
+  window instead of 1,000 words finds a single error in one of the 18
+  recovery cases, in lane 2 of `los_stuck`, whose reflection sits at 40.
+  The recovery channel gives such errors without any disturbance
+  (`model/channel_errors.py`: 20 errors in 4.6 million symbols with release
+  2.3's rule, 28 with release 2.4's and revision G's), so the recovery
+  cases keep their 1,000-word window.
 - A reflection at position 40 with `FPOS1` at its reset value puts both
   floating taps on one position, where they cancel a reflection of one LSB
   only in steps of two; such lanes make sporadic errors under either rule,
@@ -156,8 +180,8 @@ last in that build.
   they assume equally likely levels; `adapt_thr` must be cleared while a
   pattern with unequal levels is sent. On the impaired channels of
   `workload` the rule flags more weak decisions than release 2.3's (17,858
-  erased symbols against 12,148), and a stuck input takes about 4,500 words
-  to recover from (9 words before).
+  erased symbols against 12,148), and noise stuck at -128..-100 takes about
+  4,000 words to recover from (9 words with release 2.3's rule).
 - The tile's flops sit 262 to 280 ps behind its pin, past the plan's window
   of 250 to 265 ps, to keep the earliest flop above 253 ps; root to the
   latest flop reads 591.2 ps at SS against 600 ps (check-timing).
