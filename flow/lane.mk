@@ -88,7 +88,8 @@ lane_CLOCK_WIRE_LAYER := M5
 lane_CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
 lane_CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 lane_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-lane_CTS_DELAY_CHOICES := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+lane_CTS_DELAY_CHOICES := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+                          BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 lane_CTS_INSERTION    := 250 265
 # The views, at a 20 ps clock slew, read the earliest flop earlier than the
 # placement estimate of the same tree. Part of it is the estimate of the
@@ -97,12 +98,14 @@ lane_CTS_INSERTION    := 250 265
 # 26.4 ps in release 1.1's tile, 20.8 ps in release 2.4's (two buffers
 # swapped) and 13.3 ps in revision G's first layout (one), whose latest flop
 # then sat 292.5 ps behind the pin and 609.1 ps behind the root, over the
-# requirement of 600 ps. The root delay buffers are therefore LVT only and
-# kept from later repair (cts.tcl), which leaves the wires' part: 16.5 ps in
-# a trial on release 1.1's placed tile with LVT root buffers, less than 13.3
-# ps in revision G's. The offset of 14 ps puts the earliest flop at about
-# 250 to 257 ps, which with the tree's skew of up to 24 ps keeps the latest
-# flop near 282 ps at most and the root to any flop within 600 ps.
+# requirement of 600 ps. The root delay buffers are therefore kept from later
+# repair (cts.tcl), which leaves the wires' part: 16.5 ps in a trial on
+# release 1.1's placed tile with LVT root buffers, and less than 13.3 ps in
+# revision G's first layout, whose swap made the tree earlier. RVT and LVT
+# sizes both stay among the choices, so the last buffers land within about
+# a picosecond of the floor (LVT sizes alone left 5 ps). The offset of 14 ps
+# puts the earliest flop at about 250 to 259 ps, which with the tree's skew
+# of up to 24 ps keeps the root to any flop near 600 ps at most.
 lane_CTS_EXTRACTION_OFFSET := 14
 # CI sets this to 0 to keep the root delay buffers as first placed
 lane_CTS_DELAY_SEARCH := 1

@@ -258,12 +258,12 @@ and 316.6 ps from the root to the pin left no room for that.
   ``-skip_buffer_removal``, so every port keeps the buffer that
   ``buffer_ports`` gave it. The top's route stage leaves setup to its eco
   stage, so the flag changes nothing there.
-- The root delay buffers are chosen among LVT sizes only and are set
-  ``dont_touch`` once chosen, so no later repair moves the tree.
+- The root delay buffers are set ``dont_touch`` once chosen and connected,
+  so no later repair moves the tree.
   ``CTS_EXTRACTION_OFFSET`` then covers the wires alone, 14 ps: a trial on
   release 1.1's placed tile with LVT root buffers read 16.5 ps, and this
-  layout, with one buffer swapped, 13.3 ps. The earliest flop is expected
-  at about 250 to 257 ps, and the latest near 282 ps at most.
+  layout, whose one swap made the tree earlier, 13.3 ps. The earliest flop
+  is expected at about 250 to 259 ps, and the latest near 283 ps at most.
 
 The offset is an estimate from three layouts, and the window it must hit
 is 9 ps wide (250 ps for the earliest flop, 600 ps less the top's 316.6 ps

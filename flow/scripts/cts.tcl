@@ -194,15 +194,16 @@ if {$delay_cells && $::env(CTS_DELAY_SEARCH)} {
     }
     note "last root delay buffers [join [lindex $best 1] {, }]"
 }
+global_connect
+detailed_placement
 # Later repair would swap the root delay buffers to faster ones and move the
 # whole tree by an amount that the offset cannot foresee, so they are kept.
+# global_connect passes over kept cells, so they are marked once connected.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match clock_delay_* [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
-global_connect
-detailed_placement
 estimate_parasitics -placement
 note "root delay stage        $delay_cells x $::env(CTS_DELAY_BUFFER)"
 note_clock "with delay stage"
