@@ -561,11 +561,11 @@ G5    high      Setup repair removed the port buffers of    The tile's setup rep
                 2.4 fF, and the previous tile's output      ``buffer_ports`` gave it.                        ``check-view-match`` on
                 buffer gave it up to 99.8 ps of slew at SS                                                   ``cfg_in[17]`` (12.2 ps).
                 at the top, against the views' 50 ps.                                                        The next layout from
-                                                                                                             ``10b0cd3``.
+                                                                                                             ``a4beec8``.
 G6    high      The tile's root delay stage is sized until  The root delay buffers are set ``dont_touch``    ``release-12``:
                 the placement estimate of the earliest      once chosen and connected, and the offset        ``check-clocks`` failed at
                 flop reaches 252 ps plus a fixed offset,    covers the wires alone (14 ps). The window that  609.1 ps. The next layout
-                but later repair swapped one or two RVT     the earliest flop must hit is 9 ps wide, so the  from ``10b0cd3``.
+                but later repair swapped one or two RVT     the earliest flop must hit is 9 ps wide, so the  from ``a4beec8``.
                 root buffers to LVT, so the views read the  offset rests on three layouts.
                 tree 13.3 to 26.4 ps earlier than the
                 estimate. With 13.3 ps the latest tile

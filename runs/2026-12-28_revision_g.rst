@@ -9,7 +9,7 @@ Revision G stops the accumulators of a lane from adapting on words whose
 samples carry no level information, so that a loss of signal held at one
 value no longer moves the taps. Its first layout of both levels,
 ``release-12``, failed the top's electrical check and ``check-timing`` on
-two faults of the tile's flow, which ``10b0cd3`` mends. The design review's
+two faults of the tile's flow, which ``10b0cd3`` and ``a4beec8`` mend. The design review's
 cases are G1 to G6 (``doc/design_review.rst``, section 12).
 
 ================  ============  ===============================================================
@@ -252,7 +252,7 @@ and 316.6 ps from the root to the pin left no room for that.
 4 Mends in the flow
 ===================
 
-``10b0cd3`` changes the tile's flow, not the design:
+``10b0cd3`` and ``a4beec8`` change the tile's flow, not the design:
 
 - Setup repair in the place, cts and route stages runs with
   ``-skip_buffer_removal``, so every port keeps the buffer that
@@ -264,6 +264,12 @@ and 316.6 ps from the root to the pin left no room for that.
   release 1.1's placed tile with LVT root buffers read 16.5 ps, and this
   layout, whose one swap made the tree earlier, 13.3 ps. The earliest flop
   is expected at about 250 to 259 ps, and the latest near 283 ps at most.
+
+At ``10b0cd3`` the buffers were kept before ``global_connect``, which
+passes over kept cells, so their supply pins stayed open and the tree stage
+stopped; ``a4beec8`` keeps them once connected. It also gives the search
+back the RVT sizes, with which the last buffers land within about a
+picosecond of the floor, where LVT sizes alone left 5 ps.
 
 The offset is an estimate from three layouts, and the window it must hit
 is 9 ps wide (250 ps for the earliest flop, 600 ps less the top's 316.6 ps
