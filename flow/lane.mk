@@ -101,11 +101,11 @@ lane_CTS_INSERTION    := 250 265
 # requirement of 600 ps. The root delay buffers are therefore kept from later
 # repair (cts.tcl), which leaves the wires' part: 16.5 ps in a trial on
 # release 1.1's placed tile with LVT root buffers, and less than 13.3 ps in
-# revision G's first layout, whose swap made the tree earlier. RVT and LVT
-# sizes both stay among the choices, so the last buffers land within about
-# a picosecond of the floor (LVT sizes alone left 5 ps). The offset of 14 ps
-# puts the earliest flop at about 250 to 259 ps, which with the tree's skew
-# of up to 24 ps keeps the root to any flop near 600 ps at most.
+# revision G's first layout, whose swap made the tree earlier. The search's
+# pairs of sizes step by a few picoseconds: revision G's tile came to 271.0
+# ps against a floor of 266 ps. The offset of 14 ps puts the earliest flop at
+# about 250 to 263 ps, which with the tree's skew of up to 25 ps keeps the
+# root to any flop near 600 ps.
 lane_CTS_EXTRACTION_OFFSET := 14
 # CI sets this to 0 to keep the root delay buffers as first placed
 lane_CTS_DELAY_SEARCH := 1

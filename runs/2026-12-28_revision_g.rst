@@ -263,13 +263,13 @@ and 316.6 ps from the root to the pin left no room for that.
   ``CTS_EXTRACTION_OFFSET`` then covers the wires alone, 14 ps: a trial on
   release 1.1's placed tile with LVT root buffers read 16.5 ps, and this
   layout, whose one swap made the tree earlier, 13.3 ps. The earliest flop
-  is expected at about 250 to 259 ps, and the latest near 283 ps at most.
+  is expected at about 250 to 263 ps.
 
 At ``10b0cd3`` the buffers were kept before ``global_connect``, which
 passes over kept cells, so their supply pins stayed open and the tree stage
-stopped; ``a4beec8`` keeps them once connected. It also gives the search
-back the RVT sizes, with which the last buffers land within about a
-picosecond of the floor, where LVT sizes alone left 5 ps.
+stopped; ``a4beec8`` keeps them once connected, and gives the search back
+the RVT sizes. Its tree stage chose two LVT BUFx6f, with the earliest flop
+at 271.0 ps by the estimate, 5 ps above the floor of 266 ps.
 
 The offset is an estimate from three layouts, and the window it must hit
 is 9 ps wide (250 ps for the earliest flop, 600 ps less the top's 316.6 ps
