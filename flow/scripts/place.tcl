@@ -35,6 +35,33 @@ note_timing "after global placement"
 buffer_ports -inputs -outputs
 global_connect
 
+# buffer_ports passes over an input whose only load is already a buffer.
+# Repair then sized such a synthesized buffer up to BUFx12f and placement put
+# it away from the pin, so two chain inputs drove 2.4 fF of wire and a large
+# pin, and showed 100 ps of slew at the top against the views' 50 ps. Those
+# inputs get a BUFx2 at the pin as well.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set load [[lindex $iterms 0] getInst]
+    if {[string match input* [$load getName]] || ![[$load getMaster] isCore]} continue
+    if {![string match BUF* [[$load getMaster] getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / $microns}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $microns}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+        -location [list $x $y] -buffer_name port_input
+    incr port_buffers
+}
+note [format "%-23s %d inputs whose only load was a buffer" "port buffers added" $port_buffers]
+global_connect
+
 # A select net of 93 loads over 26 um left its far pins at 330 ps once
 # routed, over the kit's 320 ps limit at FF, so repair splits wide nets.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
