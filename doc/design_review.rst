@@ -555,17 +555,19 @@ G4    low       The activity condition adds seven flops     The frozen outline h
                 and seven 9-bit differences with their      listed as missing 56% (section 6.1).             synthesized, placed at
                 comparisons per lane to a tile whose                                                         61.5%, final 64.6%, 0 router
                 utilization already misses 56%.                                                              violations.
-G5    high      Setup repair removed the port buffers of    The tile's setup repair runs with                ``release-12``: the top's
-                ``cfg_in[16]`` and ``cfg_in[17]``, so each  ``-skip_buffer_removal`` in every stage, so      electrical check failed on
-                pin drove a BUFx12f over a net of about     each port keeps the buffer that                  13 pins, and
-                2.4 fF, and the previous tile's output      ``buffer_ports`` gave it.                        ``check-view-match`` on
-                buffer gave it up to 99.8 ps of slew at SS                                                   ``cfg_in[17]`` (12.2 ps).
-                at the top, against the views' 50 ps.                                                        The next layout from
-                                                                                                             ``a4beec8``.
+G5    high      ``buffer_ports`` passes over an input       The placement stage gives each such input a      ``release-12``: the top's
+                whose only load is a buffer. Synthesis      BUFx2 at its pin, and setup repair runs with     electrical check failed on
+                gave ``cfg_in[16]`` and ``cfg_in[17]``      ``-skip_buffer_removal`` so that port buffers    13 pins, and
+                such buffers, repair sized them up to       stay.                                            ``check-view-match`` on
+                BUFx12f and placement put them away from                                                     ``cfg_in[17]`` (12.2 ps). On
+                the pins, so each pin drove about 2.4 fF                                                     the placed tile of
+                of wire, and the previous tile's output                                                      ``37cbda5`` both inputs
+                buffer gave it up to 99.8 ps of slew at SS                                                   drive a BUFx2 1.2 um from
+                at the top, against the views' 50 ps.                                                        the pin.
 G6    high      The tile's root delay stage is sized until  The root delay buffers are set ``dont_touch``    ``release-12``:
                 the placement estimate of the earliest      once chosen and connected, and the offset        ``check-clocks`` failed at
                 flop reaches 252 ps plus a fixed offset,    covers the wires alone (14 ps). The window that  609.1 ps. The next layout
-                but later repair swapped one or two RVT     the earliest flop must hit is 9 ps wide, so the  from ``a4beec8``.
+                but later repair swapped one or two RVT     the earliest flop must hit is 9 ps wide, so the  from ``10b0cd3``.
                 root buffers to LVT, so the views read the  offset rests on three layouts.
                 tree 13.3 to 26.4 ps earlier than the
                 estimate. With 13.3 ps the latest tile

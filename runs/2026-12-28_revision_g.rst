@@ -9,7 +9,7 @@ Revision G stops the accumulators of a lane from adapting on words whose
 samples carry no level information, so that a loss of signal held at one
 value no longer moves the taps. Its first layout of both levels,
 ``release-12``, failed the top's electrical check and ``check-timing`` on
-two faults of the tile's flow, which ``10b0cd3`` and ``a4beec8`` mend. The design review's
+two faults of the tile's flow, which ``10b0cd3`` to ``37cbda5`` mend. The design review's
 cases are G1 to G6 (``doc/design_review.rst``, section 12).
 
 ================  ============  ===============================================================
@@ -220,10 +220,10 @@ of 50 ps, all of them ``cfg_in[16]`` or ``cfg_in[17]``::
             fail slew/func/SS: 13 pins over; worst u_lane2/cfg_in[16] 0.09984 ns (at most 0.05), u_lane3/cfg_in[16] 0.09824 ns (at most 0.05)
 
 In release 2.4's tile each of these inputs drove a buffer at the pin, on a
-net of 0.09 fF. In this tile the placement stage's setup repair removed
-those port buffers (``Removed 8 buffers``) to speed the chain's path to the
-coefficient clock gate, and the pins drove BUFx12f cells over nets of 2.19
-and 2.55 fF. The previous tile's BUFx2 output buffer then gave them up to
+net of 0.09 fF. ``buffer_ports`` passes over an input whose only load is
+already a buffer, and synthesis gives these two inputs a BUFx3 and a BUFx2.
+Repair sized both up to BUFx12f, and in this tile placement put them away
+from the pins, on nets of 2.19 and 2.55 fF of wire. The previous tile's BUFx2 output buffer then gave them up to
 99.8 ps of slew at SS. The same slew put the view's setup check of
 ``cfg_in[17]`` 12.2 ps away from extracted timing (``check-view-match``,
 limit 10 ps). The tile's own sign-off passed, as it cannot see the driver
@@ -252,12 +252,19 @@ and 316.6 ps from the root to the pin left no room for that.
 4 Mends in the flow
 ===================
 
-``10b0cd3`` and ``a4beec8`` change the tile's flow, not the design:
+``10b0cd3``, ``a4beec8`` and ``37cbda5`` change the tile's flow, not the
+design:
 
+- The placement stage gives every input whose only load is a buffer a
+  BUFx2 at its pin (``37cbda5``). On the globally placed tile of
+  ``a4beec8`` it added two, for ``cfg_in[16]`` and ``cfg_in[17]``, each
+  1.2 um from its pin, and placement repair ended at +20.4 ps.
 - Setup repair in the place, cts and route stages runs with
-  ``-skip_buffer_removal``, so every port keeps the buffer that
-  ``buffer_ports`` gave it. The top's route stage leaves setup to its eco
-  stage, so the flag changes nothing there.
+  ``-skip_buffer_removal``, so the port buffers stay at the pins
+  (``10b0cd3``). The top's route stage leaves setup to its eco stage, so
+  the flag changes nothing there. It alone did not mend the slew: the two
+  inputs never had a port buffer, and ``a4beec8``'s tile drove the same
+  BUFx12f cells over 2.36 and 2.66 fF.
 - The root delay buffers are set ``dont_touch`` once chosen and connected,
   so no later repair moves the tree.
   ``CTS_EXTRACTION_OFFSET`` then covers the wires alone, 14 ps: a trial on

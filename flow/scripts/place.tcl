@@ -75,9 +75,7 @@ note_timing "after repair_design"
 # Setup repair
 # =============================================================================
 # RVT and LVT first. SLVT only if they leave a violation, and within its share.
-# Setup repair keeps every buffer: with a port's own buffer removed, a tile
-# input drove a long net and a BUFx12f, and the previous tile's output buffer
-# gave it 100 ps of slew at the top, against the views' limit of 50 ps.
+# Setup repair keeps every buffer, so that the port buffers stay at the pins.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 global_connect

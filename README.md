@@ -41,10 +41,10 @@ samples all lie within 15 of its first now updates no tap and no target
 cases, six of which fail on release 2.4's model. Its first layout, run
 `release-12` at `215721d` (`runs/2026-12-28_revision_g.rst`), gave SIGNOFF
 PASS on `dfe_lane` but failed the top's electrical check and
-`check-timing`, on two faults of the tile's flow: setup repair removed two
-chain inputs' port buffers, which left 99.8 ps of slew at those tile pins
-against 50 ps, and the tile's tree sat late enough to put its latest flop
-609.1 ps behind the root, over 600 ps. `10b0cd3` and `a4beec8` mend both in the flow,
+`check-timing`, on two faults of the tile's flow: two chain inputs had no
+buffer at the pin and drove a large one away from it, which left 99.8 ps
+of slew at those tile pins against 50 ps, and the tile's tree sat late enough to put its latest flop
+609.1 ps behind the root, over 600 ps. `10b0cd3` to `37cbda5` mend both in the flow,
 and no layout from them has been signed off yet.
 
 ## 2 Targets and measured results
@@ -156,7 +156,7 @@ last in that build.
   (specification, section 6.1).
 - Revision G has no signed-off layout (section 1): `release-12` failed on
   the tile pins' slew and the root to the latest flop, and the flow's
-  mends at `a4beec8` rest on an extraction offset estimated from three
+  mends at `37cbda5` rest on an extraction offset estimated from three
   layouts, in a window 9 ps wide, which the next layout has to show.
 - Release 2.4 leaves a lane wrong long after a loss of signal held at one
   value: at -40 or 40 (seed 913), 1 to 4 lanes of 8 are still wrong 16,000
