@@ -559,20 +559,25 @@ G5    high      ``buffer_ports`` passes over an input       The placement stage 
                 whose only load is a buffer. Synthesis      BUFx2 at its pin, and setup repair runs with     electrical check failed on
                 gave ``cfg_in[16]`` and ``cfg_in[17]``      ``-skip_buffer_removal`` so that port buffers    13 pins, and
                 such buffers, repair sized them up to       stay.                                            ``check-view-match`` on
-                BUFx12f and placement put them away from                                                     ``cfg_in[17]`` (12.2 ps). On
-                the pins, so each pin drove about 2.4 fF                                                     the placed tile of
-                of wire, and the previous tile's output                                                      ``37cbda5`` both inputs
-                buffer gave it up to 99.8 ps of slew at SS                                                   drive a BUFx2 1.2 um from
-                at the top, against the views' 50 ps.                                                        the pin.
-G6    high      The tile's root delay stage is sized until  The root delay buffers are set ``dont_touch``    ``release-12``:
-                the placement estimate of the earliest      once chosen and connected, and the offset        ``check-clocks`` failed at
-                flop reaches 252 ps plus a fixed offset,    covers the wires alone (14 ps). The window that  609.1 ps. The next layout
-                but later repair swapped one or two RVT     the earliest flop must hit is 9 ps wide, so the  from ``10b0cd3``.
-                root buffers to LVT, so the views read the  offset rests on three layouts.
-                tree 13.3 to 26.4 ps earlier than the
-                estimate. With 13.3 ps the latest tile
-                flop sat 609.1 ps behind the top's root,
-                over the requirement of 600 ps.
+                BUFx12f and placement put them away from                                                     ``cfg_in[17]`` (12.2 ps).
+                the pins, so each pin drove about 2.4 fF                                                     ``revg-tile-b`` at
+                of wire, and the previous tile's output                                                      ``37cbda5``: both inputs
+                buffer gave it up to 99.8 ps of slew at SS                                                   drive a port buffer at the
+                at the top, against the views' 50 ps.                                                        pin, over 0.1 fF, but repair
+                                                                                                             sized them up to BUFx6f and
+                                                                                                             BUFx12f, and the view gives
+                                                                                                             ``cfg_in[17]`` 2.43 fF; the
+                                                                                                             top has not been laid out on
+                                                                                                             it.
+G6    high      The tile's root delay stage is sized until  Not mended. The root delay buffers are now kept  ``release-12``:
+                the placement estimate of the earliest      once chosen (14 ps offset), which removes the    ``check-clocks`` failed at
+                flop reaches 252 ps plus a fixed offset,    swaps, but two layouts still differed by 9.7     609.1 ps. ``revg-tile-b``:
+                but the views read the tree 7.2 to 26.4 ps  ps, more than the 9 ps window. The flavours of   flops 259.8 to 284.3 ps from
+                earlier than the estimate, partly because   the kept buffers, which share their footprint,   the pin, about 601 ps from
+                later repair swapped root buffers to LVT.   are to be chosen on the routed tile instead.     the root with a top tree of
+                With 13.3 ps the latest tile flop sat                                                        316.4 ps.
+                609.1 ps behind the top's root, over the
+                requirement of 600 ps.
 ====  ========  ==========================================  ===============================================  ============================
 
 

@@ -21,6 +21,8 @@ model runs        ``d8e08e4``   ``make bench-recovery`` and ``make recovery-swee
                                 new recovery cases
 ``release-12``    ``215721d``   ``make signoff`` in a fresh clone beside the locked limits,
                                 with ``build/`` empty, at twelve threads and six sign-off jobs
+``revg-tile-a``   ``a4beec8``   the tile's flow to its views, from ``10b0cd3``'s placement
+``revg-tile-b``   ``37cbda5``   ``make lane-views`` in a fresh clone at twelve threads
 ================  ============  ===============================================================
 
 ``215721d`` differs from ``d8e08e4`` only in ``tests/cases/README.rst``,
@@ -281,6 +283,42 @@ at 271.0 ps by the estimate, 5 ps above the floor of 266 ps.
 The offset is an estimate from three layouts, and the window it must hit
 is 9 ps wide (250 ps for the earliest flop, 600 ps less the top's 316.6 ps
 for the latest), so the next layout has to show it.
+
+4.1 Tile runs after the mends
+-----------------------------
+
+Two runs laid out the tile alone after the mends, at twelve threads, from
+clones whose tile stages began with an empty ``build/``: ``revg-tile-a`` at
+``a4beec8`` (placement reused from ``10b0cd3``'s run, whose tree stage had
+stopped) and ``revg-tile-b`` at ``37cbda5`` (``make lane-views``). Neither
+was followed by a sign-off run. Their figures are below, beside
+``release-12``'s tile.
+
+=====================================  ===================  =================  =================
+tile figure                            ``release-12``       ``revg-tile-a``    ``revg-tile-b``
+=====================================  ===================  =================  =================
+last root delay buffers                BUFx2 R, BUFx6f L    BUFx6f L,          BUFx6f R,
+                                       (the BUFx2 R         BUFx6f L           BUFx6f L
+                                       swapped to L later)
+earliest flop, estimate at the tree    281.2 ps             271.0 ps           267.0 ps
+flops from the pin, views, SS          267.9 to 292.1 ps    254.1 to 279.7 ps  259.8 to 284.3 ps
+estimate less views, earliest flop     13.3 ps              16.9 ps            7.2 ps
+``cfg_in[16]``, ``[17]``: wire         2.19, 2.55 fF        2.36, 2.66 fF      0.11, 0.09 fF
+``cfg_in[16]``, ``[17]``: pin in view  4.45, 4.80 fF        4.62, 4.92 fF      1.31, 2.43 fF
+extracted setup after the eco stage    +11.2 ps             +25.3 ps           +19.7 ps
+=====================================  ===================  =================  =================
+
+The port buffers of ``37cbda5`` sit at the pins, but repair sized them up
+to BUFx6f and BUFx12f SLVT, so ``cfg_in[17]`` still presents 2.43 fF
+against 1.07 fF in release 2.4; whether the top then meets the 50 ps slew
+limit at every tile pin is not known until the top is laid out. With the
+root delay buffers kept, the estimate still differed from the views by
+7.2 to 16.9 ps between two layouts, so a fixed offset cannot place the
+tree in its window: ``revg-tile-b``'s latest flop at 284.3 ps, with the
+top's 316.4 ps to the pin in ``revg-tile-a``'s top tree stage, would read
+about 601 ps from the root. The tree has to be set after extraction, for
+example by choosing the root delay buffers' flavours, which share their
+footprint, on the routed tile.
 
 5 Not checked
 =============

@@ -70,3 +70,5 @@ release-12-lane,2026-12-28,dfe_lane,eco,11.2,0.0,10.9,0,0,4689.8,38099,at 215721
 release-12-top,2026-12-28,veranda_dfe,eco,11.3,0.0,6.1,0,0,,,at 215721d: tree -17.5 ps; global route -8.3 ps; extraction -16.5 ps; 1550 setup swaps none undone
 release-12-signoff,2026-12-28,dfe_lane,signoff,11.2,0.0,10.9,0,0,4692.6,38099,dfe_lane SIGNOFF PASS (27); utilization 64.6%; tile flops 267.4 to 291.6 ps from the pin
 release-12-signoff,2026-12-28,veranda_dfe,signoff,11.3,0.0,6.2,0,0,2409.3,16482,veranda_dfe SIGNOFF FAIL: electrical (13 tile pins cfg_in[16] and cfg_in[17] up to 99.8 ps against 50 ps); check-timing FAIL (view match 12.2 ps at cfg_in[17]; root to latest flop 609.1 ps); make signoff exit 2
+revg-tile-a,2026-12-28,dfe_lane,eco,25.3,0.0,9.9,0,,,,at a4beec8 from 10b0cd3's placement: root delay buffers kept; tree 271.0 ps at the estimate and 254.1 to 279.7 ps in the views; cfg_in[16] and cfg_in[17] still without port buffers
+revg-tile-b,2026-12-28,dfe_lane,eco,19.7,0.0,11.9,0,,4691.6,38099,at 37cbda5 fresh clone: two port buffers added at placement; tree 267.0 ps at the estimate and 259.8 to 284.3 ps in the views (about 601 ps from the top's root)

@@ -44,8 +44,11 @@ PASS on `dfe_lane` but failed the top's electrical check and
 `check-timing`, on two faults of the tile's flow: two chain inputs had no
 buffer at the pin and drove a large one away from it, which left 99.8 ps
 of slew at those tile pins against 50 ps, and the tile's tree sat late enough to put its latest flop
-609.1 ps behind the root, over 600 ps. `10b0cd3` to `37cbda5` mend both in the flow,
-and no layout from them has been signed off yet.
+609.1 ps behind the root, over 600 ps. `37cbda5` gives such inputs a
+buffer at the pin, and `10b0cd3` and `a4beec8` keep the tile's root delay
+buffers from later repair; a tile laid out alone at `37cbda5` still put
+its latest flop about 601 ps from the root, so the clock fault is not yet
+mended, and no layout of both levels from these commits has run.
 
 ## 2 Targets and measured results
 
@@ -154,10 +157,13 @@ last in that build.
   holds the synthesized netlist at 60% and ends at 64.1%, and 56% would
   need a die of about 8,190 um2 against the limit of 7,700 um2
   (specification, section 6.1).
-- Revision G has no signed-off layout (section 1): `release-12` failed on
-  the tile pins' slew and the root to the latest flop, and the flow's
-  mends at `37cbda5` rest on an extraction offset estimated from three
-  layouts, in a window 9 ps wide, which the next layout has to show.
+- Revision G has no signed-off layout (section 1). The tile's root delay
+  stage is sized on the placement estimate plus a fixed offset, and two
+  layouts with the root buffers kept still differed by 9.7 ps, against a
+  window of 9 ps between the 250 ps floor and the 600 ps from the root;
+  the buffers' flavours are to be chosen on the routed tile. The port
+  buffers of `37cbda5` were sized up by repair (2.43 fF at `cfg_in[17]`,
+  1.07 fF in release 2.4), and the top's slew at that pin is not yet known.
 - Release 2.4 leaves a lane wrong long after a loss of signal held at one
   value: at -40 or 40 (seed 913), 1 to 4 lanes of 8 are still wrong 16,000
   words after the return. Revision G mends it and is not yet released.
