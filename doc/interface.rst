@@ -203,11 +203,13 @@ leftover bits of an earlier word. ``fec_symbol`` and ``fec_valid`` do not
 change, a slot with ``fec_valid`` at 0 stays all zero, and no other lane
 changes.
 
-Adaptation may stay on while the signal is lost. A word whose eight samples
-all lie within 15 of its first updates no tap and no level target, so an
-FFE output held at one value leaves the coefficients as they were. Noise
-during the loss does adapt them, and the targets settle on the levels again
-once the signal returns (specification, section 2.4).
+Adaptation may stay on while the signal is lost, and the lane does not
+read ``LANEERASE`` to stop it. A word adapts only when its samples spread
+over 16 or more and make at least three steps of 16 or more between
+neighbours, so an FFE output held at one value, held near one, or
+wandering slowly leaves the coefficients as they were. Noise during the
+loss does adapt them, and the targets settle on the levels again once the
+signal returns (specification, section 2.4).
 
 A write to ``ERASEl`` or ``LANEERASE`` is taken at one rising edge of
 ``rx_clk``, the register's own edge ``E``. ``E`` is the sixth rising edge of

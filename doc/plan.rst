@@ -164,25 +164,34 @@ with ``mu = mu_tap`` for tap 1 and the floating taps and ``mu = mu_thr`` for
 the targets. ``adapt_tap1``, ``adapt_float`` and ``adapt_thr`` enable the
 three groups. A word with its valid bit low updates no accumulator.
 
-A word updates the accumulators only when it is active: when at least one
-of its samples ``x[s]`` at the tile's input differs from its first sample
-``x[0]`` by 16 or more, either way. A word whose eight samples all lie within
-15 of its first carries little level information. In traffic of eight
-equally likely levels 32 apart and without ISI, a word is inactive only
-when all eight symbols fall on one level, once in about two million words;
-residual ISI that brings neighbouring levels within 15 of each other makes
-inactive words somewhat more frequent. A lost signal may instead
-hold the FFE's output at one value, and without this rule such words would
-draw every target to that value. The thresholds would then lie on the
-sample itself, its decision would follow the earlier decisions through the
-feedback, and the error signs would correlate with them: tap 1 and the
-floating taps drift by several steps within a few thousand words, and a lane
-that returns with its floating taps two or more steps off decides thousands
-of symbols wrong for 10,000 to 30,000 words. An inactive word updates no
-tap and no target and leaves the rounding phase ``r`` as it is, so the
-coefficients stay at their values from before the loss. Noise of 16 or more
-keeps words active, and the targets' single point of balance brings them
-back from it.
+A word updates the accumulators only when it is active. Two conditions
+make it active, both on the samples ``x[s]`` at the tile's input: at least
+one sample differs from the first, ``x[0]``, by 16 or more, either way, and
+at least three of the seven neighbouring pairs ``x[s-1]``, ``x[s]`` differ
+by 16 or more. In traffic of eight equally likely levels 32 apart, a word
+fails the first condition only when all eight symbols fall on one level,
+once in about two million words, and the second when it changes level
+fewer than three times, once in about 2,000 words (0.047% with the
+recovery cases' channel). Both are symmetric in the levels, so the points
+of balance below stay where they are.
+
+While the signal is lost, the FFE may deliver anything, and adaptation may
+stay on. An input held at one value, held within 15 of one, or wandering
+slowly makes few transitions of 16 or more: a wave of amplitude ``A`` and a
+period of ``P`` symbols moves by at most 2 pi A / P from one symbol to the
+next, under 16 for every wave with ``P`` of 50 or more. A single sample 16
+or more away from a held value makes two transitions. Without the rule,
+the decisions of such an input follow the earlier decisions through the
+feedback and the error signs correlate with them, so tap 1 and the
+floating taps drift by several steps within a few thousand words, and the
+targets spread with tap 1. Once residual ISI exceeds half the level
+spacing, the error signs of the decision-directed sums reverse, so a lane
+that returns with its floating taps two or more steps off can stay locked,
+deciding thousands of symbols wrong for 10,000 to 30,000 words. An inactive
+word updates no tap and no target and leaves the rounding phase ``r`` as
+it is, so the coefficients stay at their values from before the loss.
+Noise of 16 or more keeps words active, and the targets' single point of
+balance brings them back from it.
 
 Every symbol steps every target, which is why the sum is halved. The bias
 ``L(k)`` makes ``S_v[k]`` zero on average only where a fraction (2k + 1)/16

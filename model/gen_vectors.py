@@ -1612,7 +1612,7 @@ def lane_words(mask):
 
 
 def case_laneerase():
-    case = Case('laneerase', 808, 'LANEERASE written in traffic and through resets')
+    case = Case('laneerase', 809, 'LANEERASE written in traffic and through resets')
     for l in range(vm.LANES):
         case.channels[l] = Channel(0.25, [(40, 0.06)], noise=2.0 + 0.1 * l)
     lane_erase = vm.LANE_ERASE_ADDR

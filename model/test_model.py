@@ -692,10 +692,11 @@ def test_target_adaptation():
     assert single_word(9) == 0x2000
 
 
-def test_active_spread():
+def test_active_words():
     # A word updates the accumulators only when one of its samples differs
-    # from its first by 16 or more, either way. The rounding phase of the
-    # targets steps only with a word that updates them.
+    # from its first by 16 or more and at least three neighbouring samples
+    # differ by 16 or more. The rounding phase of the targets steps only with
+    # a word that updates them.
     def steps(samples, words=3):
         lane = vm.DfeLane()
         lane.write(vm.REG_CTRL, 0x0007)
@@ -705,17 +706,24 @@ def test_active_spread():
         after = (lane.acc_tap1, list(lane.acc_ftap), list(lane.acc_lvl), lane.thr_phase)
         return before, after
 
-    for samples in ([40] * 8, [40, 55] * 4, [40, 25] * 4, [-128] + [-113] * 7,
-                    [127, 112, 127, 112, 127, 112, 127, 112], [0] * 7 + [15]):
+    inactive = ([40] * 8, [40, 55] * 4, [40, 25] * 4, [-128] + [-113] * 7,
+                [127, 112, 127, 112, 127, 112, 127, 112], [0] * 7 + [15],
+                [0] * 7 + [16], [-128] + [127] * 7, [0, 16, 0, 0, 0, 0, 0, 0],
+                [0, 15, 30, 15, 30, 15, 30, 30], [0, 15, 30, 45, 60, 75, 90, 105])
+    for samples in inactive:
         before, after = steps(samples)
         assert before == after, samples
-    for samples in ([40, 56] * 4, [40, 24] * 4, [0] * 7 + [16], [0] * 7 + [-16],
-                    [-128] + [127] * 7):
+    active = ([40, 56] * 4, [40, 24] * 4, [0, 16, 0, 16, 16, 16, 16, 16],
+              [0, -16, 0, -16, -16, -16, -16, -16], [0, 16, 32, 16, 32, 32, 32, 32],
+              [-128] + [127, -128] * 3 + [127])
+    for samples in active:
         before, after = steps(samples)
         assert before[2] != after[2], samples
     assert steps([40, 56] * 4, words=1)[1][3] == 1
     assert steps([40, 55] * 4, words=1)[1][3] == 0
-    assert vm.active([0, 16, 0, 0, 0, 0, 0, 0]) and not vm.active([16, 1, 31, 16, 16, 16, 16, 16])
+    assert steps([0, 16, 0, 0, 0, 0, 0, 0], words=1)[1][3] == 0
+    assert vm.active([0, 16, 0, 16, 0, 0, 0, 0]) and not vm.active([0, 16, 0, 0, 0, 0, 0, 0])
+    assert not vm.active([16, 1, 31, 16, 16, 16, 16, 16])
 
 
 def recovery_errors(seed, ctrl):

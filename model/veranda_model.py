@@ -13,6 +13,8 @@ TARGETS = 8
 FLOAT_TAPS = 4
 IDLE_LEVEL = 3
 ACTIVE_SPREAD = 16
+ACTIVE_JUMP = 16
+ACTIVE_JUMPS = 3
 SLOTS = 3
 HISTORY_SIZE = 128
 RESULT_SIZE = 256
@@ -128,8 +130,11 @@ def distances(equalized, decision, thresholds):
 
 
 def active(samples):
-    """True when a sample of the word differs from its first by ACTIVE_SPREAD or more."""
-    return any(abs(x - samples[0]) >= ACTIVE_SPREAD for x in samples[1:])
+    """True when a sample of the word differs from its first by ACTIVE_SPREAD or more
+    and at least ACTIVE_JUMPS neighbouring samples differ by ACTIVE_JUMP or more."""
+    spread = any(abs(x - samples[0]) >= ACTIVE_SPREAD for x in samples[1:])
+    jumps = sum(1 for a, b in zip(samples, samples[1:]) if abs(b - a) >= ACTIVE_JUMP)
+    return spread and jumps >= ACTIVE_JUMPS
 
 
 def error_sign(equalized, target):
@@ -386,8 +391,7 @@ class DfeLane:
         return value
 
     def _adapt(self, word, w):
-        # A word whose samples all lie within ACTIVE_SPREAD - 1 of its first
-        # sample updates no accumulator
+        # A word without level transitions updates no accumulator
         if not active(word.x):
             return
         errors = [1 if bit else -1 for bit in word.sign]

@@ -32,6 +32,8 @@ module lane_lms
   localparam int STEP_BITS     = 5;
   localparam int CARRY         = 5;
   localparam int ACTIVE_SPREAD = 16;
+  localparam int ACTIVE_JUMP   = 16;
+  localparam int ACTIVE_JUMPS  = 3;
   localparam int ACTIVE_DEPTH  = 7;
 
   localparam logic [ACC_BITS-1:0] ACC_MAX = {1'b0, {(ACC_BITS-1){1'b1}}};
@@ -53,28 +55,54 @@ module lane_lms
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Bit count
+  // ---------------------------------------------------------------------------
+  function automatic logic [3:0] count_ones(logic [SYMBOLS-1:0] bits);
+    logic [1:0] pair [4];
+    logic [2:0] quad [2];
+    for (int i = 0; i < 4; i++) begin
+      pair[i] = 2'(bits[2*i]) + 2'(bits[2*i+1]);
+    end
+    quad[0] = 3'(pair[0]) + 3'(pair[1]);
+    quad[1] = 3'(pair[2]) + 3'(pair[3]);
+    return 4'(quad[0]) + 4'(quad[1]);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // F1 word activity, carried to F7
   // ---------------------------------------------------------------------------
-  // A word whose eight samples all lie within ACTIVE_SPREAD - 1 of its first
-  // sample updates no accumulator. Such a word carries no level information,
-  // and a constant input, as a lost signal may give, would otherwise draw the
-  // targets together and step the taps on decisions that the feedback makes.
+  // A word adapts only when a sample lies ACTIVE_SPREAD or more from its first
+  // and at least ACTIVE_JUMPS neighbouring samples lie ACTIVE_JUMP or more
+  // apart. A lost signal that holds one value, or wanders slowly, makes few
+  // level transitions, and its decisions would otherwise step the taps on
+  // what the feedback itself decided.
   localparam logic signed [SAMPLE_BITS:0] SPREAD_HIGH = (SAMPLE_BITS+1)'(ACTIVE_SPREAD);
   localparam logic signed [SAMPLE_BITS:0] SPREAD_LOW  = (SAMPLE_BITS+1)'(-ACTIVE_SPREAD);
+  localparam logic signed [SAMPLE_BITS:0] JUMP_HIGH   = (SAMPLE_BITS+1)'(ACTIVE_JUMP);
+  localparam logic signed [SAMPLE_BITS:0] JUMP_LOW    = (SAMPLE_BITS+1)'(-ACTIVE_JUMP);
 
   logic signed [SAMPLE_BITS:0] spread [SYMBOLS];
+  logic signed [SAMPLE_BITS:0] step [1:SYMBOLS-1];
+  logic                        spread_seen;
+  logic [SYMBOLS-1:0]          jump;
   logic                        active_s0;
   logic [ACTIVE_DEPTH-1:0]     active_line;
   logic                        active;
 
   always_comb begin
-    active_s0 = 1'b0;
+    spread_seen = 1'b0;
+    jump        = '0;
     for (int s = 0; s < SYMBOLS; s++) begin
       spread[s] = (SAMPLE_BITS+1)'(signed'(sample[s])) - (SAMPLE_BITS+1)'(signed'(sample[0]));
       if (spread[s] >= SPREAD_HIGH || spread[s] <= SPREAD_LOW) begin
-        active_s0 = 1'b1;
+        spread_seen = 1'b1;
       end
     end
+    for (int s = 1; s < SYMBOLS; s++) begin
+      step[s] = (SAMPLE_BITS+1)'(signed'(sample[s])) - (SAMPLE_BITS+1)'(signed'(sample[s-1]));
+      jump[s] = step[s] >= JUMP_HIGH || step[s] <= JUMP_LOW;
+    end
+    active_s0 = spread_seen && (count_ones(jump) >= 4'(ACTIVE_JUMPS));
   end
 
   always_ff @(posedge clk) begin
@@ -95,17 +123,6 @@ module lane_lms
   // ---------------------------------------------------------------------------
   // F7 sums
   // ---------------------------------------------------------------------------
-  function automatic logic [3:0] count_ones(logic [SYMBOLS-1:0] bits);
-    logic [1:0] pair [4];
-    logic [2:0] quad [2];
-    for (int i = 0; i < 4; i++) begin
-      pair[i] = 2'(bits[2*i]) + 2'(bits[2*i+1]);
-    end
-    quad[0] = 3'(pair[0]) + 3'(pair[1]);
-    quad[1] = 3'(pair[2]) + 3'(pair[3]);
-    return 4'(quad[0]) + 4'(quad[1]);
-  endfunction
-
   // A sum of eight +1/-1 terms is twice the count of +1 terms less eight
   function automatic logic signed [STEP_BITS-1:0] sign_sum(logic [SYMBOLS-1:0] agree);
     return {count_ones(agree), 1'b0} - STEP_BITS'(SYMBOLS);
