@@ -34,6 +34,13 @@ NOISE = 1
 # Seeds of a further draw
 DRAW_STRIDE = 1000
 
+# Chance that a sample of a sparse loss leaves its constant. At 1 in 32 about a
+# fifth of the lost words hold a far sample, which makes them active while
+# their other seven samples sit on the constant; at 1 in 64 only one word in
+# eight would adapt.
+SPARSE_CHANCE = 1 / 32
+SPARSE_DISTANCE = 16
+
 # Reset position of floating tap 1. A reflection there puts both taps on one
 # position, where they take equal steps and cancel it only in steps of two,
 # so the sweep draws its reflections elsewhere.
@@ -43,8 +50,11 @@ SHARED_POSITION = 32 + 8
 # -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
-Recovery = namedtuple('Recovery', 'name seed mu_thr words low high loss signs',
-                      defaults=(False,))
+# Lost samples by kind: noise draws them from low to high, a wave swings from
+# low to high over period symbols, and sparse holds them at low, with samples
+# SPARSE_DISTANCE or more away from it at SPARSE_CHANCE
+Recovery = namedtuple('Recovery', 'name seed mu_thr words low high loss signs kind period',
+                      defaults=(False, 'noise', 0))
 
 RECOVERY_CASES = [
     Recovery('burst',           911, 2,   512,  -40,   40, False),
@@ -65,6 +75,12 @@ RECOVERY_CASES = [
     Recovery('los_p40_mu3',     913, 3, 13649,   40,   40, True),
     Recovery('los_near40',      913, 2, 13649,   38,   42, True),
     Recovery('los_near_m40_mu3', 913, 3, 13649, -42,  -38, True),
+    Recovery('los_wave_m32',    1913, 2, 13649, -132,  68, True, True, 'wave', 256),
+    Recovery('los_wave_p32',    1913, 2, 13649,  -68, 132, True, True, 'wave', 256),
+    Recovery('los_wave_m32_mu3', 1913, 3, 13649, -132, 68, True, True, 'wave', 256),
+    Recovery('los_wave_p32_mu3', 1913, 3, 13649, -68, 132, True, True, 'wave', 256),
+    Recovery('los_sparse_p40',  1913, 2, 13649,   40,   40, True, True, 'sparse'),
+    Recovery('los_sparse_m40_mu3', 1913, 3, 13649, -40, -40, True, True, 'sparse'),
 ]
 NAMES = [spec.name for spec in RECOVERY_CASES]
 
@@ -84,6 +100,26 @@ def lane_samples(symbols, noise, position, signs=(1, 1)):
         x += signs[1] * delayed(position)
     assert x.min() >= -128 and x.max() <= 127
     return x.reshape(-1, vm.SYMBOLS)
+
+
+def lost_samples(spec, disturbance, shape):
+    """Samples of one lane while the signal is lost, one row per word."""
+    if spec.kind == 'noise':
+        return disturbance.integers(spec.low, spec.high + 1, size=shape)
+
+    if spec.kind == 'wave':
+        phase = disturbance.integers(0, 256)
+        n = np.arange(shape[0] * shape[1]).reshape(shape)
+        center = (spec.low + spec.high) / 2
+        amplitude = (spec.high - spec.low) / 2
+        x = np.round(center + amplitude * np.sin(2 * np.pi * (n + phase) / spec.period))
+        return np.clip(x, -128, 127).astype(np.int64)
+
+    assert spec.kind == 'sparse', spec.kind
+    far = np.array([v for v in range(-128, 128) if abs(v - spec.low) >= SPARSE_DISTANCE])
+    away = disturbance.random(shape) < SPARSE_CHANCE
+    values = far[disturbance.integers(0, far.size, size=shape)]
+    return np.where(away, values, spec.low)
 
 
 def build_case(spec, draw, window_words=CHECK_WORDS, disturbed=True):
@@ -137,8 +173,7 @@ def build_case(spec, draw, window_words=CHECK_WORDS, disturbed=True):
             if not disturbed:
                 continue
             disturbance = np.random.default_rng([seed, l, 11])
-            samples[l, lost] = disturbance.integers(spec.low, spec.high + 1,
-                                                    size=samples[l, lost].shape)
+            samples[l, lost] = lost_samples(spec, disturbance, samples[l, lost].shape)
     case.shapers.append(channel)
 
     case.require = ['valid_words', 'fec_symbols'] + (['forced_words'] if spec.loss else [])

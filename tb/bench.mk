@@ -158,15 +158,19 @@ bench-landing: $(LANDING_BIN)
 # ============================================================================
 # Recovery runs
 # ============================================================================
-# Threshold recovery after a noise burst or a loss of signal. A case runs to
-# 56,000 cycles, so the vectors are generated into the build folder on every
-# run, and the runs stay out of BENCH_RUNS and the sign-off, whose netlist
-# simulations would take too long. RECOVERY_DRAW picks another set of seeds.
+# Threshold recovery after a noise burst or a loss of signal, whose samples are
+# noise, a constant, a sine wave, or a constant with sparse samples 16 or more
+# away. A case runs to 56,000 cycles, so the vectors are generated into the
+# build folder on every run, and the runs stay out of BENCH_RUNS and the
+# sign-off, whose netlist simulations would take too long. RECOVERY_DRAW picks
+# another set of seeds.
 RECOVERY_DIR   := $(BENCH_DIR)/recovery
 RECOVERY_CASES := $(RECOVERY_DIR)/cases
 RECOVERY_TESTS := burst burst_mu3 los_noise los_stuck los60 los60_mu3 los100 los100_mu3 \
                   los60_long los60_long_mu3 los100_long los100_long_mu3 los_m40 los_p40 \
-                  los_m40_mu3 los_p40_mu3 los_near40 los_near_m40_mu3
+                  los_m40_mu3 los_p40_mu3 los_near40 los_near_m40_mu3 \
+                  los_wave_m32 los_wave_p32 los_wave_m32_mu3 los_wave_p32_mu3 \
+                  los_sparse_p40 los_sparse_m40_mu3
 RECOVERY_DRAW  ?= 0
 
 .PHONY: bench-recovery
@@ -184,6 +188,25 @@ bench-recovery: $(BENCH_BIN)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "bench-recovery: $$failed failures"; exit 1; fi; \
 	echo "bench-recovery: all runs passed"
+
+# ============================================================================
+# Recovery window
+# ============================================================================
+# The model alone on the wave cases with a check window of 15,000 words, so
+# that it covers words 15,000 to 29,999 after the return. A wave can leave a
+# lane wrong until some 19,000 words after the return, past the 1,000-word
+# window of bench-recovery. It stays out of the sign-off and CI.
+RECOVERY_WINDOW_TESTS := los_wave_m32 los_wave_p32 los_wave_m32_mu3 los_wave_p32_mu3
+RECOVERY_WINDOW_WORDS := 15000
+
+.PHONY: recovery-window
+
+recovery-window:
+	@mkdir -p $(RECOVERY_DIR)
+	@$(PYTHON) model/gen_recovery.py --draw $(RECOVERY_DRAW) --no-write --jobs 4 \
+	  --window $(RECOVERY_WINDOW_WORDS) $(RECOVERY_CASES) $(RECOVERY_WINDOW_TESTS) \
+	  2>&1 | tee $(RECOVERY_DIR)/window.log; \
+	exit $${PIPESTATUS[0]}
 
 # ============================================================================
 # Recovery sweep

@@ -2028,7 +2028,9 @@ module veranda_dfe_tb;
       // Recovery cases, generated at run time into the folder given by +cases
       "burst", "burst_mu3", "los_noise", "los_stuck", "los60", "los60_mu3", "los100",
       "los100_mu3", "los60_long", "los60_long_mu3", "los100_long", "los100_long_mu3",
-      "los_m40", "los_p40", "los_m40_mu3", "los_p40_mu3", "los_near40", "los_near_m40_mu3": begin
+      "los_m40", "los_p40", "los_m40_mu3", "los_p40_mu3", "los_near40", "los_near_m40_mu3",
+      "los_wave_m32", "los_wave_p32", "los_wave_m32_mu3", "los_wave_p32_mu3", "los_sparse_p40",
+      "los_sparse_m40_mu3": begin
         test_vectors(test_name);
       end
       "ahb", "unmapped", "cdc": begin
