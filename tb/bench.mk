@@ -211,12 +211,21 @@ recovery-window:
 # ============================================================================
 # Recovery sweep
 # ============================================================================
-# The model alone over disturbance ranges from +-20 to full scale in steps of
-# 5, losses of 13,649 and 30,000 words and bursts of 512 and 2,048 words, and
-# over losses of 512 to 30,000 words held at a constant, within 2 of it or
-# within 8 of it, with three draws each, on the channel of the recovery runs,
-# where the model is bit-exact with the RTL. It stays out of the sign-off and
-# CI. RECOVERY_SWEEP_PART=noise, constant or mixed runs one part.
+# The model alone, with three draws each, on the channel of the recovery runs,
+# where the model is bit-exact with the RTL, over
+#   noise     disturbance ranges from +-20 to full scale in steps of 5,
+#             losses of 13,649 and 30,000 words and bursts of 512 and 2,048
+#             words
+#   constant  losses of 512 to 30,000 words held at a constant, within 2 of
+#             it or within 8 of it
+#   wave      losses of 512 to 30,000 words holding a sine wave centered at
+#             -64 to 64, in six shapes of amplitude 40 to 127 and period 128
+#             to 512 symbols, checked over words 15,000 to 29,999 after the
+#             return
+#   sparse    losses of 512 to 30,000 words held at a constant, with one
+#             sample in 32 drawn 16 or more away from it
+# It stays out of the sign-off and CI. RECOVERY_SWEEP_PART=noise, constant,
+# mixed, wave or sparse runs one part.
 RECOVERY_SWEEP_JOBS ?= 12
 RECOVERY_SWEEP_PART ?= all
 
