@@ -701,7 +701,8 @@ EXTREME_LANES = [
     'targets 2, 5 and 7 out of order, step shifts 0',
     'tap 1 at -64, positive samples, target step shift 7, later tap 1 at 0, floating taps at '
     '-32 and samples at 111 and 127',
-    'rel_shift 7, step shifts 0, limits 0 and 0, later tap limit 127 and inactive words',
+    'rel_shift 7, step shifts 0, limits 0 and 0, later tap limit 127, inactive words, then '
+    'words with two and with three steps of 16',
     'post-cursor 0.9, step shifts 7, limits 7 and 127, later 7 and 0',
     'tap 1 from -64 under adaptation, step shift 7, rel_shift 0',
 ]
@@ -809,6 +810,35 @@ def comparison_gaps(outcomes):
     return missing, fewest
 
 
+STEP_WORDS = 128
+
+
+def step_words(rng, words, jumps):
+    """Words whose seven neighbouring steps hold exactly `jumps` steps of 16 and at
+    least one of 15, the others smaller, and a sample 16 or more from the first.
+    """
+    samples = np.zeros((words, vm.SYMBOLS), dtype=np.int64)
+    w = 0
+    while w < words:
+        order = rng.permutation(vm.SYMBOLS - 1)
+        steps = rng.integers(-14, 15, size=vm.SYMBOLS - 1)
+        steps[order[:jumps]] = 16 * rng.choice([-1, 1], size=jumps)
+        fifteens = int(rng.integers(1, vm.SYMBOLS - jumps))
+        steps[order[jumps:jumps + fifteens]] = 15 * rng.choice([-1, 1], size=fifteens)
+        word = int(rng.integers(-64, 65)) + np.concatenate(([0], np.cumsum(steps)))
+        if word.min() < -128 or word.max() > 127 or np.abs(word - word[0]).max() < 16:
+            continue
+        samples[w] = word
+        w += 1
+
+    # Step and spread counts, independent of the model
+    step = np.abs(np.diff(samples, axis=1))
+    assert ((step == 16).sum(axis=1) == jumps).all() and (step > 16).sum() == 0
+    assert ((step == 15).sum(axis=1) >= 1).all()
+    assert (np.abs(samples - samples[:, :1]).max(axis=1) >= 16).all()
+    return samples
+
+
 def case_extremes():
     case = Case('extremes', 303, 'saturation, accumulator limits and register extremes')
     for l in range(vm.LANES):
@@ -837,12 +867,21 @@ def case_extremes():
         samples[5, second] = 40
         samples[5, second[0::2], 1] = 55
         samples[5, second[1::2], 1] = 25
+
+        # Lane 5's third and fourth segments, two and then three steps of 16
+        rng = np.random.default_rng([case.seed, 105])
+        for mark, jumps in (('third', 2), ('fourth', 3)):
+            start = tl.marks[mark]
+            assert valid[start:start + STEP_WORDS].all()
+            samples[5, start:start + STEP_WORDS] = step_words(rng, STEP_WORDS, jumps)
     case.shapers.append(full_scale)
 
-    # Lane 5's accumulators, read before and after the second segment
+    # Lane 5's accumulators, read around its second, third and fourth segments
     held = [vm.REG_TAP1, vm.REG_FTAP, vm.REG_FTAP + 1] + [vm.REG_LVL + k for k in range(vm.TARGETS)]
     held_before = [read(lane_addr(5, index)) for index in held]
     held_after = [read(lane_addr(5, index)) for index in held]
+    two_after = [read(lane_addr(5, index)) for index in held]
+    three_after = [read(lane_addr(5, index)) for index in held]
 
     # Targets that give the full-scale samples positive errors against the
     # picked decisions' signs, so that the floating taps run past their limits
@@ -901,6 +940,14 @@ def case_extremes():
     tl.ahb([read(lane_addr(4, vm.REG_LVL + k), 0x7FFF) for k in range(vm.TARGETS)]
            + held_after)
 
+    # Lane 5's step-count segments, each read back after it
+    tl.mark('third')
+    tl.traffic(STEP_WORDS)
+    tl.ahb(two_after)
+    tl.mark('fourth')
+    tl.traffic(STEP_WORDS)
+    tl.ahb(three_after)
+
     # Slicer coverage, thresholds in order and then reversed
     tl.idle(DRAIN)
     tl.core_reset(traffic=False)
@@ -953,6 +1000,15 @@ def case_extremes():
         'seven samples at 40 and one 15 above or below them in every word, so no word is '
         'active, and its taps and targets are read before and after it and must not '
         'change.',
+        f'A third and a fourth segment of {STEP_WORDS} words follow, with the other lanes '
+        'as in the second. Every word of lane 5 in them has a sample 16 or more from its '
+        'first. In the third, exactly two of its seven neighbouring steps are 16 either '
+        'way, at least one other is 15 and the rest are smaller, so no word is active, '
+        'and the taps and targets read after it must equal those read before it. In the '
+        'fourth, exactly three steps are 16, at least one is 15 and the rest are smaller, '
+        'so every word is active, and every target and at least one tap must change. A '
+        'limit of 15 or 17 on the step, or of 2 or 4 on their count, changes the values '
+        'read.',
         'A core reset then returns every lane to its reset values, and two segments of '
         f'{COVER_WORDS} words exercise the speculative slicer with adaptation off and the '
         'floating taps at 0. In the first, tap 1 is written to a small value that keeps '
@@ -986,6 +1042,13 @@ def case_extremes():
         after = [op.data for op in held_after]
         assert before == after, f'extremes: lane 5 adapted on inactive words, {before} {after}'
         assert after != [0] * len(held) and len(set(after[3:])) == vm.TARGETS
+
+        # Two steps of 16 keep lane 5 still, three move it
+        two = [op.data for op in two_after]
+        three = [op.data for op in three_after]
+        assert two == after, f'extremes: lane 5 adapted on words with two steps, {after} {two}'
+        assert all(a != b for a, b in zip(two[3:], three[3:])) and two[:3] != three[:3], \
+            f'extremes: lane 5 held on words with three steps, {two} {three}'
     case.checks.append(limits)
 
     def comparisons(case, counters):
