@@ -62,6 +62,16 @@ foreach bterm [$block getBTerms] {
 note [format "%-23s %d inputs whose only load was a buffer" "port buffers added" $port_buffers]
 global_connect
 
+# Repair sized these BUFx2 up to BUFx6f and BUFx12f SLVT, which gave cfg_in[17]
+# 2.43 fF at the pin. They are kept as inserted, so repair can only buffer
+# behind them. global_connect passes over kept cells, so they are marked once
+# connected.
+foreach inst [$block getInsts] {
+    if {[string match port_input* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # A select net of 93 loads over 26 um left its far pins at 330 ps once
 # routed, over the kit's 320 ps limit at FF, so repair splits wide nets.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
