@@ -81,32 +81,25 @@ lane_IMAGE_WIDTH   := 800
 # The top budgets 250 to 265 ps from the tile pin to its flops at SS, and the
 # requirement allows 250 to 330. An RVT tree came out at 279 ps, so the tree
 # is built of LVT buffers. The tree's own skew is about as wide as the window,
-# so buffers at the root bring the earliest flop to 252 ps, and the last one
-# is chosen among the listed sizes and flavours for the earliest latest flop.
+# so buffers at the root bring the earliest flop near 252 ps, and the last two
+# are chosen among the listed sizes for the earliest latest flop. The eco
+# stage then sets their flavours on the extracted tile (ECO_CLOCK_INSERTION).
 lane_MODE_SDC         := constraints/dfe_lane.sdc
 lane_CLOCK_WIRE_LAYER := M5
 lane_CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
 lane_CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 lane_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-lane_CTS_DELAY_CHOICES := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
-                          BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+# Every root delay buffer stays LVT here, so that the eco stage can move each
+# one either way: to RVT for 5 to 7 ps more, or to SLVT for 3 to 4 ps less.
+lane_CTS_DELAY_CHOICES := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 lane_CTS_INSERTION    := 250 265
 # The views, at a 20 ps clock slew, read the earliest flop earlier than the
-# placement estimate of the same tree. Part of it is the estimate of the
-# tree's wires. The rest came from the route stage's setup repair, which
-# swapped RVT root delay buffers to LVT, by a varying amount: the offset read
-# 26.4 ps in release 1.1's tile, 20.8 ps in release 2.4's (two buffers
-# swapped) and 13.3 ps in revision G's first layout (one), whose latest flop
-# then sat 292.5 ps behind the pin and 609.1 ps behind the root, over the
-# requirement of 600 ps. The root delay buffers are therefore kept from later
-# repair (cts.tcl), which leaves the wires' part: 16.5 ps in a trial on
-# release 1.1's placed tile with LVT root buffers, and less than 13.3 ps in
-# revision G's first layout, whose swap made the tree earlier. The search's
-# pairs of sizes step by a few picoseconds: revision G's tile came to 271.0
-# ps against a floor of 266 ps. The offset of 14 ps puts the earliest flop at
-# about 250 to 263 ps, which with the tree's skew of up to 25 ps keeps the
-# root to any flop near 600 ps.
-lane_CTS_EXTRACTION_OFFSET := 14
+# placement estimate of the same tree, by 7.2 to 16.9 ps over the last two
+# layouts with the root delay buffers kept. No fixed offset lands the tree
+# in its window of about 9 ps, so the offset only centres the tree within
+# the eco stage's reach: 9 ps puts the earliest flop at about 244 to 258 ps
+# before the eco stage moves it.
+lane_CTS_EXTRACTION_OFFSET := 9
 # CI sets this to 0 to keep the root delay buffers as first placed
 lane_CTS_DELAY_SEARCH := 1
 
