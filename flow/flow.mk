@@ -85,7 +85,7 @@ flow_keys_cts       := $(flow_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_
 flow_keys_route     := $(flow_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT \
                        IMAGE_WIDTH
 flow_keys_eco       := $(flow_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT ECO_SETUP_TARGET \
-                       ECO_HOLD_TARGET ECO_HOLD_SETUP_ROOM
+                       ECO_HOLD_TARGET ECO_HOLD_SETUP_ROOM ECO_CLOCK_INSERTION VIEW_CLOCK_SLEW
 flow_keys_finish    := $(flow_keys_built) FILL_CELLS
 flow_keys_views     := $(flow_keys_built) VIEW_CORNERS FILL_CELLS VIEW_INPUT_SLEW VIEW_CLOCK_SLEW \
                        VIEW_INPUT_SLEW_LIMIT VIEW_CLOCK_SLEW_LIMIT
@@ -110,7 +110,7 @@ flow_files_spares   := flow/scripts/common.tcl flow/scripts/scan_stitch.py
 flow_files_built    := flow/scripts/common.tcl flow/scripts/measure.tcl
 flow_files_cts      := $(flow_files_built) flow/scripts/cts_shift.tcl
 flow_files_route    := $(flow_files_built) flow/scripts/picture.tcl
-flow_files_eco      := $(flow_files_built) flow/scripts/extract.tcl
+flow_files_eco      := $(flow_files_built) flow/scripts/extract.tcl flow/scripts/eco_clock.tcl
 flow_files_finish   := $(flow_files_built) flow/scripts/stream.py
 flow_files_views    := $(flow_files_built) flow/scripts/view_corner.tcl tools/view_liberty.py
 

@@ -133,6 +133,13 @@ lane_ECO_SETUP_TARGET := 10
 # FF) to slower flavours, where setup through the cell keeps the room.
 lane_ECO_HOLD_TARGET     := 5
 lane_ECO_HOLD_SETUP_ROOM := 40
+# Before the swaps, the eco stage gives each root delay buffer the flavour
+# that puts the earliest flop at SS at least the first figure (ps) after the
+# rx_clk pin with the latest as early as it can be, and stops if the latest
+# exceeds the second. The top's tree reaches the tile pins up to 316.6 ps
+# after its root, and every flop must lie within 600 ps of it. Timing is
+# read as the views read it, at VIEW_CLOCK_SLEW and without port drivers.
+lane_ECO_CLOCK_INSERTION := 252 283
 lane_FILL_CELLS       := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
                          FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 lane_VIEW_CORNERS     := SS TT FF

@@ -11,6 +11,39 @@ exec env EXTRACT_DB=$::env(STAGE_INPUT) EXTRACT_SPEF=$spef \
     openroad -no_splash -no_init -exit flow/scripts/extract.tcl >& $build/logs/5_eco_extract.log
 exec python3 tools/check_log.py $build/logs/5_eco_extract.log
 
+# =============================================================================
+# Root delay flavours
+# =============================================================================
+# A level that sets ECO_CLOCK_INSERTION has its root delay buffers' flavours
+# chosen on the extracted database, in a session that times the tree as the
+# views do. The swaps and threshold passes below then start from its output.
+if {[info exists ::env(ECO_CLOCK_INSERTION)] && $::env(ECO_CLOCK_INSERTION) ne ""} {
+    set clock_db $build/5_eco_clock.odb
+    set clock_log $build/logs/5_eco_clock.log
+    set clock_report $build/reports/5_eco_clock.rpt
+    file delete -force $clock_db $clock_report
+    set status [catch {
+        exec env STAGE_INPUT=$::env(STAGE_INPUT) STAGE_OUTPUT=$clock_db STAGE_REPORT=$clock_report \
+            STAGE_SPEF=$spef CORNERS=SS \
+            openroad -no_splash -no_init -threads $::env(FLOW_THREADS) -exit flow/scripts/eco_clock.tcl \
+            >& $clock_log
+    } message]
+    if {[file exists $clock_report]} {
+        set handle [open $clock_report]
+        puts -nonewline $report_file [read $handle]
+        close $handle
+        flush $report_file
+    }
+    if {$status} {
+        error "root delay flavours failed, see $clock_log: $message"
+    }
+    exec python3 tools/check_log.py $clock_log
+    if {![file exists $clock_db]} {
+        error "root delay flavours wrote no database"
+    }
+    set ::env(STAGE_INPUT) $clock_db
+}
+
 read_clocked_stage $spef
 check_constraints
 note_timing "extracted"
@@ -29,6 +62,7 @@ set fast [sta::find_scene FF]
 # swaps cells on the paths below ECO_SETUP_TARGET at SS to a faster flavour
 # of the same footprint, until the worst path reaches it. A swap moves no
 # pin and needs no new routing, and each net keeps its extracted parasitics.
+# Kept cells, the port and root delay buffers among them, keep their masters.
 # Hold repair after the tree places the kit's delay cells (HB*xp67), which
 # DONT_USE keeps from every other step. A placed delay cell may still take
 # another flavour of itself.
@@ -180,6 +214,7 @@ for {set pass 0} {$pass < 40 && [slack_value $slow max] < $target} {incr pass} {
             if {$db_inst eq "NULL"} {
                 error "no database instance $name"
             }
+            if {[$db_inst isDoNotTouch]} continue
             set faster [faster_master [[$db_inst getMaster] getName]]
             if {$faster eq "NULL"} continue
             if {[string match *_ASAP7_75t_SL [$faster getName]] && $slvt_room <= 0} continue
@@ -248,7 +283,7 @@ for {set pass 0} {$pass < 5 && [sta::max_slew_violation_count]} {incr pass} {
         }
         set net [[$inst findITerm $pin] getNet]
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [spare_cell [[$driver getInst] getName]]} continue
+        if {$driver eq "NULL" || [spare_cell [[$driver getInst] getName]] || [[$driver getInst] isDoNotTouch]} continue
         set faster [faster_master [[[$driver getInst] getMaster] getName]]
         if {$faster eq "NULL"} continue
         if {[string match *_ASAP7_75t_SL [$faster getName]] && $slvt_room <= 0} continue
