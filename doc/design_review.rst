@@ -558,7 +558,7 @@ G4    low       The activity condition adds seven flops     The frozen outline h
 G5    high      ``buffer_ports`` passes over an input       The placement stage gives each such input a      ``release-12``: the top's
                 whose only load is a buffer. Synthesis      BUFx2 at its pin, and setup repair runs with     electrical check failed on
                 gave ``cfg_in[16]`` and ``cfg_in[17]``      ``-skip_buffer_removal`` so that port buffers    13 pins, and
-                such buffers, repair sized them up to       stay.                                            ``check-view-match`` on
+                such buffers, repair sized them up to       stay. They keep their size (H5).                 ``check-view-match`` on
                 BUFx12f and placement put them away from                                                     ``cfg_in[17]`` (12.2 ps).
                 the pins, so each pin drove about 2.4 fF                                                     ``revg-tile-b`` at
                 of wire, and the previous tile's output                                                      ``37cbda5``: both inputs
@@ -566,15 +566,13 @@ G5    high      ``buffer_ports`` passes over an input       The placement stage 
                 at the top, against the views' 50 ps.                                                        pin, over 0.1 fF, but repair
                                                                                                              sized them up to BUFx6f and
                                                                                                              BUFx12f, and the view gives
-                                                                                                             ``cfg_in[17]`` 2.43 fF; the
-                                                                                                             top has not been laid out on
-                                                                                                             it.
-G6    high      The tile's root delay stage is sized until  Not mended. The root delay buffers are now kept  ``release-12``:
-                the placement estimate of the earliest      once chosen (14 ps offset), which removes the    ``check-clocks`` failed at
-                flop reaches 252 ps plus a fixed offset,    swaps, but two layouts still differed by 9.7     609.1 ps. ``revg-tile-b``:
-                but the views read the tree 7.2 to 26.4 ps  ps, more than the 9 ps window. The flavours of   flops 259.8 to 284.3 ps from
-                earlier than the estimate, partly because   the kept buffers, which share their footprint,   the pin, about 601 ps from
-                later repair swapped root buffers to LVT.   are to be chosen on the routed tile instead.     the root with a top tree of
+                                                                                                             ``cfg_in[17]`` 2.43 fF.
+G6    high      The tile's root delay stage is sized until  The root delay buffers are kept once chosen,     ``release-12``:
+                the placement estimate of the earliest      which removes the swaps, and their flavours are  ``check-clocks`` failed at
+                flop reaches 252 ps plus a fixed offset,    set on the extracted tile (H4).                  609.1 ps. ``revg-tile-b``:
+                but the views read the tree 7.2 to 26.4 ps                                                   flops 259.8 to 284.3 ps from
+                earlier than the estimate, partly because                                                    the pin, about 601 ps from
+                later repair swapped root buffers to LVT.                                                    the root with a top tree of
                 With 13.3 ps the latest tile flop sat                                                        316.4 ps.
                 609.1 ps behind the top's root, over the
                 requirement of 600 ps.
@@ -608,3 +606,52 @@ Both single errors are of the kind that the recovery channel makes without
 any disturbance (section 11.1), and they stay listed as misses in the
 README, as does the lane of seed 20684, which was wrong before the loss
 under either rule.
+
+13 Review of revision H
+=======================
+
+Revision H widens the activity rule of section 12 so that a loss of signal
+of any slowly varying content leaves the coefficients where the clean
+signal put them (specification, section 2.4), and mends the two faults of
+the tile's flow that ``release-12`` met. Its cases are numbered H1 to H5
+within this section.
+
+====  ========  ==========================================  ===============================================  ============================
+id    severity  failing case                                fix                                              test or run
+====  ========  ==========================================  ===============================================  ============================
+H1    high      A loss of signal read as a slow wave        A word adapts only when, besides the spread of   ``make bench-recovery``,
+                (``c + 100 sin(2 pi (n + phi) / 256)``)     16, at least three of its seven neighbouring     cases ``los_wave_m32``,
+                moves by up to 17 within a word, so about   pairs of samples differ by 16 or more. F1        ``los_wave_p32`` and their
+                a quarter of its words pass revision G's    counts the steps beside the spread, and the      ``_mu3`` forms (seed 1913):
+                rule. Its decisions follow the wave, the    flops of section 12 carry the result. Clean      revision G's model fails
+                error signs correlate with the earlier      traffic fails the count in about 0.047% of       three of them; here all
+                decisions, and tap 1 and the floating taps  words, and symmetrically in the levels. The      pass. ``make
+                drift. At seed 1913 with the wave centred   rule reads only the samples, so it needs no      recovery-window`` checks
+                at -32, lane 7 returned with its floating   firmware action, and ``LANEERASE`` still         words 15,000 to 29,999.
+                taps at -2 and -3 and decided 11,097 of     only marks erasures.                             Model test
+                120,000 symbols wrong in words 15,000 to                                                     ``test_active_words``.
+                29,999 after the return.                                                                     ``make recovery-sweep``,
+                                                                                                             part ``wave``.
+H2    medium    A held value with sparse samples 16 or      A single sample off a held value makes two       ``los_sparse_p40``,
+                more away makes every word with such a      steps, so such words stay inactive under H1's    ``los_sparse_m40_mu3``;
+                sample active under revision G's rule.      count.                                           ``make recovery-sweep``,
+                                                                                                             part ``sparse``.
+H3    medium    No vector case held words at the limits of  ``extremes``: lane 5 takes 128 words with        ``make bench``: RTL copies
+                the step count, so a count or step limit    exactly two steps of 16 (inactive) and then 128  with 2 or 4 steps, or with
+                off by one would pass the bench.            with exactly three (active), each word also      a step of 15 or 17, fail
+                                                            holding a step of 15; its eleven coefficients    ``extremes``, and model
+                                                            are read after each segment, and the generator   copies with the same limits
+                                                            requires them held and then moved.               stop the generator.
+H4    high      G6: the tile's root delay buffers were      The tree stage chooses them among LVT sizes      Tile run at ``a21d6f3``'s
+                chosen on the placement estimate, which     with a 9 ps offset, and the eco stage then       flow (``revh-tile``):
+                differed from extraction by 7.2 to 16.9     times the extracted tile as the views do and     flops 253.0 to 275.6 ps
+                ps, more than the window of about 9 ps      gives each buffer the R, L or SL flavour of its  from the pin in the SS
+                between the 250 ps floor and 600 ps from    footprint that keeps the earliest flop at 252    view. ``check-timing`` of
+                the top's root.                             ps or later with the latest earliest. It stops   the release run.
+                                                            with an error when no choice reaches the floor
+                                                            or the latest flop passes 283 ps.
+H5    high      G5: repair sized the port buffers of        The port buffers are kept at BUFx2 once          ``revh-tile``: 0.63 and
+                ``cfg_in[16]`` and ``cfg_in[17]`` up to     inserted, so repair can only buffer behind       0.61 fF at SS in the view.
+                BUFx6f and BUFx12f, 2.43 fF at the pin      them.                                            The top's electrical check
+                against 1.07 fF in release 2.4.                                                              of the release run.
+====  ========  ==========================================  ===============================================  ============================
