@@ -85,7 +85,8 @@ flow_keys_cts       := $(flow_keys_built) CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_
 flow_keys_route     := $(flow_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_MARKER_LIMIT \
                        IMAGE_WIDTH
 flow_keys_eco       := $(flow_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT ECO_SETUP_TARGET \
-                       ECO_HOLD_TARGET ECO_HOLD_SETUP_ROOM ECO_CLOCK_INSERTION VIEW_CLOCK_SLEW
+                       ECO_HOLD_TARGET ECO_HOLD_SETUP_ROOM ECO_CLOCK_INSERTION ECO_CLOCK_TRIES \
+                       ECO_CLOCK_SWAPS VIEW_CLOCK_SLEW
 flow_keys_finish    := $(flow_keys_built) FILL_CELLS
 flow_keys_views     := $(flow_keys_built) VIEW_CORNERS FILL_CELLS VIEW_INPUT_SLEW VIEW_CLOCK_SLEW \
                        VIEW_INPUT_SLEW_LIMIT VIEW_CLOCK_SLEW_LIMIT

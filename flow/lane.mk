@@ -141,6 +141,12 @@ lane_ECO_HOLD_SETUP_ROOM := 40
 # after its root, and every flop must lie within 600 ps of it. Timing is
 # read as the views read it, at VIEW_CLOCK_SLEW and without port drivers.
 lane_ECO_CLOCK_INSERTION := 252 283
+# Where no combination of the root buffers' flavours fits, the nearest ones
+# are tried in turn with flavour swaps on their branches, up to this many
+# combinations and this many swaps each. In one layout at twelve threads no
+# combination fitted, the nearest lying 0.9 ps short of the floor.
+lane_ECO_CLOCK_TRIES  := 4
+lane_ECO_CLOCK_SWAPS  := 60
 lane_FILL_CELLS       := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
                          FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 lane_VIEW_CORNERS     := SS TT FF

@@ -1592,6 +1592,12 @@ def case_regs(float_taps):
     block += [write(vm.LANE_ERASE_ADDR, upper | 0xFF5A), read(vm.LANE_ERASE_ADDR, 0x5A)]
     unused = [vm.REG_FTAP + float_taps, vm.REG_FPOS + float_taps, 31, 40, 63]
     unused += [vm.REG_FTAP + 5, vm.REG_FPOS + 5]
+    # With six floating taps, FTAP0 + 6 is FPOS0, FPOS0 + 6 is INFO, and FTAP5
+    # and FPOS5 are registers, so these four are left out
+    unused = [index for index in unused
+              if not (vm.REG_FTAP <= index < vm.REG_FTAP + float_taps
+                      or vm.REG_FPOS <= index < vm.REG_FPOS + float_taps
+                      or index == vm.REG_INFO)]
     for l, index in zip((0, 7, 3, 4, 6, 1, 2), unused):
         block += [write(lane_addr(l, index), 0x1234), read(lane_addr(l, index), 0)]
     tl.ahb(block)
@@ -2066,10 +2072,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('cases', nargs='*', help='cases to build (default: all)')
     parser.add_argument('--no-write', action='store_true', help='run the model only')
+    parser.add_argument('--float-taps', type=int, default=None,
+                        help="floating taps, 2 to 6 (default: the package's)")
+    parser.add_argument('--out', default=None,
+                        help='folder for the cases (default: tests/cases); '
+                             'with --float-taps, cases must be named')
     args = parser.parse_args()
 
     started = time.time()
     float_taps = float_taps_from_package()
+    if args.float_taps is not None:
+        if not 2 <= args.float_taps <= 6:
+            raise SystemExit(f'--float-taps {args.float_taps}: FLOAT_TAPS is 2 to 6')
+        if args.out is None or not args.cases:
+            raise SystemExit('--float-taps needs --out and named cases, '
+                             'so that tests/cases keeps the package\'s count')
+        float_taps = args.float_taps
+    out = CASES_DIR if args.out is None else Path(args.out)
     cases = build_cases(float_taps)
     names = [case.name for case in cases]
     for name in args.cases:
@@ -2095,7 +2114,7 @@ def main():
             'burst_flags': counters['burst_flags'],
             'counters': counters,
         }
-        size = 0 if args.no_write else case.write_files()
+        size = 0 if args.no_write else case.write_files(out)
         total_cycles += len(case.stim)
         total_size += size
         print(f'{case.name:9s} cycles {len(case.stim):6d}  ops {len(case.tl.ops):4d}  '
@@ -2106,7 +2125,7 @@ def main():
         print('          ' + ', '.join(f'{k} {v}' for k, v in counters.items()
                                        if k not in case.summary and v))
 
-    if not args.no_write and not args.cases:
+    if not args.no_write and not args.cases and args.out is None:
         write_readme(selected)
     print(f'total     cycles {total_cycles}  size {total_size / 1e6:.2f} MB  '
           f'{time.time() - started:.0f} s')

@@ -235,3 +235,40 @@ recovery-sweep:
 	@mkdir -p $(RECOVERY_DIR)
 	@$(PYTHON) model/recovery_sweep.py --jobs $(RECOVERY_SWEEP_JOBS) --part $(RECOVERY_SWEEP_PART) 2>&1 | tee $(RECOVERY_DIR)/sweep.log; \
 	exit $${PIPESTATUS[0]}
+
+# ============================================================================
+# Floating-tap counts
+# ============================================================================
+# FLOAT_TAPS may be set 2 to 6, and BENCH_RUNS run the package's count only.
+# Each other count gets a copy of the package with its value, a bench build
+# of its own, and the resets, adapt and regs cases written by the model at
+# that count: resets loads every floating tap with a random value, adapt
+# adapts all of them, and regs walks their registers. The bad input is the
+# first carry-save level's partial count with its remainder subtracted,
+# which equals the right count at 2 and 5 taps and drops partial sums at 3,
+# 4 and 6: at 6 taps the bench must fail with mismatches.
+TAPS_COUNTS := 3 4 5 6
+TAPS_TESTS  := resets adapt regs
+TAPS_DIR    := $(BENCH_DIR)/taps
+
+.PHONY: bench-taps bench-taps-bad-input
+
+bench-taps:
+	@failed=0; \
+	for count in $(TAPS_COUNTS); do \
+	  tb/run_taps.sh $$count $(TAPS_DIR)/$$count "$(TAPS_TESTS)" -- $(BENCH_SOURCES) || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "bench-taps: $$failed of $(words $(TAPS_COUNTS)) counts failed"; exit 1; fi; \
+	echo "bench-taps: all counts passed"
+
+bench-taps-bad-input:
+	@rm -rf $(TAPS_DIR)/bad_source; mkdir -p $(TAPS_DIR)/bad_source; \
+	bad=$(TAPS_DIR)/bad_source/float_taps.sv; \
+	sed 's|PARTIALS = 2 \* ((FLOAT_TAPS + 1) / 3) + (FLOAT_TAPS + 1) % 3|PARTIALS = 2 * ((FLOAT_TAPS + 1) / 3) - (FLOAT_TAPS + 1) % 3|' \
+	  rtl/lane/float_taps.sv > $$bad; \
+	if cmp -s rtl/lane/float_taps.sv $$bad; then echo "bench-taps-bad-input: the bad input was not written"; exit 1; fi; \
+	sources="$(patsubst rtl/lane/float_taps.sv,$(TAPS_DIR)/bad_source/float_taps.sv,$(BENCH_SOURCES))"; \
+	tb/run_taps.sh 6 $(TAPS_DIR)/bad "$(TAPS_TESTS)" -- $$sources | tee $(TAPS_DIR)/bad.log; \
+	if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "bench-taps-bad-input: the bad input passed"; exit 1; fi; \
+	if ! grep -q 'runs failed$$' $(TAPS_DIR)/bad.log; then echo "bench-taps-bad-input: it failed before any run"; exit 1; fi; \
+	echo "bench-taps-bad-input: the bad input failed, as it should"

@@ -10,8 +10,8 @@ cd "$(dirname "$0")/.."
 # =============================================================================
 # Thread counts are pinned, so that runs repeat and the groups below fit 15
 # cores: 10 for the tile flow, 4 for the function sign-off, and 1 for xstate,
-# the crossing test and the recovery runs, and then for the tile's early
-# sign-off. The top's early sign-off runs alone
+# the crossing test, the recovery runs and the tap counts, and then for the
+# tile's early sign-off. The top's early sign-off runs alone
 # at the end, one core for each mode and corner.
 flow_threads=10
 function_cores=4
@@ -27,7 +27,7 @@ step_limit=5400
 # Every step leaves its verdict, seconds and start in build/ci/steps, where
 # the tally reads it. A step that left nothing there has failed.
 steps=(model_test signoff_status vectors signoff_function xstate crossing_skew bench_recovery
-       lane_gplace lane_early lane_place lane_floorplan lane_cells lane_spares top_floorplan top_early)
+       bench_taps bench_taps_bad_input lane_gplace lane_early lane_place lane_floorplan lane_cells lane_spares top_floorplan top_early)
 
 rm -rf build/ci
 mkdir -p build/ci/steps
@@ -90,12 +90,16 @@ flow_group() {
 }
 
 # =============================================================================
-# Unknown state, fabric reset crossing and recovery runs
+# Unknown state, fabric reset crossing, recovery runs and tap counts
 # =============================================================================
+# The tap counts' bench builds take TAPS_JOBS=1 here, so that the group keeps
+# to its core.
 test_group() {
     step xstate make --no-print-directory xstate
     step crossing_skew make --no-print-directory crossing-skew
     step bench_recovery make --no-print-directory bench-recovery
+    step bench_taps make --no-print-directory bench-taps TAPS_JOBS=1
+    step bench_taps_bad_input make --no-print-directory bench-taps-bad-input TAPS_JOBS=1
 }
 
 # =============================================================================
