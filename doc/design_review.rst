@@ -655,3 +655,33 @@ H5    high      G5: repair sized the port buffers of        The port buffers are
                 BUFx6f and BUFx12f, 2.43 fF at the pin      them.                                            The top's electrical check
                 against 1.07 fF in release 2.4.                                                              of the release run.
 ====  ========  ==========================================  ===============================================  ============================
+
+14 Review of the flow stop and the floating-tap count
+=====================================================
+
+``make signoff`` at ``a77ee6e`` stopped in the tile's eco stage, at four and
+at twelve threads alike, and one mutant of the first carry-save level passed
+every test. Their cases are numbered I1 and I2 within this section.
+
+====  ========  ==========================================  ===============================================  ============================
+id    severity  failing case                                fix                                              test or run
+====  ========  ==========================================  ===============================================  ============================
+I1    high      H4's flavour search times nine              Where no combination fits, the nearest ones are  ``t4`` (``a77ee6e``, four
+                combinations of the two root delay          tried in turn with flavour swaps on single       threads): the stage stops.
+                buffers, whose steps of 4 to 8 ps can pass  branches: a buffer on the branch of a flop       ``eco_clock.tcl`` of
+                over the window that the tree's skew        under the floor takes a slower flavour, one on   ``738ed58`` on its extracted
+                leaves. At ``a77ee6e`` the flops read       the branch of a flop over the ceiling a faster   tile: SLVT and RVT roots and
+                251.1 to 277.5 ps with LVT on both, and     one, each swap timed and taken back if the       one leaf buffer RVT, 252.3
+                the nearest other choice 258.9 to 285.3     other end leaves its bound. The stage still      to 278.2 ps. The release run
+                ps, against 252 to 283 ps, so the stage     stops if nothing fits.                           ``rel32``.
+                stopped.
+I2    medium    The partial count of ``float_taps`` with    None in the RTL: at the package's two floating   ``make bench-taps``: the
+                its remainder subtracted equals the right   taps both forms give 2 partials, so no output    bench at 3, 4, 5 and 6 taps
+                one at 2 and 5 taps (2 and 4 partials) and  of that count can show it. The bench now also    with ``resets``, ``adapt``
+                drops partial sums at 3, 4 and 6 taps. The  runs at every other count that ``FLOAT_TAPS``    and ``regs`` written by the
+                sign-off bench runs the package's count of  allows.                                          model at that count passes;
+                2 only and overrides no parameter.                                                           ``make
+                                                                                                             bench-taps-bad-input`` fails
+                                                                                                             all three runs at 6 taps
+                                                                                                             with the mutant.
+====  ========  ==========================================  ===============================================  ============================

@@ -72,3 +72,6 @@ release-12-signoff,2026-12-28,dfe_lane,signoff,11.2,0.0,10.9,0,0,4692.6,38099,df
 release-12-signoff,2026-12-28,veranda_dfe,signoff,11.3,0.0,6.2,0,0,2409.3,16482,veranda_dfe SIGNOFF FAIL: electrical (13 tile pins cfg_in[16] and cfg_in[17] up to 99.8 ps against 50 ps); check-timing FAIL (view match 12.2 ps at cfg_in[17]; root to latest flop 609.1 ps); make signoff exit 2
 revg-tile-a,2026-12-28,dfe_lane,eco,25.3,0.0,9.9,0,,,,at a4beec8 from 10b0cd3's placement: root delay buffers kept; tree 271.0 ps at the estimate and 254.1 to 279.7 ps in the views; cfg_in[16] and cfg_in[17] still without port buffers
 revg-tile-b,2026-12-28,dfe_lane,eco,19.7,0.0,11.9,0,,4691.6,38099,at 37cbda5 fresh clone: two port buffers added at placement; tree 267.0 ps at the estimate and 259.8 to 284.3 ps in the views (about 601 ps from the top's root)
+revh-tile,2026-12-29,dfe_lane,eco,14.2,0.0,11.0,,,,,at a21d6f3: flavours of the root delay buffers set on the extracted tile; flops 253.0 to 275.6 ps from the pin in the SS view; cfg_in[16] and cfg_in[17] 0.630 and 0.614 fF; SLVT 0.2%
+rel30,2026-12-29,dfe_lane,eco,,,,,,,,at a77ee6e fresh clone twelve threads: stopped in the eco stage; flops 251.1 to 277.5 ps with LVT roots and no combination of root flavours within 252 to 283 ps; make signoff exit 2
+t4,2026-12-29,dfe_lane,eco,,,,,,,,at a77ee6e fresh clone four threads: same tile and same stop as rel30; eco_clock.tcl of 738ed58 on its extracted tile: SL and R roots and one leaf buffer RVT; 252.3 to 278.2 ps
