@@ -75,3 +75,4 @@ revg-tile-b,2026-12-28,dfe_lane,eco,19.7,0.0,11.9,0,,4691.6,38099,at 37cbda5 fre
 revh-tile,2026-12-29,dfe_lane,eco,14.2,0.0,11.0,,,,,at a21d6f3: flavours of the root delay buffers set on the extracted tile; flops 253.0 to 275.6 ps from the pin in the SS view; cfg_in[16] and cfg_in[17] 0.630 and 0.614 fF; SLVT 0.2%
 rel30,2026-12-29,dfe_lane,eco,,,,,,,,at a77ee6e fresh clone twelve threads: stopped in the eco stage; flops 251.1 to 277.5 ps with LVT roots and no combination of root flavours within 252 to 283 ps; make signoff exit 2
 t4,2026-12-29,dfe_lane,eco,,,,,,,,at a77ee6e fresh clone four threads: same tile and same stop as rel30; eco_clock.tcl of 738ed58 on its extracted tile: SL and R roots and one leaf buffer RVT; 252.3 to 278.2 ps
+rel32,2026-12-29,dfe_lane,signoff,11.9,0.0,11.2,,0,4748.5,,at 738ed58 fresh clone twelve threads: eco stage SL and R roots and one leaf buffer RVT; flops 252.3 to 278.2 ps; dfe_lane SIGNOFF PASS (27); top still routing at the end of the session
