@@ -161,5 +161,11 @@ took SL and R at the roots and ``clkbuf_leaf_49_coef_clk`` RVT, and put
 the flops at 252.3 to 278.2 ps from the pin. Setup at SS read -23.7 ps
 once extracted and +12.2 ps after 61 threshold swaps in 7 passes; hold
 +24.1 ps at SS and +11.7 ps at FF; SLVT 0.2%, hold buffers 1.04% of cell
-area. The top and the sign-off runs had not finished when this section was
-written.
+area. ``dfe_lane`` gave SIGNOFF PASS with 27 checks passed (setup +11.9 ps,
+hold +11.2 ps, cell area 4,748.5 um2, 36,775 synthesized cells, power
+20.02 mW, an estimate on the typical-only SRAM model). The top's flow
+started its detailed routing at 23:20 and had not finished when the
+session ended about two hours later, so ``veranda_dfe`` has no verdict,
+the own checks and ``check-timing`` did not run, ``make signoff`` gave no
+exit status, and the ``--release`` runs, ``make handoff`` and
+``make check-handoff-sdc`` did not start.

@@ -52,10 +52,16 @@ no such choice fits (design review, I1), and adds the bench at 3 to 6
 floating taps, where a mutant of `float_taps.sv` that no run at the
 package's 2 taps can show fails (I2).
 
-No layout of `738ed58` has finished yet. Its release run, `rel32`, laid
-out the tile with the flops at 252.3 to 278.2 ps from the pin (SS), setup
-+12.2 ps and hold +11.7 ps at FF after the eco stage; the top and the
-sign-off of both levels are still to run.
+The layout of `738ed58` did not finish with SIGNOFF PASS on both levels
+in this session. Its release run, `rel32` (a fresh clone beside the
+locked limits, `build/` empty, twelve threads), passed the tile's eco
+stage with the flops at 252.3 to 278.2 ps from the pin (SS), and
+`dfe_lane` gave SIGNOFF PASS (27 checks; setup +11.9 ps, hold +11.2 ps);
+the top was in detailed routing when the session ended, so `veranda_dfe`
+has no verdict, the own checks did not run and `make signoff` did not
+exit. The last signed-off layout is release 2.4 (`c4d89ef`, run
+`release-11`), which has the recovery fault that revisions G and H mend;
+the table below gives its figures.
 
 ## 2 Targets and measured results
 
@@ -167,7 +173,13 @@ last in that build.
   holds the synthesized netlist at 60% and ends at 64.1%, and 56% would
   need a die of about 8,190 um2 against the limit of 7,700 um2
   (specification, section 6.1).
-- Revisions G and H have no signed-off layout (section 1).
+- Revisions G and H have no signed-off layout: `rel32` at `738ed58`
+  signed off the tile only, and the top, its sign-off, the own checks,
+  the `--release` runs and the hand-off are still to run (section 1). The
+  slew at the top of `cfg_in[16]` and `cfg_in[17]` on `738ed58`'s tile is
+  not yet measured.
+- CI has not run as a whole at `738ed58`, whose two new steps
+  (`bench-taps`, `bench-taps-bad-input`) ran alone at two build jobs.
 - Release 2.4 leaves a lane wrong long after a loss of signal held at one
   value: at -40 or 40 (seed 913), 1 to 4 lanes of 8 are still wrong 16,000
   words after the return, and after a loss read as a slow wave up to
