@@ -164,7 +164,7 @@ once extracted and +12.2 ps after 61 threshold swaps in 7 passes; hold
 area. ``dfe_lane`` gave SIGNOFF PASS with 27 checks passed (setup +11.9 ps,
 hold +11.2 ps, cell area 4,748.5 um2, 36,775 synthesized cells, power
 20.02 mW, an estimate on the typical-only SRAM model). The top's flow
-started its detailed routing at 23:20 and had not finished when the
+started its route stage at 23:20 and had not finished when the
 session ended about two hours later, so ``veranda_dfe`` has no verdict,
 the own checks and ``check-timing`` did not run, ``make signoff`` gave no
 exit status, and the ``--release`` runs, ``make handoff`` and

@@ -57,7 +57,7 @@ in this session. Its release run, `rel32` (a fresh clone beside the
 locked limits, `build/` empty, twelve threads), passed the tile's eco
 stage with the flops at 252.3 to 278.2 ps from the pin (SS), and
 `dfe_lane` gave SIGNOFF PASS (27 checks; setup +11.9 ps, hold +11.2 ps);
-the top was in detailed routing when the session ended, so `veranda_dfe`
+the top was in its route stage when the session ended, so `veranda_dfe`
 has no verdict, the own checks did not run and `make signoff` did not
 exit. The last signed-off layout is release 2.4 (`c4d89ef`, run
 `release-11`), which has the recovery fault that revisions G and H mend;
