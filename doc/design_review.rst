@@ -673,8 +673,12 @@ I1    high      H4's flavour search times nine              Where no combination
                 leaves. At ``a77ee6e`` the flops read       the branch of a flop over the ceiling a faster   tile: SLVT and RVT roots and
                 251.1 to 277.5 ps with LVT on both, and     one, each swap timed and taken back if the       one leaf buffer RVT, 252.3
                 the nearest other choice 258.9 to 285.3     other end leaves its bound. The stage still      to 278.2 ps. The release run
-                ps, against 252 to 283 ps, so the stage     stops if nothing fits.                           ``rel32``.
-                stopped.
+                ps, against 252 to 283 ps, so the stage     stops if nothing fits.                           ``rel32`` (``738ed58``) signed
+                stopped.                                                                                     off the tile. ``rel33``
+                                                                                                             (``51aea6f``): the same
+                                                                                                             choice, SIGNOFF PASS on both
+                                                                                                             levels, ``make signoff``
+                                                                                                             exit 0.
 I2    medium    The partial count of ``float_taps`` with    None in the RTL: at the package's two floating   ``make bench-taps``: the
                 its remainder subtracted equals the right   taps both forms give 2 partials, so no output    bench at 3, 4, 5 and 6 taps
                 one at 2 and 5 taps (2 and 4 partials) and  of that count can show it. The bench now also    with ``resets``, ``adapt``

@@ -257,6 +257,43 @@ spare sets, tile and top            31, 37                  31, 38
 The power and drop figures rest on the typical-only SRAM model and are
 estimates.
 
+1.7 Release 2.5
+---------------
+
+Release 2.5 is revision H of the block, built in full by ``make signoff``
+in run ``rel33`` at ``51aea6f``. A word adapts only when its samples spread
+over 16 or more and make at least three steps of 16 or more between
+neighbours, so an FFE output held at one value, held near one or wandering
+slowly during a loss of signal leaves the coefficients and targets as they
+were (specification, section 2.4; interface specification, section 2.4). The register map, ports, pins, outlines, supply straps and
+the clock and port budgets are those of release 2.4. The tile's eco stage
+now also moves single branches of its tree (flow README, eco stage). The
+figures that differ are listed below. The hand-off of release 2.5 is the
+one that ``make handoff`` wrote in ``rel33``.
+
+==================================  ======================  ======================
+figure                              ``release-11`` (2.4)    ``rel33`` (2.5)
+==================================  ======================  ======================
+tile cells placed                   37,918                  38,762
+tile utilization                    64.1%                   65.4%
+tile flops from the pin at SS       261.6 to 279.7 ps       251.2 to 277.1 ps
+top cells placed                    17,008                  16,901
+top cell area                       2,405.6 um2             2,405.7 um2
+setup, worst of modes and corners   +10.3 ps (SS)           +10.2 ps (SS)
+hold, worst of modes and corners    +9.5 ps (FF)            +12.1 ps (FF)
+clock pin slew at TT                22.0 ps                 23.6 ps
+port register skew at SS            28.8 ps                 24.1 ps
+root to tile pin at SS              311.2 ps                298.3 ps
+root to any sink at SS              591.2 ps                577.6 ps
+skew over ``rx_clk`` at SS          86.3 ps                 93.3 ps
+total power at TT                   242.6 mW                245.8 mW
+static IR drop, VSS                 1.79%                   1.83%
+spare sets, tile and top            31, 38                  32, 36
+==================================  ======================  ======================
+
+The power and drop figures rest on the typical-only SRAM model and are
+estimates.
+
 1.1 Hand-off views
 ------------------
 

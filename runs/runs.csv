@@ -76,3 +76,5 @@ revh-tile,2026-12-29,dfe_lane,eco,14.2,0.0,11.0,,,,,at a21d6f3: flavours of the 
 rel30,2026-12-29,dfe_lane,eco,,,,,,,,at a77ee6e fresh clone twelve threads: stopped in the eco stage; flops 251.1 to 277.5 ps with LVT roots and no combination of root flavours within 252 to 283 ps; make signoff exit 2
 t4,2026-12-29,dfe_lane,eco,,,,,,,,at a77ee6e fresh clone four threads: same tile and same stop as rel30; eco_clock.tcl of 738ed58 on its extracted tile: SL and R roots and one leaf buffer RVT; 252.3 to 278.2 ps
 rel32,2026-12-29,dfe_lane,signoff,11.9,0.0,11.2,,0,4748.5,,at 738ed58 fresh clone twelve threads: eco stage SL and R roots and one leaf buffer RVT; flops 252.3 to 278.2 ps; dfe_lane SIGNOFF PASS (27); top still routing at the end of the session
+rel33,2026-12-30,dfe_lane,signoff,11.9,0.0,11.2,0,0,4748.5,38762,at 51aea6f fresh clone twelve threads: eco stage SL and R roots and one leaf buffer RVT; flops 252.3 to 278.2 ps (eco) and 251.2 to 277.1 ps (check-timing); dfe_lane SIGNOFF PASS (27); release run 28
+rel33,2026-12-30,veranda_dfe,signoff,10.2,0.0,12.1,0,0,2405.7,16901,at 51aea6f fresh clone twelve threads: release 2.5; veranda_dfe SIGNOFF PASS (30); every own check passes; make signoff exit 0 in 2 h 51 min; root to any sink 577.6 ps; release run 31; handoff 22 files; check-handoff-sdc 0.0000 ps

@@ -12,93 +12,75 @@ lane and an AHB-Lite configuration port.
 
 ![Routed top level](runs/veranda_dfe_route.png)
 
-The picture shows the routed top (777 x 130 um) of run `release-11`
-(release 2.4), with the eight tiles, the feeder strip along the south edge
-and the west block. Each lane's SRAM sits at the north-east corner of its
-tile with the output strip around it.
+The picture shows the routed top (777 x 130 um) of run `rel33`
+(release 2.5), with the eight tiles, the feeder strip along the south edge
+and the west block. Each lane's SRAM sits in the output strip above its
+tile.
 
 ## 1 Current release
 
-Release 2.4 is commit `c4d89ef` (tag `release-2.4`), made by run
-`release-11` (`runs/2026-12-28_revision_f.rst`), one `make signoff` in a
-fresh clone beside the locked limits at twelve threads. It is revision F:
-every symbol steps every level target, against a bias that gives each
-target one point of balance, so a lane returns to correct decisions after a
-loss of signal of any content (specification, section 2.4). The tile misses
-the requirement of 56% utilization, which its frozen outline cannot meet
-(section 6.1). Both levels were laid out again. `dfe_lane` and
-`veranda_dfe` give SIGNOFF PASS, every own check passes and `make signoff`
-exits 0; the `--release` runs pass on both levels, and `make handoff` wrote
-22 files whose SDCs `make check-handoff-sdc` matched within 0.0000 ps. Commit `3f31863` then extended the `extremes` case, which catches
-two mutants of the targets' saturation that survived the release's
-sign-off; it changes tests only.
-
-Revisions G (`d8e08e4`) and H (`3765c0b`) are not yet signed off. They
-mend release 2.4's recovery from a loss of signal that holds one value or
-varies slowly, which drew the level targets together and drifted the taps:
-a word adapts only when one of its samples lies 16 or more from its first
-and at least three of its seven neighbouring pairs of samples differ by 16
-or more (specification, section 2.4). Their RTL and model pass the
+Release 2.5 is commit `51aea6f` (tag `release-2.5`), made by run `rel33`
+(`runs/2026-12-30_release_2_5.rst`), one `make signoff` in a fresh clone
+beside the locked limits at twelve threads. It is revision H: a word
+adapts only when one of its samples lies 16 or more from its first and at
+least three of its seven neighbouring pairs of samples differ by 16 or
+more, so a loss of signal that holds one value, holds near one or varies
+slowly leaves the taps and targets as they were (specification, section
+2.4). This mends release 2.4's recovery from such losses, which drew the
+level targets together and drifted the taps; the RTL and model pass the
 twenty-four recovery cases, nine of which fail on release 2.4's or
 revision G's model (`runs/2026-12-28_revision_g.rst`,
-`runs/2026-12-29_revision_h.rst`). Revision G's first layout,
-`release-12`, failed on two faults of the tile's flow, which `bfd002c`,
-`3e0ee3b` and `5d414ff` mend (design review, H4 and H5). `make signoff`
-at `a77ee6e` then stopped in the tile's eco stage at twelve threads
-(`rel30`) and at four (`t4`), the same tile in both: no flavours of the two
-root delay buffers put its flops between 252 and 283 ps, the nearest
-0.1 ps under the floor. `738ed58` moves single branches of the tree where
-no such choice fits (design review, I1), and adds the bench at 3 to 6
-floating taps, where a mutant of `float_taps.sv` that no run at the
+`runs/2026-12-29_revision_h.rst`). Its flow (`738ed58`) moves single
+branches of the tile's tree where no flavours of the two root delay
+buffers put its flops between 252 and 283 ps, which stopped `make
+signoff` at `a77ee6e` (design review, I1), and its bench also runs at 3 to
+6 floating taps, where a mutant of `float_taps.sv` that no run at the
 package's 2 taps can show fails (I2).
 
-The layout of `738ed58` did not finish with SIGNOFF PASS on both levels
-in this session. Its release run, `rel32` (a fresh clone beside the
-locked limits, `build/` empty, twelve threads), passed the tile's eco
-stage with the flops at 252.3 to 278.2 ps from the pin (SS), and
-`dfe_lane` gave SIGNOFF PASS (27 checks; setup +11.9 ps, hold +11.2 ps);
-the top was in its route stage when the session ended, so `veranda_dfe`
-has no verdict, the own checks did not run and `make signoff` did not
-exit. The last signed-off layout is release 2.4 (`c4d89ef`, run
-`release-11`), which has the recovery fault that revisions G and H mend;
-the table below gives its figures.
+`dfe_lane` and `veranda_dfe` give SIGNOFF PASS, every own check passes
+and `make signoff` exits 0 (2 h 51 min); the `--release` runs pass on
+both levels, `make handoff` wrote 22 files, and `make check-handoff-sdc` matched their
+SDCs' port slacks within 0.0000 ps. The tile misses the requirement of 56% utilization,
+which its frozen outline cannot meet (section 6.1 of the specification),
+and its earliest flop misses the project's aim of 253 ps by up to 1.8 ps
+(section 5).
 
 ## 2 Targets and measured results
 
-The table gives the main targets against the figures of `release-11`
-(`c4d89ef`). Figures are at SS (0.63 V, 100 C) with 5% OCV and extracted
-parasitics unless a row says otherwise.
+The table gives the main targets against the figures of `rel33`
+(`51aea6f`, release 2.5). Figures are at SS (0.63 V, 100 C) with 5% OCV
+and extracted parasitics unless a row says otherwise.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, both levels | `dfe_lane` 27 checks, `veranda_dfe` 30 checks; `--release` runs SIGNOFF PASS, 28 and 31 checks | `release-11` |
-| core clock, tile | 903 ps | setup +17.7 ps, hold +19.5 ps (SS) and +7.7 ps (FF), both modes | `release-11` |
-| core and fabric clock, top | 903 ps, 2.5 ns | setup +10.3 ps at `smp_data[176]_reg` (SS); hold +33.6 ps (SS), +17.7 ps (TT), +9.5 ps (FF), both modes | `release-11` |
-| scan enable, shift mode | timed at 10 ns, setup at SS, hold at FF | worst setup +1.85 ns (`scan_en` to `u_lane7/scan_en`), every scan enable pin reached (2,633 per tile, 2,851 at the top) | `release-11`, `scan-enable-timed` |
-| recovery after a noise burst or a loss of signal | no decision error within 15,000 words of a clean signal | release 2.4: 0 errors in 8 of 8 lanes in its twelve recovery cases (a 1,000-word window 15,000 words after the return), but with the lost samples at -40 or 40 (seed 913) 1 to 4 lanes of 8 still wrong, deciding up to 3,286 of 8,000 symbols wrong in the window. Revision G (RTL bench of `release-12`, not yet signed off): 0 lanes with more errors than without the disturbance in all eighteen cases; after a constant or near-constant input no error at all after the return; after noise stuck at -128..-100 the last error 3,784 to 4,212 words after the return in seven lanes and 11,735 in lane 2 (reflection at 40); sweep 1,173 of 1,176 runs (release 2.4's rule: 1,151), missed by single errors 15,122 and 15,933 words after the return and one lane not converged before the loss; a 15,000-word window finds one single error in the eighteen cases | `bench-recovery`, `recovery-sweep`, `release-12` |
-| fabric reset crossing | no request from a reset, at any `rx_clk` phase | no request at 90 of 90 phases (70 for the control copy) | `crossing-skew`, `release-11` |
-| slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels; worst top slew 29.7 ps at `u_lane0/rx_clk` (SS) | `release-11` |
+| sign-off | SIGNOFF PASS, both levels | `dfe_lane` 27 checks, `veranda_dfe` 30 checks; `--release` runs SIGNOFF PASS, 28 and 31 checks | `rel33` |
+| core clock, tile | 903 ps | setup +11.9 ps (`cfg_in[16]` to the coefficient clock gate), hold +23.6 ps (SS), +16.3 ps (TT) and +11.2 ps (FF), both modes | `rel33` |
+| core and fabric clock, top | 903 ps, 2.5 ns | setup +10.2 ps at `smp_data[357]_reg` (SS); hold +40.6 ps (SS), +22.2 ps (TT), +12.1 ps (FF), both modes | `rel33` |
+| scan enable, shift mode | timed at 10 ns, setup at SS, hold at FF | worst setup +1.81 ns (`scan_en` to `u_lane7/scan_en`), every scan enable pin reached (2,640 per tile, 2,851 at the top) | `rel33`, `scan-enable-timed` |
+| recovery after a noise burst or a loss of signal | no decision error within 15,000 words of a clean signal | revision H: 24 of 24 recovery cases pass (no lane with more errors than without the disturbance in a 1,000-word window 15,000 words after the return; bench bit-exact with the model); latest error after the return at most 3,503 words (`los_stuck`), none after a constant or near-constant loss; the sweep's wave part missed 8 of 360 runs by one symbol each in words 15,000 to 29,999, its noise and constant parts were not run again on revision H, and its sparse part's result was lost (section 5) | `bench-recovery` in `rel33`; model runs of `runs/2026-12-29_revision_h.rst` |
+| fabric reset crossing | no request from a reset, at any `rx_clk` phase | no request at 90 of 90 phases (70 for the control copy) | `crossing-skew`, `rel33` |
+| slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels; worst tile input 35.6 ps at `u_lane3/scan_in[2]` (SS); `cfg_in[16]` and `cfg_in[17]` 25.7 and 20.5 ps at `u_lane0` | `rel33`, `report-tile-slew` |
 | throughput | 64 symbols per cycle | 64 | bench `workload` |
 | sample in to FEC symbol out | 80 cycles or fewer | 77 at most (asserted in every vector run) | bench |
 | nearest floating tap | 4 cycles or fewer | 4, bit-exact at position 32 | bench `reflect` |
-| tile clock insertion | 250 to 330 ps, skew within 100 ps | SS 261.6 to 279.7 ps from the pin (tile alone); 260.6 to 280.3 ps in place | check-timing, `release-11` |
-| root to any flop, skew | 600 ps, 100 ps | SS 591.2 ps, skew 86.3 ps (SRAM clock pin of lane 5 to a top flop); FF 407.5 ps, skew 55.3 ps (flat) | check-timing, `release-11` |
-| port registers, clock pins | 45.2 ps from the mean, 60 ps slew at TT | `rx_clk` 28.8 ps (SS); `hclk` 2.3 ps; worst clock pin 22.0 ps | `release-11` |
-| SLVT share, hold buffers | 25% or less, under 8% of cell area | SLVT 0.00% (tile), 1.87% (top); hold buffers 1.09% (tile), 5.54% (top) | check-cells, `release-11` |
-| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.30%; top 1.35% VDD, 1.79% VSS (estimates: typical-only SRAM model) | `release-11` |
-| power | none | top 242.56 mW (internal 56.47, switching 4.27, leakage 1.04, clock 4.95 mW; tiles and SRAMs 229.52 mW), tile 19.60 mW (estimates: typical-only SRAM model) | `release-11` |
-| routing, DRC, LVS | clean | 0 router violations, `drc`, `lvs` and `routing` pass, both levels | `release-11` |
-| outline | tile 7,700 um2, top 101,000 um2 at most | 7,685.8 um2, 100,972.9 um2 | `release-11`, goals |
-| utilization | 56% in the tile | missed: 60% of the synthesized netlist, 60.9% placed and 64.1% at the end in the frozen outline, which leaves no room for 56% (specification, section 6.1) | `release-11`, check-cells |
-| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 (tile) and 72 of 72 (top); scan replay with random scan data passes; capture through the reset bypass clears 5,396 registers, and fails with the bypass cut | `release-11` |
-| tile Liberty against extracted timing | 10 ps per arc, SS, TT and FF | every arc within 3.9 ps | check-timing, `release-11` |
-| flat timing | both modes, SS and FF | setup +10.4 ps (SS), hold +33.4 ps (SS) and +8.4 ps (FF), both modes | check-timing, `release-11` |
-| top on models against flat timing | 15 ps per endpoint | within 6.1 ps, every endpoint, both modes | check-timing, `release-11` |
-| four-state reset check | no control output unknown | pass, and fails on both planted faults | xstate, `release-11` |
-| mutants, coverage | 85% and 70%, 90% of lines and branches | mutants 90.0% (tile, 96.7% at `3f31863`) and 93.3% (top), controls 100% (tile), 95.0% (top); 100% of lines; 100% (tile) and 99.5% (top) of branches | `release-11` |
-| spare cells | about 1% of cell area; every register within 20 um (tile) or 40 um (top) of a set | 31 sets, 16.6 um (tile); 38 sets, 38.1 um (top); check-spares passes | `release-11` |
-| project aims (specification, section 9.4) | top setup +10 ps, hold +5 ps at FF at the top and flat | met: top setup +10.3 ps and hold +9.5 ps, flat hold +8.4 ps | `release-11` |
-| planned size | about 224,000 cells | 8 x 37,918 + 17,008 = 320,352 placed | `release-11` |
+| tile clock insertion | 250 to 330 ps, skew within 100 ps | SS 251.2 to 277.1 ps from the pin (tile alone), skew 25.8 ps; 252.4 to 279.3 ps in place | check-timing, `rel33` |
+| root to any flop, skew | 600 ps, 100 ps | SS 577.6 ps, skew 93.3 ps (SRAM clock pin of lane 4 to a flop of lane 0); FF 395.1 ps, skew 60.2 ps (flat) | check-timing, `rel33` |
+| port registers, clock pins | 45.2 ps from the mean, 60 ps slew at TT | `rx_clk` 24.1 ps (SS); `hclk` 1.8 ps; worst clock pin 23.6 ps | `rel33` |
+| SLVT share, hold buffers | 25% or less, under 8% of cell area | SLVT 0.16% (tile), 0.27% (top); hold buffers 1.04% (tile), 4.83% (top) | check-cells, `rel33` |
+| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.26% VDD, 0.27% VSS; top 1.38% VDD, 1.83% VSS (estimates: typical-only SRAM model) | `rel33` |
+| power | none | top 245.83 mW (internal 56.41, switching 4.22, leakage 1.04, clock 4.92 mW; tiles and SRAMs 232.91 mW), tile 20.02 mW (estimates: typical-only SRAM model) | `rel33` |
+| routing, DRC, LVS | clean | 0 router violations, `drc`, `lvs` and `routing` pass, both levels | `rel33` |
+| outline | tile 7,700 um2, top 101,000 um2 at most | 7,685.8 um2, 100,972.9 um2 | `rel33`, goals |
+| utilization | 56% in the tile | missed: 58.6% of the synthesized netlist, 62.0% placed and 65.4% at the end in the frozen outline, which leaves no room for 56% (specification, section 6.1) | `rel33`, check-cells |
+| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 (tile) and 72 of 72 (top); scan replay with random scan data passes; capture through the reset bypass clears 5,381 registers, and fails with the bypass cut | `rel33` |
+| tile Liberty against extracted timing | 10 ps per arc, SS, TT and FF | every arc within 6.3 ps | check-timing, `rel33` |
+| flat timing | both modes, SS and FF | setup +9.9 ps (SS), hold +40.0 ps (SS) and +9.6 ps (FF), both modes | check-timing, `rel33` |
+| top on models against flat timing | 15 ps per endpoint | within 6.7 ps, every endpoint, both modes | check-timing, `rel33` |
+| four-state reset check | no control output unknown | pass, and fails on both planted faults | xstate, `rel33` |
+| mutants, coverage | 85% and 70%, 90% of lines and branches | mutants 96.7% (tile) and 93.3% (top), controls 100% (both); 100% of lines; 100% (tile) and 99.5% (top) of branches | `rel33` |
+| spare cells | about 1% of cell area; every register within 20 um (tile) or 40 um (top) of a set | 32 sets, 15.4 um (tile); 36 sets, 39.4 um (top); check-spares passes | `rel33` |
+| project aims (plan, section 9.4) | top setup +10 ps; hold +5 ps at FF in the tile, at the top and flat; earliest tile flop 253 ps | setup +10.2 ps and hold +11.2, +12.1 and +9.6 ps met; earliest flop missed: 251.2 ps alone, 252.3 ps in the eco stage's reading, 252.4 ps in place | `rel33` |
+| planned size | about 224,000 cells | 8 x 38,762 + 16,901 = 326,997 placed | `rel33` |
 
 ## 3 Tools
 
@@ -112,7 +94,8 @@ at `e157afd` with 13 steps (`runs/2026-12-27_revision_d.rst`). Revision E
 added the crossing test and the recovery runs, and the top's early sign-off
 now reads its floorplan. At `3f31863` CI passed 15 of 15 steps with an
 empty `HOME` in 20 min 53 s, run beside a release build and not timed
-alone. Build results go to `build/`, which may be a link to a cache folder.
+alone. `738ed58` added `bench-taps` and its bad input, and at `51aea6f`
+CI passed its 17 steps in 4,408 s (73 min). Build results go to `build/`, which may be a link to a cache folder.
 
 ## 4 Use
 
@@ -152,7 +135,7 @@ The make targets and test scripts of the tree are listed below.
 | `tools/record_log.py` | copies a log into `runs/` with the build folder named `build/` |
 
 A release is built in a fresh clone beside the locked limits, with `build/`
-empty, by the commands below (releases 2.0 to 2.4 at twelve threads,
+empty, by the commands below (releases 2.0 to 2.5 at twelve threads,
 release 1.1 at the default of four, which gave the same layouts).
 
     SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 make signoff FLOW_THREADS=12
@@ -170,21 +153,10 @@ last in that build.
 ## 5 Open items
 
 - The tile misses the requirement of 56% utilization: its frozen outline
-  holds the synthesized netlist at 60% and ends at 64.1%, and 56% would
+  holds the synthesized netlist at 58.6% (61.3% with scan flops) and ends
+  at 65.4% (`rel33`), and 56% would
   need a die of about 8,190 um2 against the limit of 7,700 um2
   (specification, section 6.1).
-- Revisions G and H have no signed-off layout: `rel32` at `738ed58`
-  signed off the tile only, and the top, its sign-off, the own checks,
-  the `--release` runs and the hand-off are still to run (section 1). The
-  slew at the top of `cfg_in[16]` and `cfg_in[17]` on `738ed58`'s tile is
-  not yet measured.
-- CI has not run as a whole at `738ed58`, whose two new steps
-  (`bench-taps`, `bench-taps-bad-input`) ran alone at two build jobs.
-- Release 2.4 leaves a lane wrong long after a loss of signal held at one
-  value: at -40 or 40 (seed 913), 1 to 4 lanes of 8 are still wrong 16,000
-  words after the return, and after a loss read as a slow wave up to
-  18,856 words (revision G's model, section 1). Revisions G and H mend
-  both and are not yet released.
 - Recovery: with revision G the sweep missed in 3 of 1,176 runs: single
   errors 15,122 words after the return (lane 7, a 512-word burst at
   -110..110, `mu_thr` 3, seed 7740) and 15,933 words after it (lane 0, 512
@@ -212,9 +184,15 @@ last in that build.
   `workload` the rule flags more weak decisions than release 2.3's (17,858
   erased symbols against 12,148), and noise stuck at -128..-100 takes about
   4,000 words to recover from (9 words with release 2.3's rule).
-- The tile's flops sit 262 to 280 ps behind its pin, past the plan's window
-  of 250 to 265 ps, to keep the earliest flop above 253 ps; root to the
-  latest flop reads 591.2 ps at SS against 600 ps (check-timing).
+- The tile's earliest flop misses the project's aim of 253 ps from the pin
+  (plan, section 9.4): 251.2 ps alone (check-timing), 252.3 ps in the eco
+  stage's reading (the views' 20 ps clock slew, no port drivers) and 252.4
+  ps in place. The eco stage's floor is 252 ps (`flow/lane.mk`), and no
+  flavour of the two root delay buffers reached it; the stage took the
+  nearest (251.9 ps) and one branch swap. Sign-off's window of 250 to 330
+  ps is met. The latest flop sits at 277.1 ps, past the plan's window of
+  250 to 265 ps, and root to the latest flop reads 577.6 ps at SS against
+  600 ps (check-timing, `rel33`).
 - One tile mutant survives: `slicer_bank.sv:20`, a full adder's carry term
   of the level count, which needs a threshold order that no case gives; it
   survived release 2.3's sign-off too. One top control mutant survives every
@@ -222,8 +200,6 @@ last in that build.
   only keeps the gate open. Two crossing mutants (`sync_2ff.sv:15`,
   `cfg_cdc.sv:138`) survive every bench and are covered only by the proofs
   in `tests/cdc/`, the second for resets of the specification's length.
-- CI passed 15 of 15 steps with an empty `HOME` in 20 min 53 s at
-  `3f31863`, beside `release-11`'s top flow, so it was not timed alone.
 - The eco stage's undo takes back every swapped cell on a path below its
   floor, delay cells and buffers alike; with delay-cell swaps, release 2.1's
   routed top ended at -12.1 ps (`revd-eco-21`).
@@ -231,15 +207,21 @@ last in that build.
   connections behind its root gate.
 - The top's branch coverage is 99.5%. The `test_mode` bypass of `reset_sync`
   is covered at gate level by `make scan-capture` only.
-- Sign-off draws 203 of the top's 1,014 DRC windows. Layouts were compared
-  at four, eight and twelve threads only.
+- Sign-off draws 203 of the top's 1,014 DRC windows and 36 of the tile's
+  81. Layouts were compared at four, eight and twelve threads only.
+- `make signoff` at the default of four threads has not run at `51aea6f`.
+  At `a77ee6e` four and twelve threads built the same tile up to the eco
+  stage (`t4`, `rel30`), and the eco stage of `738ed58` on `t4`'s
+  extracted tile chose what `rel33`'s did at twelve. Release 1.1 was the last release
+  built at four threads.
 - IR drop, power and the SRAM's timing rest on its typical-only view.
 - No setting of `FLOAT_TAPS` reaches the planned 26,000 cells per tile (two
-  taps, 36,049 cells after synthesis in `release-11`).
+  taps, 36,775 cells after synthesis in `rel33`).
 
 ## 6 Releases
 
-Each release was made by the run named, in a fresh clone. The target tables
+Each release was made by the run named, in a fresh clone. A checkout
+without the tags finds each release by its commit. The target tables
 and lists of closed items of the earlier releases stand in their run records.
 
 | release | commit | tag | run | record | what changed |
@@ -252,6 +234,7 @@ and lists of closed items of the earlier releases stand in their run records.
 | 2.2 | `16c3143` | `release-2.2` | `release-7` | `runs/2026-12-26_eco2.rst` | ECO 2 on release 2.1's routed top, ERROR for addresses above 0x7FC that name no register |
 | 2.3 | `e233a71` | `release-2.3` | `release-10` | `runs/2026-12-27_revision_e.rst` | revision E: level targets for the thresholds, the request toggle cleared from the fabric reset status, `scan_en` timed in the shift mode, with revision D's feeder clock lead and scan hops within clock taps; both levels laid out again |
 | 2.4 | `c4d89ef` | `release-2.4` | `release-11` | `runs/2026-12-28_revision_f.rst` | revision F: every symbol steps every level target, so no state left by a loss of signal holds; the tile's 56% utilization stated as missed; both levels laid out again |
+| 2.5 | `51aea6f` | `release-2.5` | `rel33` | `runs/2026-12-30_release_2_5.rst` | revision H: a word adapts only when its samples spread over 16 or more with three steps of 16 or more between neighbours, so a loss of signal held at or near one value or varying slowly no longer moves the taps and targets; the tile's eco stage moves single branches of the tree where no root flavour fits; the bench at 3 to 6 floating taps; both levels laid out again |
 
 ## 7 Documents
 
