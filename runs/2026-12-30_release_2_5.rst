@@ -20,6 +20,8 @@ run               commit        what it ran
                                 with ``build/`` empty, then ``signoff run --release`` on both
                                 levels, ``make handoff``, ``make check-handoff-sdc`` and
                                 ``make report-tile-slew``
+``t4b``           ``b8bb295``   ``make lane-views`` in a fresh clone with ``build/`` empty at
+                                the default of four threads
 ================  ============  ===============================================================
 
 Tools: OpenROAD 26Q2, Yosys 0.69, Verilator 5.046, signoff 1.6d,
@@ -193,3 +195,17 @@ root to any sink reads 577.6 ps against 600 ps.
 ``runs/veranda_dfe_route.png`` and ``runs/dfe_lane_route.png`` are the
 route stage's pictures of this run, scaled down to 1,000 and 450 pixels
 wide with ImageMagick (``convert -resize -colors 64``).
+
+7 The tile at four threads
+==========================
+
+``t4b`` built the tile at the default of four threads from ``b8bb295``,
+whose tree differs from ``51aea6f`` in documents only. Stage times:
+synthesis 58 s, global placement 278 s, placement 115 s, the tree 455 s,
+routing 2,723 s, the eco stage 108 s and the views 179 s. Every database
+from synthesis to ``6_final.odb``, the final netlist, the LEF and the SS
+Liberty carry ``rel33``'s sha256, ``strmcmp`` finds the two GDS files
+equal (they differ in the library's date only), and the eco stage's clock
+report is the same line for line, with setup +12.2 ps at SS and hold
++24.1 ps (SS) and +11.7 ps (FF) after the swaps. The top and the sign-off
+runs did not run at four threads.

@@ -78,3 +78,4 @@ t4,2026-12-29,dfe_lane,eco,,,,,,,,at a77ee6e fresh clone four threads: same tile
 rel32,2026-12-29,dfe_lane,signoff,11.9,0.0,11.2,,0,4748.5,,at 738ed58 fresh clone twelve threads: eco stage SL and R roots and one leaf buffer RVT; flops 252.3 to 278.2 ps; dfe_lane SIGNOFF PASS (27); top still routing at the end of the session
 rel33,2026-12-30,dfe_lane,signoff,11.9,0.0,11.2,0,0,4748.5,38762,at 51aea6f fresh clone twelve threads: eco stage SL and R roots and one leaf buffer RVT; flops 252.3 to 278.2 ps (eco) and 251.2 to 277.1 ps (check-timing); dfe_lane SIGNOFF PASS (27); release run 28
 rel33,2026-12-30,veranda_dfe,signoff,10.2,0.0,12.1,0,0,2405.7,16901,at 51aea6f fresh clone twelve threads: release 2.5; veranda_dfe SIGNOFF PASS (30); every own check passes; make signoff exit 0 in 2 h 51 min; root to any sink 577.6 ps; release run 31; handoff 22 files; check-handoff-sdc 0.0000 ps
+t4b,2026-12-30,dfe_lane,views,12.2,0.0,11.7,,,,,at b8bb295 fresh clone four threads: make lane-views exit 0; databases netlist LEF and Liberty equal to rel33 by sha256 and GDS equal by strmcmp; eco stage SL and R roots and one leaf buffer RVT as in rel33

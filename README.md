@@ -209,11 +209,12 @@ last in that build.
   is covered at gate level by `make scan-capture` only.
 - Sign-off draws 203 of the top's 1,014 DRC windows and 36 of the tile's
   81. Layouts were compared at four, eight and twelve threads only.
-- `make signoff` at the default of four threads has not run at `51aea6f`.
-  At `a77ee6e` four and twelve threads built the same tile up to the eco
-  stage (`t4`, `rel30`), and the eco stage of `738ed58` on `t4`'s
-  extracted tile chose what `rel33`'s did at twelve. Release 1.1 was the last release
-  built at four threads.
+- `make signoff` as a whole has not run at the default of four threads
+  since release 1.1. At `b8bb295` (release 2.5's tree with documents
+  changed) `make lane-views` at four threads (`t4b`) built the tile of
+  `rel33`: the same databases, netlist, LEF and Liberty by checksum, a GDS
+  that `strmcmp` finds equal, and the same eco stage report. The top was
+  not built at four threads.
 - IR drop, power and the SRAM's timing rest on its typical-only view.
 - No setting of `FLOAT_TAPS` reaches the planned 26,000 cells per tile (two
   taps, 36,775 cells after synthesis in `rel33`).
