@@ -678,7 +678,8 @@ I1    high      H4's flavour search times nine              Where no combination
                                                                                                              (``51aea6f``): the same
                                                                                                              choice, SIGNOFF PASS on both
                                                                                                              levels, ``make signoff``
-                                                                                                             exit 0.
+                                                                                                             exit 0. ``t4b`` (four
+                                                                                                             threads): the same tile.
 I2    medium    The partial count of ``float_taps`` with    None in the RTL: at the package's two floating   ``make bench-taps``: the
                 its remainder subtracted equals the right   taps both forms give 2 partials, so no output    bench at 3, 4, 5 and 6 taps
                 one at 2 and 5 taps (2 and 4 partials) and  of that count can show it. The bench now also    with ``resets``, ``adapt``
