@@ -74,6 +74,7 @@
       "+test=adapt",
       "+test=regs",
       "+test=laneerase",
+      "+test=lock",
       "+test=ahb",
       "+test=unmapped",
       "+test=cdc"

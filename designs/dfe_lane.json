@@ -63,6 +63,7 @@
       "+test=resets",
       "+test=adapt",
       "+test=regs",
+      "+test=lock",
       "+test=ahb",
       "+test=cdc"
     ]

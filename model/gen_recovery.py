@@ -81,6 +81,8 @@ RECOVERY_CASES = [
     Recovery('los_wave_p32_mu3', 1913, 3, 13649, -68, 132, True, True, 'wave', 256),
     Recovery('los_sparse_p40',  1913, 2, 13649,   40,   40, True, True, 'sparse'),
     Recovery('los_sparse_m40_mu3', 1913, 3, 13649, -40, -40, True, True, 'sparse'),
+    Recovery('los_square_p16',  1913, 2, 13649,  -32,  64, True, True, 'square', 2),
+    Recovery('los_square_p16_mu3', 2913, 3, 30000, -32, 64, True, True, 'square', 2),
 ]
 NAMES = [spec.name for spec in RECOVERY_CASES]
 
@@ -114,6 +116,13 @@ def lost_samples(spec, disturbance, shape):
         amplitude = (spec.high - spec.low) / 2
         x = np.round(center + amplitude * np.sin(2 * np.pi * (n + phase) / spec.period))
         return np.clip(x, -128, 127).astype(np.int64)
+
+    if spec.kind == 'square':
+        # Each value held period symbols; phase from the first draw
+        phase = disturbance.integers(0, 2 * spec.period)
+        n = np.arange(shape[0] * shape[1]).reshape(shape)
+        upper = ((n + phase) // spec.period) % 2 == 0
+        return np.where(upper, spec.high, spec.low).astype(np.int64)
 
     assert spec.kind == 'sparse', spec.kind
     far = np.array([v for v in range(-128, 128) if abs(v - spec.low) >= SPARSE_DISTANCE])

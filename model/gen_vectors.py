@@ -493,7 +493,7 @@ class Case:
         result = dict(top.counters)
         for name in ('y_saturations', 'acc_saturations', 'out_of_order_words',
                      'snapshot_sensitive', 'snapshot_sign_flips', 'invalid_weak_words',
-                     'tap1_steps'):
+                     'tap1_steps', 'lock_restarts'):
             result[name] = self.lane_counters(name)
         for size, count in sorted(top.flush_sizes.items()):
             result[f'flushes_{size}'] = count
@@ -1680,6 +1680,141 @@ def lane_words(mask):
     return lanes[0] if len(lanes) == 1 else f'{", ".join(lanes[:-1])} and {lanes[-1]}'
 
 
+# -----------------------------------------------------------------------------
+# lock: the lock monitor's restart of every enabled group
+# -----------------------------------------------------------------------------
+LOCK_SEGMENTS = (600, 300, 1600)
+
+
+def marginal_samples(rng, thresholds, tap1, words, share, inner=False):
+    """Samples of eight equally likely levels, a share of them next to a threshold.
+
+    Each symbol takes a level at random, of levels 1 to 6 alone with inner. With the given share its sample sits
+    on the edge of the level's decision region, on the threshold below or one
+    under the threshold above, each half the time, and otherwise one above or
+    one below the middle of the region. Levels 0 and 7 have one threshold, so
+    their outer edge lies 16 beyond it. Half of each region's samples lie below
+    its middle, so every target keeps its balance, and the error signs do not
+    follow the previous levels, so adaptation with steps of 0 moves the
+    coefficients little within a case. The bounds are shifted by tap 1 for the
+    previous level, as the slicer shifts them.
+    """
+    samples = np.zeros((words, vm.SYMBOLS), dtype=np.int64)
+    previous = vm.IDLE_LEVEL
+    for w in range(words):
+        for s in range(vm.SYMBOLS):
+            bounds = [t + tap1 * vm.level(previous) for t in thresholds]
+            d = int(rng.integers(1, 7)) if inner else int(rng.integers(0, 8))
+            lower = bounds[d - 1] if d > 0 else bounds[0] - 32
+            upper = bounds[d] if d < vm.THRESHOLDS else bounds[-1] + 32
+            below = rng.random() < 0.5
+            if rng.random() < share:
+                x = lower if below else upper - 1
+                if d == 0 and below:
+                    x = bounds[0] - 16
+                if d == vm.THRESHOLDS and not below:
+                    x = bounds[-1] + 16
+            else:
+                x = (lower + upper) // 2 + (-1 if below else 1)
+            samples[w, s] = x
+            previous = vm.count_decision(x, thresholds, tap1, previous)
+            assert previous == d, (x, d, previous)
+    assert samples.min() >= -128 and samples.max() <= 127
+    return samples
+
+
+def case_lock():
+    case = Case('lock', 707, 'lock monitor restarts of the enabled groups')
+    written_targets = [32 * k - 108 for k in range(vm.TARGETS)]
+    # lane: (tap1, float, thr, marginal share, firmware writes). Levels 1 to 6
+    # alone where the targets hold still.
+    lanes = {
+        0: (True, True, False, 1.0, []),
+        1: (True, False, False, 1.0, [(vm.REG_TAP1, accumulator(1, 9) + 256)]),
+        2: (False, True, False, 1.0, [(vm.REG_FTAP + 0, 512), (vm.REG_FTAP + 1, 256)]),
+        3: (False, False, True, 1.0,
+            [(vm.REG_LVL + k, accumulator(t, 7) + 64) for k, t in enumerate(written_targets)]),
+        4: (False, False, False, 1.0, []),
+        5: (True, True, True, 0.3, []),
+        6: (False, False, True, 1.0, []),
+        7: (False, False, True, 1.0, []),
+    }
+    ops = []
+    for l, (tap1, floating, thr, _, registers) in lanes.items():
+        ops += [write(lane_addr(l, index), value) for index, value in registers]
+        ops.append(write(lane_addr(l, vm.REG_CTRL), ctrl(tap1, floating, thr, mu_tap=0,
+                                                         mu_thr=0)))
+    accumulators = [vm.REG_TAP1, vm.REG_FTAP, vm.REG_FTAP + 1] + \
+        [vm.REG_LVL + k for k in range(vm.TARGETS)]
+    readback = [read(lane_addr(l, index)) for l in range(vm.LANES) for index in accumulators]
+
+    tl = case.tl
+    tl.idle(START_IDLE)
+    tl.ahb(ops)
+    tl.mark('first')
+    tl.traffic(LOCK_SEGMENTS[0])
+    tl.ahb([write(lane_addr(6, vm.REG_CTRL), ctrl(False, False, False, mu_tap=0, mu_thr=0))]
+           + readback)
+    tl.mark('held')
+    tl.traffic(LOCK_SEGMENTS[1])
+    tl.ahb([write(lane_addr(6, vm.REG_CTRL), ctrl(False, False, True, mu_tap=0, mu_thr=0))])
+    tl.mark('last')
+    tl.traffic(LOCK_SEGMENTS[2])
+    tl.ahb([read(lane_addr(l, index)) for l in range(vm.LANES) for index in accumulators])
+    tl.finish()
+    case.require = ['lock_restarts', 'valid_words', 'fec_symbols']
+
+    def shaper(symbols, samples, valid):
+        cycles = np.flatnonzero(valid)
+        for l, (_, _, _, share, _) in lanes.items():
+            rng = np.random.default_rng([case.seed, l, 20])
+            tap1 = 1 if l == 1 else 0
+            targets = written_targets if l == 3 else RESET_TARGETS
+            inner = l in (0, 1, 2, 4)
+            samples[l, cycles] = marginal_samples(rng, vm.midpoints(targets), tap1,
+                                                  cycles.size, share, inner)
+    case.shapers.append(shaper)
+
+    case.text = [
+        'Every lane carries samples of which a share lies on a threshold of levels 1 to 6 '
+        'or one below it, and the rest midway between two thresholds, with steps of 0 so '
+        'that adaptation moves the coefficients little. The lock monitor of a lane with '
+        'any group enabled climbs by 4 for each marginal symbol and falls by 8 per word, '
+        'and at 2^14 the next valid word loads the enabled groups with their reset values.',
+        'Lane 0 enables tap 1 and the floating taps, lane 1 tap 1 alone with a written '
+        'tap 1 of +1, lane 2 the floating taps alone with written accumulators of 512 and '
+        '256, and lanes 3, 6 and 7 the targets alone, lane 3 with written targets 4 above '
+        'the reset levels. Lanes 0, 1, 2 and 4 use levels 1 to 6 alone, so that every '
+        'symbol is marginal. Lane 4 enables no group and never restarts, and lane 5 '
+        'enables all three with under a quarter of its symbols marginal, so its count '
+        'stays near 0. Lane 6 stops its targets for the second segment, so its count '
+        'holds, and lanes 3, 6 and 7 restart twice. The accumulators are read in the gaps '
+        'after the first and the last segment.',
+    ]
+
+    expected = {0: (1, None), 1: (1, None), 2: (1, None), 3: (2, None), 4: (0, 0), 5: (0, 0),
+                6: (2, None), 7: (2, None)}
+
+    def restarts(case, counters):
+        rows = []
+        for l in range(vm.LANES):
+            words = case.top.lanes[l].restart_words
+            least, most = expected[l]
+            assert len(words) >= least and (most is None or len(words) <= most), \
+                f'lock: lane {l} restarted {len(words)} times'
+            counts = [int(np.count_nonzero(case.valid[:w - vm.TILE_ENTRY])) for w in words]
+            rows.append((str(l), str(len(words)), ' '.join(str(n) for n in counts) or '-'))
+            print(f'    lane {l}: {len(words)} restarts, after {counts} valid words')
+        held = case.top.lanes[6].restart_words
+        assert all(not tl.marks['held'] <= w - vm.TILE_ENTRY < tl.marks['last'] for w in held), \
+            'lock: lane 6 restarted while its groups were stopped'
+        case.tables.append(('The restarts of each lane, as the number of valid words before '
+                            'the word that restarts, are listed below.',
+                            ('lane', 'restarts', 'valid words before'), rows))
+    case.checks.append(restarts)
+    return case
+
+
 def case_laneerase():
     case = Case('laneerase', 809, 'LANEERASE written in traffic and through resets')
     for l in range(vm.LANES):
@@ -2065,7 +2200,8 @@ def wrap(text, width=79):
 # -----------------------------------------------------------------------------
 def build_cases(float_taps):
     return [case_workload(), case_reflect(), case_extremes(), case_gaps(), case_resets(float_taps),
-            case_adapt(float_taps=float_taps), case_regs(float_taps), case_laneerase()]
+            case_adapt(float_taps=float_taps), case_regs(float_taps), case_laneerase(),
+            case_lock()]
 
 
 def main():

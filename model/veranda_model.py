@@ -15,6 +15,7 @@ IDLE_LEVEL = 3
 ACTIVE_SPREAD = 16
 ACTIVE_JUMP = 16
 ACTIVE_JUMPS = 3
+LOCK_LIMIT = 16384
 SLOTS = 3
 HISTORY_SIZE = 128
 RESULT_SIZE = 256
@@ -137,6 +138,14 @@ def active(samples):
     return spread and jumps >= ACTIVE_JUMPS
 
 
+def marginal(decision, low_distance, high_distance):
+    """True for a symbol of levels 1 to 6 whose equalized sample lies in the
+    quarter of its decision region next to a threshold."""
+    if low_distance is None or high_distance is None:
+        return False
+    return 4 * min(low_distance, high_distance) < low_distance + high_distance
+
+
 def error_sign(equalized, target):
     return 1 if equalized >= target else 0
 
@@ -187,7 +196,7 @@ class TileResult:
 
 class _Word:
     __slots__ = ('valid', 'x', 'y', 'picked', 'tap1', 'previous', 'decision', 'low', 'high',
-                 'above', 'equalized', 'targets', 'sign', 'reliability', 'burst')
+                 'above', 'equalized', 'targets', 'sign', 'reliability', 'burst', 'marginal')
 
     def __init__(self, valid, samples):
         self.valid = valid
@@ -233,8 +242,10 @@ class DfeLane:
             'snapshot_sign_flips': 0,
             'invalid_weak_words': 0,
             'tap1_steps': 0,
+            'lock_restarts': 0,
         }
         self.last_tap1_step = None
+        self.restart_words = []
         self.reset()
 
     def reset(self):
@@ -250,6 +261,7 @@ class DfeLane:
         self.acc_lvl = [4096 * k - 14336 for k in range(TARGETS)]
         self.thr_phase = 0
         self.acc_ftap = [0] * self.float_taps
+        self.lock = 0
         self.pos = [(8 * k) & 31 for k in range(self.float_taps)]
         self.history = [IDLE_LEVEL] * HISTORY_SIZE
         self.last_decision = IDLE_LEVEL
@@ -362,6 +374,8 @@ class DfeLane:
     def _grade(self, word):
         sign, rel, weak = self._grade_symbols(word, word.tap1, word.low, word.high, word.above)
         word.reliability = rel
+        word.marginal = sum(1 for d, lo, hi in zip(word.decision, word.low, word.high)
+                            if marginal(d, lo, hi))
         if word.valid:
             word.sign = sign
             word.burst = weak
@@ -390,7 +404,29 @@ class DfeLane:
             self.counters['acc_saturations'] += 1
         return value
 
+    def _restart(self):
+        # Every enabled group takes its reset values
+        if self.adapt_tap1:
+            self.acc_tap1 = 0
+        if self.adapt_float:
+            self.acc_ftap = [0] * self.float_taps
+        if self.adapt_thr:
+            self.acc_lvl = [4096 * k - 14336 for k in range(TARGETS)]
+            self.thr_phase = 0
+        self.lock = 0
+        self.counters['lock_restarts'] += 1
+
     def _adapt(self, word, w):
+        # Lock monitor: rises by 4 per marginal symbol less 8 per word, so it
+        # climbs while more than a quarter of the symbols are marginal
+        if not (self.adapt_tap1 or self.adapt_float or self.adapt_thr):
+            return
+        if self.lock >= LOCK_LIMIT:
+            self._restart()
+            self.restart_words.append(w)
+            return
+        self.lock = max(0, self.lock + 4 * word.marginal - 8)
+
         # A word without level transitions updates no accumulator
         if not active(word.x):
             return

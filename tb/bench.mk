@@ -16,6 +16,7 @@ BENCH_RUNS := \
   +test=adapt \
   +test=regs \
   +test=laneerase \
+  +test=lock \
   +test=ahb \
   +test=unmapped \
   +test=cdc
@@ -159,8 +160,8 @@ bench-landing: $(LANDING_BIN)
 # Recovery runs
 # ============================================================================
 # Threshold recovery after a noise burst or a loss of signal, whose samples are
-# noise, a constant, a sine wave, or a constant with sparse samples 16 or more
-# away. A case runs to 56,000 cycles, so the vectors are generated into the
+# noise, a constant, a sine wave, a constant with sparse samples 16 or more
+# away, or a square wave. A case runs to 56,000 cycles, so the vectors are generated into the
 # build folder on every run, and the runs stay out of BENCH_RUNS and the
 # sign-off, whose netlist simulations would take too long. RECOVERY_DRAW picks
 # another set of seeds.
@@ -170,7 +171,7 @@ RECOVERY_TESTS := burst burst_mu3 los_noise los_stuck los60 los60_mu3 los100 los
                   los60_long los60_long_mu3 los100_long los100_long_mu3 los_m40 los_p40 \
                   los_m40_mu3 los_p40_mu3 los_near40 los_near_m40_mu3 \
                   los_wave_m32 los_wave_p32 los_wave_m32_mu3 los_wave_p32_mu3 \
-                  los_sparse_p40 los_sparse_m40_mu3
+                  los_sparse_p40 los_sparse_m40_mu3 los_square_p16 los_square_p16_mu3
 RECOVERY_DRAW  ?= 0
 
 .PHONY: bench-recovery
@@ -192,11 +193,12 @@ bench-recovery: $(BENCH_BIN)
 # ============================================================================
 # Recovery window
 # ============================================================================
-# The model alone on the wave cases with a check window of 15,000 words, so
-# that it covers words 15,000 to 29,999 after the return. A wave can leave a
-# lane wrong until some 19,000 words after the return, past the 1,000-word
-# window of bench-recovery. It stays out of the sign-off and CI.
-RECOVERY_WINDOW_TESTS := los_wave_m32 los_wave_p32 los_wave_m32_mu3 los_wave_p32_mu3
+# The model alone on the sine and square wave cases with a check window of
+# 15,000 words, so that it covers words 15,000 to 29,999 after the return,
+# beyond the 1,000-word window of bench-recovery. It stays out of the sign-off
+# and CI.
+RECOVERY_WINDOW_TESTS := los_wave_m32 los_wave_p32 los_wave_m32_mu3 los_wave_p32_mu3 \
+                         los_square_p16 los_square_p16_mu3
 RECOVERY_WINDOW_WORDS := 15000
 
 .PHONY: recovery-window

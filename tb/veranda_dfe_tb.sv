@@ -2022,7 +2022,8 @@ module veranda_dfe_tb;
     $display("%s: rx_clk %0d ps, hclk %0d ps", test_name, rx_period_ps, HCLK_PS);
 
     case (test_name)
-      "workload", "reflect", "extremes", "gaps", "resets", "adapt", "regs", "laneerase": begin
+      "workload", "reflect", "extremes", "gaps", "resets", "adapt", "regs", "laneerase",
+      "lock": begin
         test_vectors(test_name);
       end
       // Recovery cases, generated at run time into the folder given by +cases
@@ -2030,7 +2031,7 @@ module veranda_dfe_tb;
       "los100_mu3", "los60_long", "los60_long_mu3", "los100_long", "los100_long_mu3",
       "los_m40", "los_p40", "los_m40_mu3", "los_p40_mu3", "los_near40", "los_near_m40_mu3",
       "los_wave_m32", "los_wave_p32", "los_wave_m32_mu3", "los_wave_p32_mu3", "los_sparse_p40",
-      "los_sparse_m40_mu3": begin
+      "los_sparse_m40_mu3", "los_square_p16", "los_square_p16_mu3": begin
         test_vectors(test_name);
       end
       "ahb", "unmapped", "cdc": begin

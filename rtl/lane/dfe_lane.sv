@@ -195,6 +195,7 @@ module dfe_lane
   logic                               lms_previous_sign;
   logic [SYMBOLS-1:0]                 lms_error_sign;
   logic [SYMBOLS-1:0][TARGETS-1:0]    lms_target_above;
+  logic [SYMBOLS-1:0]                 lms_marginal;
 
   error_reliability u_error_reliability (
     .clk                (rx_clk),
@@ -213,6 +214,7 @@ module dfe_lane
     .lms_previous_sign  (lms_previous_sign),
     .lms_error_sign     (lms_error_sign),
     .lms_target_above   (lms_target_above),
+    .lms_marginal       (lms_marginal),
     .err_sign           (err_sign),
     .res_decision       (res_decision),
     .res_reliability    (res_reliability),
@@ -230,6 +232,7 @@ module dfe_lane
     .previous_sign   (lms_previous_sign),
     .error_sign      (lms_error_sign),
     .target_above    (lms_target_above),
+    .marginal        (lms_marginal),
     .valid           (res_valid),
     .adapt_tap1      (adapt_tap1),
     .adapt_float     (adapt_float),

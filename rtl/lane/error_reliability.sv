@@ -24,6 +24,7 @@ module error_reliability
   output logic                                          lms_previous_sign,
   output logic [SYMBOLS-1:0]                            lms_error_sign,
   output logic [SYMBOLS-1:0][TARGETS-1:0]               lms_target_above,
+  output logic [SYMBOLS-1:0]                            lms_marginal,
   output logic [SYMBOLS-1:0]                            err_sign,
   output logic [SYMBOLS-1:0][LEVEL_BITS-1:0]            res_decision,
   output logic [SYMBOLS-1:0][RELIABILITY_BITS-1:0]      res_reliability,
@@ -159,6 +160,9 @@ module error_reliability
   logic [SYMBOLS-1:0]                       high_nearer;
   logic [SYMBOLS-1:0][RELIABILITY_BITS-1:0] reliability_next;
   logic [SYMBOLS-1:0]                       burst_next;
+  logic [SYMBOLS-1:0]                       marginal_next;
+  logic signed [DISTANCE_BITS-1:0]          nearer;
+  logic signed [DISTANCE_BITS+1:0]          region;
   logic [RELIABILITY_BITS-1:0]              reliability_low;
   logic [RELIABILITY_BITS-1:0]              reliability_high;
   logic                                     tap1_strong;
@@ -168,6 +172,8 @@ module error_reliability
   always_comb begin
     reliability_low  = '0;
     reliability_high = '0;
+    nearer           = '0;
+    region           = '0;
     for (int s = 0; s < SYMBOLS; s++) begin
       error_sign_next[s] = above_f5[s][decision_f5[s]];
       high_nearer[s]     = distance_low_f5[s] >= distance_high_f5[s];
@@ -183,12 +189,19 @@ module error_reliability
         reliability_next[s] = reliability_low;
       end
       burst_next[s] = valid_f5 && tap1_strong && (reliability_next[s] <= burst_rel);
+      // A symbol of levels 1 to 6 is marginal when its sample lies in the
+      // quarter of its decision region next to a threshold, 4 m < dlo + dhi
+      nearer = high_nearer[s] ? distance_high_f5[s] : distance_low_f5[s];
+      region = (DISTANCE_BITS+2)'(distance_low_f5[s]) + (DISTANCE_BITS+2)'(distance_high_f5[s]);
+      marginal_next[s] = (decision_f5[s] != '0) && (decision_f5[s] != LEVEL_BITS'(LEVELS - 1))
+                         && (((DISTANCE_BITS+2)'(nearer) <<< 2) < region);
     end
   end
 
   logic [SYMBOLS-1:0]                       error_sign_f6;
   logic [SYMBOLS-1:0][RELIABILITY_BITS-1:0] reliability_f6;
   logic [SYMBOLS-1:0]                       burst_f6;
+  logic [SYMBOLS-1:0]                       marginal_f6;
   logic [SYMBOLS-1:0][LEVEL_BITS-1:0]       decision_f6;
   logic                                     previous_sign_f6;
   logic                                     valid_f6;
@@ -197,6 +210,7 @@ module error_reliability
     error_sign_f6    <= error_sign_next & {SYMBOLS{valid_f5}};
     reliability_f6   <= reliability_next;
     burst_f6         <= burst_next;
+    marginal_f6      <= marginal_next;
     decision_f6      <= decision_f5;
     previous_sign_f6 <= previous_sign_f5;
   end
@@ -213,6 +227,7 @@ module error_reliability
   assign lms_previous_sign = previous_sign_f6;
   assign lms_error_sign    = error_sign_f6;
   assign lms_target_above  = above_f5;
+  assign lms_marginal      = marginal_f6;
 
   // ---------------------------------------------------------------------------
   // F7 result and error-sign registers

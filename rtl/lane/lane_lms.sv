@@ -13,6 +13,7 @@ module lane_lms
   input  logic                                 previous_sign,
   input  logic [SYMBOLS-1:0]                   error_sign,
   input  logic [SYMBOLS-1:0][TARGETS-1:0]      target_above,
+  input  logic [SYMBOLS-1:0]                   marginal,
   input  logic                                 valid,
   input  logic                                 adapt_tap1,
   input  logic                                 adapt_float,
@@ -35,6 +36,7 @@ module lane_lms
   localparam int ACTIVE_JUMP   = 16;
   localparam int ACTIVE_JUMPS  = 3;
   localparam int ACTIVE_DEPTH  = 7;
+  localparam int LOCK_BITS     = 15;
 
   localparam logic [ACC_BITS-1:0] ACC_MAX = {1'b0, {(ACC_BITS-1){1'b1}}};
   localparam logic [ACC_BITS-1:0] ACC_MIN = {1'b1, {(ACC_BITS-1){1'b0}}};
@@ -192,6 +194,41 @@ module lane_lms
   end
 
   // ---------------------------------------------------------------------------
+  // F7 lock monitor
+  // ---------------------------------------------------------------------------
+  // The count rises by 4 for each marginal symbol of a valid word and falls by
+  // 8 per word, floored at 0, so it climbs only while more than a quarter of
+  // the symbols lie next to a threshold. A lane whose eye stays that closed for
+  // some 5,000 words has coefficients from which the decision-directed sums
+  // need not return, whatever the input that left them there. Once the count
+  // reaches 2^14, the next valid word loads every enabled group with its reset
+  // values in place of its update, and the count starts again from 0.
+  logic [3:0]           marginal_count_f7;
+  logic                 any_adapt;
+  logic                 restart;
+  logic [LOCK_BITS-1:0] lock_count;
+  logic [LOCK_BITS:0]   lock_sum;
+
+  always_ff @(posedge clk) begin
+    marginal_count_f7 <= count_ones(marginal);
+  end
+
+  assign any_adapt = adapt_tap1 || adapt_float || adapt_thr;
+  assign restart   = any_adapt && valid && lock_count[LOCK_BITS-1];
+  assign lock_sum  = (LOCK_BITS+1)'(lock_count) + (LOCK_BITS+1)'({marginal_count_f7, 2'b00})
+                     - (LOCK_BITS+1)'(8);
+
+  always_ff @(posedge coef_clk) begin
+    if (!rst_n) begin
+      lock_count <= '0;
+    end else if (restart) begin
+      lock_count <= '0;
+    end else if (any_adapt && valid) begin
+      lock_count <= lock_sum[LOCK_BITS] ? '0 : lock_sum[LOCK_BITS-1:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Coefficient clock gate
   // ---------------------------------------------------------------------------
   // The gate stays open one cycle after its request falls, so the speculative
@@ -222,6 +259,8 @@ module lane_lms
       tap1_acc <= '0;
     end else if (tap1_write) begin
       tap1_acc <= write_data;
+    end else if (restart && adapt_tap1) begin
+      tap1_acc <= '0;
     end else if (adapt_tap1 && valid && active) begin
       tap1_acc <= adapted(tap1_acc, tap1_sum_f7, mu_tap);
     end
@@ -233,6 +272,8 @@ module lane_lms
         float_acc[k] <= '0;
       end else if (float_write[k]) begin
         float_acc[k] <= write_data;
+      end else if (restart && adapt_float) begin
+        float_acc[k] <= '0;
       end else if (adapt_float && valid && active) begin
         float_acc[k] <= adapted(float_acc[k], float_sum_f7[k], mu_tap);
       end
@@ -241,6 +282,8 @@ module lane_lms
 
   always_ff @(posedge coef_clk) begin
     if (!rst_n) begin
+      thr_phase <= 1'b0;
+    end else if (restart && adapt_thr) begin
       thr_phase <= 1'b0;
     end else if (adapt_thr && valid && active) begin
       thr_phase <= !thr_phase;
@@ -254,6 +297,8 @@ module lane_lms
         target_acc[k] <= ACC_BITS'(4096 * k - 14336);
       end else if (target_write[k]) begin
         target_acc[k] <= write_data;
+      end else if (restart && adapt_thr) begin
+        target_acc[k] <= ACC_BITS'(4096 * k - 14336);
       end else if (adapt_thr && valid && active) begin
         target_acc[k] <= adapted(target_acc[k], target_step[k], mu_thr);
       end
