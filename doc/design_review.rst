@@ -690,3 +690,43 @@ I2    medium    The partial count of ``float_taps`` with    None in the RTL: at 
                                                                                                              all three runs at 6 taps
                                                                                                              with the mutant.
 ====  ========  ==========================================  ===============================================  ============================
+
+15 Review of revision J
+=======================
+
+Revision J adds the lock monitor of the specification, section 2.4, so
+that a loss of signal of any content leaves every coefficient able to
+return. Its cases are numbered J1 to J3 within this section.
+
+====  ========  ==========================================  ===============================================  ============================
+id    severity  failing case                                fix                                              test or run
+====  ========  ==========================================  ===============================================  ============================
+J1    high      A loss of signal read as a square wave      The lock monitor: a symbol of levels 1 to 6 is   ``make bench-recovery``,
+                (+-48 about 16, each value held 2           marginal when its sample lies in the quarter of  cases ``los_square_p16``
+                symbols) makes three or more steps of 16    its decision region next to a threshold. Each    (seed 1913) and
+                in every word, so every word adapts under   valid word adds 4 per marginal symbol and takes  ``los_square_p16_mu3``
+                H1's rule. Its decisions follow the input,  8, floored at 0, and once the count reaches      (seed 2913): revision H's
+                the error signs correlate with the earlier  2^14 the next valid word loads every enabled     model fails both, with its
+                decisions, and the taps drift. At seed      group with its reset values. The rule reads      RTL bit-exact; here both
+                1913 lane 5 returned with its floating      neither the input nor a register, so it covers   pass. ``make
+                taps at +2 and +3 and decided 46,647 of     any content of a loss and needs no firmware      recovery-window``. ``make
+                120,000 symbols wrong in words 15,000 to    action.                                          recovery-sweep``, part
+                29,999 after the return; at seed 2913                                                        ``square``.
+                with ``mu_thr`` 3 and 30,000 lost words,
+                lane 1 decided 20,561 wrong.
+J2    medium    A limit that a lane reaches while it        The count climbs only while more than a quarter  ``model/lock_margin.py``
+                converges from reset restarts it again, so  of the symbols are marginal, and the limit of    (``runs/lock_margin.txt``):
+                a lane whose eye opens slowly never         2^14 lies between the two. Lanes 3 and 5 of      ``workload`` lanes peak at
+                converges; a limit far above the locked     ``los_square_p16`` with the limit out of reach   1,080 to 12,148 and never
+                state's count delays the restart past       hold 39% and 37% marginal, and reach 2^14        restart. No committed case
+                15,000 words.                               within 3,700 to 4,500 words. The ``workload``    but ``lock`` restarts a
+                                                            lanes hold 12.8% at most once converged.         lane, so their vectors are
+                                                                                                             unchanged.
+J3    medium    No case restarted a lane, so a mutant of    Case ``lock``: restarts of tap 1, the floating   ``make bench`` (12 runs);
+                the count or of the restart would pass      taps and the targets alone and of two groups     sign-off mutants of the
+                every bench run.                            together, a count held while the groups are      release run. The
+                                                            stopped, a lane with no group enabled and one    generator requires each
+                                                            under a quarter marginal. The generator          lane's number of restarts
+                                                            requires each lane's number of restarts, and     and none while held.
+                                                            none while the count is held.
+====  ========  ==========================================  ===============================================  ============================

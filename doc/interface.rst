@@ -207,9 +207,15 @@ Adaptation may stay on while the signal is lost, and the lane does not
 read ``LANEERASE`` to stop it. A word adapts only when its samples spread
 over 16 or more and make at least three steps of 16 or more between
 neighbours, so an FFE output held at one value, held near one, or
-wandering slowly leaves the coefficients as they were. Noise during the
-loss does adapt them, and the targets settle on the levels again once the
-signal returns (specification, section 2.4).
+wandering slowly leaves the coefficients as they were. Noise or a square
+wave during the loss does adapt them. A lane whose decisions keep more
+than a quarter of its symbols next to a threshold for some 5,000 words
+restarts its enabled groups from their reset values, whatever the input
+that moved them, and the targets settle on the levels again once the
+signal returns (specification, section 2.4). Firmware needs no action
+after a loss. A restart also replaces coefficients that firmware wrote
+into a group whose enable is set, so firmware that loads coefficients and
+wants them kept clears that group's enable.
 
 A write to ``ERASEl`` or ``LANEERASE`` is taken at one rising edge of
 ``rx_clk``, the register's own edge ``E``. ``E`` is the sixth rising edge of

@@ -193,6 +193,49 @@ it is, so the coefficients stay at their values from before the loss.
 Noise of 16 or more keeps words active, and the targets' single point of
 balance brings them back from it.
 
+The activity rule screens the content of a word, so it leaves active every
+input that makes three steps of 16, whether it carries information or not.
+A square wave is one: its decisions follow the input, so the error signs
+correlate with the earlier decisions as those of a held value do, and the
+taps can drift into the locked state above. The lock monitor below keeps
+every coefficient able to return, whatever the input that moved it.
+
+A symbol of levels 1 to 6 is marginal when its equalized sample lies in the
+quarter of its decision region next to a threshold::
+
+    4 m < dlo + dhi
+
+with ``m``, ``dlo`` and ``dhi`` as in section 2.3, taken before ``m`` is
+clamped at 0. Levels 0 and 7 are never marginal. The lock count ``q`` is a
+15-bit count that starts at 0 at a reset. Each valid word while at least
+one of ``adapt_tap1``, ``adapt_float`` and ``adapt_thr`` is set, with ``n``
+of its symbols marginal, does one of two things:
+
+- If ``q`` is 2^14 or more, the word restarts the lane: every enabled group
+  takes its reset values in place of the word's update (tap 1 and the
+  floating taps 0, ``v[k]`` the accumulator ``4096 k - 14336``, and the
+  targets' rounding phase its value after a reset), and ``q`` becomes 0.
+  A group whose enable is clear keeps its values.
+- Otherwise ``q`` becomes ``max(0, q + 4 n - 8)``, and the word updates the
+  accumulators as above when it is active.
+
+The count climbs only while more than a quarter of the symbols are marginal.
+The figures below are the model's (``model/lock_margin.py``). Lanes 3 and 5
+of ``los_square_p16``, run with the limit out of reach, return locked with
+39% and 37% of their symbols marginal over the first 4,000 words, so their
+counts would climb by 4.5 and 3.7 a word and reach the limit within 3,700
+to 4,500 words. A lane converged on the ``workload`` channels holds 12.8% at most,
+and the count of the slowest, lane 7 with a post-cursor of 0.40, peaks at
+12,148 as it converges from reset, which leaves a margin of 1.35 to the
+limit. A square wave that lies next to the thresholds also restarts the
+lanes during the loss, 3 to 24 times in the two square-wave cases, so they
+return from coefficients near their reset values. From their reset values
+the recovery channel's decisions are already correct. A word with its valid bit low,
+and every word while all three enables are clear, leaves ``q`` as it is.
+A restart also replaces values that firmware wrote into an enabled group.
+The monitor reads only the decided symbols and needs no firmware action,
+and ``LANEERASE`` still only marks erasures.
+
 Every symbol steps every target, which is why the sum is halved. The bias
 ``L(k)`` makes ``S_v[k]`` zero on average only where a fraction (2k + 1)/16
 of the equalized samples lies below ``v[k]``. With the eight levels equally
@@ -252,10 +295,11 @@ F4     count to level for each hypothesis, composition of the eight maps,
        final 8:1 selection into the decision register
 F5     equalized sample, both threshold distances, comparison with each
        of the eight targets
-F6     error sign, reliability, burst flag, target sums
+F6     error sign, reliability, burst flag, marginal flag, target sums
 F7     result register beside the north pins, error-sign register beside the
        south pins, LMS sums of tap 1 and the floating taps, word activity
-       that enables the accumulators' update
+       that enables the accumulators' update, count of marginal symbols
+       that updates the lock count or restarts the lane
 =====  ========================================================================
 
 The LMS sums of word ``w`` are in the F7 register during cycle ``w + 7`` and

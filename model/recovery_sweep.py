@@ -38,8 +38,8 @@ MIXED_CONSTANTS = CONSTANTS[::4]
 # more within its eight samples, at most 2 A sin(7 pi / P), so the shapes pair
 # amplitude and period to keep every word inactive (spans 13.7 and 10.9), a
 # quarter of them active (about 17 for 50 over 128, 75 over 192 and 100 over
-# 256) or half (21.8). A wave can leave a lane wrong until some 19,000 words
-# after the return, so the window reaches 30,000 words after it.
+# 256) or half (21.8). The check window reaches 30,000 words after the
+# return.
 WAVE_CENTERS = [-64, -32, 0, 32, 64]
 WAVE_SHAPES = [(40, 128), (50, 128), (75, 192), (100, 256), (127, 256), (127, 512)]
 WAVE_LOSSES = [512, 2048, 13649, 30000]
@@ -49,6 +49,15 @@ WAVE_WINDOW = 15000
 # other constant of the constant part, which ends on 127
 SPARSE_CONSTANTS = CONSTANTS[::2]
 SPARSE_LOSSES = [512, 2048, 13649, 30000]
+
+# Losses of signal that hold a square wave of amplitude A about a center,
+# each value held for 1 to 4 symbols, checked over words 15,000 to 29,999
+# after the return. Every word of a wave held 1 or 2 symbols makes three or
+# more steps of 2 A and adapts.
+SQUARE_CENTERS = [-32, -16, 0, 16, 32]
+SQUARE_AMPLITUDES = [32, 48, 64]
+SQUARE_HOLDS = [1, 2, 3, 4]
+SQUARE_LOSSES = [512, 2048, 13649, 30000]
 
 # Draws: the first two at the reset steps, the third at mu_thr 3
 DRAWS = [(0, 2), (1, 2), (2, 3)]
@@ -62,6 +71,8 @@ WAVE_SEED_BASE = 30000
 WAVE_SEED_STEP = 3
 SPARSE_SEED_BASE = 40000
 SPARSE_SEED_STEP = 3
+SQUARE_SEED_BASE = 50000
+SQUARE_SEED_STEP = 3
 
 
 def specs():
@@ -115,8 +126,22 @@ def sparse_specs():
                                         'sparse')
 
 
+def square_specs():
+    index = 0
+    for amplitude in SQUARE_AMPLITUDES:
+        for center in SQUARE_CENTERS:
+            for hold in SQUARE_HOLDS:
+                for words in SQUARE_LOSSES:
+                    seed = SQUARE_SEED_BASE + SQUARE_SEED_STEP * index
+                    index += 1
+                    for draw, mu_thr in DRAWS:
+                        name = f'square{words}_{center:+d}_{amplitude}_{hold}_mu{mu_thr}'
+                        yield draw, gr.Recovery(name, seed, mu_thr, words, center - amplitude,
+                                                center + amplitude, True, True, 'square', hold)
+
+
 def run(draw, spec):
-    window = WAVE_WINDOW if spec.kind == 'wave' else gr.CHECK_WORDS
+    window = WAVE_WINDOW if spec.kind in ('wave', 'square') else gr.CHECK_WORDS
     result = gr.run_case(spec, draw, None, window)
     return draw, spec, result
 
@@ -126,10 +151,12 @@ def main():
     parser.add_argument('--jobs', type=int, default=4, help='runs side by side')
     parser.add_argument('--ranges', type=int, nargs='*',
                         help='only these half-widths of the noise range (128 for full scale)')
-    parser.add_argument('--part', choices=('all', 'noise', 'constant', 'mixed', 'wave', 'sparse'),
+    parser.add_argument('--part', choices=('all', 'noise', 'constant', 'mixed', 'wave', 'sparse',
+                                           'square'),
                         default='all',
                         help='noise ranges, constant inputs (mixed included), the mixed runs '
-                        'alone, waves, constants with sparse far samples, or all of them')
+                        'alone, waves, constants with sparse far samples, square waves, or '
+                        'all of them')
     parser.add_argument('--words', type=int, nargs='*',
                         help='only losses and bursts of these lengths in words')
     parser.add_argument('--match', nargs='*',
@@ -150,6 +177,8 @@ def main():
         selected += list(wave_specs())
     if args.part in ('all', 'sparse'):
         selected += list(sparse_specs())
+    if args.part in ('all', 'square'):
+        selected += list(square_specs())
     selected = [(draw, spec) for draw, spec in selected
                 if (not args.words or spec.words in args.words)
                 and (not args.match or any(text in spec.name for text in args.match))]
@@ -162,10 +191,11 @@ def main():
 
     print(f'Lanes with more decision errors in the check window, which starts 15,000 words '
           f'after the clean channel returned and lasts {gr.CHECK_WORDS:,} words '
-          f'({WAVE_WINDOW:,} after a wave), than the same channel makes without the '
+          f'({WAVE_WINDOW:,} after a sine or square wave), than the same channel makes without the '
           'disturbance, and lanes not converged before the disturbance. Tap-1 and reflection '
           'signs are drawn per lane. A wave\'s range is its swing before clipping, and its '
-          'period is in symbols.')
+          'period is in symbols; a square wave\'s period column holds the symbols for which '
+          'it holds each value.')
     print(f'{"kind":6s}  {"words":>5s}  {"range":>10s}  {"period":>6s}  {"mu_thr":>6s}  '
           f'{"seed":>5s}  {"unsettled":>9s}  {"wrong":>5s}  errors per lane')
     failed = 0
@@ -173,7 +203,7 @@ def main():
         kind = ('const' if spec.high - spec.low <= 2 * MIXED else 'loss') if spec.loss else 'burst'
         if spec.kind != 'noise':
             kind = spec.kind
-        period = str(spec.period) if spec.kind == 'wave' else '-'
+        period = str(spec.period) if spec.kind in ('wave', 'square') else '-'
         unsettled = sum(1 for row in result['rows'] if row['converged'])
         wrong = sum(1 for row in result['rows'] if row['window'] > row['reference'])
         errors = ' '.join(f'{row["window"]}/{row["reference"]}' if row['reference']

@@ -226,8 +226,12 @@ recovery-window:
 #             return
 #   sparse    losses of 512 to 30,000 words held at a constant, with one
 #             sample in 32 drawn 16 or more away from it
+#   square    losses of 512 to 30,000 words holding a square wave of
+#             amplitude 32, 48 or 64 centered at -32 to 32, each value held
+#             1 to 4 symbols, checked over words 15,000 to 29,999 after the
+#             return
 # It stays out of the sign-off and CI. RECOVERY_SWEEP_PART=noise, constant,
-# mixed, wave or sparse runs one part.
+# mixed, wave, sparse or square runs one part.
 RECOVERY_SWEEP_JOBS ?= 12
 RECOVERY_SWEEP_PART ?= all
 
