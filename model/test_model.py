@@ -726,6 +726,49 @@ def test_active_words():
     assert not vm.active([16, 1, 31, 16, 16, 16, 16, 16])
 
 
+def test_lock_monitor():
+    # A symbol of levels 1 to 6 is marginal when 4 m < dlo + dhi. Each valid
+    # word while a group is enabled adds 4 per marginal symbol less 8, floored
+    # at 0; at 2^14 the next valid word restarts the enabled groups.
+    assert vm.marginal(3, 7, 25) and not vm.marginal(3, 8, 24)
+    assert vm.marginal(3, 25, 7) and not vm.marginal(3, 24, 8)
+    assert vm.marginal(2, -1, 33) and not vm.marginal(0, None, 1) and not vm.marginal(7, 1, None)
+    # Samples on threshold 1 (-64) decide level 2 with dlo = 0, and the word is
+    # inactive, so only the monitor acts on it
+    on_threshold = [-64] * 8
+    on_target = [-48] * 8
+    written = -14336 + 64
+    limit_words = -(-vm.LOCK_LIMIT // 24)
+
+    def lane_after(ctrl, words, samples=on_threshold):
+        lane = vm.DfeLane()
+        lane.write(vm.REG_LVL + 0, written & 0xFFFF)
+        lane.write(vm.REG_TAP1, 0x0100)
+        lane.write(vm.REG_CTRL, ctrl)
+        run_lane(lane, words(samples) + [(False, [0] * 8)] * 8)
+        return lane
+
+    lane = lane_after(0x0004, lambda x: [(True, x)] * limit_words)
+    assert lane.lock == 24 * limit_words and lane.counters['lock_restarts'] == 0
+    assert lane.acc_lvl[0] == written
+    lane = lane_after(0x0004, lambda x: [(True, x)] * (limit_words + 1))
+    assert lane.lock == 0 and lane.counters['lock_restarts'] == 1
+    assert lane.acc_lvl == [4096 * k - 14336 for k in range(vm.TARGETS)]
+    assert lane.acc_tap1 == 0x0100, 'tap 1 is not enabled and keeps its value'
+    lane = lane_after(0x0001, lambda x: [(True, x)] * (limit_words + 1))
+    assert lane.acc_tap1 == 0 and lane.acc_lvl[0] == written
+    # Invalid words, and words while no group is enabled, leave the count
+    lane = lane_after(0x0004, lambda x: [(True, x), (False, x)] * 100)
+    assert lane.lock == 2400
+    lane = lane_after(0x0000, lambda x: [(True, x)] * (limit_words + 1))
+    assert lane.lock == 0 and lane.counters['lock_restarts'] == 0
+    # A word with no marginal symbol takes 8, and the count stops at 0
+    lane = lane_after(0x0004, lambda x: [(True, on_threshold)] * 3 + [(True, on_target)] * 10)
+    assert lane.lock == 0
+    lane = lane_after(0x0004, lambda x: [(True, on_threshold)] * 3 + [(True, on_target)] * 2)
+    assert lane.lock == 72 - 16
+
+
 def recovery_errors(seed, ctrl):
     """Decision errors over 1,000 clean words that follow a noise burst on a converged lane."""
     rng = random.Random(seed)
