@@ -1684,6 +1684,7 @@ def lane_words(mask):
 # lock: the lock monitor's restart of every enabled group
 # -----------------------------------------------------------------------------
 LOCK_SEGMENTS = (600, 300, 1600)
+LOCK_RISING_LANE = 5
 
 
 def marginal_samples(rng, thresholds, tap1, words, share, inner=False):
@@ -1735,7 +1736,7 @@ def case_lock():
         3: (False, False, True, 1.0,
             [(vm.REG_LVL + k, accumulator(t, 7) + 64) for k, t in enumerate(written_targets)]),
         4: (False, False, False, 1.0, []),
-        5: (True, True, True, 0.3, []),
+        5: (False, False, True, 0.3, []),
         6: (False, False, True, 1.0, []),
         7: (False, False, True, 1.0, []),
     }
@@ -1771,6 +1772,14 @@ def case_lock():
             tap1 = 1 if l == 1 else 0
             targets = written_targets if l == 3 else RESET_TARGETS
             inner = l in (0, 1, 2, 4)
+            if l == LOCK_RISING_LANE:
+                # Under a quarter marginal until the last segment, then all
+                split = int(np.count_nonzero(cycles < tl.marks['last']))
+                first = marginal_samples(rng, vm.midpoints(targets), tap1, split, share)
+                rest = marginal_samples(rng, vm.midpoints(targets), tap1, cycles.size - split,
+                                        1.0)
+                samples[l, cycles] = np.concatenate((first, rest))
+                continue
             samples[l, cycles] = marginal_samples(rng, vm.midpoints(targets), tap1,
                                                   cycles.size, share, inner)
     case.shapers.append(shaper)
@@ -1783,16 +1792,17 @@ def case_lock():
         'and at 2^14 the next valid word loads the enabled groups with their reset values.',
         'Lane 0 enables tap 1 and the floating taps, lane 1 tap 1 alone with a written '
         'tap 1 of +1, lane 2 the floating taps alone with written accumulators of 512 and '
-        '256, and lanes 3, 6 and 7 the targets alone, lane 3 with written targets 4 above '
+        '256, and lanes 3, 5, 6 and 7 the targets alone, lane 3 with written targets 4 above '
         'the reset levels. Lanes 0, 1, 2 and 4 use levels 1 to 6 alone, so that every '
         'symbol is marginal. Lane 4 enables no group and never restarts, and lane 5 '
-        'enables all three with under a quarter of its symbols marginal, so its count '
-        'stays near 0. Lane 6 stops its targets for the second segment, so its count '
+        'enables the targets with under a quarter of its symbols marginal, so its count '
+        'stays near 0, until the last segment, where all of its samples lie on the '
+        'edges of their regions and it restarts. Lane 6 stops its targets for the second segment, so its count '
         'holds, and lanes 3, 6 and 7 restart twice. The accumulators are read in the gaps '
         'after the first and the last segment.',
     ]
 
-    expected = {0: (1, None), 1: (1, None), 2: (1, None), 3: (2, None), 4: (0, 0), 5: (0, 0),
+    expected = {0: (1, None), 1: (1, None), 2: (1, None), 3: (2, None), 4: (0, 0), 5: (1, None),
                 6: (2, None), 7: (2, None)}
 
     def restarts(case, counters):
@@ -1805,6 +1815,9 @@ def case_lock():
             counts = [int(np.count_nonzero(case.valid[:w - vm.TILE_ENTRY])) for w in words]
             rows.append((str(l), str(len(words)), ' '.join(str(n) for n in counts) or '-'))
             print(f'    lane {l}: {len(words)} restarts, after {counts} valid words')
+        rising = case.top.lanes[LOCK_RISING_LANE].restart_words
+        assert all(w - vm.TILE_ENTRY >= tl.marks['last'] for w in rising), \
+            f'lock: lane {LOCK_RISING_LANE} restarted before its last segment'
         held = case.top.lanes[6].restart_words
         assert all(not tl.marks['held'] <= w - vm.TILE_ENTRY < tl.marks['last'] for w in held), \
             'lock: lane 6 restarted while its groups were stopped'
