@@ -45,7 +45,7 @@ include flow/spares.mk
 # The first list reads the layouts and runs beside the top's sign-off, the
 # second reads the sign-off runs' netlists and parasitics.
 OWN_CHECKS         := check-cells check-spares scan-shift scan-func scan-capture xstate \
-                      crossing-skew bench-recovery scan-enable-timed
+                      crossing-skew bench-recovery bench-converge scan-enable-timed
 OWN_CHECKS_SIGNOFF := check-timing
 
 signoff:

@@ -1681,10 +1681,13 @@ def lane_words(mask):
 
 
 # -----------------------------------------------------------------------------
-# lock: the lock monitor's restart of every enabled group
+# lock: the lock monitor's arming, snapshot and restarts
 # -----------------------------------------------------------------------------
-LOCK_SEGMENTS = (600, 300, 1600)
-LOCK_RISING_LANE = 5
+LOCK_SEGMENTS = (1100, 3100, 1600)
+# Lane 7's open run is cut by a burst of marginal words after 1,000 words
+LOCK_CUT = (1000, 11)
+# and its eye closes for good before a second open run of 1,024 words ends
+LOCK_CLOSE = 1500
 
 
 def marginal_samples(rng, thresholds, tap1, words, share, inner=False):
@@ -1725,106 +1728,245 @@ def marginal_samples(rng, thresholds, tap1, words, share, inner=False):
 
 
 def case_lock():
-    case = Case('lock', 707, 'lock monitor restarts of the enabled groups')
+    case = Case('lock', 707, 'lock monitor arming, snapshot and restarts')
     written_targets = [32 * k - 108 for k in range(vm.TARGETS)]
-    # lane: (tap1, float, thr, marginal share, firmware writes). Levels 1 to 6
-    # alone where the targets hold still.
+    seg1, seg2, seg3 = LOCK_SEGMENTS
+    # lane: (tap1, float, thr, firmware writes at the start, firmware writes in
+    # the first gap, pieces of (valid words, marginal share, levels 1 to 6
+    # alone)); the last piece runs to the end
     lanes = {
-        0: (True, True, False, 1.0, []),
-        1: (True, False, False, 1.0, [(vm.REG_TAP1, accumulator(1, 9) + 256)]),
-        2: (False, True, False, 1.0, [(vm.REG_FTAP + 0, 512), (vm.REG_FTAP + 1, 256)]),
-        3: (False, False, True, 1.0,
-            [(vm.REG_LVL + k, accumulator(t, 7) + 64) for k, t in enumerate(written_targets)]),
-        4: (False, False, False, 1.0, []),
-        5: (False, False, True, 0.3, []),
-        6: (False, False, True, 1.0, []),
-        7: (False, False, True, 1.0, []),
+        0: (True, True, False, [],
+            [(vm.REG_TAP1, 0x00F0), (vm.REG_FTAP + 0, 0x0123), (vm.REG_FTAP + 1, 0xFF10)],
+            [(seg1, 0.0, True), (0, 1.0, True)]),
+        1: (True, False, False, [(vm.REG_TAP1, accumulator(1, 9) + 256)],
+            [(vm.REG_TAP1, accumulator(1, 9) + 500), (vm.REG_FTAP + 0, 0x0200)],
+            [(seg1, 0.0, True), (0, 1.0, True)]),
+        2: (False, True, False, [(vm.REG_FTAP + 0, 512), (vm.REG_FTAP + 1, 256)],
+            [(vm.REG_FTAP + 0, 0x0010), (vm.REG_FTAP + 1, 0x03F0), (vm.REG_TAP1, 0x0080)],
+            [(seg1, 0.0, True), (0, 1.0, True)]),
+        3: (False, False, True,
+            [(vm.REG_LVL + k, accumulator(t, 7) + 64) for k, t in enumerate(written_targets)],
+            [(vm.REG_LVL + k, accumulator(t, 7) + 8 * k) for k, t in enumerate(written_targets)],
+            [(seg1, 0.0, False), (0, 1.0, False)]),
+        4: (False, False, False, [], [], [(0, 1.0, True)]),
+        5: (False, False, True, [], [], [(seg1, 1.0, False), (seg2, 0.0, False), (0, 1.0, False)]),
+        6: (False, False, True, [], [], [(seg1, 0.0, False), (0, 1.0, False)]),
+        7: (False, False, True, [],
+            [], [(LOCK_CUT[0], 0.0, False), (LOCK_CUT[1], 1.0, True),
+                 (LOCK_CLOSE - sum(LOCK_CUT), 0.0, False), (0, 1.0, False)]),
     }
     ops = []
-    for l, (tap1, floating, thr, _, registers) in lanes.items():
-        ops += [write(lane_addr(l, index), value) for index, value in registers]
+    for l, (tap1, floating, thr, first, _, _) in lanes.items():
+        ops += [write(lane_addr(l, index), value) for index, value in first]
         ops.append(write(lane_addr(l, vm.REG_CTRL), ctrl(tap1, floating, thr, mu_tap=0,
                                                          mu_thr=0)))
     accumulators = [vm.REG_TAP1, vm.REG_FTAP, vm.REG_FTAP + 1] + \
         [vm.REG_LVL + k for k in range(vm.TARGETS)]
-    readback = [read(lane_addr(l, index)) for l in range(vm.LANES) for index in accumulators]
+
+    def readback():
+        return [read(lane_addr(l, index)) for l in range(vm.LANES) for index in accumulators]
+
+    gap_writes = [write(lane_addr(l, index), value)
+                  for l, (_, _, _, _, later, _) in lanes.items() for index, value in later]
 
     tl = case.tl
     tl.idle(START_IDLE)
     tl.ahb(ops)
     tl.mark('first')
-    tl.traffic(LOCK_SEGMENTS[0])
-    tl.ahb([write(lane_addr(6, vm.REG_CTRL), ctrl(False, False, False, mu_tap=0, mu_thr=0))]
-           + readback)
+    tl.traffic(seg1)
+    tl.ahb(readback() + gap_writes
+           + [write(lane_addr(6, vm.REG_CTRL), ctrl(False, False, False, mu_tap=0, mu_thr=0))])
     tl.mark('held')
-    tl.traffic(LOCK_SEGMENTS[1])
-    tl.ahb([write(lane_addr(6, vm.REG_CTRL), ctrl(False, False, True, mu_tap=0, mu_thr=0))])
+    tl.traffic(seg2)
+    tl.ahb(readback()
+           + [write(lane_addr(6, vm.REG_CTRL), ctrl(False, False, True, mu_tap=0, mu_thr=0))])
     tl.mark('last')
-    tl.traffic(LOCK_SEGMENTS[2])
-    tl.ahb([read(lane_addr(l, index)) for l in range(vm.LANES) for index in accumulators])
+    tl.traffic(seg3)
+    tl.ahb(readback())
     tl.finish()
     case.require = ['lock_restarts', 'valid_words', 'fec_symbols']
 
     def shaper(symbols, samples, valid):
         cycles = np.flatnonzero(valid)
-        for l, (_, _, _, share, _) in lanes.items():
+        for l, (_, _, _, _, _, pieces) in lanes.items():
             rng = np.random.default_rng([case.seed, l, 20])
             tap1 = 1 if l == 1 else 0
             targets = written_targets if l == 3 else RESET_TARGETS
-            inner = l in (0, 1, 2, 4)
-            if l == LOCK_RISING_LANE:
-                # Under a quarter marginal until the last segment, then all
-                split = int(np.count_nonzero(cycles < tl.marks['last']))
-                first = marginal_samples(rng, vm.midpoints(targets), tap1, split, share)
-                rest = marginal_samples(rng, vm.midpoints(targets), tap1, cycles.size - split,
-                                        1.0)
-                samples[l, cycles] = np.concatenate((first, rest))
-                continue
-            samples[l, cycles] = marginal_samples(rng, vm.midpoints(targets), tap1,
-                                                  cycles.size, share, inner)
+            parts = []
+            left = cycles.size
+            for words, share, inner in pieces:
+                words = left if words == 0 else words
+                parts.append(marginal_samples(rng, vm.midpoints(targets), tap1, words, share,
+                                              inner))
+                left -= words
+            assert left == 0
+            samples[l, cycles] = np.concatenate(parts)
     case.shapers.append(shaper)
+
+    counts = {}
+
+    def probe(top):
+        for l, lane in enumerate(top.lanes):
+            adapt = lane._adapt
+
+            def recorded(word, w, lane=lane, adapt=adapt, l=l):
+                adapt(word, w)
+                counts[l] = max(counts.get(l, 0), lane.lock)
+
+            lane._adapt = recorded
+    case.probes.append(probe)
 
     case.text = [
         'Every lane carries samples of which a share lies on a threshold of levels 1 to 6 '
         'or one below it, and the rest midway between two thresholds, with steps of 0 so '
         'that adaptation moves the coefficients little. The lock monitor of a lane with '
         'any group enabled climbs by 4 for each marginal symbol and falls by 8 per word, '
-        'and at 2^14 the next valid word loads the enabled groups with their reset values.',
+        'held at 2^14. The first run of 1,024 valid words with the count under 256 takes '
+        'a snapshot and arms the lane, and an armed lane whose count reaches 2^14 loads '
+        'the snapshot into its enabled groups.',
         'Lane 0 enables tap 1 and the floating taps, lane 1 tap 1 alone with a written '
         'tap 1 of +1, lane 2 the floating taps alone with written accumulators of 512 and '
         '256, and lanes 3, 5, 6 and 7 the targets alone, lane 3 with written targets 4 above '
-        'the reset levels. Lanes 0, 1, 2 and 4 use levels 1 to 6 alone, so that every '
-        'symbol is marginal. Lane 4 enables no group and never restarts, and lane 5 '
-        'enables the targets with under a quarter of its symbols marginal, so its count '
-        'stays near 0, until the last segment, where all of its samples lie on the '
-        'edges of their regions and it restarts. Lane 6 stops its targets for the second segment, so its count '
-        'holds, and lanes 3, 6 and 7 restart twice. The accumulators are read in the gaps '
-        'after the first and the last segment.',
+        'the reset levels. Lanes 0 to 3 and 6 have no marginal symbol in the first segment, '
+        'so they arm after 1,024 words, and every symbol of levels 1 to 6 marginal after it, so '
+        'they restart three to five times. In the first gap firmware writes new low bits, and in lanes 1 and '
+        '2 a group that is not enabled, so a restart is seen to load only the enabled groups '
+        'and to put each coefficient in the middle of its step. Lane 4 enables no group and '
+        'never restarts. Lane 5 has every symbol of levels 1 to 6 marginal in the first '
+        'segment, so its count reaches 2^14 and holds there, unarmed and not restarted; '
+        'in the second segment its count falls to 0 and it arms, and in the last it restarts. '
+        'Lane 6 stops its targets for the second segment, so its count holds, and restarts '
+        'in the last segment. Lane 7 has its open run cut after 1,000 words by 11 words '
+        'that lift its count to 264, and its eye closes 1,500 words in, before a second run '
+        'of 1,024 open words ends, so it never arms and never restarts.',
     ]
-
-    expected = {0: (1, None), 1: (1, None), 2: (1, None), 3: (2, None), 4: (0, 0), 5: (1, None),
-                6: (2, None), 7: (2, None)}
 
     def restarts(case, counters):
         rows = []
+        marks = {name: tl.marks[name] + vm.TILE_ENTRY for name in ('held', 'last')}
         for l in range(vm.LANES):
-            words = case.top.lanes[l].restart_words
-            least, most = expected[l]
-            assert len(words) >= least and (most is None or len(words) <= most), \
-                f'lock: lane {l} restarted {len(words)} times'
-            counts = [int(np.count_nonzero(case.valid[:w - vm.TILE_ENTRY])) for w in words]
-            rows.append((str(l), str(len(words)), ' '.join(str(n) for n in counts) or '-'))
-            print(f'    lane {l}: {len(words)} restarts, after {counts} valid words')
-        rising = case.top.lanes[LOCK_RISING_LANE].restart_words
-        assert all(w - vm.TILE_ENTRY >= tl.marks['last'] for w in rising), \
-            f'lock: lane {LOCK_RISING_LANE} restarted before its last segment'
-        held = case.top.lanes[6].restart_words
-        assert all(not tl.marks['held'] <= w - vm.TILE_ENTRY < tl.marks['last'] for w in held), \
-            'lock: lane 6 restarted while its groups were stopped'
-        case.tables.append(('The restarts of each lane, as the number of valid words before '
-                            'the word that restarts, are listed below.',
-                            ('lane', 'restarts', 'valid words before'), rows))
+            lane = case.top.lanes[l]
+            words = lane.restart_words
+            valid_before = [int(np.count_nonzero(case.valid[:w - vm.TILE_ENTRY])) for w in words]
+            armed = [int(np.count_nonzero(case.valid[:w - vm.TILE_ENTRY]))
+                     for w in lane.snapshot_words]
+            rows.append((str(l), ' '.join(str(n) for n in armed) or '-', str(len(words)),
+                         ' '.join(str(n) for n in valid_before) or '-', str(counts.get(l, 0))))
+            print(f'    lane {l}: armed after {armed} valid words, {len(words)} restarts, '
+                  f'after {valid_before} valid words, highest count {counts.get(l, 0)}')
+        lanes_ = case.top.lanes
+        for l in (0, 1, 2, 3):
+            assert lanes_[l].snapshot_words and len(lanes_[l].restart_words) >= 3, \
+                f'lock: lane {l} did not arm and restart'
+        assert not lanes_[4].restart_words and not lanes_[4].snapshot_words, 'lock: lane 4 armed'
+        assert counts.get(5, 0) == vm.LOCK_LIMIT, 'lock: lane 5 did not reach the limit'
+        assert lanes_[5].restart_words and all(w >= marks['last'] for w in lanes_[5].restart_words), \
+            'lock: lane 5 restarted before it armed, or never'
+        held = lanes_[6].restart_words
+        assert held and all(w >= marks['last'] for w in held), \
+            'lock: lane 6 restarted while its groups were stopped, or never'
+        assert not lanes_[7].restart_words and not lanes_[7].snapshot_words, \
+            'lock: lane 7 armed although its open run was cut'
+        assert counts.get(7, 0) == vm.LOCK_LIMIT, 'lock: lane 7 did not reach the limit'
+        case.tables.append(('The arming and the restarts of each lane, as the number of valid '
+                            'words before the word, and its highest count, are listed below.',
+                            ('lane', 'armed', 'restarts', 'valid words before', 'highest count'),
+                            rows))
     case.checks.append(restarts)
+    return case
+
+
+# -----------------------------------------------------------------------------
+# converge: convergence from reset on channels whose eye opens slowly
+# -----------------------------------------------------------------------------
+CONVERGE_WORDS = 48000
+CONVERGE_MAIN = 12
+CONVERGE_H1 = (4, -4, 5, 5, -5, -6, -6, -6)
+CONVERGE_CHECK = 12000
+CONVERGE_TOLERANCE = 0.005
+
+
+def case_converge():
+    case = Case('converge', 5601, 'convergence from reset on slowly opening eyes')
+    tl = case.tl
+    tl.idle(START_IDLE)
+    tl.ahb(configure(range(vm.LANES), tap1=True, floating=True, thr=True, mu_tap=2, mu_thr=2))
+    tl.mark('traffic')
+    tl.traffic(CONVERGE_WORDS)
+    tl.mark('traffic_end')
+    tl.finish()
+    case.require = ['valid_words', 'fec_symbols', 'tap1_steps']
+
+    def shaper(symbols, samples, valid):
+        cycles = np.flatnonzero(valid)
+        for l in range(vm.LANES):
+            levels = (2 * symbols[l, cycles] - 7).reshape(-1)
+            previous = np.concatenate(([2 * vm.IDLE_LEVEL - 7], levels[:-1]))
+            noise = np.random.default_rng([case.seed, l, 30]).integers(-1, 2, levels.size)
+            x = CONVERGE_MAIN * levels + CONVERGE_H1[l] * previous + noise
+            assert x.min() >= -127 and x.max() <= 127
+            samples[l, cycles] = x.reshape(-1, vm.SYMBOLS)
+    case.shapers.append(shaper)
+
+    case.text = [
+        f'All eight lanes adapt tap 1, the floating taps and the targets from their reset '
+        f'values, with every step at its reset value, over {CONVERGE_WORDS:,} words of '
+        f'continuous traffic. Lane l carries 12 L(d[n]) + h1 L(d[n-1]) plus noise drawn '
+        f'from -1, 0 and 1, with h1 of {", ".join(f"{h:+d}" for h in CONVERGE_H1)}, a third '
+        'to a half of the main cursor, so the eye of each lane stays closed for thousands of '
+        'words while tap 1 converges. A lane that has not yet opened its eye is not '
+        'restarted, so every lane must converge with no restart, end with tap 1 at h1, and '
+        f'decide within {100 * CONVERGE_TOLERANCE:.1f} percentage points of the same lane '
+        f'without the restart over the last {CONVERGE_CHECK:,} words.',
+    ]
+
+    def reference_errors(case, l, first, end):
+        """Errors of lane l over [first, end) with the monitor's limit out of reach."""
+        limit = vm.LOCK_LIMIT
+        vm.LOCK_LIMIT = 1 << 40
+        try:
+            lane = vm.DfeLane(case.top.lanes[l].float_taps)
+            lane.write(vm.REG_CTRL, ctrl(mu_tap=2, mu_thr=2))
+            errors = 0
+            for c in range(end + 8):
+                result = lane.step(bool(case.valid[c]) if c < end else False,
+                                   case.samples[l, c] if c < end else [0] * vm.SYMBOLS)
+                w = c - 7
+                if result is not None and result.valid and first <= w < end:
+                    errors += sum(1 for d, x in zip(result.decision, case.symbols[l, w])
+                                  if d != x)
+            return errors
+        finally:
+            vm.LOCK_LIMIT = limit
+
+    def converged(case, counters):
+        end = tl.marks['traffic_end']
+        cycles = [c for c in range(end) if case.valid[c]][-CONVERGE_CHECK:]
+        rows = []
+        failed = []
+        for l in range(vm.LANES):
+            lane = case.top.lanes[l]
+            errors, total = case.symbol_errors(l, cycles[0], end)
+            reference = reference_errors(case, l, cycles[0], end)
+            armed = [int(np.count_nonzero(case.valid[:w - vm.TILE_ENTRY]))
+                     for w in lane.snapshot_words]
+            tap1 = lane.coefficients()['tap1']
+            rows.append((str(l), f'{CONVERGE_H1[l]:+d}', ' '.join(str(n) for n in armed) or '-',
+                         str(len(lane.restart_words)), f'{errors} of {total}', str(reference),
+                         str(tap1)))
+            print(f'    lane {l}: h1 {CONVERGE_H1[l]:+d}, armed after {armed} valid words, '
+                  f'{len(lane.restart_words)} restarts, {errors} of {total} wrong in the last '
+                  f'{CONVERGE_CHECK} words ({reference} without the restart), tap 1 {tap1}')
+            if (lane.restart_words or abs(errors - reference) > CONVERGE_TOLERANCE * total
+                    or tap1 != CONVERGE_H1[l]):
+                failed.append(str(l))
+        case.tables.append((f'Each lane\'s arming, as valid words before the snapshot, its '
+                            f'restarts, its errors over the last {CONVERGE_CHECK:,} words, the '
+                            'same without the restart, and tap 1 at the end are listed below.',
+                            ('lane', 'h1', 'armed', 'restarts', 'wrong', 'without restart',
+                             'tap 1'), rows))
+        assert not failed, f'converge: lanes {" ".join(failed)} restarted or did not converge'
+    case.checks.append(converged)
     return case
 
 
@@ -2217,6 +2359,11 @@ def build_cases(float_taps):
             case_lock()]
 
 
+# Cases too long to keep in tests/cases, written by the bench into its build
+# folder on every run
+RUNTIME_CASES = {'converge': case_converge}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('cases', nargs='*', help='cases to build (default: all)')
@@ -2239,6 +2386,8 @@ def main():
         float_taps = args.float_taps
     out = CASES_DIR if args.out is None else Path(args.out)
     cases = build_cases(float_taps)
+    if args.out is not None:
+        cases += [build() for name, build in RUNTIME_CASES.items() if name in args.cases]
     names = [case.name for case in cases]
     for name in args.cases:
         if name not in names:

@@ -729,43 +729,74 @@ def test_active_words():
 def test_lock_monitor():
     # A symbol of levels 1 to 6 is marginal when 4 m < dlo + dhi. Each valid
     # word while a group is enabled adds 4 per marginal symbol less 8, floored
-    # at 0; at 2^14 the next valid word restarts the enabled groups.
+    # at 0 and held at 2^14. The first run of ARM_WORDS words with the count
+    # under ARM_BAND takes a snapshot and arms the lane; at 2^14 the next valid
+    # word of an armed lane loads the snapshot into the enabled groups.
     assert vm.marginal(3, 7, 25) and not vm.marginal(3, 8, 24)
     assert vm.marginal(3, 25, 7) and not vm.marginal(3, 24, 8)
     assert vm.marginal(2, -1, 33) and not vm.marginal(0, None, 1) and not vm.marginal(7, 1, None)
+    assert (vm.LOCK_LIMIT, vm.ARM_BAND, vm.ARM_WORDS) == (16384, 256, 1024)
     # Samples on threshold 1 (-64) decide level 2 with dlo = 0, and the word is
     # inactive, so only the monitor acts on it
     on_threshold = [-64] * 8
     on_target = [-48] * 8
     written = -14336 + 64
     limit_words = -(-vm.LOCK_LIMIT // 24)
+    reset_targets = [4096 * k - 14336 for k in range(vm.TARGETS)]
+    snapshot_targets = [(t >> 7 << 7) | 64 for t in reset_targets]
 
-    def lane_after(ctrl, words, samples=on_threshold):
+    def lane_after(ctrl, words, later=(), more=()):
         lane = vm.DfeLane()
         lane.write(vm.REG_LVL + 0, written & 0xFFFF)
         lane.write(vm.REG_TAP1, 0x0100)
         lane.write(vm.REG_CTRL, ctrl)
-        run_lane(lane, words(samples) + [(False, [0] * 8)] * 8)
+        run_lane(lane, words + [(False, [0] * 8)] * 8)
+        for index, value in later:
+            lane.write(index, value)
+        run_lane(lane, list(more) + [(False, [0] * 8)] * 8)
         return lane
 
-    lane = lane_after(0x0004, lambda x: [(True, x)] * limit_words)
-    assert lane.lock == 24 * limit_words and lane.counters['lock_restarts'] == 0
-    assert lane.acc_lvl[0] == written
-    lane = lane_after(0x0004, lambda x: [(True, x)] * (limit_words + 1))
-    assert lane.lock == 0 and lane.counters['lock_restarts'] == 1
-    assert lane.acc_lvl == [4096 * k - 14336 for k in range(vm.TARGETS)]
-    assert lane.acc_tap1 == 0x0100, 'tap 1 is not enabled and keeps its value'
-    lane = lane_after(0x0001, lambda x: [(True, x)] * (limit_words + 1))
-    assert lane.acc_tap1 == 0 and lane.acc_lvl[0] == written
+    # An unarmed lane is held at the limit and never restarted
+    lane = lane_after(0x0004, [(True, on_threshold)] * (limit_words + 100))
+    assert lane.lock == vm.LOCK_LIMIT and lane.counters['lock_restarts'] == 0
+    assert not lane.armed and lane.acc_lvl[0] == written
+    # 1,024 open words arm the lane; 1,023 do not
+    lane = lane_after(0x0004, [(True, on_target)] * (vm.ARM_WORDS - 1))
+    assert not lane.armed and lane.snapshot is None
+    lane = lane_after(0x0004, [(True, on_target)] * vm.ARM_WORDS)
+    assert lane.armed and lane.snapshot['lvl'] == [written >> 7] + [t >> 7 for t in reset_targets[1:]]
+    # An armed lane restarts to its snapshot, each coefficient in the middle
+    # of its step, and only in its enabled groups
+    armed = [(True, on_target)] * vm.ARM_WORDS
+    lane = lane_after(0x0004, armed, [(vm.REG_LVL + 3, 0x1234 & 0xFFFF), (vm.REG_TAP1, 0x0180)],
+                      [(True, on_threshold)] * limit_words)
+    assert lane.lock == vm.LOCK_LIMIT and lane.counters['lock_restarts'] == 0
+    lane = lane_after(0x0004, armed, [(vm.REG_LVL + 3, 0x1234 & 0xFFFF), (vm.REG_TAP1, 0x0180)],
+                      [(True, on_threshold)] * (limit_words + 1))
+    assert lane.lock == 0 and lane.counters['lock_restarts'] == 1 and lane.armed
+    assert lane.acc_lvl == snapshot_targets, 'the targets take the snapshot'
+    assert lane.acc_tap1 == 0x0180, 'tap 1 is not enabled and keeps its value'
+    lane = lane_after(0x0001, armed, [(vm.REG_TAP1, 0x0180), (vm.REG_LVL + 3, 0x1234)],
+                      [(True, on_threshold)] * (limit_words + 1))
+    assert lane.acc_tap1 == 0x0100 and lane.acc_lvl[3] == 0x1234
+    # A count of 256 or more cuts the open run, which starts again; ten words
+    # on the threshold leave the count at 240 and the run going
+    cut = [(True, on_target)] * (vm.ARM_WORDS - 12) + [(True, on_threshold)] * 11
+    lane = lane_after(0x0004, cut + [(True, on_target)] * vm.ARM_WORDS)
+    assert not lane.armed
+    lane = lane_after(0x0004, cut + [(True, on_target)] * (vm.ARM_WORDS + 1))
+    assert lane.armed
     # Invalid words, and words while no group is enabled, leave the count
-    lane = lane_after(0x0004, lambda x: [(True, x), (False, x)] * 100)
+    lane = lane_after(0x0004, [(True, on_threshold), (False, on_threshold)] * 100)
     assert lane.lock == 2400
-    lane = lane_after(0x0000, lambda x: [(True, x)] * (limit_words + 1))
+    lane = lane_after(0x0000, [(True, on_threshold)] * (limit_words + 1))
     assert lane.lock == 0 and lane.counters['lock_restarts'] == 0
+    lane = lane_after(0x0000, [(True, on_target)] * (vm.ARM_WORDS + 1))
+    assert not lane.armed
     # A word with no marginal symbol takes 8, and the count stops at 0
-    lane = lane_after(0x0004, lambda x: [(True, on_threshold)] * 3 + [(True, on_target)] * 10)
+    lane = lane_after(0x0004, [(True, on_threshold)] * 3 + [(True, on_target)] * 10)
     assert lane.lock == 0
-    lane = lane_after(0x0004, lambda x: [(True, on_threshold)] * 3 + [(True, on_target)] * 2)
+    lane = lane_after(0x0004, [(True, on_threshold)] * 3 + [(True, on_target)] * 2)
     assert lane.lock == 72 - 16
 
 

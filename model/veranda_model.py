@@ -16,6 +16,8 @@ ACTIVE_SPREAD = 16
 ACTIVE_JUMP = 16
 ACTIVE_JUMPS = 3
 LOCK_LIMIT = 16384
+ARM_BAND = 256
+ARM_WORDS = 1024
 SLOTS = 3
 HISTORY_SIZE = 128
 RESULT_SIZE = 256
@@ -246,6 +248,7 @@ class DfeLane:
         }
         self.last_tap1_step = None
         self.restart_words = []
+        self.snapshot_words = []
         self.reset()
 
     def reset(self):
@@ -262,6 +265,9 @@ class DfeLane:
         self.thr_phase = 0
         self.acc_ftap = [0] * self.float_taps
         self.lock = 0
+        self.armed = False
+        self.open_run = 0
+        self.snapshot = None
         self.pos = [(8 * k) & 31 for k in range(self.float_taps)]
         self.history = [IDLE_LEVEL] * HISTORY_SIZE
         self.last_decision = IDLE_LEVEL
@@ -405,27 +411,41 @@ class DfeLane:
         return value
 
     def _restart(self):
-        # Every enabled group takes its reset values
+        # Every enabled group returns to its snapshot, each coefficient in the
+        # middle of its step
+        snap = self.snapshot
         if self.adapt_tap1:
-            self.acc_tap1 = 0
+            self.acc_tap1 = (snap['tap1'] << 9) | 256
         if self.adapt_float:
-            self.acc_ftap = [0] * self.float_taps
+            self.acc_ftap = [(c << 10) | 512 for c in snap['ftap']]
         if self.adapt_thr:
-            self.acc_lvl = [4096 * k - 14336 for k in range(TARGETS)]
+            self.acc_lvl = [(v << 7) | 64 for v in snap['lvl']]
             self.thr_phase = 0
         self.lock = 0
         self.counters['lock_restarts'] += 1
 
     def _adapt(self, word, w):
-        # Lock monitor: rises by 4 per marginal symbol less 8 per word, so it
-        # climbs while more than a quarter of the symbols are marginal
+        # Lock monitor: the count rises by 4 per marginal symbol less 8 per
+        # word, so it climbs while more than a quarter of the symbols are
+        # marginal. The first time after a reset that the count stays under
+        # ARM_BAND for ARM_WORDS words in a row, the lane takes a snapshot of
+        # its coefficients and arms. Only an armed lane restarts, to its
+        # snapshot.
         if not (self.adapt_tap1 or self.adapt_float or self.adapt_thr):
             return
-        if self.lock >= LOCK_LIMIT:
+        if self.lock >= LOCK_LIMIT and self.armed:
             self._restart()
             self.restart_words.append(w)
             return
-        self.lock = max(0, self.lock + 4 * word.marginal - 8)
+        self.lock = min(LOCK_LIMIT, max(0, self.lock + 4 * word.marginal - 8))
+        if not self.armed:
+            self.open_run = self.open_run + 1 if self.lock < ARM_BAND else 0
+            if self.open_run == ARM_WORDS:
+                self.snapshot = {'tap1': self.acc_tap1 >> 9,
+                                 'ftap': [acc >> 10 for acc in self.acc_ftap],
+                                 'lvl': [acc >> 7 for acc in self.acc_lvl]}
+                self.armed = True
+                self.snapshot_words.append(w)
 
         # A word without level transitions updates no accumulator
         if not active(word.x):

@@ -191,6 +191,37 @@ bench-recovery: $(BENCH_BIN)
 	echo "bench-recovery: all runs passed"
 
 # ============================================================================
+# Convergence runs
+# ============================================================================
+# Convergence from reset on eight channels whose eyes stay closed for thousands
+# of words, with a post-cursor of a third to a half of the main cursor: every
+# lane must converge without a restart. The case runs 48,900 cycles, so its
+# vectors are written into the build folder on every run, at the package's
+# floating-tap count and at six, and the runs stay out of BENCH_RUNS and the
+# sign-off.
+CONVERGE_DIR   := $(BENCH_DIR)/converge
+CONVERGE_TESTS := converge
+CONVERGE_TAPS  := 6
+
+.PHONY: bench-converge
+
+# The bench runs even when the model's check fails, so that both verdicts
+# are seen
+bench-converge: $(BENCH_BIN)
+	@rm -rf $(CONVERGE_DIR); mkdir -p $(CONVERGE_DIR); failed=0; \
+	$(PYTHON) model/gen_vectors.py --out $(CONVERGE_DIR)/cases $(CONVERGE_TESTS) \
+	  2>&1 | tee $(CONVERGE_DIR)/model.log; \
+	if [ $${PIPESTATUS[0]} -ne 0 ]; then echo "bench-converge: model failed, see $(CONVERGE_DIR)/model.log"; failed=$$((failed + 1)); fi; \
+	for name in $(CONVERGE_TESTS); do \
+	  tb/run_bench.sh $(BENCH_BIN) $(CONVERGE_DIR)/$$name.log $$name +test=$$name \
+	    +cases=$(CONVERGE_DIR)/cases +period_ns=$(BENCH_PERIOD_NS) || failed=$$((failed + 1)); \
+	done; \
+	tb/run_taps.sh $(CONVERGE_TAPS) $(CONVERGE_DIR)/$(CONVERGE_TAPS) "$(CONVERGE_TESTS)" -- $(BENCH_SOURCES) \
+	  || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "bench-converge: $$failed failures"; exit 1; fi; \
+	echo "bench-converge: all runs passed"
+
+# ============================================================================
 # Recovery window
 # ============================================================================
 # The model alone on the sine and square wave cases with a check window of

@@ -2034,6 +2034,10 @@ module veranda_dfe_tb;
       "los_sparse_m40_mu3", "los_square_p16", "los_square_p16_mu3": begin
         test_vectors(test_name);
       end
+      // Convergence case, generated at run time into the folder given by +cases
+      "converge": begin
+        test_vectors(test_name);
+      end
       "ahb", "unmapped", "cdc": begin
         watchdog_ps = test_name == "cdc" ? 64'd150_000_000 : 64'd60_000_000;
         power_on_reset();

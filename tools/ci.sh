@@ -90,7 +90,7 @@ flow_group() {
 }
 
 # =============================================================================
-# Unknown state, fabric reset crossing, recovery runs and tap counts
+# Unknown state, fabric reset crossing, recovery, convergence and tap counts
 # =============================================================================
 # The tap counts' bench builds take TAPS_JOBS=1 here, so that the group keeps
 # to its core.
@@ -98,6 +98,7 @@ test_group() {
     step xstate make --no-print-directory xstate
     step crossing_skew make --no-print-directory crossing-skew
     step bench_recovery make --no-print-directory bench-recovery
+    step bench_converge make --no-print-directory bench-converge TAPS_JOBS=1
     step bench_taps make --no-print-directory bench-taps TAPS_JOBS=1
     step bench_taps_bad_input make --no-print-directory bench-taps-bad-input TAPS_JOBS=1
 }

@@ -197,34 +197,90 @@ module lane_lms
   // F7 lock monitor
   // ---------------------------------------------------------------------------
   // The count rises by 4 for each marginal symbol of a valid word and falls by
-  // 8 per word, floored at 0, so it climbs only while more than a quarter of
-  // the symbols lie next to a threshold. A lane whose eye stays that closed for
-  // some 5,000 words has coefficients from which the decision-directed sums
-  // need not return, whatever the input that left them there. Once the count
-  // reaches 2^14, the next valid word loads every enabled group with its reset
-  // values in place of its update, and the count starts again from 0.
-  logic [3:0]           marginal_count_f7;
-  logic                 any_adapt;
-  logic                 restart;
-  logic [LOCK_BITS-1:0] lock_count;
-  logic [LOCK_BITS:0]   lock_sum;
+  // 8 per word, floored at 0 and held at 2^14, so it climbs only while more
+  // than a quarter of the symbols lie next to a threshold. The first time
+  // after a reset that the count stays under 256 for 1,024 valid words in a
+  // row, the eye is open: the lane takes a snapshot of its coefficients and
+  // arms. A lane that has not armed is still converging from its reset
+  // values, and the monitor leaves it alone. Once an armed lane's count
+  // reaches 2^14, its eye has been closed for some 5,000 words, and the next
+  // valid word loads every enabled group with its snapshot in place of its
+  // update, each coefficient in the middle of its step. The count starts
+  // again from 0 and the lane stays armed with the same snapshot.
+  localparam int ARM_BITS  = 10;
+  localparam int BAND_BITS = 8;
+
+  logic [3:0]              marginal_count_f7;
+  logic                    any_adapt;
+  logic                    counting;
+  logic                    restart;
+  logic                    open_word;
+  logic                    arm;
+  logic                    armed;
+  logic [ARM_BITS-1:0]     open_run;
+  logic [LOCK_BITS-1:0]    lock_count;
+  logic [LOCK_BITS-1:0]    lock_next;
+  logic [LOCK_BITS:0]      lock_sum;
+
+  // Snapshot of the coefficients, the tops of the accumulators. It is read
+  // only by a restart, which needs an armed lane, and arming writes it, so
+  // it needs no reset.
+  logic [ACC_BITS-10:0]                   snap_tap1;
+  logic [FLOAT_TAPS-1:0][ACC_BITS-11:0]   snap_float;
+  logic [TARGETS-1:0][ACC_BITS-8:0]       snap_target;
 
   always_ff @(posedge clk) begin
     marginal_count_f7 <= count_ones(marginal);
   end
 
   assign any_adapt = adapt_tap1 || adapt_float || adapt_thr;
-  assign restart   = any_adapt && valid && lock_count[LOCK_BITS-1];
+  assign counting  = any_adapt && valid;
+  assign restart   = counting && armed && lock_count[LOCK_BITS-1];
   assign lock_sum  = (LOCK_BITS+1)'(lock_count) + (LOCK_BITS+1)'({marginal_count_f7, 2'b00})
                      - (LOCK_BITS+1)'(8);
+
+  always_comb begin
+    if (lock_sum[LOCK_BITS]) begin
+      lock_next = '0;
+    end else if (lock_sum[LOCK_BITS-1]) begin
+      lock_next = LOCK_BITS'(1) << (LOCK_BITS-1);
+    end else begin
+      lock_next = lock_sum[LOCK_BITS-1:0];
+    end
+  end
+
+  assign open_word = lock_next[LOCK_BITS-1:BAND_BITS] == '0;
+  assign arm       = counting && !armed && open_word && (&open_run);
 
   always_ff @(posedge coef_clk) begin
     if (!rst_n) begin
       lock_count <= '0;
     end else if (restart) begin
       lock_count <= '0;
-    end else if (any_adapt && valid) begin
-      lock_count <= lock_sum[LOCK_BITS] ? '0 : lock_sum[LOCK_BITS-1:0];
+    end else if (counting) begin
+      lock_count <= lock_next;
+    end
+  end
+
+  always_ff @(posedge coef_clk) begin
+    if (!rst_n) begin
+      armed    <= 1'b0;
+      open_run <= '0;
+    end else if (counting && !armed) begin
+      armed    <= arm;
+      open_run <= open_word ? open_run + 1'b1 : '0;
+    end
+  end
+
+  always_ff @(posedge coef_clk) begin
+    if (arm) begin
+      snap_tap1 <= tap1_acc[ACC_BITS-1:9];
+      for (int k = 0; k < FLOAT_TAPS; k++) begin
+        snap_float[k] <= float_acc[k][ACC_BITS-1:10];
+      end
+      for (int k = 0; k < TARGETS; k++) begin
+        snap_target[k] <= target_acc[k][ACC_BITS-1:7];
+      end
     end
   end
 
@@ -260,7 +316,7 @@ module lane_lms
     end else if (tap1_write) begin
       tap1_acc <= write_data;
     end else if (restart && adapt_tap1) begin
-      tap1_acc <= '0;
+      tap1_acc <= {snap_tap1, 9'h100};
     end else if (adapt_tap1 && valid && active) begin
       tap1_acc <= adapted(tap1_acc, tap1_sum_f7, mu_tap);
     end
@@ -273,7 +329,7 @@ module lane_lms
       end else if (float_write[k]) begin
         float_acc[k] <= write_data;
       end else if (restart && adapt_float) begin
-        float_acc[k] <= '0;
+        float_acc[k] <= {snap_float[k], 10'h200};
       end else if (adapt_float && valid && active) begin
         float_acc[k] <= adapted(float_acc[k], float_sum_f7[k], mu_tap);
       end
@@ -298,7 +354,7 @@ module lane_lms
       end else if (target_write[k]) begin
         target_acc[k] <= write_data;
       end else if (restart && adapt_thr) begin
-        target_acc[k] <= ACC_BITS'(4096 * k - 14336);
+        target_acc[k] <= {snap_target[k], 7'h40};
       end else if (adapt_thr && valid && active) begin
         target_acc[k] <= adapted(target_acc[k], target_step[k], mu_thr);
       end
