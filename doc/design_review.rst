@@ -702,31 +702,83 @@ return. Its cases are numbered J1 to J3 within this section.
 id    severity  failing case                                fix                                              test or run
 ====  ========  ==========================================  ===============================================  ============================
 J1    high      A loss of signal read as a square wave      The lock monitor: a symbol of levels 1 to 6 is   ``make bench-recovery``,
-                (+-48 about 16, each value held 2           marginal when its sample lies in the quarter of  cases ``los_square_p16``
-                symbols) makes three or more steps of 16    its decision region next to a threshold. Each    (seed 1913) and
-                in every word, so every word adapts under   valid word adds 4 per marginal symbol and takes  ``los_square_p16_mu3``
-                H1's rule. Its decisions follow the input,  8, floored at 0, and once the count reaches      (seed 2913): revision H's
-                the error signs correlate with the earlier  2^14 the next valid word loads every enabled     model fails both, with its
-                decisions, and the taps drift. At seed      group with its reset values. The rule reads      RTL bit-exact; here both
-                1913 lane 5 returned with its floating      neither the input nor a register, so it covers   pass. ``make
-                taps at +2 and +3 and decided 46,647 of     any content of a loss and needs no firmware      recovery-window``. ``make
-                120,000 symbols wrong in words 15,000 to    action.                                          recovery-sweep``, part
-                29,999 after the return; at seed 2913                                                        ``square``.
-                with ``mu_thr`` 3 and 30,000 lost words,
-                lane 1 decided 20,561 wrong.
-J2    medium    A limit that a lane reaches while it        The count climbs only while more than a quarter  ``model/lock_margin.py``
-                converges from reset restarts it again, so  of the symbols are marginal, and the limit of    (``runs/lock_margin.txt``):
-                a lane whose eye opens slowly never         2^14 lies between the two. Lanes 3 and 5 of      ``workload`` lanes peak at
-                converges; a limit far above the locked     ``los_square_p16`` with the limit out of reach   1,080 to 12,148 and never
-                state's count delays the restart past       hold 39% and 37% marginal, and reach 2^14        restart. No committed case
-                15,000 words.                               within 3,700 to 4,500 words. The ``workload``    but ``lock`` restarts a
-                                                            lanes hold 12.8% at most once converged.         lane, so their vectors are
-                                                                                                             unchanged.
-J3    medium    No case restarted a lane, so a mutant of    Case ``lock``: restarts of tap 1, the floating   ``make bench`` (12 runs);
-                the count or of the restart would pass      taps and the targets alone and of two groups     sign-off mutants of the
-                every bench run.                            together, a count held while the groups are      release run. The
-                                                            stopped, a lane with no group enabled and one    generator requires each
-                                                            under a quarter marginal. The generator          lane's number of restarts
-                                                            requires each lane's number of restarts, and     and none while held.
-                                                            none while the count is held.
+                (+-48 about 16, each value held 2 symbols)  marginal when its sample lies in the quarter of  cases ``los_square_p16``
+                makes three or more steps of 16 in every    its decision region next to a threshold. Each    (seed 1913) and
+                word, so every word adapts under H1's       valid word adds 4 per marginal symbol and takes  ``los_square_p16_mu3`` (seed
+                rule. Its decisions follow the input, the   8, floored at 0, and once the count reaches      2913): revision H's model
+                error signs correlate with the earlier      2^14 the next valid word loads every enabled     fails both, with its RTL
+                decisions, and the taps drift. At seed      group with its snapshot (revision K, K1). The    bit-exact; here both pass.
+                1913 lane 5 returned with its floating      rule reads neither the input nor a register, so  ``make recovery-window``.
+                taps at +2 and +3 and decided 46,647 of     it covers any content of a loss and needs no     ``make recovery-sweep``,
+                120,000 symbols wrong in words 15,000 to    firmware action.                                 part ``square``.
+                29,999 after the return; at seed 2913 with
+                ``mu_thr`` 3 and 30,000 lost words, lane 1
+                decided 20,561 wrong.
+J2    medium    A limit that a lane reaches while it        Revision K (K1): only a lane whose eye has       ``model/convergence_sweep.py``
+                converges from reset restarts it again, so  opened since its reset restarts, so the limit    (280 runs, post-cursors 0.20
+                a lane whose eye opens slowly never         need not clear the count of a converging lane    to 0.50) and ``--part
+                converges; a limit far above the locked     and stays at 2^14, which lanes 3 and 5 of        workload`` (160 runs): no
+                state's count delays the restart past       ``los_square_p16``, with the limit out of        restart and no difference
+                15,000 words.                               reach, reach within 3,700 to 4,500 words after   from the lane without it.
+                                                            the return (39% and 37% marginal). Under         ``make bench-converge``.
+                                                            revision J's rule the ``workload`` channels'     ``model/lock_margin.py``
+                                                            lane 7 (post-cursor 0.40) reaches the limit in   (``runs/lock_margin.txt``).
+                                                            18 of 20 runs of draws 101 to 110, not only in
+                                                            the one draw of 12,148 measured for revision J;
+                                                            under revision K no lane restarts.
+J3    medium    No case restarted a lane, so a mutant of    Case ``lock``, rewritten for revision K (K4).    ``make bench`` (12 runs);
+                the count or of the restart would pass                                                       sign-off mutants of the
+                every bench run.                                                                             release run.
+====  ========  ==========================================  ===============================================  ============================
+
+16 Review of revision K
+=======================
+
+Revision K mends the lock monitor of revision J, which restarted lanes that
+were still converging from reset (specification, section 2.4). Its cases
+are numbered K1 to K4 within this section.
+
+====  ========  ==========================================  ===============================================  ============================
+id    severity  failing case                                fix                                              test or run
+====  ========  ==========================================  ===============================================  ============================
+K1    high      Revision J restarts a lane that converges   The first run of 1,024 valid words with the      ``make bench-converge``
+                from reset with its eye closed by a         count under 256 after a reset sets armed and     (case ``converge`` at two
+                post-cursor that tap 1 has not yet          copies the coefficients into a snapshot. Only    and six floating taps): on
+                learned, since its share of marginal        an armed lane restarts, and a restart loads the  ``c21b6bf`` the RTL
+                symbols is that of a locked lane. At the    snapshot into the enabled groups, each           mismatches from cycle 4,633
+                ports of the two-tap build, eight lanes     coefficient in the middle of its step; the       and the model's check fails;
+                with CTRL 0x2227 and h1 of +4 to -6         count is held at 2^14. Until its eye has opened  here every lane arms, never
+                against a main cursor of 12 restart 3 to    a lane adapts exactly as without the monitor,    restarts and matches the
+                11 times each, and six of them decide       and a restart never sends a lane back to         lane without the restart.
+                45,879 to 52,285 of 96,000 symbols wrong    converge from reset.                             ``model/convergence_sweep.py``:
+                in the last 12,000 of 48,000 words. On the                                                   280 runs and 160 runs of
+                workload channels lane 7 restarts in 18 of                                                   ``--part workload``, no
+                20 runs of draws 101 to 110 and stays 43%                                                    restart and no difference.
+                to 48% wrong in 12 of them.
+K2    high      A restart that loads the reset values and   The snapshot is taken once after each reset,     ``make bench-recovery`` (26
+                clears armed leaves a lane that a square    and a restart keeps armed and the snapshot, so   cases), ``make
+                wave keeps closed free to drift for the     a square wave that keeps the eye closed          recovery-window`` (6 cases),
+                rest of the loss: 19 of the 180 runs of     restarts the lane to the snapshot again and      ``make recovery-sweep`` part
+                30,000 lost words in the recovery sweep's   again during the loss, and the lane returns      ``square``; results in the
+                square part failed in the model, with up    from near it.                                    run record of revision K.
+                to 47,622 of 120,000 symbols wrong. A
+                snapshot refreshed after every open run
+                takes coefficients that a square wave has
+                moved while the targets follow it and the
+                eye stays open: lane 3 of
+                ``los_square_p16_mu3`` returned locked
+                with 91,769 symbols wrong.
+K3    medium    A lane moved to another channel without a   Only a reset clears the snapshot; the interface  None; listed as an open
+                reset returns to the old channel's          notes tell firmware to reset the core after a    item.
+                snapshot at each restart, and a lane whose  change of channel.
+                eye stays closed on the new channel from
+                there restarts about every 5,000 words.
+K4    medium    Case ``lock`` of revision J restarts lanes  Case ``lock`` rewritten: lanes arm after 1,024   ``make bench`` (12 runs);
+                that never armed, which revision K          open words and restart to the snapshot after     ``model/test_model.py``;
+                forbids, and no case showed the arming,     firmware writes, in their enabled groups only;   sign-off mutants of the
+                the hold at the limit or the snapshot.      lane 5 reaches the limit unarmed and is not      release run.
+                                                            restarted until it has armed; lane 7's open run
+                                                            is cut at a count of 264 and it never arms.
+                                                            ``test_lock_monitor`` checks the same in the
+                                                            model and fails on a count that is not held.
 ====  ========  ==========================================  ===============================================  ============================

@@ -208,12 +208,18 @@ read ``LANEERASE`` to stop it. A word adapts only when its samples spread
 over 16 or more and make at least three steps of 16 or more between
 neighbours, so an FFE output held at one value, held near one, or
 wandering slowly leaves the coefficients as they were. Noise or a square
-wave during the loss does adapt them. A lane whose decisions keep more
-than a quarter of its symbols next to a threshold for some 5,000 words
-restarts its enabled groups from their reset values, whatever the input
-that moved them, and the targets settle on the levels again once the
-signal returns (specification, section 2.4). Firmware needs no action
-after a loss. A restart also replaces coefficients that firmware wrote
+wave during the loss does adapt them. The first time after a reset that a
+lane's eye has stayed open for 1,024 words, the lane keeps a snapshot of
+its coefficients. From then on, a lane whose decisions keep more than a
+quarter of its symbols next to a threshold for some 5,000 words restarts
+its enabled groups from that snapshot, whatever the input that moved them,
+and the targets settle on the levels again once the signal returns
+(specification, section 2.4). A lane that has not yet opened its eye after
+a reset is still converging and is never restarted, however long it takes.
+Firmware needs no action after a loss. Only a core reset clears the
+snapshots, of every lane at once, so after a change of channel the core is
+reset; without it a lane whose eye stays closed on the new channel would
+return to the old channel's snapshot at every restart. A restart also replaces coefficients that firmware wrote
 into a group whose enable is set, so firmware that loads coefficients and
 wants them kept clears that group's enable.
 
