@@ -207,34 +207,83 @@ quarter of its decision region next to a threshold::
 
 with ``m``, ``dlo`` and ``dhi`` as in section 2.3, taken before ``m`` is
 clamped at 0. Levels 0 and 7 are never marginal. The lock count ``q`` is a
-15-bit count that starts at 0 at a reset. Each valid word while at least
-one of ``adapt_tap1``, ``adapt_float`` and ``adapt_thr`` is set, with ``n``
-of its symbols marginal, does one of two things:
+15-bit count that starts at 0 at a reset. The open run ``r`` is a count of
+up to 1,024 words, the flag ``armed`` is clear after a reset, and the
+snapshot holds one value of each coefficient: ``a``, every ``c[k]`` and
+every ``v[k]``. Each valid word while at least one of ``adapt_tap1``,
+``adapt_float`` and ``adapt_thr`` is set, with ``n`` of its symbols
+marginal, does one of two things:
 
-- If ``q`` is 2^14 or more, the word restarts the lane: every enabled group
-  takes its reset values in place of the word's update (tap 1 and the
-  floating taps 0, ``v[k]`` the accumulator ``4096 k - 14336``, and the
-  targets' rounding phase its value after a reset), and ``q`` becomes 0.
-  A group whose enable is clear keeps its values.
-- Otherwise ``q`` becomes ``max(0, q + 4 n - 8)``, and the word updates the
-  accumulators as above when it is active.
+- If ``armed`` is set and ``q`` is 2^14, the word restarts the lane: every
+  enabled group takes the values of the snapshot in place of the word's
+  update, each coefficient in the middle of its step (``acc = a << 9 | 256``,
+  ``c[k] << 10 | 512`` and ``v[k] << 7 | 64``), the targets' rounding phase
+  takes its value after a reset, and ``q`` becomes 0. A group whose enable
+  is clear keeps its values, and ``armed`` and the snapshot stay as they are.
+- Otherwise ``q`` becomes ``min(2^14, max(0, q + 4 n - 8))``, and the word
+  updates the accumulators as above when it is active. While ``armed`` is
+  clear, ``r`` counts the words in a row that leave ``q`` under 256 and
+  returns to 0 on any other word. The word that makes the run 1,024 long
+  sets ``armed`` and copies the coefficients as they stand before its own
+  update into the snapshot.
 
-The count climbs only while more than a quarter of the symbols are marginal.
-The figures below are the model's (``model/lock_margin.py``). Lanes 3 and 5
-of ``los_square_p16``, run with the limit out of reach, return locked with
-39% and 37% of their symbols marginal over the first 4,000 words, so their
-counts would climb by 4.5 and 3.7 a word and reach the limit within 3,700
-to 4,500 words. A lane converged on the ``workload`` channels holds 12.8% at most,
-and the count of the slowest, lane 7 with a post-cursor of 0.40, peaks at
-12,148 as it converges from reset, which leaves a margin of 1.35 to the
-limit. A square wave that lies next to the thresholds also restarts the
-lanes during the loss, 3 to 24 times in the two square-wave cases, so they
-return from coefficients near their reset values. From their reset values
-the recovery channel's decisions are already correct. A word with its valid bit low,
-and every word while all three enables are clear, leaves ``q`` as it is.
-A restart also replaces values that firmware wrote into an enabled group.
-The monitor reads only the decided symbols and needs no firmware action,
-and ``LANEERASE`` still only marks erasures.
+The count climbs only while more than a quarter of the symbols are marginal,
+and a run of 1,024 words under 256 means that the eye is open. A lane that
+converges from reset with its eye closed, because tap 1 has not yet learned
+a large post-cursor, has the same share of marginal symbols as a lane whose
+coefficients have locked, so the share cannot tell the two apart. What
+tells them apart is the lane's history: until its eye has opened once, a
+lane is converging from its reset values, and a restart to those values
+would only put it back where it started. Such a lane is left alone however
+long it takes, exactly as without the monitor. Once the eye has opened, the
+snapshot holds coefficients that opened it, and a later closure of some
+5,000 words means that something other than the lane's own convergence
+moved them: a loss, noise, a square wave or a firmware write. The restart
+returns the lane to the snapshot, so a lane on a channel whose eye opens
+slowly is never sent back to converge from reset, and a square wave that
+keeps the eye closed restarts the lane to the snapshot again and again
+during the loss, so that the coefficients return from near the snapshot.
+The snapshot is taken once after each reset and is not refreshed, because
+an input that holds the eye open while it moves the coefficients, as a
+square wave can once the targets have followed it, would otherwise leave a
+snapshot of the moved coefficients (a refreshed snapshot left a lane of
+``los_square_p16_mu3`` locked, 91,769 of 120,000 symbols wrong after the
+return, in the model). Only a reset clears the snapshot, so after a change
+of channel the core is reset, and each lane converges from reset and takes
+a new snapshot. A word with its
+valid bit low, and every word while all three enables are clear, leaves
+``q``, ``r``, ``armed`` and the snapshot as they are. A restart also
+replaces values that firmware wrote into an enabled group. The monitor
+reads only the decided symbols and needs no firmware action, and
+``LANEERASE`` still only marks erasures.
+
+The figures below are the model's. Lanes 3 and 5 of ``los_square_p16``,
+run with the limit out of reach, return locked with 39% and 37% of their
+symbols marginal over the first 4,000 words, so their counts climb by 4.5
+and 3.7 a word and reach the limit within 3,700 to 4,500 words; a lane
+converged on the ``workload`` channels holds 12.8% at most
+(``model/lock_margin.py``). A lane that converges from reset can stay over
+a quarter marginal far longer than 5,000 words: lane 7 of the ``workload``
+channels (post-cursor 0.40) reaches the limit before it converges in 18 of
+20 runs of 24,000 words from reset, draws 101 to 110 at both step settings,
+and a restart at the limit alone leaves it 43% to 48% wrong at the end of 12
+of them. With the rule above no lane of the
+eight ``workload`` channels restarts in those 160 runs, and each error rate
+over words 20,000 to 23,999 equals that of the lane without the monitor
+(``model/convergence_sweep.py --part workload``). Over post-cursors of 0.20
+to 0.50, main cursors of 12 and 16 per level unit and both step settings,
+ten draws each, no lane restarts in 48,000 words from reset and each error
+rate over words 40,000 to 47,999 equals that without the monitor (280
+runs); the lanes arm 1,233 to 44,669 words after the reset, and the 40 runs
+with a main cursor of 16 and a post-cursor of 0.45 or 0.50, whose samples
+clip, converge with neither rule. In the two square-wave cases the lanes
+restart to their snapshots 1 to 13 times during the loss, and five of the
+sixteen lanes once more 561 to 4,767 words after the return; the last
+decision error follows the return by 1,872 and 4,774 words at most.
+In the recovery sweep's square part (720 runs, losses of 512 to 30,000
+words), 710 runs pass; 10 miss in one lane each, by 1 to 5 symbols of the
+120,000 in words 15,000 to 29,999 after the return, two of them after
+losses of 512 words, too short for any restart.
 
 Every symbol steps every target, which is why the sum is halved. The bias
 ``L(k)`` makes ``S_v[k]`` zero on average only where a fraction (2k + 1)/16
