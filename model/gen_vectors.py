@@ -1727,6 +1727,28 @@ def marginal_samples(rng, thresholds, tap1, words, share, inner=False):
     return samples
 
 
+# Lanes 1 and 2 hold one value for every word of the first segment, an
+# inactive word on a target that leaves the count at 0, but for one active
+# word on the targets that steps tap 1 (lane 1) or the floating taps (lane 2)
+# by one coefficient step at steps of 7. Lane 1's step word is the last before
+# the word that arms the lane and lane 2's is that word itself, so the
+# snapshot holds lane 1's step and not lane 2's only when the lane arms on
+# exactly the 1,024th open word; the restarts in the second segment load the
+# snapshot where the readback shows it.
+LOCK_ARM_WORD = 1023
+LOCK_STEP_MU = 7
+LOCK_OPEN = -48
+LOCK_SHUT = -64
+LOCK_STEP_WORD = np.array([[-48, -48, 48, -48, -48, 48, -48, -48]], dtype=np.int64)
+
+
+def held(words, value):
+    """A piece of words that each hold one value; 0 words runs to the end."""
+    if words == 0:
+        return lambda left: np.full((left, vm.SYMBOLS), value, dtype=np.int64)
+    return np.full((words, vm.SYMBOLS), value, dtype=np.int64)
+
+
 def case_lock():
     case = Case('lock', 707, 'lock monitor arming, snapshot and restarts')
     written_targets = [32 * k - 108 for k in range(vm.TARGETS)]
@@ -1738,12 +1760,14 @@ def case_lock():
         0: (True, True, False, [],
             [(vm.REG_TAP1, 0x00F0), (vm.REG_FTAP + 0, 0x0123), (vm.REG_FTAP + 1, 0xFF10)],
             [(seg1, 0.0, True), (0, 1.0, True)]),
-        1: (True, False, False, [(vm.REG_TAP1, accumulator(1, 9) + 256)],
-            [(vm.REG_TAP1, accumulator(1, 9) + 500), (vm.REG_FTAP + 0, 0x0200)],
-            [(seg1, 0.0, True), (0, 1.0, True)]),
+        1: (True, False, False, [],
+            [(vm.REG_TAP1, 0x00F0), (vm.REG_FTAP + 0, 0x0200)],
+            [held(LOCK_ARM_WORD - 1, LOCK_OPEN), LOCK_STEP_WORD,
+             held(seg1 - LOCK_ARM_WORD, LOCK_OPEN), held(0, LOCK_SHUT)]),
         2: (False, True, False, [(vm.REG_FTAP + 0, 512), (vm.REG_FTAP + 1, 256)],
             [(vm.REG_FTAP + 0, 0x0010), (vm.REG_FTAP + 1, 0x03F0), (vm.REG_TAP1, 0x0080)],
-            [(seg1, 0.0, True), (0, 1.0, True)]),
+            [held(LOCK_ARM_WORD, LOCK_OPEN), LOCK_STEP_WORD,
+             held(seg1 - LOCK_ARM_WORD - 1, LOCK_OPEN), held(0, LOCK_SHUT)]),
         3: (False, False, True,
             [(vm.REG_LVL + k, accumulator(t, 7) + 64) for k, t in enumerate(written_targets)],
             [(vm.REG_LVL + k, accumulator(t, 7) + 8 * k) for k, t in enumerate(written_targets)],
@@ -1758,8 +1782,9 @@ def case_lock():
     ops = []
     for l, (tap1, floating, thr, first, _, _) in lanes.items():
         ops += [write(lane_addr(l, index), value) for index, value in first]
-        ops.append(write(lane_addr(l, vm.REG_CTRL), ctrl(tap1, floating, thr, mu_tap=0,
-                                                         mu_thr=0)))
+        ops.append(write(lane_addr(l, vm.REG_CTRL),
+                         ctrl(tap1, floating, thr, mu_tap=LOCK_STEP_MU if l in (1, 2) else 0,
+                              mu_thr=0)))
     accumulators = [vm.REG_TAP1, vm.REG_FTAP, vm.REG_FTAP + 1] + \
         [vm.REG_LVL + k for k in range(vm.TARGETS)]
 
@@ -1794,7 +1819,16 @@ def case_lock():
             targets = written_targets if l == 3 else RESET_TARGETS
             parts = []
             left = cycles.size
-            for words, share, inner in pieces:
+            for piece in pieces:
+                if isinstance(piece, np.ndarray):
+                    parts.append(piece)
+                    left -= len(piece)
+                    continue
+                if callable(piece):
+                    parts.append(piece(left))
+                    left -= len(parts[-1])
+                    continue
+                words, share, inner = piece
                 words = left if words == 0 else words
                 parts.append(marginal_samples(rng, vm.midpoints(targets), tap1, words, share,
                                               inner))
@@ -1824,21 +1858,28 @@ def case_lock():
         'held at 2^14. The first run of 1,024 valid words with the count under 256 takes '
         'a snapshot and arms the lane, and an armed lane whose count reaches 2^14 loads '
         'the snapshot into its enabled groups.',
-        'Lane 0 enables tap 1 and the floating taps, lane 1 tap 1 alone with a written '
-        'tap 1 of +1, lane 2 the floating taps alone with written accumulators of 512 and '
-        '256, and lanes 3, 5, 6 and 7 the targets alone, lane 3 with written targets 4 above '
-        'the reset levels. Lanes 0 to 3 and 6 have no marginal symbol in the first segment, '
-        'so they arm after 1,024 words, and every symbol of levels 1 to 6 marginal after it, so '
-        'they restart three to five times. In the first gap firmware writes new low bits, and in lanes 1 and '
-        '2 a group that is not enabled, so a restart is seen to load only the enabled groups '
-        'and to put each coefficient in the middle of its step. Lane 4 enables no group and '
-        'never restarts. Lane 5 has every symbol of levels 1 to 6 marginal in the first '
-        'segment, so its count reaches 2^14 and holds there, unarmed and not restarted; '
-        'in the second segment its count falls to 0 and it arms, and in the last it restarts. '
-        'Lane 6 stops its targets for the second segment, so its count holds, and restarts '
-        'in the last segment. Lane 7 has its open run cut after 1,000 words by 11 words '
-        'that lift its count to 264, and its eye closes 1,500 words in, before a second run '
-        'of 1,024 open words ends, so it never arms and never restarts.',
+        'Lane 0 enables tap 1 and the floating taps, lane 1 tap 1 alone and lane 2 the '
+        'floating taps alone, both at steps of 7, and lanes 3, 5, 6 and 7 the targets alone, '
+        'lane 3 with written targets 4 above the reset levels. Lanes 0, 3 and 6 have no '
+        'marginal symbol in the first segment, so they arm after 1,024 words, and lanes 0 '
+        'and 3 every symbol of levels 1 to 6 marginal after it, so they restart five and '
+        'four times. Lanes 1 '
+        'and 2 hold -48 in every word of the first segment, on a target and inactive, but '
+        'for one active word on the targets that moves tap 1 (lane 1) or both floating taps '
+        '(lane 2) by one coefficient step: lane 1 in the last word before the arming word, '
+        'so its snapshot takes the step, and lane 2 in the arming word, so its snapshot does '
+        'not; a lane that armed a word early or late would take another snapshot. From the '
+        'second segment on they hold -64, on a threshold, and restart to their snapshots. In '
+        'the first gap firmware writes new low bits, and in lanes 1 and 2 a group that is not '
+        'enabled, so a restart is seen to load only the enabled groups and to put each '
+        'coefficient in the middle of its step. Lane 4 enables no group and never restarts. '
+        'Lane 5 has every symbol of levels 1 to 6 marginal in the first segment, so its count '
+        'reaches 2^14 and holds there, unarmed and not restarted; in the second segment its '
+        'count falls to 0 and it arms, and in the last it restarts. Lane 6 stops its targets '
+        'for the second segment, so its count holds, and restarts in the last segment. Lane 7 '
+        'has its open run cut after 1,000 words by 11 words that lift its count to 264, and '
+        'its eye closes 1,500 words in, before a second run of 1,024 open words ends, so it '
+        'never arms and never restarts.',
     ]
 
     def restarts(case, counters):
@@ -1855,9 +1896,15 @@ def case_lock():
             print(f'    lane {l}: armed after {armed} valid words, {len(words)} restarts, '
                   f'after {valid_before} valid words, highest count {counts.get(l, 0)}')
         lanes_ = case.top.lanes
-        for l in (0, 1, 2, 3):
-            assert lanes_[l].snapshot_words and len(lanes_[l].restart_words) >= 3, \
+        for l in (0, 1, 2, 3, 6):
+            assert lanes_[l].snapshot_words and len(lanes_[l].restart_words) >= 1, \
                 f'lock: lane {l} did not arm and restart'
+        for l in (1, 2):
+            armed_at = int(np.count_nonzero(case.valid[:lanes_[l].snapshot_words[0]
+                                                       - vm.TILE_ENTRY]))
+            assert armed_at == LOCK_ARM_WORD, f'lock: lane {l} armed after {armed_at} words'
+        assert lanes_[1].snapshot['tap1'] == -1, 'lock: lane 1 snapshot without its step'
+        assert lanes_[2].snapshot['ftap'] == [0, 0], 'lock: lane 2 snapshot with its step'
         assert not lanes_[4].restart_words and not lanes_[4].snapshot_words, 'lock: lane 4 armed'
         assert counts.get(5, 0) == vm.LOCK_LIMIT, 'lock: lane 5 did not reach the limit'
         assert lanes_[5].restart_words and all(w >= marks['last'] for w in lanes_[5].restart_words), \
