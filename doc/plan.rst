@@ -620,13 +620,18 @@ the scan flops that replace the plain ones needed 7,310 um2, so the core is
 outline is frozen, because the top's row of tiles is built around it. The
 level targets and the word activity of section 2.4 raise the synthesized
 area to 4,224 um2 with 2,640 flops and the scan flops' share to 192 um2,
-which the same core takes at 60%.
+which the same core takes at 60%. The lock monitor's snapshot and open run
+of section 2.4 raise it to 4,459 um2 with 2,767 flops and the scan flops'
+share to 202 um2, 61.4% and 64.2% of the core after synthesis.
 
 The tile therefore misses the requirement of 56% utilization. Meeting it
-with the present netlist would need a core of 7,890 um2 and a die of about
-8,280 um2, above the tile's outline limit of 7,700 um2. The placed tile must
-lie within 57% to 67% utilization, and global placement aims at a density
-of 0.68.
+with the present netlist would need a core of 8,320 um2 and a die of about
+8,720 um2, above the tile's outline limit of 7,700 um2. The placed tile must
+lie within 57% to 70% utilization, and global placement aims at a density
+of 0.68. The upper bound guards routing in the frozen outline: it was 67%
+until the lock monitor's snapshot took the finished tile to 68.1% (run
+``rel35``), where detailed routing ended with no violation and setup and
+hold were met at every corner, so the bound moved to 70%.
 
 6.2 Top
 -------

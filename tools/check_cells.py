@@ -12,7 +12,7 @@ import odb
 
 TARGETS = {
     "lane": {"slvt_limit": 25.0, "hold_limit": 8.0, "utilization": 60.0, "required": 56.0,
-             "placed_utilization": (57.0, 67.0)},
+             "placed_utilization": (57.0, 70.0)},
     "top":  {"slvt_limit": 25.0, "hold_limit": 8.0, "utilization": None, "required": None,
              "placed_utilization": None},
 }

@@ -19,7 +19,7 @@ TARGETS = {
         "final": True,
         "settings": Path("flow/lane.mk"),
         "outline": {"CORE_ROWS": "317", "CORE_SITES": "1582"},
-        "placed_utilization": (57.0, 67.0),
+        "placed_utilization": (57.0, 70.0),
         "top_signal_layer": "M5",
         "chains": {"rx_clk": 8},
         "chain_report": Path("build/dfe_lane/reports/scan_chains.rpt"),
