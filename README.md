@@ -12,75 +12,94 @@ lane and an AHB-Lite configuration port.
 
 ![Routed top level](runs/veranda_dfe_route.png)
 
-The picture shows the routed top (777 x 130 um) of run `rel33`
-(release 2.5), with the eight tiles, the feeder strip along the south edge
+The picture shows the routed top (777 x 130 um) of run `rel35`
+(revision K), with the eight tiles, the feeder strip along the south edge
 and the west block. Each lane's SRAM sits in the output strip above its
 tile.
 
 ## 1 Current release
 
-Release 2.5 is commit `51aea6f` (tag `release-2.5`), made by run `rel33`
-(`runs/2026-12-30_release_2_5.rst`), one `make signoff` in a fresh clone
-beside the locked limits at twelve threads. It is revision H: a word
-adapts only when one of its samples lies 16 or more from its first and at
-least three of its seven neighbouring pairs of samples differ by 16 or
-more, so a loss of signal that holds one value, holds near one or varies
-slowly leaves the taps and targets as they were (specification, section
-2.4). This mends release 2.4's recovery from such losses, which drew the
-level targets together and drifted the taps; the RTL and model pass the
-twenty-four recovery cases, nine of which fail on release 2.4's or
-revision G's model (`runs/2026-12-28_revision_g.rst`,
-`runs/2026-12-29_revision_h.rst`). Its flow (`738ed58`) moves single
-branches of the tile's tree where no flavours of the two root delay
-buffers put its flops between 252 and 283 ps, which stopped `make
-signoff` at `a77ee6e` (design review, I1), and its bench also runs at 3 to
-6 floating taps, where a mutant of `float_taps.sv` that no run at the
-package's 2 taps can show fails (I2).
+Release 2.5 is the last layout signed off in full: commit `51aea6f` (tag
+`release-2.5`), run `rel33` (`runs/2026-12-30_release_2_5.rst`), one `make
+signoff` in a fresh clone beside the locked limits at twelve threads, with
+SIGNOFF PASS on both levels, every own check passing and `make signoff`
+exiting 0. It is revision H, and it has a fault: a loss of signal read as
+a square wave drifts the taps, and a lane can stay up to 40% wrong for
+30,000 words after the return. In `los_square_p16` its lanes 3 and 5
+decide 18,982 and 46,647 of 120,000 symbols wrong in words 15,000 to
+29,999 after the return, and in `los_square_p16_mu3` lane 1 decides
+20,561 wrong (`runs/2026-12-31_revision_k.rst`).
 
-`dfe_lane` and `veranda_dfe` give SIGNOFF PASS, every own check passes
-and `make signoff` exits 0 (2 h 51 min); the `--release` runs pass on
-both levels, `make handoff` wrote 22 files, and `make check-handoff-sdc` matched their
-SDCs' port slacks within 0.0000 ps. The tile misses the requirement of 56% utilization,
-which its frozen outline cannot meet (section 6.1 of the specification),
-and its earliest flop misses the project's aim of 253 ps by up to 1.8 ps
-(section 5).
+The sources are revision K: the RTL and model of `284738f`, the `lock` case
+of `f0db5be` and the tile's utilization window of `21d518e`. A lock monitor
+counts the symbols that lie next to a threshold. The first time after a
+reset that a lane's eye stays open for 1,024 words, the lane keeps a
+snapshot of its coefficients. An armed lane whose eye then stays closed for
+some 5,000 words, whatever the input that closed it, restarts its enabled
+groups from that snapshot. A lane that has not yet opened its eye is
+converging and is never restarted (specification, section 2.4).
+
+Measured in the model and, for the cases, on the RTL bit-exact, a lane
+returns within 15,000 words from losses of signal read as noise, held at a
+constant, held near one, read as a slow sine wave, held at a constant with
+sparse far samples, or read as a square wave, and from noise bursts: all
+26 recovery cases pass. The recovery sweep passes 204 of 204 sparse runs;
+its square part passes 710 of 720 and its sine-wave part 353 of 360, each
+miss one lane by 1 to 5 symbols of 120,000 in words 15,000 to 29,999 after
+the return. From reset every lane converges as without the monitor, and
+none restarts, in 280 sweep runs of post-cursors 0.20 to 0.50 and in 160
+runs on the `workload` channels; case `converge` passes at two and six
+floating taps and fails on revision J (`c21b6bf`).
+
+Run `rel35` laid out revision K at `284738f` in a fresh clone beside the
+locked limits (`runs/2026-12-31_revision_k.rst`). Both levels gave SIGNOFF
+PASS (`dfe_lane` 27 checks, `veranda_dfe` 30), but `make signoff` exited
+with an error: the own checks `check-cells` and `floorplan_lane` held the
+finished tile's 68.1% utilization against the plan's bound of 67%, and the
+other thirteen passed. The bound is 70% from `21d518e` (specification,
+section 6.1). Run `rel36`, one `make signoff` at `21d518e` in a fresh
+clone beside the locked limits, had not finished when this was written, so
+revision K has no layout signed off in full yet. The tile misses the
+requirement of 56% utilization, which its frozen outline cannot meet.
 
 ## 2 Targets and measured results
 
-The table gives the main targets against the figures of `rel33`
-(`51aea6f`, release 2.5). Figures are at SS (0.63 V, 100 C) with 5% OCV
-and extracted parasitics unless a row says otherwise.
+The table gives the main targets against the figures of `rel35`
+(`284738f`, revision K), whose layout both levels signed off but whose
+`make signoff` failed on the tile's utilization window (section 1).
+Figures are at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics
+unless a row says otherwise.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, both levels | `dfe_lane` 27 checks, `veranda_dfe` 30 checks; `--release` runs SIGNOFF PASS, 28 and 31 checks | `rel33` |
-| core clock, tile | 903 ps | setup +11.9 ps (`cfg_in[16]` to the coefficient clock gate), hold +23.6 ps (SS), +16.3 ps (TT) and +11.2 ps (FF), both modes | `rel33` |
-| core and fabric clock, top | 903 ps, 2.5 ns | setup +10.2 ps at `smp_data[357]_reg` (SS); hold +40.6 ps (SS), +22.2 ps (TT), +12.1 ps (FF), both modes | `rel33` |
-| scan enable, shift mode | timed at 10 ns, setup at SS, hold at FF | worst setup +1.81 ns (`scan_en` to `u_lane7/scan_en`), every scan enable pin reached (2,640 per tile, 2,851 at the top) | `rel33`, `scan-enable-timed` |
-| recovery after a noise burst or a loss of signal | no decision error within 15,000 words of a clean signal | revision H: 24 of 24 recovery cases pass (no lane with more errors than without the disturbance in a 1,000-word window 15,000 words after the return; bench bit-exact with the model); latest error after the return at most 3,503 words (`los_stuck`), none after a constant or near-constant loss; the sweep's wave part missed 8 of 360 runs by one symbol each in words 15,000 to 29,999, its noise and constant parts were not run again on revision H, and its sparse part's result was lost (section 5) | `bench-recovery` in `rel33`; model runs of `runs/2026-12-29_revision_h.rst` |
-| fabric reset crossing | no request from a reset, at any `rx_clk` phase | no request at 90 of 90 phases (70 for the control copy) | `crossing-skew`, `rel33` |
-| slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels; worst tile input 35.6 ps at `u_lane3/scan_in[2]` (SS); `cfg_in[16]` and `cfg_in[17]` 25.7 and 20.5 ps at `u_lane0` | `rel33`, `report-tile-slew` |
+| sign-off | SIGNOFF PASS, both levels, and `make signoff` exiting 0 | `dfe_lane` SIGNOFF PASS, 27 checks; `veranda_dfe` SIGNOFF PASS, 30 checks; `make signoff` exited with an error: 13 of 15 own checks passed, `check-cells` and `floorplan_lane` failed on the plan's bound of 67% then in force | `rel35` |
+| core clock, tile | 903 ps | setup +11.7 ps, hold +10.9 ps (FF), both modes; the eco stage read setup +11.9 ps and hold +17.4 ps (SS) | `rel35` |
+| core and fabric clock, top | 903 ps, 2.5 ns | setup +9.8 ps (SS), hold +12.7 ps, both modes | `rel35` |
+| scan enable, shift mode | timed at 10 ns, setup at SS, hold at FF | every scan enable pin reached: 2,767 flops and 2 gates per tile, 2,851 flops and 8 tiles at the top | `rel35`, `scan-enable-timed` |
+| recovery after a noise burst or a loss of signal | no decision error within 15,000 words of a clean signal | revision K: 26 of 26 recovery cases pass on the RTL, bit-exact with the model, square waves included (latest error after the return 7,054 words, `los100_mu3`); the 15,000-word window passes on the 6 wave cases; the sweep passes 710 of 720 square-wave runs, 353 of 360 sine-wave runs and 204 of 204 sparse runs, each miss one lane by 1 to 5 symbols in words 15,000 to 29,999; its noise and constant parts were not run on revision K (section 5) | `bench-recovery` in `rel35`; model runs of `runs/2026-12-31_revision_k.rst` |
+| adaptation from reset | the lane adapts tap 1, the floating taps and the thresholds by sign-sign LMS | case `converge` passes at two and six floating taps (eight lanes, `h1` of a third to a half of the main cursor, no restart, each within 0.5 points of the lane without the monitor); 280 sweep runs and 160 `workload`-channel runs from reset: no restart and no difference | `bench-converge` in `rel35`; model runs |
+| fabric reset crossing | no request from a reset, at any `rx_clk` phase | no request at 90 of 90 phases (70 for the control copy) | `crossing-skew`, `rel35` |
+| slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels (sign-off `electrical`) | `rel35` |
 | throughput | 64 symbols per cycle | 64 | bench `workload` |
 | sample in to FEC symbol out | 80 cycles or fewer | 77 at most (asserted in every vector run) | bench |
 | nearest floating tap | 4 cycles or fewer | 4, bit-exact at position 32 | bench `reflect` |
-| tile clock insertion | 250 to 330 ps, skew within 100 ps | SS 251.2 to 277.1 ps from the pin (tile alone), skew 25.8 ps; 252.4 to 279.3 ps in place | check-timing, `rel33` |
-| root to any flop, skew | 600 ps, 100 ps | SS 577.6 ps, skew 93.3 ps (SRAM clock pin of lane 4 to a flop of lane 0); FF 395.1 ps, skew 60.2 ps (flat) | check-timing, `rel33` |
-| port registers, clock pins | 45.2 ps from the mean, 60 ps slew at TT | `rx_clk` 24.1 ps (SS); `hclk` 1.8 ps; worst clock pin 23.6 ps | `rel33` |
-| SLVT share, hold buffers | 25% or less, under 8% of cell area | SLVT 0.16% (tile), 0.27% (top); hold buffers 1.04% (tile), 4.83% (top) | check-cells, `rel33` |
-| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.26% VDD, 0.27% VSS; top 1.38% VDD, 1.83% VSS (estimates: typical-only SRAM model) | `rel33` |
-| power | none | top 245.83 mW (internal 56.41, switching 4.22, leakage 1.04, clock 4.92 mW; tiles and SRAMs 232.91 mW), tile 20.02 mW (estimates: typical-only SRAM model) | `rel33` |
-| routing, DRC, LVS | clean | 0 router violations, `drc`, `lvs` and `routing` pass, both levels | `rel33` |
-| outline | tile 7,700 um2, top 101,000 um2 at most | 7,685.8 um2, 100,972.9 um2 | `rel33`, goals |
-| utilization | 56% in the tile | missed: 58.6% of the synthesized netlist, 62.0% placed and 65.4% at the end in the frozen outline, which leaves no room for 56% (specification, section 6.1) | `rel33`, check-cells |
-| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 (tile) and 72 of 72 (top); scan replay with random scan data passes; capture through the reset bypass clears 5,381 registers, and fails with the bypass cut | `rel33` |
-| tile Liberty against extracted timing | 10 ps per arc, SS, TT and FF | every arc within 6.3 ps | check-timing, `rel33` |
-| flat timing | both modes, SS and FF | setup +9.9 ps (SS), hold +40.0 ps (SS) and +9.6 ps (FF), both modes | check-timing, `rel33` |
-| top on models against flat timing | 15 ps per endpoint | within 6.7 ps, every endpoint, both modes | check-timing, `rel33` |
-| four-state reset check | no control output unknown | pass, and fails on both planted faults | xstate, `rel33` |
-| mutants, coverage | 85% and 70%, 90% of lines and branches | mutants 96.7% (tile) and 93.3% (top), controls 100% (both); 100% of lines; 100% (tile) and 99.5% (top) of branches | `rel33` |
-| spare cells | about 1% of cell area; every register within 20 um (tile) or 40 um (top) of a set | 32 sets, 15.4 um (tile); 36 sets, 39.4 um (top); check-spares passes | `rel33` |
-| project aims (plan, section 9.4) | top setup +10 ps; hold +5 ps at FF in the tile, at the top and flat; earliest tile flop 253 ps | setup +10.2 ps and hold +11.2, +12.1 and +9.6 ps met; earliest flop missed: 251.2 ps alone, 252.3 ps in the eco stage's reading, 252.4 ps in place | `rel33` |
-| planned size | about 224,000 cells | 8 x 38,762 + 16,901 = 326,997 placed | `rel33` |
+| tile clock insertion | 250 to 330 ps, skew within 100 ps | SS 252.4 to 274.2 ps from the pin (tile alone), skew 21.8 ps; 253.2 to 275.5 ps in place | check-timing, `rel35` |
+| root to any flop, skew | 600 ps, 100 ps | SS 579.1 ps at a flop of `u_lane6`, skew 88.3 ps from an SRAM clock pin; FF 399.1 ps, skew 55.9 ps (flat) | check-timing, `rel35` |
+| SLVT share, hold buffers | 25% or less, under 8% of cell area | tile SLVT 0.17%, hold buffers 1.01% (the top's census did not run after the tile's failed) | check-cells, `rel35` |
+| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.33% VDD, 0.26% VSS; top 1.41% VDD, 1.86% VSS (estimates: typical-only SRAM model) | `rel35` |
+| power | none | top 249.18 mW (internal 56.43, switching 4.27, leakage 1.04, clock 4.92 mW; tiles and SRAMs 236.18 mW), tile 20.43 mW (estimates: typical-only SRAM model) | `rel35` |
+| routing, DRC, LVS | clean | 0 router violations, `drc`, `lvs` and `routing` pass, both levels | `rel35` |
+| outline | tile 7,700 um2, top 101,000 um2 at most | 7,685.8 um2, 100,972.9 um2 | `rel35`, goals |
+| utilization | 56% in the tile | missed: 61.4% of the synthesized netlist and 68.1% at the end in the frozen outline, which leaves no room for 56% (specification, section 6.1) | `rel35`, check-cells |
+| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 (tile) and 72 of 72 (top); capture through the reset bypass clears 5,543 registers, and fails with the bypass cut | `rel35` |
+| tile Liberty against extracted timing | 10 ps per arc, SS, TT and FF | every arc within 3.4 ps | check-timing, `rel35` |
+| flat timing | both modes, SS and FF | setup +10.3 ps (SS), hold +34.8 ps (SS) and +10.3 ps (FF), both modes | check-timing, `rel35` |
+| top on models against flat timing | 15 ps per endpoint | within 4.8 ps, every endpoint, both modes | check-timing, `rel35` |
+| four-state reset check | no control output unknown | pass, and fails on both planted faults | xstate, `rel35` |
+| mutants, coverage | 85% and 70%, 90% of lines and branches | mutants 90.0% (tile) and 93.3% (top), controls 100% (tile) and 90% (top); 100% of lines; 100% (tile) and 99.5% (top) of branches | `rel35` |
+| spare cells | about 1% of cell area; every register within 20 um (tile) or 40 um (top) of a set | 33 sets (tile), 37 sets (top), all complete and unmoved; check-spares passes | `rel35` |
+| project aims (plan, section 9.4) | top setup +10 ps; hold +5 ps at FF in the tile, at the top and flat; earliest tile flop 253 ps | hold +10.9, +12.7 and +10.3 ps met; top setup missed by 0.2 ps in sign-off's reading (+9.8 ps) and met flat (+10.3 ps); earliest flop met in place (253.2 ps) and in the eco stage's reading (253.1 ps), missed alone (252.4 ps) | `rel35` |
+| planned size | about 224,000 cells | 8 x 40,339 tile cells without fill and taps, and the top's own | `rel35` |
 
 ## 3 Tools
 
@@ -95,7 +114,10 @@ added the crossing test and the recovery runs, and the top's early sign-off
 now reads its floorplan. At `3f31863` CI passed 15 of 15 steps with an
 empty `HOME` in 20 min 53 s, run beside a release build and not timed
 alone. `738ed58` added `bench-taps` and its bad input, and at `51aea6f`
-CI passed its 17 steps in 4,408 s (73 min). Build results go to `build/`, which may be a link to a cache folder.
+CI passed its 17 steps in 4,408 s (73 min). Revision K adds
+`bench-converge` to CI as an eighteenth step; CI has not been run in full
+since `51aea6f`, and the step alone passed at `284738f` (`make
+bench-converge`, also in `rel35`'s own checks). Build results go to `build/`, which may be a link to a cache folder.
 
 ## 4 Use
 
@@ -103,14 +125,17 @@ The make targets and test scripts of the tree are listed below.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, vector check, exit status of `make signoff` on stubbed tools, RTL sign-off with the bench, mutants and coverage, four-state simulation, the crossing test, `bench-recovery`, `bench-taps` and its bad input, tile flow through placement and its spare cells with its floorplan check, cell census and spare check, early sign-off of both levels |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on `dfe_lane` and `veranda_dfe`, and the own checks (floorplans of the tile and of the placed and final top, `check-cells`, `check-spares`, `scan-shift`, `scan-func`, `scan-capture`, `xstate`, `crossing-skew`, `bench-recovery`, `scan-enable-timed` from `0e81020`, `check-timing`), with each verdict at the end; it exits 0 only when both levels give SIGNOFF PASS and every own check passes |
-| `make bench` | the testbench's eleven runs on the RTL |
-| `make bench-recovery` | twenty-four recovery cases generated by the model into `build/` (noise bursts at two step sizes; losses of signal as noise over -40..40, -60..60 and -100..100 for 13,649 and 30,000 words at `mu_thr` 2 and 3, as noise stuck low, as a constant -40 or 40 at `mu_thr` 2 and 3, as samples within 2 of 40 and of -40, as a sine wave of amplitude 100 and period 256 symbols about -32 or 32 at `mu_thr` 2 and 3 (seed 1913), and as a constant 40 or -40 with one sample in 32 drawn 16 or more away; all with `LANEERASE`), each requiring that no lane makes more errors in a 1,000-word window 15,000 words after the clean signal returns than the same case without the disturbance, and the bench on each; `RECOVERY_DRAW=1` draws other symbols |
+| `make ci` | the test command: model self-test, vector check, exit status of `make signoff` on stubbed tools, RTL sign-off with the bench, mutants and coverage, four-state simulation, the crossing test, `bench-recovery`, `bench-converge`, `bench-taps` and its bad input, tile flow through placement and its spare cells with its floorplan check, cell census and spare check, early sign-off of both levels |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on `dfe_lane` and `veranda_dfe`, and the own checks (floorplans of the tile and of the placed and final top, `check-cells`, `check-spares`, `scan-shift`, `scan-func`, `scan-capture`, `xstate`, `crossing-skew`, `bench-recovery`, `bench-converge`, `scan-enable-timed` from `0e81020`, `check-timing`), with each verdict at the end; it exits 0 only when both levels give SIGNOFF PASS and every own check passes |
+| `make bench` | the testbench's twelve runs on the RTL |
+| `make bench-recovery` | twenty-six recovery cases generated by the model into `build/` (noise bursts at two step sizes; losses of signal as noise over -40..40, -60..60 and -100..100 for 13,649 and 30,000 words at `mu_thr` 2 and 3, as noise stuck low, as a constant -40 or 40 at `mu_thr` 2 and 3, as samples within 2 of 40 and of -40, as a sine wave of amplitude 100 and period 256 symbols about -32 or 32 at `mu_thr` 2 and 3 (seed 1913), as a constant 40 or -40 with one sample in 32 drawn 16 or more away, and as a square wave of +-48 about 16 with each value held 2 symbols, for 13,649 words at `mu_thr` 2 (seed 1913) and for 30,000 words at `mu_thr` 3 (seed 2913); all with `LANEERASE`), each requiring that no lane makes more errors in a 1,000-word window 15,000 words after the clean signal returns than the same case without the disturbance, and the bench on each; `RECOVERY_DRAW=1` draws other symbols |
+| `make bench-converge` | the case `converge` generated by the model into `build/` at the package's two floating taps and at six, and the bench on each: eight lanes from reset with `CTRL` 0x2227 for 48,000 words on `12 L(d[n]) + h1 L(d[n-1])` with `h1` of +4, -4, +5, +5, -5, -6, -6 and -6 and noise of -1 to 1; the model requires every lane to restart never, end with tap 1 at `h1` and decide within 0.5 percentage points of the same lane without the restart over the last 12,000 words |
+| `model/convergence_sweep.py` | not part of `make signoff` or CI: one lane from reset for 48,000 words with the lock monitor and with its limit out of reach, post-cursors 0.20 to 0.50, main cursors of 12 and 16, the reset steps and the workload's, ten draws each (280 runs), passing when every error rate over words 40,000 to 47,999 lies within 0.5 percentage points of the run without the restart; `--part workload` runs the `workload` case's eight channels for 24,000 words, draws 101 to 110; `--model` runs another revision's model |
 | `make bench-taps` | the bench at 3, 4, 5 and 6 floating taps, which `FLOAT_TAPS` allows besides the package's 2: for each count a copy of the package, a bench build and the `resets`, `adapt` and `regs` cases written by the model at that count (`gen_vectors.py --float-taps N --out DIR`) |
 | `make bench-taps-bad-input` | `bench-taps` at 6 taps with `float_taps.sv`'s partial count taking its remainder off instead of adding it, which must fail its runs with mismatches; at 2 taps both forms give the same count, so no run of the package's count can show that fault |
-| `make recovery-window` | not part of `make signoff` or CI: the model alone on the four wave cases of `bench-recovery` with a 15,000-word window, words 15,000 to 29,999 after the return |
-| `make recovery-sweep` | not part of `make signoff` or CI: the model alone over 1,740 runs with the check of `bench-recovery`: 276 of noise (lost samples' range from -20..20 to full scale in steps of 5, losses of 13,649 and 30,000 words, bursts of 512 and 2,048 words), 900 of losses of 512, 2,048, 13,649 and 30,000 words held at a constant from -128 to 127 in steps of 8 and at 127, within 2 of it, and within 8 of every fourth constant, 360 of such losses holding a sine wave (centers -64 to 64, six shapes of amplitude 40 to 127 and period 128 to 512 symbols) checked over words 15,000 to 29,999 after the return, and 204 of such losses held at every other constant with one sample in 32 drawn 16 or more away, three draws each; `--part noise`, `constant`, `mixed`, `wave` or `sparse` runs one part |
+| `make recovery-window` | not part of `make signoff` or CI: the model alone on the four sine-wave and two square-wave cases of `bench-recovery` with a 15,000-word window, words 15,000 to 29,999 after the return |
+| `make recovery-sweep` | not part of `make signoff` or CI: the model alone over 2,460 runs with the check of `bench-recovery`: 276 of noise (lost samples' range from -20..20 to full scale in steps of 5, losses of 13,649 and 30,000 words, bursts of 512 and 2,048 words), 900 of losses of 512, 2,048, 13,649 and 30,000 words held at a constant from -128 to 127 in steps of 8 and at 127, within 2 of it, and within 8 of every fourth constant, 360 of such losses holding a sine wave (centers -64 to 64, six shapes of amplitude 40 to 127 and period 128 to 512 symbols) checked over words 15,000 to 29,999 after the return, 204 of such losses held at every other constant with one sample in 32 drawn 16 or more away, and 720 of such losses holding a square wave of amplitude 32, 48 or 64 centered at -32 to 32 in steps of 16, each value held 1 to 4 symbols, checked over words 15,000 to 29,999 after the return, three draws each; `--part noise`, `constant`, `mixed`, `wave`, `sparse` or `square` runs one part |
+| `model/lock_margin.py` | the lock monitor's inputs: the share of marginal symbols, the highest lock count and the restarts of each lane in `workload` and in the two square-wave cases, and in `los_square_p16` with the limit out of reach (`runs/lock_margin.txt`) |
 | `model/channel_errors.py` | decision errors of one adapting lane on the recovery channel without a disturbance; `--model` runs another release's model |
 | `make crossing-skew` | the fabric reset assertion taken by the status flop one `hclk` edge late, over 90 `rx_clk` phases, which must raise no request; a control copy clearing the toggle from the pin must |
 | `make scan-enable-timed` | both placed databases with the sign-off SDCs: `scan_en` constant in `func` and timed to every scan enable pin in `shift`; `make scan-enable-timed-bad-input` requires it to fail with the SDCs of `a222799` |
@@ -152,28 +177,34 @@ last in that build.
 
 ## 5 Open items
 
+- Revision K has no layout signed off in full: `rel35` gave SIGNOFF PASS
+  on both levels, but `make signoff` failed on the tile's utilization bound
+  of 67%, moved to 70% at `21d518e`, and `rel36` at `21d518e` had not
+  finished when this was written. Release 2.5 (`51aea6f`, `rel33`) stays
+  the last release, with its square-wave fault (section 1).
 - The tile misses the requirement of 56% utilization: its frozen outline
-  holds the synthesized netlist at 58.6% (61.3% with scan flops) and ends
-  at 65.4% (`rel33`), and 56% would
-  need a die of about 8,190 um2 against the limit of 7,700 um2
-  (specification, section 6.1).
-- Recovery: with revision G the sweep missed in 3 of 1,176 runs: single
-  errors 15,122 words after the return (lane 7, a 512-word burst at
-  -110..110, `mu_thr` 3, seed 7740) and 15,933 words after it (lane 0, 512
-  words at -48, seed 21240), and a lane not converged before the loss
-  (13,649 words at 96, seed 20684, under either rule). A 15,000-word check
-  window instead of 1,000 words finds a single error in one of the 18
-  recovery cases, in lane 2 of `los_stuck`, whose reflection sits at 40.
-  The recovery channel gives such errors without any disturbance
-  (`model/channel_errors.py`: 20 errors in 4.6 million symbols with release
-  2.3's rule, 28 with release 2.4's and revision G's), so the recovery
-  cases keep their 1,000-word window. Revision H's sweep of losses read as
-  a sine wave, checked over words 15,000 to 29,999 after the return, missed
-  in 8 of 360 runs, each by one symbol in one lane window of 120,000; the
-  same runs without the loss were not finished, so these stay misses. The
-  noise and constant parts of the sweep were not run again on revision H,
-  and its sparse part's result was lost with the machine that ran it
-  (`runs/2026-12-29_revision_h.rst`).
+  holds the synthesized netlist at 61.4% (64.2% with scan flops) and ends
+  at 68.1% (`rel35`), and 56% would need a die of about 8,720 um2 against
+  the limit of 7,700 um2 (specification, section 6.1).
+- Recovery on revision K: the sweep's square part missed in 10 of 720 runs
+  and its sine-wave part in 7 of 360, each in one lane by 1 to 5 symbols of
+  120,000 in words 15,000 to 29,999 after the return, four of them after
+  losses of 512 words; the same check finds such single errors where no
+  restart can have acted, and revision J's model missed the two 512-word
+  square runs as well. These stay misses. The sweep's noise and constant
+  parts were not run on revision K. With a 1,000-word window, as the
+  recovery cases have, the recovery channel gives single errors without
+  any disturbance (`model/channel_errors.py`: 20 errors in 4.6 million
+  symbols with release 2.3's rule, 28 with release 2.4's and revision G's).
+- The lock monitor's snapshot is taken once per reset, so a lane moved to
+  another channel without a core reset returns to the old channel's
+  snapshot at each restart, and one whose eye stays closed from there
+  restarts about every 5,000 words (design review, K3). Firmware resets the
+  core after a change of channel (interface specification, section 2.4).
+- Under revision K a lane returns from a square-wave loss later than under
+  revision J: the last error follows the return by 1,872 and 4,774 words in
+  the two square-wave cases against 1,345 and 649, since it restarts to its
+  snapshot rather than to reset values that suit the recovery channel.
 - A reflection at position 40 with `FPOS1` at its reset value puts both
   floating taps on one position, where they cancel a reflection of one LSB
   only in steps of two; such lanes make sporadic errors under either rule,
@@ -185,21 +216,26 @@ last in that build.
   erased symbols against 12,148), and noise stuck at -128..-100 takes about
   4,000 words to recover from (9 words with release 2.3's rule).
 - The tile's earliest flop misses the project's aim of 253 ps from the pin
-  (plan, section 9.4): 251.2 ps alone (check-timing), 252.3 ps in the eco
-  stage's reading (the views' 20 ps clock slew, no port drivers) and 252.4
-  ps in place. The eco stage's floor is 252 ps (`flow/lane.mk`), and no
-  flavour of the two root delay buffers reached it; the stage took the
-  nearest (251.9 ps) and one branch swap. Sign-off's window of 250 to 330
-  ps is met. The latest flop sits at 277.1 ps, past the plan's window of
-  250 to 265 ps, and root to the latest flop reads 577.6 ps at SS against
-  600 ps (check-timing, `rel33`).
-- One tile mutant survives: `slicer_bank.sv:20`, a full adder's carry term
-  of the level count, which needs a threshold order that no case gives; it
-  survived release 2.3's sign-off too. One top control mutant survives every
-  bench: `|target_write` stuck at 1 in the coefficient gate request, which
-  only keeps the gate open. Two crossing mutants (`sync_2ff.sv:15`,
-  `cfg_cdc.sv:138`) survive every bench and are covered only by the proofs
-  in `tests/cdc/`, the second for resets of the specification's length.
+  (plan, section 9.4) alone in check-timing, 252.4 ps, and meets it in the
+  eco stage's reading (253.1 ps) and in place (253.2 ps). The top's setup
+  misses the aim of +10 ps by 0.2 ps in sign-off's reading (+9.8 ps) and
+  meets it flat (+10.3 ps). Root to the latest flop reads 579.1 ps at SS
+  against 600 ps (check-timing, `rel35`).
+- Mutants of `rel35`'s sign-off: the tile's `slicer_bank.sv:20`, a full
+  adder's carry term of the level count that needs a threshold order no
+  case gives, as in earlier releases; two of the lock monitor's open run,
+  `lane_lms.sv:266` (its reset value with bit 1 set, two words early),
+  which case `lock` of `f0db5be` now catches (the bench fails from cycle
+  10,257 with the mutant), and `lane_lms.sv:265` (bit 2 of the register
+  inverted), which reads 4, 1, 6, 3, 0, 5, 2, 7 through each block of eight
+  and first reads 1,023 on the same word as the RTL, so no input can tell
+  it apart. At the top, the crossing mutants `sync_2ff.sv:15` and
+  `cfg_cdc.sv:138`, covered only by the proofs in `tests/cdc/`, and two
+  control mutants: `&open_run` inverted in `u_lane3`, which arms that lane
+  on its first open word and which `lock` of `f0db5be` catches only in lanes
+  1 and 2, and the snapshot's target capture inverted in `u_lane1`, whose
+  targets no case restarts while lane 1 adapts tap 1 alone. The per-instance
+  draws of `rel36` run on `f0db5be`'s case.
 - The eco stage's undo takes back every swapped cell on a path below its
   floor, delay cells and buffers alike; with delay-cell swaps, release 2.1's
   routed top ended at -12.1 ps (`revd-eco-21`).
@@ -217,7 +253,7 @@ last in that build.
   not built at four threads.
 - IR drop, power and the SRAM's timing rest on its typical-only view.
 - No setting of `FLOAT_TAPS` reaches the planned 26,000 cells per tile (two
-  taps, 36,775 cells after synthesis in `rel33`).
+  taps, 38,587 cells after synthesis in `rel35`).
 
 ## 6 Releases
 
