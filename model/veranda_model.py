@@ -248,6 +248,8 @@ class DfeLane:
         }
         self.last_tap1_step = None
         self.restart_words = []
+        self.trial_fail_words = []
+        self.trial_pass_words = []
         self.snapshot_words = []
         self.reset()
 
@@ -266,6 +268,7 @@ class DfeLane:
         self.acc_ftap = [0] * self.float_taps
         self.lock = 0
         self.armed = False
+        self.trial = False
         self.open_run = 0
         self.snapshot = None
         self.pos = [(8 * k) & 31 for k in range(self.float_taps)]
@@ -410,41 +413,66 @@ class DfeLane:
             self.counters['acc_saturations'] += 1
         return value
 
-    def _restart(self):
-        # Every enabled group returns to its snapshot, each coefficient in the
-        # middle of its step
+    def _swap(self, targets):
+        # The enabled tap groups swap their coefficients with their snapshot;
+        # with targets set, the enabled targets load theirs. Each loaded
+        # coefficient lands in the middle of its step.
         snap = self.snapshot
+        held = dict(snap)
         if self.adapt_tap1:
+            held['tap1'] = self.acc_tap1 >> 9
             self.acc_tap1 = (snap['tap1'] << 9) | 256
         if self.adapt_float:
+            held['ftap'] = [acc >> 10 for acc in self.acc_ftap]
             self.acc_ftap = [(c << 10) | 512 for c in snap['ftap']]
-        if self.adapt_thr:
+        if targets and self.adapt_thr:
             self.acc_lvl = [(v << 7) | 64 for v in snap['lvl']]
             self.thr_phase = 0
-        self.lock = 0
-        self.counters['lock_restarts'] += 1
+        self.snapshot = held
+        self.open_run = 0
 
     def _adapt(self, word, w):
         # Lock monitor: the count rises by 4 per marginal symbol less 8 per
         # word, so it climbs while more than a quarter of the symbols are
-        # marginal. The first time after a reset that the count stays under
-        # ARM_BAND for ARM_WORDS words in a row, the lane takes a snapshot of
-        # its coefficients and arms. Only an armed lane restarts, to its
-        # snapshot.
+        # marginal, and a word is open while the count stays under ARM_BAND.
+        # The first time after a reset that ARM_WORDS words in a row are open,
+        # the lane takes a snapshot of its coefficients and arms. An armed
+        # lane whose count reaches LOCK_LIMIT puts its snapshot on trial: the
+        # tap groups swap with the snapshot, the targets load theirs, and
+        # every coefficient holds. The trial passes after ARM_WORDS open words
+        # in a row and fails at the first word that is not open, which swaps
+        # the taps back and leaves the snapshot's targets in place.
         if not (self.adapt_tap1 or self.adapt_float or self.adapt_thr):
             return
-        if self.lock >= LOCK_LIMIT and self.armed:
-            self._restart()
+        if self.lock >= LOCK_LIMIT and self.armed and not self.trial:
+            self._swap(True)
+            self.trial = True
+            self.lock = 0
+            self.counters['lock_restarts'] += 1
             self.restart_words.append(w)
             return
         self.lock = min(LOCK_LIMIT, max(0, self.lock + 4 * word.marginal - 8))
+        open_word = self.lock < ARM_BAND
+        if self.trial:
+            if not open_word:
+                self._swap(False)
+                self.trial = False
+                self.trial_fail_words.append(w)
+                return
+            self.open_run += 1
+            if self.open_run == ARM_WORDS:
+                self.trial = False
+                self.open_run = 0
+                self.trial_pass_words.append(w)
+            return
         if not self.armed:
-            self.open_run = self.open_run + 1 if self.lock < ARM_BAND else 0
+            self.open_run = self.open_run + 1 if open_word else 0
             if self.open_run == ARM_WORDS:
                 self.snapshot = {'tap1': self.acc_tap1 >> 9,
                                  'ftap': [acc >> 10 for acc in self.acc_ftap],
                                  'lvl': [acc >> 7 for acc in self.acc_lvl]}
                 self.armed = True
+                self.open_run = 0
                 self.snapshot_words.append(w)
 
         # A word without level transitions updates no accumulator

@@ -198,15 +198,24 @@ module lane_lms
   // ---------------------------------------------------------------------------
   // The count rises by 4 for each marginal symbol of a valid word and falls by
   // 8 per word, floored at 0 and held at 2^14, so it climbs only while more
-  // than a quarter of the symbols lie next to a threshold. The first time
-  // after a reset that the count stays under 256 for 1,024 valid words in a
-  // row, the eye is open: the lane takes a snapshot of its coefficients and
-  // arms. A lane that has not armed is still converging from its reset
-  // values, and the monitor leaves it alone. Once an armed lane's count
-  // reaches 2^14, its eye has been closed for some 5,000 words, and the next
-  // valid word loads every enabled group with its snapshot in place of its
-  // update, each coefficient in the middle of its step. The count starts
-  // again from 0 and the lane stays armed with the same snapshot.
+  // than a quarter of the symbols lie next to a threshold. A word is open when
+  // its count stays under 256. The first time after a reset that 1,024 valid
+  // words in a row are open, the lane takes a snapshot of its coefficients
+  // and arms. A lane that has not armed is still converging from its reset
+  // values, and the monitor leaves it alone.
+  //
+  // Once an armed lane's count reaches 2^14, its eye has been closed for some
+  // 5,000 words, and the next valid word puts the snapshot on trial: the
+  // enabled tap groups swap their coefficients with their snapshot, the
+  // targets, when enabled, load theirs, each loaded coefficient lands in the
+  // middle of its step, the count starts again from 0 and every coefficient
+  // holds. The trial passes when 1,024 words in a row are open, and
+  // adaptation goes on from the snapshot. It fails at the first word that is
+  // not open: the same swap puts back the taps of before the trial, and
+  // adaptation goes on from them and from the snapshot's targets, while the
+  // count climbs on from where it stands. A lane that converges on a channel
+  // with another post-cursor thus keeps what its taps have learned, and a
+  // loss that pulls the targets together has them put back at each trial.
   localparam int ARM_BITS  = 10;
   localparam int BAND_BITS = 8;
 
@@ -214,17 +223,21 @@ module lane_lms
   logic                    any_adapt;
   logic                    counting;
   logic                    restart;
+  logic                    trial_fail;
+  logic                    trial_pass;
+  logic                    swap;
   logic                    open_word;
   logic                    arm;
   logic                    armed;
+  logic                    trial;
   logic [ARM_BITS-1:0]     open_run;
   logic [LOCK_BITS-1:0]    lock_count;
   logic [LOCK_BITS-1:0]    lock_next;
   logic [LOCK_BITS:0]      lock_sum;
 
   // Snapshot of the coefficients, the tops of the accumulators. It is read
-  // only by a restart, which needs an armed lane, and arming writes it, so
-  // it needs no reset.
+  // only by a restart or a failed trial, which need an armed lane, and
+  // arming writes it, so it needs no reset.
   logic [ACC_BITS-10:0]                   snap_tap1;
   logic [FLOAT_TAPS-1:0][ACC_BITS-11:0]   snap_float;
   logic [TARGETS-1:0][ACC_BITS-8:0]       snap_target;
@@ -233,11 +246,11 @@ module lane_lms
     marginal_count_f7 <= count_ones(marginal);
   end
 
-  assign any_adapt = adapt_tap1 || adapt_float || adapt_thr;
-  assign counting  = any_adapt && valid;
-  assign restart   = counting && armed && lock_count[LOCK_BITS-1];
-  assign lock_sum  = (LOCK_BITS+1)'(lock_count) + (LOCK_BITS+1)'({marginal_count_f7, 2'b00})
-                     - (LOCK_BITS+1)'(8);
+  assign any_adapt  = adapt_tap1 || adapt_float || adapt_thr;
+  assign counting   = any_adapt && valid;
+  assign restart    = counting && armed && !trial && lock_count[LOCK_BITS-1];
+  assign lock_sum   = (LOCK_BITS+1)'(lock_count) + (LOCK_BITS+1)'({marginal_count_f7, 2'b00})
+                      - (LOCK_BITS+1)'(8);
 
   always_comb begin
     if (lock_sum[LOCK_BITS]) begin
@@ -249,8 +262,11 @@ module lane_lms
     end
   end
 
-  assign open_word = lock_next[LOCK_BITS-1:BAND_BITS] == '0;
-  assign arm       = counting && !armed && open_word && (&open_run);
+  assign open_word  = lock_next[LOCK_BITS-1:BAND_BITS] == '0;
+  assign arm        = counting && !armed && open_word && (&open_run);
+  assign trial_fail = counting && trial && !open_word;
+  assign trial_pass = counting && trial && open_word && (&open_run);
+  assign swap       = restart || trial_fail;
 
   always_ff @(posedge coef_clk) begin
     if (!rst_n) begin
@@ -265,19 +281,36 @@ module lane_lms
   always_ff @(posedge coef_clk) begin
     if (!rst_n) begin
       armed    <= 1'b0;
+      trial    <= 1'b0;
       open_run <= '0;
-    end else if (counting && !armed) begin
-      armed    <= arm;
-      open_run <= open_word ? open_run + 1'b1 : '0;
+    end else if (counting) begin
+      if (arm) begin
+        armed <= 1'b1;
+      end
+      if (restart) begin
+        trial <= 1'b1;
+      end else if (trial_fail || trial_pass) begin
+        trial <= 1'b0;
+      end
+      if (swap) begin
+        open_run <= '0;
+      end else if (trial || !armed) begin
+        open_run <= open_word ? open_run + 1'b1 : '0;
+      end
     end
   end
 
+  // Arming writes every group; a swap writes the enabled tap groups
   always_ff @(posedge coef_clk) begin
-    if (arm) begin
+    if (arm || (swap && adapt_tap1)) begin
       snap_tap1 <= tap1_acc[ACC_BITS-1:9];
-      for (int k = 0; k < FLOAT_TAPS; k++) begin
+    end
+    for (int k = 0; k < FLOAT_TAPS; k++) begin
+      if (arm || (swap && adapt_float)) begin
         snap_float[k] <= float_acc[k][ACC_BITS-1:10];
       end
+    end
+    if (arm) begin
       for (int k = 0; k < TARGETS; k++) begin
         snap_target[k] <= target_acc[k][ACC_BITS-1:7];
       end
@@ -315,9 +348,9 @@ module lane_lms
       tap1_acc <= '0;
     end else if (tap1_write) begin
       tap1_acc <= write_data;
-    end else if (restart && adapt_tap1) begin
+    end else if (swap && adapt_tap1) begin
       tap1_acc <= {snap_tap1, 9'h100};
-    end else if (adapt_tap1 && valid && active) begin
+    end else if (adapt_tap1 && valid && active && !trial) begin
       tap1_acc <= adapted(tap1_acc, tap1_sum_f7, mu_tap);
     end
   end
@@ -328,9 +361,9 @@ module lane_lms
         float_acc[k] <= '0;
       end else if (float_write[k]) begin
         float_acc[k] <= write_data;
-      end else if (restart && adapt_float) begin
+      end else if (swap && adapt_float) begin
         float_acc[k] <= {snap_float[k], 10'h200};
-      end else if (adapt_float && valid && active) begin
+      end else if (adapt_float && valid && active && !trial) begin
         float_acc[k] <= adapted(float_acc[k], float_sum_f7[k], mu_tap);
       end
     end
@@ -341,7 +374,7 @@ module lane_lms
       thr_phase <= 1'b0;
     end else if (restart && adapt_thr) begin
       thr_phase <= 1'b0;
-    end else if (adapt_thr && valid && active) begin
+    end else if (adapt_thr && valid && active && !trial) begin
       thr_phase <= !thr_phase;
     end
   end
@@ -355,7 +388,7 @@ module lane_lms
         target_acc[k] <= write_data;
       end else if (restart && adapt_thr) begin
         target_acc[k] <= {snap_target[k], 7'h40};
-      end else if (adapt_thr && valid && active) begin
+      end else if (adapt_thr && valid && active && !trial) begin
         target_acc[k] <= adapted(target_acc[k], target_step[k], mu_thr);
       end
     end
