@@ -9,6 +9,7 @@ import json
 import re
 import sys
 import time
+from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
 import numpy as np
@@ -1683,11 +1684,19 @@ def lane_words(mask):
 # -----------------------------------------------------------------------------
 # lock: the lock monitor's arming, snapshot and restarts
 # -----------------------------------------------------------------------------
-LOCK_SEGMENTS = (1100, 3100, 1600)
+LOCK_SEGMENTS = (1100, 3100, 2800)
 # Lane 7's open run is cut by a burst of marginal words after 1,000 words
 LOCK_CUT = (1000, 11)
 # and its eye closes for good before a second open run of 1,024 words ends
 LOCK_CLOSE = 1500
+# Lane 3's targets are written this far above the snapshot's in the second gap,
+# which puts the thresholds where the samples lie
+LOCK_SHIFT = 16
+# Lane 1's tap 1 is written to LOCK_TAP1 in the second gap, which puts its
+# equalized samples of -48 one above the threshold at -64, and its last
+# segment holds -48 for LOCK_REOPEN words and -64 after them
+LOCK_TAP1 = -5
+LOCK_REOPEN = 1800
 
 
 def marginal_samples(rng, thresholds, tap1, words, share, inner=False):
@@ -1763,7 +1772,8 @@ def case_lock():
         1: (True, False, False, [],
             [(vm.REG_TAP1, 0x00F0), (vm.REG_FTAP + 0, 0x0200)],
             [held(LOCK_ARM_WORD - 1, LOCK_OPEN), LOCK_STEP_WORD,
-             held(seg1 - LOCK_ARM_WORD, LOCK_OPEN), held(0, LOCK_SHUT)]),
+             held(seg1 - LOCK_ARM_WORD, LOCK_OPEN), held(seg2, LOCK_SHUT),
+             held(LOCK_REOPEN, LOCK_OPEN), held(0, LOCK_SHUT)]),
         2: (False, True, False, [(vm.REG_FTAP + 0, 512), (vm.REG_FTAP + 1, 256)],
             [(vm.REG_FTAP + 0, 0x0010), (vm.REG_FTAP + 1, 0x03F0), (vm.REG_TAP1, 0x0080)],
             [held(LOCK_ARM_WORD, LOCK_OPEN), LOCK_STEP_WORD,
@@ -1771,7 +1781,7 @@ def case_lock():
         3: (False, False, True,
             [(vm.REG_LVL + k, accumulator(t, 7) + 64) for k, t in enumerate(written_targets)],
             [(vm.REG_LVL + k, accumulator(t, 7) + 8 * k) for k, t in enumerate(written_targets)],
-            [(seg1, 0.0, False), (0, 1.0, False)]),
+            [(seg1, 0.0, False), (seg2, 1.0, False), (0, 0.0, True)]),
         4: (False, False, False, [], [], [(0, 1.0, True)]),
         5: (False, False, True, [], [], [(seg1, 1.0, False), (seg2, 0.0, False), (0, 1.0, False)]),
         6: (False, False, True, [], [], [(seg1, 0.0, False), (0, 1.0, False)]),
@@ -1804,7 +1814,10 @@ def case_lock():
     tl.mark('held')
     tl.traffic(seg2)
     tl.ahb(readback()
-           + [write(lane_addr(6, vm.REG_CTRL), ctrl(False, False, True, mu_tap=0, mu_thr=0))])
+           + [write(lane_addr(6, vm.REG_CTRL), ctrl(False, False, True, mu_tap=0, mu_thr=0))]
+           + [write(lane_addr(3, vm.REG_LVL + k), accumulator(t + LOCK_SHIFT, 7) + 64)
+              for k, t in enumerate(written_targets)]
+           + [write(lane_addr(1, vm.REG_TAP1), accumulator(LOCK_TAP1, 9) + 256)])
     tl.mark('last')
     tl.traffic(seg3)
     tl.ahb(readback())
@@ -1856,23 +1869,28 @@ def case_lock():
         'that adaptation moves the coefficients little. The lock monitor of a lane with '
         'any group enabled climbs by 4 for each marginal symbol and falls by 8 per word, '
         'held at 2^14. The first run of 1,024 valid words with the count under 256 takes '
-        'a snapshot and arms the lane, and an armed lane whose count reaches 2^14 loads '
-        'the snapshot into its enabled groups.',
+        'a snapshot and arms the lane, and an armed lane whose count reaches 2^14 puts the '
+        'snapshot on trial: its enabled tap groups swap with the snapshot, its enabled '
+        'targets load theirs, and the coefficients hold. The trial passes after 1,024 open '
+        'words and fails at the first word that is not open, which swaps the taps back.',
         'Lane 0 enables tap 1 and the floating taps, lane 1 tap 1 alone and lane 2 the '
         'floating taps alone, both at steps of 7, and lanes 3, 5, 6 and 7 the targets alone, '
         'lane 3 with written targets 4 above the reset levels. Lanes 0, 3 and 6 have no '
         'marginal symbol in the first segment, so they arm after 1,024 words, and lanes 0 '
-        'and 3 every symbol of levels 1 to 6 marginal after it, so they restart five and '
-        'four times. Lanes 1 '
+        'and 3 every symbol of levels 1 to 6 marginal after it, so their trials fail. Lanes 1 '
         'and 2 hold -48 in every word of the first segment, on a target and inactive, but '
         'for one active word on the targets that moves tap 1 (lane 1) or both floating taps '
         '(lane 2) by one coefficient step: lane 1 in the last word before the arming word, '
         'so its snapshot takes the step, and lane 2 in the arming word, so its snapshot does '
         'not; a lane that armed a word early or late would take another snapshot. From the '
-        'second segment on they hold -64, on a threshold, and restart to their snapshots. In '
-        'the first gap firmware writes new low bits, and in lanes 1 and 2 a group that is not '
-        'enabled, so a restart is seen to load only the enabled groups and to put each '
-        'coefficient in the middle of its step. Lane 4 enables no group and never restarts. '
+        'second segment on they hold -64, on a threshold, and their trials fail. In the first '
+        'gap firmware writes new low bits, and in lanes 1 and 2 a group that is not enabled, '
+        'so a swap is seen to move only the enabled groups and to put each loaded '
+        'coefficient in the middle of its step. In the second gap firmware writes lane 3\'s '
+        f'targets {LOCK_SHIFT} above its snapshot\'s, and its last segment carries samples '
+        'midway between the snapshot\'s thresholds, of levels 1 to 6, which lie on the '
+        'written thresholds: its count climbs, and the trial loads the snapshot\'s targets '
+        'and passes. Lane 4 enables no group and never restarts. '
         'Lane 5 has every symbol of levels 1 to 6 marginal in the first segment, so its count '
         'reaches 2^14 and holds there, unarmed and not restarted; in the second segment its '
         'count falls to 0 and it arms, and in the last it restarts. Lane 6 stops its targets '
@@ -1893,8 +1911,12 @@ def case_lock():
                      for w in lane.snapshot_words]
             rows.append((str(l), ' '.join(str(n) for n in armed) or '-', str(len(words)),
                          ' '.join(str(n) for n in valid_before) or '-', str(counts.get(l, 0))))
+            fails = len(lane.trial_fail_words)
+            passes = [int(np.count_nonzero(case.valid[:w - vm.TILE_ENTRY]))
+                      for w in lane.trial_pass_words]
             print(f'    lane {l}: armed after {armed} valid words, {len(words)} restarts, '
-                  f'after {valid_before} valid words, highest count {counts.get(l, 0)}')
+                  f'after {valid_before} valid words, {fails} trials failed, trials passed '
+                  f'after {passes} valid words, highest count {counts.get(l, 0)}')
         lanes_ = case.top.lanes
         for l in (0, 1, 2, 3, 6):
             assert lanes_[l].snapshot_words and len(lanes_[l].restart_words) >= 1, \
@@ -1915,6 +1937,26 @@ def case_lock():
         assert not lanes_[7].restart_words and not lanes_[7].snapshot_words, \
             'lock: lane 7 armed although its open run was cut'
         assert counts.get(7, 0) == vm.LOCK_LIMIT, 'lock: lane 7 did not reach the limit'
+        for l in range(vm.LANES):
+            lane = lanes_[l]
+            ended = len(lane.trial_fail_words) + len(lane.trial_pass_words)
+            assert ended <= len(lane.restart_words) <= ended + 1, \
+                f'lock: lane {l} has trials that neither passed nor failed'
+        for l in (0, 2, 5, 6):
+            assert lanes_[l].trial_fail_words and not lanes_[l].trial_pass_words, \
+                f'lock: lane {l} did not fail its trials'
+        for l in (1, 3):
+            passed = lanes_[l].trial_pass_words
+            assert len(passed) == 1 and passed[0] >= marks['last'] and lanes_[l].trial_fail_words, \
+                f'lock: lane {l} did not fail its trials and then pass one in the last segment'
+        after = [w for w in lanes_[1].trial_fail_words if w > lanes_[1].trial_pass_words[0]]
+        assert after, 'lock: lane 1 had no trial after the one that passed'
+        # The written thresholds lie LOCK_SHIFT above the snapshot's; adaptation
+        # after the trial moves them a few steps
+        kept = zip(lanes_[3].coefficients()['thr'], vm.midpoints(written_targets))
+        assert all(abs(t - k) <= 4 for t, k in kept), \
+            'lock: lane 3 did not keep the snapshot\'s targets'
+
         case.tables.append(('The arming and the restarts of each lane, as the number of valid '
                             'words before the word, and its highest count, are listed below.',
                             ('lane', 'armed', 'restarts', 'valid words before', 'highest count'),
@@ -2013,6 +2055,118 @@ def case_converge():
                             ('lane', 'h1', 'armed', 'restarts', 'wrong', 'without restart',
                              'tap 1'), rows))
         assert not failed, f'converge: lanes {" ".join(failed)} restarted or did not converge'
+    case.checks.append(converged)
+    return case
+
+
+# -----------------------------------------------------------------------------
+# rechannel: convergence on a new channel after a loss of signal
+# -----------------------------------------------------------------------------
+RECHANNEL_SEED = 10
+RECHANNEL_WORDS = (16000, 2000, 96000)
+RECHANNEL_MAIN = 12
+RECHANNEL_H_A = (3, -3, 3, -3, 3, -3, 3, -3)
+RECHANNEL_H_B = (-4, 4, -5, 5, -5, 6, -6, 6)
+RECHANNEL_CHECK = 8000
+RECHANNEL_TOLERANCE = 0.005
+
+
+def rechannel_reference(job):
+    """Errors of one lane over [first, end) with the monitor's limit out of reach."""
+    float_taps, samples, valid, symbols, first, end = job
+    vm.LOCK_LIMIT = 1 << 40
+    lane = vm.DfeLane(float_taps)
+    lane.write(vm.REG_CTRL, ctrl(mu_tap=2, mu_thr=2, rel_shift=2))
+    errors = 0
+    for c in range(end + 8):
+        result = lane.step(bool(valid[c]) if c < end else False,
+                           samples[c] if c < end else [0] * vm.SYMBOLS)
+        w = c - 7
+        if result is not None and result.valid and first <= w < end:
+            errors += sum(1 for d, x in zip(result.decision, symbols[w]) if d != x)
+    return errors
+
+
+def case_rechannel():
+    case = Case('rechannel', RECHANNEL_SEED, 'convergence on a new channel after a loss')
+    tl = case.tl
+    tl.idle(START_IDLE)
+    tl.ahb(configure(range(vm.LANES), mu_tap=2, mu_thr=2, rel_shift=2))
+    words_a, words_lost, words_b = RECHANNEL_WORDS
+    tl.mark('a')
+    tl.traffic(words_a)
+    tl.mark('lost')
+    tl.traffic(words_lost)
+    tl.mark('back')
+    tl.traffic(words_b)
+    tl.mark('end')
+    tl.finish()
+    case.require = ['valid_words', 'fec_symbols', 'tap1_steps', 'lock_restarts']
+
+    def shaper(symbols, samples, valid):
+        a, lost, back, end = (tl.marks[k] for k in ('a', 'lost', 'back', 'end'))
+        for l in range(vm.LANES):
+            rng = np.random.default_rng([case.seed, l, 23])
+            lev = 2 * symbols[l].reshape(-1) - 7
+            prev = np.concatenate(([-1], lev[:-1]))
+            u = rng.integers(-1, 2, size=lev.size)
+            n = np.arange(lev.size) // vm.SYMBOLS
+            h = np.where(n < back, RECHANNEL_H_A[l], RECHANNEL_H_B[l])
+            x = np.clip(RECHANNEL_MAIN * lev + h * prev + u, -128, 127).reshape(-1, vm.SYMBOLS)
+            x[lost:back] = 0
+            samples[l, a:end] = x[a:end]
+    case.shapers.append(shaper)
+
+    case.text = [
+        f'All eight lanes adapt tap 1, the floating taps and the targets from their reset '
+        f'values, with every step at its reset value, over {words_a:,} words of channel A, '
+        f'{words_lost:,} words of samples at 0 and {words_b:,} words of channel B, with no '
+        f'register written after the configuration. Lane l carries {RECHANNEL_MAIN} L(d[n]) '
+        f'+ h L(d[n-1]) plus noise drawn from -1, 0 and 1, with h on channel A of '
+        f'{", ".join(f"{h:+d}" for h in RECHANNEL_H_A)} and on channel B of '
+        f'{", ".join(f"{h:+d}" for h in RECHANNEL_H_B)}, a third to a half of the main '
+        'cursor and of the other sign. Every lane arms on channel A, so its monitor restarts '
+        'it on channel B while its taps learn the new post-cursor. Each lane must end with '
+        f'tap 1 at its channel B value and decide within {100 * RECHANNEL_TOLERANCE:.1f} '
+        'percentage points above the same lane without the restart over the last '
+        f'{RECHANNEL_CHECK:,} words.',
+    ]
+
+    def converged(case, counters):
+        end = tl.marks['end']
+        back = tl.marks['back']
+        cycles = [c for c in range(end) if case.valid[c]][-RECHANNEL_CHECK:]
+        float_taps = case.top.lanes[0].float_taps
+        jobs = [(float_taps, case.samples[l], case.valid, case.symbols[l], cycles[0], end)
+                for l in range(vm.LANES)]
+        with ProcessPoolExecutor(max_workers=vm.LANES) as pool:
+            references = list(pool.map(rechannel_reference, jobs))
+        rows = []
+        failed = []
+        for l in range(vm.LANES):
+            lane = case.top.lanes[l]
+            errors, total = case.symbol_errors(l, cycles[0], end)
+            reference = references[l]
+            on_b = sum(1 for w in lane.restart_words if w >= back + vm.TILE_ENTRY)
+            passed = sum(1 for w in getattr(lane, 'trial_pass_words', [])
+                         if w >= back + vm.TILE_ENTRY)
+            tap1 = lane.coefficients()['tap1']
+            rows.append((str(l), f'{RECHANNEL_H_A[l]:+d}, {RECHANNEL_H_B[l]:+d}',
+                         str(len(lane.restart_words)), str(on_b), str(passed),
+                         f'{errors} of {total}', str(reference), str(tap1)))
+            print(f'    lane {l}: h {RECHANNEL_H_A[l]:+d} then {RECHANNEL_H_B[l]:+d}, '
+                  f'{len(lane.restart_words)} restarts, {on_b} on channel B of which {passed} '
+                  f'passed, {errors} of {total} wrong in the last {RECHANNEL_CHECK} words '
+                  f'({reference} without the restart), tap 1 {tap1}')
+            if errors - reference > RECHANNEL_TOLERANCE * total or tap1 != RECHANNEL_H_B[l]:
+                failed.append(str(l))
+        case.tables.append((f'Each lane\'s restarts, those on channel B and the trials among '
+                            f'them that passed, its errors over the last {RECHANNEL_CHECK:,} '
+                            'words, the same without the restart, and tap 1 at the end are '
+                            'listed below.',
+                            ('lane', 'h on A, B', 'restarts', 'on B', 'passed', 'wrong',
+                             'without restart', 'tap 1'), rows))
+        assert not failed, f'rechannel: lanes {" ".join(failed)} did not converge on channel B'
     case.checks.append(converged)
     return case
 
@@ -2408,7 +2562,7 @@ def build_cases(float_taps):
 
 # Cases too long to keep in tests/cases, written by the bench into its build
 # folder on every run
-RUNTIME_CASES = {'converge': case_converge}
+RUNTIME_CASES = {'converge': case_converge, 'rechannel': case_rechannel}
 
 
 def main():

@@ -779,6 +779,27 @@ def test_lock_monitor():
     lane = lane_after(0x0001, armed, [(vm.REG_TAP1, 0x0180), (vm.REG_LVL + 3, 0x1234)],
                       [(True, on_threshold)] * (limit_words + 1))
     assert lane.acc_tap1 == 0x0100 and lane.acc_lvl[3] == 0x1234
+    # The restart puts the snapshot on trial: tap 1 swaps with it, the targets
+    # take theirs, and every coefficient holds. Ten words on the threshold
+    # leave the count at 240 and the trial going; the eleventh fails it,
+    # which swaps tap 1 back and leaves the snapshot's targets
+    shut = [(True, on_threshold)] * (limit_words + 1)
+    lane = lane_after(0x0005, armed, [(vm.REG_TAP1, 0xFE80)], shut + [(True, on_threshold)] * 10)
+    assert lane.trial and lane.lock == 240 and lane.acc_tap1 == 0x0100
+    assert lane.snapshot['tap1'] == -1 and lane.acc_lvl == snapshot_targets
+    lane = lane_after(0x0005, armed, [(vm.REG_TAP1, 0xFE80)], shut + [(True, on_threshold)] * 11)
+    assert not lane.trial and lane.lock == 264 and lane.acc_tap1 == -256
+    assert lane.snapshot['tap1'] == 0 and lane.acc_lvl == snapshot_targets
+    assert len(lane.trial_fail_words) == 1 and not lane.trial_pass_words
+    # 1,024 open words in a row pass the trial, and the held tap 1 returns to
+    # the snapshot
+    lane = lane_after(0x0005, armed, [(vm.REG_TAP1, 0xFE80)],
+                      shut + [(True, on_target)] * (vm.ARM_WORDS - 1))
+    assert lane.trial
+    lane = lane_after(0x0005, armed, [(vm.REG_TAP1, 0xFE80)],
+                      shut + [(True, on_target)] * vm.ARM_WORDS)
+    assert not lane.trial and lane.acc_tap1 == 0x0100 and lane.snapshot['tap1'] == 0
+    assert len(lane.trial_pass_words) == 1 and not lane.trial_fail_words
     # A count of 256 or more cuts the open run, which starts again; ten words
     # on the threshold leave the count at 240 and the run going
     cut = [(True, on_target)] * (vm.ARM_WORDS - 12) + [(True, on_threshold)] * 11

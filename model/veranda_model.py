@@ -440,8 +440,9 @@ class DfeLane:
         # lane whose count reaches LOCK_LIMIT puts its snapshot on trial: the
         # tap groups swap with the snapshot, the targets load theirs, and
         # every coefficient holds. The trial passes after ARM_WORDS open words
-        # in a row and fails at the first word that is not open, which swaps
-        # the taps back and leaves the snapshot's targets in place.
+        # in a row, when the held taps return to the snapshot, and fails at
+        # the first word that is not open, which swaps the taps back and
+        # leaves the snapshot's targets in place.
         if not (self.adapt_tap1 or self.adapt_float or self.adapt_thr):
             return
         if self.lock >= LOCK_LIMIT and self.armed and not self.trial:
@@ -461,6 +462,11 @@ class DfeLane:
                 return
             self.open_run += 1
             if self.open_run == ARM_WORDS:
+                # The held taps are the snapshot's and return to it
+                if self.adapt_tap1:
+                    self.snapshot['tap1'] = self.acc_tap1 >> 9
+                if self.adapt_float:
+                    self.snapshot['ftap'] = [acc >> 10 for acc in self.acc_ftap]
                 self.trial = False
                 self.open_run = 0
                 self.trial_pass_words.append(w)

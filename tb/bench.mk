@@ -195,12 +195,14 @@ bench-recovery: $(BENCH_BIN)
 # ============================================================================
 # Convergence from reset on eight channels whose eyes stay closed for thousands
 # of words, with a post-cursor of a third to a half of the main cursor: every
-# lane must converge without a restart. The case runs 48,900 cycles, so its
+# lane must converge without a restart (case converge). Convergence on a new
+# channel after a loss, whose post-cursor has the other sign and a third to a
+# half of the main cursor: every lane must converge as it does without the
+# restart (case rechannel). The cases run 48,900 and 114,900 cycles, so their
 # vectors are written into the build folder on every run, at the package's
-# floating-tap count and at six, and the runs stay out of BENCH_RUNS and the
-# sign-off.
+# floating-tap count and at six, and the runs stay out of BENCH_RUNS.
 CONVERGE_DIR   := $(BENCH_DIR)/converge
-CONVERGE_TESTS := converge
+CONVERGE_TESTS := converge rechannel
 CONVERGE_TAPS  := 6
 
 .PHONY: bench-converge

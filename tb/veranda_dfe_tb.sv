@@ -2034,8 +2034,8 @@ module veranda_dfe_tb;
       "los_sparse_m40_mu3", "los_square_p16", "los_square_p16_mu3": begin
         test_vectors(test_name);
       end
-      // Convergence case, generated at run time into the folder given by +cases
-      "converge": begin
+      // Convergence cases, generated at run time into the folder given by +cases
+      "converge", "rechannel": begin
         test_vectors(test_name);
       end
       "ahb", "unmapped", "cdc": begin

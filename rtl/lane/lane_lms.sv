@@ -209,11 +209,12 @@ module lane_lms
   // enabled tap groups swap their coefficients with their snapshot, the
   // targets, when enabled, load theirs, each loaded coefficient lands in the
   // middle of its step, the count starts again from 0 and every coefficient
-  // holds. The trial passes when 1,024 words in a row are open, and
-  // adaptation goes on from the snapshot. It fails at the first word that is
-  // not open: the same swap puts back the taps of before the trial, and
-  // adaptation goes on from them and from the snapshot's targets, while the
-  // count climbs on from where it stands. A lane that converges on a channel
+  // holds. The trial passes when 1,024 words in a row are open: the held
+  // taps return to the snapshot, and adaptation goes on from them. It fails
+  // at the first word that is not open: the same swap puts back the taps of
+  // before the trial and the snapshot, and adaptation goes on from them and
+  // from the snapshot's targets, while the count climbs on from where it
+  // stands. A lane that converges on a channel
   // with another post-cursor thus keeps what its taps have learned, and a
   // loss that pulls the targets together has them put back at each trial.
   localparam int ARM_BITS  = 10;
@@ -226,6 +227,7 @@ module lane_lms
   logic                    trial_fail;
   logic                    trial_pass;
   logic                    swap;
+  logic                    snap_taps;
   logic                    open_word;
   logic                    arm;
   logic                    armed;
@@ -300,13 +302,17 @@ module lane_lms
     end
   end
 
-  // Arming writes every group; a swap writes the enabled tap groups
+  // Arming writes every group. A swap writes the enabled tap groups, and a
+  // trial that passes writes them back from the held coefficients, which
+  // are the snapshot's
+  assign snap_taps = swap || trial_pass;
+
   always_ff @(posedge coef_clk) begin
-    if (arm || (swap && adapt_tap1)) begin
+    if (arm || (snap_taps && adapt_tap1)) begin
       snap_tap1 <= tap1_acc[ACC_BITS-1:9];
     end
     for (int k = 0; k < FLOAT_TAPS; k++) begin
-      if (arm || (swap && adapt_float)) begin
+      if (arm || (snap_taps && adapt_float)) begin
         snap_float[k] <= float_acc[k][ACC_BITS-1:10];
       end
     end
