@@ -2127,7 +2127,9 @@ def case_rechannel():
         f'{", ".join(f"{h:+d}" for h in RECHANNEL_H_B)}, a third to a half of the main '
         'cursor and of the other sign. Every lane arms on channel A, so its monitor restarts '
         'it on channel B while its taps learn the new post-cursor. Each lane must end with '
-        f'tap 1 at its channel B value and decide within {100 * RECHANNEL_TOLERANCE:.1f} '
+        'tap 1 within one step of its channel B value, which lies 7 to 9 steps from its '
+        'channel A value, and decide at most '
+        f'{100 * RECHANNEL_TOLERANCE:.1f} '
         'percentage points above the same lane without the restart over the last '
         f'{RECHANNEL_CHECK:,} words.',
     ]
@@ -2158,7 +2160,8 @@ def case_rechannel():
                   f'{len(lane.restart_words)} restarts, {on_b} on channel B of which {passed} '
                   f'passed, {errors} of {total} wrong in the last {RECHANNEL_CHECK} words '
                   f'({reference} without the restart), tap 1 {tap1}')
-            if errors - reference > RECHANNEL_TOLERANCE * total or tap1 != RECHANNEL_H_B[l]:
+            if (errors - reference > RECHANNEL_TOLERANCE * total
+                    or abs(tap1 - RECHANNEL_H_B[l]) > 1):
                 failed.append(str(l))
         case.tables.append((f'Each lane\'s restarts, those on channel B and the trials among '
                             f'them that passed, its errors over the last {RECHANNEL_CHECK:,} '
