@@ -768,11 +768,11 @@ K2    high      A restart that loads the reset values and   The snapshot is take
                 eye stays open: lane 3 of
                 ``los_square_p16_mu3`` returned locked
                 with 91,769 symbols wrong.
-K3    medium    A lane moved to another channel without a   Only a reset clears the snapshot; the interface  None; listed as an open
-                reset returns to the old channel's          notes tell firmware to reset the core after a    item.
-                snapshot at each restart, and a lane whose  change of channel.
-                eye stays closed on the new channel from
-                there restarts about every 5,000 words.
+K3    medium    A lane moved to another channel without a   Revision L (L1): a restart puts the snapshot on  ``make bench-converge``
+                reset returns to the old channel's          trial, and a trial that fails puts back the      (case ``rechannel``), the
+                snapshot at each restart, and a lane whose  taps of before it.                               sweep
+                eye stays closed on the new channel from                                                     ``rechannel_sweep.py``;
+                there restarts about every 5,000 words.                                                      section 17.
 K4    medium    Case ``lock`` of revision J restarts lanes  Case ``lock`` rewritten: lanes arm after 1,024   ``make bench`` (12 runs);
                 that never armed, which revision K          open words and restart to the snapshot after     ``model/test_model.py``;
                 forbids, and no case showed the arming,     firmware writes, in their enabled groups only;   sign-off mutants of the
@@ -781,4 +781,69 @@ K4    medium    Case ``lock`` of revision J restarts lanes  Case ``lock`` rewrit
                                                             is cut at a count of 264 and it never arms.
                                                             ``test_lock_monitor`` checks the same in the
                                                             model and fails on a count that is not held.
+====  ========  ==========================================  ===============================================  ============================
+
+
+17 Review of revision L
+=======================
+
+Revision L mends the lock monitor of revision K, which put a lane that
+converges on a channel that returns after a loss with another post-cursor
+back to the old channel's snapshot again and again (specification, section
+2.4). Its cases are numbered L1 to L5 within this section.
+
+====  ========  ==========================================  ===============================================  ============================
+id    severity  failing case                                fix                                              test or run
+====  ========  ==========================================  ===============================================  ============================
+L1    high      Revision K restarts an armed lane to its    A restart puts the snapshot on trial: the        ``make bench-converge``
+                snapshot each time its count reaches 2^14,  enabled tap groups swap with the snapshot, the   (case ``rechannel`` at two
+                and only a core reset clears the snapshot.  enabled targets take the snapshot's, and every   and six floating taps): with
+                A lane that armed on one channel and        coefficient holds. 1,024 open words in a row     revision K's model the
+                converges on a channel that returns after   pass the trial. The first word that is not open  case's check fails, and
+                a loss with a post-cursor of the other      fails it, and the same swap puts back the taps   revision K's RTL
+                sign keeps its eye closed for longer than   of before the trial, so a lane that converges    (``1761f44``) mismatches the
+                5,000 words and is put back to the old      on a new post-cursor keeps what its taps have    vectors from cycle 19,206;
+                channel's taps again and again. In case     learned. The targets keep the snapshot's         here every lane passes. The
+                ``rechannel`` (seed 10, two floating taps)  levels, which a loss pulls together and which    sweep
+                lane 6, with tap 1 of +3 and then -6,       any channel of the same main cursor shares.      ``rechannel_sweep.py``: 480
+                restarts 18 times and decides 30,569 of                                                      runs: the 240 with a main
+                64,000 symbols wrong in the last 8,000 of                                                    cursor of 12 and the 80 with
+                96,000 words on the new channel, against                                                     16 and a new post-cursor of
+                none without the restart.                                                                    0.33 pass; 41 of the 160
+                                                                                                             with 16 and 0.42 or 0.50,
+                                                                                                             whose samples clip, exceed
+                                                                                                             the bound (listed).
+L2    medium    The first form of revision L (``9c3d690``)  The word that passes a trial copies the enabled  Case ``lock``, lane 1: tap 1
+                left the taps of before the trial in the    tap groups, held at the snapshot's values        written four steps off, a
+                snapshot when a trial passed, so a later    during the trial, back into the snapshot.        trial that passes on the
+                trial would load coefficients that a loss                                                    snapshot's -1 and a later
+                had moved.                                                                                   one that loads -1. A model
+                                                                                                             without the copy fails the
+                                                                                                             case's check and
+                                                                                                             ``test_lock_monitor``.
+                                                                                                             ``make bench`` (12 runs).
+L3    medium    At six floating taps lane 6 of case         The case keeps tap 1 within one step of the new  ``make bench-converge`` at
+                ``rechannel`` converges, 619 of 64,000      channel's value, 7 to 9 steps from the old       six floating taps.
+                symbols wrong in the last 8,000 words       one's, beside the bound of 0.5 percentage
+                against 446 without the restart, and ends   points on the error rate.
+                with tap 1 at -5 for -6, a step of the
+                wander that six floating taps add; a check
+                of tap 1 at its exact value fails on it.
+L4    medium    The snapshot is taken once after each       None; listed as an open item. A refreshed        The probe
+                reset, so a lane that has converged on a    snapshot can take coefficients that a square     ``relapse_probe.py``: 24
+                channel other than its snapshot's fails     wave has moved while the eye stays open (K2).    runs: the six lanes that
+                its trials there, and a later loss that                                                      changed channel before a
+                moves its taps is undone by adaptation                                                       square-wave loss of 13,649
+                alone.                                                                                       words return within 9,226
+                                                                                                             words, none wrong in words
+                                                                                                             15,000 to 29,999 after it;
+                                                                                                             without the monitor within
+                                                                                                             22,019.
+L5    medium    Case ``lock`` of revision K shows restarts  Case ``lock`` extended: lanes 0, 2, 5 and 6      ``make bench`` (12 runs);
+                that load the snapshot for good; no case    fail their trials; lane 3's targets, written 16  ``model/test_model.py``;
+                showed a trial that holds the               above the snapshot's, pass a trial on the        sign-off mutants of the
+                coefficients, fails and swaps back, or      snapshot; lane 1 passes one on tap 1 and fails   release run.
+                passes.                                     a later one. ``test_lock_monitor`` checks the
+                                                            hold, the failure at a count of 264 and the
+                                                            pass after 1,024 open words.
 ====  ========  ==========================================  ===============================================  ============================

@@ -211,17 +211,24 @@ wandering slowly leaves the coefficients as they were. Noise or a square
 wave during the loss does adapt them. The first time after a reset that a
 lane's eye has stayed open for 1,024 words, the lane keeps a snapshot of
 its coefficients. From then on, a lane whose decisions keep more than a
-quarter of its symbols next to a threshold for some 5,000 words restarts
-its enabled groups from that snapshot, whatever the input that moved them,
-and the targets settle on the levels again once the signal returns
+quarter of its symbols next to a threshold for some 5,000 words puts that
+snapshot on trial, whatever the input that closed its eye: its enabled taps
+swap with the snapshot, its enabled targets take the snapshot's, and every
+coefficient holds. When the eye then stays open for 1,024 words, the lane
+adapts on from the snapshot; at the first word that leaves it closed, the
+taps go back to where they were and the targets keep the snapshot's levels
 (specification, section 2.4). A lane that has not yet opened its eye after
-a reset is still converging and is never restarted, however long it takes.
-Firmware needs no action after a loss. Only a core reset clears the
-snapshots, of every lane at once, so after a change of channel the core is
-reset; without it a lane whose eye stays closed on the new channel would
-return to the old channel's snapshot at every restart. A restart also replaces coefficients that firmware wrote
-into a group whose enable is set, so firmware that loads coefficients and
-wants them kept clears that group's enable.
+a reset is still converging and is never put on trial, however long it
+takes. A lane that converges on a channel that returns after a loss with
+another post-cursor keeps what its taps have learned, since each of its
+trials fails within some tens of words, and it converges as it would
+without the monitor. Firmware needs no action after a loss, whichever
+channel returns. The snapshot stays the one taken after the reset, so a
+lane that has converged on a channel other than its snapshot's returns
+from a later loss that moves its taps by adaptation alone. A trial also
+replaces coefficients that firmware wrote into a group whose enable is set,
+so firmware that loads coefficients and wants them kept clears that group's
+enable.
 
 A write to ``ERASEl`` or ``LANEERASE`` is taken at one rising edge of
 ``rx_clk``, the register's own edge ``E``. ``E`` is the sixth rising edge of

@@ -232,8 +232,11 @@ these names misses the two 512-word runs, by one symbol each, and passes
 the rest; its full square part was not run. The sine-wave part (360 runs) missed 7 runs
 by one or two symbols in one lane each (seeds 32096, 31159, 30291, 31297,
 32321, 32330 and 32336; two after losses of 512 words), and the sparse
-part passed 204 of 204. The noise and constant parts were not run on
-revision K.
+part passed 204 of 204. The noise part (276 runs, ``make recovery-sweep``
+with ``--part noise`` on ``284738f``'s model), run after this record was
+first written, passed 273; three runs miss by one symbol in one lane each
+(bursts of 2,048 words at seeds 7510 and 7630, a loss of 13,649 words at
+seed 6680). The constant part was not run on revision K.
 
 4 Release run
 =============
@@ -330,8 +333,11 @@ caught, since the mutant arms on the same word as the RTL.
 ``rel36`` runs the same commands in a fresh clone at ``21d518e``, whose
 sources and flow equal ``284738f``'s but for the utilization bound and the
 ``lock`` case of ``f0db5be``. It started at 06:20; its tile's final
-database equals ``rel35``'s by sha256. It had not finished when this
-record was written.
+database equals ``rel35``'s by sha256. It did not finish: it was last
+seen at the top's clock tree at 07:28, the machine stopped before the run
+ended, and its build folder did not survive. It gave no verdict, and no layout of revision
+K was signed off in full. Revision L was laid out instead
+(``runs/2027-01-01_revision_l.rst``).
 
 4.4 Pictures
 ------------
