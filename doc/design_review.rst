@@ -812,7 +812,10 @@ L1    high      Revision K restarts an armed lane to its    A restart puts the s
                 none without the restart.                                                                    0.33 pass; 41 of the 160
                                                                                                              with 16 and 0.42 or 0.50,
                                                                                                              whose samples clip, exceed
-                                                                                                             the bound (listed).
+                                                                                                             the bound (listed). Revision
+                                                                                                             K's model fails 26 of the
+                                                                                                             first 144 runs, two of them
+                                                                                                             with a main cursor of 12.
 L2    medium    The first form of revision L (``9c3d690``)  The word that passes a trial copies the enabled  Case ``lock``, lane 1: tap 1
                 left the taps of before the trial in the    tap groups, held at the snapshot's values        written four steps off, a
                 snapshot when a trial passed, so a later    during the trial, back into the snapshot.        trial that passes on the

@@ -208,54 +208,78 @@ quarter of its decision region next to a threshold::
 with ``m``, ``dlo`` and ``dhi`` as in section 2.3, taken before ``m`` is
 clamped at 0. Levels 0 and 7 are never marginal. The lock count ``q`` is a
 15-bit count that starts at 0 at a reset. The open run ``r`` is a count of
-up to 1,024 words, the flag ``armed`` is clear after a reset, and the
-snapshot holds one value of each coefficient: ``a``, every ``c[k]`` and
-every ``v[k]``. Each valid word while at least one of ``adapt_tap1``,
+up to 1,024 words, the flags ``armed`` and ``trial`` are clear after a
+reset, and the snapshot holds one value of each coefficient: ``a``, every
+``c[k]`` and every ``v[k]``. A word is open when the count that it leaves is
+under 256. Each valid word while at least one of ``adapt_tap1``,
 ``adapt_float`` and ``adapt_thr`` is set, with ``n`` of its symbols
-marginal, does one of two things:
+marginal, does one of three things:
 
-- If ``armed`` is set and ``q`` is 2^14, the word restarts the lane: every
-  enabled group takes the values of the snapshot in place of the word's
-  update, each coefficient in the middle of its step (``acc = a << 9 | 256``,
-  ``c[k] << 10 | 512`` and ``v[k] << 7 | 64``), the targets' rounding phase
-  takes its value after a reset, and ``q`` becomes 0. A group whose enable
-  is clear keeps its values, and ``armed`` and the snapshot stay as they are.
+- If ``armed`` is set, ``trial`` is clear and ``q`` is 2^14, the word puts
+  the snapshot on trial. Each enabled tap group swaps its values with the
+  snapshot's: the snapshot takes the group's ``a`` or ``c[k]``, and the group
+  takes the snapshot's, each coefficient in the middle of its step
+  (``acc = a << 9 | 256`` and ``c[k] << 10 | 512``). When ``adapt_thr`` is
+  set, the targets take the snapshot's values (``v[k] << 7 | 64``), their
+  rounding phase takes its value after a reset, and the snapshot's targets
+  stay as they are. ``q`` and ``r`` become 0, ``trial`` is set, and the word
+  updates no accumulator. A group whose enable is clear keeps its values.
+- If ``trial`` is set, ``q`` becomes ``min(2^14, max(0, q + 4 n - 8))`` and
+  the word updates no accumulator. A word that is not open fails the trial:
+  the enabled tap groups swap with the snapshot again, which puts back their
+  values from before the trial and the snapshot as it was, each coefficient
+  in the middle of its step, the targets keep the snapshot's values, and
+  ``trial`` and ``r`` are cleared while ``q`` keeps its new value. An open
+  word adds one to ``r``, and the word that makes the run 1,024 long passes
+  the trial: ``trial`` and ``r`` are cleared, and adaptation goes on from the
+  snapshot's values.
 - Otherwise ``q`` becomes ``min(2^14, max(0, q + 4 n - 8))``, and the word
   updates the accumulators as above when it is active. While ``armed`` is
-  clear, ``r`` counts the words in a row that leave ``q`` under 256 and
-  returns to 0 on any other word. The word that makes the run 1,024 long
-  sets ``armed`` and copies the coefficients as they stand before its own
-  update into the snapshot.
+  clear, ``r`` counts the open words in a row and returns to 0 on any other
+  word. The word that makes the run 1,024 long sets ``armed`` and copies the
+  coefficients as they stand before its own update into the snapshot.
 
 The count climbs only while more than a quarter of the symbols are marginal,
-and a run of 1,024 words under 256 means that the eye is open. A lane that
-converges from reset with its eye closed, because tap 1 has not yet learned
-a large post-cursor, has the same share of marginal symbols as a lane whose
-coefficients have locked, so the share cannot tell the two apart. What
-tells them apart is the lane's history: until its eye has opened once, a
-lane is converging from its reset values, and a restart to those values
-would only put it back where it started. Such a lane is left alone however
-long it takes, exactly as without the monitor. Once the eye has opened, the
-snapshot holds coefficients that opened it, and a later closure of some
-5,000 words means that something other than the lane's own convergence
-moved them: a loss, noise, a square wave or a firmware write. The restart
-returns the lane to the snapshot, so a lane on a channel whose eye opens
-slowly is never sent back to converge from reset, and a square wave that
-keeps the eye closed restarts the lane to the snapshot again and again
-during the loss, so that the coefficients return from near the snapshot.
-The snapshot is taken once after each reset and is not refreshed, because
-an input that holds the eye open while it moves the coefficients, as a
-square wave can once the targets have followed it, would otherwise leave a
-snapshot of the moved coefficients (a refreshed snapshot left a lane of
-``los_square_p16_mu3`` locked, 91,769 of 120,000 symbols wrong after the
-return, in the model). Only a reset clears the snapshot, so after a change
-of channel the core is reset, and each lane converges from reset and takes
-a new snapshot. A word with its
-valid bit low, and every word while all three enables are clear, leaves
-``q``, ``r``, ``armed`` and the snapshot as they are. A restart also
-replaces values that firmware wrote into an enabled group. The monitor
-reads only the decided symbols and needs no firmware action, and
-``LANEERASE`` still only marks erasures.
+and a run of 1,024 open words means that the eye is open. A lane whose eye
+is closed because its taps have not yet learned the post-cursor of its
+channel, from reset or on a channel that returns after a loss with another
+post-cursor, has the same share of marginal symbols as a lane whose
+coefficients a loss has moved, so the share cannot tell the two apart, and
+neither can the lane's history since the reset. What tells them apart is
+whether the snapshot opens the eye on the signal that the lane has now.
+Until its eye has opened once after a reset, a lane has no snapshot and is
+left alone however long it takes, exactly as without the monitor. After
+that, a closure of some 5,000 words puts the snapshot on trial, with every
+coefficient held so that the trial judges the snapshot alone. If a loss,
+noise, a square wave or a firmware write moved the coefficients on the
+channel that the snapshot was taken on, the snapshot opens the eye and the
+trial passes after 1,024 words. If the channel has changed, or the signal is
+still lost, the eye stays closed and the trial fails within a few tens of
+words; the taps go back to where they were, so a lane that is converging on
+a new post-cursor goes on from where it stood and loses only the words of
+the trial, and its count climbs on from under 256 to the next trial. The
+targets keep the snapshot's values after a failed trial. They estimate the
+levels of the main cursor, which the post-cursor does not move and which
+they reach again within a few hundred words on any channel, while a loss
+pulls them together; a square wave that keeps the eye closed has them put
+back at each trial during the loss, and the taps that it moves return with
+the trial that passes after the return.
+
+The snapshot is taken once after each reset, and a trial leaves it as it
+was, because an input that holds the eye open while it moves the
+coefficients, as a square wave can once the targets have followed it, would
+otherwise leave a snapshot of the moved coefficients (a snapshot refreshed
+after every open run left a lane of ``los_square_p16_mu3`` locked, 91,769 of
+120,000 symbols wrong after the return, in the model). A lane that has
+converged on a channel other than its snapshot's therefore fails its trials
+there: each costs the words of the trial, the targets return to the
+snapshot's levels, and a loss that moves its taps is undone by adaptation
+alone, as without the monitor. A word with its valid bit low, and every
+word while all three enables are clear, leaves ``q``, ``r``, ``armed``,
+``trial`` and the snapshot as they are. A trial also replaces values that
+firmware wrote into an enabled group. The monitor reads only the decided
+symbols and needs no firmware action, and ``LANEERASE`` still only marks
+erasures.
 
 The figures below are the model's. Lanes 3 and 5 of ``los_square_p16``,
 run with the limit out of reach, return locked with 39% and 37% of their
@@ -267,23 +291,52 @@ a quarter marginal far longer than 5,000 words: lane 7 of the ``workload``
 channels (post-cursor 0.40) reaches the limit before it converges in 18 of
 20 runs of 24,000 words from reset, draws 101 to 110 at both step settings,
 and a restart at the limit alone leaves it 43% to 48% wrong at the end of 12
-of them. With the rule above no lane of the
-eight ``workload`` channels restarts in those 160 runs, and each error rate
-over words 20,000 to 23,999 equals that of the lane without the monitor
-(``model/convergence_sweep.py --part workload``). Over post-cursors of 0.20
-to 0.50, main cursors of 12 and 16 per level unit and both step settings,
-ten draws each, no lane restarts in 48,000 words from reset and each error
-rate over words 40,000 to 47,999 equals that without the monitor (280
-runs); the lanes arm 1,233 to 44,669 words after the reset, and the 40 runs
-with a main cursor of 16 and a post-cursor of 0.45 or 0.50, whose samples
-clip, converge with neither rule. In the two square-wave cases the lanes
-restart to their snapshots 1 to 13 times during the loss, and five of the
-sixteen lanes once more 561 to 4,767 words after the return; the last
-decision error follows the return by 1,872 and 4,774 words at most.
-In the recovery sweep's square part (720 runs, losses of 512 to 30,000
-words), 710 runs pass; 10 miss in one lane each, by 1 to 5 symbols of the
-120,000 in words 15,000 to 29,999 after the return, two of them after
-losses of 512 words, too short for any restart.
+of them. With the rule above no lane restarts in 48,000 words from reset
+over post-cursors of 0.20 to 0.50, main cursors of 12 and 16 per level unit
+and both step settings, ten draws each, and each error rate over words
+40,000 to 47,999 equals that without the monitor (280 runs); the lanes arm
+1,233 to 44,669 words after the reset, and the 40 runs with a main cursor of
+16 and a post-cursor of 0.45 or 0.50, whose samples clip, converge with
+neither rule. On the eight ``workload`` channels no lane restarts in 160
+runs of 24,000 words from reset, draws 101 to 110 at both step settings,
+and each error rate over words 20,000 to 23,999 equals that of the lane
+without the monitor (``model/convergence_sweep.py --part workload``).
+
+After a change of channel a lane converges as without the monitor. Over
+16,000 words of a channel with a post-cursor of 0.25 of either sign, 2,000
+lost words at 0 and 96,000 words of a channel with a post-cursor of 0.33,
+0.42 or 0.50 of the other sign or of the same sign, main cursors of 12 and
+16 and both step settings, ten draws each (480 runs,
+``model/rechannel_sweep.py``), the 240 runs with a main cursor of 12 end
+within 0.02 percentage points of the lane without the monitor over the last
+8,000 words, after 0 to 7 trials on the new channel, which put off
+convergence by 1,000 to 34,000 words in 45 runs and bring it forward by
+1,000 to 48,000 words in 60. With a main cursor of 16 the 80 runs with a
+post-cursor of 0.33 pass. With 0.42 or 0.50 the samples clip (16 x 7 + 6.72
+x 7 = 159 against 127) and most lanes converge with neither rule: 41 of
+those 160 runs exceed the bound, 37 by 0.51 to 1.22 points between error
+rates of 43.6% and 50.8%, and 4 where the lane without the monitor reached
+5.6% to 5.8% and the lane with it stayed at 43.6% to 44.8%, against 6 runs
+the other way. On the sweep's first three draws (144 runs) the rule of
+restarts that load the snapshot for good left two runs with a main cursor
+of 12 at 47.7% and 56.9% wrong, against none wrong without the monitor,
+and 24 of the 48 clipped runs over the bound, against 13 under the rule
+above.
+
+In the two square-wave cases the lanes put their snapshots on trial 1 to 8
+times during the loss, and four of the sixteen lanes once more, 1,760 to
+4,139 words after the return (the three in ``los_square_p16_mu3`` pass); the
+others return by adaptation from the snapshot's targets. The last decision error follows the
+return by 3,080 words at most in ``los_square_p16``. In
+``los_square_p16_mu3`` lane 0 returns by word 4,146 and then decides two
+symbols wrong at words 22,017 and 22,018 after the return, where the same
+lane without the loss decides none, so that case misses its 15,000-word
+window; the other lanes return by word 4,121. In the recovery sweep's square
+part, run on revision L for losses of 13,649 and 30,000 words at ``mu_thr``
+3 (120 runs), 119 runs pass and one misses by one symbol in one lane
+(seed 52450), where the rule of restarts that load the snapshot for good
+missed four of the same runs by 1 to 5 symbols; the sweep's other runs and
+parts were not run on revision L.
 
 Every symbol steps every target, which is why the sum is halved. The bias
 ``L(k)`` makes ``S_v[k]`` zero on average only where a fraction (2k + 1)/16
