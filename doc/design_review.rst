@@ -790,7 +790,7 @@ K4    medium    Case ``lock`` of revision J restarts lanes  Case ``lock`` rewrit
 Revision L mends the lock monitor of revision K, which put a lane that
 converges on a channel that returns after a loss with another post-cursor
 back to the old channel's snapshot again and again (specification, section
-2.4). Its cases are numbered L1 to L5 within this section.
+2.4). Its cases are numbered L1 to L6 within this section.
 
 ====  ========  ==========================================  ===============================================  ============================
 id    severity  failing case                                fix                                              test or run
@@ -842,7 +842,16 @@ L4    medium    The snapshot is taken once after each       None; listed as an o
                                                                                                              15,000 to 29,999 after it;
                                                                                                              without the monitor within
                                                                                                              22,019.
-L5    medium    Case ``lock`` of revision K shows restarts  Case ``lock`` extended: lanes 0, 2, 5 and 6      ``make bench`` (12 runs);
+L5    medium    Under revision L lane 0 of                  None; listed as an open item. The lane had       ``make recovery-window`` (5
+                ``los_square_p16_mu3`` returns by word      returned 17,870 words before, with its trial     of 6 pass); ``make
+                4,146 after the return and then decides     passed; the clean channel decides no symbol      recovery-sweep`` part
+                two symbols wrong at words 22,017 and       wrong in 63,000 words on any lane.               ``square`` at ``mu_thr`` 3:
+                22,018, where the lane without the loss                                                      234 of 240.
+                decides none, so the case misses its
+                15,000-word window; a failed trial that
+                put back the targets too missed it by one
+                symbol in lane 6.
+L6    medium    Case ``lock`` of revision K shows restarts  Case ``lock`` extended: lanes 0, 2, 5 and 6      ``make bench`` (12 runs);
                 that load the snapshot for good; no case    fail their trials; lane 3's targets, written 16  ``model/test_model.py``;
                 showed a trial that holds the               above the snapshot's, pass a trial on the        sign-off mutants of the
                 coefficients, fails and swaps back, or      snapshot; lane 1 passes one on tap 1 and fails   release run.

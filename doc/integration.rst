@@ -294,40 +294,23 @@ spare sets, tile and top            31, 38                  32, 36
 The power and drop figures rest on the typical-only SRAM model and are
 estimates.
 
-1.8 Revision K
+1.8 Revision L
 --------------
 
-Revision K changes the lock monitor of the tiles (specification, section
-2.4; interface specification, section 2.4): a lane restarts only after its
-eye has once been open since the last reset, and then to the coefficients
-it held at that time. Only a core reset clears them, so the core is reset
-after a change of channel. The register map, ports, pins, outlines, supply
+Revision L changes the lock monitor of the tiles (specification, section
+2.4; interface specification, section 2.4): a lane that has once opened its
+eye since the last reset keeps a snapshot of its coefficients, and when its
+eye then stays closed for some 5,000 words it puts the snapshot on trial,
+holding its coefficients. A trial that opens the eye for 1,024 words
+passes; one that does not puts the taps back, so a lane converges on a
+channel that returns after a loss with another post-cursor with no reset
+and no firmware action. The register map, ports, pins, outlines, supply
 straps and the clock and port budgets are those of release 2.5. Run
-``rel35`` laid out revision K at ``284738f``: both levels gave SIGNOFF
-PASS, and ``make signoff`` failed only on the tile's utilization bound,
-which ``21d518e`` moves from 67% to 70% (specification, section 6.1). No
-hand-off of revision K has been made by a full ``make signoff``; the
-hand-off of release 2.5 stands until one has. The figures that differ are
-listed below.
-
-==================================  ======================  ======================
-figure                              ``rel33`` (2.5)         ``rel35`` (revision K)
-==================================  ======================  ======================
-tile cells placed                   38,762                  40,339
-tile utilization                    65.4%                   68.1%
-tile flops from the pin at SS       251.2 to 277.1 ps       252.4 to 274.2 ps
-setup, worst of modes and corners   +10.2 ps (SS)           +9.8 ps (SS)
-hold, worst of modes and corners    +12.1 ps (FF)           +12.7 ps
-root to tile pin at SS              298.3 ps                303.9 ps
-root to any sink at SS              577.6 ps                579.1 ps
-skew over ``rx_clk`` at SS          93.3 ps                 88.3 ps
-total power at TT                   245.8 mW                249.2 mW
-static IR drop, VSS                 1.83%                   1.86%
-spare sets, tile and top            32, 36                  33, 37
-==================================  ======================  ======================
-
-The power and drop figures rest on the typical-only SRAM model and are
-estimates.
+``rel39`` is laying out revision L at ``684d957``; its tile gave SIGNOFF
+PASS, in its ``--release`` run too, with 39,930 cells (67.7% utilization)
+and setup +12.7 ps and hold +10.2 ps. No hand-off of revision L has been
+made by a full ``make signoff``; the hand-off of release 2.5 stands until
+one has.
 
 1.1 Hand-off views
 ------------------

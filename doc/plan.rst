@@ -332,11 +332,12 @@ return by 3,080 words at most in ``los_square_p16``. In
 symbols wrong at words 22,017 and 22,018 after the return, where the same
 lane without the loss decides none, so that case misses its 15,000-word
 window; the other lanes return by word 4,121. In the recovery sweep's square
-part, run on revision L for losses of 13,649 and 30,000 words at ``mu_thr``
-3 (120 runs), 119 runs pass and one misses by one symbol in one lane
-(seed 52450), where the rule of restarts that load the snapshot for good
-missed four of the same runs by 1 to 5 symbols; the sweep's other runs and
-parts were not run on revision L.
+part, run on revision L for every loss at ``mu_thr`` 3 (240 of its 720
+runs), 234 runs pass and six miss by one symbol in one lane each (seeds
+52450 after 13,649 lost words, 52315, 52351 and 52495 after 2,048, and 52360
+and 52420 after 512, too short for any trial), where the rule of restarts
+that load the snapshot for good missed six of the same runs by 1 to 5
+symbols; the sweep's other runs and parts were not run on revision L.
 
 Every symbol steps every target, which is why the sum is halved. The bias
 ``L(k)`` makes ``S_v[k]`` zero on average only where a fraction (2k + 1)/16

@@ -81,3 +81,4 @@ rel33,2026-12-30,veranda_dfe,signoff,10.2,0.0,12.1,0,0,2405.7,16901,at 51aea6f f
 t4b,2026-12-30,dfe_lane,views,12.2,0.0,11.7,,,,,at b8bb295 fresh clone four threads: make lane-views exit 0; databases netlist LEF and Liberty equal to rel33 by sha256 and GDS equal by strmcmp; eco stage SL and R roots and one leaf buffer RVT as in rel33
 rel35,2026-12-31,dfe_lane,signoff,11.7,0.0,10.9,0,0,4948.4,40339,at 284738f fresh clone twelve threads: revision K; eco stage L and L roots; flops 253.1 to 274.9 ps (eco) and 252.4 to 274.2 ps (check-timing); dfe_lane SIGNOFF PASS (27); check-cells and floorplan_lane fail on the final utilization of 68.1% against the bound of 67%
 rel35,2026-12-31,veranda_dfe,signoff,9.8,0.0,12.7,0,0,2403.1,,at 284738f: veranda_dfe SIGNOFF PASS (30); make signoff exit 2 on the two tile utilization checks with the other 13 own checks passing; root to any sink 579.1 ps
+rel39,2027-01-01,dfe_lane,signoff,12.7,0.0,10.2,0,0,4919.1,39930,at 684d957 fresh clone twelve threads: revision L; eco stage SL and R roots; flops 252.0 to 270.6 ps (eco); dfe_lane SIGNOFF PASS (27); release run 28; the top was still being built when this was recorded

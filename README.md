@@ -30,45 +30,81 @@ decide 18,982 and 46,647 of 120,000 symbols wrong in words 15,000 to
 29,999 after the return, and in `los_square_p16_mu3` lane 1 decides
 20,561 wrong (`runs/2026-12-31_revision_k.rst`).
 
-The sources are revision K: the RTL and model of `284738f`, the `lock` case
-of `f0db5be` and the tile's utilization window of `21d518e`. A lock monitor
-counts the symbols that lie next to a threshold. The first time after a
-reset that a lane's eye stays open for 1,024 words, the lane keeps a
-snapshot of its coefficients. An armed lane whose eye then stays closed for
-some 5,000 words, whatever the input that closed it, restarts its enabled
-groups from that snapshot. A lane that has not yet opened its eye is
-converging and is never restarted (specification, section 2.4).
+The sources are revision L, at `684d957` for everything that `make
+signoff` reads. Each lane has a lock monitor that counts the symbols next
+to a threshold. The first time after a reset that a lane's eye stays open
+for 1,024 words, the lane keeps a snapshot of its coefficients. An armed
+lane whose eye then stays closed for some 5,000 words, whatever closed it,
+puts the snapshot on trial: its enabled taps swap with the snapshot, its
+enabled targets take the snapshot's, and every coefficient holds. When the
+eye stays open for 1,024 words, the lane adapts on from the snapshot; at
+the first word that leaves it closed, the taps go back to where they were
+and the targets keep the snapshot's levels. A lane that has not yet opened
+its eye after a reset is never put on trial (specification, section 2.4).
 
-Measured in the model and, for the cases, on the RTL bit-exact, a lane
-returns within 15,000 words from losses of signal read as noise, held at a
-constant, held near one, read as a slow sine wave, held at a constant with
-sparse far samples, or read as a square wave, and from noise bursts: all
-26 recovery cases pass. The recovery sweep passes 204 of 204 sparse runs;
-its square part passes 710 of 720 and its sine-wave part 353 of 360, each
-miss one lane by 1 to 5 symbols of 120,000 in words 15,000 to 29,999 after
-the return. From reset every lane converges as without the monitor, and
-none restarts, in 280 sweep runs of post-cursors 0.20 to 0.50 and in 160
-runs on the `workload` channels; case `converge` passes at two and six
-floating taps and fails on revision J (`c21b6bf`).
+Run `rel39` is laying out revision L: one `make signoff` in a fresh clone
+of `684d957` beside the locked limits at twelve threads, started at 07:47.
+At 11:45 its tile had given SIGNOFF PASS with 27 checks, and with 28 in
+its `--release` run, and the top was at detailed routing; the run had not finished
+when this was written. Until it ends with SIGNOFF PASS on both levels and `make
+signoff` exiting 0, revision L has no layout signed off in full, and
+release 2.5 stays the last release. Revision K (`284738f` to `1761f44`) was
+laid out once, in `rel35`: both levels gave SIGNOFF PASS, but `make
+signoff` failed on the tile's utilization bound of 67%; `rel36` (`21d518e`)
+did not finish before the machine stopped. No release of revision K was
+made, and revision L replaces its lock monitor.
 
-Run `rel35` laid out revision K at `284738f` in a fresh clone beside the
-locked limits (`runs/2026-12-31_revision_k.rst`). Both levels gave SIGNOFF
-PASS (`dfe_lane` 27 checks, `veranda_dfe` 30), but `make signoff` exited
-with an error: the own checks `check-cells` and `floorplan_lane` held the
-finished tile's 68.1% utilization against the plan's bound of 67%, and the
-other thirteen passed. The bound is 70% from `21d518e` (specification,
-section 6.1). Run `rel36`, one `make signoff` at `21d518e` in a fresh
-clone beside the locked limits, had not finished when this was written, so
-revision K has no layout signed off in full yet. The tile misses the
-requirement of 56% utilization, which its frozen outline cannot meet.
+Measured in the model and, for the cases, on the RTL bit-exact (runs of
+`runs/2027-01-01_revision_l.rst`):
+
+- A lane returns from losses of signal read as noise, held at a constant,
+  held near one, read as a slow sine wave, held at a constant with sparse
+  far samples, or read as a square wave, and from noise bursts: all 26
+  recovery cases pass on the RTL, with no lane making more errors than
+  without the disturbance in words 15,000 to 15,999 after the return
+  (`make bench-recovery` at `684d957`, latest error after the return 7,397 words in `los_stuck`). Over words 15,000 to 29,999 the four sine-wave
+  cases and `los_square_p16` pass, and `los_square_p16_mu3` misses: its
+  lane 0 returns by word 4,146 and then decides two symbols wrong at words
+  22,017 and 22,018, where the same lane without the loss decides none.
+  The recovery sweep's square part, run on revision L for every loss at
+  `mu_thr` 3, passes 234 of 240 runs and misses six by one symbol in one
+  lane each, two of them after losses of 512 words, too short for any
+  trial; its other runs and parts were not run on revision L.
+- From reset every lane converges as without the monitor and none is put on
+  trial, in 280 sweep runs of post-cursors 0.20 to 0.50 and in 160 runs on
+  the `workload` channels; case `converge` passes at two and six floating
+  taps.
+- After a change of channel a lane converges as without the monitor. Case
+  `rechannel` (tap 1 of +-3 for 16,000 words, 2,000 lost words, then -+4 to
+  -+6 for 96,000 words) passes at two and six floating taps and fails on
+  revision K (`1761f44`), whose lane 6 restarts 18 times and decides 30,569
+  of 64,000 symbols wrong in the last 8,000 words. In the sweep of 480
+  changes of channel after a loss, the 240 runs with a main cursor of 12
+  end within 0.02 percentage points of the lane without the monitor; 41 of
+  the 160 runs with a main cursor of 16 and a new post-cursor of 0.42 or
+  0.50, whose samples clip and which mostly converge with neither rule,
+  exceed the bound of 0.5 points (section 5). Revision K's model fails 26
+  of the sweep's first 144 runs, two of them with a main cursor of 12.
+
+The tile misses the requirement of 56% utilization, which its frozen
+outline cannot meet.
 
 ## 2 Targets and measured results
 
 The table gives the main targets against the figures of `rel35`
-(`284738f`, revision K), whose layout both levels signed off but whose
-`make signoff` failed on the tile's utilization window (section 1).
-Figures are at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics
-unless a row says otherwise.
+(`284738f`, revision K), the last run that laid out both levels, whose
+layout both levels signed off but whose `make signoff` failed on the
+tile's utilization window (section 1); the rows of recovery and adaptation
+give revision L's runs. Figures are at SS (0.63 V, 100 C) with 5% OCV and
+extracted parasitics unless a row says otherwise.
+
+Run `rel39` (`684d957`, revision L) has so far given the tile's figures:
+`dfe_lane` SIGNOFF PASS with 27 checks, and SIGNOFF PASS with 28 in its
+`--release` run; setup +12.7 ps (SS) and hold +10.2 ps (FF), both modes;
+39,930 cells without fill and taps (38,300 after synthesis) and 67.7%
+utilization; static IR drop 0.29% on each rail and 20.44 mW (estimates:
+typical-only SRAM model); mutants 96.7% with controls 95%, and 100% of
+lines and branches covered.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -76,8 +112,9 @@ unless a row says otherwise.
 | core clock, tile | 903 ps | setup +11.7 ps, hold +10.9 ps (FF), both modes; the eco stage read setup +11.9 ps and hold +17.4 ps (SS) | `rel35` |
 | core and fabric clock, top | 903 ps, 2.5 ns | setup +9.8 ps (SS), hold +12.7 ps, both modes | `rel35` |
 | scan enable, shift mode | timed at 10 ns, setup at SS, hold at FF | every scan enable pin reached: 2,767 flops and 2 gates per tile, 2,851 flops and 8 tiles at the top | `rel35`, `scan-enable-timed` |
-| recovery after a noise burst or a loss of signal | no decision error within 15,000 words of a clean signal | revision K: 26 of 26 recovery cases pass on the RTL, bit-exact with the model, square waves included (latest error after the return 7,054 words, `los100_mu3`); the 15,000-word window passes on the 6 wave cases; the sweep passes 710 of 720 square-wave runs, 353 of 360 sine-wave runs and 204 of 204 sparse runs, each miss one lane by 1 to 5 symbols in words 15,000 to 29,999; its noise and constant parts were not run on revision K (section 5) | `bench-recovery` in `rel35`; model runs of `runs/2026-12-31_revision_k.rst` |
-| adaptation from reset | the lane adapts tap 1, the floating taps and the thresholds by sign-sign LMS | case `converge` passes at two and six floating taps (eight lanes, `h1` of a third to a half of the main cursor, no restart, each within 0.5 points of the lane without the monitor); 280 sweep runs and 160 `workload`-channel runs from reset: no restart and no difference | `bench-converge` in `rel35`; model runs |
+| recovery after a noise burst or a loss of signal | no decision error within 15,000 words of a clean signal | revision L: 26 of 26 recovery cases pass on the RTL, bit-exact with the model, square waves included (latest error after the return 7,397 words, `los_stuck`); the 15,000-word window passes on the four sine-wave cases and `los_square_p16` and misses `los_square_p16_mu3` by two symbols in lane 0 (words 22,017 and 22,018, after its return by word 4,146); the sweep's square part passes 234 of its 240 runs at `mu_thr` 3, each of the six misses one symbol in one lane; its other runs and parts were not run on revision L (section 5) | `make bench-recovery` at `684d957`; model runs of `runs/2027-01-01_revision_l.rst` |
+| adaptation from reset | the lane adapts tap 1, the floating taps and the thresholds by sign-sign LMS | revision L: case `converge` passes at two and six floating taps (eight lanes, `h1` of a third to a half of the main cursor, no restart, each within 0.5 points of the lane without the monitor); 280 sweep runs and 160 `workload`-channel runs from reset: no trial and no difference | `make bench-converge` at `684d957`; model runs |
+| adaptation after a change of channel | the same, on the channel that returns after a loss, with no firmware action | revision L: case `rechannel` passes at two and six floating taps and fails on revision K; sweep of 480 changes of channel after a loss: the 240 runs with a main cursor of 12 within 0.02 points of the lane without the monitor, 41 of the 160 clipped runs with a main cursor of 16 over the bound of 0.5 points (section 5) | `make bench-converge` at `684d957`; `model/rechannel_sweep.py` |
 | fabric reset crossing | no request from a reset, at any `rx_clk` phase | no request at 90 of 90 phases (70 for the control copy) | `crossing-skew`, `rel35` |
 | slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels (sign-off `electrical`) | `rel35` |
 | throughput | 64 symbols per cycle | 64 | bench `workload` |
@@ -114,10 +151,12 @@ added the crossing test and the recovery runs, and the top's early sign-off
 now reads its floorplan. At `3f31863` CI passed 15 of 15 steps with an
 empty `HOME` in 20 min 53 s, run beside a release build and not timed
 alone. `738ed58` added `bench-taps` and its bad input, and at `51aea6f`
-CI passed its 17 steps in 4,408 s (73 min). Revision K adds
-`bench-converge` to CI as an eighteenth step; CI has not been run in full
-since `51aea6f`, and the step alone passed at `284738f` (`make
-bench-converge`, also in `rel35`'s own checks). Build results go to `build/`, which may be a link to a cache folder.
+CI passed its 17 steps in 4,408 s (73 min). Revision K added
+`bench-converge` to CI as an eighteenth step, and CI passed at `1761f44`
+in 3,624 s when that tree landed. Revision L adds case `rechannel` to
+that step at two and six floating taps; CI has not been run on revision L,
+and the step alone passed at `684d957` (`make bench-converge`, also in
+`rel39`'s own checks). Build results go to `build/`, which may be a link to a cache folder.
 
 ## 4 Use
 
@@ -129,12 +168,14 @@ The make targets and test scripts of the tree are listed below.
 | `make signoff` | both levels from RTL to GDS, `signoff run` on `dfe_lane` and `veranda_dfe`, and the own checks (floorplans of the tile and of the placed and final top, `check-cells`, `check-spares`, `scan-shift`, `scan-func`, `scan-capture`, `xstate`, `crossing-skew`, `bench-recovery`, `bench-converge`, `scan-enable-timed` from `0e81020`, `check-timing`), with each verdict at the end; it exits 0 only when both levels give SIGNOFF PASS and every own check passes |
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make bench-recovery` | twenty-six recovery cases generated by the model into `build/` (noise bursts at two step sizes; losses of signal as noise over -40..40, -60..60 and -100..100 for 13,649 and 30,000 words at `mu_thr` 2 and 3, as noise stuck low, as a constant -40 or 40 at `mu_thr` 2 and 3, as samples within 2 of 40 and of -40, as a sine wave of amplitude 100 and period 256 symbols about -32 or 32 at `mu_thr` 2 and 3 (seed 1913), as a constant 40 or -40 with one sample in 32 drawn 16 or more away, and as a square wave of +-48 about 16 with each value held 2 symbols, for 13,649 words at `mu_thr` 2 (seed 1913) and for 30,000 words at `mu_thr` 3 (seed 2913); all with `LANEERASE`), each requiring that no lane makes more errors in a 1,000-word window 15,000 words after the clean signal returns than the same case without the disturbance, and the bench on each; `RECOVERY_DRAW=1` draws other symbols |
-| `make bench-converge` | the case `converge` generated by the model into `build/` at the package's two floating taps and at six, and the bench on each: eight lanes from reset with `CTRL` 0x2227 for 48,000 words on `12 L(d[n]) + h1 L(d[n-1])` with `h1` of +4, -4, +5, +5, -5, -6, -6 and -6 and noise of -1 to 1; the model requires every lane to restart never, end with tap 1 at `h1` and decide within 0.5 percentage points of the same lane without the restart over the last 12,000 words |
+| `make bench-converge` | the cases `converge` and `rechannel` generated by the model into `build/` at the package's two floating taps and at six, and the bench on each. `converge`: eight lanes from reset with `CTRL` 0x2227 for 48,000 words on `12 L(d[n]) + h1 L(d[n-1])` with `h1` of +4, -4, +5, +5, -5, -6, -6 and -6 and noise of -1 to 1; the model requires every lane to restart never, end with tap 1 at `h1` and decide within 0.5 percentage points of the same lane without the restart over the last 12,000 words. `rechannel`: the same lanes and noise for 16,000 words with `h` of +3 or -3, 2,000 words of samples at 0 and 96,000 words with `h` of -4 to +6 of the other sign, seed 10; the model requires every lane to end with tap 1 within one step of its new `h` and decide at most 0.5 percentage points more wrong than the same lane without the restart over the last 8,000 words |
 | `model/convergence_sweep.py` | not part of `make signoff` or CI: one lane from reset for 48,000 words with the lock monitor and with its limit out of reach, post-cursors 0.20 to 0.50, main cursors of 12 and 16, the reset steps and the workload's, ten draws each (280 runs), passing when every error rate over words 40,000 to 47,999 lies within 0.5 percentage points of the run without the restart; `--part workload` runs the `workload` case's eight channels for 24,000 words, draws 101 to 110; `--model` runs another revision's model |
 | `make bench-taps` | the bench at 3, 4, 5 and 6 floating taps, which `FLOAT_TAPS` allows besides the package's 2: for each count a copy of the package, a bench build and the `resets`, `adapt` and `regs` cases written by the model at that count (`gen_vectors.py --float-taps N --out DIR`) |
 | `make bench-taps-bad-input` | `bench-taps` at 6 taps with `float_taps.sv`'s partial count taking its remainder off instead of adding it, which must fail its runs with mismatches; at 2 taps both forms give the same count, so no run of the package's count can show that fault |
 | `make recovery-window` | not part of `make signoff` or CI: the model alone on the four sine-wave and two square-wave cases of `bench-recovery` with a 15,000-word window, words 15,000 to 29,999 after the return |
 | `make recovery-sweep` | not part of `make signoff` or CI: the model alone over 2,460 runs with the check of `bench-recovery`: 276 of noise (lost samples' range from -20..20 to full scale in steps of 5, losses of 13,649 and 30,000 words, bursts of 512 and 2,048 words), 900 of losses of 512, 2,048, 13,649 and 30,000 words held at a constant from -128 to 127 in steps of 8 and at 127, within 2 of it, and within 8 of every fourth constant, 360 of such losses holding a sine wave (centers -64 to 64, six shapes of amplitude 40 to 127 and period 128 to 512 symbols) checked over words 15,000 to 29,999 after the return, 204 of such losses held at every other constant with one sample in 32 drawn 16 or more away, and 720 of such losses holding a square wave of amplitude 32, 48 or 64 centered at -32 to 32 in steps of 16, each value held 1 to 4 symbols, checked over words 15,000 to 29,999 after the return, three draws each; `--part noise`, `constant`, `mixed`, `wave`, `sparse` or `square` runs one part |
+| `model/rechannel_sweep.py` | not part of `make signoff` or CI: one lane from reset through 16,000 words of a channel with a post-cursor of 0.25 of either sign, 2,000 lost words at 0 and 96,000 words of a channel with a post-cursor of 0.33, 0.42 or 0.50 of the other or the same sign, main cursors of 12 and 16, the reset steps and the workload's, ten draws each (480 runs), passing when every error rate over the last 8,000 words is at most 0.5 percentage points above the run without the restart; `--model` runs another revision's model |
+| `model/relapse_probe.py` | not part of `make signoff` or CI, and checks nothing: one lane through a change of channel, 40,000 words on the new channel and a square-wave loss of 13,649 words, beside a lane that began on the new channel and both without the monitor (24 runs) |
 | `model/lock_margin.py` | the lock monitor's inputs: the share of marginal symbols, the highest lock count and the restarts of each lane in `workload` and in the two square-wave cases, and in `los_square_p16` with the limit out of reach (`runs/lock_margin.txt`) |
 | `model/channel_errors.py` | decision errors of one adapting lane on the recovery channel without a disturbance; `--model` runs another release's model |
 | `make crossing-skew` | the fabric reset assertion taken by the status flop one `hclk` edge late, over 90 `rx_clk` phases, which must raise no request; a control copy clearing the toggle from the pin must |
@@ -177,34 +218,50 @@ last in that build.
 
 ## 5 Open items
 
-- Revision K has no layout signed off in full: `rel35` gave SIGNOFF PASS
-  on both levels, but `make signoff` failed on the tile's utilization bound
-  of 67%, moved to 70% at `21d518e`, and `rel36` at `21d518e` had not
-  finished when this was written. Release 2.5 (`51aea6f`, `rel33`) stays
-  the last release, with its square-wave fault (section 1).
+- Revision L has no layout signed off in full yet: `rel39`
+  (`684d957`) had given the tile SIGNOFF PASS and its `--release` run
+  SIGNOFF PASS, and at 11:45 the top was at detailed routing, with no verdict of
+  the top, of the own checks or of `make signoff`. Release
+  2.5 (`51aea6f`, `rel33`) stays the last release, with its square-wave
+  fault (section 1).
 - The tile misses the requirement of 56% utilization: its frozen outline
-  holds the synthesized netlist at 61.4% (64.2% with scan flops) and ends
-  at 68.1% (`rel35`), and 56% would need a die of about 8,720 um2 against
-  the limit of 7,700 um2 (specification, section 6.1).
-- Recovery on revision K: the sweep's square part missed in 10 of 720 runs
-  and its sine-wave part in 7 of 360, each in one lane by 1 to 5 symbols of
-  120,000 in words 15,000 to 29,999 after the return, four of them after
-  losses of 512 words; the same check finds such single errors where no
-  restart can have acted, and revision J's model missed the two 512-word
-  square runs as well. These stay misses. The sweep's noise and constant
-  parts were not run on revision K. With a 1,000-word window, as the
-  recovery cases have, the recovery channel gives single errors without
+  ends at 67.7% in `rel39` (68.1% in `rel35`), and 56% would need a die of about 8,720 um2 against the limit
+  of 7,700 um2 (specification, section 6.1).
+- Recovery on revision L: `los_square_p16_mu3` misses its 15,000-word
+  window by two symbols in lane 0 (words 22,017 and 22,018 after the return,
+  17,870 words after the lane's return), and the recovery sweep's square
+  part misses 6 of its 240 runs at `mu_thr` 3 by one symbol in one lane
+  each, two of them after losses of 512 words, which revisions J and K
+  missed as well. Its 480 square runs at `mu_thr` 2 and its noise,
+  constant, sine-wave and sparse parts were not run on revision L; revision K's figures (square 710
+  of 720, sine wave 353 of 360, sparse 204 of 204, noise 273 of 276) are
+  that revision's and are not carried over. With a 1,000-word window, as
+  the recovery cases have, the recovery channel gives single errors without
   any disturbance (`model/channel_errors.py`: 20 errors in 4.6 million
   symbols with release 2.3's rule, 28 with release 2.4's and revision G's).
-- The lock monitor's snapshot is taken once per reset, so a lane moved to
-  another channel without a core reset returns to the old channel's
-  snapshot at each restart, and one whose eye stays closed from there
-  restarts about every 5,000 words (design review, K3). Firmware resets the
-  core after a change of channel (interface specification, section 2.4).
-- Under revision K a lane returns from a square-wave loss later than under
-  revision J: the last error follows the return by 1,872 and 4,774 words in
-  the two square-wave cases against 1,345 and 649, since it restarts to its
-  snapshot rather than to reset values that suit the recovery channel.
+- After a change of channel with a main cursor of 16 and a new post-cursor
+  of 0.42 or 0.50, whose samples clip, 41 of 160 sweep runs exceed the
+  bound of 0.5 points over the lane without the monitor: 37 by 0.51 to 1.22
+  points where neither converges (43.6% to 50.8% wrong), and 4 where the
+  lane without the monitor reached 5.6% to 5.8% and the lane with it stayed
+  at 44%, against 6 runs the other way (`runs/2027-01-01_revision_l.rst`,
+  section 2.2).
+- The snapshot is taken once after each reset, so a lane that has converged
+  on a channel other than its snapshot's fails its trials there: each costs
+  some tens of words, the targets return to the snapshot's levels, and a
+  later loss that moves its taps is undone by adaptation alone. In 24 runs
+  of `model/relapse_probe.py`, the six lanes that changed channel and then
+  met a square-wave loss of 13,649 words returned within 9,226 words (design
+  review, L4).
+- A lane returns from a square-wave loss later than under revision J: the
+  last error follows the return by 3,080 words in `los_square_p16` and by
+  4,146 words in `los_square_p16_mu3` (lane 0's two later errors aside),
+  against 1,345 and 649 under revision J and 1,872 and 4,774 under revision
+  K, since it returns to its snapshot, or adapts from the snapshot's targets,
+  rather than to reset values that suit the recovery channel.
+- At six floating taps the lanes of case `rechannel` make 238 to 619 errors
+  of 64,000 in the last 8,000 words with the monitor and 292 to 569 without
+  it; six floating taps add that wander on this channel.
 - A reflection at position 40 with `FPOS1` at its reset value puts both
   floating taps on one position, where they cancel a reflection of one LSB
   only in steps of two; such lanes make sporadic errors under either rule,
@@ -216,35 +273,30 @@ last in that build.
   erased symbols against 12,148), and noise stuck at -128..-100 takes about
   4,000 words to recover from (9 words with release 2.3's rule).
 - The tile's earliest flop misses the project's aim of 253 ps from the pin
-  (plan, section 9.4) alone in check-timing, 252.4 ps, and meets it in the
-  eco stage's reading (253.1 ps) and in place (253.2 ps). The top's setup
-  misses the aim of +10 ps by 0.2 ps in sign-off's reading (+9.8 ps) and
-  meets it flat (+10.3 ps). Root to the latest flop reads 579.1 ps at SS
-  against 600 ps (check-timing, `rel35`).
-- Mutants of `rel35`'s sign-off: the tile's `slicer_bank.sv:20`, a full
-  adder's carry term of the level count that needs a threshold order no
-  case gives, as in earlier releases; two of the lock monitor's open run,
-  `lane_lms.sv:266` (its reset value with bit 1 set, two words early),
-  which case `lock` of `f0db5be` now catches (the bench fails from cycle
-  10,257 with the mutant), and `lane_lms.sv:265` (bit 2 of the register
-  inverted), which reads 4, 1, 6, 3, 0, 5, 2, 7 through each block of eight
-  and first reads 1,023 on the same word as the RTL, so no input can tell
-  it apart. At the top, the crossing mutants `sync_2ff.sv:15` and
-  `cfg_cdc.sv:138`, covered only by the proofs in `tests/cdc/`, and two
-  control mutants: `&open_run` inverted in `u_lane3`, which arms that lane
-  on its first open word and which `lock` of `f0db5be` catches only in lanes
-  1 and 2, and the snapshot's target capture inverted in `u_lane1`, whose
-  targets no case restarts while lane 1 adapts tap 1 alone. The per-instance
-  draws of `rel36` run on `f0db5be`'s case.
+  (plan, section 9.4) in `rel35` alone in check-timing, 252.4 ps, and meets
+  it in the eco stage's reading (253.1 ps) and in place (253.2 ps); in
+  `rel39` the eco stage reads 252.0 ps. The top's setup misses the aim of
+  +10 ps by 0.2 ps in `rel35`'s sign-off reading (+9.8 ps) and meets it
+  flat (+10.3 ps). Root to the latest flop reads 579.1 ps at SS against
+  600 ps (check-timing, `rel35`).
+- Mutants: in `rel39` the tile's sign-off leaves `slicer_bank.sv:20`, a
+  full adder's carry term of the level count that needs a threshold order
+  no case gives, as in earlier releases, and the control mutant
+  `lane_lms.sv:315`, the floating taps' snapshot written at every
+  coefficient clock but a swap's, which case `lock` cannot tell apart since
+  its floating taps move by less than a step between arming and their
+  trials. In `rel35` (revision K) the top's survivors were the crossing
+  mutants `sync_2ff.sv:15` and `cfg_cdc.sv:138`, covered only by the proofs
+  in `tests/cdc/`, and two control mutants of revision K's lock monitor.
 - The eco stage's undo takes back every swapped cell on a path below its
   floor, delay cells and buffers alike; with delay-cell swaps, release 2.1's
   routed top ended at -12.1 ps (`revd-eco-21`).
 - No layout has exercised the rule that an old cone without loads keeps its
   connections behind its root gate.
-- The top's branch coverage is 99.5%. The `test_mode` bypass of `reset_sync`
-  is covered at gate level by `make scan-capture` only.
-- Sign-off draws 203 of the top's 1,014 DRC windows and 36 of the tile's
-  81. Layouts were compared at four, eight and twelve threads only.
+- The top's branch coverage is 99.5% (`rel35`). The `test_mode` bypass of
+  `reset_sync` is covered at gate level by `make scan-capture` only.
+- Sign-off draws 203 of the top's 1,014 DRC windows and 36 of the tile's 81. Layouts were compared at four, eight and
+  twelve threads only.
 - `make signoff` as a whole has not run at the default of four threads
   since release 1.1. At `b8bb295` (release 2.5's tree with documents
   changed) `make lane-views` at four threads (`t4b`) built the tile of
@@ -253,7 +305,7 @@ last in that build.
   not built at four threads.
 - IR drop, power and the SRAM's timing rest on its typical-only view.
 - No setting of `FLOAT_TAPS` reaches the planned 26,000 cells per tile (two
-  taps, 38,587 cells after synthesis in `rel35`).
+  taps, 38,300 cells after synthesis in `rel39`).
 
 ## 6 Releases
 
