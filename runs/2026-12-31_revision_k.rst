@@ -186,15 +186,15 @@ holds the square-wave kind. Errors in words 15,000 to 29,999 after the
 return (of 120,000 symbols per lane), and the word after the return of each
 lane's last error, at most over the lanes that pass:
 
-=====================  ===========================  =================  =================
-case                   revision H (``51aea6f``)     revision J         revision K
-=====================  ===========================  =================  =================
-``los_square_p16``     FAIL: lane 3 18,982 wrong,   PASS, last error   PASS, last error
-                       last at 21,227; lane 5       1,345              1,872
-                       46,647, last at 29,999
-``los_square_p16_mu3`` FAIL: lane 1 20,561 wrong,   PASS, last error   PASS, last error
-                       last at 21,641               649                4,774
-=====================  ===========================  =================  =================
+=======================  ===========================  =================  =================
+case                     revision H (``51aea6f``)     revision J         revision K
+=======================  ===========================  =================  =================
+``los_square_p16``       FAIL: lane 3 18,982 wrong,   PASS, last error   PASS, last error
+                         last at 21,227; lane 5       1,345              1,872
+                         46,647, last at 29,999
+``los_square_p16_mu3``   FAIL: lane 1 20,561 wrong,   PASS, last error   PASS, last error
+                         last at 21,641               649                4,774
+=======================  ===========================  =================  =================
 
 Under revision K the lanes restart to their snapshots 1 to 13 times during
 the loss, and five of the sixteen lanes once more, 561 to 4,767 words after

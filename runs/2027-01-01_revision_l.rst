@@ -1,6 +1,6 @@
-==========================================
-Revision L and release 2.6: run rel39
-==========================================
+=========================
+Revision L: run rel39
+=========================
 
 1 Revision
 ==========
@@ -25,16 +25,16 @@ and the snapshot, the targets keep the snapshot's levels, and adaptation goes
 on while the count climbs on from under 256. The RTL adds one flop per lane
 (``trial``); the snapshot registers take the swap's write.
 
-==========  ==================================================================
-commit      change
-==========  ==================================================================
-``9c3d690`` RTL and model of the trial; case ``lock`` regenerated
-``859e46e`` a passed trial writes the held taps back into the snapshot (the
-            first form left the taps of before the trial there, design review
-            L2); case ``rechannel``; case ``lock`` with trials that pass;
-            ``test_lock_monitor``; ``model/rechannel_sweep.py``
-``684d957`` case ``rechannel`` keeps tap 1 within one step of its value (L3)
-==========  ==================================================================
+=============  ==================================================================
+commit         change
+=============  ==================================================================
+``9c3d690``    RTL and model of the trial; case ``lock`` regenerated
+``859e46e``    a passed trial writes the held taps back into the snapshot (the
+               first form left the taps of before the trial there, design review
+               L2); case ``rechannel``; case ``lock`` with trials that pass;
+               ``test_lock_monitor``; ``model/rechannel_sweep.py``
+``684d957``    case ``rechannel`` keeps tap 1 within one step of its value (L3)
+=============  ==================================================================
 
 Two other forms were run in the model on the two square-wave cases with the
 15,000-word window (``gen_recovery.py --window 15000``) and on 56 single-lane
@@ -141,7 +141,7 @@ main 12, every channel B   240   all pass, largest excess 0.02 points; 0 to 7 tr
                                  convergence put off by 1,000 to 34,000 words in 45 runs, brought
                                  forward by 1,000 to 48,000 in 60, the same word in 135
 main 16, channel B 0.33    80    all pass, largest excess 0.02 points; the samples clip, and both
-                                 runs of each pair end at 2.8% to 2.9%, over the 2% of the
+                                 runs of each pair end at 2.6% to 2.9%, over the 2% of the
                                  convergence mark
 main 16, channel B 0.42    160   41 exceed the bound: 37 by 0.51 to 1.22 points between error rates
 or 0.50                          of 43.6% and 50.8%, where neither run converges, and 4 where the
@@ -225,17 +225,17 @@ record. Errors in words 15,000 to 29,999 after the return (of 120,000
 symbols per lane), and the word after the return of each lane's last error,
 at most over the lanes that pass:
 
-=====================  ===========================  ===========================  ===========================
-case                   revision H (``51aea6f``)     revision K                   revision L
-=====================  ===========================  ===========================  ===========================
-``los_square_p16``     FAIL: lane 3 18,982 wrong,   PASS, last error 1,872       PASS, last error 3,080
-                       last at 21,227; lane 5
-                       46,647, last at 29,999
-``los_square_p16_mu3`` FAIL: lane 1 20,561 wrong,   PASS, last error 4,774       FAIL: lane 0 2 wrong, at
-                       last at 21,641                                            22,017 and 22,018, after
-                                                                                 its return by 4,146; the
-                                                                                 others by 4,121
-=====================  ===========================  ===========================  ===========================
+=======================  ===========================  ===========================  ===========================
+case                     revision H (``51aea6f``)     revision K                   revision L
+=======================  ===========================  ===========================  ===========================
+``los_square_p16``       FAIL: lane 3 18,982 wrong,   PASS, last error 1,872       PASS, last error 3,080
+                         last at 21,227; lane 5
+                         46,647, last at 29,999
+``los_square_p16_mu3``   FAIL: lane 1 20,561 wrong,   PASS, last error 4,774       FAIL: lane 0 2 wrong, at
+                         last at 21,641                                            22,017 and 22,018, after
+                                                                                   its return by 4,146; the
+                                                                                   others by 4,121
+=======================  ===========================  ===========================  ===========================
 
 The four sine-wave cases pass under revision L, as under revision K. Lane 0
 of ``los_square_p16_mu3`` drifts during the loss to floating taps of +4 and
@@ -345,7 +345,7 @@ The tile's two runs ended with::
     SIGNOFF PASS dfe_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dfe_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-(``make signoff``'s run, then the ``--release`` run). At 11:45 the top was at detailed routing, and ``make signoff`` had given
+(``make signoff``'s run, then the ``--release`` run). At 12:21 the top was in detailed routing (4,422 violations after the first pass), and ``make signoff`` had given
 no verdict of the top and had not run the own checks; this record was written
 then, and the run had not finished.
 
@@ -396,5 +396,5 @@ global placement 869 s, placement 113 s, spares 40 s and the tree 3,359 s
 (1,823 s in ``rel35``; the stages of both levels ran 1.4 to 2.9 times as
 long as ``rel35``'s, with the sweeps sharing the machine). Setup read +11.4 ps at SS with the tree placed, hold
 +42.8 ps (SS) and +15.0 ps (FF). Global routing ended with no overflow, setup
-+21.5 ps and hold +43.6 ps (SS) and +7.8 ps (FF). At 11:45 the top was at
-detailed routing.
++21.5 ps and hold +43.6 ps (SS) and +7.8 ps (FF). At 12:21 the top was in
+detailed routing (4,422 violations after the first pass).

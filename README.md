@@ -44,8 +44,8 @@ its eye after a reset is never put on trial (specification, section 2.4).
 
 Run `rel39` is laying out revision L: one `make signoff` in a fresh clone
 of `684d957` beside the locked limits at twelve threads, started at 07:47.
-At 11:45 its tile had given SIGNOFF PASS with 27 checks, and with 28 in
-its `--release` run, and the top was at detailed routing; the run had not finished
+At 12:21 its tile had given SIGNOFF PASS with 27 checks, and with 28 in
+its `--release` run, and the top was in detailed routing (4,422 violations after the first pass); the run had not finished
 when this was written. Until it ends with SIGNOFF PASS on both levels and `make
 signoff` exiting 0, revision L has no layout signed off in full, and
 release 2.5 stays the last release. Revision K (`284738f` to `1761f44`) was
@@ -220,7 +220,7 @@ last in that build.
 
 - Revision L has no layout signed off in full yet: `rel39`
   (`684d957`) had given the tile SIGNOFF PASS and its `--release` run
-  SIGNOFF PASS, and at 11:45 the top was at detailed routing, with no verdict of
+  SIGNOFF PASS, and at 12:21 the top was in detailed routing (4,422 violations after the first pass), with no verdict of
   the top, of the own checks or of `make signoff`. Release
   2.5 (`51aea6f`, `rel33`) stays the last release, with its square-wave
   fault (section 1).
