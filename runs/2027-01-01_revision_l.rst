@@ -302,7 +302,7 @@ with or without the monitor.
 4.4 Bench
 ---------
 
-On ``684d957`` in ``/work/main``, beside the layout::
+On ``684d957`` in a working tree beside the layout::
 
     make bench            bench: all runs passed (12 of 12)
     make bench-converge   bench-converge: all runs passed (converge, rechannel, converge/6, rechannel/6)
@@ -320,9 +320,8 @@ words (``los_stuck``, lane 0); revision K's was 7,054 (``los100_mu3``).
 5.1 Commands
 ------------
 
-``rel39`` is a fresh clone of ``684d957`` in ``/work/rel39``, with the
-locked limits copied beside it (``rsync -rl --exclude pending
-../shared/lock/ .``) and ``build/`` a link to an empty cache folder. The
+``rel39`` is a fresh clone of ``684d957``, with the locked limits copied
+into it and ``build/`` a link to an empty cache folder. The
 commands, at twelve flow threads, as in the README::
 
     SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 make signoff FLOW_THREADS=12
