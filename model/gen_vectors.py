@@ -11,6 +11,7 @@ import sys
 import time
 from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
+from types import SimpleNamespace
 
 import numpy as np
 
@@ -1758,6 +1759,182 @@ def held(words, value):
     return np.full((words, vm.SYMBOLS), value, dtype=np.int64)
 
 
+# Trials after a core reset, in every lane. The samples hold one value in
+# every word, so no word adapts, and firmware moves the coefficients in the
+# gaps, as (tap 1, floating tap 0, floating tap 1, offset of the targets).
+# Every set differs from the first in each coefficient, and tap 1 and the
+# floating taps add up to -1, 0 or 1 in every mix of sets that a lane holds,
+# so the held samples stay open or marginal whatever the lane holds.
+TRIAL_SETS = {
+    'early': (1, -1, 1, 1),
+    'armed': (-1, 0, 0, -1),
+    'failed': (0, 1, -1, 0),
+    'passed': (-1, 0, 0, -1),
+}
+# The first set moves every target and the later ones the outer two alone,
+# whose thresholds lie far from the held samples
+TRIAL_OUTER = (0, vm.TARGETS - 1)
+TRIAL_REGISTERS = [vm.REG_TAP1, vm.REG_FTAP, vm.REG_FTAP + 1] + \
+    [vm.REG_LVL + k for k in TRIAL_OUTER]
+# Groups (tap 1, floating taps, targets) of each lane before and after the
+# gap that follows the failed trial
+TRIAL_GROUPS = (
+    ((True, True, True), (True, True, True)),
+    ((True, True, False), (False, True, False)),
+    ((True, True, False), (True, False, True)),
+    ((True, True, True), (True, True, False)),
+    ((True, True, False), (True, True, True)),
+    ((True, True, True), (False, True, True)),
+    ((True, True, True), (True, False, True)),
+    ((True, True, False), (True, True, False)),
+)
+# Readback gaps, with the phase of the groups and the set written last
+TRIAL_READS = {'trial': (0, 'armed'), 'failed': (0, 'armed'), 'passed': (1, 'failed'),
+               'end': (1, 'passed')}
+TRIAL_EARLY = 8
+TRIAL_AFTER = 8
+# The first trial ends its open run with words on a threshold that lift the
+# count to 240, so that its gap follows the 1,023rd open word and the word
+# after the gap fails
+TRIAL_RISE = 10
+TRIAL_FAILED_WORDS = 16
+# Idle samples on the target of level 3 leave the count where it stands
+TRIAL_IDLE = -16
+LOCK_STEP = 4 * vm.SYMBOLS - 8
+
+
+def limit_words(count):
+    """Words with every symbol marginal that lift the count from count to the limit."""
+    return -(-(vm.LOCK_LIMIT - count) // LOCK_STEP)
+
+
+def trial_values(name):
+    tap1, ftap0, ftap1, offset = TRIAL_SETS[name]
+    values = [(vm.REG_TAP1, accumulator(tap1, 9) + 256),
+              (vm.REG_FTAP, accumulator(ftap0, 10) + 512),
+              (vm.REG_FTAP + 1, accumulator(ftap1, 10) + 512)]
+    targets = range(vm.TARGETS) if name == 'early' else TRIAL_OUTER
+    values += [(vm.REG_LVL + k, accumulator(RESET_TARGETS[k] + offset, 7) + 64)
+               for k in targets]
+    return values
+
+
+def group_names(groups):
+    return ', '.join(name for name, on in zip(('tap 1', 'floating', 'targets'), groups)
+                     if on)
+
+
+def lock_trials(case):
+    """A core reset, then arming, a failed trial, a passed one and a restart in every lane."""
+    tl = case.tl
+
+    def groups(phase):
+        return [write(lane_addr(l, vm.REG_CTRL), ctrl(*lane[phase], mu_tap=0, mu_thr=0))
+                for l, lane in enumerate(TRIAL_GROUPS)]
+
+    def writes(name):
+        return [write(lane_addr(l, index), value)
+                for l in range(vm.LANES) for index, value in trial_values(name)]
+
+    def readback():
+        return [read(lane_addr(l, index)) for l in range(vm.LANES) for index in TRIAL_REGISTERS]
+
+    # Valid words of each piece, their value, and the gap that follows
+    failed_count = (TRIAL_RISE + TRIAL_FAILED_WORDS) * LOCK_STEP
+    plan = [
+        (TRIAL_EARLY, LOCK_OPEN, 'early'),
+        (vm.ARM_WORDS, LOCK_OPEN, 'armed'),
+        (limit_words(0), LOCK_SHUT, None),
+        (vm.ARM_WORDS - TRIAL_RISE, LOCK_OPEN, None),
+        (TRIAL_RISE, LOCK_SHUT, 'trial'),
+        (TRIAL_FAILED_WORDS, LOCK_SHUT, 'failed'),
+        (limit_words(failed_count), LOCK_SHUT, None),
+        (1 + vm.ARM_WORDS + TRIAL_AFTER, LOCK_OPEN, 'passed'),
+        (limit_words(0), LOCK_SHUT, None),
+        (1 + TRIAL_AFTER, LOCK_OPEN, 'end'),
+    ]
+    gaps = {
+        'early': writes('early'),
+        'armed': writes('armed'),
+        'trial': readback(),
+        'failed': readback() + writes('failed') + groups(1),
+        'passed': readback() + writes('passed'),
+        'end': readback(),
+    }
+    tl.core_reset(traffic=False)
+    tl.mark('reset')
+    tl.ahb(groups(0))
+    tl.mark('trials')
+    for words, _, gap in plan:
+        tl.traffic(words)
+        if gap is not None:
+            tl.ahb(gaps[gap])
+
+    def shaper(symbols, samples, valid):
+        start = tl.marks['trials']
+        cycles = start + np.flatnonzero(valid[start:])
+        samples[:, start:][:, ~valid[start:]] = TRIAL_IDLE
+        values = np.concatenate([np.full(words, value) for words, value, _ in plan])
+        assert values.size == cycles.size
+        samples[:, cycles] = values[None, :, None]
+    case.shapers.append(shaper)
+
+    # Valid words after the reset before each event. A restart comes in the
+    # word after the count reaches the limit, and the first trial fails in
+    # the word after its gap.
+    first_restart = TRIAL_EARLY + vm.ARM_WORDS + limit_words(0)
+    fail_word = first_restart + vm.ARM_WORDS
+    second_restart = fail_word + TRIAL_FAILED_WORDS + limit_words(failed_count)
+    pass_word = second_restart + vm.ARM_WORDS
+    planned = {'armed': [vm.ARM_WORDS - 1],
+               'restarts': [first_restart, second_restart,
+                            pass_word + TRIAL_AFTER + 1 + limit_words(0)],
+               'failed': [fail_word], 'passed': [pass_word]}
+
+    def trials(case, counters):
+        start = tl.marks['trials']
+
+        def after(words):
+            return [int(np.count_nonzero(case.valid[start:w - vm.TILE_ENTRY]))
+                    for w in words if w - vm.TILE_ENTRY >= start]
+
+        for l, lane in enumerate(case.top.lanes):
+            seen = {'armed': after(lane.snapshot_words), 'restarts': after(lane.restart_words),
+                    'failed': after(lane.trial_fail_words), 'passed': after(lane.trial_pass_words)}
+            assert seen == planned, f'lock: lane {l} trials at {seen}, planned {planned}'
+        print(f'    every lane after the reset: {planned}')
+
+        # An enabled group reads the snapshot, the set written first, but for
+        # the taps that the failed trial put back; any other group reads the
+        # set written last
+        for gap, (phase, last) in TRIAL_READS.items():
+            reads = iter(gaps[gap])
+            for l in range(vm.LANES):
+                enabled = TRIAL_GROUPS[l][phase]
+                for index in TRIAL_REGISTERS:
+                    group = 0 if index == vm.REG_TAP1 else 1 if index < vm.REG_LVL else 2
+                    held = enabled[group] and not (gap == 'failed' and group < 2)
+                    expected = dict(trial_values('early' if held else last))[index]
+                    op = next(reads)
+                    assert op.addr == lane_addr(l, index) and op.data == expected, \
+                        f'lock: lane {l} register {index} read {op.data:#06x} in gap {gap}, ' \
+                        f'expected {expected:#06x}'
+
+        rows = [(str(l), group_names(first), group_names(later))
+                for l, (first, later) in enumerate(TRIAL_GROUPS)]
+        case.tables.append(('The groups that each lane enables after the reset, first and '
+                            'from the gap after the failed trial on, are listed below.',
+                            ('lane', 'first', 'after the failed trial'), rows))
+        events = [('armed', planned['armed'][0]), ('restart', planned['restarts'][0]),
+                  ('trial failed', planned['failed'][0]), ('restart', planned['restarts'][1]),
+                  ('trial passed', planned['passed'][0]), ('restart', planned['restarts'][2])]
+        case.tables.append(('Every lane meets the events below after the reset, each in the '
+                            'word that follows the listed number of valid words.',
+                            ('event', 'valid words before'),
+                            [(name, str(words)) for name, words in events]))
+    return trials
+
+
 def case_lock():
     case = Case('lock', 707, 'lock monitor arming, snapshot and restarts')
     written_targets = [32 * k - 108 for k in range(vm.TARGETS)]
@@ -1821,11 +1998,13 @@ def case_lock():
     tl.mark('last')
     tl.traffic(seg3)
     tl.ahb(readback())
+    trials = lock_trials(case)
     tl.finish()
     case.require = ['lock_restarts', 'valid_words', 'fec_symbols']
+    reset = tl.marks['reset']
 
     def shaper(symbols, samples, valid):
-        cycles = np.flatnonzero(valid)
+        cycles = np.flatnonzero(valid[:reset])
         for l, (_, _, _, _, _, pieces) in lanes.items():
             rng = np.random.default_rng([case.seed, l, 20])
             tap1 = 1 if l == 1 else 0
@@ -1851,6 +2030,7 @@ def case_lock():
     case.shapers.append(shaper)
 
     counts = {}
+    kept = {}
 
     def probe(top):
         for l, lane in enumerate(top.lanes):
@@ -1858,14 +2038,25 @@ def case_lock():
 
             def recorded(word, w, lane=lane, adapt=adapt, l=l):
                 adapt(word, w)
-                counts[l] = max(counts.get(l, 0), lane.lock)
+                if w - vm.TILE_ENTRY < reset:
+                    counts[l] = max(counts.get(l, 0), lane.lock)
 
             lane._adapt = recorded
+
+            # The checks of the first parts see each lane as the core reset
+            # found it
+            def cleared(lane=lane, clear=lane.reset, l=l):
+                if l not in kept:
+                    kept[l] = (dict(lane.snapshot or {}), lane.thresholds())
+                clear()
+
+            lane.reset = cleared
     case.probes.append(probe)
 
     case.text = [
-        'Every lane carries samples of which a share lies on a threshold of levels 1 to 6 '
-        'or one below it, and the rest midway between two thresholds, with steps of 0 so '
+        'Up to a core reset, every lane carries samples of which a share lies on a threshold '
+        'of levels 1 to 6 or one below it, and the rest midway between two thresholds, with '
+        'steps of 0 so '
         'that adaptation moves the coefficients little. The lock monitor of a lane with '
         'any group enabled climbs by 4 for each marginal symbol and falls by 8 per word, '
         'held at 2^14. The first run of 1,024 valid words with the count under 256 takes '
@@ -1898,13 +2089,43 @@ def case_lock():
         'has its open run cut after 1,000 words by 11 words that lift its count to 264, and '
         'its eye closes 1,500 words in, before a second run of 1,024 open words ends, so it '
         'never arms and never restarts.',
+        'A core reset after the last readback clears every lane, and each lane then arms, '
+        'fails a trial, passes one and restarts again on samples that hold one value in every '
+        'word, -48 on the target of level 2 or -64 on the threshold below it. No word adapts, '
+        'and a word has no marginal symbol or eight. Idle words carry -16, the target of '
+        'level 3, and have no marginal symbol either. The '
+        'coefficients move only by firmware writes in the gaps, each of which writes a new '
+        'set of tap 1, both floating taps and the targets. Tap 1 and the floating taps take '
+        'values of -1 to 1 and the targets lie 1 above or below the reset levels, all eight in '
+        'the first set and the outer two in the later ones, so the held samples stay open or '
+        'marginal whichever set a lane holds. The first set is written after the first 8 '
+        'valid words, and the lane arms on the 1,024th open word with it in its snapshot. The '
+        'second is written after arming. The first trial loads the first set into the enabled '
+        'groups. Its last 10 open words lie on the threshold and lift the count to 240, and '
+        'its readback gap follows the 1,023rd open word, so the word after the gap fails the '
+        'trial. The next gap reads the second set of taps back and the snapshot\'s targets, '
+        'and writes the third set, and from there on the lanes enable the groups listed '
+        'below. The second trial loads the snapshot into the enabled groups and passes after '
+        '1,024 open words, which writes the held taps back into the snapshot. The next gap '
+        'reads them and writes the fourth set, and the third restart loads the first set '
+        'again into every enabled group, which the last readback shows. The generator checks '
+        'every event word and every value read back in these gaps.',
     ]
 
     def restarts(case, counters):
+        def before(words):
+            return [w for w in words if w - vm.TILE_ENTRY < reset]
+
+        lanes_ = [SimpleNamespace(restart_words=before(lane.restart_words),
+                                  snapshot_words=before(lane.snapshot_words),
+                                  trial_fail_words=before(lane.trial_fail_words),
+                                  trial_pass_words=before(lane.trial_pass_words),
+                                  snapshot=kept[l][0], thresholds=kept[l][1])
+                  for l, lane in enumerate(case.top.lanes)]
         rows = []
         marks = {name: tl.marks[name] + vm.TILE_ENTRY for name in ('held', 'last')}
         for l in range(vm.LANES):
-            lane = case.top.lanes[l]
+            lane = lanes_[l]
             words = lane.restart_words
             valid_before = [int(np.count_nonzero(case.valid[:w - vm.TILE_ENTRY])) for w in words]
             armed = [int(np.count_nonzero(case.valid[:w - vm.TILE_ENTRY]))
@@ -1917,7 +2138,6 @@ def case_lock():
             print(f'    lane {l}: armed after {armed} valid words, {len(words)} restarts, '
                   f'after {valid_before} valid words, {fails} trials failed, trials passed '
                   f'after {passes} valid words, highest count {counts.get(l, 0)}')
-        lanes_ = case.top.lanes
         for l in (0, 1, 2, 3, 6):
             assert lanes_[l].snapshot_words and len(lanes_[l].restart_words) >= 1, \
                 f'lock: lane {l} did not arm and restart'
@@ -1953,15 +2173,16 @@ def case_lock():
         assert after, 'lock: lane 1 had no trial after the one that passed'
         # The written thresholds lie LOCK_SHIFT above the snapshot's; adaptation
         # after the trial moves them a few steps
-        kept = zip(lanes_[3].coefficients()['thr'], vm.midpoints(written_targets))
-        assert all(abs(t - k) <= 4 for t, k in kept), \
+        pairs = zip(lanes_[3].thresholds, vm.midpoints(written_targets))
+        assert all(abs(t - k) <= 4 for t, k in pairs), \
             'lock: lane 3 did not keep the snapshot\'s targets'
 
-        case.tables.append(('The arming and the restarts of each lane, as the number of valid '
-                            'words before the word, and its highest count, are listed below.',
+        case.tables.append(('The arming and the restarts of each lane before the core reset, '
+                            'as the number of valid words before the word, and its highest '
+                            'count, are listed below.',
                             ('lane', 'armed', 'restarts', 'valid words before', 'highest count'),
                             rows))
-    case.checks.append(restarts)
+    case.checks += [restarts, trials]
     return case
 
 
