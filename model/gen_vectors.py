@@ -1762,9 +1762,9 @@ def held(words, value):
 # Trials after a core reset, in every lane. The samples hold one value in
 # every word, so no word adapts, and firmware moves the coefficients in the
 # gaps, as (tap 1, floating tap 0, floating tap 1, offset of the targets).
-# Every set differs from the first in each coefficient, and tap 1 and the
+# Every set differs from the first in each coefficient. Tap 1 and the
 # floating taps add up to -1, 0 or 1 in every mix of sets that a lane holds,
-# so the held samples stay open or marginal whatever the lane holds.
+# which keeps each held sample open or marginal as planned.
 TRIAL_SETS = {
     'early': (1, -1, 1, 1),
     'armed': (-1, 0, 0, -1),
@@ -1798,7 +1798,8 @@ TRIAL_AFTER = 8
 # after the gap fails
 TRIAL_RISE = 10
 TRIAL_FAILED_WORDS = 16
-# Idle samples on the target of level 3 leave the count where it stands
+# Idle samples lie on the target of level 3 and have no marginal symbol, so
+# the idle words in the first trial's gap are open too
 TRIAL_IDLE = -16
 LOCK_STEP = 4 * vm.SYMBOLS - 8
 
