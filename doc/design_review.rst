@@ -790,7 +790,7 @@ K4    medium    Case ``lock`` of revision J restarts lanes  Case ``lock`` rewrit
 Revision L mends the lock monitor of revision K, which put a lane that
 converges on a channel that returns after a loss with another post-cursor
 back to the old channel's snapshot again and again (specification, section
-2.4). Its cases are numbered L1 to L6 within this section.
+2.4). Its cases are numbered L1 to L7 within this section.
 
 ====  ========  ==========================================  ===============================================  ============================
 id    severity  failing case                                fix                                              test or run
@@ -858,4 +858,24 @@ L6    medium    Case ``lock`` of revision K shows restarts  Case ``lock`` extend
                 passes.                                     a later one. ``test_lock_monitor`` checks the
                                                             hold, the failure at a count of 264 and the
                                                             pass after 1,024 open words.
+L7    medium    Sign-off's mutants left control mutants of  Case ``lock`` ends with a core reset and the     ``signoff run --only lock,
+                the trial alive at the top                  same trials in every lane: arming, a restart,    design,bench,mutants,
+                (``lane_lms.sv`` lines 268, 270, 308, 311   a failed trial, a passed trial and a restart.    coverage`` of both levels:
+                and 316: the arming run, the pass, and the  Firmware writes other coefficients between them  the six mutants are caught
+                snapshot write of a swap and of a pass      and reads every lane's taps and outer targets    by ``lock``; the top's
+                with its group enables) and in the tile     back inside the first trial, after the failed    control mutants 19 of 20,
+                (line 315), since case ``lock`` gives each  one, after the passed one and inside the last,   the tile's 20 of 20. Line
+                lane one role and a mutant lies in one      and the groups change per lane after the failed  253 survives and is
+                lane.                                       trial. The first trial's gap follows its         equivalent (below).
+                                                            1,023rd open word.
 ====  ========  ==========================================  ===============================================  ============================
+
+The control mutant of line 253, ``restart`` with its ``!trial`` term held
+at 1, changes no output, so no test can catch it. ``trial`` rises only with
+a restart, which clears the count in the same cycle. While ``trial`` is
+set, a counting word whose next count reaches 256 is not open, and it fails
+the trial in that cycle, so the count stays below 256 and its top bit at 0.
+A word that does not count changes neither register, and both share the
+reset. The term therefore never decides a restart, in the design or in the
+mutant, and the same induction holds for both. Sign-off lists it as a
+survivor because its proof did not end within the minute that it allows.
