@@ -270,7 +270,7 @@ top_place_SCRIPT     := flow/veranda_dfe/place.tcl
 top_spares_SCRIPT    := flow/scripts/spares.tcl
 top_cts_SCRIPT       := flow/veranda_dfe/cts.tcl
 top_route_SCRIPT     := flow/veranda_dfe/route.tcl
-top_eco_SCRIPT       := flow/scripts/eco.tcl
+top_eco_SCRIPT       := flow/veranda_dfe/eco.tcl
 top_finish_SCRIPT    := flow/scripts/finish.tcl
 
 top_keys_all       := DESIGN VT CORNERS DONT_USE TILE_MASTER SRAM_MASTER
@@ -300,7 +300,8 @@ top_keys_route     := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUT
                       ROUTE_HOLD_MARGIN ROUTE_GR_OPTIONS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
                       ROUTE_MAX_WIRE_LENGTH ROUTE_SCAN_HOLD_MARGIN ROUTE_SCAN_HOLD_BUFFER IMAGE_WIDTH \
                       ROUTE_TAP_HOP_GAP ROUTE_TAP_HOP_BUFFER ROUTE_FEEDER_HOLD_MARGIN
-top_keys_eco       := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_HOLD_SETUP_ROOM
+top_keys_eco       := $(top_keys_built) ROUTE_ADJUSTMENT ROUTE_MARKER_LIMIT ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_HOLD_SETUP_ROOM \
+                      SRAM_CLOCK_LEAD
 top_keys_finish    := $(top_keys_built) FILL_CELLS MACRO_LEFS MACRO_GDS EMPTY_CELLS
 
 top_files_synth     := flow/scripts/synth.tcl $(flow_files_synth) $(top_MACRO_LIBS)
@@ -316,7 +317,8 @@ top_files_built     := flow/scripts/common.tcl flow/scripts/measure.tcl \
                        flow/veranda_dfe/top_common.tcl $(top_TILE_LIBS) $(top_SRAM_LIB)
 top_files_cts       := $(top_files_built) flow/scripts/cts_shift.tcl $(top_TILE_CLOCK_REPORT)
 top_files_route     := $(top_files_built) flow/scripts/route.tcl flow/scripts/picture.tcl
-top_files_eco       := $(top_files_built) flow/scripts/extract.tcl
+top_files_eco       := $(top_files_built) flow/scripts/extract.tcl flow/scripts/eco.tcl \
+                       flow/veranda_dfe/eco_sram.tcl
 top_files_finish    := $(top_files_built) flow/scripts/stream.py $(top_MACRO_LEFS) $(top_MACRO_GDS)
 
 # =============================================================================
