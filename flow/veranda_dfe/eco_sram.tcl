@@ -2,8 +2,8 @@
 # eco_sram.tcl : SRAM feed flavours on the extracted top
 # -----------------------------------------------------------------------------
 # The tree stage sizes each SRAM's feed buffer on placement estimates. Routed
-# and extracted, a weak feed drives its wire sooner than estimated (revision
-# L's lane 1 by 45 ps), and that SRAM then opens the domain's skew. This
+# and extracted, a lead can move by several ps (revision L's lane 1: 57.4 ps
+# estimated, 62.9 ps extracted), enough to open the domain's skew. This
 # session reads the routed top's SPEF at SS, as sign-off does, and gives each
 # feed the flavour of its own footprint whose lead ahead of its lane's output
 # registers comes nearest SRAM_CLOCK_LEAD. A swap moves no pin, so the SPEF
