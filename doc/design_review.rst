@@ -790,7 +790,7 @@ K4    medium    Case ``lock`` of revision J restarts lanes  Case ``lock`` rewrit
 Revision L mends the lock monitor of revision K, which put a lane that
 converges on a channel that returns after a loss with another post-cursor
 back to the old channel's snapshot again and again (specification, section
-2.4). Its cases are numbered L1 to L7 within this section.
+2.4). Its cases are numbered L1 to L8 within this section.
 
 ====  ========  ==========================================  ===============================================  ============================
 id    severity  failing case                                fix                                              test or run
@@ -868,6 +868,16 @@ L7    medium    Sign-off's mutants left control mutants of  Case ``lock`` ends w
                 lane one role and a mutant lies in one      and the groups change per lane after the failed  253 survives and is
                 lane.                                       trial. The first trial's gap follows its         equivalent (below).
                                                             1,023rd open word.
+L8    high      In ``rel40`` flat timing reads 104.5 ps of  The top's eco stage gives each SRAM feed buffer  Run ``rel40-sram``, a copy
+                skew over ``rx_clk`` at SS, against 100     the flavour of its footprint whose lead ahead    of ``rel40``'s routed top:
+                ps, from lane 1's SRAM clock pin (476.2     of its lane's output registers on the extracted  lane 1's feed on RVT, its
+                ps) to a flop of ``u_lane6`` (580.7 ps).    top comes nearest ``SRAM_CLOCK_LEAD`` (55 ps).   SRAM clock at 487.7 ps, skew
+                The tree stage had fed that SRAM through a  A flavour swap keeps the wires and the SPEF.     93.1 ps at SS in
+                BUFx2 LVT chosen on placement estimates to                                                   check-timing's clock report.
+                lead its lane's output registers by 55 ps                                                    ``make signoff`` has not run
+                (57.4 ps estimated). Extracted, the lead                                                     with it.
+                is 62.9 ps, and those registers sit 9.6 ps
+                before the mean of the top's registers.
 ====  ========  ==========================================  ===============================================  ============================
 
 The control mutant of line 253, ``restart`` with its ``!trial`` term held

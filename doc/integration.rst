@@ -305,12 +305,38 @@ holding its coefficients. A trial that opens the eye for 1,024 words
 passes; one that does not puts the taps back, so a lane converges on a
 channel that returns after a loss with another post-cursor with no reset
 and no firmware action. The register map, ports, pins, outlines, supply
-straps and the clock and port budgets are those of release 2.5. Run
-``rel39`` is laying out revision L at ``684d957``; its tile gave SIGNOFF
-PASS, in its ``--release`` run too, with 39,930 cells (67.7% utilization)
-and setup +12.7 ps and hold +10.2 ps. No hand-off of revision L has been
-made by a full ``make signoff``; the hand-off of release 2.5 stands until
-one has.
+straps and the clock and port budgets are those of release 2.5.
+
+Run ``rel40`` laid out revision L at ``e7302ce``. Both levels gave SIGNOFF
+PASS, with the figures below, but the skew over ``rx_clk`` read 104.5 ps at
+SS in flat timing, against the requirement of 100 ps, because lane 1's SRAM
+is clocked 12 ps before the next one. The top's eco stage now chooses each
+SRAM feed buffer's flavour on the extracted top, and no full sign-off has
+run with it, so no hand-off of revision L has been made. The hand-off of
+release 2.5 stands until one has.
+
+==================================  ======================  ======================
+figure                              ``rel33`` (2.5)         ``rel40``
+==================================  ======================  ======================
+tile cells placed                   38,762                  39,997
+tile utilization                    65.4%                   67.7%
+tile flops from the pin at SS       251.2 to 277.1 ps       250.9 to 269.5 ps
+top cells placed                    16,901                  16,788
+top cell area                       2,405.7 um2             2,382.1 um2
+setup, worst of modes and corners   +10.2 ps (SS)           +10.1 ps (SS)
+hold, worst of modes and corners    +12.1 ps (FF)           +10.2 ps (FF)
+clock pin slew at TT                23.6 ps                 23.9 ps
+port register skew at SS            24.1 ps                 24.6 ps
+root to tile pin at SS              298.3 ps                309.4 ps
+root to any sink at SS              577.6 ps                580.7 ps
+skew over ``rx_clk`` at SS          93.3 ps                 104.5 ps
+total power at TT                   245.8 mW                249.2 mW
+static IR drop, VSS                 1.83%                   1.86%
+spare sets, tile and top            32, 36                  33, 36
+==================================  ======================  ======================
+
+The power and drop figures rest on the typical-only SRAM model and are
+estimates.
 
 1.1 Hand-off views
 ------------------

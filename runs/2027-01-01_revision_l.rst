@@ -1,6 +1,6 @@
-=========================
-Revision L: run rel39
-=========================
+================================
+Revision L: runs rel39 and rel40
+================================
 
 1 Revision
 ==========
@@ -312,7 +312,8 @@ On ``684d957`` in a working tree beside the layout::
 
 The latest error after the return in ``bench-recovery``'s cases is 7,397
 words (``los_stuck``, lane 0); revision K's was 7,054 (``los100_mu3``).
-``bench-recovery`` also runs in ``rel39``'s own checks (section 5).
+``bench-recovery`` and ``bench-converge`` also passed in ``rel40``'s own
+checks (section 5).
 
 5 Layout and sign-off
 =====================
@@ -320,9 +321,16 @@ words (``los_stuck``, lane 0); revision K's was 7,054 (``los100_mu3``).
 5.1 Commands
 ------------
 
-``rel39`` is a fresh clone of ``684d957``, with the locked limits copied
-into it and ``build/`` a link to an empty cache folder. The
-commands, at twelve flow threads, as in the README::
+``rel39`` is a fresh clone of ``684d957`` and ``rel40`` a fresh clone of
+``e7302ce``, each with the locked limits copied into it. ``e7302ce`` differs
+from ``684d957`` in documents, run records, ``model/relapse_probe.py`` and
+the regenerated ``tests/cases/README.rst``, none of which a stage of the
+flow reads. ``rel39``'s ``build/`` began empty. It built the tile and the
+top up to the clock tree and was stopped with the machine while the top was
+in detailed routing. ``rel40``'s ``build/`` began as a copy of ``rel39``'s,
+so every stage whose inputs were unchanged by content was kept and the top
+was routed again from its clock tree. The commands in ``rel40``, at twelve
+flow threads, as in the README::
 
     SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 make signoff FLOW_THREADS=12
     make report-tile-slew
@@ -332,68 +340,240 @@ commands, at twelve flow threads, as in the README::
     make check-handoff-sdc
 
 The tile's ``--release`` run started once ``make signoff``'s own run of the
-tile had ended, while the top was still being built; the others followed
-``make signoff``. The model sweeps of sections 2 to 4 ran beside the layout
-at four to six processes, at a lower priority. Two earlier clones,
-``rel37`` at ``9c3d690`` and ``rel38`` at ``859e46e``, were stopped within
-their tiles' first stages when those commits were found wanting (design
-review, L2 and L3); nothing of them is used.
+tile had ended, while the top was still being routed, and the others
+followed ``make signoff``. ``make signoff`` ended with::
 
-The tile's two runs ended with::
+    dfe_lane     SIGNOFF PASS dfe_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    veranda_dfe  SIGNOFF PASS veranda_dfe: 30 passed; not applicable: frozen, antenna, faults, record
+    own checks failed: check-timing
+    make: *** [Makefile:52: signoff] Error 1
 
-    SIGNOFF PASS dfe_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+and the ``--release`` runs with::
+
     SIGNOFF PASS dfe_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS veranda_dfe: 31 passed; not applicable: frozen, antenna, faults
 
-(``make signoff``'s run, then the ``--release`` run). At 12:21 the top was in detailed routing (4,422 violations after the first pass), and ``make signoff`` had given
-no verdict of the top and had not run the own checks; this record was written
-then, and the run had not finished.
+The logs are ``runs/signoff/rel40_*.txt``. Two earlier clones, ``rel37`` at
+``9c3d690`` and ``rel38`` at ``859e46e``, were stopped within their tiles'
+first stages when those commits were found wanting (design review, L2 and
+L3), and nothing of them is used.
 
 5.2 Tile
 --------
 
-Stage times: synthesis 107 s, global placement 531 s, placement 249 s,
-spares 41 s, the tree 777 s, routing 3,661 s (detailed routing from 9,488
-violations after the first pass to 0 after the seventh; the sweeps shared
-the machine), the eco stage 144 s, the final stage 22 s and the views
-271 s. Setup read -19.0 ps with the tree placed, -31.9 ps after global
-route and repair and -18.4 ps once extracted; the eco stage's clock step
-put SL and R on the two root delay buffers (flops at 252.0 to 270.6 ps,
-skew 18.6 ps, within its window of 252 to 283 ps) and 70 threshold swaps in
-2 passes gave setup +13.2 ps; hold +15.0 ps (SS) and +10.0 ps (FF), 680
-hold buffers (1.01%).
+The tile was built in ``rel39`` and kept in ``rel40``. Stage times:
+synthesis 107 s, global placement 531 s, placement 249 s, spares 41 s, the
+tree 777 s, routing 3,661 s (detailed routing from 9,488 violations after
+the first pass to 0 after the seventh; model sweeps shared the machine),
+the eco stage 144 s, the final stage 22 s and the views 271 s. Setup read
+-19.0 ps with the tree placed, -31.9 ps after global route and repair and
+-18.4 ps once extracted. The eco stage's clock step put SL and R on the two
+root delay buffers (flops at 252.0 to 270.6 ps, skew 18.6 ps, within its
+window of 252 to 283 ps), and 70 threshold swaps in 2 passes gave setup
++13.2 ps, hold +15.0 ps (SS) and +10.0 ps (FF), with 680 hold buffers
+(1.01%). ``rel40``'s sign-off of the tile read the same figures as
+``rel39``'s.
 
 =====================================  ======================================
-figure                                 ``rel39``
+figure                                 ``rel40``
 =====================================  ======================================
 tile setup, hold (sign-off)            +12.7 ps (SS, ``cfg_in[19]`` to the
                                        coefficient gate's enable); +10.2 ps
                                        (FF, ``scan_in[7]`` to a slicer
                                        register)
-tile cells, cell area                  39,930 placed without fill and taps
-                                       (sign-off counts 39,997), 4,916.2
-                                       um2; synthesis 38,300; SLVT 0.2%
-tile utilization                       67.7% (sign-off's figure)
+tile cells, cell area                  39,997 without fill and taps,
+                                       4,919.1 um2; synthesis 38,300; SLVT
+                                       0.18%
+tile utilization                       67.7%
 IR drop, power                         0.29% VDD, 0.29% VSS; 20.44 mW at TT
                                        on ``workload`` (estimates)
 mutants, controls                      96.7% (29 of 30), 95% (19 of 20)
-coverage                               100% of 411 lines, 100% of 121
-                                       branches
+coverage                               100% of lines and branches
 =====================================  ======================================
 
 The tile's surviving mutants are ``slicer_bank.sv:20``, as in every release
-since 2.4, and the control mutant ``lane_lms.sv:315``: the floating taps'
-snapshot written on every clock but a swap's. Case ``lock`` moves its
-floating taps by less than a step between arming and its trials, so the
-snapshot that the mutant keeps equals the one the RTL keeps (README,
-section 5).
+since 2.4, and the control mutant ``lane_lms.sv:315``, the floating taps'
+snapshot written on every clock but a swap's (section 7).
 
 5.3 Top
 -------
 
 Stage times: synthesis 28 s, floorplan 9 s, pins 7 s, supply grid 160 s,
 global placement 869 s, placement 113 s, spares 40 s and the tree 3,359 s
-(1,823 s in ``rel35``; the stages of both levels ran 1.4 to 2.9 times as
-long as ``rel35``'s, with the sweeps sharing the machine). Setup read +11.4 ps at SS with the tree placed, hold
-+42.8 ps (SS) and +15.0 ps (FF). Global routing ended with no overflow, setup
-+21.5 ps and hold +43.6 ps (SS) and +7.8 ps (FF). At 12:21 the top was in
-detailed routing (4,422 violations after the first pass).
+in ``rel39``, and in ``rel40`` routing 6,517 s, the eco stage 45 s and the
+final stage 91 s. Setup read +11.4 ps at SS with the tree placed, hold
++42.8 ps (SS) and +15.0 ps (FF). Global routing ended with no overflow,
+setup +21.5 ps and hold +43.6 ps (SS) and +7.8 ps (FF). Repair then put
+1,029 hold buffers on the FFE inputs (setup -23.0 ps, left to the eco
+stage). Detailed routing went from 4,422 violations after the first pass
+to 0. Extracted, setup read -10.9 ps, and 47 threshold swaps in one pass
+gave +10.1 ps, hold +38.4 ps (SS) and +9.8 ps (FF), with 1,247 hold
+buffers (4.65% of the cell area).
+
+The sign-off figures of the top are listed below, beside release 2.5.
+
+=====================================  ===================  ===================
+figure                                 ``rel33`` (2.5)      ``rel40``
+=====================================  ===================  ===================
+setup, worst of modes and corners      +10.2 ps (SS)        +10.1 ps (SS)
+hold, worst of modes and corners       +12.1 ps (FF)        +10.2 ps (FF)
+top cells placed                       16,901               16,788
+top cell area                          2,405.7 um2          2,382.1 um2
+clock pin slew at TT                   23.6 ps              23.9 ps
+port register skew at SS               24.1 ps              24.6 ps
+root to any sink at SS                 577.6 ps             580.7 ps
+skew over ``rx_clk`` at SS             93.3 ps              104.5 ps
+total power at TT                      245.8 mW             249.2 mW
+static IR drop, VDD and VSS            1.83% (VSS)          1.41%, 1.86%
+=====================================  ===================  ===================
+
+The power and drop figures rest on the typical-only SRAM model and are
+estimates.
+
+5.4 Own checks
+--------------
+
+``make signoff`` printed::
+
+    PASS  floorplan_lane
+    PASS  floorplan_top_place
+    PASS  floorplan_top
+    PASS  check-cells
+    PASS  check-spares
+    PASS  scan-shift
+    PASS  scan-func
+    PASS  scan-capture
+    PASS  xstate
+    PASS  crossing-skew
+    PASS  bench-recovery
+    PASS  bench-converge
+    PASS  scan-enable-timed
+    FAIL  check-timing (see build/signoff/logs/check-timing.log)
+    own checks failed: check-timing
+
+Check-timing's view match, flat timing and model match passed. Its clock
+report failed one of its 15 items::
+
+    PASS  SS root to any sink  latest 580.7 ps at u_lane6/spare_col1_0_flop pin CLK (tile flop), limit 600 ps
+    FAIL  SS rx_clk skew  104.5 ps from 476.2 ps at u_out1.u_delay.u_sram.u_mem pin rclk (SRAM clock pin) to 580.7 ps at u_lane6/spare_col1_0_flop pin CLK (tile flop), limit 100 ps
+    PASS  FF rx_clk skew  65.7 ps from 336.4 ps at u_out1.u_delay.u_sram.u_mem pin rclk (SRAM clock pin) to 402.1 ps at u_lane6/sample_s0[59]_reg pin CLK (tile flop), limit 100 ps
+
+The SRAM clock pins read 476.2 to 508.0 ps at SS, lane by lane 488.7,
+476.2, 494.2, 494.5, 499.1, 498.1, 507.3 and 508.0 ps, against 519.5 to
+524.6 ps in the tree stage's estimate. Extraction reads every SRAM 12 to 45
+ps earlier than the tree stage's estimate did, and lane 1's SRAM is the
+earliest by 12 ps. The tree stage had tapped its feed one delay
+buffer earlier than lanes 2 to 7 and given it BUFx2 LVT, the weakest cell
+of the choices, for a lead of 57.4 ps in the estimate ahead of its lane's
+output registers. Extracted, the lead is 62.9 ps, and those registers sit
+9.6 ps before the mean of the top's registers. In ``rel35`` the earliest
+SRAM pin read 490.8 ps and the skew 88.3 ps.
+
+Other figures of the own checks: flat timing setup +10.3 ps (SS) and hold
++38.2 ps (SS) and +9.2 ps (FF) in both modes; the top on models within 5.7
+ps of flat timing at every endpoint; every tile view arc within 4.0 ps of
+extraction; the tile alone 250.9 to 269.5 ps from its pin at SS (252.2 to
+273.6 ps in place); root to tile pin 309.4 ps at SS; 72 of 72 top chains
+and 8 of 8 tile chains shift; scan capture clears 5,595 registers through
+the reset bypass; no request at 90 of 90 reset phases (70 for the control
+copy).
+
+5.5 Release runs and hand-off
+-----------------------------
+
+Both ``--release`` runs passed (section 5.1). ``make handoff`` gathered 20
+views and the ``MANIFEST`` (22 files), and ``make check-handoff-sdc``
+passed its 8 items: each hand-off SDC stands alone and gives every port
+slack of the sign-off reading within 0.0000 ps at SS and FF in both modes.
+The layout they describe failed ``make signoff``, so this hand-off is not
+released.
+
+``make report-tile-slew`` read every tile input at 30.9 ps or less at SS
+(``u_lane0/smp_data[33]``), and ``cfg_in[16]`` and ``cfg_in[17]`` at 19.1
+ps or less, against the views' limit of 50 ps.
+
+6 SRAM feed flavours
+====================
+
+The eco stage of the top now runs ``flow/veranda_dfe/eco_sram.tcl`` ahead of
+its threshold swaps. On the extracted top at SS it measures each SRAM's
+lead ahead of the mean clock arrival of its lane's output registers,
+grouped as the tree stage groups them, and gives the SRAM's feed buffer the
+flavour of its own footprint whose lead comes nearest SRAM_CLOCK_LEAD
+(55 ps). A flavour swap moves no pin, so the routing and the SPEF stand.
+
+The step ran in ``rel40-sram``, a copy of ``rel40``'s top (its routed
+database, the tile unchanged), as in ``fdfe377`` (``ab4577b`` changes only its comment), with
+``make top-finish`` at twelve threads::
+
+    SRAM feed lane 0      BUFx3_ASAP7_75t_R to BUFx3_ASAP7_75t_R, SRAM clock 488.7 to 488.7 ps at SS, lead 54.7 to 54.7 ps
+    SRAM feed lane 1      BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, SRAM clock 476.2 to 487.7 ps at SS, lead 62.9 to 51.4 ps
+    SRAM feed lane 2      BUFx6f_ASAP7_75t_R to BUFx6f_ASAP7_75t_R, SRAM clock 494.2 to 494.2 ps at SS, lead 55.2 to 55.2 ps
+    ...
+    SRAM feed lane 7      BUFx6f_ASAP7_75t_R to BUFx6f_ASAP7_75t_R, SRAM clock 508.0 to 508.0 ps at SS, lead 54.8 to 54.8 ps
+    SRAM feeds              1 swapped, SRAM clocks 487.7 to 508.0 ps at SS
+    extracted               setup SS WNS   -10.9 TNS     -12.1  hold SS   40.8 FF    9.8 ps  SLVT  0.4 %
+    setup after swaps       WNS +10.1 ps at SS, target +10.0 ps
+    hold after swaps        SS +38.4 FF +9.8 ps, 0 cells swapped, target +5.0 ps
+
+Only lane 1's feed changed, from BUFx2 LVT to BUFx2 RVT. Its lead ahead of
+its lane's output registers went from 62.9 to 51.4 ps, the flavour nearest
+the target of 55 ps, and the SRAM clock pins now read 487.7 to 508.0 ps. The threshold swaps that follow gave the
+same 47 cells and figures as in ``rel40``. The stage took 404 s, against 45
+s without the step, most of it in timing the three flavours of every feed.
+
+``signoff run --only parasitics,slack,clocks,electrical`` in ``rel40-sram``, with
+its own output folder, passed all four checks: setup +10.1 ps (SS) and hold
++9.9 ps (FF, ``ffe_sample[418]``, against +10.2 ps in ``rel40``, since the
+mean of the port registers moved by 0.1 ps). Check-timing's flat timing and
+clock report then read::
+
+    PASS  func SS setup  WNS +10.3 ps, TNS 0.0 ps, worst at smp_data[237]_reg/D
+    PASS  func FF hold  WNS +9.2 ps, TNS 0.0 ps, worst at u_lane1/sample_s0[43]_reg/SI
+    flat timing: PASS, 14 items
+    PASS  SS rx_clk skew  93.1 ps from 487.7 ps at u_out1.u_delay.u_sram.u_mem pin rclk (SRAM clock pin) to 580.7 ps at u_lane6/spare_col1_0_flop pin CLK (tile flop), limit 100 ps
+    PASS  FF rx_clk skew  62.2 ps from 339.9 ps at u_out1.u_delay.u_sram.u_mem pin rclk (SRAM clock pin) to 402.1 ps at u_lane6/sample_s0[59]_reg pin CLK (tile flop), limit 100 ps
+    clock report: PASS, 15 items
+
+The copy is not a release: the full sign-off of both levels, the own
+checks, the ``--release`` runs and the hand-off have not run with the step,
+and the next ``make signoff`` rebuilds the top's eco and final stages from
+the routed database, which it keeps by content.
+
+7 Case lock against the trial's mutants
+=======================================
+
+``rel40``'s sign-off of the top left five control mutants of the trial, and
+the tile's sign-off one, since case ``lock`` gives each lane a single role
+and a mutant lies in one lane::
+
+    note: survivor 27 (all): rtl/lane/lane_lms.sv:270: 'counting && trial' stuck at 1, in the logic of u_lane1.u_lms.trial_pass
+    note: survivor 90 (control): rtl/lane/lane_lms.sv:268: '&open_run' inverted, in the logic of u_lane3.u_lms.arm
+    note: survivor 102 (control): rtl/lane/lane_lms.sv:253: '!trial' stuck at 1, in the logic of u_lane7.u_lms.restart
+    note: survivor 103 (control): rtl/lane/lane_lms.sv:316: 'arm || (snap_taps && adapt_float)' inverted as the condition of 'snap_float[k] <= float_acc[k][ACC_BITS-1:10];', in the logic of u_lane7.u_lms.snap_float
+    note: survivor 105 (control): rtl/lane/lane_lms.sv:311: u_lane5.u_config.adapt_tap1 stuck at 0 in 'snap_taps && adapt_tap1', in the logic of u_lane5.u_lms.snap_tap1
+    note: survivor 108 (control): rtl/lane/lane_lms.sv:308: u_lane5.u_lms.snap_taps stuck at 0
+
+Case ``lock`` now ends with a core reset and the same sequence in every
+lane: arming on the 1,024th open word, a restart, a failed trial, a
+restart, a passed trial and a last restart. Every word holds -48 (open) or
+-64 (all eight symbols marginal), so no word adapts, and firmware writes
+other coefficients in four gaps and reads every lane's taps and outer
+targets back inside the first trial, after the failed one, after the passed
+one and inside the last. The first trial's gap follows its 1,023rd open
+word, and the groups change per lane after the failed trial
+(``370474c`` to ``afee511``; design review, L7). The case grew from 27,928
+to 59,645 cycles. ``signoff run --only lock,design,bench,mutants,coverage``
+of both levels, each with its own output folder, on that tree::
+
+    veranda_dfe  mutants 28 of 30 (all), 19 of 20 (control); survivors 8 (cfg_cdc.sv:138), 20 (sync_2ff.sv:15), 102 (lane_lms.sv:253)
+                 coverage 627 of 627 lines, 224 of 225 branches; bench 21.3 of 40 s
+    dfe_lane     mutants 29 of 30 (all), 20 of 20 (control); survivor 7 (slicer_bank.sv:20)
+                 coverage 100% of lines and branches; bench 21.9 of 40 s
+
+Mutants 27, 90, 103, 105 and 108 and the tile's 104 (``lane_lms.sv:315``)
+are caught by ``lock``. Run on the mutated netlists with the old vectors,
+those five top mutants pass and with the new vectors they fail. Mutant 102
+passes with both and changes no output (design review, L7). ``make
+model-test`` (26 tests), ``make vectors-check`` and ``make bench`` (12 of
+12) pass. No full sign-off has run with the new case.

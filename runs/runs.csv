@@ -82,3 +82,6 @@ t4b,2026-12-30,dfe_lane,views,12.2,0.0,11.7,,,,,at b8bb295 fresh clone four thre
 rel35,2026-12-31,dfe_lane,signoff,11.7,0.0,10.9,0,0,4948.4,40339,at 284738f fresh clone twelve threads: revision K; eco stage L and L roots; flops 253.1 to 274.9 ps (eco) and 252.4 to 274.2 ps (check-timing); dfe_lane SIGNOFF PASS (27); check-cells and floorplan_lane fail on the final utilization of 68.1% against the bound of 67%
 rel35,2026-12-31,veranda_dfe,signoff,9.8,0.0,12.7,0,0,2403.1,,at 284738f: veranda_dfe SIGNOFF PASS (30); make signoff exit 2 on the two tile utilization checks with the other 13 own checks passing; root to any sink 579.1 ps
 rel39,2027-01-01,dfe_lane,signoff,12.7,0.0,10.2,0,0,4919.1,39930,at 684d957 fresh clone twelve threads: revision L; eco stage SL and R roots; flops 252.0 to 270.6 ps (eco); dfe_lane SIGNOFF PASS (27); release run 28; the top was still being built when this was recorded
+rel40,2027-01-01,dfe_lane,signoff,12.7,0.0,10.2,0,0,4919.1,39997,at e7302ce fresh clone twelve threads with build/ begun as a copy of rel39's: tile stages kept from rel39; dfe_lane SIGNOFF PASS (27); release run 28
+rel40,2027-01-01,veranda_dfe,signoff,10.1,0.0,10.2,0,0,2382.1,16788,at e7302ce: top routed again from rel39's tree (route 6517 s); veranda_dfe SIGNOFF PASS (30); make signoff exit 2: check-timing read rx_clk skew 104.5 ps at SS from lane 1's SRAM clock pin (476.2 ps) to a u_lane6 flop (580.7 ps)
+rel40-sram,2027-01-01,veranda_dfe,eco,10.1,0.0,9.9,0,,2382.1,16788,copy of rel40's routed top with the SRAM feed step of fdfe377: lane 1 feed BUFx2 LVT to RVT; SRAM clocks 487.7 to 508.0 ps; signoff --only parasitics slack clocks electrical pass; flat rx_clk skew 93.1 ps (SS) and 62.2 ps (FF); not signed off

@@ -1,32 +1,32 @@
 name,figure,value
 dfe_lane,bench_symbols_per_cycle,64
-dfe_lane,cell_area_um2,4948.44
+dfe_lane,cell_area_um2,4919.1
 dfe_lane,core_area_um2,7311.78
 dfe_lane,die_area_um2,7685.85
 dfe_lane,excepted_endpoints,0
 dfe_lane,exceptions,1
-dfe_lane,hold_slack_ns,0.010899
+dfe_lane,hold_slack_ns,0.01019
 dfe_lane,period_ns,0.903
-dfe_lane,power_mw,20.4299
-dfe_lane,setup_slack_ns,0.011712
-dfe_lane,synth_cells,38587
-dfe_lane,timed_endpoints,14150
-dfe_lane,wire_length_um,202029
+dfe_lane,power_mw,20.4408
+dfe_lane,setup_slack_ns,0.012733
+dfe_lane,synth_cells,38300
+dfe_lane,timed_endpoints,14155
+dfe_lane,wire_length_um,201187
 veranda_dfe,bench_symbols_per_cycle,64
-veranda_dfe,cell_area_um2,2403.05
+veranda_dfe,cell_area_um2,2382.07
 veranda_dfe,core_area_um2,99072.8
 veranda_dfe,die_area_um2,100973
-veranda_dfe,excepted_endpoints,6784
+veranda_dfe,excepted_endpoints,6782
 veranda_dfe,exceptions,24
-veranda_dfe,hold_slack_ns,0.012655
+veranda_dfe,hold_slack_ns,0.010215
 veranda_dfe,max_delays_ns,13.403
 veranda_dfe,multicycles,21
 veranda_dfe,period_ns,0.903
-veranda_dfe,power_mw,249.183
-veranda_dfe,setup_slack_ns,0.00983
+veranda_dfe,power_mw,249.177
+veranda_dfe,setup_slack_ns,0.010139
 veranda_dfe,synth_cells,11005
-veranda_dfe,timed_endpoints,18040
-veranda_dfe,wire_length_um,216001
+veranda_dfe,timed_endpoints,18037
+veranda_dfe,wire_length_um,214784
 veranda_dfe_eco1,bench_symbols_per_cycle,64
 veranda_dfe_eco1,cell_area_um2,2268.9
 veranda_dfe_eco1,core_area_um2,99072.8

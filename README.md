@@ -12,8 +12,8 @@ lane and an AHB-Lite configuration port.
 
 ![Routed top level](runs/veranda_dfe_route.png)
 
-The picture shows the routed top (777 x 130 um) of run `rel35`
-(revision K), with the eight tiles, the feeder strip along the south edge
+The picture shows the routed top (777 x 130 um) of run `rel40`
+(revision L), with the eight tiles, the feeder strip along the south edge
 and the west block. Each lane's SRAM sits in the output strip above its
 tile.
 
@@ -30,39 +30,50 @@ decide 18,982 and 46,647 of 120,000 symbols wrong in words 15,000 to
 29,999 after the return, and in `los_square_p16_mu3` lane 1 decides
 20,561 wrong (`runs/2026-12-31_revision_k.rst`).
 
-The sources are revision L, at `684d957` for everything that `make
-signoff` reads. Each lane has a lock monitor that counts the symbols next
-to a threshold. The first time after a reset that a lane's eye stays open
-for 1,024 words, the lane keeps a snapshot of its coefficients. An armed
-lane whose eye then stays closed for some 5,000 words, whatever closed it,
-puts the snapshot on trial: its enabled taps swap with the snapshot, its
-enabled targets take the snapshot's, and every coefficient holds. When the
-eye stays open for 1,024 words, the lane adapts on from the snapshot; at
-the first word that leaves it closed, the taps go back to where they were
-and the targets keep the snapshot's levels. A lane that has not yet opened
-its eye after a reset is never put on trial (specification, section 2.4).
+The sources are revision L. Each lane has a lock monitor that counts the
+symbols next to a threshold. The first time after a reset that a lane's
+eye stays open for 1,024 words, the lane keeps a snapshot of its
+coefficients. An armed lane whose eye then stays closed for some 5,000
+words, whatever closed it, puts the snapshot on trial: its enabled taps
+swap with the snapshot, its enabled targets take the snapshot's, and every
+coefficient holds. When the eye stays open for 1,024 words, the lane
+adapts on from the snapshot. At the first word that leaves it closed, the
+taps go back to where they were and the targets keep the snapshot's
+levels. A lane that has not yet opened its eye after a reset is never put
+on trial (specification, section 2.4).
 
-Run `rel39` is laying out revision L: one `make signoff` in a fresh clone
-of `684d957` beside the locked limits at twelve threads, started at 07:47.
-At 12:21 its tile had given SIGNOFF PASS with 27 checks, and with 28 in
-its `--release` run, and the top was in detailed routing (4,422 violations after the first pass); the run had not finished
-when this was written. Until it ends with SIGNOFF PASS on both levels and `make
-signoff` exiting 0, revision L has no layout signed off in full, and
-release 2.5 stays the last release. Revision K (`284738f` to `1761f44`) was
-laid out once, in `rel35`: both levels gave SIGNOFF PASS, but `make
-signoff` failed on the tile's utilization bound of 67%; `rel36` (`21d518e`)
-did not finish before the machine stopped. No release of revision K was
-made, and revision L replaces its lock monitor.
+Run `rel40` laid out revision L with one `make signoff` in a fresh clone of
+`e7302ce` beside the locked limits at twelve threads. Its `build/` began as
+a copy of `rel39`'s, a clone of `684d957` whose stage inputs are the same
+by content, so the tile and the top up to its clock tree were built in
+`rel39` and the top's routing, eco and final stages in `rel40`. Both levels
+gave SIGNOFF PASS (`dfe_lane` with 27 checks, `veranda_dfe` with 30), and
+13 of the 14 own checks passed, but `make signoff` exited 2. Check-timing's
+clock report read a skew of 104.5 ps over `rx_clk` at SS, against the
+requirement of 100 ps, from the clock pin of lane 1's SRAM (476.2 ps) to a
+flop of `u_lane6` (580.7 ps). The tree stage had fed that SRAM through a
+BUFx2 LVT chosen on placement estimates to lead its lane's output registers
+by 55 ps (57.4 ps estimated). Extracted, the lead is 62.9 ps, and those
+registers sit 9.6 ps before the mean of the top's registers, so the SRAM
+is clocked 12 ps before any other. The top's eco stage now gives each SRAM feed the
+flavour of its footprint that brings the SRAM nearest its lead on the
+extracted top (`fdfe377`; run record, section 6). In run `rel40-sram`, a copy of
+`rel40`'s routed top, that step moves lane 1's feed to RVT and the SRAM's clock to
+487.7 ps, and check-timing's flat timing and clock report there read a
+skew of 93.1 ps at SS and 62.2 ps at FF, with flat setup +10.3 ps and hold
++9.2 ps. No `make signoff` has run with that step, so revision
+L has no layout signed off in full and release 2.5 stays the last release.
 
 Measured in the model and, for the cases, on the RTL bit-exact (runs of
-`runs/2027-01-01_revision_l.rst`):
+`runs/2027-01-01_revision_l.rst` and `rel40`'s own checks):
 
 - A lane returns from losses of signal read as noise, held at a constant,
   held near one, read as a slow sine wave, held at a constant with sparse
   far samples, or read as a square wave, and from noise bursts: all 26
   recovery cases pass on the RTL, with no lane making more errors than
   without the disturbance in words 15,000 to 15,999 after the return
-  (`make bench-recovery` at `684d957`, latest error after the return 7,397 words in `los_stuck`). Over words 15,000 to 29,999 the four sine-wave
+  (`make bench-recovery` in `rel40`, latest error after the return 7,397
+  words in `los_stuck`). Over words 15,000 to 29,999 the four sine-wave
   cases and `los_square_p16` pass, and `los_square_p16_mu3` misses: its
   lane 0 returns by word 4,146 and then decides two symbols wrong at words
   22,017 and 22,018, where the same lane without the loss decides none.
@@ -86,57 +97,51 @@ Measured in the model and, for the cases, on the RTL bit-exact (runs of
   exceed the bound of 0.5 points (section 5). Revision K's model fails 26
   of the sweep's first 144 runs, two of them with a main cursor of 12.
 
-The tile misses the requirement of 56% utilization, which its frozen
-outline cannot meet.
+Revision K (`284738f` to `1761f44`) was laid out once, in `rel35`: both
+levels gave SIGNOFF PASS, but `make signoff` failed on the tile's
+utilization bound of 67%, and `rel36` (`21d518e`) did not finish before the
+machine stopped. No release of revision K was made, and revision L replaces
+its lock monitor. The tile misses the requirement of 56% utilization, which
+its frozen outline cannot meet.
 
 ## 2 Targets and measured results
 
-The table gives the main targets against the figures of `rel35`
-(`284738f`, revision K), the last run that laid out both levels, whose
-layout both levels signed off but whose `make signoff` failed on the
-tile's utilization window (section 1); the rows of recovery and adaptation
-give revision L's runs. Figures are at SS (0.63 V, 100 C) with 5% OCV and
-extracted parasitics unless a row says otherwise.
-
-Run `rel39` (`684d957`, revision L) has so far given the tile's figures:
-`dfe_lane` SIGNOFF PASS with 27 checks, and SIGNOFF PASS with 28 in its
-`--release` run; setup +12.7 ps (SS) and hold +10.2 ps (FF), both modes;
-39,930 cells without fill and taps (38,300 after synthesis) and 67.7%
-utilization; static IR drop 0.29% on each rail and 20.44 mW (estimates:
-typical-only SRAM model); mutants 96.7% with controls 95%, and 100% of
-lines and branches covered.
+The table gives the main targets against the figures of `rel40` (`e7302ce`,
+revision L), whose layout both levels signed off but whose `make signoff`
+failed on the skew over `rx_clk` (section 1). Figures are at SS (0.63 V,
+100 C) with 5% OCV and extracted parasitics unless a row says otherwise.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, both levels, and `make signoff` exiting 0 | `dfe_lane` SIGNOFF PASS, 27 checks; `veranda_dfe` SIGNOFF PASS, 30 checks; `make signoff` exited with an error: 13 of 15 own checks passed, `check-cells` and `floorplan_lane` failed on the plan's bound of 67% then in force | `rel35` |
-| core clock, tile | 903 ps | setup +11.7 ps, hold +10.9 ps (FF), both modes; the eco stage read setup +11.9 ps and hold +17.4 ps (SS) | `rel35` |
-| core and fabric clock, top | 903 ps, 2.5 ns | setup +9.8 ps (SS), hold +12.7 ps, both modes | `rel35` |
-| scan enable, shift mode | timed at 10 ns, setup at SS, hold at FF | every scan enable pin reached: 2,767 flops and 2 gates per tile, 2,851 flops and 8 tiles at the top | `rel35`, `scan-enable-timed` |
-| recovery after a noise burst or a loss of signal | no decision error within 15,000 words of a clean signal | revision L: 26 of 26 recovery cases pass on the RTL, bit-exact with the model, square waves included (latest error after the return 7,397 words, `los_stuck`); the 15,000-word window passes on the four sine-wave cases and `los_square_p16` and misses `los_square_p16_mu3` by two symbols in lane 0 (words 22,017 and 22,018, after its return by word 4,146); the sweep's square part passes 234 of its 240 runs at `mu_thr` 3, each of the six misses one symbol in one lane; its other runs and parts were not run on revision L (section 5) | `make bench-recovery` at `684d957`; model runs of `runs/2027-01-01_revision_l.rst` |
-| adaptation from reset | the lane adapts tap 1, the floating taps and the thresholds by sign-sign LMS | revision L: case `converge` passes at two and six floating taps (eight lanes, `h1` of a third to a half of the main cursor, no restart, each within 0.5 points of the lane without the monitor); 280 sweep runs and 160 `workload`-channel runs from reset: no trial and no difference | `make bench-converge` at `684d957`; model runs |
-| adaptation after a change of channel | the same, on the channel that returns after a loss, with no firmware action | revision L: case `rechannel` passes at two and six floating taps and fails on revision K; sweep of 480 changes of channel after a loss: the 240 runs with a main cursor of 12 within 0.02 points of the lane without the monitor, 41 of the 160 clipped runs with a main cursor of 16 over the bound of 0.5 points (section 5) | `make bench-converge` at `684d957`; `model/rechannel_sweep.py` |
-| fabric reset crossing | no request from a reset, at any `rx_clk` phase | no request at 90 of 90 phases (70 for the control copy) | `crossing-skew`, `rel35` |
-| slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels (sign-off `electrical`) | `rel35` |
+| sign-off | SIGNOFF PASS, both levels, and `make signoff` exiting 0 | `dfe_lane` SIGNOFF PASS, 27 checks (28 in its `--release` run); `veranda_dfe` SIGNOFF PASS, 30 checks (31 in its `--release` run); `make signoff` exited 2: 13 of 14 own checks passed, check-timing failed on the skew over `rx_clk` at SS (104.5 ps) | `rel40` |
+| core clock, tile | 903 ps | setup +12.7 ps (SS), hold +10.2 ps (FF), both modes; the eco stage read setup +13.2 ps and hold +15.0 ps (SS) and +10.0 ps (FF) | `rel40` (tile built in `rel39`) |
+| core and fabric clock, top | 903 ps, 2.5 ns | setup +10.1 ps (SS), hold +10.2 ps (FF), both modes | `rel40` |
+| scan enable, shift mode | timed at 10 ns, setup at SS, hold at FF | every scan enable pin reached: 2,768 flops and 2 gates per tile, 2,851 flops and 8 tiles at the top | `rel40`, `scan-enable-timed` |
+| recovery after a noise burst or a loss of signal | no decision error within 15,000 words of a clean signal | revision L: 26 of 26 recovery cases pass on the RTL, bit-exact with the model, square waves included (latest error after the return 7,397 words, `los_stuck`); the 15,000-word window passes on the four sine-wave cases and `los_square_p16` and misses `los_square_p16_mu3` by two symbols in lane 0 (words 22,017 and 22,018, after its return by word 4,146); the sweep's square part passes 234 of its 240 runs at `mu_thr` 3, each of the six misses one symbol in one lane; its other runs and parts were not run on revision L (section 5) | `bench-recovery` in `rel40`; model runs of `runs/2027-01-01_revision_l.rst` |
+| adaptation from reset | the lane adapts tap 1, the floating taps and the thresholds by sign-sign LMS | revision L: case `converge` passes at two and six floating taps (eight lanes, `h1` of a third to a half of the main cursor, no restart, each within 0.5 points of the lane without the monitor); 280 sweep runs and 160 `workload`-channel runs from reset: no trial and no difference | `bench-converge` in `rel40`; model runs |
+| adaptation after a change of channel | the same, on the channel that returns after a loss, with no firmware action | revision L: case `rechannel` passes at two and six floating taps and fails on revision K; sweep of 480 changes of channel after a loss: the 240 runs with a main cursor of 12 within 0.02 points of the lane without the monitor, 41 of the 160 clipped runs with a main cursor of 16 over the bound of 0.5 points (section 5) | `bench-converge` in `rel40`; `model/rechannel_sweep.py` |
+| fabric reset crossing | no request from a reset, at any `rx_clk` phase | no request at 90 of 90 phases (70 for the control copy) | `crossing-skew`, `rel40` |
+| slew and capacitance | kit limits, 50 ps at tile inputs | no pin over, both levels (sign-off `electrical`); every tile input 30.9 ps or less at SS, `cfg_in[16]` and `cfg_in[17]` 19.1 ps or less | `rel40`, `report-tile-slew` |
 | throughput | 64 symbols per cycle | 64 | bench `workload` |
 | sample in to FEC symbol out | 80 cycles or fewer | 77 at most (asserted in every vector run) | bench |
 | nearest floating tap | 4 cycles or fewer | 4, bit-exact at position 32 | bench `reflect` |
-| tile clock insertion | 250 to 330 ps, skew within 100 ps | SS 252.4 to 274.2 ps from the pin (tile alone), skew 21.8 ps; 253.2 to 275.5 ps in place | check-timing, `rel35` |
-| root to any flop, skew | 600 ps, 100 ps | SS 579.1 ps at a flop of `u_lane6`, skew 88.3 ps from an SRAM clock pin; FF 399.1 ps, skew 55.9 ps (flat) | check-timing, `rel35` |
-| SLVT share, hold buffers | 25% or less, under 8% of cell area | tile SLVT 0.17%, hold buffers 1.01% (the top's census did not run after the tile's failed) | check-cells, `rel35` |
-| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.33% VDD, 0.26% VSS; top 1.41% VDD, 1.86% VSS (estimates: typical-only SRAM model) | `rel35` |
-| power | none | top 249.18 mW (internal 56.43, switching 4.27, leakage 1.04, clock 4.92 mW; tiles and SRAMs 236.18 mW), tile 20.43 mW (estimates: typical-only SRAM model) | `rel35` |
-| routing, DRC, LVS | clean | 0 router violations, `drc`, `lvs` and `routing` pass, both levels | `rel35` |
-| outline | tile 7,700 um2, top 101,000 um2 at most | 7,685.8 um2, 100,972.9 um2 | `rel35`, goals |
-| utilization | 56% in the tile | missed: 61.4% of the synthesized netlist and 68.1% at the end in the frozen outline, which leaves no room for 56% (specification, section 6.1) | `rel35`, check-cells |
-| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 (tile) and 72 of 72 (top); capture through the reset bypass clears 5,543 registers, and fails with the bypass cut | `rel35` |
-| tile Liberty against extracted timing | 10 ps per arc, SS, TT and FF | every arc within 3.4 ps | check-timing, `rel35` |
-| flat timing | both modes, SS and FF | setup +10.3 ps (SS), hold +34.8 ps (SS) and +10.3 ps (FF), both modes | check-timing, `rel35` |
-| top on models against flat timing | 15 ps per endpoint | within 4.8 ps, every endpoint, both modes | check-timing, `rel35` |
-| four-state reset check | no control output unknown | pass, and fails on both planted faults | xstate, `rel35` |
-| mutants, coverage | 85% and 70%, 90% of lines and branches | mutants 90.0% (tile) and 93.3% (top), controls 100% (tile) and 90% (top); 100% of lines; 100% (tile) and 99.5% (top) of branches | `rel35` |
-| spare cells | about 1% of cell area; every register within 20 um (tile) or 40 um (top) of a set | 33 sets (tile), 37 sets (top), all complete and unmoved; check-spares passes | `rel35` |
-| project aims (plan, section 9.4) | top setup +10 ps; hold +5 ps at FF in the tile, at the top and flat; earliest tile flop 253 ps | hold +10.9, +12.7 and +10.3 ps met; top setup missed by 0.2 ps in sign-off's reading (+9.8 ps) and met flat (+10.3 ps); earliest flop met in place (253.2 ps) and in the eco stage's reading (253.1 ps), missed alone (252.4 ps) | `rel35` |
-| planned size | about 224,000 cells | 8 x 40,339 tile cells without fill and taps, and the top's own | `rel35` |
+| tile clock insertion | 250 to 330 ps, skew within 100 ps | SS 250.9 to 269.5 ps from the pin (tile alone), skew 18.6 ps; 252.2 to 273.6 ps in place | check-timing, `rel40` |
+| root to any flop, skew | 600 ps, 100 ps | SS 580.7 ps at a flop of `u_lane6`; skew missed, 104.5 ps from lane 1's SRAM clock pin; FF 402.1 ps, skew 65.7 ps (flat); the eco stage's SRAM feed step, not yet signed off, reads 93.1 ps at SS and 62.2 ps at FF | check-timing, `rel40` and `rel40-sram` |
+| SLVT share, hold buffers | 25% or less, under 8% of cell area | tile SLVT 0.18%, hold buffers 1.01%; top SLVT 0.49%, hold buffers 4.60% | check-cells, `rel40` |
+| static IR drop | 3% per rail (1.0% tile, 2.0% top) | tile 0.29% VDD, 0.29% VSS; top 1.41% VDD, 1.86% VSS (estimates: typical-only SRAM model) | `rel40` |
+| power | none | top 249.18 mW (internal 56.38, switching 4.23, leakage 1.04, clock 4.89 mW; tiles and SRAMs 236.27 mW), tile 20.44 mW (estimates: typical-only SRAM model) | `rel40` |
+| routing, DRC, LVS | clean | 0 router violations, `drc`, `lvs` and `routing` pass, both levels | `rel40` |
+| outline | tile 7,700 um2, top 101,000 um2 at most | 7,685.8 um2, 100,972.9 um2 | `rel40`, goals |
+| utilization | 56% in the tile | missed: 67.7% at the end in the frozen outline, which leaves no room for 56% (specification, section 6.1) | `rel40`, check-cells |
+| scan chains | 8 per tile, 8 at the top | shift simulation 8 of 8 (tile) and 72 of 72 (top); capture through the reset bypass clears 5,595 registers, and fails with the bypass cut | `rel40` |
+| tile Liberty against extracted timing | 10 ps per arc, SS, TT and FF | every arc within 4.0 ps | check-timing, `rel40` |
+| flat timing | both modes, SS and FF | setup +10.3 ps (SS), hold +38.2 ps (SS) and +9.2 ps (FF), both modes | check-timing, `rel40` |
+| top on models against flat timing | 15 ps per endpoint | within 5.7 ps, every endpoint, both modes | check-timing, `rel40` |
+| four-state reset check | no control output unknown | pass, and fails on both planted faults | xstate, `rel40` |
+| mutants, coverage | 85% and 70%, 90% of lines and branches | `rel40`: mutants 96.7% (tile) and 90.0% (top), controls 95% (tile) and 75% (top); 100% of lines; 100% (tile) and 99.6% (top) of branches. With case `lock`'s trials after a core reset (`afee511`): 96.7% and 93.3%, controls 100% and 95% | `rel40`; `signoff run --only` at `afee511` |
+| spare cells | about 1% of cell area; every register within 20 um (tile) or 40 um (top) of a set | 33 sets (tile), 36 sets (top), all complete and unmoved; check-spares passes | `rel40` |
+| project aims (plan, section 9.4) | top setup +10 ps; hold +5 ps at FF in the tile, at the top and flat; earliest tile flop 253 ps | top setup +10.1 ps met; hold +10.2, +10.2 and +9.2 ps met; earliest flop missed alone (250.9 ps), in place (252.2 ps) and in the eco stage's reading (252.0 ps) | `rel40` |
+| planned size | about 224,000 cells | 8 x 39,997 tile cells without fill and taps, and the top's 16,788 | `rel40` |
 
 ## 3 Tools
 
@@ -154,9 +159,12 @@ alone. `738ed58` added `bench-taps` and its bad input, and at `51aea6f`
 CI passed its 17 steps in 4,408 s (73 min). Revision K added
 `bench-converge` to CI as an eighteenth step, and CI passed at `1761f44`
 in 3,624 s when that tree landed. Revision L adds case `rechannel` to
-that step at two and six floating taps; CI has not been run on revision L,
-and the step alone passed at `684d957` (`make bench-converge`, also in
-`rel39`'s own checks). Build results go to `build/`, which may be a link to a cache folder.
+that step at two and six floating taps. CI ran on `961b5dc` and failed in
+5,412 s at its vectors step alone, because `tests/cases/README.rst`, which
+the generator writes, had not been regenerated for case `lock`'s second
+trial segment. `e7302ce` regenerated it, and CI has not run since. Case
+`lock` then grew by its trials after a core reset (`370474c` to `afee511`),
+which lengthens the bench and mutant runs of CI's sign-off step. Build results go to `build/`, which may be a link to a cache folder.
 
 ## 4 Use
 
@@ -218,14 +226,16 @@ last in that build.
 
 ## 5 Open items
 
-- Revision L has no layout signed off in full yet: `rel39`
-  (`684d957`) had given the tile SIGNOFF PASS and its `--release` run
-  SIGNOFF PASS, and at 12:21 the top was in detailed routing (4,422 violations after the first pass), with no verdict of
-  the top, of the own checks or of `make signoff`. Release
-  2.5 (`51aea6f`, `rel33`) stays the last release, with its square-wave
-  fault (section 1).
+- Revision L has no layout signed off in full. In `rel40` (`e7302ce`) both
+  levels gave SIGNOFF PASS and 13 of 14 own checks passed, but
+  check-timing read 104.5 ps of skew over `rx_clk` at SS against the
+  requirement of 100 ps, so `make signoff` exited 2. The eco stage's SRAM
+  feed step (`fdfe377`) was run only in `rel40-sram`, a copy of `rel40`'s routed top
+  (section 1), and `make signoff`, the `--release` runs and the hand-off
+  have not run with it. Release 2.5 (`51aea6f`, `rel33`) stays the last
+  release, with its square-wave fault (section 1).
 - The tile misses the requirement of 56% utilization: its frozen outline
-  ends at 67.7% in `rel39` (68.1% in `rel35`), and 56% would need a die of about 8,720 um2 against the limit
+  ends at 67.7% in `rel40` (68.1% in `rel35`), and 56% would need a die of about 8,720 um2 against the limit
   of 7,700 um2 (specification, section 6.1).
 - Recovery on revision L: `los_square_p16_mu3` misses its 15,000-word
   window by two symbols in lane 0 (words 22,017 and 22,018 after the return,
@@ -273,27 +283,26 @@ last in that build.
   erased symbols against 12,148), and noise stuck at -128..-100 takes about
   4,000 words to recover from (9 words with release 2.3's rule).
 - The tile's earliest flop misses the project's aim of 253 ps from the pin
-  (plan, section 9.4) in `rel35` alone in check-timing, 252.4 ps, and meets
-  it in the eco stage's reading (253.1 ps) and in place (253.2 ps); in
-  `rel39` the eco stage reads 252.0 ps. The top's setup misses the aim of
-  +10 ps by 0.2 ps in `rel35`'s sign-off reading (+9.8 ps) and meets it
-  flat (+10.3 ps). Root to the latest flop reads 579.1 ps at SS against
-  600 ps (check-timing, `rel35`).
-- Mutants: in `rel39` the tile's sign-off leaves `slicer_bank.sv:20`, a
-  full adder's carry term of the level count that needs a threshold order
-  no case gives, as in earlier releases, and the control mutant
-  `lane_lms.sv:315`, the floating taps' snapshot written at every
-  coefficient clock but a swap's, which case `lock` cannot tell apart since
-  its floating taps move by less than a step between arming and their
-  trials. In `rel35` (revision K) the top's survivors were the crossing
-  mutants `sync_2ff.sv:15` and `cfg_cdc.sv:138`, covered only by the proofs
-  in `tests/cdc/`, and two control mutants of revision K's lock monitor.
+  (plan, section 9.4) in `rel40`: 250.9 ps alone in check-timing, 252.2 ps
+  in place and 252.0 ps in the eco stage's reading. Root to the latest flop
+  reads 580.7 ps at SS against 600 ps (check-timing, `rel40`).
+- Mutants: the tile's sign-off leaves `slicer_bank.sv:20`, a full adder's
+  carry term of the level count that needs a threshold order no case gives,
+  as in earlier releases. In `rel40` the top's sign-off also left five
+  control mutants of the trial (`lane_lms.sv` lines 268, 270, 308, 311 and
+  316) and the tile's `lane_lms.sv:315`. Case `lock` now ends with trials
+  in every lane after a core reset (`370474c` to `afee511`), which catch
+  all six in `signoff run --only lock,design,bench,mutants,coverage` of
+  both levels; no full sign-off has run with it. The top's control mutant
+  `lane_lms.sv:253` survives and changes no output (design review, L7), and
+  the crossing mutants `sync_2ff.sv:15` and `cfg_cdc.sv:138` are covered
+  only by the proofs in `tests/cdc/`.
 - The eco stage's undo takes back every swapped cell on a path below its
   floor, delay cells and buffers alike; with delay-cell swaps, release 2.1's
   routed top ended at -12.1 ps (`revd-eco-21`).
 - No layout has exercised the rule that an old cone without loads keeps its
   connections behind its root gate.
-- The top's branch coverage is 99.5% (`rel35`). The `test_mode` bypass of
+- The top's branch coverage is 99.6% (`rel40`). The `test_mode` bypass of
   `reset_sync` is covered at gate level by `make scan-capture` only.
 - Sign-off draws 203 of the top's 1,014 DRC windows and 36 of the tile's 81. Layouts were compared at four, eight and
   twelve threads only.
@@ -305,7 +314,7 @@ last in that build.
   not built at four threads.
 - IR drop, power and the SRAM's timing rest on its typical-only view.
 - No setting of `FLOAT_TAPS` reaches the planned 26,000 cells per tile (two
-  taps, 38,300 cells after synthesis in `rel39`).
+  taps, 38,300 cells after synthesis in `rel40`).
 
 ## 6 Releases
 
